@@ -1,0 +1,43 @@
+FLOW := $(BUILD)/flow
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+NEXTPNR_DEVICE := --$(DEVICE_SIZE) --package $(DEVICE_PACKAGE) --speed $(DEVICE_SPEED)
+RTL_SRC := rtl/gomera_pkg.sv $(sort $(filter-out rtl/gomera_pkg.sv,$(wildcard rtl/*.sv rtl/*/*.sv)))
+RTL_SRC := $(filter-out rtl/sim/%,$(RTL_SRC))
+LPF := constraints/gomera.lpf
+
+.PHONY: lint synth pack pnr full-pnr bitstream
+
+# LINT
+lint:
+	mkdir -p $(FLOW)
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module gomera_top $(RTL_SRC)
+	yosys -q -l $(FLOW)/lint_yosys.log -p "read_slang $(RTL_SRC) --top gomera_top; hierarchy -check -top gomera_top"
+
+# SYNTHESIS
+$(FLOW)/gomera.json: $(RTL_SRC) $(wildcard rtl/gen/*.hex)
+	mkdir -p $(FLOW)
+	yosys -l $(FLOW)/synth.log -p "read_slang $(RTL_SRC) --top gomera_top; synth_ecp5 -top gomera_top -nowidelut -json $@" > /dev/null
+	$(PYTHON) scripts/flow/synth_summary.py $(FLOW)/synth.log
+
+synth: $(FLOW)/gomera.json
+
+# PACK
+pack: $(FLOW)/gomera.json $(LPF)
+	nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW)/gomera.json --lpf $(LPF) --pack-only \
+	  --log $(FLOW)/pack.log > /dev/null 2>&1 || (tail -20 $(FLOW)/pack.log; exit 1)
+	grep -A40 "Device utilisation" $(FLOW)/pack.log | head -40
+
+# PLACE AND ROUTE, ONE SEED
+$(FLOW)/seed$(SEED)/routed.json: $(FLOW)/gomera.json $(LPF)
+	mkdir -p $(FLOW)/seed$(SEED)
+	-nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW)/gomera.json --lpf $(LPF) --seed $(SEED) \
+	  --placer static --report $(FLOW)/seed$(SEED)/report.json --write $@ \
+	  --textcfg $(FLOW)/seed$(SEED)/gomera.config --log $(FLOW)/seed$(SEED)/pnr.log > /dev/null 2>&1
+	test -s $@
+
+pnr: $(FLOW)/seed$(SEED)/routed.json
+	$(PYTHON) scripts/flow/timing_summary.py $(FLOW)/seed$(SEED)
+
+bitstream: pnr
+	ecppack --compress $(FLOW)/seed$(SEED)/gomera.config $(FLOW)/seed$(SEED)/gomera.bit
