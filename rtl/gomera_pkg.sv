@@ -43,15 +43,11 @@ package gomera_pkg;
     logic [2:0] snapshot_stream;
   } settings_t;
 
-  localparam settings_t SETTINGS_DEFAULT = '{
-    frame_len: FRAME_LEN_DEFAULT,
-    window_len: WINDOW_LEN_DEFAULT,
-    fft_schedule: FFT_SCHEDULE_DEFAULT,
-    skew_window: SKEW_WINDOW_DEFAULT,
-    band_product: 2'b10,
-    band_nco: '0,
-    band_ref_delay: '0,
-    snapshot_stream: 3'd0
+  // Positional, because Icarus does not take a named assignment pattern here.
+  localparam settings_t SETTINGS_DEFAULT = {
+    FRAME_LEN_DEFAULT, WINDOW_LEN_DEFAULT, FFT_SCHEDULE_DEFAULT, SKEW_WINDOW_DEFAULT,
+    2'b10,                                    // band B takes T2^2 conj(T1)
+    64'd0, 18'd0, 3'd0
   };
 
   // ALIGNER OUTPUT VECTOR

@@ -1,0 +1,120 @@
+// Dual-clock FIFO with Gray-coded pointers and show-ahead read.
+module async_fifo #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH_LOG2 = 9
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst,
+  input  logic             wr_en,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_ready,          // open and not full
+  output logic             wr_overflow,       // write refused because full
+  input  logic             rd_clk,
+  input  logic             rd_rst,
+  input  logic             rd_en,             // pops the presented word
+  output logic             rd_valid,
+  output logic [WIDTH-1:0] rd_data
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+  localparam int PW = DEPTH_LOG2 + 1;
+
+  function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [PW-1:0] from_gray(input logic [PW-1:0] g);
+    logic [PW-1:0] b;
+    b[PW-1] = g[PW-1];
+    for (int i = PW - 2; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  // Pointers start at zero from configuration and no reset ever moves them
+  // backwards. A side in reset closes the FIFO instead, and the read side then
+  // discards one word per cycle until it is empty, so every pointer step seen
+  // across the crossing is a single Gray step. The write side reopens only after
+  // the read side has closed and emptied (wr_open -> rd_open handshake).
+  /* verilator lint_off PROCASSINIT */
+  logic [PW-1:0] wr_bin = '0;
+  logic [PW-1:0] wr_gray = '0;
+  logic [PW-1:0] rd_bin = '0;
+  logic [PW-1:0] rd_gray = '0;
+  logic          wr_open = 1'b0;
+  logic          wr_live = 1'b0;
+  logic          rd_open = 1'b0;
+  logic          out_valid = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  // WRITE SIDE
+  logic [PW-1:0] rd_gray_at_wr;
+  logic          rd_open_at_wr;
+  logic          full;
+  logic          push;
+
+  sync_bits #(.WIDTH(PW)) u_rd_gray (.clk(wr_clk), .d(rd_gray), .q(rd_gray_at_wr));
+  sync_bits #(.WIDTH(1)) u_rd_open (.clk(wr_clk), .d(rd_open), .q(rd_open_at_wr));
+
+  assign full = wr_gray == {~rd_gray_at_wr[PW-1:PW-2], rd_gray_at_wr[PW-3:0]};
+  assign wr_ready = wr_live && !wr_rst && !full;
+  assign wr_overflow = wr_en && wr_live && !wr_rst && full;
+  assign push = wr_en && wr_ready;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst) begin
+      wr_open <= 1'b0;
+      wr_live <= 1'b0;
+    end else begin
+      if (!wr_open && !rd_open_at_wr) wr_open <= 1'b1;
+      if (wr_open && rd_open_at_wr) wr_live <= 1'b1;
+    end
+
+    if (push) begin
+      wr_bin <= wr_bin + 1'b1;
+      wr_gray <= to_gray(wr_bin + 1'b1);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (push) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+  end
+
+  // READ SIDE
+  logic [PW-1:0] wr_gray_at_rd;
+  logic          wr_open_at_rd;
+  logic          empty;
+  logic          live;
+  logic          fetch;
+  logic          discard;
+
+  sync_bits #(.WIDTH(PW)) u_wr_gray (.clk(rd_clk), .d(wr_gray), .q(wr_gray_at_rd));
+  sync_bits #(.WIDTH(1)) u_wr_open (.clk(rd_clk), .d(wr_open), .q(wr_open_at_rd));
+
+  assign empty = rd_gray == wr_gray_at_rd;
+  assign live = rd_open && !rd_rst;
+  assign fetch = live && !empty && (!out_valid || rd_en);
+  assign discard = !live && !empty;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst || !wr_open_at_rd) rd_open <= 1'b0;
+    else if (empty) rd_open <= 1'b1;
+
+    if (!live) out_valid <= 1'b0;
+    else if (fetch) out_valid <= 1'b1;
+    else if (rd_en) out_valid <= 1'b0;
+
+    if (fetch || discard) begin
+      rd_bin <= rd_bin + 1'b1;
+      rd_gray <= to_gray(rd_bin + 1'b1);
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (fetch) rd_data <= mem[rd_bin[DEPTH_LOG2-1:0]];
+  end
+
+  assign rd_valid = out_valid && live;
+
+endmodule
