@@ -2,8 +2,9 @@ FLOW := $(BUILD)/flow
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 NEXTPNR_DEVICE := --$(DEVICE_SIZE) --package $(DEVICE_PACKAGE) --speed $(DEVICE_SPEED)
-RTL_SRC := rtl/gomera_pkg.sv $(sort $(filter-out rtl/gomera_pkg.sv,$(wildcard rtl/*.sv rtl/*/*.sv)))
-RTL_SRC := $(filter-out rtl/sim/%,$(RTL_SRC))
+RTL_SRC := $(shell cat flow/rtl_files.f)
+SIM_CELLS := $(wildcard rtl/sim/*.sv)
+ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 LPF := constraints/gomera.lpf
 
 .PHONY: lint synth pack pnr full-pnr bitstream
@@ -11,13 +12,13 @@ LPF := constraints/gomera.lpf
 # LINT
 lint:
 	mkdir -p $(FLOW)
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module gomera_top $(RTL_SRC)
-	yosys -q -l $(FLOW)/lint_yosys.log -p "read_slang $(RTL_SRC) --top gomera_top; hierarchy -check -top gomera_top"
+	verilator --lint-only -Wall --timing --timescale 1ps/1ps --top-module gomera_top $(SIM_CELLS) $(RTL_SRC)
+	yosys -q -l $(FLOW)/lint_yosys.log -p "read_slang -v $(ECP5_CELLS) $(RTL_SRC) --top gomera_top; hierarchy -check -top gomera_top"
 
 # SYNTHESIS
 $(FLOW)/gomera.json: $(RTL_SRC) $(wildcard rtl/gen/*.hex)
 	mkdir -p $(FLOW)
-	yosys -l $(FLOW)/synth.log -p "read_slang $(RTL_SRC) --top gomera_top; synth_ecp5 -top gomera_top -nowidelut -json $@" > /dev/null
+	yosys -l $(FLOW)/synth.log -p "read_slang -v $(ECP5_CELLS) $(RTL_SRC) --top gomera_top; synth_ecp5 -top gomera_top -nowidelut -json $@" > /dev/null
 	$(PYTHON) scripts/flow/synth_summary.py $(FLOW)/synth.log
 
 synth: $(FLOW)/gomera.json

@@ -1,0 +1,25 @@
+rtl/gomera_pkg.sv
+rtl/common/reset_sync.sv
+rtl/common/sync_bits.sv
+rtl/common/toggle_sync.sv
+rtl/common/async_fifo.sv
+rtl/link/link_phy.sv
+rtl/link/clock_monitor.sv
+rtl/link/link_receiver.sv
+rtl/link/aligner.sv
+rtl/regs/register_file.sv
+rtl/host/host_port_stub.sv
+rtl/dsp/frame_timing.sv
+rtl/dsp/pim_synth.sv
+rtl/dsp/segmenter.sv
+rtl/fft/fft_window.sv
+rtl/fft/fft_delay.sv
+rtl/fft/fft_bf2_sdf.sv
+rtl/fft/fft_bf2_pair.sv
+rtl/fft/fft_twiddle.sv
+rtl/fft/fft_event_counter.sv
+rtl/fft/fft_engine.sv
+rtl/dsp/welch_accumulator.sv
+rtl/dsp/drain_sequencer.sv
+rtl/dsp_core.sv
+rtl/gomera_top.sv

@@ -1,0 +1,307 @@
+// Streams each finished accumulator half, framed by header and trailer, into the drain FIFO.
+module drain_sequencer
+  import gomera_pkg::*;
+#(
+  parameter int READ_LATENCY = 4              // accumulator drain_address to drain_sum
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+
+  // frame records from frame_timing
+  input  logic                          record_valid,
+  input  logic [31:0]                   record_window,
+  input  logic [9:0]                    record_frame,
+  input  logic                          record_first,
+  input  logic                          record_last,
+  input  logic                          record_bank,
+  input  logic                          record_rx_valid,
+  input  logic                          record_ref_valid,
+
+  // PIM synthesizer saturations per frame, both bands in the same cycle
+  input  logic                          synth_valid,
+  input  logic [1:0][15:0]              synth_saturations,
+
+  // accumulators A0, A1, B0, B1, RA, RB
+  input  logic                          swap,
+  input  logic                          finished_half,
+  input  logic [1:0][10:0]              half_segments,
+  input  logic [1:0][10:0]              half_ref_segments,
+  input  logic [ENGINES-1:0][1:0][15:0] half_fft_saturations,
+  input  logic [ENGINES-1:0][1:0]       write_conflict,
+  output logic [1:0]                    drain_owed,
+  output logic                          drain_half,
+  output logic [9:0]                    drain_address,
+  input  logic [ENGINES-1:0][2:0][53:0] drain_sum,
+
+  // drain FIFO write port
+  output logic                          fifo_valid,
+  output logic [DRAIN_WIDTH-1:0]        fifo_data,
+  input  logic                          fifo_ready,
+
+  output logic                          overrun       // pulse: a drained frame was overwritten or lost
+);
+
+  // FRAME RECORD AND SATURATION QUEUES
+  // A record is issued when its frame ends, before the frame's close reaches the
+  // accumulators, and is taken at that close.
+  typedef struct packed {
+    logic [31:0] window;
+    logic [9:0]  frame;
+    logic        first;
+    logic        last;
+    logic        bank;
+    logic        rx_valid;
+    logic        ref_valid;
+  } record_t;
+
+  record_t     record_memory [4];
+  logic [2:0]  record_write, record_read;
+  logic [15:0] synth_memory [4];
+  logic [2:0]  synth_write, synth_read;
+  logic [16:0] synth_total;
+
+  assign synth_total = {1'b0, synth_saturations[0]} + {1'b0, synth_saturations[1]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_write <= '0;
+      synth_write <= '0;
+    end else begin
+      if (record_valid) begin
+        record_memory[record_write[1:0]] <= '{record_window, record_frame, record_first, record_last,
+                                              record_bank, record_rx_valid, record_ref_valid};
+        record_write <= record_write + 3'd1;
+      end
+      if (synth_valid) begin
+        synth_memory[synth_write[1:0]] <= synth_total[16] ? 16'hFFFF : synth_total[15:0];
+        synth_write <= synth_write + 3'd1;
+      end
+    end
+  end
+
+  // DRAIN QUEUE
+  typedef struct packed {
+    record_t     record;
+    logic        half;
+    logic [7:0]  serial;
+    logic [10:0] segments;
+    logic [10:0] ref_segments;
+    logic [15:0] fft_saturations;
+    logic [15:0] synth_saturations;
+    logic        lost;                        // an earlier frame was dropped on a full queue
+  } entry_t;
+
+  entry_t      queue_memory [16];
+  logic [4:0]  queue_write, queue_read;
+  logic [4:0]  queue_count;
+  logic        queue_full, queue_empty;           // registered from queue_count
+  logic        queue_pop, push_entry, finish_entry;
+  logic [7:0]  serial;
+  logic        lost_pending;
+  logic [18:0] fft_total;
+
+
+  always_comb begin
+    fft_total = '0;
+    for (int e = 0; e < ENGINES; e++)
+      fft_total = fft_total + 19'(half_fft_saturations[e][finished_half]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_write <= '0;
+      record_read <= '0;
+      synth_read <= '0;
+      serial <= '0;
+      lost_pending <= 1'b0;
+    end else if (swap) begin
+      record_read <= record_read + 3'd1;
+      synth_read <= synth_read + 3'd1;
+      if (queue_full)
+        lost_pending <= 1'b1;
+      else begin
+        queue_memory[queue_write[3:0]] <= '{
+          record: record_memory[record_read[1:0]],
+          half: finished_half,
+          serial: serial,
+          segments: half_segments[finished_half],
+          ref_segments: half_ref_segments[finished_half],
+          fft_saturations: fft_total > 19'hFFFF ? 16'hFFFF : fft_total[15:0],
+          synth_saturations: synth_memory[synth_read[1:0]],
+          lost: lost_pending};
+        queue_write <= queue_write + 5'd1;
+        serial <= serial + 8'd1;
+        lost_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+      queue_full <= 1'b0;
+      queue_empty <= 1'b1;
+    end else begin
+      queue_count <= queue_count + 5'(push_entry) - 5'(queue_pop);
+      queue_full <= queue_count + 5'(push_entry) - 5'(queue_pop) == 5'd16;
+      queue_empty <= queue_count + 5'(push_entry) - 5'(queue_pop) == 5'd0;
+    end
+  end
+
+  // OVERWRITE TRACKING
+  // A write into a half whose drain is still owed spoils every owed frame of that
+  // half up to the newest one queued.
+  logic [1:0][3:0] owed_count;
+  logic [1:0][7:0] newest_serial;
+  logic [1:0][7:0] spoiled_serial;
+  logic [1:0]      spoiled;
+  logic [1:0]      conflict;
+  entry_t          current;
+
+  always_comb begin
+    conflict = '0;
+    for (int e = 0; e < ENGINES; e++) conflict = conflict | write_conflict[e];
+  end
+
+  assign push_entry = swap && !queue_full && !rst;
+  assign drain_owed = {owed_count[1] != '0, owed_count[0] != '0};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owed_count <= '0;
+      newest_serial <= '0;
+      spoiled_serial <= '0;
+      spoiled <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        owed_count[h] <= owed_count[h] + 4'(push_entry && finished_half == h[0])
+                                        - 4'(finish_entry && current.half == h[0]);
+        if (push_entry && finished_half == h[0])
+          newest_serial[h] <= serial;
+        if (conflict[h] && owed_count[h] != '0) begin
+          spoiled[h] <= 1'b1;
+          spoiled_serial[h] <= newest_serial[h];
+        end else if (finish_entry && current.half == h[0] &&
+                     (owed_count[h] == 4'd1 || current.serial == spoiled_serial[h]))
+          spoiled[h] <= 1'b0;
+      end
+    end
+  end
+
+  // SEQUENCE
+  typedef enum logic [2:0] {IDLE, HEADER, READ, VALUES, TRAILER} state_t;
+  state_t          state;
+  logic [9:0]      bin;
+  logic [3:0]      value;
+  logic [2:0]      wait_count;
+  logic [13:0][53:0] bin_sums;
+  logic            entry_spoiled;
+  logic            send;
+
+  function automatic logic [9:0] bitrev10(logic [9:0] x);
+    for (int i = 0; i < 10; i++) bitrev10[i] = x[9 - i];
+  endfunction
+
+  always_ff @(posedge clk)
+    entry_spoiled <= spoiled[current.half] &&
+                     8'(spoiled_serial[current.half] - current.serial) < 8'd128;
+  assign send = !fifo_valid || fifo_ready;
+  assign queue_pop = state == IDLE && !queue_empty;
+  assign finish_entry = state == TRAILER && send;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      queue_read <= '0;
+      fifo_valid <= 1'b0;
+      overrun <= 1'b0;
+      drain_half <= 1'b0;
+      drain_address <= '0;
+      bin <= '0;
+      value <= '0;
+      wait_count <= '0;
+    end else begin
+      overrun <= (swap && queue_full) ||
+                 (state == TRAILER && send && (entry_spoiled || current.lost));
+      if (fifo_ready) fifo_valid <= 1'b0;
+
+      case (state)
+        IDLE:
+          if (queue_pop) begin
+            current <= queue_memory[queue_read[3:0]];
+            queue_read <= queue_read + 5'd1;
+            state <= HEADER;
+          end
+
+        HEADER:
+          if (send) begin
+            fifo_valid <= 1'b1;
+            fifo_data <= {DRAIN_HEADER, current.record.window, current.record.frame,
+                          current.record.first, current.record.last, current.record.bank, 19'd0};
+            drain_half <= current.half;
+            bin <= '0;
+            state <= READ;
+            wait_count <= 3'(READ_LATENCY);
+            drain_address <= 10'd0;
+          end
+
+        READ:
+          if (wait_count == '0) begin
+            for (int e = 0; e < ENGINES - 2; e++)
+              for (int v = 0; v < 3; v++)
+                bin_sums[3 * e + v] <= drain_sum[e][v];
+            bin_sums[12] <= drain_sum[4][0];
+            bin_sums[13] <= drain_sum[5][0];
+            value <= '0;
+            state <= VALUES;
+          end else
+            wait_count <= wait_count - 3'd1;
+
+        VALUES:
+          if (send) begin
+            fifo_valid <= 1'b1;
+            fifo_data <= {DRAIN_VALUE, {10{bin_sums[value][53]}}, bin_sums[value]};
+            value <= value + 4'd1;
+            if (value == 4'd13) begin
+              bin <= bin + 10'd1;
+              drain_address <= bitrev10(bin + 10'd1);
+              wait_count <= 3'(READ_LATENCY);
+              state <= bin == 10'd1023 ? TRAILER : READ;
+            end
+          end
+
+        TRAILER:
+          if (send) begin
+            fifo_valid <= 1'b1;
+            fifo_data <= {DRAIN_TRAILER, 7'd0, entry_spoiled || current.lost,
+                          current.synth_saturations, current.fft_saturations,
+                          current.ref_segments, current.segments,
+                          current.record.ref_valid && !entry_spoiled && !current.lost,
+                          current.record.rx_valid && !entry_spoiled && !current.lost};
+            state <= IDLE;
+          end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (record_valid)
+        assert (record_write - record_read != 3'd4)
+          else $error("drain_sequencer: frame record queue full");
+    end
+
+  always_ff @(posedge clk)
+    if (!rst && swap) begin
+      assert (record_write != record_read)
+        else $error("drain_sequencer: close without a frame record");
+      assert (synth_write != synth_read)
+        else $error("drain_sequencer: close without a synthesizer count");
+    end
+`endif
+
+endmodule

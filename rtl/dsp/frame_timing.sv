@@ -1,0 +1,190 @@
+// Frame and window bookkeeping on the aligned sample stream, with the two settings banks.
+module frame_timing
+  import gomera_pkg::*;
+#(
+  // Markers are ignored for this many samples after an abandoned frame, so the
+  // segmenter has sent its flush (at most 4,096 cycles) before a new frame's
+  // first segment is due. Samples are at least two cycles apart.
+  parameter int HOLD_SAMPLES = 2048,
+  parameter int MIN_FRAME_LEN = int'(FRAME_LEN_MIN)
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+
+  // aligner output and status
+  input  logic                          in_valid,
+  input  sample_vector_t                in_vector,
+  input  logic                          rx_link_up,
+  input  settings_t                     settings,       // committed set
+
+  // delayed vector with frame control
+  output logic                          out_valid,
+  output logic [RX_STREAMS-1:0][31:0]   out_rx,
+  output logic [TX_STREAMS-1:0][31:0]   out_tx,
+  output logic                          in_frame,
+  output logic                          frame_first,
+  output logic                          frame_last,
+  output logic                          window_first,
+  output logic                          tx_ok,
+  output logic                          bank,
+  output logic                          frame_abort,
+  output logic                          frame_push,
+  output logic                          frame_end,      // a frame record is issued this cycle
+
+  // settings per bank
+  output settings_t [1:0]               bank_settings,
+
+  // frame record
+  output logic                          record_valid,
+  output logic [31:0]                   record_window,
+  output logic [9:0]                    record_frame,
+  output logic                          record_first,
+  output logic                          record_last,
+  output logic                          record_bank,
+  output logic                          record_rx_valid,
+  output logic                          record_ref_valid
+);
+
+  // STATE
+  // The end-of-frame and end-of-window tests are kept as registered flags
+  // beside their counters, so the start decision is two logic levels deep.
+  logic        framing;                 // an accepted frame is in progress
+  logic [19:0] remaining;               // samples still due in the frame
+  logic        complete, last_due;      // remaining is 0, remaining is 1
+  logic        ref_good;
+  logic [31:0] window;                  // sequence number of the current window
+  logic [9:0]  frame_index, frames_left;
+  logic        window_full;             // frames_left is 0
+  logic [12:0] hold;
+  logic        hold_done;
+  logic [19:0] frame_len;               // of the current window
+  logic [19:0] length_less_one;
+  settings_t   settings_held;           // committed set one cycle late, as seen by the flags below
+  logic [19:0] held_length_less_one;
+  logic        length_changed;          // committed frame_len differs from the window's
+
+  // DECISIONS
+  logic marker_good, sample_good, sample_taken;
+  logic early_abort, late_push, frame_done, frame_continue, new_window, start_frame;
+  logic end_invalid;
+
+  assign marker_good = in_valid && in_vector.frame_start && in_vector.rx_ok && rx_link_up;
+  assign sample_good = in_valid && in_vector.rx_ok && !in_vector.frame_start && rx_link_up;
+  assign sample_taken = framing && !complete && sample_good;
+
+  // Frame in progress: a bad sample, an early marker or link loss abandons it.
+  assign early_abort = framing && !complete && (!rx_link_up || (in_valid && !sample_good));
+  // All samples in: the next sample must be a good marker.
+  assign frame_done = framing && complete && (marker_good || !rx_link_up || in_valid);
+  assign late_push = frame_done && !marker_good;
+  assign end_invalid = early_abort || late_push || (frame_done && length_changed);
+  assign frame_continue = frame_done && marker_good && !length_changed && !window_full;
+  assign new_window = marker_good && hold_done &&
+                      (!framing || (complete && (length_changed || window_full)));
+  assign start_frame = new_window || frame_continue;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      framing <= 1'b0;
+      remaining <= '0;
+      complete <= 1'b0;
+      last_due <= 1'b0;
+      ref_good <= 1'b0;
+      window <= 32'hFFFF_FFFF;
+      frame_index <= '0;
+      frames_left <= '0;
+      window_full <= 1'b0;
+      hold <= '0;
+      hold_done <= 1'b1;
+      frame_len <= FRAME_LEN_DEFAULT;
+      length_less_one <= FRAME_LEN_DEFAULT - 20'd1;
+      settings_held <= SETTINGS_DEFAULT;
+      held_length_less_one <= FRAME_LEN_DEFAULT - 20'd1;
+      length_changed <= 1'b0;
+      bank_settings <= {SETTINGS_DEFAULT, SETTINGS_DEFAULT};
+    end else begin
+      settings_held <= settings;
+      held_length_less_one <= settings.frame_len - 20'd1;
+      length_changed <= settings.frame_len != frame_len;
+
+      if (early_abort || late_push) begin
+        hold <= 13'(HOLD_SAMPLES);
+        hold_done <= 1'b0;
+      end else if (!hold_done && in_valid) begin
+        hold <= hold - 13'd1;
+        hold_done <= hold == 13'd1;
+      end
+
+      if (sample_taken) begin
+        remaining <= remaining - 20'd1;
+        complete <= last_due;
+        last_due <= remaining == 20'd2;
+        ref_good <= ref_good && in_vector.tx_ok;
+      end
+
+      if (early_abort || frame_done)
+        framing <= 1'b0;
+
+      if (start_frame) begin
+        framing <= 1'b1;
+        ref_good <= in_vector.tx_ok;
+        remaining <= new_window ? held_length_less_one : length_less_one;
+        complete <= 1'b0;
+        last_due <= 1'b0;
+      end
+
+      if (new_window) begin
+        window <= window + 32'd1;
+        frame_index <= '0;
+        frames_left <= settings_held.window_len - 10'd1;
+        window_full <= settings_held.window_len == 10'd1;
+        frame_len <= settings_held.frame_len;
+        length_less_one <= held_length_less_one;
+        length_changed <= 1'b0;
+        bank_settings[~window[0]] <= settings_held;
+      end else if (frame_continue) begin
+        frame_index <= frame_index + 10'd1;
+        frames_left <= frames_left - 10'd1;
+        window_full <= frames_left == 10'd1;
+      end
+    end
+  end
+
+  // OUTPUT STAGE
+  always_ff @(posedge clk) begin
+    out_valid <= in_valid && !rst;
+    out_rx <= in_vector.rx;
+    out_tx <= in_vector.tx;
+    in_frame <= !rst && (start_frame || sample_taken);
+    frame_first <= !rst && start_frame;
+    frame_last <= sample_taken && last_due;
+    window_first <= !rst && new_window;
+    tx_ok <= in_vector.tx_ok;
+    bank <= new_window ? ~window[0] : window[0];
+    frame_abort <= !rst && early_abort;
+    frame_push <= !rst && late_push;
+    frame_end <= !rst && (early_abort || frame_done);
+
+    record_valid <= !rst && (early_abort || frame_done);
+    record_window <= window;
+    record_frame <= frame_index;
+    record_first <= frame_index == '0;
+    record_last <= end_invalid || window_full;
+    record_bank <= window[0];
+    record_rx_valid <= !end_invalid;
+    record_ref_valid <= !end_invalid && ref_good;
+  end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (!(in_valid && out_valid))
+        else $error("frame_timing: samples on consecutive cycles");
+      if (start_frame)
+        assert ((new_window ? settings_held.frame_len : frame_len) >= 20'(MIN_FRAME_LEN))
+          else $error("frame_timing: frame length below the minimum");
+    end
+`endif
+
+endmodule

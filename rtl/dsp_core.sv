@@ -1,0 +1,225 @@
+// The 125 MHz signal chain from the aligned links to the drain stream.
+module dsp_core
+  import gomera_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+
+  input  settings_t                settings,          // committed set
+  input  logic                     settings_update,
+
+  input  logic                     rx_valid,
+  input  logic [32*RX_STREAMS+3:0] rx_word,
+  output logic                     rx_ready,
+  input  logic                     tx_valid,
+  input  logic [32*TX_STREAMS+3:0] tx_word,
+  output logic                     tx_ready,
+  input  logic                     rx_link_up,
+
+  output logic                     drain_valid,
+  output logic [DRAIN_WIDTH-1:0]   drain_data,
+  input  logic                     drain_ready,
+
+  output logic                     snapshot_valid,
+  output logic [35:0]              snapshot_data,     // {tag[3:0], I, Q}
+  output logic                     snapshot_frame_start,
+
+  output logic                     tx_joined,
+  output logic                     drain_overrun
+);
+
+  // ALIGNER
+  logic aligned_valid;
+  sample_vector_t aligned;
+
+  aligner u_aligner (
+    .clk(clk), .rst(rst), .skew_window(settings.skew_window),
+    .rx_valid(rx_valid), .rx_word(rx_word), .rx_ready(rx_ready),
+    .tx_valid(tx_valid), .tx_word(tx_word), .tx_ready(tx_ready),
+    .out_valid(aligned_valid), .out_vector(aligned), .joined(tx_joined)
+  );
+
+  // FRAME TIMING
+  logic framed_valid;
+  logic [RX_STREAMS-1:0][31:0] framed_rx;
+  logic [TX_STREAMS-1:0][31:0] framed_tx;
+  logic in_frame, frame_first, frame_last, window_first, framed_tx_ok, bank;
+  logic frame_abort, frame_push, frame_end;
+  settings_t [1:0] bank_settings;
+  logic record_valid, record_first, record_last, record_bank, record_rx_valid, record_ref_valid;
+  logic [31:0] record_window;
+  logic [9:0] record_frame;
+
+  frame_timing u_frame_timing (
+    .clk(clk), .rst(rst),
+    .in_valid(aligned_valid), .in_vector(aligned), .rx_link_up(rx_link_up), .settings(settings),
+    .out_valid(framed_valid), .out_rx(framed_rx), .out_tx(framed_tx),
+    .in_frame(in_frame), .frame_first(frame_first), .frame_last(frame_last),
+    .window_first(window_first), .tx_ok(framed_tx_ok), .bank(bank),
+    .frame_abort(frame_abort), .frame_push(frame_push), .frame_end(frame_end),
+    .bank_settings(bank_settings),
+    .record_valid(record_valid), .record_window(record_window), .record_frame(record_frame),
+    .record_first(record_first), .record_last(record_last), .record_bank(record_bank),
+    .record_rx_valid(record_rx_valid), .record_ref_valid(record_ref_valid)
+  );
+
+  // PIM REFERENCE SYNTHESIZERS
+  // Both bands run in lockstep, so band A's copy of the frame controls is used
+  // downstream and band B's is left open.
+  localparam int CONTROL_WIDTH = 9;
+
+  logic [CONTROL_WIDTH-1:0] control_in, control_out;
+  logic [1:0] synth_valid, synth_saturation_valid;
+  logic [1:0][31:0] reference;
+  logic [1:0][1:0][31:0] synth_rx;
+  logic [1:0][15:0] synth_saturations;
+  logic [1:0][CONTROL_WIDTH-1:0] synth_control;
+
+  logic aligned_rx_ok_q;
+
+  assign control_in = {aligned_rx_ok_q, bank, frame_push, frame_abort, framed_tx_ok, window_first,
+                       frame_last, frame_first, in_frame};
+
+  always_ff @(posedge clk) aligned_rx_ok_q <= aligned.rx_ok;
+
+  for (genvar b = 0; b < 2; b++) begin : g_band
+    logic [1:0] product;
+    logic [1:0][31:0] nco;
+    logic [1:0][8:0] delay;
+
+    for (genvar k = 0; k < 2; k++) begin : g_bank
+      assign product[k] = bank_settings[k].band_product[b];
+      assign nco[k] = bank_settings[k].band_nco[b];
+      assign delay[k] = bank_settings[k].band_ref_delay[b];
+    end
+
+    pim_synth #(.CONTROL_WIDTH(CONTROL_WIDTH)) u_synth (
+      .clk(clk), .rst(rst),
+      .in_valid(framed_valid), .in_tx(framed_tx), .in_rx(framed_rx[2*b +: 2]),
+      .in_window_first(window_first), .in_frame(in_frame), .in_frame_end(frame_end), .in_bank(bank),
+      .in_control(control_in),
+      .bank_product(product), .bank_nco(nco), .bank_delay(delay),
+      .out_valid(synth_valid[b]), .out_reference(reference[b]), .out_rx(synth_rx[b]),
+      .out_control(synth_control[b]),
+      .saturation_valid(synth_saturation_valid[b]), .saturation_count(synth_saturations[b])
+    );
+  end
+
+  assign control_out = synth_control[0];
+
+  // SEGMENTER
+  logic [ENGINES-1:0][31:0] lockstep;
+  logic [ENGINES-1:0] segment_valid;
+  logic [ENGINES-1:0][31:0] segment_sample;
+  logic [ENGINES-1:0][TAG_WIDTH-1:0] segment_tag;
+  logic segment_overlap;
+  logic synth_bank;
+
+  assign lockstep = {reference[1], reference[0], synth_rx[1][1], synth_rx[1][0], synth_rx[0][1], synth_rx[0][0]};
+
+  assign synth_bank = control_out[7];
+
+  segmenter u_segmenter (
+    .clk(clk), .rst(rst),
+    .in_valid(synth_valid[0]), .in_sample(lockstep),
+    .in_frame(control_out[0]), .frame_first(control_out[1]), .frame_last(control_out[2]),
+    .tx_ok(control_out[4]), .bank(synth_bank),
+    .frame_abort(control_out[5]), .frame_push(control_out[6]),
+    .out_valid(segment_valid), .out_sample(segment_sample), .out_tag(segment_tag),
+    .segment_overlap(segment_overlap)
+  );
+
+  // FFT ENGINES
+  logic [ENGINES-1:0] fft_valid;
+  logic [ENGINES-1:0][17:0] fft_re, fft_im;
+  logic [ENGINES-1:0][9:0] fft_index;
+  logic [ENGINES-1:0][TAG_WIDTH-1:0] fft_tag;
+  logic [ENGINES-1:0][10:0] fft_sat_count;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    fft_engine u_fft (
+      .clk(clk), .rst(rst),
+      .in_valid(segment_valid[e]), .in_sample(segment_sample[e]), .in_tag(segment_tag[e]),
+      .schedule0(bank_settings[0].fft_schedule), .schedule1(bank_settings[1].fft_schedule),
+      .out_valid(fft_valid[e]), .out_re(fft_re[e]), .out_im(fft_im[e]), .out_index(fft_index[e]),
+      .out_tag(fft_tag[e]), .out_sat_count(fft_sat_count[e])
+    );
+  end
+
+  // WELCH ACCUMULATORS
+  logic [1:0] drain_owed;
+  logic drain_half;
+  logic [9:0] drain_address;
+  logic [ENGINES-1:0][2:0][53:0] drain_sum;
+  logic [ENGINES-1:0] swap, finished_half;
+  logic [ENGINES-1:0][1:0][10:0] half_segments, half_ref_segments;
+  logic [ENGINES-1:0][1:0][15:0] half_fft_saturations;
+  logic [ENGINES-1:0][1:0] write_conflict;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_accumulator
+    localparam int REF = (e < 2) ? 4 : 5;
+
+    welch_accumulator #(.REFERENCE(e >= RX_STREAMS)) u_accumulator (
+      .clk(clk), .rst(rst),
+      .x_valid(fft_valid[e]), .x_re(fft_re[e]), .x_im(fft_im[e]), .x_index(fft_index[e]),
+      .x_tag(fft_tag[e]), .x_sat_count(fft_sat_count[e]),
+      .r_valid(fft_valid[REF]), .r_re(fft_re[REF]), .r_im(fft_im[REF]), .r_index(fft_index[REF]),
+      .r_tag(fft_tag[REF]),
+      .drain_owed(drain_owed), .drain_half(drain_half), .drain_address(drain_address),
+      .drain_sum(drain_sum[e]), .swap(swap[e]), .finished_half(finished_half[e]),
+      .half_segments(half_segments[e]), .half_ref_segments(half_ref_segments[e]),
+      .half_fft_saturations(half_fft_saturations[e]), .write_conflict(write_conflict[e])
+    );
+  end
+
+  // DRAIN
+  logic overrun;
+
+  drain_sequencer u_drain (
+    .clk(clk), .rst(rst),
+    .record_valid(record_valid), .record_window(record_window), .record_frame(record_frame),
+    .record_first(record_first), .record_last(record_last), .record_bank(record_bank),
+    .record_rx_valid(record_rx_valid), .record_ref_valid(record_ref_valid),
+    .synth_valid(synth_saturation_valid[0]), .synth_saturations(synth_saturations),
+    .swap(swap[0]), .finished_half(finished_half[0]),
+    .half_segments(half_segments[0]), .half_ref_segments(half_ref_segments[0]),
+    .half_fft_saturations(half_fft_saturations), .write_conflict(write_conflict),
+    .drain_owed(drain_owed), .drain_half(drain_half), .drain_address(drain_address),
+    .drain_sum(drain_sum),
+    .fifo_valid(drain_valid), .fifo_data(drain_data), .fifo_ready(drain_ready),
+    .overrun(overrun)
+  );
+
+  always_ff @(posedge clk) drain_overrun <= !rst && (overrun || segment_overlap);
+
+  // SNAPSHOT SOURCE
+  // The snapshot takes the selected lockstep stream as it enters the segmenter,
+  // with its frame-start and validity flags.
+  logic [2:0] snapshot_stream;
+
+  assign snapshot_stream = bank_settings[synth_bank].snapshot_stream;
+
+  always_ff @(posedge clk) begin
+    snapshot_valid <= !rst && synth_valid[0];
+    snapshot_data <= {1'b0, control_out[4], control_out[8], control_out[1],
+                      lockstep[snapshot_stream > 3'd5 ? 3'd0 : snapshot_stream]};
+    snapshot_frame_start <= control_out[1];
+  end
+
+  // CHECKS
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (swap == {ENGINES{swap[0]}})
+        else $error("dsp_core: accumulators did not swap in the same cycle (%b)", swap);
+      assert (fft_valid == {ENGINES{fft_valid[0]}})
+        else $error("dsp_core: FFT engines out of lockstep (%b)", fft_valid);
+    end
+`endif
+
+  logic unused;
+  assign unused = ^{settings_update, synth_control[1], synth_valid[1], synth_saturation_valid[1],
+                    finished_half[ENGINES-1:1], half_segments[ENGINES-1:1], half_ref_segments[ENGINES-1:1],
+                    control_out[3], record_first};
+
+endmodule

@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import subprocess
+import sys
+
+HEADER, VALUE, TRAILER = 1, 2, 3
+MASK54 = (1 << 54) - 1
+MASK64 = (1 << 64) - 1
+
+
+def bitrev10(x):
+    return int(f"{x:010b}"[::-1], 2)
+
+
+def pattern(engine, value, half, address):
+    word = ((((engine & 15) << 13) | ((value & 3) << 11) | (half << 10) | address) << 20) | address * 977
+    word &= MASK54
+    return (-word) & MASK54 if value == 1 else word
+
+
+def sign_extend(word):
+    return (word - (1 << 54)) & MASK64 if word >> 53 else word
+
+
+# SCENARIO
+class Plan:
+    def __init__(self):
+        self.events = []
+        self.frames = []
+
+    def add(self, cycle, kind, *args):
+        args = list(args) + [0] * (10 - len(args))
+        self.events.append((cycle, kind, args))
+
+    def frame(self, swap_cycle, half, window, frame, first, last, rx_valid, ref_valid, segments,
+              ref_segments, fft_base, synth=(0, 0)):
+        self.add(swap_cycle - 50, "RECORD", window, frame, first, last, window % 2, rx_valid, ref_valid)
+        self.add(swap_cycle - 40, "SYNTH", *synth)
+        self.add(swap_cycle, "SWAP", half, segments, ref_segments, fft_base)
+        self.frames.append({"half": half, "window": window, "frame": frame, "first": first, "last": last,
+                            "bank": window % 2, "rx_valid": rx_valid, "ref_valid": ref_valid,
+                            "segments": segments, "ref_segments": ref_segments,
+                            "fft": min(6 * fft_base + 15000, 0xFFFF), "synth": min(sum(synth), 0xFFFF),
+                            "spoiled": False, "lost": False, "dropped": False})
+
+
+def build():
+    plan = Plan()
+    plan.frame(3000, 0, 0, 0, 1, 0, 1, 1, 77, 70, 3, (5, 7))
+    plan.frame(43000, 1, 0, 1, 0, 1, 1, 0, 1199, 0, 1000, (0, 1))
+    plan.frame(83000, 0, 1, 0, 1, 1, 1, 1, 5, 5, 0)
+    plan.add(83010, "CONFLICT", 2, 0)                           # spoils the frame just closed
+    plan.frames[-1]["spoiled"] = True
+    plan.frame(130000, 1, 0xFFFFFFF0, 0, 1, 0, 1, 1, 10, 10, 20000, (40000, 30000))
+    plan.frame(132000, 0, 0xFFFFFFF0, 1, 0, 0, 1, 1, 11, 11, 1)
+    plan.frame(134000, 1, 0xFFFFFFF0, 2, 0, 1, 1, 1, 12, 12, 2)
+    plan.add(134010, "CONFLICT", 5, 1)                          # spoils both owed frames of half 1
+    plan.frames[-3]["spoiled"] = True
+    plan.frames[-1]["spoiled"] = True
+    plan.add(300000, "CONFLICT", 0, 0)                          # nothing owed: no effect
+    plan.add(310000, "STALL", 200000)
+    for n in range(18):
+        plan.frame(311000 + 3000 * n, n % 2, 100 + n, 0, 1, 1, 1, 1, n, n, n)
+    plan.frames[-1]["dropped"] = True                           # the queue holds 16 behind the head
+    plan.frame(560000, 0, 200, 0, 1, 1, 1, 1, 3, 3, 3)
+    plan.frames[-1]["lost"] = True
+    plan.events.sort(key=lambda e: e[0])
+    return plan
+
+
+# REFERENCE MODEL
+def expected_stream(frames):
+    words = []
+    overruns = 0
+    for f in frames:
+        if f["dropped"]:
+            overruns += 1
+            continue
+        header = (f["window"] << 32) | (f["frame"] << 22) | (f["first"] << 21) | (f["last"] << 20) \
+            | (f["bank"] << 19)
+        words.append((HEADER << 64) | header)
+        for k in range(1024):
+            address = bitrev10(k)
+            for engine in range(4):
+                for value in range(3):
+                    words.append((VALUE << 64) | sign_extend(pattern(engine, value, f["half"], address)))
+            for engine in (4, 5):
+                words.append((VALUE << 64) | sign_extend(pattern(engine, 0, f["half"], address)))
+        bad = f["spoiled"] or f["lost"]
+        overruns += bad
+        trailer = (int(f["rx_valid"] and not bad)) | (int(f["ref_valid"] and not bad) << 1) \
+            | (f["segments"] << 2) | (f["ref_segments"] << 13) | (f["fft"] << 24) \
+            | (f["synth"] << 40) | (int(bad) << 56)
+        words.append((TRAILER << 64) | trailer)
+    return words, overruns
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sim", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--corrupt", choices=("none", "expected"), default="none")
+    args = parser.parse_args()
+
+    plan = build()
+    work = pathlib.Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    stimulus = work / "events.txt"
+    output = work / "drain.txt"
+    stimulus.write_text("".join(f"{c} {k} " + " ".join(str(a) for a in args_) + "\n"
+                                for c, k, args_ in plan.events))
+    if output.exists():
+        output.unlink()
+    run = subprocess.run([args.sim, f"+stim={stimulus}", f"+out={output}"],
+                         capture_output=True, text=True, timeout=900)
+    if run.returncode != 0 or "Error" in run.stdout + run.stderr:
+        print(run.stdout[-2000:], run.stderr[-2000:])
+        print("FAIL: simulation stopped with an error")
+        return 1
+
+    want, want_overruns = expected_stream(plan.frames)
+    if args.corrupt == "expected":
+        want[1] ^= 1 << 30
+    lines = output.read_text().split()
+    got = [int(x, 16) for x in lines if x != "OVERRUN"]
+    got_overruns = lines.count("OVERRUN")
+    errors = []
+    if got_overruns != want_overruns:
+        errors.append(f"{got_overruns} overrun pulses, expected {want_overruns}")
+    if len(got) != len(want):
+        errors.append(f"{len(got)} drain words, expected {len(want)}")
+    for i, (g, w) in enumerate(zip(got, want)):
+        if g != w:
+            errors.append(f"word {i}: {g:017x}, expected {w:017x}")
+            if len(errors) > 5:
+                break
+    drains = sum(1 for f in plan.frames if not f["dropped"])
+    if errors:
+        for error in errors:
+            print(error)
+        print("FAIL: drain_sequencer")
+        return 1
+    print(f"PASS: drain_sequencer, {drains} drains, {len(got)} words, {got_overruns} overrun pulses")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

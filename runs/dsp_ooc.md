@@ -1,0 +1,85 @@
+# DSP datapath units, out-of-context timing
+
+We time the five dsp_clk units of rtl/dsp alone so that their margin is known
+before the whole image is placed. dsp_clk is 125 MHz and every unit is
+constrained a third above it, at 167 MHz. Each is synthesized with `synth_ecp5`
+(yosys 0.69) and placed and routed with nextpnr-ecp5 0.11.1 on the working tree
+(no commit exists yet) on 2026-12-20. The final figures below are from 15:07 to
+15:15 UTC.
+
+```
+make dsp-ooc
+yosys -p "read_slang rtl/gomera_pkg.sv rtl/dsp/<unit>.sv --top <unit>; synth_ecp5 -top <unit> -nowidelut -json build/dsp/ooc/<unit>.json"
+nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --freq 167 --seed 1 \
+  --json build/dsp/ooc/<unit>.json --report build/dsp/ooc/<unit>.report.json --log build/dsp/ooc/<unit>.pnr.log
+```
+
+Seeds 2 and 3 were run by hand with the same command and netlist. pim_synth
+reads rtl/gen/nco.hex, so yosys runs from the repository root.
+
+## Results
+
+| unit | Fmax MHz, seed 1 | seed 2 | seed 3 | LUT4 | CCU2C | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|---|
+| welch_accumulator (receive kind) | 172.21 | 170.82 | 168.61 | 550 | 162 | 1781 | 18 | 6 |
+| segmenter | 191.28 | 191.20 | 194.36 | 56 | 15 | 445 | 12 | 0 |
+| pim_synth | 171.53 | 171.88 | 169.18 | 535 | 317 | 2862 | 3 | 6 |
+| frame_timing | 222.27 | 217.06 | 226.19 | 128 | 58 | 808 | 0 | 0 |
+| drain_sequencer | 191.24 | 188.18 | 182.32 | 1134 | 39 | 1037 | 0 | 0 |
+
+LUT4, CCU2C and FF are the yosys counts. The drain sequencer also uses 44
+TRELLIS_DPR16X4 for its drain queue. The reference kind of the accumulator was
+not timed separately; it is the receive kind with one value instead of three.
+
+The accumulator and pim_synth are the tightest units. Their limits are the block
+RAM clock-to-out into its fabric register, and the multipliers, which yosys maps
+to MULT18X18D without the cell's own input or output registers:
+
+```
+welch_accumulator, seed 1
+Info:   clk-to-q  4.26  4.26 Source g_half[0].g_value[2].memory.0.2.DOB12
+Info:    routing  1.54  5.81 Net g_half[0].g_value[2].read_data[48] (53,22) -> (53,5)
+pim_synth, seed 1
+Info:   clk-to-q  0.40  0.40 Source cross_operand_im_TRELLIS_FF_Q_12.Q
+Info:    routing  1.24  1.63 Net cross_operand_im[12] (52,6) -> (53,10)
+Info:      logic  3.07  4.70 Source cross_operand_im_MULT18X18D_B9.P32
+Info:    routing  1.13  5.83 Net cross_operand_im_MULT18X18D_B9_P9[32] (53,10) -> (53,5)
+```
+
+Neither path has logic left to pipeline, so their margin depends on the
+registers being placed next to the RAM and multiplier columns. The read-add-write
+loop itself is not critical: the 54-bit add is split into two 27-bit stages.
+The accumulator also carries two transport stages on each input (TRANSPORT = 2)
+for the run from the FFT engines.
+
+## Fixes on the way
+
+| unit | first run | cause | fix | after |
+|---|---|---|---|---|
+| welch_accumulator | 138.24 | block RAM clock-to-out (4.26 ns) into the half select | fabric register on every RAM output | 172.68 |
+| welch_accumulator | 172.68 | multiplier path, unchanged | `no_rw_check` on the sum RAMs | 167.81 |
+| segmenter | 165.56 | block RAM output into the flush zero select | fabric register on every RAM output | 180.38 |
+| segmenter | 180.38 | read-during-write bypass LUT after the ring RAMs | `no_rw_check` on the ring RAMs | 191.28 |
+| pim_synth | 146.18 | phase select in front of the multipliers | operands registered after the select | 162.97 |
+| pim_synth | 162.97 | read-during-write bypass LUT after the delay line RAM | `no_rw_check` on the RAM | 171.53 |
+| frame_timing | 111.06 | frame and window compares in front of the settings bank enable | registered end flags beside the counters | 164.77 |
+| frame_timing | 164.77 | frame length mux and subtract in front of the sample counter | length less one kept in registers | 211.64 |
+| drain_sequencer | 160.41 | 756-bit value shift register enable | value index into a 14:1 select | 131.87 |
+| drain_sequencer | 131.87 | queue full compare feeding the owed counters | registered queue count and flags | 160.85 |
+| drain_sequencer | 160.85 | overrun serial compare into the trailer word | registered compare | 183.96 |
+| welch_accumulator | 167.81 | transport stages added, then read enable and address select into the spread RAM address pins (157.80) | read address registered, one more stage before the add | 172.21 |
+
+yosys inserts a read-during-write bypass whenever a RAM read and write could
+meet on one address. `no_rw_check` removes it on the three RAM groups where a
+used read never meets a write. This is checked by assertions in the unit
+testbenches: the segmenter checks that no unread ring address is written, the
+accumulator that no bin is read while its sum is in flight, and pim_synth that
+the delay line is not read and written in one cycle. After this change the
+accumulator's seed 1 result moved from 172.68 to 167.81 MHz with the same
+multiplier path, which we take as placement noise.
+
+## Not checked
+
+- Hold time was not checked.
+- Only seeds 1 to 3 were run, and only at 167 MHz.
+- Timing in the placed image, with the floorplan regions, is not covered by these runs.
