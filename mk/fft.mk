@@ -1,0 +1,85 @@
+FFT_BUILD := $(BUILD)/fft
+FFT_SRC := $(wildcard rtl/fft/*.sv)
+FFT_TABLES := rtl/gen
+FFT_SEEDS ?= 1 2 3
+FFT_LATENCY := 1090
+FFT_NEXTPNR_SEED ?= 1
+
+.PHONY: fft-lint fft-test fft-test-engine fft-test-twiddle fft-test-mutant fft-ooc
+
+fft-lint:
+	verilator --lint-only -Wall --top-module fft_engine $(FFT_SRC)
+
+# UNIT TEST
+$(FFT_BUILD)/obj/Vfft_engine: $(FFT_SRC) tests/fft/tb_fft.cpp
+	mkdir -p $(FFT_BUILD)
+	verilator --cc --exe --build -O2 -Wall --assert -j 2 --top-module fft_engine \
+	  -GTABLE_DIR='"$(FFT_TABLES)"' -Mdir $(FFT_BUILD)/obj \
+	  $(FFT_SRC) tests/fft/tb_fft.cpp > $(FFT_BUILD)/verilate.log
+
+$(FFT_BUILD)/stimulus_%.txt: tests/fft/gen_stimulus.py
+	mkdir -p $(FFT_BUILD)
+	$(PYTHON) tests/fft/gen_stimulus.py --seed $* --out $@
+
+fft-test: fft-test-twiddle fft-test-engine
+
+fft-test-engine: $(FFT_BUILD)/obj/Vfft_engine $(foreach s,$(FFT_SEEDS),$(FFT_BUILD)/stimulus_$(s).txt)
+	set -e; for seed in $(FFT_SEEDS); do \
+	  echo "seed $$seed"; \
+	  $(FFT_BUILD)/obj/Vfft_engine $(FFT_BUILD)/stimulus_$$seed.txt $(FFT_BUILD)/outputs_$$seed.txt; \
+	  $(PYTHON) tests/fft/check_fft.py --stimulus $(FFT_BUILD)/stimulus_$$seed.txt \
+	    --outputs $(FFT_BUILD)/outputs_$$seed.txt --latency $(FFT_LATENCY); \
+	done
+
+# Twiddle unit alone, with inputs that land the rounding on exact ties
+FFT_TWIDDLE_LENGTHS := 1024 256 64 16
+fft_twiddle_style = $(if $(filter 1024 256,$(1)),block,logic)
+
+$(FFT_BUILD)/twiddle_L%/obj/Vfft_twiddle: rtl/fft/fft_twiddle.sv rtl/fft/fft_event_counter.sv tests/fft/tb_twiddle.cpp
+	mkdir -p $(FFT_BUILD)/twiddle_L$*
+	verilator --cc --exe --build -O2 -Wall --assert -j 2 --top-module fft_twiddle \
+	  -GLENGTH=$* -GTABLE_FILE='"$(FFT_TABLES)/twiddle_L$*.hex"' \
+	  -GTABLE_STYLE='"$(call fft_twiddle_style,$*)"' -Mdir $(FFT_BUILD)/twiddle_L$*/obj \
+	  rtl/fft/fft_twiddle.sv rtl/fft/fft_event_counter.sv tests/fft/tb_twiddle.cpp \
+	  > $(FFT_BUILD)/twiddle_L$*/verilate.log
+
+fft-test-twiddle: $(foreach l,$(FFT_TWIDDLE_LENGTHS),$(FFT_BUILD)/twiddle_L$(l)/obj/Vfft_twiddle)
+	set -e; for length in $(FFT_TWIDDLE_LENGTHS); do \
+	  dir=$(FFT_BUILD)/twiddle_L$$length; \
+	  $(PYTHON) tests/fft/check_twiddle.py --length $$length --inputs $$dir/inputs.txt --write; \
+	  $$dir/obj/Vfft_twiddle $$dir/inputs.txt $$dir/outputs.txt; \
+	  $(PYTHON) tests/fft/check_twiddle.py --length $$length --inputs $$dir/inputs.txt \
+	    --outputs $$dir/outputs.txt; \
+	done
+
+# The same test with one twiddle bit flipped must fail with value mismatches.
+$(FFT_BUILD)/mutant/obj/Vfft_engine: $(FFT_SRC) tests/fft/tb_fft.cpp tests/fft/flip_table_bit.py
+	mkdir -p $(FFT_BUILD)/mutant
+	$(PYTHON) tests/fft/flip_table_bit.py --tables $(FFT_TABLES) --out $(FFT_BUILD)/mutant/tables \
+	  --file twiddle_L256.hex --line 37 --bit 3
+	verilator --cc --exe --build -O2 -Wall --assert -j 2 --top-module fft_engine \
+	  -GTABLE_DIR='"$(FFT_BUILD)/mutant/tables"' -Mdir $(FFT_BUILD)/mutant/obj \
+	  $(FFT_SRC) tests/fft/tb_fft.cpp > $(FFT_BUILD)/mutant/verilate.log
+
+fft-test-mutant: $(FFT_BUILD)/mutant/obj/Vfft_engine $(FFT_BUILD)/stimulus_1.txt
+	$(FFT_BUILD)/mutant/obj/Vfft_engine $(FFT_BUILD)/stimulus_1.txt $(FFT_BUILD)/mutant/outputs.txt
+	! $(PYTHON) tests/fft/check_fft.py --stimulus $(FFT_BUILD)/stimulus_1.txt \
+	  --outputs $(FFT_BUILD)/mutant/outputs.txt --latency $(FFT_LATENCY) \
+	  > $(FFT_BUILD)/mutant/check.log
+	cat $(FFT_BUILD)/mutant/check.log
+	grep -q "MISMATCH phase 0 segment" $(FFT_BUILD)/mutant/check.log
+
+# OUT-OF-CONTEXT TIMING
+$(FFT_BUILD)/ooc/fft_engine.json: $(FFT_SRC) $(wildcard $(FFT_TABLES)/*.hex)
+	mkdir -p $(FFT_BUILD)/ooc
+	yosys -l $(FFT_BUILD)/ooc/synth.log -p "read_slang $(FFT_SRC) --top fft_engine; \
+	  synth_ecp5 -top fft_engine -nowidelut -json $@" > /dev/null
+
+# nextpnr exits nonzero when timing fails, so the summary decides the result.
+fft-ooc: $(FFT_BUILD)/ooc/fft_engine.json
+	rm -f $(FFT_BUILD)/ooc/report.json $(FFT_BUILD)/ooc/pnr.log
+	-nextpnr-ecp5 --$(DEVICE_SIZE) --package $(DEVICE_PACKAGE) --speed $(DEVICE_SPEED) \
+	  --json $< --out-of-context --freq 167 --placer static --tmg-ripup --seed $(FFT_NEXTPNR_SEED) \
+	  --report $(FFT_BUILD)/ooc/report.json --log $(FFT_BUILD)/ooc/pnr.log > /dev/null 2>&1
+	$(PYTHON) tests/fft/ooc_summary.py $(FFT_BUILD)/ooc > $(FFT_BUILD)/ooc/summary.txt; \
+	  status=$$?; cat $(FFT_BUILD)/ooc/summary.txt; exit $$status
