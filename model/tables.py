@@ -14,8 +14,10 @@ def _clip(v):
     return max(-LIMIT, min(LIMIT, v))
 
 
+# The end points round to zero at 17 fractional bits, so the table is held at one
+# LSB there and every sample of a frame keeps some weight.
 def hann_table(points=1024):
-    return np.array([min(_round(ONE * math.sin(math.pi * (n + 0.5) / points) ** 2), LIMIT)
+    return np.array([max(1, min(_round(ONE * math.sin(math.pi * (n + 0.5) / points) ** 2), LIMIT))
                      for n in range(points)], dtype=np.int64)
 
 

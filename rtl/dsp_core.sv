@@ -136,10 +136,32 @@ module dsp_core
   logic [ENGINES-1:0][TAG_WIDTH-1:0] fft_tag;
   logic [ENGINES-1:0][10:0] fft_sat_count;
 
+  // The engines sit beside their own multiplier and RAM rows, so each one gets
+  // its segments through two register stages of its own. The keep stops the
+  // identical valid and tag copies from being merged into one far-reaching net.
+  localparam int TRANSPORT = 2;
+
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    logic [TRANSPORT:0] transport_valid;
+    logic [TRANSPORT:0][31:0] transport_sample;
+    logic [TRANSPORT:0][TAG_WIDTH-1:0] transport_tag;
+
+    assign transport_valid[0] = segment_valid[e];
+    assign transport_sample[0] = segment_sample[e];
+    assign transport_tag[0] = segment_tag[e];
+
+    for (genvar k = 1; k <= TRANSPORT; k++) begin : g_transport
+      (* keep *) always_ff @(posedge clk) begin
+        transport_valid[k] <= transport_valid[k-1] && !rst;
+        transport_sample[k] <= transport_sample[k-1];
+        transport_tag[k] <= transport_tag[k-1];
+      end
+    end
+
     fft_engine u_fft (
       .clk(clk), .rst(rst),
-      .in_valid(segment_valid[e]), .in_sample(segment_sample[e]), .in_tag(segment_tag[e]),
+      .in_valid(transport_valid[TRANSPORT]), .in_sample(transport_sample[TRANSPORT]),
+      .in_tag(transport_tag[TRANSPORT]),
       .schedule0(bank_settings[0].fft_schedule), .schedule1(bank_settings[1].fft_schedule),
       .out_valid(fft_valid[e]), .out_re(fft_re[e]), .out_im(fft_im[e]), .out_index(fft_index[e]),
       .out_tag(fft_tag[e]), .out_sat_count(fft_sat_count[e])

@@ -51,11 +51,32 @@ module fft_engine #(
   logic [3:0] tag;
 
   always_ff @(posedge clk) begin
-    if (rst) ce <= 1'b0;
-    else ce <= in_valid;
     sample <= in_sample;
     tag <= in_tag;
   end
+
+  // ENABLE COPIES
+  // Each group of registers gets its own copy of the registered in_valid. The
+  // keep stops synthesis from merging the copies, which would leave one net
+  // driving every enable of all six engines.
+  localparam int CE_COPIES = 16;
+  localparam int CE_WINDOW = 1;
+  localparam int CE_FIRST = 2;                // 2..5
+  localparam int CE_SECOND = 6;               // 6..9
+  localparam int CE_TWIDDLE = 10;             // 10..13
+  localparam int CE_LAST = 14;
+  localparam int CE_TAG = 15;
+
+  logic [CE_COPIES-1:0] ce_copy;
+
+  for (genvar c = 0; c < CE_COPIES; c++) begin : g_ce
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) ce_copy[c] <= 1'b0;
+      else ce_copy[c] <= in_valid;
+    end
+  end
+
+  assign ce = ce_copy[0];
 
   // SEGMENT POSITION AND BANK
   // Each of the last four segments keeps the bank of its first sample, so a
@@ -80,7 +101,7 @@ module fft_engine #(
   logic [13:0] unit_finished, unit_parity;
 
   fft_window #(.HANN_FILE({TABLE_DIR, "/hann.hex"})) u_window (
-    .clk, .rst, .ce,
+    .clk, .rst, .ce(ce_copy[CE_WINDOW]),
     .position(position[9:0]),
     .in_sample(sample),
     .out_re(stage_re[0]),
@@ -103,7 +124,7 @@ module fft_engine #(
       .POSITION_RESET(12'(-FIRST_IN)),
       .MEMORY(SPAN >= 64 ? "block" : SPAN >= 16 ? "distributed" : "register")
     ) u_first (
-      .clk, .rst, .ce,
+      .clk, .rst, .ce(ce_copy[CE_FIRST + p]),
       .in_re(stage_re[3*p]),
       .in_im(stage_im[3*p]),
       .scale_bits({schedule1[2*p], schedule0[2*p]}),
@@ -121,7 +142,7 @@ module fft_engine #(
       .POSITION_RESET(12'(-SECOND_IN)),
       .MEMORY(SPAN / 2 >= 64 ? "block" : SPAN / 2 >= 16 ? "distributed" : "register")
     ) u_second (
-      .clk, .rst, .ce,
+      .clk, .rst, .ce(ce_copy[CE_SECOND + p]),
       .in_re(stage_re[3*p+1]),
       .in_im(stage_im[3*p+1]),
       .scale_bits({schedule1[2*p+1], schedule0[2*p+1]}),
@@ -139,7 +160,7 @@ module fft_engine #(
       .TABLE_FILE({TABLE_DIR, TABLE_NAME}),
       .TABLE_STYLE(SPAN >= 128 ? "block" : "logic")
     ) u_twiddle (
-      .clk, .rst, .ce,
+      .clk, .rst, .ce(ce_copy[CE_TWIDDLE + p]),
       .in_re(stage_re[3*p+2]),
       .in_im(stage_im[3*p+2]),
       .out_re(stage_re[3*p+3]),
@@ -156,7 +177,7 @@ module fft_engine #(
     .ROTATE(1'b0),
     .POSITION_RESET(12'(-LAST_STAGE_IN))
   ) u_last_first (
-    .clk, .rst, .ce,
+    .clk, .rst, .ce(ce_copy[CE_LAST]),
     .in_re(stage_re[12]),
     .in_im(stage_im[12]),
     .scale_bits({schedule1[8], schedule0[8]}),
@@ -173,7 +194,7 @@ module fft_engine #(
     .ROTATE(1'b1),
     .POSITION_RESET(12'(-(LAST_STAGE_IN + 2 + PAIR_PIPE)))
   ) u_last_second (
-    .clk, .rst, .ce,
+    .clk, .rst, .ce(ce_copy[CE_LAST]),
     .in_re(stage_re[13]),
     .in_im(stage_im[13]),
     .scale_bits({schedule1[9], schedule0[9]}),
@@ -189,7 +210,7 @@ module fft_engine #(
   logic [3:0] delayed_tag;
 
   fft_delay #(.WIDTH(4), .DEPTH(OUTPUT_LATENCY), .STYLE("block")) u_tag_delay (
-    .clk, .rst, .ce,
+    .clk, .rst, .ce(ce_copy[CE_TAG]),
     .din(tag),
     .dout(delayed_tag)
   );

@@ -1,0 +1,144 @@
+import dataclasses
+
+import numpy as np
+
+from model.link import SYNC, START, SlotStream, pack_iq
+
+FULL_SCALE = 32767.0
+
+
+def dbfs_power(level_dbfs):
+    return FULL_SCALE ** 2 * 10.0 ** (level_dbfs / 10.0)
+
+
+@dataclasses.dataclass
+class Pim:
+    branch: int = 0                            # receive stream index A0..B1
+    product: int = 0                           # 0: T1^2 conj(T2), 1: T2^2 conj(T1)
+    level_db: float = -20.0                    # relative to branch noise in the occupied bins
+    delay: int = 0
+    nco: int = 0                               # phase increment per sample, 2^32 = one cycle
+    phase: float = 0.3
+    occupied: tuple = (-120, 120)              # signed bins over which the level is set
+
+
+@dataclasses.dataclass
+class Tone:
+    branch: int = 0
+    frequency: float = 0.0                     # cycles per sample, signed
+    level_dbfs: float = -60.0
+    phase: float = 0.0
+
+
+@dataclasses.dataclass
+class Scenario:
+    frame_len: int = 40960
+    frames: int = 4
+    pre: int = 4096
+    tail: int = 2048
+    lead: int = 16
+    seed: int = 1
+    carrier_dbfs: float = -12.0
+    carrier_bandwidth: float = 0.08            # two-sided, as a fraction of the sample rate
+    carrier_offsets: tuple = (0.0, 0.0)
+    noise_dbfs: tuple = (-70.0, -70.0, -70.0, -70.0)
+    pims: tuple = ()
+    tones: tuple = ()
+    rx_stops: tuple = ()                       # (first slot, slots) with the clock stopped
+    tx_stops: tuple = ()
+    rx_glitches: tuple = ()                    # (slot, frame byte)
+    tx_glitches: tuple = ()
+
+
+def band_limited(rng, count, bandwidth, offset, power):
+    spectrum = rng.standard_normal(count) + 1j * rng.standard_normal(count)
+    frequency = np.fft.fftfreq(count)
+    distance = np.abs(((frequency - offset) + 0.5) % 1.0 - 0.5)
+    spectrum[distance > bandwidth / 2] = 0
+    signal = np.fft.ifft(spectrum)
+    return signal * np.sqrt(power / np.mean(np.abs(signal) ** 2))
+
+
+def quantize(signal):
+    re = np.clip(np.rint(signal.real), -32767, 32767).astype(np.int64)
+    im = np.clip(np.rint(signal.imag), -32767, 32767).astype(np.int64)
+    return re, im
+
+
+def white_noise(rng, count, level_dbfs):
+    sigma = np.sqrt(dbfs_power(level_dbfs) / 2)
+    return sigma * (rng.standard_normal(count) + 1j * rng.standard_normal(count))
+
+
+def band_power_fraction(signal, low_bin, high_bin, points=1024):
+    spectrum = np.abs(np.fft.fft(signal)) ** 2
+    bins = np.round(np.fft.fftfreq(len(signal)) * points).astype(np.int64)
+    inside = (bins >= low_bin) & (bins <= high_bin)
+    return spectrum[inside].sum() / spectrum.sum()
+
+
+def pim_signal(t1, t2, pim, count):
+    u, v = (t1, t2) if pim.product == 0 else (t2, t1)
+    product = u * u * np.conj(v)
+    n = np.arange(len(product))
+    product = product * np.exp(1j * (2 * np.pi * (pim.nco / 2**32) * n + pim.phase))
+    delayed = np.zeros(count, dtype=complex)
+    delayed[pim.delay:] = product[:count - pim.delay]
+    return delayed
+
+
+def scale_pim(product, pim, noise_dbfs):
+    low, high = pim.occupied
+    occupied = high - low + 1
+    in_range = np.mean(np.abs(product) ** 2) * band_power_fraction(product, low, high)
+    target = dbfs_power(noise_dbfs) * occupied / 1024 * 10 ** (pim.level_db / 10)
+    return product * np.sqrt(target / in_range)
+
+
+def generate_samples(scenario, count, rng=None):
+    rng = rng or np.random.default_rng(scenario.seed)
+    carriers = [band_limited(rng, count, scenario.carrier_bandwidth, offset, dbfs_power(scenario.carrier_dbfs))
+                for offset in scenario.carrier_offsets]
+    tx = [quantize(c) for c in carriers]
+    t1 = tx[0][0] + 1j * tx[0][1]
+    t2 = tx[1][0] + 1j * tx[1][1]
+
+    rx = [white_noise(rng, count, level) for level in scenario.noise_dbfs]
+    n = np.arange(count)
+    for tone in scenario.tones:
+        amplitude = np.sqrt(dbfs_power(tone.level_dbfs))
+        rx[tone.branch] = rx[tone.branch] + amplitude * np.exp(1j * (2 * np.pi * tone.frequency * n + tone.phase))
+    for pim in scenario.pims:
+        product = pim_signal(t1, t2, pim, count)
+        rx[pim.branch] = rx[pim.branch] + scale_pim(product, pim, scenario.noise_dbfs[pim.branch])
+    return [quantize(r) for r in rx], tx
+
+
+def build_links(scenario):
+    rng = np.random.default_rng(scenario.seed)
+    slots = scenario.pre + scenario.frames * scenario.frame_len + scenario.tail
+    rx, tx = generate_samples(scenario, slots + scenario.lead, rng)
+
+    rx_words = np.stack([pack_iq(re[:slots], im[:slots]) for re, im in rx], axis=1)
+    # transmit slot s carries the sample of common time s + lead
+    tx_words = np.stack([pack_iq(re[scenario.lead:scenario.lead + slots], im[scenario.lead:scenario.lead + slots])
+                         for re, im in tx], axis=1)
+
+    rx_bytes = np.full(slots, SYNC, dtype=np.int64)
+    tx_bytes = np.full(slots, SYNC, dtype=np.int64)
+    markers = scenario.pre + scenario.frame_len * np.arange(scenario.frames + 1)
+    rx_bytes[markers[markers < slots]] = START
+    tx_markers = markers - scenario.lead
+    tx_bytes[tx_markers[(tx_markers >= 0) & (tx_markers < slots)]] = START
+
+    rx_flags = np.full(slots, "S", dtype="<U1")
+    tx_flags = np.full(slots, "S", dtype="<U1")
+    for flags, stops in ((rx_flags, scenario.rx_stops), (tx_flags, scenario.tx_stops)):
+        for first, length in stops:
+            flags[first:first + length] = "X"
+    for flags, frame_bytes, glitches in ((rx_flags, rx_bytes, scenario.rx_glitches),
+                                         (tx_flags, tx_bytes, scenario.tx_glitches)):
+        for slot, value in glitches:
+            flags[slot] = "G"
+            frame_bytes[slot] = value
+    return SlotStream(rx_flags, rx_bytes, rx_words), SlotStream(tx_flags, tx_bytes, tx_words), markers

@@ -1,0 +1,305 @@
+import numpy as np
+import pytest
+
+from model import cases, chain, detectors
+from model.accumulate import segment_starts
+from model.direct import cross_sum, power_sum, spectra
+from model.stimulus import Pim, build_links, generate_samples
+from model.synth import synthesize
+from model.tables import HANN
+
+FRAME = 40960
+
+
+def run_case(case):
+    rx_stream, tx_stream, markers = build_links(case.scenario)
+    windows, stream = chain.run(rx_stream, tx_stream, case.writes)
+    return windows, markers
+
+
+def independent_sums(scenario, markers, window_starts, joined, product, increment, delay, frames):
+    # frame sums straight from the stimulus samples, without link, aligner or chain
+    slots = scenario.pre + scenario.frames * scenario.frame_len + scenario.tail
+    rx, tx = generate_samples(scenario, slots + scenario.lead, np.random.default_rng(scenario.seed))
+    count = slots
+    t = [(np.where(joined, re[:count], 0), np.where(joined, im[:count], 0)) for re, im in tx]
+    n = np.arange(count)
+    start = np.zeros(count, dtype=np.int64)
+    for s in window_starts:
+        start[s:] = s
+    references = []
+    for band in range(2):
+        phase = ((n - start) * increment[band]) & 0xFFFFFFFF
+        r_re, r_im, _ = synthesize(t[0][0], t[0][1], t[1][0], t[1][1], product[band], phase)
+        d = delay[band]
+        references.append((np.concatenate([np.zeros(d, np.int64), r_re[:count - d]]),
+                           np.concatenate([np.zeros(d, np.int64), r_im[:count - d]])))
+    sums = {}
+    for f in frames:
+        span = slice(markers[f], markers[f] + scenario.frame_len)
+        ref_spectra = [spectra(r[0][span], r[1][span], 0x3F0, scenario.frame_len) for r in references]
+        power, cross, reference = [], [], [power_sum(r) for r in ref_spectra]
+        for e in range(4):
+            x = spectra(rx[e][0][span], rx[e][1][span], 0x3F0, scenario.frame_len)
+            power.append(power_sum(x))
+            cross.append(cross_sum(x, ref_spectra[(0, 0, 1, 1)[e]]))
+        sums[f] = (np.array(power), np.array([c[0] for c in cross]), np.array([c[1] for c in cross]),
+                   np.array(reference))
+    return sums
+
+
+@pytest.fixture(scope="module")
+def txdrop():
+    case = next(c for c in cases.case_list() if c.name == "txdrop")
+    windows, markers = run_case(case)
+    slots = len(markers) and case.scenario.pre + case.scenario.frames * FRAME + case.scenario.tail
+    joined = np.ones(slots, dtype=bool)
+    joined[:markers[0]] = False
+    joined[markers[1]:markers[2]] = False
+    expected = independent_sums(case.scenario, markers, [markers[0], markers[3]], joined, (0, 1),
+                                (cases.BAND_A_NCO, cases.BAND_B_NCO), (3, 5), range(6))
+    return windows, expected
+
+
+# SEGMENTS AND WINDOW WEIGHT
+
+@pytest.mark.parametrize("frame_len", [40960, 41472, 614400])
+def test_every_sample_in_one_or_two_segments(frame_len):
+    starts = segment_starts(frame_len)
+    assert len(starts) == (frame_len - 1024) // 512 + 1
+    cover = np.zeros(frame_len, dtype=np.int64)
+    for s in starts:
+        cover[s:s + 1024] += 1
+    assert cover.min() >= 1 and cover.max() <= 2
+    assert starts[-1] + 1024 == frame_len
+
+
+@pytest.mark.parametrize("frame_len", [40960, 614400])
+def test_every_sample_has_window_weight(frame_len):
+    weight = np.zeros(frame_len, dtype=np.int64)
+    for s in segment_starts(frame_len):
+        weight[s:s + 1024] += HANN
+    zero = np.flatnonzero(weight == 0)
+    assert zero.size == 0, f"samples with zero window weight: {zero[:8].tolist()}"
+
+
+def test_window_shape_has_no_zero():
+    n = np.arange(1024)
+    shape = np.sin(np.pi * (n + 0.5) / 1024) ** 2
+    assert shape.min() > 0
+    assert np.allclose(shape[:512] + shape[512:], 1.0)
+
+
+# The schedule is 0 here so that the window weight alone decides: with the default schedule the
+# 2^-6 of the scaled stages also rounds a full-scale impulse at sample 1 (weight 3) to zero in every bin.
+@pytest.mark.parametrize("position", [0, 1, 512, 20000, FRAME - 1])
+def test_impulse_reaches_spectrum(position):
+    re = np.zeros(FRAME, dtype=np.int64)
+    im = np.zeros(FRAME, dtype=np.int64)
+    re[position] = 32767
+    power = power_sum(spectra(re, im, 0x000, FRAME))
+    assert power.sum() > 0, f"impulse at sample {position} adds nothing"
+
+
+# ACCUMULATORS AND WINDOWS
+
+def test_txdrop_window_records(txdrop):
+    windows, _ = txdrop
+    assert [(w.seq, w.valid, w.ref_valid, w.counts()) for w in windows] == [
+        (0, True, False, (3, 2, 237, 158)), (1, True, True, (3, 3, 237, 237))]
+
+
+def test_ref_invalid_frame_adds_power_only(txdrop):
+    windows, expected = txdrop
+    sums = windows[0].sums
+    assert np.array_equal(sums.power, sum(expected[f][0] for f in (0, 1, 2)))
+    assert np.array_equal(sums.cross_re, expected[0][1] + expected[2][1])
+    assert np.array_equal(sums.cross_im, expected[0][2] + expected[2][2])
+    assert np.array_equal(sums.reference, expected[0][3] + expected[2][3])
+
+
+def test_next_window_starts_from_its_own_frames(txdrop):
+    windows, expected = txdrop
+    sums = windows[1].sums
+    assert np.array_equal(sums.power, sum(expected[f][0] for f in (3, 4, 5)))
+    assert np.array_equal(sums.cross_re, sum(expected[f][1] for f in (3, 4, 5)))
+    assert np.array_equal(sums.reference, sum(expected[f][3] for f in (3, 4, 5)))
+
+
+def test_invalid_frame_never_added():
+    pre = 4096
+    marker = [pre + FRAME * f for f in range(8)]
+    scenario = cases.base_scenario(frames=6, seed=21, rx_glitches=((marker[1] + 9000, 0x33),))
+    case = cases.Case("faults", "", scenario, cases.setup_writes(16, FRAME, 2, (cases.BAND_A_NCO, cases.BAND_B_NCO),
+                                                               (3, 5)))
+    windows, markers = run_case(case)
+    assert [(w.seq, w.valid, w.counts()) for w in windows] == [
+        (0, False, (1, 1, 79, 79)), (1, True, (2, 2, 158, 158)), (2, True, (2, 2, 158, 158))]
+    slots = pre + 6 * FRAME + scenario.tail
+    joined = np.zeros(slots, dtype=bool)
+    joined[markers[0]:] = True
+    expected = independent_sums(scenario, markers, [markers[0], markers[2], markers[4]], joined, (0, 1),
+                                (cases.BAND_A_NCO, cases.BAND_B_NCO), (3, 5), (2, 3, 4, 5))
+    assert np.array_equal(windows[1].sums.power, expected[2][0] + expected[3][0])
+    assert np.array_equal(windows[2].sums.power, expected[4][0] + expected[5][0])
+    assert np.array_equal(windows[2].sums.cross_im, expected[4][2] + expected[5][2])
+
+
+def test_window_sum_saturates():
+    from model.accumulate import C_MAX, P_MAX, FrameSum, WindowSum
+    big = FrameSum(np.full((4, 1024), 2**55), np.full((4, 1024), 2**54), np.full((4, 1024), -2**54),
+                   np.full((2, 1024), 2**55), 1, 0)
+    total = WindowSum()
+    for _ in range(3):
+        total.add(big, True)
+    assert total.power.max() == P_MAX and total.cross_re.max() == C_MAX and total.cross_im.min() == -C_MAX
+
+
+# PRODUCT SELECTION
+
+def test_synthesizer_products_follow_selection():
+    rng = np.random.default_rng(5)
+    t1 = rng.integers(-12000, 12000, size=(2, 4096))
+    t2 = rng.integers(-12000, 12000, size=(2, 4096))
+    a = t1[0] + 1j * t1[1]
+    b = t2[0] + 1j * t2[1]
+    phase = (np.arange(4096) * 0x01234567) & 0xFFFFFFFF
+    rotation = np.exp(2j * np.pi * (phase >> 22) / 1024)
+    for product, ideal in ((0, a * a * np.conj(b)), (1, b * b * np.conj(a))):
+        r_re, r_im, events = synthesize(t1[0], t1[1], t2[0], t2[1], product, phase)
+        expected = ideal * rotation / 2**33
+        assert events.sum() == 0
+        assert np.max(np.abs(r_re + 1j * r_im - expected)) < 2.0
+
+
+@pytest.mark.parametrize("selected", [0, 1])
+def test_band_detects_only_its_selected_product(selected):
+    pims = (Pim(branch=0, product=selected, level_db=-10.0, delay=0, nco=cases.BAND_A_NCO),)
+    scenario = cases.base_scenario(frames=1, seed=30 + selected, pims=pims, tones=())
+    results = {}
+    for register in (0, 1):
+        writes = cases.setup_writes(16, FRAME, 1, (cases.BAND_A_NCO, cases.BAND_B_NCO), (0, 0), (register, 1))
+        windows, _ = run_case(cases.Case("product", "", scenario, writes))
+        decision = detectors.decide_windows(windows, lambda window: [detectors.DetectorSettings()] * 2)[0][0]
+        results[register] = decision
+    assert results[selected].pim_alarms[0]
+    assert not any(results[1 - selected].pim_alarms)
+    assert results[selected].coherence[0] > 4 * results[1 - selected].coherence[0]
+
+
+# SIGNED BIN RANGES
+
+def test_interferer_in_negative_half_raises_noise_rise():
+    rng = np.random.default_rng(40)
+    sigma = np.sqrt(32767.0**2 * 1e-7 / 2)
+    n = np.arange(FRAME)
+    settings = detectors.DetectorSettings()
+    powers = {}
+    for name, frequency in (("floor", None), ("negative", -100.5 / 1024), ("outside", -300.5 / 1024)):
+        branches = []
+        for _ in range(2):
+            x = sigma * (rng.standard_normal(FRAME) + 1j * rng.standard_normal(FRAME))
+            if frequency is not None:
+                x = x + 32767 * 10 ** (-55 / 20) * np.exp(2j * np.pi * frequency * n)
+            branches.append(power_sum(spectra(np.rint(x.real), np.rint(x.imag), 0x3F0, FRAME)))
+        powers[name] = branches
+    bins = detectors.noise_rise_bins(settings)
+    assert set(bins.tolist()) == set(range(0, 181)) | set(range(844, 1024))
+    segments = len(segment_starts(FRAME))
+
+    def ratio(branches):
+        return detectors.noise_rise_ratio(sum(int(b[bins].sum()) for b in branches), segments, floor)
+
+    floor = detectors.per_segment_floor(sum(int(b[bins].sum()) for b in powers["floor"]), segments)
+    assert ratio(powers["negative"]) >= settings.nr_threshold
+    assert ratio(powers["outside"]) < settings.nr_threshold
+
+
+# DETECTOR ARITHMETIC
+
+def test_coherence_sum_exact_and_clamped():
+    power = np.array([4, 9, 0, 2**55], dtype=np.int64)
+    reference = np.array([1, 4, 7, 2**55], dtype=np.int64)
+    cross_re = np.array([2, 3, 1, 2**55 - 1], dtype=np.int64)
+    cross_im = np.array([0, 3, 1, 0], dtype=np.int64)
+    # bin 0 fully coherent, bin 1 18/36, bin 2 no power, bin 3 at 56-bit scale
+    total = detectors.coherence_sum(cross_re, cross_im, power, reference, [0, 1, 2, 3])
+    expected = 65536 + 32768 + 0 + ((2**55 - 1) ** 2 << 16) // (2**110)
+    assert total == expected
+
+
+def test_noise_rise_ratio_units():
+    assert detectors.noise_rise_ratio(2 * 100 * 5000, 100, 5000 * 256) == 1 << 16
+    assert detectors.noise_rise_ratio(1, 0, 5) == 0
+    assert abs(detectors.ratio_db(detectors.DetectorSettings().nr_threshold) - 3.0) < 1e-4
+
+
+def test_register_reset_values_decode():
+    settings = detectors.settings_from_registers({0x00: 0x80B4034C, 0x04: 0, 0x08: 0x00780388, 0x0C: 0x00400000,
+                                                  0x10: 0, 0x14: 0x0001FECA, 0x18: 0x00020000})
+    assert settings == detectors.DetectorSettings()
+    assert detectors.range_register(settings.nr_range0) == 0x80B4034C
+    assert detectors.range_register(settings.ref_range, False) == 0x00780388
+
+
+def test_overlapping_ranges_count_bins_once():
+    settings = detectors.DetectorSettings(nr_range0=detectors.BinRange(-10, 10),
+                                          nr_range1=detectors.BinRange(5, 20, True))
+    bins = detectors.noise_rise_bins(settings)
+    assert len(bins) == 31 and len(set(bins.tolist())) == 31
+    off = detectors.DetectorSettings(nr_range0=detectors.BinRange(-10, 10, False))
+    assert len(detectors.noise_rise_bins(off)) == 0
+
+
+class _Sums:
+    def __init__(self, level):
+        self.power = np.full((4, 1024), level, dtype=np.int64)
+        self.cross_re = np.zeros((4, 1024), dtype=np.int64)
+        self.cross_im = np.zeros((4, 1024), dtype=np.int64)
+        self.reference = np.ones((2, 1024), dtype=np.int64)
+
+
+def test_tracked_floor_uses_previous_valid_windows():
+    settings = detectors.DetectorSettings(floor_mode=1, floor_track=2)
+    detector = detectors.BandDetector(0)
+    first = detector.decide(0, _Sums(1000), True, True, 10, 10, settings)
+    assert not first.floor_present and first.ratio == 0 and not first.nr_alarm
+    second = detector.decide(1, _Sums(1500), True, True, 10, 10, settings)
+    assert second.floor == 1000 * 361 * 2 * 256 // 20 and second.ratio == 98304 and not second.nr_alarm
+    detector.decide(2, _Sums(900), False, False, 10, 10, settings)
+    fourth = detector.decide(3, _Sums(2200), True, True, 10, 10, settings)
+    assert fourth.floor == second.floor and fourth.nr_alarm and fourth.flags() & 0x1F == 0x1F
+    fifth = detector.decide(4, _Sums(2200), True, True, 10, 10, settings)
+    assert fifth.floor == 1500 * 361 * 2 * 256 // 20
+
+
+# DRAIN
+
+def test_drain_of_window_ended_by_word_error():
+    from model.drain import HEADER, TRAILER, VALUE, frame_entries
+    case = next(c for c in cases.case_list() if c.name == "badmarker")
+    windows, _ = run_case(case)
+    faulted = windows[1]
+    frame = faulted.frames[0]
+    entries = frame_entries(faulted, frame)
+    assert [kind for kind, _ in entries[:2]] == [HEADER, VALUE] and entries[-1][0] == TRAILER
+    assert len(entries) == 14336 + 2
+    header = entries[0][1]
+    assert header >> 32 == 1 and (header >> 21) & 1 == 1 and (header >> 20) & 1 == 1 and (header >> 19) & 1 == 1
+    trailer = entries[-1][1]
+    # word error 7,424 samples after the marker: segments 0 to 12 have arrived whole
+    assert trailer & 3 == 0
+    assert (trailer >> 2) & 0x7FF == 13 and (trailer >> 13) & 0x7FF == 13
+    good = windows[0].frames[0]
+    trailer = frame_entries(windows[0], good)[-1][1]
+    assert trailer & 3 == 3 and (trailer >> 2) & 0x7FF == 79
+    assert (frame_entries(windows[0], good)[0][1] >> 19) & 1 == 0
+
+
+def test_unmodelled_frame_len_change_is_refused():
+    from model.link import AmbiguousCase
+    pre = 4096
+    scenario = cases.base_scenario(frames=2, seed=50)
+    writes = cases.setup_writes(16, FRAME, 2) + [(pre + FRAME + 20480, 0x010, 41472), (pre + FRAME + 20480, 0x004, 1)]
+    with pytest.raises(AmbiguousCase, match="frame_len change"):
+        run_case(cases.Case("framelen", "", scenario, writes))
