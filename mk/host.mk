@@ -1,0 +1,80 @@
+HOST_BUILD := $(BUILD)/host
+HOST_RTL := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv \
+  rtl/host/host_crc32.sv rtl/host/host_mac_rx.sv rtl/host/host_parser.sv rtl/host/host_engine.sv \
+  rtl/host/host_events.sv rtl/host/host_tx.sv rtl/host/host_port.sv
+HOST_TB := rtl/gomera_pkg.sv rtl/regs/register_file.sv rtl/sim/IDDRX1F.sv rtl/sim/ODDRX1F.sv \
+  $(HOST_RTL) tests/host/tb_host.sv
+HOST_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -j 2 -Wall -Wno-fatal -Wno-DECLFILENAME \
+  -Wno-UNUSEDPARAM -Wno-ZERODLY -DGOMERA_SIM
+
+# Each bad input must make the bench fail with the named check.
+HOST_FAULTS := \
+  arp_other_ip:arp \
+  read_other:register \
+  replay_changed:replay \
+  stale_current:stale \
+  fcs_good:fcs \
+  block_word:block \
+  events_off:event \
+  no_rx_reset:rx_reset \
+  old_count:tx_reset \
+  tx_bit:framing \
+  crc_digits:crc_reference \
+  query_bad_fcs:query \
+  sequence_next:sequence \
+  malformed_version:malformed \
+  ip_checksum:udp \
+  address_old_port:address \
+  stale_current:counts
+
+.PHONY: host-test host-lint host-test-pass host-test-faults host-ooc
+
+host-lint:
+	verilator --lint-only -Wall $(HOST_RTL) --top-module host_port
+	verilator --lint-only -Wall --timing -DGOMERA_SIM $(HOST_RTL) --top-module host_port
+
+$(HOST_BUILD)/tb_host/bench: $(HOST_TB)
+	@mkdir -p $(HOST_BUILD)/tb_host
+	$(HOST_VERILATOR) --top-module tb_host -Mdir $(HOST_BUILD)/tb_host -o bench $(HOST_TB) \
+	  > $(HOST_BUILD)/tb_host/verilate.log 2>&1 || (cat $(HOST_BUILD)/tb_host/verilate.log; false)
+
+host-test-pass: $(HOST_BUILD)/tb_host/bench
+	$(HOST_BUILD)/tb_host/bench > $(HOST_BUILD)/tb_host/run.log 2>&1 || { tail -30 $(HOST_BUILD)/tb_host/run.log; exit 1; }
+	@grep -q "tb_host PASSED" $(HOST_BUILD)/tb_host/run.log || { grep -E "^FAIL" $(HOST_BUILD)/tb_host/run.log | head -20; tail -3 $(HOST_BUILD)/tb_host/run.log; exit 1; }
+	@grep -E "^tb_host:.*checks" $(HOST_BUILD)/tb_host/run.log
+
+host-test-faults: $(HOST_BUILD)/tb_host/bench
+	@set -e; for entry in $(HOST_FAULTS); do \
+	  fault=$${entry%%:*}; check=$${entry#*:}; log=$(HOST_BUILD)/tb_host/fault_$$fault.log; \
+	  $(HOST_BUILD)/tb_host/bench +fault=$$fault > $$log 2>&1 || true; \
+	  if grep -q "tb_host PASSED" $$log; then echo "MISSED +fault=$$fault passed"; exit 1; fi; \
+	  grep -q "^FAIL $$check:" $$log || { echo "MISSED +fault=$$fault did not fail check $$check"; tail -5 $$log; exit 1; }; \
+	  echo "CAUGHT +fault=$$fault: $$(grep -m1 "^FAIL $$check:" $$log)"; \
+	done
+
+host-test: host-lint host-test-pass host-test-faults
+
+# OUT-OF-CONTEXT TIMING
+# Both Ethernet clocks are 125 MHz and are timed at 167 MHz. A failing clock
+# or a missing figure fails the target.
+HOST_OOC := $(HOST_BUILD)/ooc
+HOST_SEED ?= 1
+
+$(HOST_OOC)/host_port.json: $(HOST_RTL)
+	@mkdir -p $(HOST_OOC)
+	yosys -q -l $(HOST_OOC)/host_port.synth.log -p "read_slang $(HOST_RTL); synth_ecp5 -top host_port -json $@"
+
+$(HOST_OOC)/host_port.pnr.log: $(HOST_OOC)/host_port.json
+	printf '%s\n' 'ctx.addClock("eth_rx_clk", 167.0)' 'ctx.addClock("eth_tx_clk", 167.0)' > $(HOST_OOC)/clocks.py
+	nextpnr-ecp5 --out-of-context --$(DEVICE_SIZE) --package $(DEVICE_PACKAGE) --speed $(DEVICE_SPEED) \
+	  --threads 1 --seed $(HOST_SEED) --json $< --pre-pack $(HOST_OOC)/clocks.py \
+	  --report $(HOST_OOC)/host_port.report.json -l $@.tmp > /dev/null 2>&1 || { grep -E "Max frequency|ERROR" $@.tmp | tail -4; false; }
+	mv $@.tmp $@
+
+host-ooc: $(HOST_OOC)/host_port.pnr.log
+	@log=$(HOST_OOC)/host_port.pnr.log; \
+	final=$$(grep "Max frequency for clock" $$log | tail -n 2); \
+	[ $$(echo "$$final" | grep -c "Max frequency") -eq 2 ] || { echo "host_port: no Fmax for both clocks in $$log"; exit 1; }; \
+	echo "$$final" | sed "s/^Info: /host_port: /"; \
+	grep -E "(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD): +[0-9]+/" $$log | sed -E "s/^Info:[[:space:]]*/host_port: /"; \
+	if echo "$$final" | grep -q FAIL; then echo "host_port: timing FAILED"; exit 1; fi

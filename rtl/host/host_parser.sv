@@ -1,0 +1,205 @@
+// Receive frame parser: Ethernet, ARP and IPv4/UDP fields of frames with a good FCS.
+module host_parser (
+  input  logic        clk,                      // eth_tx_clk
+  input  logic        rst,
+  input  logic        fifo_valid,
+  input  logic [9:0]  fifo_data,                // {kind[1:0], byte}
+  input  logic [47:0] own_mac,
+  input  logic [31:0] own_ip,
+  input  logic [15:0] own_port,
+
+  output logic        arp_valid,                // held until arp_done
+  output logic [47:0] arp_mac,
+  output logic [31:0] arp_ip,
+  input  logic        arp_done,
+
+  output logic        request_valid,            // held until request_done
+  output logic [47:0] request_mac,
+  output logic [31:0] request_ip,
+  output logic [15:0] request_port,
+  output logic        request_length_ok,        // UDP payload of exactly 20 bytes
+  output logic [7:0]  request_version,
+  output logic [7:0]  request_op,
+  output logic [15:0] request_count,
+  output logic [31:0] request_sequence,
+  output logic [31:0] request_address,
+  output logic [31:0] request_data,
+  input  logic        request_done
+);
+
+  localparam logic [1:0] KIND_FIRST = 2'd0;
+  localparam logic [1:0] KIND_BYTE = 2'd1;
+  localparam logic [1:0] KIND_GOOD = 2'd2;
+
+  logic [1:0]  kind;
+  logic [7:0]  data;
+  logic [5:0]  index;                          // byte index for field decode, saturates at 63
+  logic [10:0] length;                         // bytes so far, saturates at 2047
+  logic        active;                          // inside a frame that may still be ours
+  logic        is_arp;
+  logic        is_ip;
+  logic        arp_free;                        // slot was empty at the frame start
+  logic        request_free;
+  logic [7:0]  last_byte;
+  logic [19:0] header_sum;
+  logic        header_ok;
+  logic [15:0] ip_length;
+  logic [15:0] udp_length;
+  logic [15:0] magic;
+
+  assign kind = fifo_data[9:8];
+  assign data = fifo_data[7:0];
+
+  // OWN ADDRESS BYTES
+  // The byte of the own addresses expected at the next index is registered
+  // one byte ahead, so every address check is one 8-bit compare. The table is
+  // keyed by the current index to keep an adder off the path.
+  logic [7:0] expected;
+
+  function automatic logic [7:0] own_byte_after(input logic [5:0] at, input logic [31:0] mac,
+                                                input logic [31:0] ip, input logic [15:0] port);
+    case (at)
+      6'd1:          return mac[31:24];
+      6'd2:          return mac[23:16];
+      6'd3:          return mac[15:8];
+      6'd4:          return mac[7:0];
+      6'd29, 6'd37: return ip[31:24];
+      6'd30, 6'd38: return ip[23:16];
+      6'd31, 6'd39: return ip[15:8];
+      6'd32, 6'd40: return ip[7:0];
+      6'd35:         return port[15:8];
+      6'd36:         return port[7:0];
+      default:        return 8'h00;
+    endcase
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (fifo_valid) begin
+      if (kind == KIND_FIRST) expected <= own_mac[39:32];
+      else expected <= own_byte_after(index, own_mac[31:0], own_ip, own_port);
+    end
+  end
+
+  // Header checksum, folded twice in a free-running pipeline that settles
+  // before the UDP destination port arrives
+  logic [16:0] sum_step;
+  logic        sum_good;
+
+  always_ff @(posedge clk) begin
+    sum_step <= {1'b0, header_sum[15:0]} + {13'd0, header_sum[19:16]};
+    sum_good <= sum_step[15:0] + {15'd0, sum_step[16]} == 16'hFFFF;
+  end
+
+  // LENGTH CHECKS
+  // Registered every cycle; the fields are final 18 bytes before the FCS ends.
+  logic        fields_ok;
+  logic [15:0] frame_needed;
+
+  always_ff @(posedge clk) begin
+    fields_ok <= magic == 16'h474D && udp_length >= 16'd28 && ip_length == udp_length + 16'd20;
+    frame_needed <= ip_length + 16'd18;
+  end
+
+  // CHECKS AND CAPTURE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      arp_valid <= 1'b0;
+      request_valid <= 1'b0;
+    end else begin
+      if (arp_done) arp_valid <= 1'b0;
+      if (request_done) request_valid <= 1'b0;
+
+      if (fifo_valid) begin
+        last_byte <= data;
+        if (index != '1) index <= index + 1'b1;
+        if (length != '1) length <= length + 1'b1;
+
+        if (kind == KIND_FIRST) begin
+          active <= data == own_mac[47:40] || data == 8'hFF;
+          index <= 6'd1;
+          length <= 11'd1;
+          is_arp <= 1'b0;
+          is_ip <= 1'b0;
+          arp_free <= !arp_valid;
+          request_free <= !request_valid;
+          header_sum <= '0;
+          header_ok <= 1'b0;
+        end else if (kind == KIND_BYTE && active) begin
+          case (index)
+            6'd1, 6'd2, 6'd3, 6'd4, 6'd5:
+              if (data != expected && data != 8'hFF) active <= 1'b0;
+            6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11: begin
+              if (arp_free) arp_mac <= {arp_mac[39:0], data};
+              if (request_free) request_mac <= {request_mac[39:0], data};
+            end
+            6'd12: if (data != 8'h08) active <= 1'b0;
+            6'd13: begin
+              is_arp <= data == 8'h06;
+              is_ip <= data == 8'h00;
+              if (data != 8'h06 && data != 8'h00) active <= 1'b0;
+            end
+            default: ;
+          endcase
+
+          // ARP request for the own address
+          if (is_arp) begin
+            case (index)
+              6'd14, 6'd17, 6'd20: if (data != 8'h00) active <= 1'b0;
+              6'd15, 6'd21:         if (data != 8'h01) active <= 1'b0;
+              6'd16:                 if (data != 8'h08) active <= 1'b0;
+              6'd18:                 if (data != 8'h06) active <= 1'b0;
+              6'd19:                 if (data != 8'h04) active <= 1'b0;
+              6'd28, 6'd29, 6'd30, 6'd31: if (arp_free) arp_ip <= {arp_ip[23:0], data};
+              6'd38, 6'd39, 6'd40, 6'd41: if (data != expected) active <= 1'b0;
+              default: ;
+            endcase
+            if (!arp_free) active <= 1'b0;
+          end
+
+          // IPv4 without options or fragments, UDP to the own port
+          if (is_ip) begin
+            if (index >= 6'd14 && index <= 6'd33 && index[0]) header_sum <= header_sum + {4'd0, last_byte, data};
+            case (index)
+              6'd14: if (data != 8'h45) active <= 1'b0;
+              6'd16, 6'd17: ip_length <= {ip_length[7:0], data};
+              6'd20: if (data[5:0] != 6'd0) active <= 1'b0;
+              6'd21: if (data != 8'h00) active <= 1'b0;
+              6'd23: if (data != 8'd17) active <= 1'b0;
+              6'd26, 6'd27, 6'd28, 6'd29: if (request_free) request_ip <= {request_ip[23:0], data};
+              6'd30, 6'd31, 6'd32, 6'd33: if (data != expected) active <= 1'b0;
+              6'd34: if (request_free) request_port[15:8] <= data;
+              6'd35: if (request_free) request_port[7:0] <= data;
+              6'd36: if (data != expected) active <= 1'b0;
+              6'd37: begin
+                header_ok <= sum_good;
+                if (data != expected) active <= 1'b0;
+              end
+              6'd38, 6'd39: udp_length <= {udp_length[7:0], data};
+              6'd42, 6'd43: magic <= {magic[7:0], data};
+              6'd44: request_version <= data;
+              6'd45: request_op <= data;
+              6'd46, 6'd47: request_count <= {request_count[7:0], data};
+              6'd50, 6'd51, 6'd52, 6'd53: request_sequence <= {request_sequence[23:0], data};
+              6'd54, 6'd55, 6'd56, 6'd57: request_address <= {request_address[23:0], data};
+              6'd58, 6'd59, 6'd60, 6'd61: request_data <= {request_data[23:0], data};
+              default: ;
+            endcase
+            if (!request_free) active <= 1'b0;
+          end
+        end else if (kind == KIND_GOOD && active) begin
+          // length counts the FCS, so a frame must hold 4 bytes beyond the IP packet
+          if (is_arp && length >= 11'd46) arp_valid <= 1'b1;
+          if (is_ip && header_ok && fields_ok && {5'd0, length} >= frame_needed) begin
+            request_valid <= 1'b1;
+            request_length_ok <= udp_length == 16'd28;
+          end
+          active <= 1'b0;
+        end else begin
+          active <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

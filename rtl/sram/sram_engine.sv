@@ -1,0 +1,920 @@
+// Window-set summing, snapshot writes and host reads on the SRAM clock.
+module sram_engine #(
+  parameter int BINS = 1024,
+  parameter int SNAPSHOT_WORDS = 614400,
+  parameter bit BUS_TURNAROUND = 1'b1
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        dsp_reset,                // DSP domain in reset, synchronized
+
+  // DRAIN FIFO
+  input  logic        drain_valid,
+  input  logic [67:0] drain_data,
+  output logic        drain_pop,
+
+  // SNAPSHOT FIFO
+  input  logic        snap_valid,
+  input  logic [35:0] snap_data,                // {last, tx_ok, rx_ok, frame start, I, Q}
+  output logic        snap_pop,
+  input  logic        snap_arm,
+
+  // HOST READ (four-phase, request and address held by the host side)
+  input  logic        host_request,
+  input  logic [19:0] host_address,
+  output logic        host_done,
+  output logic [35:0] host_data,
+
+  // LOCK
+  input  logic        lock_pulse,
+  input  logic        unlock_pulse,
+
+  // TOTALS FIFO
+  input  logic        totals_ready,
+  output logic        totals_push,
+  output logic [71:0] totals_data,              // {end, valid, bin, value, sum}
+
+  // PHY
+  output logic        cmd_valid,
+  output logic        cmd_write,
+  output logic [19:0] cmd_addr,
+  output logic [35:0] cmd_wdata,
+  input  logic [35:0] rd_data,
+  input  logic        rd_ready,
+
+  // STATUS
+  output logic [1:0]  newest_set,               // 3: none
+  output logic [1:0]  locked_set,               // 3: none
+  output logic        lock_failed,
+  output logic [2:0]  set_valid,
+  output logic [1:0]  summing_set,              // 3: none
+  output logic        calibrated,
+  output logic [3:0]  read_latency,
+  output logic        totals_dropped,
+  output logic [15:0] windows_valid,
+  output logic [15:0] windows_invalid,
+  output logic        snap_held,
+  output logic [19:0] snap_words
+);
+
+  import gomera_pkg::*;
+
+  // LAYOUT
+  localparam int FRAME_VALUES = BINS * VALUES_PER_BIN;
+  localparam int SET_WORDS = FRAME_VALUES * 2;
+  localparam logic [19:0] SET_BASE = 20'(SNAPSHOT_WORDS);
+  localparam logic [19:0] RECORD_BASE = 20'(SNAPSHOT_WORDS + 3 * SET_WORDS);
+  localparam logic [19:0] CAL_ADDR_A = 20'hFFFFF;
+  localparam logic [19:0] CAL_ADDR_B = 20'hFFFFE;
+  localparam logic [35:0] CAL_PATTERN = 36'hA5C3_5A3C_9;
+  localparam logic [1:0] NONE = 2'd3;
+
+  // record status states
+  localparam logic [1:0] REC_INVALID = 2'd0;
+  localparam logic [1:0] REC_SUMMING = 2'd1;
+  localparam logic [1:0] REC_VALID = 2'd2;
+
+  typedef enum logic [3:0] {
+    S_CAL_WAIT, S_CAL_A, S_CAL_B, S_CAL_GAP, S_CAL_READ, S_CAL_MATCH,
+    S_INIT, S_IDLE, S_OPEN, S_VALUES, S_NEXT, S_CLOSE, S_RECORD, S_FINISH
+  } state_t;
+
+  state_t state;
+  logic   grant_snap, grant_host, grant_ctl, grant_write, grant_read;
+
+  // WINDOW STATE
+  logic [1:0]  open_set;
+  logic [1:0]  current_set;
+  logic [31:0] win_seq;
+  logic        win_bank;
+  logic [9:0]  frame_expect;
+  logic        open_first;
+  logic        open_last;
+  logic        win_good;
+  logic        win_ref_good;
+  logic        cause_frame;                      // ended by an invalid frame
+  logic        cause_order;                      // missing or misordered entry
+  logic        cause_reset;                      // ended by a DSP reset
+  logic        overrun_seen;
+  logic [9:0]  frames;
+  logic [9:0]  ref_frames;
+  logic [20:0] segments;
+  logic [20:0] ref_segments;
+  logic [31:0] fft_saturations;
+  logic [31:0] pim_saturations;
+  logic [31:0] sum_saturations;
+  logic [31:0] completions;
+  logic        close_valid;
+  logic [13:0] value_count;
+  logic        frame_full;                       // value_count reached the frame's values
+  logic        value_bin_end;                    // value_index is the last value of a bin
+  logic [19:0] value_addr;
+  logic [9:0]  value_bin;
+  logic [3:0]  value_index;
+  logic        dsp_reset_seen;
+
+  // DRAIN ENTRY REGISTER
+  // The FIFO word is taken into a register before any decoding, which costs a
+  // cycle per entry. A value needs at least four SRAM cycles, so the drain still
+  // keeps up.
+  logic        entry_valid;
+  logic [63:0] entry_data;
+  logic        entry_pop;
+  logic        entry_follows;                    // header continues the open window
+  logic        entry_is_value, entry_is_trailer, entry_is_header, entry_is_other;
+
+  assign drain_pop = !entry_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= 1'b0;
+    end else if (!entry_valid) begin
+      entry_valid <= drain_valid;
+    end else if (entry_pop) begin
+      entry_valid <= 1'b0;
+    end
+    if (!entry_valid) begin
+      entry_data <= drain_data[63:0];
+      entry_is_value <= drain_data[67:64] == DRAIN_VALUE;
+      entry_is_trailer <= drain_data[67:64] == DRAIN_TRAILER;
+      entry_is_header <= drain_data[67:64] == DRAIN_HEADER;
+      entry_is_other <= !(drain_data[67:64] inside {DRAIN_VALUE, DRAIN_TRAILER, DRAIN_HEADER});
+      entry_follows <= drain_data[67:64] == DRAIN_HEADER && !drain_data[21] && drain_data[63:32] == win_seq
+                       && drain_data[31:22] == frame_expect && drain_data[19] == win_bank;
+    end
+  end
+
+  // DRAIN ENTRY FIELDS
+  logic [31:0] header_seq;
+  logic [9:0]  header_index;
+  logic        header_first;
+  logic        header_last;
+  logic        header_bank;
+
+  assign header_seq = entry_data[63:32];
+  assign header_index = entry_data[31:22];
+  assign header_first = entry_data[21];
+  assign header_last = entry_data[20];
+  assign header_bank = entry_data[19];
+
+  // SUMMING QUEUE
+  localparam int QD = 8;
+  logic [3:0]  q_head, q_tail, q_read, q_return;
+  logic        read_word, return_word, write_word;
+  logic [18:0] q_addr [QD];                      // word-pair address
+  logic [9:0]  q_bin [QD];
+  logic [3:0]  q_value [QD];
+  logic [55:0] q_payload [QD];
+  logic        q_signed [QD];
+  logic        q_totals [QD];
+  logic [35:0] q_old_low [QD];
+  logic [55:0] q_new [QD];
+  logic [QD-1:0] q_ready;
+  logic        pipeline_empty;
+
+  assign pipeline_empty = q_tail == q_head;
+
+  // READ TAGS
+  localparam logic [1:0] TAG_NONE = 2'd0;
+  localparam logic [1:0] TAG_DRAIN = 2'd1;
+  localparam logic [1:0] TAG_HOST = 2'd2;
+  logic [1:0]  tag_line [16];
+  logic [1:0]  return_tag;
+
+  assign return_tag = tag_line[read_latency];
+
+  function automatic logic [19:0] set_base(input logic [1:0] set);
+    case (set)
+      2'd0: return SET_BASE;
+      2'd1: return SET_BASE + 20'(SET_WORDS);
+      default: return SET_BASE + 20'(2 * SET_WORDS);
+    endcase
+  endfunction
+
+  // SETS AND LOCK
+  logic [1:0]  locked_next;
+  logic [1:0]  rotate_to;
+
+  always_comb begin
+    locked_next = locked_set;
+    if (unlock_pulse) locked_next = NONE;
+    if (lock_pulse && newest_set != NONE) locked_next = newest_set;
+
+    rotate_to = (current_set == 2'd2) ? 2'd0 : current_set + 2'd1;
+    if (rotate_to == locked_next) rotate_to = (rotate_to == 2'd2) ? 2'd0 : rotate_to + 2'd1;
+  end
+
+  // CONTROL WRITES (calibration and records)
+  // The sequencer loads one request into a register and waits until it has been
+  // granted, so the grant never reaches back into the sequencer in the same cycle.
+  logic        ctl_load;
+  logic        load_write;
+  logic [19:0] load_addr;
+  logic [35:0] load_data;
+  logic        ctl_valid;
+  logic        ctl_write;
+  logic [19:0] ctl_addr;
+  logic [35:0] ctl_data;
+  logic [3:0]  record_step;
+  logic [3:0]  record_word;
+  logic [1:0]  init_set;
+  logic [3:0]  cal_count;
+  logic [4:0]  gap_count;
+
+  // close order: words 0, 2..15, then the status word
+  assign record_word = (record_step == 4'd15) ? 4'd1 : ((record_step == 4'd0) ? 4'd0 : record_step + 4'd1);
+
+  function automatic logic [35:0] status_word(input logic [1:0] rec_state);
+    return {28'd0, overrun_seen, cause_reset, cause_order, cause_frame, win_bank, win_ref_good, rec_state};
+  endfunction
+
+  always_comb begin
+    ctl_load = 1'b0;
+    load_write = 1'b1;
+    load_addr = '0;
+    load_data = '0;
+    case (state)
+      S_CAL_A: begin
+        ctl_load = 1'b1;
+        load_addr = CAL_ADDR_A;
+        load_data = CAL_PATTERN;
+      end
+      S_CAL_B: begin
+        ctl_load = 1'b1;
+        load_addr = CAL_ADDR_B;
+        load_data = ~CAL_PATTERN;
+      end
+      S_CAL_READ: begin
+        ctl_load = 1'b1;
+        load_write = 1'b0;
+        load_addr = CAL_ADDR_A;
+      end
+      S_INIT: begin
+        ctl_load = 1'b1;
+        load_addr = RECORD_BASE + {14'd0, init_set, 4'd1};
+      end
+      S_OPEN: begin
+        ctl_load = 1'b1;
+        load_addr = RECORD_BASE + {14'd0, open_set, 4'd1};
+        load_data = {28'd0, 4'd0, win_bank, 1'b0, REC_SUMMING};
+      end
+      S_RECORD: begin
+        ctl_load = 1'b1;
+        load_addr = RECORD_BASE + {14'd0, open_set, record_word};
+        case (record_word)
+          4'd0: load_data = {4'd0, win_seq};
+          4'd1: load_data = status_word(close_valid ? REC_VALID : REC_INVALID);
+          4'd2: load_data = {26'd0, frames};
+          4'd3: load_data = {26'd0, ref_frames};
+          4'd4: load_data = {15'd0, segments};
+          4'd5: load_data = {15'd0, ref_segments};
+          4'd6: load_data = {4'd0, fft_saturations};
+          4'd7: load_data = {4'd0, pim_saturations};
+          4'd8: load_data = {4'd0, sum_saturations};
+          4'd9: load_data = {4'd0, completions + {31'd0, close_valid}};
+          default: load_data = '0;
+        endcase
+      end
+      default: ;
+    endcase
+    if (ctl_valid) ctl_load = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctl_valid <= 1'b0;
+    end else if (ctl_load) begin
+      ctl_valid <= 1'b1;
+    end else if (grant_ctl) begin
+      ctl_valid <= 1'b0;
+    end
+    if (ctl_load) begin
+      ctl_write <= load_write;
+      ctl_addr <= load_addr;
+      ctl_data <= load_data;
+    end
+  end
+
+  // ARBITRATION
+  // Requests are grouped by bus direction, which is a register. Within writes the
+  // order is snapshot, record, drain; within reads host, drain. The direction
+  // changes when the current one has no request and the other has, with one idle
+  // cycle in between, because with the board's output delay the FPGA's write
+  // drive and the SRAM's read drive would otherwise overlap on dq.
+  logic        in_calibration;                   // register, set by reset
+  logic        snap_start;
+  logic        snap_last;
+  logic        snap_active;
+  logic [19:0] snap_addr;
+  logic        snap_wants;
+  logic        snap_drop;
+  logic        host_issued;
+  logic        host_wants;
+  logic        write_wants;
+  logic        read_wants;
+  logic        want_write, want_read;
+  logic        bus_writing;                      // current direction
+  logic        bus_turn;                         // idle cycle of a direction change
+
+  // Snapshot words go through a two-word buffer whose FIFO read enable depends on
+  // its own count alone, so samples can still be written back to back.
+  logic        snap_word_valid;
+  logic [35:0] snap_word;
+  logic [35:0] snap_spare;
+  logic [1:0]  snap_count;
+  logic        snap_take;
+  logic        snap_fetch;
+
+  assign snap_pop = snap_count != 2'd2;
+  assign snap_fetch = snap_valid && snap_count != 2'd2;
+  assign snap_word_valid = snap_count != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) snap_count <= '0;
+    else snap_count <= snap_count + {1'b0, snap_fetch} - {1'b0, snap_take};
+
+    if (snap_take) begin
+      if (snap_count == 2'd2) snap_word <= snap_spare;
+      else if (snap_fetch) snap_word <= snap_data;
+    end else if (snap_fetch) begin
+      if (snap_count == 2'd0) snap_word <= snap_data;
+      else snap_spare <= snap_data;
+    end
+  end
+
+  assign snap_start = snap_word[32];
+  assign snap_last = snap_word[35];
+  assign snap_wants = snap_word_valid && !in_calibration && (snap_start || snap_active);
+  assign snap_drop = snap_word_valid && !in_calibration && !(snap_start || snap_active);
+  assign host_wants = host_request && !host_done && !host_issued && calibrated;
+  assign write_wants = !pipeline_empty && q_ready[q_head[2:0]];
+  assign read_wants = (q_read != q_tail) && !open_first;
+  assign want_write = snap_wants || (ctl_valid && ctl_write) || write_wants;
+  assign want_read = host_wants || read_wants;
+
+  always_comb begin
+    grant_snap = 1'b0;
+    grant_host = 1'b0;
+    grant_ctl = 1'b0;
+    grant_write = 1'b0;
+    grant_read = 1'b0;
+    if (in_calibration) grant_ctl = ctl_valid;
+    else if (!bus_turn && bus_writing) begin
+      if (snap_wants) grant_snap = 1'b1;
+      else if (ctl_valid) grant_ctl = 1'b1;
+      else grant_write = write_wants;
+    end else if (!bus_turn) begin
+      if (host_wants) grant_host = 1'b1;
+      else grant_read = read_wants;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) in_calibration <= 1'b1;
+    else if (state == S_INIT) in_calibration <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_writing <= 1'b1;
+      bus_turn <= 1'b0;
+    end else if (bus_turn) begin
+      bus_turn <= 1'b0;
+    end else if (bus_writing && !want_write && want_read) begin
+      bus_writing <= 1'b0;
+      bus_turn <= BUS_TURNAROUND;
+    end else if (!bus_writing && !want_read && want_write) begin
+      bus_writing <= 1'b1;
+      bus_turn <= BUS_TURNAROUND;
+    end
+  end
+
+  assign snap_take = grant_snap || snap_drop;
+
+  // COMMAND STAGES
+  // The grant and its operands are registered first and the pin-side command one
+  // cycle later, so no table read sits in front of the command register. Sum
+  // addresses are even, so the word select is the address LSB.
+  logic [55:0] head_new;
+  logic [18:0] head_addr;
+  logic [18:0] read_addr;
+  logic        stage_snap, stage_host, stage_ctl, stage_write, stage_read;
+  logic        stage_ctl_write;
+  logic [19:0] stage_snap_addr, stage_host_addr, stage_ctl_addr, stage_write_addr, stage_read_addr;
+  logic [35:0] stage_snap_data, stage_ctl_data, stage_write_data;
+
+  assign head_new = q_new[q_head[2:0]];
+  assign head_addr = q_addr[q_head[2:0]];
+  assign read_addr = q_addr[q_read[2:0]];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_snap <= 1'b0;
+      stage_host <= 1'b0;
+      stage_ctl <= 1'b0;
+      stage_write <= 1'b0;
+      stage_read <= 1'b0;
+      cmd_valid <= 1'b0;
+      cmd_write <= 1'b0;
+    end else begin
+      stage_snap <= grant_snap;
+      stage_host <= grant_host;
+      stage_ctl <= grant_ctl;
+      stage_write <= grant_write;
+      stage_read <= grant_read;
+      cmd_valid <= stage_snap || stage_host || stage_ctl || stage_write || stage_read;
+      cmd_write <= stage_snap || (stage_ctl && stage_ctl_write) || stage_write;
+    end
+    stage_ctl_write <= ctl_write;
+    stage_snap_addr <= snap_addr;
+    stage_snap_data <= snap_word;
+    stage_host_addr <= host_address;
+    stage_ctl_addr <= ctl_addr;
+    stage_ctl_data <= ctl_data;
+    stage_write_addr <= {head_addr, write_word};
+    stage_write_data <= write_word ? {16'd0, head_new[55:36]} : head_new[35:0];
+    stage_read_addr <= {read_addr, read_word};
+
+    cmd_addr <= stage_snap ? stage_snap_addr :
+                stage_host ? stage_host_addr :
+                stage_ctl ? stage_ctl_addr :
+                stage_write ? stage_write_addr : stage_read_addr;
+    cmd_wdata <= stage_snap ? stage_snap_data : (stage_ctl ? stage_ctl_data : stage_write_data);
+  end
+
+  // TAG LINE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < 16; i++) tag_line[i] <= TAG_NONE;
+    end else begin
+      tag_line[0] <= grant_read ? TAG_DRAIN : (grant_host ? TAG_HOST : TAG_NONE);
+      for (int i = 1; i < 16; i++) tag_line[i] <= tag_line[i-1];
+    end
+  end
+
+  // HOST READ
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      host_issued <= 1'b0;
+      host_done <= 1'b0;
+      host_data <= '0;
+    end else begin
+      if (grant_host) host_issued <= 1'b1;
+      if (return_tag == TAG_HOST) begin
+        host_data <= rd_data;
+        host_done <= 1'b1;
+      end
+      if (!host_request && host_done) begin
+        host_done <= 1'b0;
+        host_issued <= 1'b0;
+      end
+    end
+  end
+
+  // SNAPSHOT WRITES
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snap_active <= 1'b0;
+      snap_addr <= '0;
+      snap_held <= 1'b0;
+      snap_words <= '0;
+    end else begin
+      if (snap_arm) snap_held <= 1'b0;
+      if (grant_snap) begin
+        if (snap_start) begin
+          snap_active <= 1'b1;
+          snap_held <= 1'b0;
+          snap_addr <= 20'd1;
+        end else begin
+          snap_addr <= snap_addr + 20'd1;
+        end
+        if (snap_last || (!snap_start && snap_addr == 20'(SNAPSHOT_WORDS - 1))) begin
+          snap_active <= 1'b0;
+          snap_held <= snap_last;
+          snap_words <= snap_start ? 20'd1 : snap_addr + 20'd1;
+        end
+      end
+    end
+  end
+
+  // SUM STAGES
+  // operands, then the 58-bit sum, then the clamp, then the queue
+  logic        operand_valid;
+  logic [2:0]  operand_slot;
+  logic [57:0] operand_old;
+  logic [57:0] operand_payload;
+  logic        operand_signed;
+  logic        sum_valid;
+  logic [2:0]  sum_slot;
+  logic [57:0] sum_raw;
+  logic        sum_signed;
+  logic [55:0] old_value;
+  logic [2:0]  return_slot;
+
+  assign return_slot = q_return[2:0];
+  assign old_value = {rd_data[19:0], q_old_low[return_slot]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      operand_valid <= 1'b0;
+      sum_valid <= 1'b0;
+    end else begin
+      operand_valid <= return_tag == TAG_DRAIN && return_word;
+      sum_valid <= operand_valid;
+    end
+    operand_slot <= return_slot;
+    operand_signed <= q_signed[return_slot];
+    operand_old <= q_signed[return_slot] ? {{2{old_value[55]}}, old_value} : {2'b00, old_value};
+    operand_payload <= {{2{q_payload[return_slot][55]}}, q_payload[return_slot]};
+    sum_slot <= operand_slot;
+    sum_signed <= operand_signed;
+    sum_raw <= operand_old + operand_payload;
+  end
+
+  // saturation: P and Q to 0 .. 2^56-1, C symmetric to +-(2^55-1)
+  logic [55:0] sum_clamped;
+  logic        sum_clipped;
+  logic        result_valid;
+  logic [2:0]  result_slot;
+  logic [55:0] result;
+  logic        result_clipped;
+
+  always_ff @(posedge clk) begin
+    if (rst) result_valid <= 1'b0;
+    else result_valid <= sum_valid;
+    result_slot <= sum_slot;
+    result <= sum_clamped;
+    result_clipped <= sum_clipped;
+  end
+
+  always_comb begin
+    sum_clamped = sum_raw[55:0];
+    sum_clipped = 1'b0;
+    if (sum_signed) begin
+      if (!sum_raw[57] && sum_raw[56:55] != 2'b00) begin
+        sum_clamped = {1'b0, {55{1'b1}}};
+        sum_clipped = 1'b1;
+      end else if (sum_raw[57] && (sum_raw[56:55] != 2'b11 || sum_raw[54:0] == '0)) begin
+        sum_clamped = {1'b1, {54{1'b0}}, 1'b1};
+        sum_clipped = 1'b1;
+      end
+    end else begin
+      if (sum_raw[57]) begin
+        sum_clamped = '0;
+        sum_clipped = 1'b1;
+      end else if (sum_raw[56]) begin
+        sum_clamped = '1;
+        sum_clipped = 1'b1;
+      end
+    end
+  end
+
+  // QUEUE STORAGE
+  logic pop_value;
+  logic value_signed;
+
+  assign value_signed = value_index < 4'd12 && value_index != 4'd0 && value_index != 4'd3
+                        && value_index != 4'd6 && value_index != 4'd9;
+
+  always_ff @(posedge clk) begin
+    if (pop_value) begin
+      q_addr[q_tail[2:0]] <= value_addr[19:1];
+      q_bin[q_tail[2:0]] <= value_bin;
+      q_value[q_tail[2:0]] <= value_index;
+      q_payload[q_tail[2:0]] <= entry_data[55:0];
+      q_signed[q_tail[2:0]] <= value_signed;
+      q_totals[q_tail[2:0]] <= open_last;
+      if (open_first) q_new[q_tail[2:0]] <= entry_data[55:0];
+    end
+    if (return_tag == TAG_DRAIN && !return_word) q_old_low[return_slot] <= rd_data;
+    if (result_valid) q_new[result_slot] <= result;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      q_head <= '0;
+      q_tail <= '0;
+      q_read <= '0;
+      q_return <= '0;
+      read_word <= 1'b0;
+      return_word <= 1'b0;
+      write_word <= 1'b0;
+      q_ready <= '0;
+    end else begin
+      if (pop_value) begin
+        q_tail <= q_tail + 4'd1;
+        q_ready[q_tail[2:0]] <= open_first;
+        if (open_first) begin
+          q_read <= q_read + 4'd1;
+          q_return <= q_return + 4'd1;
+        end
+      end
+      if (grant_read) begin
+        read_word <= !read_word;
+        if (read_word) q_read <= q_read + 4'd1;
+      end
+      if (return_tag == TAG_DRAIN) begin
+        return_word <= !return_word;
+        if (return_word) q_return <= q_return + 4'd1;
+      end
+      if (result_valid) q_ready[result_slot] <= 1'b1;
+      if (grant_write) begin
+        write_word <= !write_word;
+        if (write_word) q_head <= q_head + 4'd1;
+      end
+    end
+  end
+
+  // TOTALS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      totals_push <= 1'b0;
+      totals_dropped <= 1'b0;
+    end else begin
+      totals_push <= 1'b0;
+      if (grant_write && write_word && q_totals[q_head[2:0]]) begin
+        totals_push <= totals_ready;
+        if (!totals_ready) totals_dropped <= 1'b1;
+      end
+      if (state == S_FINISH && !ctl_valid) begin
+        totals_push <= totals_ready;
+        if (!totals_ready) totals_dropped <= 1'b1;
+      end
+    end
+    if (state == S_FINISH)
+      totals_data <= {1'b1, close_valid, 14'd0, 56'd0};
+    else
+      totals_data <= {2'b00, q_bin[q_head[2:0]], q_value[q_head[2:0]], head_new};
+  end
+
+  // DRAIN SEQUENCER
+  logic       value_room;
+  logic       trailer_complete;
+
+  assign value_room = !(q_tail[2:0] == q_head[2:0] && q_tail[3] != q_head[3]);
+  assign pop_value = state == S_VALUES && entry_valid && entry_is_value
+                     && value_room && !frame_full;
+  assign trailer_complete = entry_data[0] && win_good && frame_full;
+
+  function automatic logic [31:0] add_saturating(input logic [31:0] a, input logic [15:0] b);
+    logic [32:0] s;
+    s = {1'b0, a} + {17'd0, b};
+    return s[32] ? 32'hFFFF_FFFF : s[31:0];
+  endfunction
+
+  always_comb begin
+    entry_pop = 1'b0;
+    case (state)
+      S_IDLE: entry_pop = entry_valid;
+      S_VALUES: begin
+        if (pop_value) entry_pop = 1'b1;
+        else if (entry_valid && entry_is_value && frame_full) entry_pop = 1'b1;
+        else if (entry_valid && entry_is_trailer && pipeline_empty && !dsp_reset_seen) entry_pop = 1'b1;
+        else if (entry_valid && entry_is_other) entry_pop = 1'b1;
+      end
+      S_NEXT: begin
+        if (entry_valid && !dsp_reset_seen && !(entry_is_header && header_first)) entry_pop = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= S_CAL_WAIT;
+      calibrated <= 1'b0;
+      read_latency <= '0;
+      cal_count <= '0;
+      gap_count <= '0;
+      init_set <= '0;
+      current_set <= 2'd2;
+      open_set <= NONE;
+      newest_set <= NONE;
+      locked_set <= NONE;
+      lock_failed <= 1'b0;
+      set_valid <= '0;
+      record_step <= '0;
+      completions <= '0;
+      windows_valid <= '0;
+      windows_invalid <= '0;
+      dsp_reset_seen <= 1'b0;
+      close_valid <= 1'b0;
+      open_first <= 1'b0;
+      open_last <= 1'b0;
+    end else begin
+      // lock and unlock
+      locked_set <= locked_next;
+      if (lock_pulse) lock_failed <= newest_set == NONE;
+
+      if (dsp_reset) dsp_reset_seen <= 1'b1;
+
+      case (state)
+        // latency calibration
+        S_CAL_WAIT: if (rd_ready) state <= S_CAL_A;
+        S_CAL_A: if (ctl_load) state <= S_CAL_B;
+        S_CAL_B: if (ctl_load) begin
+          state <= S_CAL_GAP;
+          gap_count <= '0;
+        end
+        S_CAL_GAP: begin
+          // own write data must have left the read path before the read
+          gap_count <= gap_count + 5'd1;
+          if (gap_count == 5'd31) state <= S_CAL_READ;
+        end
+        S_CAL_READ: if (ctl_load) begin
+          state <= S_CAL_MATCH;
+          cal_count <= '0;
+        end
+        S_CAL_MATCH: if (ctl_valid) begin
+          cal_count <= '0;
+        end else begin
+          cal_count <= cal_count + 4'd1;
+          if (rd_data == CAL_PATTERN) begin
+            read_latency <= cal_count;
+            calibrated <= 1'b1;
+            state <= S_INIT;
+            init_set <= '0;
+          end else if (cal_count == 4'd15) begin
+            state <= S_CAL_A;
+          end
+        end
+
+        // record status of every set marked invalid
+        S_INIT: if (ctl_load) begin
+          init_set <= init_set + 2'd1;
+          if (init_set == 2'd2) state <= S_IDLE;
+        end
+
+        S_IDLE: begin
+          dsp_reset_seen <= dsp_reset;
+          if (entry_valid && entry_is_header && header_first) begin
+            open_set <= rotate_to;
+            current_set <= rotate_to;
+            set_valid[rotate_to] <= 1'b0;
+            if (newest_set == rotate_to) newest_set <= NONE;
+            win_seq <= header_seq;
+            win_bank <= header_bank;
+            frame_expect <= 10'd1;
+            open_first <= 1'b1;
+            open_last <= header_last;
+            win_good <= header_index == 10'd0;
+            cause_order <= header_index != 10'd0;
+            cause_reset <= 1'b0;
+            value_count <= '0;
+            frame_full <= 1'b0;
+            value_addr <= set_base(rotate_to);
+            value_bin <= '0;
+            value_index <= '0;
+            value_bin_end <= 1'b0;
+            state <= S_OPEN;
+          end
+        end
+
+        // status word says summing before any sum is written
+        S_OPEN: if (ctl_load) state <= S_VALUES;
+
+        S_VALUES: begin
+          if (dsp_reset_seen) begin
+            if (pipeline_empty) begin
+              cause_reset <= 1'b1;
+              close_valid <= 1'b0;
+              state <= S_CLOSE;
+            end
+          end else if (pop_value) begin
+            value_count <= value_count + 14'd1;
+            frame_full <= value_count == 14'(FRAME_VALUES - 1);
+            value_addr <= value_addr + 20'd2;
+            if (value_bin_end) begin
+              value_index <= '0;
+              value_bin <= value_bin + 10'd1;
+            end else begin
+              value_index <= value_index + 4'd1;
+            end
+            value_bin_end <= !value_bin_end && value_index == 4'(VALUES_PER_BIN - 2);
+          end else if (entry_valid) begin
+            if (entry_is_value && frame_full) begin
+              win_good <= 1'b0;
+              cause_order <= 1'b1;
+            end else if (entry_is_trailer && pipeline_empty) begin
+              if (!frame_full) cause_order <= 1'b1;
+              if (!trailer_complete || open_last) begin
+                close_valid <= trailer_complete;
+                state <= S_CLOSE;
+              end else begin
+                state <= S_NEXT;
+                open_first <= 1'b0;
+              end
+            end else if (entry_is_header && pipeline_empty) begin
+              cause_order <= 1'b1;
+              close_valid <= 1'b0;
+              state <= S_CLOSE;
+            end else if (entry_is_other) begin
+              win_good <= 1'b0;
+              cause_order <= 1'b1;
+            end
+          end
+        end
+
+        S_NEXT: begin
+          if (dsp_reset_seen) begin
+            cause_reset <= 1'b1;
+            close_valid <= 1'b0;
+            state <= S_CLOSE;
+          end else if (entry_valid) begin
+            if (entry_follows) begin
+              frame_expect <= frame_expect + 10'd1;
+              open_last <= header_last;
+              value_count <= '0;
+              frame_full <= 1'b0;
+              value_addr <= set_base(open_set);
+              value_bin <= '0;
+              value_index <= '0;
+              value_bin_end <= 1'b0;
+              state <= S_VALUES;
+            end else begin
+              cause_order <= 1'b1;
+              close_valid <= 1'b0;
+              state <= S_CLOSE;
+            end
+          end
+        end
+
+        S_CLOSE: if (pipeline_empty) begin
+          record_step <= '0;
+          state <= S_RECORD;
+        end
+
+        S_RECORD: if (ctl_load) begin
+          record_step <= record_step + 4'd1;
+          if (record_step == 4'd15) state <= S_FINISH;
+        end
+
+        // the set turns valid only once its status word has been issued
+        S_FINISH: if (!ctl_valid) begin
+          begin
+            if (close_valid) begin
+              set_valid[open_set] <= 1'b1;
+              newest_set <= open_set;
+              completions <= completions + 32'd1;
+              windows_valid <= windows_valid + 16'd1;
+            end else begin
+              windows_invalid <= windows_invalid + 16'd1;
+            end
+            open_set <= NONE;
+            open_first <= 1'b0;
+            state <= S_IDLE;
+          end
+        end
+
+        default: state <= S_CAL_WAIT;
+      endcase
+
+    end
+  end
+
+  // WINDOW COUNTS
+  // The trailer fields are added one cycle after the trailer is taken, which is
+  // long before the record is written.
+  logic        window_opening;
+  logic        trailer_taken;
+  logic [56:0] trailer_word;
+
+  assign window_opening = state == S_IDLE && entry_valid && entry_is_header && header_first;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      trailer_taken <= 1'b0;
+    end else begin
+      trailer_taken <= state == S_VALUES && entry_valid && entry_is_trailer && pipeline_empty && !dsp_reset_seen;
+    end
+    trailer_word <= entry_data[56:0];
+
+    if (window_opening) begin
+      frames <= '0;
+      ref_frames <= '0;
+      segments <= '0;
+      ref_segments <= '0;
+      fft_saturations <= '0;
+      pim_saturations <= '0;
+      overrun_seen <= 1'b0;
+      win_ref_good <= 1'b1;
+      cause_frame <= 1'b0;
+    end else if (trailer_taken) begin
+      frames <= frames + 10'd1;
+      if (trailer_word[1]) ref_frames <= ref_frames + 10'd1;
+      segments <= segments + {10'd0, trailer_word[12:2]};
+      ref_segments <= ref_segments + {10'd0, trailer_word[23:13]};
+      fft_saturations <= add_saturating(fft_saturations, trailer_word[39:24]);
+      pim_saturations <= add_saturating(pim_saturations, trailer_word[55:40]);
+      if (trailer_word[56]) overrun_seen <= 1'b1;
+      if (!trailer_word[1]) win_ref_good <= 1'b0;
+      if (!trailer_word[0]) cause_frame <= 1'b1;
+    end
+
+    if (window_opening) sum_saturations <= '0;
+    else if (result_valid && result_clipped) sum_saturations <= sum_saturations + 32'd1;
+  end
+
+  assign summing_set = open_set;
+
+endmodule

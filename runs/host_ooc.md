@@ -1,0 +1,98 @@
+# Host port, out-of-context timing
+
+We time rtl/host/host_port.sv alone, with the receive FIFO it instantiates, so
+that its margin is known before the whole image is placed. Both Ethernet clocks
+are 125 MHz and are constrained a third above that, at 167 MHz. The netlist is
+made by `synth_ecp5` (yosys 0.69) and placed and routed by nextpnr-ecp5 0.11.1
+on the working tree (no commit exists yet) on 2026-12-20. The final figures
+below are from 15:49 to 15:57 UTC (seed 1 repeated at 15:57 with the same result).
+
+```
+make host-ooc
+yosys -p "read_slang <HOST_RTL of mk/host.mk>; synth_ecp5 -top host_port -json build/host/ooc/host_port.json"
+nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --threads 1 --seed 1 \
+  --json build/host/ooc/host_port.json --pre-pack build/host/ooc/clocks.py \
+  --report build/host/ooc/host_port.report.json -l build/host/ooc/host_port.pnr.log
+```
+
+clocks.py holds `ctx.addClock("eth_rx_clk", 167.0)` and
+`ctx.addClock("eth_tx_clk", 167.0)`. Seeds 2 and 3 were run by hand with the
+same command on the same netlist.
+
+## Results
+
+| seed | eth_rx_clk MHz | eth_tx_clk MHz | result |
+|---|---|---|---|
+| 1 (make host-ooc) | 178.67 | 169.72 | pass |
+| 2 | 184.30 | 170.10 | pass |
+| 3 | 190.01 | 166.33 | eth_tx_clk fails by 0.4% |
+
+| resource | count |
+|---|---|
+| TRELLIS_COMB (nextpnr) | 3,585 |
+| LUT4 / CCU2C (yosys) | 2,457 / 316 |
+| TRELLIS_DPR16X4 (event queue) | 49, 98 RAM LUTs |
+| TRELLIS_FF | 2,501 |
+| DP16KD | 3 (receive FIFO, readout buffer in two 18-bit halves) |
+| MULT18X18D | 0 |
+
+The estimate for the unit is 3,000 LUTs. We are 585 over it (20%). The largest
+parts are the transmit header mux (about 900 LUTs, one byte out of 80 frame
+header bytes per cycle, with every field registered at the job start), the
+request engine (replay comparison of 194 bits, decode stages and host
+registers) and the parser. This is not met and is listed as open.
+
+## Limiting paths
+
+Every remaining eth_tx_clk limit is a block RAM output into its first fabric
+register. yosys maps the RAMs without the DP16KD output register, so 4.26 ns of
+the 5.99 ns period is the RAM's clock-to-output and the rest is one routed net:
+
+```
+seed 1
+Info:   clk-to-q  4.26  4.26 Source buffer_low.0.0.DOB4  (seed 2, same path)
+Info:    routing  1.62  5.88 Net buffer_ram_data[4] (28,22) -> (28,4)
+seed 3
+Info:   clk-to-q  4.26  4.26 Source u_rx_fifo.mem.0.0.DOB0
+Info:    routing  1.75  6.01 Net fifo_data[0] (58,22) -> (48,5)
+```
+
+There is no logic left on these paths. Their margin depends on the placer
+keeping the register near the RAM row, which it did not do for seed 3.
+
+## Fixes on the way
+
+Each row is one seed-1 run of the same command: the final eth_tx_clk figure,
+the TRELLIS_COMB count, the critical path it reported and the change made
+before the next row.
+
+| run | MHz | COMB | critical path | change |
+|---|---|---|---|---|
+| 1 | 98.34 | 4,162 | receive FIFO RAM output into the parser checks | register the FIFO output, own-address byte registered ahead, header bytes by case |
+| 2 | 123.52 | 4,578 | byte index compare into the body item enable | one packed header array, body window registered one byte ahead |
+| 3 | 114.25 | 4,395 | request decision tree into the block read registers | two decode stages, one flag per outcome |
+| 4 | 132.54 | 4,281 | parser index adder into the own-address table | table keyed by the current index, header byte registered one ahead |
+| 5 | 138.83 | 4,112 | block read time-out into the stored response | time-out flag registered, stored copy taken on entry to RESPOND |
+| 6 | 131.89 | 4,045 | job select through the event queue into the header mux | every job field latched at the job start |
+| 7 | 141.50 | 3,987 | block read range check in one cycle | range checks and addresses one stage earlier |
+| 8 | 151.95 | 4,223 | 11-bit parser index decode | 6-bit saturating field index, separate length counter |
+| 9 | 146.03 | 4,108 | readout buffer RAM output into the item register | fabric register after the RAM, four-cycle item fetch |
+| 10 | 148.04 | 4,177 | ARP or UDP select in front of the 80-byte header mux | separate UDP and ARP arrays, two registered mux steps |
+| 11 | 153.37 | 3,758 | item count times 5 or 7 into the frame length | item body length registered |
+| 12 | 146.18 | 3,665 | IP and UDP length checks at the end of a frame | length checks registered every cycle |
+| 13 | 155.47 | 3,669 | event queue pointers into the job start | job picked one cycle before it starts |
+| 14 | 161.94 | 3,743 | readout RAM output through a LUT into its register | write and read in separate processes |
+| 15 | 159.90 | 3,677 | same LUT | buffer as two 18-bit blocks |
+| 16 | 158.78 | 3,702 | same LUT, found to be a read-during-write bypass | `no_rw_check`, back to one 36-bit block |
+| 17 | 166.56 | 3,689 | RAM output into its register (seed 3 162.47: job start) | frame lengths computed in the pick cycle |
+| 18 | 167.87 | 3,673 | RAM output into its register (seed 2 165.65: IP length adder) | IP and UDP lengths registered |
+| 19 | 161.08 | not read | RAM output into its register, 1.95 ns of routing | buffer as two 18-bit blocks with `no_rw_check` |
+| 20 | 167.98 | 3,715 | RAM output into its register (seed 2 165.07) | block read count compares narrowed to 9 bits |
+| 21 | 169.72 | 3,585 | RAM output into its register | final |
+
+## Not checked
+
+- The routed delays of the two crossings inside the unit (the receive FIFO's
+  Gray pointers and open flags) were not compared with their 8.0 ns bound; the
+  flow check for crossings is not written.
+- Hold was not reported separately by this nextpnr run.

@@ -1,0 +1,84 @@
+# Model check of the SRAM summing pipeline
+
+Model `murphi/sram_pipeline.m`, checked with rumur v2025.02.02 (Debian package),
+verifier compiled with `cc -O2 -mcx16 ... -lpthread`, 2 threads. No seed is
+involved, and the search is exhaustive. `make sram-model` runs the design
+configuration with a 300 s time-out and fails on any error, on a time-out or when
+"No error found" is missing from the log.
+
+## Runs
+
+| Run | Configuration | States | Rules fired | Time | Result |
+|---|---|---|---|---|---|
+| 1 | 3 sets, 4 values, 2 frames, FIFO 2, queue 2, latency 2, payload 1..2 chosen per frame, host reads any of 27 words | over 57,490,000 | over 152,000,000 | cut at 600 s | unfinished |
+| 2 | as 1 with 2 values | over 35,800,000 | over 92,000,000 | cut at 300 s | unfinished |
+| 3 | as 2, contents of invalid sets undefined | over 33,900,000 | over 86,000,000 | cut at 300 s | unfinished |
+| 4 | 2 values, FIFO 1, fixed payload per frame, no sequence numbers, host reads the locked set only | 2,355,530 | 13,490,412 | 57 s | no error |
+| 5 | design size: as 4 with 4 values | 4,545,979 | 25,859,659 | 139 s | no error |
+| 6 | planted fault 2 (rotation ignores the lock) | 109,610 | 538,645 | 0 s | "locked set is valid" failed |
+| 7 | planted fault 1 (valid status written at the last trailer, queue not empty) | 53,356 | 251,963 | 0 s | "valid record holds the sum of its frames" failed |
+| 8 | planted fault 3 (trailer taken with values in the queue), design size | 4,997,995 | 28,410,979 | 158 s | no error |
+| 9 | planted fault 3 with 3 frames, 2 values, queue 3, latency 4 | 17,852 | 80,391 | 0 s | failed, two reads of one word in flight |
+| 10 | final model (queue entries carry their set), `make sram-model` | 4,545,979 | 25,859,659 | 140 s | no error |
+| 11 | final model, planted fault 1, `make sram-model SRAM_MODEL=<copy>` | 9,360 | 40,781 | 0 s | "valid record holds the sum of its frames" failed, make exit 2 |
+| 12 | final model, planted fault 2, same way | 110,725 | 542,990 | 1 s | "locked set is valid" failed, make exit 2 |
+| 13 | final model, planted fault 3 at the size of run 9 | 47,955 | 209,577 | 0 s | out-of-range write of `reads_back`, make exit 2 |
+| 14 | final model, `SRAM_MODEL_TIMEOUT=5` | | | 5 s | cut by the time-out, make exit 2 |
+
+The planted faults are selected by the constant `BROKEN` in a copy of the model.
+State counts of failing runs vary between runs because the two verifier threads
+reach the error in different orders.
+
+Runs 1 to 3 were cut because they did not finish within five minutes. The cuts
+that brought the model to run 4 are listed under "Left out" below. The very first
+run stopped after 216 states on a read of an undefined SRAM word by a host read of
+a word never written. That was an error of the model (the power-up contents are
+arbitrary), and the host read now returns an undefined word.
+
+## What the counterexamples showed
+
+Run 6: with the rotation taking the next set whether locked or not, the trace
+closes a window valid, locks it, and opens two more windows, the second of which
+lands on the locked set. The set is marked not valid while the lock still points at
+it. Directed test: "rotation with a lock" in `tests/sram/sram_unit_tb.sv` runs three
+windows with a set locked and counts SRAM writes into the locked set's sums and
+record ("locked set not written").
+
+Run 7: when the last trailer does not wait for the queue and the record is
+written at once, the valid status word reaches the SRAM while the last values of
+the frame are still to be written. The trace is 63 steps: an SRAM reset during the
+first frame, a 2-frame window, and the status write in the cycle after the
+trailer. A first attempt at this fault, which only let the close skip its own wait,
+passed with the design's state count, because the trailer already waits for an
+empty queue. Directed test: the testbench watches every SRAM write and counts sum
+writes to a set whose status word says valid ("no sum write under a valid record").
+
+Runs 8 and 9: a trailer taken while values are still queued is harmless as long
+as the queue holds fewer values than a frame, because the queue is in order and a
+word cannot be queued twice. With a queue deeper than a frame, the next frame's
+read of value 0 is issued before the previous frame's write of value 0, and the
+two reads of one word in flight break the pipeline. The RTL queue holds 8 values
+against 14,336 per frame (28 in the unit test), so this cannot happen there. The
+stall is kept because it also orders the record writes after the sums. Directed
+test: "sum3" drains three frames back to back through the stall.
+
+## Decided while writing the model
+
+- The summing status word is written before the first sum write of a window (the
+  sequencer waits in S_OPEN until it has been issued).
+- The set becomes valid and newest only when its valid status word has been
+  issued; the RTL waits in S_FINISH for the grant.
+- An SRAM reset rewrites all three status words as invalid, because the SRAM's
+  power-up contents can say valid.
+- Lock and unlock act before the rotation in the same cycle.
+- A DSP reset flushes the drain FIFO and closes the open window invalid, but a
+  window whose last trailer has been taken still closes valid.
+
+## Left out
+
+Sequence numbers (the model keeps the first flag and the frame index), FIFOs
+deeper than one entry, host reads of unlocked sets (they only take slots), payload
+variety (fixed per-frame values that differ between frames, 3-bit sums), the
+RTL's bus direction grouping and turnaround cycles, the latency calibration, the
+clock crossings (requests are atomic events), resets as intervals, the snapshot
+capture state machine (only its slot use is modelled) and the totals stream.
