@@ -3,12 +3,20 @@ rtl/common/reset_sync.sv
 rtl/common/sync_bits.sv
 rtl/common/toggle_sync.sv
 rtl/common/async_fifo.sv
+rtl/common/skid_buffer.sv
 rtl/link/link_phy.sv
 rtl/link/clock_monitor.sv
 rtl/link/link_receiver.sv
 rtl/link/aligner.sv
 rtl/regs/register_file.sv
-rtl/host/host_port_stub.sv
+rtl/host/host_crc32.sv
+rtl/host/host_mac_rx.sv
+rtl/host/host_parser.sv
+rtl/host/host_engine.sv
+rtl/host/host_events.sv
+rtl/host/host_tx.sv
+rtl/host/host_port.sv
+rtl/host/block_reader.sv
 rtl/dsp/frame_timing.sv
 rtl/dsp/pim_synth.sv
 rtl/dsp/segmenter.sv
@@ -22,4 +30,10 @@ rtl/fft/fft_engine.sv
 rtl/dsp/welch_accumulator.sv
 rtl/dsp/drain_sequencer.sv
 rtl/dsp_core.sv
+rtl/sram/sram_status_sync.sv
+rtl/sram/sram_phy.sv
+rtl/sram/sram_engine.sv
+rtl/sram/sram_snapshot_capture.sv
+rtl/sram/sram_host_port.sv
+rtl/sram/sram_controller.sv
 rtl/gomera_top.sv

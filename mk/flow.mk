@@ -42,3 +42,18 @@ pnr: $(FLOW)/seed$(SEED)/routed.json
 
 bitstream: pnr
 	ecppack --compress $(FLOW)/seed$(SEED)/gomera.config $(FLOW)/seed$(SEED)/gomera.bit
+
+# RELEASE RUNS
+# Four seeds side by side (nextpnr uses one core each), the bitstream of the
+# committed seed, then the long simulations and model runs.
+.PHONY: full full-pnr model release-check
+full-pnr: $(FLOW)/gomera.json $(LPF)
+	$(foreach s,$(SEEDS),$(MAKE) --no-print-directory SEED=$(s) $(FLOW)/seed$(s)/routed.json &) wait
+	for s in $(SEEDS); do echo "== seed $$s"; $(PYTHON) scripts/flow/timing_summary.py --record $(FLOW)/seed$$s; done | tee $(FLOW)/seeds.txt
+	$(PYTHON) scripts/flow/placement_png.py $(FLOW)/seed$(SEED)/routed.json $(FLOW)/seed$(SEED)/placement.png \
+	  --legend $(FLOW)/seed$(SEED)/placement.txt
+
+full: full-pnr bitstream model model-full tb-full tb-gate tb-xcheck tb-coverage
+	$(PYTHON) scripts/flow/release_check.py $(FLOW) $(SEED) $(filter-out $(SEED),$(SEEDS))
+
+model: sram-model docs-model

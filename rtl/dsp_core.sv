@@ -28,14 +28,63 @@ module dsp_core
   output logic                     drain_overrun
 );
 
+  // RESET COPIES
+  // The synchronized reset reaches every unit of the core through a register
+  // of its own, one cycle late for all of them alike.
+  localparam int RESET_ALIGN = 0;
+  localparam int RESET_FRAME = 1;
+  localparam int RESET_SYNTH = 2;             // 2..3
+  localparam int RESET_SEGMENT = 4;
+  localparam int RESET_ENGINE = 5;            // 5..10
+  localparam int RESET_ACCUMULATE = 11;       // 11..16
+  localparam int RESET_DRAIN = 17;
+  localparam int RESET_COPIES = 18;
+
+  logic [RESET_COPIES-1:0] reset_copy;
+
+  for (genvar c = 0; c < RESET_COPIES; c++) begin : g_reset
+    (* keep *) always_ff @(posedge clk) reset_copy[c] <= rst;
+  end
+
+  // LINK FIFO SLICES
+  // The two link FIFOs sit at opposite edges of the device. Two register
+  // slices on each side keep the aligner's pop decision off the long wires.
+  localparam int RX_WIDTH = 32 * RX_STREAMS + 4;
+  localparam int TX_WIDTH = 32 * TX_STREAMS + 4;
+
+  logic [2:0] rx_slice_valid, rx_slice_ready, tx_slice_valid, tx_slice_ready;
+  logic [2:0][RX_WIDTH-1:0] rx_slice_word;
+  logic [2:0][TX_WIDTH-1:0] tx_slice_word;
+
+  assign rx_slice_valid[0] = rx_valid;
+  assign rx_slice_word[0] = rx_word;
+  assign rx_ready = rx_slice_ready[0];
+  assign tx_slice_valid[0] = tx_valid;
+  assign tx_slice_word[0] = tx_word;
+  assign tx_ready = tx_slice_ready[0];
+
+  for (genvar k = 0; k < 2; k++) begin : g_slice
+    skid_buffer #(.WIDTH(RX_WIDTH)) u_rx (
+      .clk(clk), .rst(reset_copy[RESET_ALIGN]),
+      .in_valid(rx_slice_valid[k]), .in_data(rx_slice_word[k]), .in_ready(rx_slice_ready[k]),
+      .out_valid(rx_slice_valid[k+1]), .out_data(rx_slice_word[k+1]), .out_ready(rx_slice_ready[k+1])
+    );
+
+    skid_buffer #(.WIDTH(TX_WIDTH)) u_tx (
+      .clk(clk), .rst(reset_copy[RESET_ALIGN]),
+      .in_valid(tx_slice_valid[k]), .in_data(tx_slice_word[k]), .in_ready(tx_slice_ready[k]),
+      .out_valid(tx_slice_valid[k+1]), .out_data(tx_slice_word[k+1]), .out_ready(tx_slice_ready[k+1])
+    );
+  end
+
   // ALIGNER
   logic aligned_valid;
   sample_vector_t aligned;
 
   aligner u_aligner (
-    .clk(clk), .rst(rst), .skew_window(settings.skew_window),
-    .rx_valid(rx_valid), .rx_word(rx_word), .rx_ready(rx_ready),
-    .tx_valid(tx_valid), .tx_word(tx_word), .tx_ready(tx_ready),
+    .clk(clk), .rst(reset_copy[RESET_ALIGN]), .skew_window(settings.skew_window),
+    .rx_valid(rx_slice_valid[2]), .rx_word(rx_slice_word[2]), .rx_ready(rx_slice_ready[2]),
+    .tx_valid(tx_slice_valid[2]), .tx_word(tx_slice_word[2]), .tx_ready(tx_slice_ready[2]),
     .out_valid(aligned_valid), .out_vector(aligned), .joined(tx_joined)
   );
 
@@ -51,7 +100,7 @@ module dsp_core
   logic [9:0] record_frame;
 
   frame_timing u_frame_timing (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(reset_copy[RESET_FRAME]),
     .in_valid(aligned_valid), .in_vector(aligned), .rx_link_up(rx_link_up), .settings(settings),
     .out_valid(framed_valid), .out_rx(framed_rx), .out_tx(framed_tx),
     .in_frame(in_frame), .frame_first(frame_first), .frame_last(frame_last),
@@ -94,7 +143,7 @@ module dsp_core
     end
 
     pim_synth #(.CONTROL_WIDTH(CONTROL_WIDTH)) u_synth (
-      .clk(clk), .rst(rst),
+      .clk(clk), .rst(reset_copy[RESET_SYNTH + b]),
       .in_valid(framed_valid), .in_tx(framed_tx), .in_rx(framed_rx[2*b +: 2]),
       .in_window_first(window_first), .in_frame(in_frame), .in_frame_end(frame_end), .in_bank(bank),
       .in_control(control_in),
@@ -120,7 +169,7 @@ module dsp_core
   assign synth_bank = control_out[7];
 
   segmenter u_segmenter (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(reset_copy[RESET_SEGMENT]),
     .in_valid(synth_valid[0]), .in_sample(lockstep),
     .in_frame(control_out[0]), .frame_first(control_out[1]), .frame_last(control_out[2]),
     .tx_ok(control_out[4]), .bank(synth_bank),
@@ -152,17 +201,28 @@ module dsp_core
 
     for (genvar k = 1; k <= TRANSPORT; k++) begin : g_transport
       (* keep *) always_ff @(posedge clk) begin
-        transport_valid[k] <= transport_valid[k-1] && !rst;
+        transport_valid[k] <= transport_valid[k-1] && !reset_copy[RESET_ENGINE + e];
         transport_sample[k] <= transport_sample[k-1];
         transport_tag[k] <= transport_tag[k-1];
       end
     end
 
+    // A bank's schedule is loaded at the first marker of its window, at least
+    // one segment before any segment of that window reaches an engine, so the
+    // copy taken here two cycles late is always current.
+    logic [TRANSPORT:0][1:0][9:0] schedule;
+
+    assign schedule[0] = {bank_settings[1].fft_schedule, bank_settings[0].fft_schedule};
+
+    for (genvar k = 1; k <= TRANSPORT; k++) begin : g_schedule
+      (* keep *) always_ff @(posedge clk) schedule[k] <= schedule[k-1];
+    end
+
     fft_engine u_fft (
-      .clk(clk), .rst(rst),
+      .clk(clk), .rst(reset_copy[RESET_ENGINE + e]),
       .in_valid(transport_valid[TRANSPORT]), .in_sample(transport_sample[TRANSPORT]),
       .in_tag(transport_tag[TRANSPORT]),
-      .schedule0(bank_settings[0].fft_schedule), .schedule1(bank_settings[1].fft_schedule),
+      .schedule0(schedule[TRANSPORT][0]), .schedule1(schedule[TRANSPORT][1]),
       .out_valid(fft_valid[e]), .out_re(fft_re[e]), .out_im(fft_im[e]), .out_index(fft_index[e]),
       .out_tag(fft_tag[e]), .out_sat_count(fft_sat_count[e])
     );
@@ -181,13 +241,23 @@ module dsp_core
   for (genvar e = 0; e < ENGINES; e++) begin : g_accumulator
     localparam int REF = (e < 2) ? 4 : 5;
 
+    // One register stage of its own on the drain read address, which runs
+    // from the sequencer to every accumulator.
+    logic drain_half_q;
+    logic [9:0] drain_address_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      drain_half_q <= drain_half;
+      drain_address_q <= drain_address;
+    end
+
     welch_accumulator #(.REFERENCE(e >= RX_STREAMS)) u_accumulator (
-      .clk(clk), .rst(rst),
+      .clk(clk), .rst(reset_copy[RESET_ACCUMULATE + e]),
       .x_valid(fft_valid[e]), .x_re(fft_re[e]), .x_im(fft_im[e]), .x_index(fft_index[e]),
       .x_tag(fft_tag[e]), .x_sat_count(fft_sat_count[e]),
       .r_valid(fft_valid[REF]), .r_re(fft_re[REF]), .r_im(fft_im[REF]), .r_index(fft_index[REF]),
       .r_tag(fft_tag[REF]),
-      .drain_owed(drain_owed), .drain_half(drain_half), .drain_address(drain_address),
+      .drain_owed(drain_owed), .drain_half(drain_half_q), .drain_address(drain_address_q),
       .drain_sum(drain_sum[e]), .swap(swap[e]), .finished_half(finished_half[e]),
       .half_segments(half_segments[e]), .half_ref_segments(half_ref_segments[e]),
       .half_fft_saturations(half_fft_saturations[e]), .write_conflict(write_conflict[e])
@@ -197,8 +267,8 @@ module dsp_core
   // DRAIN
   logic overrun;
 
-  drain_sequencer u_drain (
-    .clk(clk), .rst(rst),
+  drain_sequencer #(.READ_LATENCY(5)) u_drain (
+    .clk(clk), .rst(reset_copy[RESET_DRAIN]),
     .record_valid(record_valid), .record_window(record_window), .record_frame(record_frame),
     .record_first(record_first), .record_last(record_last), .record_bank(record_bank),
     .record_rx_valid(record_rx_valid), .record_ref_valid(record_ref_valid),
@@ -212,7 +282,7 @@ module dsp_core
     .overrun(overrun)
   );
 
-  always_ff @(posedge clk) drain_overrun <= !rst && (overrun || segment_overlap);
+  always_ff @(posedge clk) drain_overrun <= !reset_copy[RESET_DRAIN] && (overrun || segment_overlap);
 
   // SNAPSHOT SOURCE
   // The snapshot takes the selected lockstep stream as it enters the segmenter,
@@ -222,7 +292,7 @@ module dsp_core
   assign snapshot_stream = bank_settings[synth_bank].snapshot_stream;
 
   always_ff @(posedge clk) begin
-    snapshot_valid <= !rst && synth_valid[0];
+    snapshot_valid <= !reset_copy[RESET_SEGMENT] && synth_valid[0];
     snapshot_data <= {1'b0, control_out[4], control_out[8], control_out[1],
                       lockstep[snapshot_stream > 3'd5 ? 3'd0 : snapshot_stream]};
     snapshot_frame_start <= control_out[1];

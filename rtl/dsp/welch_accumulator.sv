@@ -51,8 +51,10 @@ module welch_accumulator
   assign x_stage[0] = {x_valid && !rst, x_re, x_im, x_index, x_tag, x_sat_count};
   assign r_stage[0] = {r_valid && !rst, r_re, r_im, r_index, r_tag};
 
+  // The keep stops the reference stages of the two receive accumulators of a
+  // band, which see the same input, from being merged into one.
   for (genvar k = 1; k <= TRANSPORT; k++) begin : g_transport
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       x_stage[k] <= x_stage[k - 1];
       r_stage[k] <= r_stage[k - 1];
       if (rst) begin
