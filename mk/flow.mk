@@ -57,3 +57,8 @@ full: full-pnr bitstream model model-full tb-full tb-gate tb-xcheck tb-coverage
 	$(PYTHON) scripts/flow/release_check.py $(FLOW) $(SEED) $(filter-out $(SEED),$(SEEDS))
 
 model: sram-model docs-model
+
+# FLOW SCRIPT TESTS
+.PHONY: flow-test
+flow-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/flow

@@ -16,7 +16,7 @@ CHECKS = [
     ("constraints/", "pins-check"),
     ("flow/", "pins-check"),
     ("rtl/fft/", "fft-test"),
-    ("rtl/dsp/", "dsp-test"),
+    ("rtl/dsp/", "dsp-test dsp-test-negative"),
     ("rtl/link/", "link-test"),
     ("rtl/common/", "link-test"),
     ("rtl/regs/", "link-test"),
@@ -76,7 +76,7 @@ def main():
         open(path, "w").writelines(lines)
         log = os.path.join(args.work, "fault%s.log" % row["id"])
         with open(log, "w") as handle:
-            result = subprocess.run(["make", "-C", copy, "BUILD=" + os.path.join(copy, "build"), target],
+            result = subprocess.run(["make", "-C", copy, "BUILD=" + os.path.join(copy, "build")] + target.split(),
                                     stdout=handle, stderr=subprocess.STDOUT)
         caught = result.returncode != 0
         kinds.add("constraints" if row["file"].startswith(("constraints/", "flow/")) else "rtl")

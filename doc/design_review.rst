@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. A second pass looked at mode changes, the host protocol and the snapshot. Later findings come from the specification's arithmetic, the host protocol model and the unit tests. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run meant to cover it. The table does not record test results, which are in the run records. "Not yet written" marks a case that no test covers yet.
+
+The budgets that were recomputed and held are the link payload, the FFT load, the SRAM load and capacity, the host readout rate and the pins per bank. The multiplier count did not hold (row N4), and the logic is far above its estimate (row N5).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 1-frame window closes valid and the receive link drops 1 µs after the closing marker. The swap tag rode on the first bin of the next frame, so the finished half is not drained until relock, 10 to 60 ms later, and the alarm misses its one-frame limit.
+     - high
+     - The close tag rides on the last bin of the frame's last segment. On link loss the segmenter flushes with zero segments counted at the FFT output and drops the partial segment.
+     - Top-level case rxdrop (window records). Alarm datagram time: not yet written.
+   * - R2
+     - A flush of 1,024 zeros pushes out only the delay lines and leaves the last P − 1 bins in the pipeline registers. A flush of 1,023 + P needs 2,047 + P cycles against a gap of 2,083 cycles at −200 ppm, which fails for P of 36 or more.
+     - medium
+     - No flush in normal running, where the next frame pushes the last segment out. The flush runs only when a frame ends abnormally, and its length follows the FFT latency (row N2).
+     - Segmenter and frame timing testbenches (make dsp-test), top-level case rxdrop.
+   * - R3
+     - The aligner popped receive and transmit vectors together. With the transmit clock stopped, the 512-entry receive FIFO overflows in 8.3 µs, receive frames are lost and noise rise goes blind.
+     - high
+     - The receive FIFO alone paces the aligner. Transmit samples join only at a receive frame start within the skew window, otherwise zeros are fed and reference validity is cleared. Power and reference sums keep separate counts.
+     - Top-level case txdrop. Aligner testbench checks join and unjoin (make link-test).
+   * - R4
+     - Products rounded to 25 bits (steps of 2,048 LSB²). White noise at −70 dBFS gives a bin mean of 2.5 LSB², so every per-frame sum is zero, and rounding biases a bin by about −1/(24μ²).
+     - high
+     - Exact 36-bit products summed into 54-bit per-frame sums, 56-bit saturating window sums read as 7 bytes. Default schedule derived for the −70 dBFS floor (161 LSB² per bin).
+     - make model-full (linearity and white-noise variance at the floor). Short-frame RTL comparison at the floor: top-level case basic1.
+   * - R5
+     - A drain is 57,344 SRAM accesses, 0.65 ms with a snapshot running. A 4,096-sample frame lasts 67 µs, so frame n + 2 overwrites undrained bins of frame n. A 614,500-sample frame passes the spacing check with about 100 samples outside every segment.
+     - medium
+     - FRAME_LEN takes multiples of 512 from 40,960 to 614,400 and answers other values with an error. CI runs 40,960-sample frames. A drain overrun invalidates the window and is flagged.
+     - Register testbench checks frame_len and frame_len_legal (make link-test). Drain sequencer testbench counts overruns (make dsp-test). Top-level overrun flag check: not yet written.
+   * - R6
+     - A DSP reset 0.35 ms into the last frame's drain leaves 512 bins of ten frames and 512 of nine in a set still marked valid, and the alarm is never sent. The register file and replay state on dsp_clk were cleared too.
+     - medium
+     - Drains carry a header and a trailer, and a set becomes valid only on its last frame's complete trailer. A reset on either side marks the set invalid. The register file and replay state run on eth_tx_clk, and a host-domain reset steps the host reset count.
+     - Top-level reset cases for dsp and sram domains: checks "window cut by the reset is not reported valid" and "access in the first cycle after the reset". SRAM unit testbench, DSP and SRAM resets in mid-drain (make sram-test).
+   * - R7
+     - A scaling write in segment 600 of frame 3 of a 10-frame window gives 8,991 of 11,990 segments four times the power, a 5.1 dB false noise rise in a window reported valid.
+     - medium
+     - Window-shaping settings are double-buffered, load at the next window start and are stored in the window record. A FRAME_LEN change ends the current window as invalid.
+     - Top-level case regwrite.
+   * - R8
+     - Band A 1,850 to 1,910 MHz with T1 at 1,940 MHz, band B 1,710 to 1,755 MHz with T2 at 2,140 MHz. 2·T1 − T2 = 1,740 MHz falls in band B, which was given T2²·conj(T1) at 2,340 MHz, so its detector never fires.
+     - high
+     - A register per band selects T1²·conj(T2) or T2²·conj(T1).
+     - Model test test_band_detects_only_its_selected_product. Top-level case sameproduct.
+   * - R9
+     - With the coherent power Σ\|Sxr\|²/Srr over 300 bins, a tone 30 dB above the bin noise adds about 0.88 of the noise per bin against 0.26 for noise alone, and a threshold halfway to the PIM level is exceeded in 22% of windows.
+     - medium
+     - The statistic sums the per-bin coherence \|Sxr\|²/(Sxx·Srr), each bin clipped to 1, with the threshold scaled by the reference segments counted.
+     - make model-full, false-alarm run with a tone (pim_false, 300 windows).
+   * - R10
+     - A 45 MHz band occupies bins 0 to 375 and 649 to 1,023. One low-to-high range selects half the band or adds 273 bins of skirt.
+     - medium
+     - Bin ranges are signed indices from −512 to 511.
+     - Model test test_interferer_in_negative_half_raises_noise_rise. Top-level case: not yet written.
+   * - R11
+     - Sample 0 lies only in segment 0 at position 0, where the periodic Hann is zero, so an impulse there adds nothing.
+     - medium
+     - The half-sample-shifted Hann, which has no zero and sums to one at 50% overlap. Its quantized table still has two zeros (row N1).
+     - Model tests test_every_sample_has_window_weight and test_impulse_reaches_spectrum.
+   * - R12
+     - A planted change of the sram_clk FREQUENCY line from 150 to 15 MHz is seen by no check, because lint and simulation never read the LPF and pack-only runs no timing.
+     - medium
+     - One machine-readable pin and clock table. The pin check holds every LOCATE, IOBUF and FREQUENCY line and the flow's device, package and speed to it.
+     - tests/pins/test_pins.py test_bad_input_fails with cases frequency_net_15 and frequency_port_15. Constraint row of the planted-fault table.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Two 40 MHz carriers give a third-order product 120 MHz wide, formed at 61.44 MS/s. Half of it folds onto the other band edge, where it matches no PIM in the receive branch and lowers the coherence of those bins.
+     - medium
+     - None in this release. The specification states the fold and its effect (coherence and sensitivity fall by 1 − f in a bin with folded fraction f, false-alarm rate unchanged), and lists it as an open item. The reference's occupied range should exclude folded bins.
+     - Not yet written.
+   * - S2
+     - Settings load at a window start while the previous window's last segments are still in the FFT engines and its totals still in the detectors, so the end of that window would run on the new schedule and be decided with the new thresholds.
+     - high
+     - Two settings banks. The bank bit travels with every sample, segment and drain, each engine picks the schedule of the sample's bank, and the detectors use the closing window's recorded settings.
+     - Top-level case regwrite (schedule changed in mid-window). Detector bank use: not yet written.
+   * - S3
+     - A write delayed in the network from before a host-domain reset arrives after it. The reset cleared the sequence state, so the request's number is the next expected one and it executes as new.
+     - high
+     - Every request carries the host reset count, and a request with a count that is not current is refused without effect. A side-effect-free query returns the count and the last executed sequence number.
+     - make docs-model (no request from before a reset executes) and make docs-model-mutants (mutant nocount). Host port testbench checks stale (stale count with the next sequence number) and tx_reset (write from before the reset not executed), make host-test.
+   * - S4
+     - The host writes the NCO of band A and then its reference delay, and a window starts between the two writes, so one window runs with a new NCO and the old delay.
+     - medium
+     - Commit register. Writes go to a pending set, CONTROL.commit moves the whole set, which loads at the first window start after it, and writes are refused while a commit is outstanding.
+     - Register testbench checks commit and busy (make link-test). Top-level case regwrite.
+   * - S5
+     - A second alarm during or after a snapshot capture restarts the capture and overwrites the frame that the first alarm caught, before the host has read it.
+     - medium
+     - One-shot snapshot, held until the host arms it again. Ignored triggers are counted and the captured frame number is reported.
+     - SRAM unit testbench, snapshot one-shot with a second trigger ignored (make sram-test). Top-level case with a detector trigger: not yet written.
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The quantized window rounds 2¹⁷·sin²(π/2048) = 0.31 to 0, so wq[0] = wq[1023] = 0. The first and last samples of every frame lie only at those positions and carry no weight, which undoes R11 for them. An impulse at sample 0 adds nothing to any spectrum.
+     - medium
+     - Open. Either raise the two end entries of the table to 1, which costs nothing in hardware and keeps model and RTL equal when both use the table, or state the coverage rule on the exact shape.
+     - Model tests test_every_sample_has_window_weight and test_impulse_reaches_spectrum at positions 0 and 40,959, which fail until the fix is decided.
+   * - N2
+     - The FFT engines' valid-count latency is D = 1,088, more than one segment. A single zero segment after the close segment leaves the last 64 outputs, the close among them, inside the engines until the next frame's data arrives.
+     - medium
+     - ⌈D/1024⌉ = 2 zero push segments after the close segment, and only the push segments when the frame's own last segment already carries close.
+     - Segmenter testbench (make dsp-test), top-level case rxdrop.
+   * - N3
+     - Host protocol model at two requests and one reset: a request made just before a reset is refused for its stale count, and the network duplicates the refusal. The host takes the new count from the first copy and restarts at sequence number 1. The second copy carries the same sequence number and operation, so a host that matches on those alone takes it as the refusal of its new request and gives that request up, while the request is still valid and can execute later.
+     - high
+     - Every response echoes the request's reset count, and the host accepts a response only when count, sequence number, operation and address all match.
+     - make docs-model-mutants (mutant noecho). The device's echo: host port testbench check udp (response echo), make host-test. Host-side matching: not yet written.
+   * - N4
+     - The FFT arithmetic needs 18 multipliers per engine (window 2, twiddles 16), not 12, so the design needs 152 of the device's 156. The right half of multiplier row 34 holds 24 but the band B reference engine, its accumulator and synthesizer B need 26.
+     - medium
+     - Keep the exact twiddle arithmetic. The floorplan places synthesizer B and both detectors in the left half of the device, which has exactly 10 spare, and constant multiplications are written as shifts and adds.
+     - Not yet written (multiplier count from synthesis of the full design and the placement run).
+   * - N5
+     - The out-of-context run of one FFT engine uses 7,333 LUTs, so six take 43,998 against the plan's 25,200, and one band detector 6,113 against about 2,000. The unit runs add up to 74,064 of 83,640 LUTs (88.6%), where the plan had 52,000.
+     - high
+     - Open. The FFT engines and the detectors are the places to cut. The figure is tracked in the specification's logic budget until the whole design is synthesized.
+     - Not yet written (synthesis of the whole design).
+   * - N6
+     - The SRAM turns its bus around between read and write bursts, which adds 3,584 idle cycles to a drain (60,945 cycles in all). With a snapshot running a drain then takes 0.688 ms, longer than the 0.667 ms of a 40,960-sample frame, so a snapshot capture at FRAME_LEN 40,960 to 41,984 makes a drain overrun. The minimum of 40,960 was chosen so that a drain always fits.
+     - medium
+     - Open. Either raise the FRAME_LEN minimum to 42,496, which changes the CI frame length, or keep it and accept that a snapshot at the shortest lengths ends the overlapped window invalid with the overrun flag.
+     - Not yet written (top-level case with a snapshot at 40,960-sample frames).
+   * - N7
+     - The window record holds the settings bank of its window but not the settings, so after two commits in quick succession the host cannot tell which of them a window ran with.
+     - low
+     - Open. A commit number carried with the committed set and written to a spare record word would close it.
+     - Not yet written.
