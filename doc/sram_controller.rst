@@ -60,12 +60,17 @@ Ports
    * - ``snap_trigger``
      - dsp_clk
      - detector trigger pulse
+   * - ``totals_start``, ``totals_window[31:0]``, ``totals_bank``
+     - dsp_clk
+     - the last frame of a window begins summing, before its first value
    * - ``totals_valid``, ``totals_bin``, ``totals_value``, ``totals_sum[55:0]``
      - dsp_clk
      - final sums of the last frame of a window, as they are written
-   * - ``totals_end``, ``totals_window_valid``
+   * - ``totals_end``, ``totals_window[31:0]``, ``totals_bank``, ``totals_rx_valid``, ``totals_ref_valid``,
+       ``totals_segments[20:0]``, ``totals_ref_segments[20:0]``, ``totals_set[1:0]``,
+       ``totals_frames[9:0]``, ``totals_ref_frames[9:0]``
      - dsp_clk
-     - window closed, and whether it closed valid
+     - window closed, with the fields of its record; ref-valid is set only with rx-valid
    * - ``sram_addr``, ``sram_we_n``, ``sram_bw_n``, ``sram_ce_n``, ``sram_adv_n``,
        ``sram_cke_n``, ``sram_oe_n``
      - sram_clk
@@ -353,6 +358,6 @@ mid-drain with an access in the first cycle after each, the snapshot one-shot
 with a second trigger ignored, and the SRAM pins for setup, hold, contention and
 protocol. Two monitors watch every SRAM write: no write may reach a locked set,
 and no sum may be written while its set's status word says valid. The run with
-``SRAM_SEED=1`` passes 31 checks and calibrates a read latency of 11 cycles.
+``SRAM_SEED=1`` passes 33 checks and calibrates a read latency of 11 cycles.
 ``make sram-test-bad`` runs each check once on a bad input and fails unless the
 check fails.

@@ -36,4 +36,9 @@ rtl/sram/sram_engine.sv
 rtl/sram/sram_snapshot_capture.sv
 rtl/sram/sram_host_port.sv
 rtl/sram/sram_controller.sv
+rtl/det/coherence_divider.sv
+rtl/det/coherence_lane.sv
+rtl/det/band_detector.sv
+rtl/det/detectors.sv
+rtl/det/detector_events.sv
 rtl/gomera_top.sv

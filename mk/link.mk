@@ -69,7 +69,10 @@ LINK_FAULTS := \
   tb_regs:status_idle:status \
   tb_regs:no_fault_pulse:errors \
   tb_regs:access_in_reset:first_access \
-  tb_regs:transfer_glitch:crossing
+  tb_regs:transfer_glitch:crossing \
+  tb_regs:detector_default:defaults \
+  tb_regs:floor_track_legal:limits \
+  tb_regs:result_lost:results
 
 .PHONY: link-test link-test-pass link-test-icarus link-test-faults link-lint link-ooc
 

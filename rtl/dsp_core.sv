@@ -7,6 +7,7 @@ module dsp_core
 
   input  settings_t                settings,          // committed set
   input  logic                     settings_update,
+  output settings_t [1:0]          bank_settings,     // per window parity, for the detectors
 
   input  logic                     rx_valid,
   input  logic [32*RX_STREAMS+3:0] rx_word,
@@ -94,7 +95,6 @@ module dsp_core
   logic [TX_STREAMS-1:0][31:0] framed_tx;
   logic in_frame, frame_first, frame_last, window_first, framed_tx_ok, bank;
   logic frame_abort, frame_push, frame_end;
-  settings_t [1:0] bank_settings;
   logic record_valid, record_first, record_last, record_bank, record_rx_valid, record_ref_valid;
   logic [31:0] record_window;
   logic [9:0] record_frame;

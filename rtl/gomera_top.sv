@@ -72,7 +72,13 @@ module gomera_top
   reset_sync u_eth_rx_reset (.clk(eth_rxc), .arst(board_reset), .rst(eth_rx_rst));
 
   // RECEIVE LINK
-  logic rx_eclk, rx_sclk, rx_locked, rx_overflow, rx_dsp_locked;
+  // The edge clocks leave link_phy only for the timing constraints, and the
+  // sclk-side lock flags are read through their dsp_clk copies, so these
+  // have no load here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic rx_eclk, tx_eclk, rx_locked, tx_locked;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic rx_sclk, rx_overflow, rx_dsp_locked;
   logic [15:0][3:0] rx_nibble;
   logic [3:0] rx_frame_nibble;
   logic rx_word_valid, rx_word_ready;
@@ -94,7 +100,7 @@ module gomera_top
   );
 
   // TRANSMIT-REFERENCE LINK
-  logic tx_eclk, tx_sclk, tx_locked, tx_overflow, tx_dsp_locked;
+  logic tx_sclk, tx_overflow, tx_dsp_locked;
   logic [7:0][3:0] tx_nibble;
   logic [3:0] tx_frame_nibble;
   logic tx_word_valid, tx_word_ready;
@@ -135,6 +141,13 @@ module gomera_top
   logic event_alarm, event_alarm_band, event_window_complete;
   logic [31:0] event_window;
   logic [127:0] event_body;
+  logic [1:0] decision_valid;
+  logic [1:0][31:0] decision_window, decision_ratio, decision_floor;
+  logic [1:0][6:0] decision_flags;
+  logic [1:0][26:0] decision_coherence0, decision_coherence1;
+  logic [1:0] result_update;
+  logic [1:0][31:0] result_window, result_ratio, result_coherence0, result_coherence1;
+  logic [1:0][6:0] result_flags;
 
   host_port u_host (
     .eth_rx_clk(eth_rxc), .eth_rx_rst(eth_rx_rst),
@@ -173,7 +186,12 @@ module gomera_top
     .snapshot_arm(snapshot_arm), .snapshot_trigger(snapshot_trigger),
     .set_lock(set_lock), .set_unlock(set_unlock),
     .dsp_clk(dsp_clk), .dsp_rst(dsp_rst),
-    .dsp_settings(dsp_settings), .dsp_settings_update(dsp_settings_update)
+    .dsp_settings(dsp_settings), .dsp_settings_update(dsp_settings_update),
+    .detector_valid(decision_valid), .detector_window(decision_window), .detector_flags(decision_flags),
+    .detector_ratio(decision_ratio), .detector_coherence0(decision_coherence0),
+    .detector_coherence1(decision_coherence1), .detector_floor(decision_floor),
+    .result_update(result_update), .result_window(result_window), .result_flags(result_flags),
+    .result_ratio(result_ratio), .result_coherence0(result_coherence0), .result_coherence1(result_coherence1)
   );
 
   // DSP CORE
@@ -182,10 +200,11 @@ module gomera_top
   logic snapshot_valid;
   logic [35:0] snapshot_data;
   logic snapshot_frame_start;
+  settings_t [1:0] bank_settings;
 
   dsp_core u_dsp (
     .clk(dsp_clk), .rst(dsp_rst),
-    .settings(dsp_settings), .settings_update(dsp_settings_update),
+    .settings(dsp_settings), .settings_update(dsp_settings_update), .bank_settings(bank_settings),
     .rx_valid(rx_word_valid), .rx_word(rx_word), .rx_ready(rx_word_ready),
     .tx_valid(tx_word_valid), .tx_word(tx_word), .tx_ready(tx_word_ready),
     .rx_link_up(rx_dsp_locked),
@@ -199,10 +218,14 @@ module gomera_top
   // The controller owns every SRAM pin register; only the forwarded clock and
   // the tristate buffers are placed here.
   logic [35:0] sram_dq_out, sram_dq_oe, sram_dq_in;
-  logic totals_valid, totals_end, totals_window_valid;
+  logic totals_start, totals_valid, totals_end, totals_bank, totals_rx_valid, totals_ref_valid;
+  logic [31:0] totals_window;
   logic [9:0] totals_bin;
   logic [3:0] totals_value;
   logic [55:0] totals_sum;
+  logic [20:0] totals_segments, totals_ref_segments;
+  logic [1:0] totals_set;
+  logic [9:0] totals_frames, totals_ref_frames;
   logic host_sram_req, host_sram_ack, host_sram_err;
   logic [19:0] host_sram_addr;
   logic [35:0] host_sram_rdata;
@@ -214,8 +237,12 @@ module gomera_top
     .drain_valid(drain_valid), .drain_ready(drain_ready), .drain_data(drain_data),
     .snap_valid(snapshot_valid), .snap_sample(snapshot_data[31:0]), .snap_tag(snapshot_data[34:32]),
     .snap_trigger(detector_trigger),
-    .totals_valid(totals_valid), .totals_end(totals_end), .totals_window_valid(totals_window_valid),
+    .totals_start(totals_start), .totals_valid(totals_valid), .totals_end(totals_end),
+    .totals_window(totals_window), .totals_bank(totals_bank),
     .totals_bin(totals_bin), .totals_value(totals_value), .totals_sum(totals_sum),
+    .totals_rx_valid(totals_rx_valid), .totals_ref_valid(totals_ref_valid),
+    .totals_segments(totals_segments), .totals_ref_segments(totals_ref_segments),
+    .totals_set(totals_set), .totals_frames(totals_frames), .totals_ref_frames(totals_ref_frames),
     .sram_clk(sram_pll_clk), .sram_rst(sram_rst),
     .sram_addr(sram_a), .sram_dq_out(sram_dq_out), .sram_dq_oe(sram_dq_oe),
     .sram_we_n(sram_we_n), .sram_bw_n(sram_bw_n), .sram_ce_n(sram_ce_n), .sram_adv_n(sram_adv_n),
@@ -252,13 +279,47 @@ module gomera_top
     .host_rdata(host_sram_rdata), .host_err(host_sram_err)
   );
 
-  // Detectors are not built yet.
-  assign detector_trigger = 1'b0;
+  // DETECTORS
+  // The host port has no history read yet (block read region 3 answers
+  // RANGE), so the history port is parked on the host clock.
+  logic [1:0] nr_alarm, pim_alarm, detector_overrun;
+  logic [35:0] history_data;
+  logic detector_rst;
 
-  logic unused_sram;
-  assign unused_sram = ^{totals_valid, totals_end,
-                         totals_window_valid, totals_bin, totals_value, totals_sum, snapshot_frame_start,
-                         snapshot_data[35]};
+  // reset copy, so the detectors' fanout stays off the DSP core's reset net
+  (* keep *) always_ff @(posedge dsp_clk) detector_rst <= dsp_rst;
+
+  detectors u_detectors (
+    .clk(dsp_clk), .rst(detector_rst), .bank_settings(bank_settings),
+    .totals_start(totals_start), .totals_start_window(totals_window), .totals_start_bank(totals_bank),
+    .totals_valid(totals_valid), .totals_bin(totals_bin), .totals_value(totals_value), .totals_sum(totals_sum),
+    .totals_end(totals_end), .totals_end_window(totals_window), .totals_end_bank(totals_bank),
+    .totals_end_rx_valid(totals_rx_valid), .totals_end_ref_valid(totals_ref_valid),
+    .totals_end_segments(totals_segments), .totals_end_ref_segments(totals_ref_segments),
+    .decision_valid(decision_valid), .decision_window(decision_window), .decision_flags(decision_flags),
+    .decision_ratio(decision_ratio), .decision_coherence0(decision_coherence0),
+    .decision_coherence1(decision_coherence1), .decision_floor(decision_floor),
+    .nr_alarm(nr_alarm), .pim_alarm(pim_alarm), .overrun(detector_overrun),
+    .history_clk(eth_tx_clk), .history_band(1'b0), .history_address(10'd0), .history_data(history_data)
+  );
+
+  always_ff @(posedge dsp_clk) detector_trigger <= !dsp_rst && |{nr_alarm, pim_alarm};
+
+  detector_events u_detector_events (
+    .dsp_clk(dsp_clk), .dsp_rst(dsp_rst),
+    .totals_end(totals_end), .totals_window(totals_window), .totals_set(totals_set),
+    .totals_rx_valid(totals_rx_valid), .totals_ref_valid(totals_ref_valid),
+    .totals_frames(totals_frames), .totals_ref_frames(totals_ref_frames),
+    .totals_segments(totals_segments), .totals_ref_segments(totals_ref_segments),
+    .clk(eth_tx_clk), .rst(eth_tx_rst),
+    .result_update(result_update), .result_window(result_window), .result_flags(result_flags),
+    .result_ratio(result_ratio), .result_coherence0(result_coherence0), .result_coherence1(result_coherence1),
+    .event_alarm(event_alarm), .event_alarm_band(event_alarm_band),
+    .event_window_complete(event_window_complete), .event_window(event_window), .event_body(event_body)
+  );
+
+  logic unused_top;
+  assign unused_top = ^{snapshot_frame_start, snapshot_data[35], detector_overrun, history_data};
 
   // RGMII
   // The PHY adds its internal delay on both directions, so data and clock

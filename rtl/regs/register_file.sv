@@ -29,7 +29,24 @@ module register_file
   input  logic        dsp_clk,
   input  logic        dsp_rst,
   output settings_t   dsp_settings,
-  output logic        dsp_settings_update
+  output logic        dsp_settings_update,
+
+  // detector decisions, dsp_clk side
+  input  logic [1:0]        detector_valid,         // pulses, at least 64 dsp_clk cycles apart per band
+  input  logic [1:0][31:0]  detector_window,
+  input  logic [1:0][6:0]   detector_flags,
+  input  logic [1:0][31:0]  detector_ratio,
+  input  logic [1:0][26:0]  detector_coherence0,
+  input  logic [1:0][26:0]  detector_coherence1,
+  input  logic [1:0][31:0]  detector_floor,
+
+  // detector results, host clock side, for alarm events
+  output logic [1:0]        result_update,          // pulse when a band's result registers change
+  output logic [1:0][31:0]  result_window,
+  output logic [1:0][6:0]   result_flags,
+  output logic [1:0][31:0]  result_ratio,
+  output logic [1:0][31:0]  result_coherence0,
+  output logic [1:0][31:0]  result_coherence1
 );
 
   // ADDRESSES
@@ -48,6 +65,22 @@ module register_file
   localparam logic [11:0] ADDR_BAND_B_NCO = 12'h034;
   localparam logic [11:0] ADDR_BAND_B_REF_DELAY = 12'h038;
   localparam logic [11:0] ADDR_SNAPSHOT_STREAM = 12'h040;
+
+  // detector block of band b at 0x100 + 0x40 b
+  localparam logic [5:0] DET_NR_RANGE0 = 6'h00;
+  localparam logic [5:0] DET_NR_RANGE1 = 6'h04;
+  localparam logic [5:0] DET_REF_RANGE = 6'h08;
+  localparam logic [5:0] DET_FLOOR_MODE = 6'h0C;
+  localparam logic [5:0] DET_FLOOR = 6'h10;
+  localparam logic [5:0] DET_NR_THRESHOLD = 6'h14;
+  localparam logic [5:0] DET_PIM_THRESHOLD = 6'h18;
+  localparam logic [5:0] DET_RESULT_WINDOW = 6'h20;
+  localparam logic [5:0] DET_RESULT_FLAGS = 6'h24;
+  localparam logic [5:0] DET_RESULT_RATIO = 6'h28;
+  localparam logic [5:0] DET_RESULT_COHERENCE0 = 6'h2C;
+  localparam logic [5:0] DET_RESULT_COHERENCE1 = 6'h30;
+  localparam logic [5:0] DET_RESULT_FLOOR = 6'h34;
+  localparam logic [5:0] DET_ALARM_COUNT = 6'h38;
 
   localparam logic [31:0] ID_VALUE = 32'h474D_5031;
 
@@ -132,7 +165,35 @@ module register_file
   settings_t pending;
   logic [4:0] error_bits;
 
+  logic       detector_address;
+  logic       detector_band;
+  logic [5:0] detector_offset;
+
+  assign detector_address = bus_addr[11:7] == 5'b00010;
+  assign detector_band = bus_addr[6];
+  assign detector_offset = bus_addr[5:0];
+
+  function automatic logic detector_pending(input logic [5:0] offset);
+    return offset <= DET_PIM_THRESHOLD;
+  endfunction
+
+  function automatic logic legal_range(input logic [31:0] value, input logic with_enable);
+    return value[15:10] == '0 && value[30:26] == '0 && (with_enable || !value[31])
+           && $signed(value[9:0]) <= $signed(value[25:16]);
+  endfunction
+
+  function automatic logic legal_detector(input logic [5:0] offset, input logic [31:0] value);
+    case (offset)
+      DET_NR_RANGE0, DET_NR_RANGE1: return legal_range(value, 1'b1);
+      DET_REF_RANGE:                return legal_range(value, 1'b0);
+      DET_FLOOR_MODE:               return value[31:27] == '0 && value[15:1] == '0
+                                           && value[26:16] >= 11'd1 && value[26:16] <= 11'd1024;
+      default:                      return 1'b1;
+    endcase
+  endfunction
+
   function automatic logic legal_value(input logic [11:0] addr, input logic [31:0] value);
+    if (addr[11:7] == 5'b00010) return legal_detector(addr[5:0], value);
     case (addr)
       ADDR_FRAME_LEN:        return value[8:0] == 0 && value >= 32'(FRAME_LEN_MIN) && value <= 32'(FRAME_LEN_DEFAULT);
       ADDR_WINDOW_LEN:       return value >= 1 && value <= 1000;
@@ -150,6 +211,7 @@ module register_file
   endfunction
 
   function automatic logic pending_address(input logic [11:0] addr);
+    if (addr[11:7] == 5'b00010) return detector_pending(addr[5:0]);
     case (addr)
       ADDR_FRAME_LEN, ADDR_WINDOW_LEN, ADDR_FFT_SCHEDULE, ADDR_SKEW_WINDOW,
       ADDR_BAND_A_PRODUCT, ADDR_BAND_A_NCO, ADDR_BAND_A_REF_DELAY,
@@ -159,9 +221,74 @@ module register_file
     endcase
   endfunction
 
+  function automatic detector_settings_t detector_write(input detector_settings_t d, input logic [5:0] offset,
+                                                       input logic [31:0] value);
+    detector_settings_t n;
+    n = d;
+    case (offset)
+      DET_NR_RANGE0: begin
+        n.nr0_enable = value[31];
+        n.nr0_low = value[9:0];
+        n.nr0_high = value[25:16];
+      end
+      DET_NR_RANGE1: begin
+        n.nr1_enable = value[31];
+        n.nr1_low = value[9:0];
+        n.nr1_high = value[25:16];
+      end
+      DET_REF_RANGE: begin
+        n.ref_low = value[9:0];
+        n.ref_high = value[25:16];
+      end
+      DET_FLOOR_MODE: begin
+        n.floor_mode = value[0];
+        n.floor_track = value[26:16];
+      end
+      DET_FLOOR:        n.floor = value;
+      DET_NR_THRESHOLD: n.nr_threshold = value;
+      default:          n.pim_threshold = value;
+    endcase
+    return n;
+  endfunction
+
   // READ MUX
   logic [31:0] read_value;
   logic        read_mapped;
+  logic [31:0] detector_value;
+  logic        detector_mapped;
+  logic [1:0][31:0] result_floor;
+  logic [1:0][15:0] nr_alarm_count;
+  logic [1:0][15:0] pim_alarm_count;
+
+  function automatic logic [31:0] range_word(input logic enable, input logic [9:0] low, input logic [9:0] high);
+    return {enable, 5'd0, high, 6'd0, low};
+  endfunction
+
+  always_comb begin
+    detector_settings_t d;
+    d = detector_band ? pending.detector[1] : pending.detector[0];
+    detector_mapped = 1'b1;
+    case (detector_offset)
+      DET_NR_RANGE0:         detector_value = range_word(d.nr0_enable, d.nr0_low, d.nr0_high);
+      DET_NR_RANGE1:         detector_value = range_word(d.nr1_enable, d.nr1_low, d.nr1_high);
+      DET_REF_RANGE:         detector_value = range_word(1'b0, d.ref_low, d.ref_high);
+      DET_FLOOR_MODE:        detector_value = {5'd0, d.floor_track, 15'd0, d.floor_mode};
+      DET_FLOOR:             detector_value = d.floor;
+      DET_NR_THRESHOLD:      detector_value = d.nr_threshold;
+      DET_PIM_THRESHOLD:     detector_value = d.pim_threshold;
+      DET_RESULT_WINDOW:     detector_value = result_window[detector_band];
+      DET_RESULT_FLAGS:      detector_value = 32'(result_flags[detector_band]);
+      DET_RESULT_RATIO:      detector_value = result_ratio[detector_band];
+      DET_RESULT_COHERENCE0: detector_value = result_coherence0[detector_band];
+      DET_RESULT_COHERENCE1: detector_value = result_coherence1[detector_band];
+      DET_RESULT_FLOOR:      detector_value = result_floor[detector_band];
+      DET_ALARM_COUNT:       detector_value = {pim_alarm_count[detector_band], nr_alarm_count[detector_band]};
+      default: begin
+        detector_value = '0;
+        detector_mapped = 1'b0;
+      end
+    endcase
+  end
 
   always_comb begin
     read_mapped = 1'b1;
@@ -182,8 +309,8 @@ module register_file
       ADDR_BAND_B_REF_DELAY: read_value = 32'(pending.band_ref_delay[1]);
       ADDR_SNAPSHOT_STREAM:  read_value = 32'(pending.snapshot_stream);
       default: begin
-        read_value = '0;
-        read_mapped = 1'b0;
+        read_value = detector_value;
+        read_mapped = detector_address && detector_mapped;
       end
     endcase
   end
@@ -234,7 +361,10 @@ module register_file
       error_bits <= '0;
     end else begin
       if (bus_req && !access_error) begin
-        if (write_pending) begin
+        if (write_pending && detector_address) begin
+          if (detector_band) pending.detector[1] <= detector_write(pending.detector[1], detector_offset, bus_wdata);
+          else pending.detector[0] <= detector_write(pending.detector[0], detector_offset, bus_wdata);
+        end else if (write_pending) begin
           case (bus_addr)
             ADDR_FRAME_LEN:        pending.frame_len <= bus_wdata[19:0];
             ADDR_WINDOW_LEN:       pending.window_len <= bus_wdata[9:0];
@@ -263,6 +393,72 @@ module register_file
       if (busy) error_bits[1] <= 1'b1;
       for (int i = 0; i < 3; i++) begin
         if (fault_level[i] && !fault_last[i]) error_bits[2+i] <= 1'b1;
+      end
+    end
+  end
+
+  // DETECTOR RESULT CROSSING
+  // Each band's decision is held in dsp_clk registers and announced by a
+  // toggle. The held word changes only at the next decision of the band, which
+  // comes a window (at least 0.67 ms) later, so it is stable whenever the host
+  // side copies it after seeing the toggle.
+  localparam int RESULT_WIDTH = 32 + 7 + 32 + 27 + 27 + 32;
+
+  logic [1:0][RESULT_WIDTH-1:0] result_held;
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] result_toggle = '0;
+  logic [1:0] result_seen = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic [1:0] result_toggle_sync;
+
+  sync_bits #(.WIDTH(2)) u_result_toggle (.clk(clk), .d(result_toggle), .q(result_toggle_sync));
+
+  for (genvar b = 0; b < 2; b++) begin : g_result
+    logic [6:0] flags_in;
+
+    assign flags_in = result_held[b][RESULT_WIDTH-33 -: 7];
+
+    always_ff @(posedge dsp_clk) begin
+      if (detector_valid[b] && !dsp_rst) begin
+        result_held[b] <= {detector_window[b], detector_flags[b], detector_ratio[b], detector_coherence0[b],
+                           detector_coherence1[b], detector_floor[b]};
+        result_toggle[b] <= !result_toggle[b];
+      end
+    end
+
+`ifndef SYNTHESIS
+    /* verilator lint_off PROCASSINIT */
+    int result_gap = 64;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge dsp_clk) begin
+      if (detector_valid[b] && result_gap < 64) $error("crossing: detector results closer than 64 cycles");
+      result_gap <= detector_valid[b] ? 0 : (result_gap < 64 ? result_gap + 1 : 64);
+    end
+`endif
+
+    always_ff @(posedge clk) begin
+      result_seen[b] <= result_toggle_sync[b];
+      result_update[b] <= 1'b0;
+      if (rst || dsp_in_reset) begin
+        result_window[b] <= 32'hFFFF_FFFF;
+        result_flags[b] <= '0;
+        result_ratio[b] <= '0;
+        result_coherence0[b] <= '0;
+        result_coherence1[b] <= '0;
+        result_floor[b] <= '0;
+        nr_alarm_count[b] <= '0;
+        pim_alarm_count[b] <= '0;
+      end else if (result_toggle_sync[b] != result_seen[b]) begin
+        result_update[b] <= 1'b1;
+        result_window[b] <= result_held[b][RESULT_WIDTH-1 -: 32];
+        result_flags[b] <= flags_in;
+        result_ratio[b] <= result_held[b][RESULT_WIDTH-40 -: 32];
+        result_coherence0[b] <= 32'(result_held[b][RESULT_WIDTH-72 -: 27]);
+        result_coherence1[b] <= 32'(result_held[b][RESULT_WIDTH-99 -: 27]);
+        result_floor[b] <= result_held[b][31:0];
+        if (flags_in[4] && nr_alarm_count[b] != 16'hFFFF) nr_alarm_count[b] <= nr_alarm_count[b] + 16'd1;
+        if (|flags_in[6:5] && pim_alarm_count[b] != 16'hFFFF) pim_alarm_count[b] <= pim_alarm_count[b] + 16'd1;
       end
     end
   end

@@ -1,5 +1,7 @@
 // SRAM controller: window sums, IQ snapshot and host reads over one pipelined SRAM.
-module sram_controller #(
+module sram_controller
+  import gomera_pkg::*;
+#(
   parameter int BINS = 1024,
   parameter int SNAPSHOT_WORDS = 614400
 ) (
@@ -13,12 +15,21 @@ module sram_controller #(
   input  logic [31:0] snap_sample,
   input  logic [2:0]  snap_tag,                 // {tx_ok, rx_ok, frame start}
   input  logic        snap_trigger,
+  output logic        totals_start,             // final frame of a window follows
   output logic        totals_valid,
-  output logic        totals_end,               // window closed, totals_window_valid tells how
-  output logic        totals_window_valid,
+  output logic        totals_end,               // window closed
+  output logic [31:0] totals_window,            // with start and end
+  output logic        totals_bank,
   output logic [9:0]  totals_bin,
   output logic [3:0]  totals_value,
   output logic [55:0] totals_sum,
+  output logic        totals_rx_valid,          // with end
+  output logic        totals_ref_valid,
+  output logic [20:0] totals_segments,
+  output logic [20:0] totals_ref_segments,
+  output logic [1:0]  totals_set,
+  output logic [9:0]  totals_frames,
+  output logic [9:0]  totals_ref_frames,
 
   // SRAM DOMAIN
   input  logic        sram_clk,
@@ -123,29 +134,42 @@ module sram_controller #(
   );
 
   // TOTALS FIFO
-  logic        totals_ready;
-  logic        totals_push;
-  logic [71:0] totals_data;
-  logic        totals_overflow;
-  logic        totals_fifo_valid;
-  logic [71:0] totals_fifo_data;
+  logic                    totals_ready;
+  logic                    totals_push;
+  logic [TOTALS_WIDTH-1:0] totals_data;
+  logic                    totals_overflow;
+  logic                    totals_fifo_valid;
+  logic [TOTALS_WIDTH-1:0] totals_fifo_data;
+  logic [1:0]              totals_kind;
 
-  async_fifo #(.WIDTH(72), .DEPTH_LOG2(4)) u_totals_fifo (
+  async_fifo #(.WIDTH(TOTALS_WIDTH), .DEPTH_LOG2(4)) u_totals_fifo (
     .wr_clk(sram_clk), .wr_rst(sram_rst), .wr_en(totals_push), .wr_data(totals_data),
     .wr_ready(totals_ready), .wr_overflow(totals_overflow),
     .rd_clk(dsp_clk), .rd_rst(dsp_rst), .rd_en(1'b1),
     .rd_valid(totals_fifo_valid), .rd_data(totals_fifo_data)
   );
 
+  assign totals_kind = totals_fifo_data[TOTALS_WIDTH-1 -: 2];
+
   always_ff @(posedge dsp_clk) begin
     if (dsp_rst) begin
+      totals_start <= 1'b0;
       totals_valid <= 1'b0;
       totals_end <= 1'b0;
     end else begin
-      totals_valid <= totals_fifo_valid && !totals_fifo_data[71];
-      totals_end <= totals_fifo_valid && totals_fifo_data[71];
+      totals_start <= totals_fifo_valid && totals_kind == TOTALS_START;
+      totals_valid <= totals_fifo_valid && totals_kind == TOTALS_VALUE;
+      totals_end <= totals_fifo_valid && totals_kind == TOTALS_END;
     end
-    totals_window_valid <= totals_fifo_data[70];
+    totals_bank <= totals_fifo_data[0];
+    totals_window <= totals_fifo_data[32:1];
+    totals_rx_valid <= totals_fifo_data[33];
+    totals_ref_valid <= totals_fifo_data[34];
+    totals_segments <= totals_fifo_data[55:35];
+    totals_ref_segments <= totals_fifo_data[76:56];
+    totals_set <= totals_fifo_data[78:77];
+    totals_frames <= totals_fifo_data[88:79];
+    totals_ref_frames <= totals_fifo_data[98:89];
     totals_bin <= totals_fifo_data[69:60];
     totals_value <= totals_fifo_data[59:56];
     totals_sum <= totals_fifo_data[55:0];

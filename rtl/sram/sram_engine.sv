@@ -1,5 +1,7 @@
 // Window-set summing, snapshot writes and host reads on the SRAM clock.
-module sram_engine #(
+module sram_engine
+  import gomera_pkg::*;
+#(
   parameter int BINS = 1024,
   parameter int SNAPSHOT_WORDS = 614400,
   parameter bit BUS_TURNAROUND = 1'b1
@@ -32,7 +34,7 @@ module sram_engine #(
   // TOTALS FIFO
   input  logic        totals_ready,
   output logic        totals_push,
-  output logic [71:0] totals_data,              // {end, valid, bin, value, sum}
+  output logic [TOTALS_WIDTH-1:0] totals_data,
 
   // PHY
   output logic        cmd_valid,
@@ -56,8 +58,6 @@ module sram_engine #(
   output logic        snap_held,
   output logic [19:0] snap_words
 );
-
-  import gomera_pkg::*;
 
   // LAYOUT
   localparam int FRAME_VALUES = BINS * VALUES_PER_BIN;
@@ -626,26 +626,41 @@ module sram_engine #(
   end
 
   // TOTALS
+  // The final frame of a window is announced before its first value and closed
+  // by an end beat with the record fields. The queue is empty whenever the start
+  // or end beat is pushed, so no value push can meet them.
+  logic start_due;
+  logic value_due;
+
+  assign start_due = (state == S_OPEN && ctl_load && open_last)
+                     || (state == S_NEXT && entry_valid && !dsp_reset_seen && entry_follows && header_last);
+  assign value_due = grant_write && write_word && q_totals[q_head[2:0]];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       totals_push <= 1'b0;
       totals_dropped <= 1'b0;
     end else begin
       totals_push <= 1'b0;
-      if (grant_write && write_word && q_totals[q_head[2:0]]) begin
-        totals_push <= totals_ready;
-        if (!totals_ready) totals_dropped <= 1'b1;
-      end
-      if (state == S_FINISH && !ctl_valid) begin
+      if (value_due || start_due || (state == S_FINISH && !ctl_valid)) begin
         totals_push <= totals_ready;
         if (!totals_ready) totals_dropped <= 1'b1;
       end
     end
+
     if (state == S_FINISH)
-      totals_data <= {1'b1, close_valid, 14'd0, 56'd0};
+      totals_data <= {TOTALS_END, ref_frames, frames, open_set, ref_segments, segments,
+                      close_valid && win_ref_good, close_valid, win_seq, win_bank};
+    else if (start_due)
+      totals_data <= {TOTALS_START, 66'd0, win_seq, win_bank};
     else
-      totals_data <= {2'b00, q_bin[q_head[2:0]], q_value[q_head[2:0]], head_new};
+      totals_data <= {TOTALS_VALUE, 29'd0, q_bin[q_head[2:0]], q_value[q_head[2:0]], head_new};
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && value_due && (start_due || state == S_FINISH)) $error("sram_engine: totals value meets a start or end beat");
+`endif
 
   // DRAIN SEQUENCER
   logic       value_room;

@@ -23,6 +23,17 @@ module tb_regs;
   logic snapshot_arm, snapshot_trigger, set_lock, set_unlock, dsp_settings_update;
   settings_t dsp_settings;
 
+  logic [1:0]       detector_valid = '0;
+  logic [1:0][31:0] detector_window = '0;
+  logic [1:0][6:0]  detector_flags = '0;
+  logic [1:0][31:0] detector_ratio = '0;
+  logic [1:0][26:0] detector_coherence0 = '0;
+  logic [1:0][26:0] detector_coherence1 = '0;
+  logic [1:0][31:0] detector_floor = '0;
+  logic [1:0]       result_update;
+  logic [1:0][31:0] result_window, result_ratio, result_coherence0, result_coherence1;
+  logic [1:0][6:0]  result_flags;
+
   register_file dut (
     .clk(clk), .rst(rst),
     .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
@@ -34,8 +45,31 @@ module tb_regs;
     .snapshot_arm(snapshot_arm), .snapshot_trigger(snapshot_trigger),
     .set_lock(set_lock), .set_unlock(set_unlock),
     .dsp_clk(dsp_clk), .dsp_rst(dsp_rst),
-    .dsp_settings(dsp_settings), .dsp_settings_update(dsp_settings_update)
+    .dsp_settings(dsp_settings), .dsp_settings_update(dsp_settings_update),
+    .detector_valid(detector_valid), .detector_window(detector_window), .detector_flags(detector_flags),
+    .detector_ratio(detector_ratio), .detector_coherence0(detector_coherence0),
+    .detector_coherence1(detector_coherence1), .detector_floor(detector_floor),
+    .result_update(result_update), .result_window(result_window), .result_flags(result_flags),
+    .result_ratio(result_ratio), .result_coherence0(result_coherence0), .result_coherence1(result_coherence1)
   );
+
+  int result_updates = 0;
+  always @(posedge clk) result_updates += int'(result_update[0]) + int'(result_update[1]);
+
+  task automatic detector_decision(input int band, input logic [31:0] window, input logic [6:0] flags,
+                                   input logic [31:0] ratio);
+    @(negedge dsp_clk);
+    detector_valid[band] = 1'b1;
+    detector_window[band] = window;
+    detector_flags[band] = flags;
+    detector_ratio[band] = ratio;
+    detector_coherence0[band] = 27'h400_0000 | 27'(band);
+    detector_coherence1[band] = 27'd12345;
+    detector_floor[band] = 32'hABCD_0000 | 32'(band);
+    @(negedge dsp_clk);
+    detector_valid[band] = 1'b0;
+    repeat (80) @(negedge dsp_clk);
+  endtask
 
   string fault = "none";
   int    errors = 0;
@@ -134,6 +168,19 @@ module tb_regs;
     expect_read("defaults", 12'h030, 32'd1);
     expect_read("defaults", 12'h040, 32'd0);
     if (dsp_settings !== SETTINGS_DEFAULT) fail("defaults", "DSP settings differ from the defaults");
+    for (int b = 0; b < 2; b++) begin
+      logic [11:0] base;
+      base = 12'h100 + 12'(b * 64);
+      expect_read("defaults", base + 12'h00, 32'h80B4_034C);
+      expect_read("defaults", base + 12'h04, 32'h0);
+      expect_read("defaults", base + 12'h08, fault == "detector_default" ? 32'h0078_0387 : 32'h0078_0388);
+      expect_read("defaults", base + 12'h0C, 32'h0040_0000);
+      expect_read("defaults", base + 12'h10, 32'h0);
+      expect_read("defaults", base + 12'h14, 32'h0001_FECA);
+      expect_read("defaults", base + 12'h18, 32'h0002_0000);
+      expect_read("defaults", base + 12'h20, 32'hFFFF_FFFF);
+      expect_read("defaults", base + 12'h38, 32'h0);
+    end
     read_reg(12'h008, value, err);
     if (value[31:16] != 16'd1) fail("reset_count", $sformatf("count %0d after power-up", value[31:16]));
 
@@ -144,6 +191,14 @@ module tb_regs;
     expect_write("map", 12'h008, 32'h1, 1'b1);
     expect_write("map", 12'h02C, 32'h1, 1'b1);
     expect_write("map", 12'h100, 32'h1, 1'b1);
+    expect_write("map", 12'h11C, 32'h0, 1'b1);
+    expect_write("map", 12'h120, 32'h0, 1'b1);
+    expect_write("map", 12'h180, 32'h0, 1'b1);
+    expect_write("map", 12'h1C4, 32'h0, 1'b1);
+    read_reg(12'h13C, value, err);
+    if (!err) fail("map", "read of reserved detector offset 0x3C answered without error");
+    read_reg(12'h1C0, value, err);
+    if (!err) fail("map", "read of the mask block answered without error");
 
     // Frame length rule
     expect_write("frame_len", 12'h010, fault == "frame_len_legal" ? 32'd40960 : 32'd40961, 1'b1);
@@ -178,6 +233,24 @@ module tb_regs;
     expect_write("limits", 12'h018, 32'h155, 1'b0);
     expect_read("limits", 12'h00C, 32'h0);
 
+    // Detector field limits
+    expect_write("limits", 12'h100, 32'h8002_0003, 1'b1);                 // low 3 above high 2
+    expect_write("limits", 12'h100, 32'h0002_03FF, 1'b0);                 // -1 to 2, disabled
+    expect_write("limits", 12'h148, 32'h8078_0388, 1'b1);                 // no enable in REF_RANGE
+    expect_write("limits", 12'h148, 32'h01FF_0200, 1'b0);                 // -512 to 511
+    expect_write("limits", 12'h14C, 32'h0000_0001, 1'b1);                 // FLOOR_TRACK 0
+    expect_write("limits", 12'h14C, fault == "floor_track_legal" ? 32'h0400_0001 : 32'h0401_0001, 1'b1);
+    expect_write("limits", 12'h14C, 32'h0400_0001, 1'b0);
+    expect_write("limits", 12'h144, 32'h81FF_0180, 1'b0);
+    expect_write("limits", 12'h110, 32'hFFFF_FFFF, 1'b0);
+    expect_write("limits", 12'h154, 32'h0000_0001, 1'b0);
+    expect_write("limits", 12'h158, 32'h1234_5678, 1'b0);
+    expect_read("limits", 12'h100, 32'h0002_03FF);
+    expect_read("limits", 12'h148, 32'h01FF_0200);
+    expect_read("limits", 12'h14C, 32'h0400_0001);
+    expect_read("limits", 12'h144, 32'h81FF_0180);
+    expect_read("limits", 12'h00C, 32'h0);
+
     // Commit crossing
     count_before = updates;
     if (fault != "skip_commit") expect_write("commit", 12'h004, 32'h1, 1'b0);
@@ -198,6 +271,14 @@ module tb_regs;
         dsp_settings.band_nco[1] != 32'h1234_5678 || dsp_settings.band_ref_delay[0] != 9'd511 ||
         dsp_settings.band_ref_delay[1] != 9'd300 || dsp_settings.snapshot_stream != 3'd5)
       fail("commit", "DSP settings do not match the committed set");
+    if (dsp_settings.detector[0].nr0_enable || dsp_settings.detector[0].nr0_low != 10'h3FF ||
+        dsp_settings.detector[0].nr0_high != 10'd2 || dsp_settings.detector[0].floor != 32'hFFFF_FFFF ||
+        dsp_settings.detector[1].ref_low != 10'h200 || dsp_settings.detector[1].ref_high != 10'h1FF ||
+        !dsp_settings.detector[1].floor_mode || dsp_settings.detector[1].floor_track != 11'd1024 ||
+        !dsp_settings.detector[1].nr1_enable || dsp_settings.detector[1].nr1_low != 10'h180 ||
+        dsp_settings.detector[1].nr_threshold != 32'd1 || dsp_settings.detector[1].pim_threshold != 32'h1234_5678 ||
+        dsp_settings.detector[0].ref_low != 10'h388)
+      fail("commit", "DSP detector settings do not match the committed set");
     expect_read("busy", 12'h014, 32'd1000);
     expect_write("busy", 12'h00C, 32'h2, 1'b0);
     expect_write("busy", 12'h014, 32'd7, 1'b0);
@@ -233,6 +314,32 @@ module tb_regs;
     expect_read("errors", 12'h00C, 32'h1C);
     expect_write("errors", 12'h00C, 32'h1C, 1'b0);
     expect_read("errors", 12'h00C, 32'h0);
+
+    // Detector results cross to the host side, alarm counts, cleared by a DSP reset
+    detector_decision(0, 32'd7, 7'h17, 32'h0002_0000);
+    detector_decision(1, 32'd7, 7'h67, 32'h0000_1111);
+    detector_decision(0, 32'd8, fault == "result_lost" ? 7'h0F : 7'h1F, 32'h0003_0000);
+    repeat (6) @(negedge clk);
+    expect_read("results", 12'h120, 32'd8);
+    expect_read("results", 12'h124, 32'h1F);
+    expect_read("results", 12'h128, 32'h0003_0000);
+    expect_read("results", 12'h12C, 32'h0400_0000);
+    expect_read("results", 12'h130, 32'd12345);
+    expect_read("results", 12'h134, 32'hABCD_0000);
+    expect_read("results", 12'h138, 32'h0000_0002);
+    expect_read("results", 12'h160, 32'd7);
+    expect_read("results", 12'h164, 32'h67);
+    expect_read("results", 12'h174, 32'hABCD_0001);
+    expect_read("results", 12'h178, 32'h0001_0000);
+    if (result_updates != 3) fail("results", $sformatf("%0d result updates for three decisions", result_updates));
+    expect_write("results", 12'h128, 32'h0, 1'b1);
+    @(negedge dsp_clk) dsp_rst = 1'b1;
+    repeat (6) @(negedge clk);
+    @(negedge dsp_clk) dsp_rst = 1'b0;
+    repeat (6) @(negedge clk);
+    expect_read("results", 12'h120, 32'hFFFF_FFFF);
+    expect_read("results", 12'h138, 32'h0);
+    expect_read("results", 12'h164, 32'h0);
 
     // Host reset: defaults back, count steps, DSP copy kept, first-cycle access
     read_reg(12'h008, value, err);

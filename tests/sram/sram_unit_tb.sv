@@ -34,10 +34,14 @@ module sram_unit_tb;
   logic [31:0] snap_sample = '0;
   logic [2:0]  snap_tag = '0;
   logic        snap_trigger = 1'b0;
-  logic        totals_valid, totals_end, totals_window_valid;
+  logic        totals_start, totals_valid, totals_end, totals_bank, totals_rx_valid, totals_ref_valid;
+  logic [31:0] totals_window;
   logic [9:0]  totals_bin;
   logic [3:0]  totals_value;
   logic [55:0] totals_sum;
+  logic [20:0] totals_segments, totals_ref_segments;
+  logic [1:0]  totals_set;
+  logic [9:0]  totals_frames, totals_ref_frames;
   logic [19:0] sram_a;
   logic [35:0] dq_out, dq_oe;
   logic        sram_we_n, sram_ce_n, sram_adv_n, sram_cke_n, sram_oe_n;
@@ -58,9 +62,12 @@ module sram_unit_tb;
   sram_controller #(.BINS(BINS), .SNAPSHOT_WORDS(SNAPSHOT_WORDS)) dut (
     .dsp_clk(dsp_clk), .dsp_rst(dsp_rst), .drain_valid(drain_valid), .drain_ready(drain_ready),
     .drain_data(drain_data), .snap_valid(snap_valid), .snap_sample(snap_sample), .snap_tag(snap_tag),
-    .snap_trigger(snap_trigger), .totals_valid(totals_valid), .totals_end(totals_end),
-    .totals_window_valid(totals_window_valid), .totals_bin(totals_bin), .totals_value(totals_value),
-    .totals_sum(totals_sum),
+    .snap_trigger(snap_trigger), .totals_start(totals_start), .totals_valid(totals_valid),
+    .totals_end(totals_end), .totals_window(totals_window), .totals_bank(totals_bank),
+    .totals_bin(totals_bin), .totals_value(totals_value), .totals_sum(totals_sum),
+    .totals_rx_valid(totals_rx_valid), .totals_ref_valid(totals_ref_valid),
+    .totals_segments(totals_segments), .totals_ref_segments(totals_ref_segments),
+    .totals_set(totals_set), .totals_frames(totals_frames), .totals_ref_frames(totals_ref_frames),
     .sram_clk(sram_clk), .sram_rst(sram_rst), .sram_addr(sram_a), .sram_dq_out(dq_out),
     .sram_dq_oe(dq_oe), .sram_we_n(sram_we_n), .sram_bw_n(sram_bw_n), .sram_ce_n(sram_ce_n),
     .sram_adv_n(sram_adv_n), .sram_cke_n(sram_cke_n), .sram_oe_n(sram_oe_n),
@@ -359,13 +366,50 @@ module sram_unit_tb;
   end
 
   // TOTALS STREAM
-  int totals_count = 0;
-  int totals_ends = 0;
+  // Every end beat is logged as {window, bank, rx_valid, ref_valid, segments,
+  // ref segments, set, frames, ref frames, start seen, values since the start}.
+  int     totals_count = 0;
+  int     totals_ends = 0;
+  int     totals_starts = 0;
+  int     totals_order_errors = 0;
+  bit     totals_open = 1'b0;
+  int     totals_index = 0;
+  longint totals_sums [FRAME_VALUES];
+  int     totals_log [$][11];
 
   always @(posedge dsp_clk) begin
-    if (totals_valid) totals_count++;
-    if (totals_end) totals_ends++;
+    if (totals_start) begin
+      totals_starts++;
+      if (totals_open) totals_order_errors++;
+      totals_open = 1'b1;
+      totals_index = 0;
+    end
+    if (totals_valid) begin
+      totals_count++;
+      if (!totals_open || int'(totals_bin) != totals_index / VALUES_PER_BIN
+          || int'(totals_value) != totals_index % VALUES_PER_BIN) totals_order_errors++;
+      if (totals_index < FRAME_VALUES)
+        totals_sums[totals_index] = value_is_signed(totals_index) ? longint'($signed(totals_sum))
+                                                                  : longint'({8'd0, totals_sum});
+      totals_index++;
+    end
+    if (totals_end) begin
+      totals_ends++;
+      totals_log.push_back('{int'(totals_window), int'(totals_bank), int'(totals_rx_valid),
+                             int'(totals_ref_valid), int'(totals_segments), int'(totals_ref_segments),
+                             int'(totals_set), int'(totals_frames), int'(totals_ref_frames),
+                             int'(totals_open), totals_open ? totals_index : 0});
+      totals_open = 1'b0;
+    end
   end
+
+  function automatic string totals_entry(input int index);
+    if (index >= totals_log.size()) return "none";
+    return $sformatf("window %0d bank %0d valid %0d/%0d segs %0d/%0d set %0d frames %0d/%0d start %0d values %0d",
+                     totals_log[index][0], totals_log[index][1], totals_log[index][2], totals_log[index][3],
+                     totals_log[index][4], totals_log[index][5], totals_log[index][6], totals_log[index][7],
+                     totals_log[index][8], totals_log[index][9], totals_log[index][10]);
+  endfunction
 
   // FORKED STEPS
   task automatic host_collision_reads();
@@ -432,7 +476,7 @@ module sram_unit_tb;
 
   // SEQUENCE
   initial begin
-    int set, first_set, seq;
+    int set, first_set, seq, mismatches;
     int cycles;
     bit seen;
     logic [35:0] data;
@@ -451,10 +495,27 @@ module sram_unit_tb;
     // SUMMING OVER 1 AND 3 FRAMES
     run_window(seq++, 1, 1'b0, set);
     check_window("sum1", set, 1, 1'b1);
+    first_set = set;
     run_window(seq++, 3, 1'b0, set);
     check_window("sum3", set, 3, 1'b1);
-    check("totals stream", totals_ends == 2 && totals_count == 2 * FRAME_VALUES,
-          $sformatf("(%0d values, %0d ends)", totals_count, totals_ends));
+    check("totals stream", totals_ends == 2 && totals_starts == 2 && totals_count == 2 * FRAME_VALUES
+          && totals_order_errors == 0,
+          $sformatf("(%0d starts, %0d values, %0d ends, %0d out of order)", totals_starts, totals_count,
+                    totals_ends, totals_order_errors));
+
+    // trailers carry 9 segments and 7 ref segments per frame
+    begin
+      int want [2][11];
+      want[0] = '{0, 0, 1, 1, 9, 7, first_set, 1, 1, 1, FRAME_VALUES};
+      want[1] = '{1, 0, 1, 1, 27, 21, set, 3, 3, 1, FRAME_VALUES};
+      if (bad == "totals end") want[1][4]++;
+      check("totals end beats", totals_log.size() == 2 && totals_log[0] == want[0] && totals_log[1] == want[1],
+            $sformatf("(%s; %s)", totals_entry(0), totals_entry(1)));
+    end
+
+    mismatches = 0;
+    for (int i = 0; i < FRAME_VALUES; i++) if (totals_sums[i] != expected[set][i]) mismatches++;
+    check("totals sums", mismatches == 0, $sformatf("(%0d of %0d differ)", mismatches, FRAME_VALUES));
 
     // SATURATION
     // The first frame is written, then its words are raised near the limits previous
