@@ -38,6 +38,9 @@ module gomera_top
 
   // PLL
   logic dsp_clk, sram_pll_clk, eth_tx_clk, pll_lock;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] pll_spare;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "150",
      FREQUENCY_PIN_CLKOS2 = "125" *)
@@ -51,8 +54,8 @@ module gomera_top
     .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
     .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(dsp_clk), .CLKOS(sram_pll_clk), .CLKOS2(eth_tx_clk), .CLKOS3(),
-    .LOCK(pll_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+    .CLKOP(dsp_clk), .CLKOS(sram_pll_clk), .CLKOS2(eth_tx_clk), .CLKOS3(pll_spare[0]),
+    .LOCK(pll_lock), .INTLOCK(pll_spare[1]), .REFCLK(pll_spare[2]), .CLKINTFB(pll_spare[3])
   );
 
   // RESETS
@@ -164,19 +167,32 @@ module gomera_top
     .event_window_complete(event_window_complete), .event_window(event_window), .event_body(event_body)
   );
 
-  // Window and set status (0x200-0x2FF) lives in the SRAM controller.
+  // REGISTER BUS
+  // The host port sits at the top edge and the SRAM status block at the
+  // bottom-left, so the bus is registered once each way. Window and set
+  // status (0x200-0x2FF) lives in the SRAM controller.
   logic register_bus_req, register_bus_ack, register_bus_err;
   logic [31:0] register_bus_rdata;
+  logic bus_req_q, bus_we_q;
+  logic [11:0] bus_addr_q;
+  logic [31:0] bus_wdata_q;
 
-  assign register_bus_req = bus_req && bus_addr[11:8] != 4'h2;
-  assign sram_bus_req = bus_req && bus_addr[11:8] == 4'h2;
-  assign bus_ack = register_bus_ack | sram_bus_ack;
-  assign bus_rdata = sram_bus_ack ? sram_bus_rdata : register_bus_rdata;
-  assign bus_err = sram_bus_ack ? sram_bus_err : register_bus_err;
+  always_ff @(posedge eth_tx_clk) begin
+    bus_req_q <= bus_req && !eth_tx_rst;
+    bus_we_q <= bus_we;
+    bus_addr_q <= bus_addr;
+    bus_wdata_q <= bus_wdata;
+    bus_ack <= (register_bus_ack | sram_bus_ack) && !eth_tx_rst;
+    bus_rdata <= sram_bus_ack ? sram_bus_rdata : register_bus_rdata;
+    bus_err <= sram_bus_ack ? sram_bus_err : register_bus_err;
+  end
+
+  assign register_bus_req = bus_req_q && bus_addr_q[11:8] != 4'h2;
+  assign sram_bus_req = bus_req_q && bus_addr_q[11:8] == 4'h2;
 
   register_file u_registers (
     .clk(eth_tx_clk), .rst(eth_tx_rst),
-    .bus_req(register_bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
+    .bus_req(register_bus_req), .bus_we(bus_we_q), .bus_addr(bus_addr_q), .bus_wdata(bus_wdata_q),
     .bus_ack(register_bus_ack), .bus_rdata(register_bus_rdata), .bus_err(register_bus_err),
     .rx_locked(rx_dsp_locked), .tx_locked(tx_dsp_locked),
     .rx_clock_ok(rx_clock_ok), .tx_clock_ok(tx_clock_ok),
@@ -227,6 +243,9 @@ module gomera_top
   logic [1:0] totals_set;
   logic [9:0] totals_frames, totals_ref_frames;
   logic host_sram_req, host_sram_ack, host_sram_err;
+  logic sram_read_req, sram_read_ack, sram_read_err;
+  logic [19:0] sram_read_addr;
+  logic [35:0] sram_read_data;
   logic [19:0] host_sram_addr;
   logic [35:0] host_sram_rdata;
   logic detector_trigger;
@@ -249,12 +268,12 @@ module gomera_top
     .sram_cke_n(sram_cke_n), .sram_oe_n(sram_oe_n),
     .sram_fb_clk(sram_fb_clk), .sram_dq_in(sram_dq_in),
     .eth_clk(eth_tx_clk), .eth_rst(eth_tx_rst),
-    .host_req(host_sram_req), .host_addr(host_sram_addr), .host_ack(host_sram_ack),
-    .host_rdata(host_sram_rdata), .host_err(host_sram_err),
+    .host_req(sram_read_req), .host_addr(sram_read_addr), .host_ack(sram_read_ack),
+    .host_rdata(sram_read_data), .host_err(sram_read_err),
     .snapshot_arm(snapshot_arm), .snapshot_manual_trigger(snapshot_trigger),
     .lock_newest(set_lock), .unlock(set_unlock), .snapshot_held(snapshot_held),
     .locked_set_host(locked_set_host),
-    .reg_req(sram_bus_req), .reg_we(bus_we), .reg_addr(bus_addr),
+    .reg_req(sram_bus_req), .reg_we(bus_we_q), .reg_addr(bus_addr_q),
     .reg_ack(sram_bus_ack), .reg_rdata(sram_bus_rdata), .reg_err(sram_bus_err)
   );
 
@@ -268,6 +287,17 @@ module gomera_top
   end
 
   // BLOCK READOUT
+  // One register each way between the block reader and the SRAM host port,
+  // for the same reason as on the register bus.
+
+  always_ff @(posedge eth_tx_clk) begin
+    sram_read_req <= host_sram_req && !eth_tx_rst;
+    sram_read_addr <= host_sram_addr;
+    host_sram_ack <= sram_read_ack && !eth_tx_rst;
+    host_sram_rdata <= sram_read_data;
+    host_sram_err <= sram_read_err;
+  end
+
   block_reader u_block_reader (
     .clk(eth_tx_clk), .rst(eth_tx_rst),
     .block_ready(block_ready), .block_req(block_req), .block_kind(block_kind), .block_set(block_set),
