@@ -1,15 +1,15 @@
 # Full-length model runs
 
-Command: `make model-full MODEL_JOBS=2` (model/full_runs.py), run on the working tree (HEAD 4d2f317, uncommitted model files) from 2026-12-20 15:10 to 15:41 UTC. Base seed 20260, frames of 614400 samples (1199 segments), schedule 0x3F0, floor -70 dBFS complex sample power relative to a full-scale sine.
+Command: `make model-full MODEL_JOBS=6` (model/full_runs.py), run from 2026-12-20 17:12 to 17:23 UTC on a checkout whose model/ and rtl/gen/ were those of commit de5130e (HEAD moved from e009558 to d8ef2e7 during the run without touching them). Base seed 20260, frames of 614400 samples (1199 segments), schedule 0x3F0, floor -70 dBFS complex sample power relative to a full-scale sine.
 
-Parts run: variance1 (62 s), variance10 (193 s), linearity (21 s), pim_detect (502 s), pim_false (460 s), nr_floor (13 s), nr_level (34 s), nr_high (286 s), nr_low (313 s).
+Parts run: variance1 (23 s), variance10 (69 s), linearity (8 s), pim_detect (176 s), pim_false (184 s), nr_floor (5 s), nr_level (13 s), nr_high (100 s), nr_low (110 s).
 
 | run | target | result | figure |
 |---|---|---|---|
 | white-noise bin variance, 1-frame windows | inside 99% interval | met | measured/expected 0.9942, interval 0.9877 to 1.0123, 120 windows of 1199 segments |
 | white-noise bin variance, 10-frame windows | inside 99% interval | met | measured/expected 1.0012, interval 0.9785 to 1.0215, 40 windows of 11990 segments |
 | samples outside every segment | none | met | 0 of 614400 |
-| samples with zero window weight | none | missed | 2 per frame (samples [0, 614399]) |
+| samples with zero window weight | none | met | 0 per frame (samples []) |
 | band power linearity, noise | within 0.5% | met | worst 0.015% at -64 dBFS, 21 levels -70 to -30 dBFS |
 | band power linearity, tone over the floor | within 0.5% | met | worst 0.009% at -66 dBFS, 21 levels -70 to -30 dBFS |
 | PIM detection, -20 dB, delay 0 to 64 | at least 99% | met | 300 of 300 windows (100.00%) |
@@ -107,3 +107,21 @@ The floor register is 14964370 (band power per segment and branch, 8 fractional 
 ## Not covered
 
 These are model runs. No RTL or Verilator run is part of this record. The noise-rise floor is programmed from floor windows of the same chain, and the tracked floor (FLOOR_MODE 1) and the second noise-rise range were not run at full length. The zero-weight row above is a listed miss: the stored window is 0 at positions 0 and 1023.
+
+## Earlier run: zero window weight at the frame ends
+
+The first full-length run (15:10 to 15:41 UTC, model files of cc57562 before
+they were committed, `MODEL_JOBS=2`) met every target but one. The stored
+window rounded positions 0 and 1023 to zero at 17 fractional bits, so the
+first and last sample of every frame had no weight:
+
+| run | target | result | figure |
+|---|---|---|---|
+| samples with zero window weight | none | missed | 2 per frame (samples [0, 614399]) |
+
+Every other figure of that run equals the one above to the digits shown.
+Fix (de5130e): the table is held at one LSB at both end points
+(`model/tables.py`, `rtl/gen/hann.hex`). The run above is the re-run after the
+fix. Note that a full-scale impulse at sample 0 still rounds to zero in every
+bin under the default schedule 0x3F0, because its windowed value is one LSB
+before six halving stages; the model test of the impulse runs with schedule 0.
