@@ -1,18 +1,28 @@
 BUILD ?= build
 PYTHON ?= /usr/bin/python3
 
-# The CI suite. Unit benches and model tests run side by side; synthesis,
-# pack and the planted faults follow one by one.
-TEST_TARGETS := lint flow-test pins-check docs-lint common-test model-test fft-test link-test \
-  dsp-test dsp-test-negative sram-test sram-test-bad host-test det-test tb-run
-TEST_AFTER := synth pack faults
+# The CI suite. Every group runs side by side, with the top-level cases six
+# at a time; pack runs synthesis first.
+TB_JOBS := 6
+TEST_TARGETS := tb-run faults pack lint flow-test pins-check docs-lint common-test model-test \
+  fft-test link-test dsp-suite sram-suite host-test det-test
+TEST_AFTER :=
 
-.PHONY: all test faults
+.PHONY: all test faults dsp-suite sram-suite
 all: test
 
 test:
-	$(PYTHON) scripts/ci/run_suite.py --jobs 4 --log-dir $(BUILD)/test \
+	$(PYTHON) scripts/ci/run_suite.py --jobs 6 --log-dir $(BUILD)/test \
 	  $(addprefix --after ,$(TEST_AFTER)) $(TEST_TARGETS)
+
+# Each pair shares its simulation binaries, so it runs in order.
+dsp-suite:
+	$(MAKE) --no-print-directory dsp-test
+	$(MAKE) --no-print-directory dsp-test-negative
+
+sram-suite:
+	$(MAKE) --no-print-directory sram-test
+	$(MAKE) --no-print-directory sram-test-bad
 
 faults:
 	$(PYTHON) scripts/faults/run.py --work $(BUILD)/faults

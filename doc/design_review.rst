@@ -70,7 +70,7 @@ First review
    * - R11
      - Sample 0 lies only in segment 0 at position 0, where the periodic Hann is zero, so an impulse there adds nothing.
      - medium
-     - The half-sample-shifted Hann, which has no zero and sums to one at 50% overlap. Its quantized table still has two zeros (row N1).
+     - The half-sample-shifted Hann, which has no zero and sums to one at 50% overlap. Its quantized table is held at one LSB at the end points (row N1).
      - Model tests test_every_sample_has_window_weight and test_impulse_reaches_spectrum.
    * - R12
      - A planted change of the sram_clk FREQUENCY line from 150 to 15 MHz is seen by no check, because lint and simulation never read the LPF and pack-only runs no timing.
@@ -131,10 +131,10 @@ Later findings
    * - N1
      - The quantized window rounds 2¹⁷·sin²(π/2048) = 0.31 to 0, so wq[0] = wq[1023] = 0. The first and last samples of every frame lie only at those positions and carry no weight, which undoes R11 for them. An impulse at sample 0 adds nothing to any spectrum.
      - medium
-     - Open. Either raise the two end entries of the table to 1, which costs nothing in hardware and keeps model and RTL equal when both use the table, or state the coverage rule on the exact shape.
-     - Model tests test_every_sample_has_window_weight and test_impulse_reaches_spectrum at positions 0 and 40,959, which fail until the fix is decided.
+     - Fixed. The table is held at one LSB at both end points (``model/tables.py``, ``rtl/gen/hann.hex``).
+     - Model tests test_every_sample_has_window_weight and test_impulse_reaches_spectrum (make model-test), and the zero-weight row of runs/model_full.md.
    * - N2
-     - The FFT engines' valid-count latency is D = 1,088, more than one segment. A single zero segment after the close segment leaves the last 64 outputs, the close among them, inside the engines until the next frame's data arrives.
+     - The FFT engines' valid-count latency is D = 1,090, more than one segment. A single zero segment after the close segment leaves the last 64 outputs, the close among them, inside the engines until the next frame's data arrives.
      - medium
      - ⌈D/1024⌉ = 2 zero push segments after the close segment, and only the push segments when the frame's own last segment already carries close.
      - Segmenter testbench (make dsp-test), top-level case rxdrop.

@@ -126,7 +126,7 @@ The segmenter keeps a 1,024-sample ring per stream and emits a segment once its 
      - bank
      - Settings bank of the window that the segment belongs to.
 
-The window is the half-sample-shifted Hann, ``w[n] = sin²(π(n + ½)/1024)``. The exact shape has no zero and ``w[n] + w[n + 512] = 1``. The engines use ``wq[n] = min(round(2¹⁷ w[n]), 2¹⁷ − 1)`` and ``x18 = rhe(x16 · wq[n], 15)`` per component, which cannot overflow. Note that ``2¹⁷ w[0] = 0.31``, so ``wq[0] = wq[1023] = 0``, and the first and last samples of every frame carry no weight in the built arithmetic. This is an open item.
+The window is the half-sample-shifted Hann, ``w[n] = sin²(π(n + ½)/1024)``. The exact shape has no zero and ``w[n] + w[n + 512] = 1``. The engines use ``wq[n] = max(1, min(round(2¹⁷ w[n]), 2¹⁷ − 1))`` and ``x18 = rhe(x16 · wq[n], 15)`` per component, which cannot overflow. The floor of one LSB matters only at the two end points, where ``2¹⁷ w[0] = 0.31`` would round to zero and leave the first and last samples of every frame without weight. Note that a full-scale impulse there still rounds to zero in every bin under the default schedule, because its windowed value of one LSB meets six halving stages.
 
 FFT engine
 ----------
@@ -139,7 +139,7 @@ Each engine transforms one stream. It is a radix-2² decimation-in-frequency pip
 
 ``B(z)`` takes the 19-bit sum, applies ``rhe(z, 1)`` if the stage's scale bit is set, and then ``sat(·, 18)``. The twiddle ``W_L^k = (c, d)`` has ``c = clip(round(2¹⁷ cos(2πk/L)))`` and ``d = clip(round(−2¹⁷ sin(2πk/L)))``, clipped to ±(2¹⁷ − 1), and k = 0 is multiplied like any other. ``T(z, W) = (sat(rhe(zr·c − zi·d, 17), 18), sat(rhe(zr·d + zi·c, 17), 18))``.
 
-Output position n holds bin ``bitrev10(n)``. Output n of a segment leaves when input n + D of the stream enters, for a fixed valid-count latency D that is the same in all six engines (1,088 in the current RTL). The tag given with input n leaves with output n. The number of values clipped by sat in B and T over one segment is reported with that segment's last output.
+Output position n holds bin ``bitrev10(n)``. Output n of a segment leaves when input n + D of the stream enters, for a fixed valid-count latency D that is the same in all six engines (1,090 in the current RTL). The tag given with input n leaves with output n. The number of values clipped by sat in B and T over one segment is reported with that segment's last output.
 
 Scaling schedule
 ^^^^^^^^^^^^^^^^
@@ -169,6 +169,7 @@ Each receive engine's accumulator forms, per bin and frame, ``P = Σ|X|²`` and 
 
 * P is added only from segments with seg_ok. C and Q are added only from segments with ref_ok.
 * The first added segment of a frame writes, and later segments read, add and write. Bins are addressed in bit-reversed order, so no reorder buffer is needed.
+* A lane that no segment of the frame was added to still holds the sums of an older frame. The drain sequencer sends such a lane as zero, as the frame's segment counts show.
 * Each accumulator has two halves, each its own set of RAMs. The halves swap after the bin that carries close, and the finished half drains while the active half keeps its read and write ports.
 * All six accumulators see close in the same cycle, because the six datapaths are in lockstep with equal latency. An assertion in the DSP core checks it, and checks that the receive and reference tags agree at every cross multiply.
 
@@ -190,9 +191,9 @@ Windows
 
 A window is WINDOW_LEN consecutive frames (1 to 1,000). Windows are numbered by a 32-bit sequence that restarts at 0 after a DSP reset.
 
-* An rx-invalid frame ends its window as invalid, and its header is marked as the window's last frame. The next window starts at the next good marker.
-* A ref-invalid frame still adds P. Its C and Q are not added, and the window's reference validity is cleared.
-* Power sums and reference and cross sums keep separate counts: frames and segments added to P (``frames``, ``segs``), and frames and segments added to C and Q (``ref_frames``, ``ref_segs``). A valid window of n frames has ``segs = n·(L − 1024)/512 + n``.
+* An rx-invalid frame ends its window as invalid, and its header is marked as the window's last frame. The next window starts at the next good marker. Its sums reach the SRAM before its trailer does, so they are added to the set, but the set is never marked valid and its sums are never used. The frame is left out of the window's counts.
+* A ref-invalid frame adds P, and also the C and Q of each of its segments that had tx_ok throughout (ref_ok). These values are drained ahead of the trailer that marks the frame, so the SRAM cannot leave them out. The window's reference validity is cleared, so its C and Q sums are never used for a decision.
+* Power sums and reference and cross sums keep separate counts. ``frames`` and ``segs`` count the rx-valid frames and their segments. ``ref_frames`` counts the ref-valid frames, and ``ref_segs`` the ref_ok segments of the rx-valid frames, those of a ref-invalid frame included. A valid window of n frames has ``segs = n·(L − 1024)/512 + n``.
 * A change of FRAME_LEN in the committed settings ends the current window as invalid at the end of its current frame.
 * After an abandoned frame the frame timing ignores markers for 4,096 DSP cycles (about 2,000 samples) while the flush segments leave the segmenter.
 * A window whose drain or decision is in flight when the DSP domain resets ends as invalid.
@@ -200,9 +201,9 @@ A window is WINDOW_LEN consecutive frames (1 to 1,000). Windows are numbered by 
 Close and flush
 ^^^^^^^^^^^^^^^
 
-In normal running the next frame's segments push the last segment of a frame out of the FFT engines, and the close tag rides on the last sample of that segment. A frame therefore closes without waiting for anything but the next frame's data, about 25 µs after the next marker (the next frame's second segment is complete 1,536 samples after its marker, and D = 1,088 inputs push the last bin out).
+In normal running the next frame's segments push the last segment of a frame out of the FFT engines, and the close tag rides on the last sample of that segment. A frame therefore closes without waiting for anything but the next frame's data, about 25 µs after the next marker (the next frame's second segment is complete 1,536 samples after its marker, and D = 1,090 inputs push the last bin out).
 
-When a frame ends abnormally the segmenter emits a flush segment of 1,024 zero samples with seg_ok = 0, ref_ok = 0 and close on its last sample, followed by ⌈D/1024⌉ zero segments without close (two for D = 1,088) that push it out of the FFT engines. When a frame's samples are all in but the marker is late, only the push segments are emitted, because the frame's own last segment already carries close. The segmenter then waits for the next good marker. Zero segments carry seg_ok = 0 and add nothing.
+When a frame ends abnormally the segmenter emits a flush segment of 1,024 zero samples with seg_ok = 0, ref_ok = 0 and close on its last sample, followed by ⌈D/1024⌉ zero segments without close (two for D = 1,090) that push it out of the FFT engines. When a frame's samples are all in but the marker is late, only the push segments are emitted, because the frame's own last segment already carries close. The segmenter then waits for the next good marker. Zero segments carry seg_ok = 0 and add nothing.
 
 Drain stream
 ^^^^^^^^^^^^
@@ -652,7 +653,7 @@ Counted in DP16KD blocks (1K × 18 or 512 × 36).
      - 12
      - (in FFT)
    * - FFT engines
-     - per engine: Hann ROM 1, delay lines of 512, 256, 128 and 64 words × 36 bits 4, twiddle ROMs for L = 1,024 and 256 3, tag delay of D = 1,088 × 4 bits 1
+     - per engine: Hann ROM 1, delay lines of 512, 256, 128 and 64 words × 36 bits 4, twiddle ROMs for L = 1,024 and 256 3, tag delay of D = 1,090 × 4 bits 1
      - 54
      - 60
    * - Welch accumulators
@@ -759,8 +760,7 @@ Open items
 ----------
 
 * The PIM product folds when its width exceeds 61.44 MHz. Not fixed in this release, with its effect stated under `PIM reference synthesizer`_.
-* The quantized window has ``wq[0] = wq[1023] = 0``, so the first and last samples of a frame carry no weight. Either the two end entries are raised to 1, or the coverage rule is stated on the exact shape. Not decided.
-* A snapshot at FRAME_LEN 40,960 to 41,984 makes the drain overrun, because of the SRAM bus turnarounds. Either the minimum rises to 42,496 or the overrun is accepted at those lengths. Not decided.
+* A snapshot at FRAME_LEN 40,960 to 41,984 makes the drain overrun, because of the SRAM bus turnarounds. The register range stays as specified, and a window whose drain overruns closes invalid with its overrun flag set.
 * The window record holds the settings bank but not the settings, so the host cannot read back which commit a window ran with.
 * The FFT needs 108 multipliers where the plan had 72, leaving 4 spare on the device.
 * The unit runs add up to 74,064 LUTs, 88.6% of the device, with the FFT engines at 1.75 times and the detectors at three times their estimates. No reduction is decided.

@@ -17,31 +17,38 @@ dsp-lint:
 
 # UNIT TESTS
 $(DSP_BUILD)/welch_receive/Vtb_welch_accumulator: rtl/dsp/welch_accumulator.sv tests/dsp/tb_welch_accumulator.sv
+	mkdir -p $(DSP_BUILD)
 	$(DSP_VERILATOR) -GREFERENCE=0 --Mdir $(DSP_BUILD)/welch_receive --top-module tb_welch_accumulator \
 	  $(DSP_PKG) $^ > $(DSP_BUILD)/welch_receive.build.log
 
 $(DSP_BUILD)/welch_reference/Vtb_welch_accumulator: rtl/dsp/welch_accumulator.sv tests/dsp/tb_welch_accumulator.sv
+	mkdir -p $(DSP_BUILD)
 	$(DSP_VERILATOR) -GREFERENCE=1 --Mdir $(DSP_BUILD)/welch_reference --top-module tb_welch_accumulator \
 	  $(DSP_PKG) $^ > $(DSP_BUILD)/welch_reference.build.log
 
 $(DSP_BUILD)/segmenter/Vtb_segmenter: rtl/dsp/segmenter.sv tests/dsp/tb_segmenter.sv
+	mkdir -p $(DSP_BUILD)
 	$(DSP_VERILATOR) --Mdir $(DSP_BUILD)/segmenter --top-module tb_segmenter \
 	  $(DSP_PKG) $^ > $(DSP_BUILD)/segmenter.build.log
 
 $(DSP_BUILD)/frame_timing/Vtb_frame_timing: rtl/dsp/frame_timing.sv tests/dsp/tb_frame_timing.sv
+	mkdir -p $(DSP_BUILD)
 	$(DSP_VERILATOR) --Mdir $(DSP_BUILD)/frame_timing --top-module tb_frame_timing \
 	  $(DSP_PKG) $^ > $(DSP_BUILD)/frame_timing.build.log
 
 $(DSP_BUILD)/drain_sequencer/Vtb_drain_sequencer: rtl/dsp/drain_sequencer.sv tests/dsp/tb_drain_sequencer.sv
+	mkdir -p $(DSP_BUILD)
 	$(DSP_VERILATOR) --Mdir $(DSP_BUILD)/drain_sequencer --top-module tb_drain_sequencer \
 	  $(DSP_PKG) $^ > $(DSP_BUILD)/drain_sequencer.build.log
 
 $(DSP_BUILD)/pim_synth/Vtb_pim_synth: rtl/dsp/pim_synth.sv tests/dsp/tb_pim_synth.sv rtl/gen/nco.hex
+	mkdir -p $(DSP_BUILD)
 	$(DSP_VERILATOR) --Mdir $(DSP_BUILD)/pim_synth --top-module tb_pim_synth \
 	  $(DSP_PKG) $(filter %.sv,$^) > $(DSP_BUILD)/pim_synth.build.log
 
 $(DSP_BUILD)/dsp_chain/Vtb_dsp_chain: $(addprefix rtl/dsp/,$(addsuffix .sv,$(DSP_UNITS))) $(wildcard rtl/fft/*.sv) \
                                      tests/dsp/tb_dsp_chain.sv $(wildcard rtl/gen/*.hex)
+	mkdir -p $(DSP_BUILD)
 	$(DSP_VERILATOR) --Mdir $(DSP_BUILD)/dsp_chain --top-module tb_dsp_chain \
 	  $(DSP_PKG) $(filter %.sv,$^) > $(DSP_BUILD)/dsp_chain.build.log
 
