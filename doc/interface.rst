@@ -623,6 +623,8 @@ With EVENT_CONTROL enabled, the device sends unsolicited datagrams to the event 
 
 The alarm body (16 bytes) holds RESULT_FLAGS, RESULT_RATIO, RESULT_COHERENCE0 and RESULT_COHERENCE1 of the band, 4 bytes each. The window-complete body (16 bytes) holds the set number (1 byte), flags (1 byte: [0] valid, [1] ref-valid), frames and reference frames (2 bytes each), receive segments and reference segments (4 bytes each), and 2 zero bytes.
 
+The counts in a window record and a window-complete event cover the rx-valid frames of the window only. Reference segments also include the ref_ok segments of a ref-invalid frame, whose C and Q are in the window sums. Such a window is not ref-valid, and its C and Q sums must not be used.
+
 A band whose decision raises an alarm sends one alarm event. The window-complete event of a window is sent after both bands have decided, so a window's alarms come before its completion. The first alarm event leaves the RGMII pins within 0.75 ms of the window's closing marker, whatever the host does, because events queue only behind the datagram already in transmission.
 
 Where requests meet

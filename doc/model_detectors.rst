@@ -149,11 +149,13 @@ error when a case would.
 
 * An invalid frame is never added, and the counts of a window are those of the
   frames it holds. frames and segs count the receive-valid frames and their
-  segments, ref_frames and ref_segs the reference-valid frames and their
-  segments. An invalid window therefore reports the frames that closed before
-  the fault and nothing of the frame that failed.
-* A reference-invalid frame adds P. Its C and Q contribute zero to the window
-  sums, also when it is the first frame of the window.
+  segments, ref_frames the reference-valid frames, and ref_segs the ref_ok
+  segments of the receive-valid frames. An invalid window therefore reports the
+  frames that closed before the fault and nothing of the frame that failed.
+* A reference-invalid frame adds P and the C and Q of its ref_ok segments, as
+  the RTL does, and its ref_ok segments count in ref_segs. A frame without a
+  ref_ok segment adds zero C and Q. The window is not reference-valid, so no
+  PIM decision uses these sums.
 * A START word inside a frame ends the frame as invalid, and the same word
   begins the next window.
 * A frame whose last sample has arrived closes as valid. A missing marker

@@ -121,9 +121,9 @@ The record of set s is 16 words at 700,416 + 16 s.
        missing or misordered drain entry, [6] ended by a DSP reset, [7] drain
        overrun flagged by a trailer
    * - 2, 3
-     - frames and reference-valid frames drained with complete trailers
+     - rx-valid and ref-valid frames, counted from their trailers
    * - 4, 5
-     - receive and reference segments (sums of the trailer fields)
+     - receive and reference segments, summed from the trailers of rx-valid frames
    * - 6, 7
      - FFT and PIM synthesizer saturation events, saturating 32-bit sums
    * - 8
@@ -151,6 +151,13 @@ A trailer, a header or a DSP reset is acted on only when the queue is empty. The
 sequencer checks that every frame brings exactly 14,336 values, that a later
 header carries the window's sequence number, bank and the next frame index, and
 that the trailer reports a valid frame. Any failure closes the window as invalid.
+
+The values of a frame are summed before its trailer arrives. An rx-invalid
+frame has therefore already added its values when the trailer closes the window
+as invalid, and its counts are not added to the record. A ref-invalid frame
+keeps its C and Q, which the DSP core formed from the ref_ok segments only, and
+its reference segments count in word 5. Only word 1 bit 2 (reference valid)
+tells whether C and Q may be used.
 
 The read latency depends on the board. After every SRAM reset the engine writes a
 pattern to 1,048,575 and its complement to 1,048,574, waits 32 cycles and reads the

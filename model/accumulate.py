@@ -76,12 +76,13 @@ class WindowSum:
         self.cross_im = np.zeros((4, 1024), dtype=np.int64)
         self.reference = np.zeros((2, 1024), dtype=np.int64)
 
-    def add(self, frame, ref_valid):
+    # A ref-invalid frame still brings the C and Q of its ref_ok segments, because the drain
+    # carries them before the trailer that marks the frame.
+    def add(self, frame):
         self.power = np.minimum(self.power + frame.power, P_MAX)
-        if ref_valid:
-            self.cross_re = np.clip(self.cross_re + frame.cross_re, -C_MAX, C_MAX)
-            self.cross_im = np.clip(self.cross_im + frame.cross_im, -C_MAX, C_MAX)
-            self.reference = np.minimum(self.reference + frame.reference, P_MAX)
+        self.cross_re = np.clip(self.cross_re + frame.cross_re, -C_MAX, C_MAX)
+        self.cross_im = np.clip(self.cross_im + frame.cross_im, -C_MAX, C_MAX)
+        self.reference = np.minimum(self.reference + frame.reference, P_MAX)
 
     def values(self):
         table = np.zeros((1024, 14), dtype=np.int64)

@@ -45,11 +45,13 @@ class Window:
     def bank(self):
         return self.seq & 1
 
+    # ref_segs also counts the ref_ok segments of a ref-invalid frame
     def counts(self):
         per_frame = self.settings.segments_per_frame()
-        frames = sum(1 for f in self.frames if f.valid)
-        ref_frames = sum(1 for f in self.frames if f.valid and f.ref_valid)
-        return frames, ref_frames, frames * per_frame, ref_frames * per_frame
+        valid = [f for f in self.frames if f.valid]
+        ref_frames = sum(1 for f in valid if f.ref_valid)
+        ref_segs = sum(per_frame if f.ref_valid else f.sums.ref_segments for f in valid)
+        return len(valid), ref_frames, len(valid) * per_frame, ref_segs
 
     @property
     def ref_valid(self):
@@ -341,10 +343,10 @@ def _compute(stream, closed):
                 refs.append((out_re[frame.start:end], out_im[frame.start:end]))
                 frame.synth_saturations += int(events[frame.start:end].sum())
             if not certain:
-                if frame.valid and frame.ref_valid:
+                if frame.valid:
                     raise AmbiguousCase(f"reference history uncertain at slot {frame.slot}")
                 continue
             frame.sums = frame_sums(stream.rx[frame.start:end], refs, settings.fft_schedule, settings.frame_len,
                                     count, ref_ok)
             if frame.valid:
-                window.sums.add(frame.sums, frame.ref_valid)
+                window.sums.add(frame.sums)

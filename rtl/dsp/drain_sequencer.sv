@@ -195,6 +195,8 @@ module drain_sequencer
   logic [3:0]      value;
   logic [2:0]      wait_count;
   logic [13:0][53:0] bin_sums;
+  logic            power_added;         // the frame added a segment to P
+  logic            cross_added;         // the frame added a segment to C and Q
   logic            entry_spoiled;
   logic            send;
 
@@ -239,19 +241,25 @@ module drain_sequencer
             fifo_data <= {DRAIN_HEADER, current.record.window, current.record.frame,
                           current.record.first, current.record.last, current.record.bank, 19'd0};
             drain_half <= current.half;
+            power_added <= current.segments != '0;
+            cross_added <= current.ref_segments != '0;
             bin <= '0;
             state <= READ;
             wait_count <= 3'(READ_LATENCY);
             drain_address <= 10'd0;
           end
 
+        // A lane that no segment of the frame reached still holds an older frame's
+        // sums, so it is sent as zero.
         READ:
           if (wait_count == '0) begin
-            for (int e = 0; e < ENGINES - 2; e++)
-              for (int v = 0; v < 3; v++)
-                bin_sums[3 * e + v] <= drain_sum[e][v];
-            bin_sums[12] <= drain_sum[4][0];
-            bin_sums[13] <= drain_sum[5][0];
+            for (int e = 0; e < ENGINES - 2; e++) begin
+              bin_sums[3 * e] <= power_added ? drain_sum[e][0] : '0;
+              bin_sums[3 * e + 1] <= cross_added ? drain_sum[e][1] : '0;
+              bin_sums[3 * e + 2] <= cross_added ? drain_sum[e][2] : '0;
+            end
+            bin_sums[12] <= cross_added ? drain_sum[4][0] : '0;
+            bin_sums[13] <= cross_added ? drain_sum[5][0] : '0;
             value <= '0;
             state <= VALUES;
           end else

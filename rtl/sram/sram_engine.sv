@@ -915,10 +915,13 @@ module sram_engine
       win_ref_good <= 1'b1;
       cause_frame <= 1'b0;
     end else if (trailer_taken) begin
-      frames <= frames + 10'd1;
+      // An rx-invalid frame ends the window invalid and is left out of its counts.
+      if (trailer_word[0]) begin
+        frames <= frames + 10'd1;
+        segments <= segments + {10'd0, trailer_word[12:2]};
+        ref_segments <= ref_segments + {10'd0, trailer_word[23:13]};
+      end
       if (trailer_word[1]) ref_frames <= ref_frames + 10'd1;
-      segments <= segments + {10'd0, trailer_word[12:2]};
-      ref_segments <= ref_segments + {10'd0, trailer_word[23:13]};
       fft_saturations <= add_saturating(fft_saturations, trailer_word[39:24]);
       pim_saturations <= add_saturating(pim_saturations, trailer_word[55:40]);
       if (trailer_word[56]) overrun_seen <= 1'b1;

@@ -80,13 +80,19 @@ def expected_stream(frames):
         header = (f["window"] << 32) | (f["frame"] << 22) | (f["first"] << 21) | (f["last"] << 20) \
             | (f["bank"] << 19)
         words.append((HEADER << 64) | header)
+        # a lane that no segment of the frame reached drains as zero
+        power_added = f["segments"] > 0
+        cross_added = f["ref_segments"] > 0
         for k in range(1024):
             address = bitrev10(k)
             for engine in range(4):
                 for value in range(3):
-                    words.append((VALUE << 64) | sign_extend(pattern(engine, value, f["half"], address)))
+                    added = power_added if value == 0 else cross_added
+                    sum_ = sign_extend(pattern(engine, value, f["half"], address)) if added else 0
+                    words.append((VALUE << 64) | sum_)
             for engine in (4, 5):
-                words.append((VALUE << 64) | sign_extend(pattern(engine, 0, f["half"], address)))
+                sum_ = sign_extend(pattern(engine, 0, f["half"], address)) if cross_added else 0
+                words.append((VALUE << 64) | sum_)
         bad = f["spoiled"] or f["lost"]
         overruns += bad
         trailer = (int(f["rx_valid"] and not bad)) | (int(f["ref_valid"] and not bad) << 1) \

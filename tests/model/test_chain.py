@@ -9,6 +9,7 @@ from model.synth import synthesize
 from model.tables import HANN
 
 FRAME = 40960
+TXDROP_REF_SEGMENTS = 19
 
 
 def run_case(case):
@@ -17,7 +18,7 @@ def run_case(case):
     return windows, markers
 
 
-def independent_sums(scenario, markers, window_starts, joined, product, increment, delay, frames):
+def independent_sums(scenario, markers, window_starts, joined, product, increment, delay, frames, ref_counts=None):
     # frame sums straight from the stimulus samples, without link, aligner or chain
     slots = scenario.pre + scenario.frames * scenario.frame_len + scenario.tail
     rx, tx = generate_samples(scenario, slots + scenario.lead, np.random.default_rng(scenario.seed))
@@ -34,15 +35,19 @@ def independent_sums(scenario, markers, window_starts, joined, product, incremen
         d = delay[band]
         references.append((np.concatenate([np.zeros(d, np.int64), r_re[:count - d]]),
                            np.concatenate([np.zeros(d, np.int64), r_im[:count - d]])))
+    # C and Q of a frame come from its first ref_counts[f] segments only
+    ref_counts = ref_counts or {}
     sums = {}
     for f in frames:
         span = slice(markers[f], markers[f] + scenario.frame_len)
+        head = slice(0, ref_counts.get(f))
         ref_spectra = [spectra(r[0][span], r[1][span], 0x3F0, scenario.frame_len) for r in references]
-        power, cross, reference = [], [], [power_sum(r) for r in ref_spectra]
+        ref_head = [(r[0][head], r[1][head]) for r in ref_spectra]
+        power, cross, reference = [], [], [power_sum(r) for r in ref_head]
         for e in range(4):
             x = spectra(rx[e][0][span], rx[e][1][span], 0x3F0, scenario.frame_len)
             power.append(power_sum(x))
-            cross.append(cross_sum(x, ref_spectra[(0, 0, 1, 1)[e]]))
+            cross.append(cross_sum((x[0][head], x[1][head]), ref_head[(0, 0, 1, 1)[e]]))
         sums[f] = (np.array(power), np.array([c[0] for c in cross]), np.array([c[1] for c in cross]),
                    np.array(reference))
     return sums
@@ -53,11 +58,13 @@ def txdrop():
     case = next(c for c in cases.case_list() if c.name == "txdrop")
     windows, markers = run_case(case)
     slots = len(markers) and case.scenario.pre + case.scenario.frames * FRAME + case.scenario.tail
+    # The transmit link stops 10,256 samples into frame 1 and rejoins at frame 2, so segments 0
+    # to 18 of frame 1 (samples 0 to 10,239) keep their reference.
     joined = np.ones(slots, dtype=bool)
     joined[:markers[0]] = False
-    joined[markers[1]:markers[2]] = False
+    joined[markers[1] + TXDROP_REF_SEGMENTS * 512 + 512:markers[2]] = False
     expected = independent_sums(case.scenario, markers, [markers[0], markers[3]], joined, (0, 1),
-                                (cases.BAND_A_NCO, cases.BAND_B_NCO), (3, 5), range(6))
+                                (cases.BAND_A_NCO, cases.BAND_B_NCO), (3, 5), range(6), {1: TXDROP_REF_SEGMENTS})
     return windows, expected
 
 
@@ -106,16 +113,18 @@ def test_impulse_reaches_spectrum(position):
 def test_txdrop_window_records(txdrop):
     windows, _ = txdrop
     assert [(w.seq, w.valid, w.ref_valid, w.counts()) for w in windows] == [
-        (0, True, False, (3, 2, 237, 158)), (1, True, True, (3, 3, 237, 237))]
+        (0, True, False, (3, 2, 237, 158 + TXDROP_REF_SEGMENTS)), (1, True, True, (3, 3, 237, 237))]
 
 
-def test_ref_invalid_frame_adds_power_only(txdrop):
+def test_ref_invalid_frame_adds_its_ref_ok_segments(txdrop):
     windows, expected = txdrop
     sums = windows[0].sums
+    assert windows[0].frames[1].sums.ref_segments == TXDROP_REF_SEGMENTS
     assert np.array_equal(sums.power, sum(expected[f][0] for f in (0, 1, 2)))
-    assert np.array_equal(sums.cross_re, expected[0][1] + expected[2][1])
-    assert np.array_equal(sums.cross_im, expected[0][2] + expected[2][2])
-    assert np.array_equal(sums.reference, expected[0][3] + expected[2][3])
+    assert np.array_equal(sums.cross_re, sum(expected[f][1] for f in (0, 1, 2)))
+    assert np.array_equal(sums.cross_im, sum(expected[f][2] for f in (0, 1, 2)))
+    assert np.array_equal(sums.reference, sum(expected[f][3] for f in (0, 1, 2)))
+    assert not np.array_equal(sums.reference, expected[0][3] + expected[2][3])
 
 
 def test_next_window_starts_from_its_own_frames(txdrop):
@@ -151,7 +160,7 @@ def test_window_sum_saturates():
                    np.full((2, 1024), 2**55), 1, 0)
     total = WindowSum()
     for _ in range(3):
-        total.add(big, True)
+        total.add(big)
     assert total.power.max() == P_MAX and total.cross_re.max() == C_MAX and total.cross_im.min() == -C_MAX
 
 
