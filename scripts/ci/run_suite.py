@@ -30,7 +30,9 @@ def main():
 
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for outcome in pool.map(lambda t: run(t, args.log_dir, make_args), args.targets):
+        futures = [pool.submit(run, t, args.log_dir, make_args) for t in args.targets]
+        for future in concurrent.futures.as_completed(futures):
+            outcome = future.result()
             results.append(outcome)
             target, code, seconds, log_path = outcome
             print("%-6s %-22s %6.0f s" % ("PASS" if code == 0 else "FAIL", target, seconds), flush=True)

@@ -125,3 +125,10 @@ Fix (de5130e): the table is held at one LSB at both end points
 fix. Note that a full-scale impulse at sample 0 still rounds to zero in every
 bin under the default schedule 0x3F0, because its windowed value is one LSB
 before six halving stages; the model test of the impulse runs with schedule 0.
+
+## Model changes since the runs above
+
+Commit 70a519b changed how the model sums a reference-invalid frame (its
+ref_ok segments now add their cross and reference sums, as the RTL does).
+None of the full-length runs above contains a reference-invalid frame, so
+their figures do not depend on that rule; they were not run again.

@@ -1,0 +1,119 @@
+# Full-size place and route
+
+All runs: nextpnr-ecp5 0.11.1, `--85k --package CABGA756 --speed 8 --placer static`,
+constraints/gomera.lpf, no allow-fail or allow-unconstrained option, yosys 0.69
+`synth_ecp5 -nowidelut`. Runs 1 to 3 were made from the working tree before the
+commits named, with parts of the design still missing, so they are trial runs
+on the way to the first committed full-size run.
+
+## Run 1: one enable net for all six FFT engines
+
+Working tree before cc57562, seed 1. The SRAM controller, host port and
+detectors were not built yet and their pins were tied off.
+
+The placer's estimate for dsp_clk was 67.2 MHz against 125 MHz. The netlist
+showed why: every register of an FFT engine is enabled by the registered
+`in_valid`, and synthesis merged the six identical enable registers and the
+segmenter's six valid copies into one flip-flop.
+
+    34426 u_dsp.g_engine[0].u_fft.ce      (fanout of one CE net)
+
+The run was stopped during routing. Fix (cc57562, de5130e): each engine keeps
+sixteen copies of its enable register under `keep`, one per stage group, and
+each stream reaches its engine through two kept register stages of its own.
+
+## Run 2: the aligner between the two link FIFOs
+
+Working tree at de5130e, seed 1, same tie-offs. Routed.
+
+| clock | run 2 | target |
+|---|---|---|
+| dsp_clk | 80.11 MHz | 125 MHz |
+| rx_sclk | 162.23 MHz | 122.88 MHz |
+| tx_sclk | 232.29 MHz | 122.88 MHz |
+| eth_tx_clk | 654.88 MHz | 125 MHz |
+
+Utilization was 53,814 TRELLIS_COMB, 58,028 FF, 162 DP16KD and 148 MULT18X18D.
+The worst dsp_clk path started at the DSP reset, ran through the receive FIFO's
+read side at tile (9,32) on the left edge, the aligner's pop logic, and the
+transmit FIFO's read side at (106,25) on the right edge:
+
+    routing  3.51  Net dsp_rst (52,6) -> (9,32)
+    routing  4.21  Net tx_joined_LUT4_B_Z_LUT4_Z_1_C[1] (9,32) -> (106,25)
+    1.76 ns logic, 10.72 ns routing
+
+Only a few hundred endpoints had negative slack (slack histogram, worst bin
+-4.5 ns to -2.3 ns). The routed crossings were all inside their bounds
+(scripts/flow/cdc_check.py, worst rx_sclk to dsp_clk 4.61 ns against 8 ns).
+
+Fix (73daf57): two register slices on each link FIFO's read port before the
+aligner, a reset register of its own for each unit of the DSP core, a copy of
+the scaling schedules per engine and a drain-address register per accumulator.
+
+![placement, run 2 seed 1](img/pnr_run2_seed1.png)
+
+Each colour is one block of the hierarchy; the six large regions are the FFT
+engines.
+
+## Run 3: the whole image without detectors, seeds 1 and 2
+
+Working tree at 73daf57 (SRAM controller and host port in, the register
+file's detector ports in progress and unconnected, detectors not built),
+seeds 1 and 2 side by side. Both routed; placement took 1,026 s and 847 s,
+routing 4,320 s and 3,144 s.
+
+| clock | seed 1 | seed 2 | target |
+|---|---|---|---|
+| dsp_clk | 71.83 MHz | 69.24 MHz | 125 MHz |
+| sram_pll_clk | 109.47 MHz | 117.86 MHz | 150 MHz |
+| eth_tx_clk | 74.02 MHz | 83.33 MHz | 125 MHz |
+| eth_rxc | 167.20 MHz | 170.85 MHz | 125 MHz |
+| rx_sclk | 192.01 MHz | 141.46 MHz | 122.88 MHz |
+| tx_sclk | 164.96 MHz | 209.38 MHz | 122.88 MHz |
+| sram_fb_clk | 625.78 MHz | 315.86 MHz | 150 MHz |
+| ref_clk | 295.77 MHz | 311.62 MHz | 25 MHz |
+
+Utilization (seed 1): 61,751 of 83,640 TRELLIS_COMB (73%), 65,958 FF (78%),
+165 of 208 DP16KD, 148 of 156 MULT18X18D (94%), 116 I/O. nextpnr reports no
+hold figures for this architecture, so hold is not checked here. Every routed
+clock crossing is inside its bound (`scripts/flow/cdc_check.py`, seed 2:
+worst dsp_clk to sram_pll_clk 5.33 ns against 6.67 ns, rx_sclk to dsp_clk
+4.81 ns against 8 ns).
+
+What limits each missed clock (seed 1):
+
+- dsp_clk: a twiddle multiplier of engine 1, stage 1 was placed at (69,10)
+  while its operand register sat at (5,67) and its result register at
+  (22,57). With 94% of the multipliers in use the placer takes any free
+  multiplier, and 10.5 of the 13.9 ns are routing.
+
+      routing  5.98  Net ...g_stage[1].u_twiddle.im_for_sin[7] (5,67) -> (69,10)
+      logic    3.07  ...sin_for_im_MULT18X18D_B9.P14
+      routing  4.48  (69,10) -> (22,57)
+
+- sram_pll_clk: the SRAM domain's reset net runs 5.76 ns from (73,15) to the
+  snapshot FIFO at (5,78) and then through four LUTs of its read side.
+- eth_tx_clk: the host transmitter's cells were spread from (110,72) to
+  (23,23); one path leaves and returns across the device (12.3 ns routing).
+
+![placement, run 3 seed 1](img/pnr_run3_seed1.png)
+
+Fixes taken after this run: the register bus and the SRAM host read port are
+registered once each way (d8ef2e7). Not yet done, and needed: floorplan
+regions that hold each FFT engine and its accumulator beside one multiplier
+and block RAM row, as the plan asks, reset copies in the SRAM and host
+domains like those of the DSP core, and fewer flip-flops (the FFT engines
+register every product twice, 730 flip-flops each, to pass out of context on
+four seeds).
+
+## Run 4: the whole image, four seeds
+
+Commit d8ef2e7, `make full-pnr SEEDS="1 2 3 4"`, started 17:29 UTC. With the
+detectors in, synthesis gives 44,744 LUT4, 11,091 CCU2C, 78,902 FF (94% of
+the device), 169 DP16KD and 152 MULT18X18D (97%). The static placer had not
+finished strict legalisation of 94,604 cells on any seed after 45 minutes.
+A fifth run of seed 1 with the default HeAP placer was started at 18:01 UTC.
+At 18:35 UTC neither had finished placement; the outcome is not recorded
+here. The likely cause is the fill: 94% of the flip-flops leaves the
+legaliser little room, so the same fixes listed under run 3 (floorplan
+regions, fewer flip-flops) come first.
