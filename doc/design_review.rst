@@ -46,7 +46,7 @@ First review
      - A DSP reset 0.35 ms into the last frame's drain leaves 512 bins of ten frames and 512 of nine in a set still marked valid, and the alarm is never sent. The register file and replay state on dsp_clk were cleared too.
      - medium
      - Drains carry a header and a trailer, and a set becomes valid only on its last frame's complete trailer. A reset on either side marks the set invalid. The register file and replay state run on eth_tx_clk, and a host-domain reset steps the host reset count.
-     - Top-level reset cases for dsp and sram domains: checks "window cut by the reset is not reported valid" and "access in the first cycle after the reset". SRAM unit testbench, DSP and SRAM resets in mid-drain (make sram-test).
+     - Top-level cases reset_dsp, reset_sram, reset_rx and reset_ref (make tb-run): checks "window cut by the reset is not reported valid" and "access in the first cycle after the reset". Top-level case reset_eth_tx: checks "host reset count steps by one" and "pending settings back to defaults". SRAM unit testbench, DSP and SRAM resets in mid-drain (make sram-test).
    * - R7
      - A scaling write in segment 600 of frame 3 of a 10-frame window gives 8,991 of 11,990 segments four times the power, a 5.1 dB false noise rise in a window reported valid.
      - medium
@@ -56,7 +56,7 @@ First review
      - Band A 1,850 to 1,910 MHz with T1 at 1,940 MHz, band B 1,710 to 1,755 MHz with T2 at 2,140 MHz. 2·T1 − T2 = 1,740 MHz falls in band B, which was given T2²·conj(T1) at 2,340 MHz, so its detector never fires.
      - high
      - A register per band selects T1²·conj(T2) or T2²·conj(T1).
-     - Model test test_band_detects_only_its_selected_product. Top-level case sameproduct.
+     - Model test test_band_detects_only_its_selected_product. Top-level case: not yet written (the stimulus sameproduct is defined in ``tests/cases/model_cases.toml`` but is not among the make tb-run cases).
    * - R9
      - With the coherent power Σ\|Sxr\|²/Srr over 300 bins, a tone 30 dB above the bin noise adds about 0.88 of the noise per bin against 0.26 for noise alone, and a threshold halfway to the PIM level is exceeded in 22% of windows.
      - medium
@@ -66,7 +66,7 @@ First review
      - A 45 MHz band occupies bins 0 to 375 and 649 to 1,023. One low-to-high range selects half the band or adds 273 bins of skirt.
      - medium
      - Bin ranges are signed indices from −512 to 511.
-     - Model test test_interferer_in_negative_half_raises_noise_rise. Top-level case: not yet written.
+     - Model test test_interferer_in_negative_half_raises_noise_rise. Detector testbench, decisions compared with the model for ranges across bin 0 and random signed ranges (make det-test). Top-level case: not yet written.
    * - R11
      - Sample 0 lies only in segment 0 at position 0, where the periodic Hann is zero, so an impulse there adds nothing.
      - medium
@@ -99,7 +99,7 @@ Second review
      - Settings load at a window start while the previous window's last segments are still in the FFT engines and its totals still in the detectors, so the end of that window would run on the new schedule and be decided with the new thresholds.
      - high
      - Two settings banks. The bank bit travels with every sample, segment and drain, each engine picks the schedule of the sample's bank, and the detectors use the closing window's recorded settings.
-     - Top-level case regwrite (schedule changed in mid-window). Detector bank use: not yet written.
+     - Top-level case regwrite (schedule changed in mid-window). Detector bank use: detector testbench, which gives the other bank different settings at every decision (make det-test).
    * - S3
      - A write delayed in the network from before a host-domain reset arrives after it. The reset cleared the sequence state, so the request's number is the next expected one and it executes as new.
      - high
@@ -147,12 +147,12 @@ Later findings
      - The FFT arithmetic needs 18 multipliers per engine (window 2, twiddles 16), not 12, so the design needs 152 of the device's 156. The right half of multiplier row 34 holds 24 but the band B reference engine, its accumulator and synthesizer B need 26.
      - medium
      - Keep the exact twiddle arithmetic. The floorplan places synthesizer B and both detectors in the left half of the device, which has exactly 10 spare, and constant multiplications are written as shifts and adds.
-     - Not yet written (multiplier count from synthesis of the full design and the placement run).
+     - Multiplier count: synthesis of the whole design, 152 MULT18X18D (run 4 of ``runs/pnr_full_size.md``, commit d8ef2e7). Placement run: not yet written (run 4 did not finish placement, and the floorplan regions are not built).
    * - N5
      - The out-of-context run of one FFT engine uses 7,333 LUTs, so six take 43,998 against the plan's 25,200, and one band detector 6,113 against about 2,000. The unit runs add up to 74,064 of 83,640 LUTs (88.6%), where the plan had 52,000.
      - high
-     - Open. The FFT engines and the detectors are the places to cut. The figure is tracked in the specification's logic budget until the whole design is synthesized.
-     - Not yet written (synthesis of the whole design).
+     - Open. The FFT engines and the detectors are the places to cut. The figure is tracked in the specification's logic budget.
+     - Synthesis of the whole design, 66,926 LUTs and 94% of the flip-flops (run 4 of ``runs/pnr_full_size.md``, commit d8ef2e7). A placed and routed whole design: not yet written.
    * - N6
      - The SRAM turns its bus around between read and write bursts, which adds 3,584 idle cycles to a drain (60,945 cycles in all). With a snapshot running a drain then takes 0.688 ms, longer than the 0.667 ms of a 40,960-sample frame, so a snapshot capture at FRAME_LEN 40,960 to 41,984 makes a drain overrun. The minimum of 40,960 was chosen so that a drain always fits.
      - medium

@@ -126,7 +126,7 @@ The design never writes the PHY's management registers, so the board must set th
 Register bus
 ------------
 
-The host port masters a 32-bit register bus on eth_tx_clk, one access at a time: ``req`` (one-cycle pulse), ``we``, ``addr[11:0]`` (byte address, word aligned), ``wdata[31:0]``. The register file answers one cycle later with ``ack`` (one-cycle pulse), ``rdata[31:0]`` and ``err``. In simulation (``GOMERA_SIM``) the host port also offers ``reg_write`` and ``reg_read`` tasks that drive the same bus, so a testbench can reach the registers without the UDP path.
+The host port masters a 32-bit register bus on eth_tx_clk, one access at a time: ``req`` (one-cycle pulse), ``we``, ``addr[11:0]`` (byte address, word aligned), ``wdata[31:0]``. The top level registers the bus once in each direction between the host port and its two targets, the register file and the SRAM status block (0x200 to 0x2FF), because they sit far apart on the device. Each target answers one cycle after it takes the request, so the host port sees ``ack`` (one-cycle pulse), ``rdata[31:0]`` and ``err`` three cycles after its ``req``. In simulation (``GOMERA_SIM``) the host port also offers ``reg_write`` and ``reg_read`` tasks that drive the same bus, so a testbench can reach the registers without the UDP path.
 
 An access answers ``err = 1`` and changes nothing when:
 
@@ -235,7 +235,7 @@ Unlisted addresses from 0x000 to 0x0FF are unmapped.
 Detector settings and results
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Band A uses the block at 0x100 and band B the block at 0x140, with the offsets below. The settings are pending registers. The results are written by the detectors in the DSP domain after each decision and cross into the host domain through a FIFO. They return to their reset values on a host-domain reset and on a DSP reset, and are written again at the next decision. The register file holds these registers. The detector RTL (``rtl/det``) is not yet connected in the DSP core, so the result registers keep their reset values.
+Band A uses the block at 0x100 and band B the block at 0x140, with the offsets below. The settings are pending registers. The register file holds these registers. The detectors write the results in the DSP domain after each decision of a band, and the register file takes them into the host domain by a toggle handshake while the DSP side holds the decision stable until the band's next one. They return to their reset values on a host-domain reset and on a DSP reset, and are written again at the next decision.
 
 A signed range register holds ``low`` in [9:0] and ``high`` in [25:16], both 10-bit two's complement bin indices from −512 to 511. A write with low greater than high answers err and is not written.
 
@@ -558,7 +558,7 @@ The address of a BLOCK_READ holds the region in [31:24], the set or band in [23:
      - 5
      - 16
    * - 3
-     - noise-rise history
+     - noise-rise history (answers RANGE in this release)
      - band 0 or 1
      - 1,024
      - 5
@@ -574,14 +574,16 @@ Item formats:
 
 * Window sum: item ``i = k·14 + v`` for natural bin k and value v in drain order (A0.P, A0.Cr, A0.Ci, A1.P, A1.Cr, A1.Ci, B0.P, B0.Cr, B0.Ci, B1.P, B1.Cr, B1.Ci, RA.Q, RB.Q). Seven bytes, the 56-bit sum big-endian, unsigned for P and Q and two's complement for C.
 * Window record and snapshot: one 36-bit SRAM word as five bytes, ``{4'b0, word[35:32]}`` then word[31:0]. A snapshot word is ``{tag[3:0], I[15:0], Q[15:0]}`` with tag[0] frame start, tag[1] rx_ok, tag[2] tx_ok and tag[3] on the last word of the capture. The record layout is in the SRAM controller note.
-* History entry: the entry for window sequence n is item n mod 1,024. Five bytes, ``{4'b0, flags[3:0]}`` then the noise-rise ratio (Q16). Flags: [0] decided and rx-valid, [1] ref-valid, [2] noise-rise alarm, [3] PIM alarm.
+* History entry (defined, not yet readable): the entry for window sequence n is item n mod 1,024. Five bytes, ``{4'b0, flags[3:0]}`` then the noise-rise ratio (Q16). Flags: [0] decided and rx-valid, [1] ref-valid, [2] noise-rise alarm, [3] PIM alarm.
 
-A sums read needs the set locked by the host (CONTROL[3]), because summing never touches a locked set. A record read is allowed on any set. A snapshot read needs the snapshot held. A block read fetches one SRAM word at a time, each waiting at most one write burst, so 206 sums take about 72 µs (an estimate from the handshake and latency cycles). A block read that has not finished within 2¹⁸ eth_tx_clk cycles (2.1 ms) answers RESET.
+The host port checks the region, set, first item and count, and answers RANGE without any SRAM access when they do not fit. The detector history is held in the detectors, but its read port is not connected to the host port in this release, so every region 3 request answers RANGE. The block reader then checks the lock or the held snapshot once, at the start of the request, and turns the request into single-word SRAM reads (two per sum, one per record or snapshot word). Each read passes one register stage each way between the block reader and the SRAM controller.
+
+A sums read needs the set locked by the host (CONTROL[3]), because summing never touches a locked set. A record read is allowed on any set. A snapshot read needs the snapshot held. Each SRAM read waits at most one write burst, so 206 sums take about 79 µs (an estimate from the handshake, latency and register-stage cycles, not a measurement). A block read that has not finished within 2¹⁸ eth_tx_clk cycles (2.1 ms) answers RESET, and so does a read that the SRAM controller refuses because its domain is in reset.
 
 Events
 ^^^^^^
 
-With EVENT_CONTROL enabled, the device sends unsolicited datagrams to the event destination. Events are not acknowledged or resent. The host finds a lost event from a gap in the event sequence and reads the result registers or the history instead.
+With EVENT_CONTROL enabled, the device sends unsolicited datagrams to the event destination. Events are not acknowledged or resent. The host finds a lost event from a gap in the event sequence and reads the result registers and window records instead, because the history cannot be read in this release.
 
 .. list-table::
    :header-rows: 1
@@ -659,7 +661,7 @@ Where requests meet
    * - ERROR W1C against a new error in the same cycle
      - The new error wins and the bit stays set.
    * - History read against the detector's write of the same entry
-     - The read of the entry being written returns undefined data for that entry. Entries up to RESULT_WINDOW are complete, and the host reads only those.
+     - Cannot happen in this release, because the history is not readable. Once it is, a read of the entry being written returns undefined data for that entry. Entries up to RESULT_WINDOW are complete, and the host reads only those.
    * - Result registers against a new decision
      - Each register is consistent with itself. A host that reads several result registers compares RESULT_WINDOW before and after.
    * - QUERY against sequenced requests

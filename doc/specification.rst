@@ -296,7 +296,9 @@ The snapshot is one-shot and its capture logic runs in the DSP domain. CONTROL.a
 Host port
 ---------
 
-The host port runs RGMII at 1000 Mb/s full duplex with the PHY's internal delays on both directions, answers ARP for its address, and carries a request and response protocol over UDP onto the register bus. It also serves block reads of window sums, window records, history and snapshot, and sends event datagrams for alarms and completed windows. The formats are in the interface note. The receive side (eth_rx_clk) only captures frames and checks the FCS, and all parsing runs on eth_tx_clk. The port holds one request at a time, and a request that arrives while the previous one is still being handled is dropped, which the host's resend covers like any loss.
+The host port runs RGMII at 1000 Mb/s full duplex with the PHY's internal delays on both directions, answers ARP for its address, and carries a request and response protocol over UDP onto the register bus. It also serves block reads of window sums, window records and the snapshot, and sends event datagrams for alarms and completed windows. The formats are in the interface note. The history block read is defined there but not built, because the detectors' history read port is not connected, so it answers RANGE.
+
+The host port sits at the top edge of the device, and the register file and the SRAM controller's status block lie far from it, so the top level registers the register bus once in each direction. Every register access then takes three eth_tx_clk cycles from request to acknowledge. A block read goes to the block reader, which checks the set lock (or the held snapshot) once at the start and turns the request into single-word SRAM host reads, with one register stage each way between it and the SRAM controller. The receive side (eth_rx_clk) only captures frames and checks the FCS, and all parsing runs on eth_tx_clk. The port holds one request at a time, and a request that arrives while the previous one is still being handled is dropped, which the host's resend covers like any loss.
 
 The protocol was model-checked before any of its RTL (``murphi/host_protocol.m``, ``make docs-model``, record in ``runs/murphi_host.md``). The model has a host, the device's request handler and replay buffer, a network that loses, duplicates and reorders datagrams in both directions, and host-domain resets at any point between requests. It checks that no request executes twice, that no request from before a reset and no delayed duplicate ever executes, that every response the host accepts answers its own request, that the host's count never runs ahead of the device, and that the host can always finish. The rules it settled are these:
 
@@ -431,12 +433,16 @@ Every crossing is an asynchronous FIFO with Gray-coded pointers, a two-flop sync
      - toggle handshake with the word held stable until acknowledged
      - 8.0 ns
    * - dsp_clk → eth_tx_clk
-     - detector results and events
-     - async FIFO, Gray pointers
+     - detector results, one word per band
+     - toggle handshake, word held stable until the band's next decision (at least 64 DSP cycles later, testbench assertion)
+     - 8.0 ns
+   * - dsp_clk → eth_tx_clk
+     - window record for the window-complete event
+     - toggle handshake, record held stable until the next window end (at least 16 DSP cycles later, testbench assertion)
      - 8.0 ns
    * - dsp_clk → eth_tx_clk
      - noise-rise history
-     - dual-clock block RAM, write on dsp_clk, read on eth_tx_clk, reads limited to complete entries
+     - dual-clock block RAM, write on dsp_clk, read port on eth_tx_clk but not connected in this release
      - 8.0 ns
    * - eth_rx_clk → eth_tx_clk
      - received frames with end marks
@@ -574,7 +580,7 @@ Notes on the budgets:
 * The drain of a frame that is not the first of its window reads, adds and writes both words of all 14,336 values, and the bus turnarounds between its read and write bursts add 3,584 idle cycles (SRAM controller note). Without a snapshot it takes 0.41 ms, 61% of the shortest frame. With a snapshot running it takes 0.688 ms, which does not fit the 0.667 ms of a 40,960-sample frame. A drain and a snapshot together fit only frames of 42,496 samples or more, and a drain, a snapshot and a readout of every sum every frame only frames of 102,400 or more. FRAME_LEN still accepts 40,960, so at lengths from 40,960 to 41,984 a snapshot capture makes the drain of the frame it overlaps overrun. The overrun is detected, flagged in the trailer and ERROR.drain_overrun, and ends the window invalid. This contradicts the reason given for the minimum and is listed under `Open items`_.
 * A host read waits at most one write burst and takes two turnarounds in the worst case, so the host's reads slow the drain at short frames. At the default length they take 5.7% of the SRAM and leave a wide margin.
 * The 70% SRAM target applies at the default frame length. At the shortest frame with a snapshot the SRAM is 98% busy and host reads wait, which the priority rule allows.
-* Requests are stop-and-wait, so 70 block reads must fit in a 10 ms frame. A sums block read is 412 single-word SRAM reads, each a four-phase handshake between eth_tx_clk and sram_clk plus the 11-cycle read latency, which we estimate at 175 ns from the synchronizer and latency cycles, so 72 µs per request. With 12.3 µs of wire time each, the 70 requests take 5.9 ms, and the host must turn each response around within about 58 µs to read every spectrum every frame. The full-length run that measures this is not written.
+* Requests are stop-and-wait, so 70 block reads must fit in a 10 ms frame. A sums block read is 412 single-word SRAM reads, each a four-phase handshake between eth_tx_clk and sram_clk plus the 11-cycle read latency. We estimate that at 175 ns from the synchronizer and latency cycles, and the register stage each way between the block reader and the SRAM controller adds two eth_tx_clk cycles, so a read takes about 191 ns and a request 79 µs. With 12.3 µs of wire time each, the 70 requests take 6.4 ms, and the host must turn each response around within about 52 µs to read every spectrum every frame. The full-length run that measures this is not written.
 * P never saturates in 56 bits. C saturates only when both of its FFT outputs stay above about 93% of their 18-bit range, coherent, for a whole 1,000-frame window. With schedule 0x3F0 that takes inputs near −18 dBFS. Every saturation is counted and reported with its window.
 * The decision allowance follows from the detector note's serial divider, about 17,000 cycles per band and window (136 µs). With a snapshot running the drain delivers a bin every 84 DSP cycles, and the divider needs 70 for both branches, so it keeps pace and finishes within 20 µs of the last value. Without a snapshot the drain is faster (0.41 ms) and the divider may trail by up to 136 µs, which still ends within 0.58 ms of the marker.
 * The alarm bound of 0.75 ms holds at every frame length. At frames shorter than about 46,000 samples it exceeds one frame length, which the requirement does not ask for, because it measures against the 10 ms radio frame.
@@ -629,7 +635,7 @@ The plan estimated 52,000 LUTs. The unit runs recorded so far (``runs/fft_ooc.md
      - 74,064
      - 52,000 of 83,640
 
-The sum is 88.6% of the device's 83,640 LUTs, against the plan's 62%. The FFT engines take 1.75 times their estimate and the detectors three times theirs. These are sums of separate out-of-context runs, and a synthesis of the whole design has not been run, but a device this full is hard to place at 125 MHz with six engines beside their RAM and multiplier rows. This is listed under `Open items`_.
+The sum is 88.6% of the device's 83,640 LUTs, against the plan's 62%. The FFT engines take 1.75 times their estimate and the detectors three times theirs. These are sums of separate out-of-context runs. The synthesis of the whole design at commit d8ef2e7 (run 4 of ``runs/pnr_full_size.md``, ``make full-pnr``) gives 44,744 LUT4 and 11,091 CCU2C, 66,926 LUTs counted as above (80%), with 78,902 flip-flops (94%), 169 DP16KD and 152 MULT18X18D. Its placement had not finished on any seed when the run was recorded, so no routed figure of the whole design exists. This is listed under `Open items`_.
 
 Block RAM
 ^^^^^^^^^
@@ -719,7 +725,7 @@ Counted in 18 × 18 multipliers from the arithmetic above, without sharing excep
 
 The plan counted 12 multipliers per FFT engine. The twiddle arithmetic above rounds the exact sum of four products, and a three-multiplier form would need 19-bit operands that an 18 × 18 multiplier does not take, so each engine needs 18. That leaves 4 of the device's 156 spare. The unit synthesis runs of ``make fft-ooc`` and ``make dsp-ooc`` (``runs/fft_ooc.md``, ``runs/dsp_ooc.md``) gave 18 multipliers per FFT engine, 6 per receive accumulator and 6 per synthesizer, as counted here.
 
-The device has 13 multiplier blocks per multiplier row (tile rows 10, 34 and 58), 52 multipliers, of which 28 lie left of the centre (columns 4 to 58) and 24 right of it (columns 69 to 114). One receive engine with its accumulator needs 24, the reference engine with its accumulator 20, and a synthesizer 6. Band B's reference row then needs 26 on a 24-multiplier half, so the floorplan must place synthesizer B and both detectors in the left half (10 needed, 10 spare there). Address arithmetic with constant factors (k × 14 + v in the SRAM controller, for example) must be written with shifts and adds, because a multiplier inferred for it has nowhere to go.
+The device has 13 multiplier blocks per multiplier row (tile rows 10, 34 and 58), 52 multipliers, of which 28 lie left of the centre (columns 4 to 58) and 24 right of it (columns 69 to 114). One receive engine with its accumulator needs 24, the reference engine with its accumulator 20, and a synthesizer 6. Band B's reference row then needs 26 on a 24-multiplier half, so the floorplan must place synthesizer B and both detectors in the left half (10 needed, 10 spare there). These placement regions are not built yet (see `Open items`_). Address arithmetic with constant factors (k × 14 + v in the SRAM controller, for example) must be written with shifts and adds, because a multiplier inferred for it has nowhere to go.
 
 Pins and banks
 ^^^^^^^^^^^^^^
@@ -752,9 +758,11 @@ This is the state of the RTL when this note was last checked against the work tr
    * - SRAM controller
      - written and in the top level (``rtl/sram``), summing pipeline model-checked (``murphi/sram_pipeline.m``)
    * - Host port
-     - written and in the top level (``rtl/host``), protocol model-checked (``murphi/host_protocol.m``). The history block read (region 3) answers RANGE until the detectors are connected.
+     - written and in the top level (``rtl/host``), unit testbench ``tests/host/tb_host.sv`` (make host-test), protocol model-checked (``murphi/host_protocol.m``). The history block read (region 3) answers RANGE, and MDC and MDIO are not driven.
    * - Detectors
-     - written (``rtl/det``), not yet connected in the DSP core
+     - written (``rtl/det``) and in the top level, fed by the SRAM controller's totals stream, with their registers in ``rtl/regs/register_file.sv`` and their events in ``rtl/det/detector_events.sv`` (make det-test). The history read port is not connected.
+   * - Floorplan
+     - not built. The constraints hold no placement regions.
 
 Open items
 ----------
@@ -763,7 +771,10 @@ Open items
 * A snapshot at FRAME_LEN 40,960 to 41,984 makes the drain overrun, because of the SRAM bus turnarounds. The register range stays as specified, and a window whose drain overruns closes invalid with its overrun flag set.
 * The window record holds the settings bank but not the settings, so the host cannot read back which commit a window ran with.
 * The FFT needs 108 multipliers where the plan had 72, leaving 4 spare on the device.
-* The unit runs add up to 74,064 LUTs, 88.6% of the device, with the FFT engines at 1.75 times and the detectors at three times their estimates. No reduction is decided.
+* The unit runs add up to 74,064 LUTs, 88.6% of the device, with the FFT engines at 1.75 times and the detectors at three times their estimates. The synthesis of the whole design gives 66,926 LUTs and 94% of the flip-flops, and its placement has not finished. No reduction is decided.
 * The routed-delay check of the clock crossings is not written, and the interface timing budgets rest on assumed figures.
+* The detector history cannot be read by the host. Its read port is unconnected, and block read region 3 answers RANGE.
+* The PHY management interface is not driven (MDC low, MDIO released), so the PHY must be configured by its straps.
+* The floorplan regions (synthesizer B and both detectors in the left half, each FFT engine beside its multiplier and block RAM row) are not built.
 * The detector note and the model cover one noise-rise range and the programmed floor. The second range, the range enables and the tracked floor are in the interface note and the detector RTL only.
 * The model closes a frame whose last sample has arrived as valid, where the frame timing also needs the next marker on time. The test cases avoid the difference.

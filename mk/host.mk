@@ -52,7 +52,7 @@ host-test-faults: $(HOST_BUILD)/tb_host/bench
 	  echo "CAUGHT +fault=$$fault: $$(grep -m1 "^FAIL $$check:" $$log)"; \
 	done
 
-host-test: host-lint host-test-pass host-test-faults
+host-test: host-lint host-test-pass host-test-faults host-block-test
 
 # OUT-OF-CONTEXT TIMING
 # Both Ethernet clocks are 125 MHz and are timed at 167 MHz. A failing clock
@@ -78,3 +78,14 @@ host-ooc: $(HOST_OOC)/host_port.pnr.log
 	echo "$$final" | sed "s/^Info: /host_port: /"; \
 	grep -E "(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD): +[0-9]+/" $$log | sed -E "s/^Info:[[:space:]]*/host_port: /"; \
 	if echo "$$final" | grep -q FAIL; then echo "host_port: timing FAILED"; exit 1; fi
+
+# BLOCK READER
+.PHONY: host-block-test
+host-block-test:
+	mkdir -p $(HOST_BUILD)/block_reader
+	verilator --binary --timing -Wall -Wno-fatal -o tb --Mdir $(HOST_BUILD)/block_reader \
+	  rtl/host/block_reader.sv tests/host/tb_block_reader.sv --top-module tb_block_reader \
+	  > $(HOST_BUILD)/block_reader/build.log 2>&1
+	$(HOST_BUILD)/block_reader/tb
+	! $(HOST_BUILD)/block_reader/tb +fault=order > $(HOST_BUILD)/block_reader/fault.log 2>&1
+	grep -q "FAIL word 0 of kind 1 in order" $(HOST_BUILD)/block_reader/fault.log

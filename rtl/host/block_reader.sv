@@ -29,6 +29,7 @@ module block_reader (
   localparam logic [1:0] STATUS_NOT_LOCKED = 2'd1;
   localparam logic [1:0] STATUS_NOT_HELD = 2'd2;
   localparam logic [1:0] STATUS_RESET = 2'd3;
+  localparam logic [1:0] KIND_SUMS = 2'd1;
   localparam logic [1:0] KIND_SNAPSHOT = 2'd3;
 
   typedef enum logic [1:0] { IDLE, ISSUE, WAIT, FINISH } state_t;
@@ -56,7 +57,8 @@ module block_reader (
         IDLE: if (block_req) begin
           host_addr <= block_addr;
           remaining <= block_count;
-          if (block_kind == KIND_SNAPSHOT ? !snapshot_held : !set_locked) begin
+          // Records may be read on any set; sums only on the locked one.
+          if (block_kind == KIND_SNAPSHOT ? !snapshot_held : block_kind == KIND_SUMS && !set_locked) begin
             block_done <= 1'b1;
             block_status <= block_kind == KIND_SNAPSHOT ? STATUS_NOT_HELD : STATUS_NOT_LOCKED;
           end else if (block_count == '0) begin

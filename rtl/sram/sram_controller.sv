@@ -74,6 +74,18 @@ module sram_controller
   logic dsp_reset_at_eth;
 
   sync_bits #(.WIDTH(1)) u_dsp_reset_sram (.clk(sram_clk), .d(dsp_rst), .q(dsp_reset_at_sram));
+  // SRAM-DOMAIN RESET COPIES
+  // The reset reaches each group of the SRAM domain through a register of its
+  // own, one cycle late for all of them alike, because one net from the
+  // synchronizer spanned the device.
+  localparam int SRAM_RESET_COPIES = 6;
+
+  logic [SRAM_RESET_COPIES-1:0] sram_reset_copy;
+
+  for (genvar c = 0; c < SRAM_RESET_COPIES; c++) begin : g_sram_reset
+    (* keep *) always_ff @(posedge sram_clk) sram_reset_copy[c] <= sram_rst;
+  end
+
   sync_bits #(.WIDTH(2)) u_reset_eth (.clk(eth_clk), .d({sram_rst, dsp_rst}),
                                       .q({sram_reset_at_eth, dsp_reset_at_eth}));
 
@@ -85,11 +97,11 @@ module sram_controller
   toggle_sync u_manual_dsp (.src_clk(eth_clk), .src_rst(eth_rst), .src_pulse(snapshot_manual_trigger),
                             .dst_clk(dsp_clk), .dst_rst(dsp_rst), .dst_pulse(manual_at_dsp));
   toggle_sync u_arm_sram (.src_clk(eth_clk), .src_rst(eth_rst), .src_pulse(snapshot_arm),
-                          .dst_clk(sram_clk), .dst_rst(sram_rst), .dst_pulse(arm_at_sram));
+                          .dst_clk(sram_clk), .dst_rst(sram_reset_copy[0]), .dst_pulse(arm_at_sram));
   toggle_sync u_lock_sram (.src_clk(eth_clk), .src_rst(eth_rst), .src_pulse(lock_newest),
-                           .dst_clk(sram_clk), .dst_rst(sram_rst), .dst_pulse(lock_at_sram));
+                           .dst_clk(sram_clk), .dst_rst(sram_reset_copy[0]), .dst_pulse(lock_at_sram));
   toggle_sync u_unlock_sram (.src_clk(eth_clk), .src_rst(eth_rst), .src_pulse(unlock),
-                             .dst_clk(sram_clk), .dst_rst(sram_rst), .dst_pulse(unlock_at_sram));
+                             .dst_clk(sram_clk), .dst_rst(sram_reset_copy[0]), .dst_pulse(unlock_at_sram));
 
   // DRAIN FIFO
   // Both inbound FIFOs are 16 deep so that they map to LUT RAM: a block RAM read
@@ -102,7 +114,7 @@ module sram_controller
   async_fifo #(.WIDTH(68), .DEPTH_LOG2(4)) u_drain_fifo (
     .wr_clk(dsp_clk), .wr_rst(dsp_rst), .wr_en(drain_valid), .wr_data(drain_data),
     .wr_ready(drain_ready), .wr_overflow(drain_overflow),
-    .rd_clk(sram_clk), .rd_rst(sram_rst), .rd_en(drain_pop),
+    .rd_clk(sram_clk), .rd_rst(sram_reset_copy[1]), .rd_en(drain_pop),
     .rd_valid(drain_fifo_valid), .rd_data(drain_fifo_data)
   );
 
@@ -129,7 +141,7 @@ module sram_controller
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(4)) u_snap_fifo (
     .wr_clk(dsp_clk), .wr_rst(dsp_rst), .wr_en(capture_write), .wr_data(capture_data),
     .wr_ready(capture_ready), .wr_overflow(capture_overflow),
-    .rd_clk(sram_clk), .rd_rst(sram_rst), .rd_en(snap_pop),
+    .rd_clk(sram_clk), .rd_rst(sram_reset_copy[2]), .rd_en(snap_pop),
     .rd_valid(snap_fifo_valid), .rd_data(snap_fifo_data)
   );
 
@@ -143,7 +155,7 @@ module sram_controller
   logic [1:0]              totals_kind;
 
   async_fifo #(.WIDTH(TOTALS_WIDTH), .DEPTH_LOG2(4)) u_totals_fifo (
-    .wr_clk(sram_clk), .wr_rst(sram_rst), .wr_en(totals_push), .wr_data(totals_data),
+    .wr_clk(sram_clk), .wr_rst(sram_reset_copy[3]), .wr_en(totals_push), .wr_data(totals_data),
     .wr_ready(totals_ready), .wr_overflow(totals_overflow),
     .rd_clk(dsp_clk), .rd_rst(dsp_rst), .rd_en(1'b1),
     .rd_valid(totals_fifo_valid), .rd_data(totals_fifo_data)
@@ -198,7 +210,7 @@ module sram_controller
   logic [19:0] snap_words;
 
   sram_engine #(.BINS(BINS), .SNAPSHOT_WORDS(SNAPSHOT_WORDS)) u_engine (
-    .clk(sram_clk), .rst(sram_rst), .dsp_reset(dsp_reset_at_sram),
+    .clk(sram_clk), .rst(sram_reset_copy[4]), .dsp_reset(dsp_reset_at_sram),
     .drain_valid(drain_fifo_valid), .drain_data(drain_fifo_data), .drain_pop(drain_pop),
     .snap_valid(snap_fifo_valid), .snap_data(snap_fifo_data), .snap_pop(snap_pop), .snap_arm(arm_at_sram),
     .host_request(read_request_at_sram), .host_address(read_address), .host_done(read_done),
@@ -213,7 +225,7 @@ module sram_controller
   );
 
   sram_phy u_phy (
-    .clk(sram_clk), .rst(sram_rst),
+    .clk(sram_clk), .rst(sram_reset_copy[5]),
     .cmd_valid(cmd_valid), .cmd_write(cmd_write), .cmd_addr(cmd_addr), .cmd_wdata(cmd_wdata),
     .rd_data(rd_data), .rd_ready(rd_ready),
     .sram_addr(sram_addr), .sram_dq_out(sram_dq_out), .sram_dq_oe(sram_dq_oe), .sram_we_n(sram_we_n),
