@@ -59,8 +59,8 @@ Other targets:
 
 The figures below come from the records in `runs/`, each of which gives its
 command, commit or working tree, and seed. The CI suite was last run from a
-clean clone of commit 70a519b with an empty HOME: 15 groups passed, 0
-failed, in 9.6 minutes, and every planted fault was caught.
+clean clone of commit 659052a with an empty HOME: 15 groups passed, 0
+failed, in 7.9 minutes, and every planted fault was caught.
 
 | item | state | figure, record |
 |---|---|---|
@@ -75,17 +75,19 @@ failed, in 9.6 minutes, and every planted fault was caught.
 | SRAM controller | built, unit-tested | OOC sram_clk 152.3 MHz, target 200 not met (runs/sram_ooc.md) |
 | Host port (RGMII, ARP, IPv4, UDP, protocol) | built, unit-tested | OOC 166.3-170.1 MHz, seed 3 misses 167 by 0.4% (runs/host_ooc.md) |
 | Detectors | built, bit-exact with the model | OOC 170.7-178.7 MHz (runs/det_ooc.md) |
-| Top-level testbench | 12 runs match the model bit for bit | basic1, basic3, rxdrop (R1), txdrop (R3), regwrite and a reset of each of seven domains (make tb-run, 70a519b, seed 1) |
-| Planted faults | 5 of 5 caught | faults/table.csv, make faults (70a519b) |
-| Full-size place and route | routed without detectors, not closed; whole image not yet routed | runs/pnr_full_size.md |
+| Top-level testbench | 12 runs match the model bit for bit | basic1, basic3, rxdrop (R1), txdrop (R3), regwrite and a reset of each of seven domains (make tb-run, 659052a, seed 1) |
+| Planted faults | 5 of 5 caught | faults/table.csv, make faults (659052a) |
+| Full-size place and route | routed without detectors, not closed; the whole image does not place | runs/pnr_full_size.md |
 
 ## Known issues
 
-* The whole image has not been placed and routed yet. At d8ef2e7 the static
-  placer had not finished legalising 94,604 cells on any of four seeds after
-  more than an hour, and a HeAP run was still placing when this was written
-  (runs/pnr_full_size.md, run 4). The last routed run (run 3, without the
-  detectors) is the basis of the timing figures here.
+* The whole image does not place as built. At d8ef2e7 neither the static
+  placer (four seeds) nor HeAP (one seed) finished placement within an hour.
+  Its 78,902 flip-flops in 1,088 control sets need at least 39,728 of the
+  41,820 slices on their own (runs/pnr_full_size.md, run 4), so about 10,000
+  flip-flops must go before the floorplan regions of the plan can be tried.
+  The last routed run (run 3, the image without the detectors) is the basis
+  of the timing figures here.
 * Not met at full size (run 3, seeds 1 and 2): dsp_clk 71.8 and 69.2 MHz
   against 125, sram_clk 109.5 and 117.9 against 150, eth_tx_clk 74.0 and 83.3
   against 125. The limits are multipliers placed far from their FFT stage
@@ -95,7 +97,7 @@ failed, in 9.6 minutes, and every planted fault was caught.
   figures for this device, so hold is not reported.
 * The whole design fills 94% of the flip-flops (78,904), 88% of the LUTs
   (73,736 TRELLIS_COMB) and 97% of the multipliers (152), by `make pack` at
-  70a519b. Units are above
+  659052a. Units are above
   their estimates: FFT engine 7.3k LUTs against 4.2k, detectors 6.1k per band
   against 2k, SRAM controller 3.6k against 2.2k, host port 3.6k against 3k.
 * Out-of-context margins: the SRAM controller reaches 152.3 MHz against its

@@ -113,7 +113,23 @@ detectors in, synthesis gives 44,744 LUT4, 11,091 CCU2C, 78,902 FF (94% of
 the device), 169 DP16KD and 152 MULT18X18D (97%). The static placer had not
 finished strict legalisation of 94,604 cells on any seed after 45 minutes.
 A fifth run of seed 1 with the default HeAP placer was started at 18:01 UTC.
-At 18:35 UTC neither had finished placement; the outcome is not recorded
-here. The likely cause is the fill: 94% of the flip-flops leaves the
-legaliser little room, so the same fixes listed under run 3 (floorplan
-regions, fewer flip-flops) come first.
+None of the five finished placement. The static placer's log stopped at
+"Strict legalising 94604 cells..." at 17:35 UTC on all four seeds, and the
+HeAP run's log stopped at the start of its main analytical placer at
+18:01 UTC; all five were stopped at 18:40 UTC with no further output.
+
+A count of the netlist (build/flow/gomera.json of this run) explains it. The
+78,902 flip-flops fall into 1,088 control sets (clock, LSR, CE), and an ECP5
+slice holds two flip-flops of one control set, so they need at least 39,728
+of the device's 41,820 slices before any LUT is placed; the 73,736 LUT cells
+need another 36,868 slice halves' worth of room in the same slices. Run 3 had
+65,958 flip-flops and placed in 17 minutes.
+
+So the whole image does not fit as built. The flip-flop count has to come
+down first, by about 10,000, before floorplan regions can be tried:
+
+| unit | flip-flops (d8ef2e7) | where they go |
+|---|---|---|
+| FFT engines, 6 | 6 x 6,800 | a second register on every twiddle product (730 each), pipeline registers of short delays |
+| detectors, 2 | 2 x 4,918 | operand and divider registers of the 114-bit coherence path |
+| PIM synthesizers, 2 | 2 x 2,800 | the receive streams' matching delay in registers |
