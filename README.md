@@ -95,11 +95,11 @@ failed, in 7.9 minutes, and every planted fault was caught.
   spans the device, and the host transmitter spread over the device. The
   floorplan regions of the plan are not built yet. nextpnr gives no hold
   figures for this device, so hold is not reported.
-* The whole design fills 94% of the flip-flops (78,904), 88% of the LUTs
+* The whole design fills 94% of the flip-flops (78,910), 88% of the LUTs
   (73,736 TRELLIS_COMB) and 97% of the multipliers (152), by `make pack` at
-  659052a. Units are above
-  their estimates: FFT engine 7.3k LUTs against 4.2k, detectors 6.1k per band
-  against 2k, SRAM controller 3.6k against 2.2k, host port 3.6k against 3k.
+  659052a. Units are above their estimates: FFT engine 7.3k LUTs against
+  4.2k, detectors 6.1k per band against 2k, SRAM controller 3.6k against
+  2.2k, host port 3.6k against 3k.
 * Out-of-context margins: the SRAM controller reaches 152.3 MHz against its
   200 MHz target and the host port misses 167 MHz by 0.4% on one of three
   seeds.
