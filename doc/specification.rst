@@ -242,7 +242,7 @@ The DSP domain keeps the settings of the two windows in flight in the two banks,
 Detectors
 ---------
 
-Each band has a noise-rise tracker and a PIM detector, fed with the final totals of a closing window as the SRAM controller writes them, and deciding with the settings of that window's bank. The exact fixed-point arithmetic is in the detector note. That note and the model cover one noise-rise range and the programmed floor. The second range, the range enables and the tracked floor are specified here and are not yet in the model.
+Each band has a noise-rise tracker and a PIM detector, fed with the final totals of a closing window as the SRAM controller writes them, and deciding with the settings of that window's bank. Only the bin ranges are copied when the window's totals begin. The other settings are read from the bank until the decision, which is safe because the bank is loaded again only when the window after next begins, at least one frame after the last total, and the decision takes at most about 1,340 dsp_clk cycles. The exact fixed-point arithmetic is in the detector note. That note and the model cover one noise-rise range and the programmed floor. The second range, the range enables and the tracked floor are specified here and are not yet in the model.
 
 Bin ranges
 ^^^^^^^^^^

@@ -4,6 +4,7 @@ rtl/common/sync_bits.sv
 rtl/common/toggle_sync.sv
 rtl/common/async_fifo.sv
 rtl/common/skid_buffer.sv
+rtl/common/mult18_reg.sv
 rtl/link/link_phy.sv
 rtl/link/clock_monitor.sv
 rtl/link/link_receiver.sv

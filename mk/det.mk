@@ -1,6 +1,10 @@
 DET_BUILD := $(BUILD)/det
 DET_SOURCES := rtl/gomera_pkg.sv rtl/det/coherence_divider.sv rtl/det/coherence_lane.sv \
   rtl/det/band_detector.sv rtl/det/detectors.sv
+# The lanes instantiate MULT18X18D, so simulation reads its model and yosys
+# the cell library.
+DET_MULT_MODEL := rtl/sim/MULT18X18D.sv
+DET_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 DET_VERILATOR := verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style
 DET_OOC_FREQ := 167
 DET_SEED ?= 1
@@ -9,11 +13,11 @@ DET_SEED ?= 1
 
 # LINT
 det-lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(DET_SOURCES) --top-module detectors
-	yosys -q -p "read_slang $(DET_SOURCES) --top detectors; hierarchy -check -top detectors"
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(DET_MULT_MODEL) $(DET_SOURCES) --top-module detectors
+	yosys -q -p "read_slang -v $(DET_CELLS) $(DET_SOURCES) --top detectors; hierarchy -check -top detectors"
 
 # UNIT TEST
-$(DET_BUILD)/sim/Vtb_detectors: $(DET_SOURCES) tests/det/tb_detectors.sv
+$(DET_BUILD)/sim/Vtb_detectors: $(DET_MULT_MODEL) $(DET_SOURCES) tests/det/tb_detectors.sv
 	@mkdir -p $(DET_BUILD)/sim
 	$(DET_VERILATOR) --Mdir $(DET_BUILD)/sim --top-module tb_detectors $^ > $(DET_BUILD)/sim.build.log 2>&1 \
 	  || { tail -20 $(DET_BUILD)/sim.build.log; false; }
@@ -63,7 +67,7 @@ det-events-test: $(DET_BUILD)/events/Vtb_detector_events
 # rate. Without the start beat the coherence must come out zero and fail.
 DET_PATH_SOURCES := rtl/gomera_pkg.sv rtl/common/sync_bits.sv rtl/common/toggle_sync.sv rtl/common/async_fifo.sv \
   rtl/sram/sram_status_sync.sv rtl/sram/sram_phy.sv rtl/sram/sram_engine.sv rtl/sram/sram_snapshot_capture.sv \
-  rtl/sram/sram_host_port.sv rtl/sram/sram_controller.sv $(filter-out rtl/gomera_pkg.sv,$(DET_SOURCES)) \
+  rtl/sram/sram_host_port.sv rtl/sram/sram_controller.sv $(DET_MULT_MODEL) $(filter-out rtl/gomera_pkg.sv,$(DET_SOURCES)) \
   tests/tb/zbt_sram_model.sv tests/tb/sram_board.sv tests/det/tb_totals_path.sv
 
 $(DET_BUILD)/path/Vtb_totals_path: $(DET_PATH_SOURCES)
@@ -81,14 +85,14 @@ det-path-test: $(DET_BUILD)/path/Vtb_totals_path
 # OUT-OF-CONTEXT TIMING
 $(DET_BUILD)/ooc/band_detector.json: $(filter-out rtl/det/detectors.sv,$(DET_SOURCES))
 	@mkdir -p $(DET_BUILD)/ooc
-	yosys -l $(DET_BUILD)/ooc/band_detector.synth.log -p "read_slang $^ --top band_detector; \
+	yosys -l $(DET_BUILD)/ooc/band_detector.synth.log -p "read_slang -v $(DET_CELLS) $^ --top band_detector; \
 	  synth_ecp5 -top band_detector -nowidelut -json $@" > /dev/null
 
 $(DET_BUILD)/ooc/band_detector.pnr.log: $(DET_BUILD)/ooc/band_detector.json
 	printf '%s\n' 'ctx.addClock("clk", $(DET_OOC_FREQ))' 'ctx.addClock("history_clk", 167)' \
 	  > $(DET_BUILD)/ooc/clocks.py
 	nextpnr-ecp5 --out-of-context --$(DEVICE_SIZE) --package $(DEVICE_PACKAGE) --speed $(DEVICE_SPEED) \
-	  --threads 1 --seed $(DET_SEED) --json $< --pre-pack $(DET_BUILD)/ooc/clocks.py \
+	  --threads 1 --placer static --seed $(DET_SEED) --json $< --pre-pack $(DET_BUILD)/ooc/clocks.py \
 	  --report $(DET_BUILD)/ooc/band_detector.report.json -l $@.tmp > /dev/null 2>&1 || { tail -20 $@.tmp; false; }
 	mv $@.tmp $@
 

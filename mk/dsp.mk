@@ -1,9 +1,12 @@
 DSP_BUILD := $(BUILD)/dsp
 DSP_PKG := rtl/gomera_pkg.sv
-DSP_VERILATOR := verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style
+DSP_MULT := rtl/common/mult18_reg.sv rtl/sim/MULT18X18D.sv
+DSP_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+DSP_VERILATOR := verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps
 DSP_UNITS := welch_accumulator segmenter frame_timing pim_synth drain_sequencer
 DSP_OOC_UNITS := $(DSP_UNITS)
 DSP_OOC_FREQ := 167
+DSP_OOC_SEED ?= 1
 
 .PHONY: dsp-test dsp-test-negative dsp-lint dsp-ooc
 .SECONDARY: $(foreach unit,$(DSP_OOC_UNITS),$(DSP_BUILD)/ooc/$(unit).json)
@@ -11,43 +14,45 @@ DSP_OOC_FREQ := 167
 # LINT
 dsp-lint:
 	for unit in $(DSP_UNITS); do \
-	  verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $$unit $(DSP_PKG) rtl/dsp/$$unit.sv || exit 1; \
-	  yosys -q -p "read_slang $(DSP_PKG) rtl/dsp/$$unit.sv --top $$unit; hierarchy -check -top $$unit" || exit 1; \
+	  verilator --lint-only -Wall -Wno-UNUSEDPARAM --timescale 1ps/1ps --top-module $$unit \
+	    $(DSP_PKG) $(DSP_MULT) rtl/dsp/$$unit.sv || exit 1; \
+	  yosys -q -p "read_slang -v $(DSP_CELLS) $(DSP_PKG) rtl/common/mult18_reg.sv rtl/dsp/$$unit.sv --top $$unit; \
+	    hierarchy -check -top $$unit" || exit 1; \
 	done
 
 # UNIT TESTS
-$(DSP_BUILD)/welch_receive/Vtb_welch_accumulator: rtl/dsp/welch_accumulator.sv tests/dsp/tb_welch_accumulator.sv
+$(DSP_BUILD)/welch_receive/Vtb_welch_accumulator: rtl/dsp/welch_accumulator.sv tests/dsp/tb_welch_accumulator.sv $(DSP_MULT)
 	mkdir -p $(DSP_BUILD)
 	$(DSP_VERILATOR) -GREFERENCE=0 --Mdir $(DSP_BUILD)/welch_receive --top-module tb_welch_accumulator \
 	  $(DSP_PKG) $^ > $(DSP_BUILD)/welch_receive.build.log
 
-$(DSP_BUILD)/welch_reference/Vtb_welch_accumulator: rtl/dsp/welch_accumulator.sv tests/dsp/tb_welch_accumulator.sv
+$(DSP_BUILD)/welch_reference/Vtb_welch_accumulator: rtl/dsp/welch_accumulator.sv tests/dsp/tb_welch_accumulator.sv $(DSP_MULT)
 	mkdir -p $(DSP_BUILD)
 	$(DSP_VERILATOR) -GREFERENCE=1 --Mdir $(DSP_BUILD)/welch_reference --top-module tb_welch_accumulator \
 	  $(DSP_PKG) $^ > $(DSP_BUILD)/welch_reference.build.log
 
-$(DSP_BUILD)/segmenter/Vtb_segmenter: rtl/dsp/segmenter.sv tests/dsp/tb_segmenter.sv
+$(DSP_BUILD)/segmenter/Vtb_segmenter: rtl/dsp/segmenter.sv tests/dsp/tb_segmenter.sv $(DSP_MULT)
 	mkdir -p $(DSP_BUILD)
 	$(DSP_VERILATOR) --Mdir $(DSP_BUILD)/segmenter --top-module tb_segmenter \
 	  $(DSP_PKG) $^ > $(DSP_BUILD)/segmenter.build.log
 
-$(DSP_BUILD)/frame_timing/Vtb_frame_timing: rtl/dsp/frame_timing.sv tests/dsp/tb_frame_timing.sv
+$(DSP_BUILD)/frame_timing/Vtb_frame_timing: rtl/dsp/frame_timing.sv tests/dsp/tb_frame_timing.sv $(DSP_MULT)
 	mkdir -p $(DSP_BUILD)
 	$(DSP_VERILATOR) --Mdir $(DSP_BUILD)/frame_timing --top-module tb_frame_timing \
 	  $(DSP_PKG) $^ > $(DSP_BUILD)/frame_timing.build.log
 
-$(DSP_BUILD)/drain_sequencer/Vtb_drain_sequencer: rtl/dsp/drain_sequencer.sv tests/dsp/tb_drain_sequencer.sv
+$(DSP_BUILD)/drain_sequencer/Vtb_drain_sequencer: rtl/dsp/drain_sequencer.sv tests/dsp/tb_drain_sequencer.sv $(DSP_MULT)
 	mkdir -p $(DSP_BUILD)
 	$(DSP_VERILATOR) --Mdir $(DSP_BUILD)/drain_sequencer --top-module tb_drain_sequencer \
 	  $(DSP_PKG) $^ > $(DSP_BUILD)/drain_sequencer.build.log
 
-$(DSP_BUILD)/pim_synth/Vtb_pim_synth: rtl/dsp/pim_synth.sv tests/dsp/tb_pim_synth.sv rtl/gen/nco.hex
+$(DSP_BUILD)/pim_synth/Vtb_pim_synth: rtl/dsp/pim_synth.sv tests/dsp/tb_pim_synth.sv $(DSP_MULT) rtl/gen/nco.hex
 	mkdir -p $(DSP_BUILD)
 	$(DSP_VERILATOR) --Mdir $(DSP_BUILD)/pim_synth --top-module tb_pim_synth \
 	  $(DSP_PKG) $(filter %.sv,$^) > $(DSP_BUILD)/pim_synth.build.log
 
 $(DSP_BUILD)/dsp_chain/Vtb_dsp_chain: $(addprefix rtl/dsp/,$(addsuffix .sv,$(DSP_UNITS))) $(wildcard rtl/fft/*.sv) \
-                                     tests/dsp/tb_dsp_chain.sv $(wildcard rtl/gen/*.hex)
+                                     tests/dsp/tb_dsp_chain.sv $(DSP_MULT) $(wildcard rtl/gen/*.hex)
 	mkdir -p $(DSP_BUILD)
 	$(DSP_VERILATOR) --Mdir $(DSP_BUILD)/dsp_chain --top-module tb_dsp_chain \
 	  $(DSP_PKG) $(filter %.sv,$^) > $(DSP_BUILD)/dsp_chain.build.log
@@ -75,13 +80,15 @@ dsp-test: $(DSP_BUILD)/welch_receive/Vtb_welch_accumulator $(DSP_BUILD)/welch_re
 # OUT-OF-CONTEXT TIMING
 $(DSP_BUILD)/ooc/pim_synth.json: rtl/gen/nco.hex
 
-$(DSP_BUILD)/ooc/%.json: rtl/dsp/%.sv $(DSP_PKG)
+$(DSP_BUILD)/ooc/%.json: rtl/dsp/%.sv $(DSP_PKG) rtl/common/mult18_reg.sv
 	mkdir -p $(DSP_BUILD)/ooc
-	yosys -l $(DSP_BUILD)/ooc/$*.synth.log -p "read_slang $(DSP_PKG) rtl/dsp/$*.sv --top $*; \
+	yosys -l $(DSP_BUILD)/ooc/$*.synth.log -p "read_slang -v $(DSP_CELLS) $(DSP_PKG) rtl/common/mult18_reg.sv \
+	  rtl/dsp/$*.sv --top $*; \
 	  synth_ecp5 -top $* -nowidelut -json $@" > /dev/null
 
 $(DSP_BUILD)/ooc/%.pnr.log: $(DSP_BUILD)/ooc/%.json
-	nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --freq $(DSP_OOC_FREQ) --seed 1 \
+	nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --freq $(DSP_OOC_FREQ) \
+	  --seed $(DSP_OOC_SEED) --placer static \
 	  --json $< --report $(DSP_BUILD)/ooc/$*.report.json --log $@ > /dev/null 2>&1 || true
 
 dsp-ooc: $(foreach unit,$(DSP_OOC_UNITS),$(DSP_BUILD)/ooc/$(unit).pnr.log)

@@ -1,5 +1,7 @@
 FFT_BUILD := $(BUILD)/fft
 FFT_SRC := $(wildcard rtl/fft/*.sv)
+FFT_MULT := rtl/common/mult18_reg.sv
+FFT_MULT_MODEL := rtl/sim/MULT18X18D.sv
 FFT_TABLES := rtl/gen
 FFT_SEEDS ?= 1 2 3
 FFT_LATENCY := 1090
@@ -8,14 +10,14 @@ FFT_NEXTPNR_SEED ?= 1
 .PHONY: fft-lint fft-test fft-test-engine fft-test-twiddle fft-test-mutant fft-ooc
 
 fft-lint:
-	verilator --lint-only -Wall --top-module fft_engine $(FFT_SRC)
+	verilator --lint-only -Wall --timescale 1ps/1ps --top-module fft_engine $(FFT_SRC) $(FFT_MULT) $(FFT_MULT_MODEL)
 
 # UNIT TEST
-$(FFT_BUILD)/obj/Vfft_engine: $(FFT_SRC) tests/fft/tb_fft.cpp
+$(FFT_BUILD)/obj/Vfft_engine: $(FFT_SRC) $(FFT_MULT) $(FFT_MULT_MODEL) tests/fft/tb_fft.cpp
 	mkdir -p $(FFT_BUILD)
-	verilator --cc --exe --build -O2 -Wall --assert -j 2 --top-module fft_engine \
+	verilator --cc --exe --build -O2 -Wall --assert -j 2 --timescale 1ps/1ps --top-module fft_engine \
 	  -GTABLE_DIR='"$(FFT_TABLES)"' -Mdir $(FFT_BUILD)/obj \
-	  $(FFT_SRC) tests/fft/tb_fft.cpp > $(FFT_BUILD)/verilate.log
+	  $(FFT_SRC) $(FFT_MULT) $(FFT_MULT_MODEL) tests/fft/tb_fft.cpp > $(FFT_BUILD)/verilate.log
 
 $(FFT_BUILD)/stimulus_%.txt: tests/fft/gen_stimulus.py
 	mkdir -p $(FFT_BUILD)
@@ -33,14 +35,16 @@ fft-test-engine: $(FFT_BUILD)/obj/Vfft_engine $(foreach s,$(FFT_SEEDS),$(FFT_BUI
 
 # Twiddle unit alone, with inputs that land the rounding on exact ties
 FFT_TWIDDLE_LENGTHS := 1024 256 64 16
-fft_twiddle_style = $(if $(filter 1024 256,$(1)),block,logic)
+fft_twiddle_style = $(if $(filter 1024 256 64,$(1)),block,logic)
 
-$(FFT_BUILD)/twiddle_L%/obj/Vfft_twiddle: rtl/fft/fft_twiddle.sv rtl/fft/fft_event_counter.sv tests/fft/tb_twiddle.cpp
+FFT_TWIDDLE_SRC := rtl/fft/fft_twiddle.sv rtl/fft/fft_event_counter.sv $(FFT_MULT) $(FFT_MULT_MODEL)
+
+$(FFT_BUILD)/twiddle_L%/obj/Vfft_twiddle: $(FFT_TWIDDLE_SRC) tests/fft/tb_twiddle.cpp
 	mkdir -p $(FFT_BUILD)/twiddle_L$*
-	verilator --cc --exe --build -O2 -Wall --assert -j 2 --top-module fft_twiddle \
+	verilator --cc --exe --build -O2 -Wall --assert -j 2 --timescale 1ps/1ps --top-module fft_twiddle \
 	  -GLENGTH=$* -GTABLE_FILE='"$(FFT_TABLES)/twiddle_L$*.hex"' \
 	  -GTABLE_STYLE='"$(call fft_twiddle_style,$*)"' -Mdir $(FFT_BUILD)/twiddle_L$*/obj \
-	  rtl/fft/fft_twiddle.sv rtl/fft/fft_event_counter.sv tests/fft/tb_twiddle.cpp \
+	  $(FFT_TWIDDLE_SRC) tests/fft/tb_twiddle.cpp \
 	  > $(FFT_BUILD)/twiddle_L$*/verilate.log
 
 fft-test-twiddle: $(foreach l,$(FFT_TWIDDLE_LENGTHS),$(FFT_BUILD)/twiddle_L$(l)/obj/Vfft_twiddle)
@@ -53,13 +57,14 @@ fft-test-twiddle: $(foreach l,$(FFT_TWIDDLE_LENGTHS),$(FFT_BUILD)/twiddle_L$(l)/
 	done
 
 # The same test with one twiddle bit flipped must fail with value mismatches.
-$(FFT_BUILD)/mutant/obj/Vfft_engine: $(FFT_SRC) tests/fft/tb_fft.cpp tests/fft/flip_table_bit.py
+$(FFT_BUILD)/mutant/obj/Vfft_engine: $(FFT_SRC) $(FFT_MULT) $(FFT_MULT_MODEL) tests/fft/tb_fft.cpp \
+                                     tests/fft/flip_table_bit.py
 	mkdir -p $(FFT_BUILD)/mutant
 	$(PYTHON) tests/fft/flip_table_bit.py --tables $(FFT_TABLES) --out $(FFT_BUILD)/mutant/tables \
 	  --file twiddle_L256.hex --line 37 --bit 3
-	verilator --cc --exe --build -O2 -Wall --assert -j 2 --top-module fft_engine \
+	verilator --cc --exe --build -O2 -Wall --assert -j 2 --timescale 1ps/1ps --top-module fft_engine \
 	  -GTABLE_DIR='"$(FFT_BUILD)/mutant/tables"' -Mdir $(FFT_BUILD)/mutant/obj \
-	  $(FFT_SRC) tests/fft/tb_fft.cpp > $(FFT_BUILD)/mutant/verilate.log
+	  $(FFT_SRC) $(FFT_MULT) $(FFT_MULT_MODEL) tests/fft/tb_fft.cpp > $(FFT_BUILD)/mutant/verilate.log
 
 fft-test-mutant: $(FFT_BUILD)/mutant/obj/Vfft_engine $(FFT_BUILD)/stimulus_1.txt
 	$(FFT_BUILD)/mutant/obj/Vfft_engine $(FFT_BUILD)/stimulus_1.txt $(FFT_BUILD)/mutant/outputs.txt
@@ -70,16 +75,23 @@ fft-test-mutant: $(FFT_BUILD)/mutant/obj/Vfft_engine $(FFT_BUILD)/stimulus_1.txt
 	grep -q "MISMATCH phase 0 segment" $(FFT_BUILD)/mutant/check.log
 
 # OUT-OF-CONTEXT TIMING
-$(FFT_BUILD)/ooc/fft_engine.json: $(FFT_SRC) $(wildcard $(FFT_TABLES)/*.hex)
-	mkdir -p $(FFT_BUILD)/ooc
-	yosys -l $(FFT_BUILD)/ooc/synth.log -p "read_slang $(FFT_SRC) --top fft_engine; \
+# MULT18X18D is read from the yosys cell library as a black box.
+FFT_OOC := $(FFT_BUILD)/ooc
+FFT_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+$(FFT_OOC)/fft_engine.json: $(FFT_SRC) $(FFT_MULT) $(wildcard $(FFT_TABLES)/*.hex)
+	mkdir -p $(FFT_OOC)
+	yosys -l $(FFT_OOC)/synth.log -p "read_slang -v $(FFT_CELLS) $(FFT_SRC) $(FFT_MULT) --top fft_engine; \
 	  synth_ecp5 -top fft_engine -nowidelut -json $@" > /dev/null
 
 # nextpnr exits nonzero when timing fails, so the summary decides the result.
-fft-ooc: $(FFT_BUILD)/ooc/fft_engine.json
-	rm -f $(FFT_BUILD)/ooc/report.json $(FFT_BUILD)/ooc/pnr.log
+FFT_OOC_RUN = $(FFT_OOC)/seed$(FFT_NEXTPNR_SEED)
+
+fft-ooc: $(FFT_OOC)/fft_engine.json
+	mkdir -p $(FFT_OOC_RUN)
+	rm -f $(FFT_OOC_RUN)/report.json $(FFT_OOC_RUN)/pnr.log
 	-nextpnr-ecp5 --$(DEVICE_SIZE) --package $(DEVICE_PACKAGE) --speed $(DEVICE_SPEED) \
 	  --json $< --out-of-context --freq 167 --placer static --tmg-ripup --seed $(FFT_NEXTPNR_SEED) \
-	  --report $(FFT_BUILD)/ooc/report.json --log $(FFT_BUILD)/ooc/pnr.log > /dev/null 2>&1
-	$(PYTHON) tests/fft/ooc_summary.py $(FFT_BUILD)/ooc > $(FFT_BUILD)/ooc/summary.txt; \
-	  status=$$?; cat $(FFT_BUILD)/ooc/summary.txt; exit $$status
+	  --report $(FFT_OOC_RUN)/report.json --log $(FFT_OOC_RUN)/pnr.log > /dev/null 2>&1
+	$(PYTHON) tests/fft/ooc_summary.py $(FFT_OOC_RUN) > $(FFT_OOC_RUN)/summary.txt; \
+	  status=$$?; cat $(FFT_OOC_RUN)/summary.txt; exit $$status

@@ -30,11 +30,19 @@ pack: $(FLOW)/gomera.json $(LPF)
 	grep -A40 "Device utilisation" $(FLOW)/pack.log | head -40
 
 # PLACE AND ROUTE, ONE SEED
-$(FLOW)/seed$(SEED)/routed.json: $(FLOW)/gomera.json $(LPF)
+# The floorplan script binds the multipliers of each FFT engine and its
+# accumulator to one half of a multiplier row. FLOORPLAN= (empty) places
+# without it.
+PLACER ?= static
+FLOORPLAN ?= scripts/flow/floorplan.py
+
+$(FLOW)/seed$(SEED)/routed.json: $(FLOW)/gomera.json $(LPF) $(FLOORPLAN)
 	mkdir -p $(FLOW)/seed$(SEED)
 	-nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW)/gomera.json --lpf $(LPF) --seed $(SEED) \
-	  --placer static --report $(FLOW)/seed$(SEED)/report.json --write $@ \
-	  --textcfg $(FLOW)/seed$(SEED)/gomera.config --log $(FLOW)/seed$(SEED)/pnr.log > /dev/null 2>&1
+	  --placer $(PLACER) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
+	  --report $(FLOW)/seed$(SEED)/report.json --write $@ \
+	  --textcfg $(FLOW)/seed$(SEED)/gomera.config --log $(FLOW)/seed$(SEED)/pnr.log \
+	  > $(FLOW)/seed$(SEED)/stdout.txt 2>&1
 	test -s $@
 
 pnr: $(FLOW)/seed$(SEED)/routed.json

@@ -54,7 +54,31 @@ module band_detector
   state_t state;
 
   // WINDOW RECORD AND SETTINGS
-  detector_settings_t settings;
+  // The settings are read from the window's bank throughout its decision. A
+  // bank is loaded again only when the window after next begins, long after
+  // the decision. The ranges are copied, because the arrival compares have no
+  // time for the bank select.
+  /* verilator lint_off UNUSEDSIGNAL */
+  detector_settings_t settings;               // ranges taken from the copy
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        settings_bank;
+
+  typedef struct packed {
+    logic       nr0_enable;
+    logic [9:0] nr0_low, nr0_high;
+    logic       nr1_enable;
+    logic [9:0] nr1_low, nr1_high;
+    logic [9:0] ref_low, ref_high;
+  } ranges_t;
+
+  ranges_t ranges;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic ranges_t ranges_of(input detector_settings_t bank);
+    return '{bank.nr0_enable, bank.nr0_low, bank.nr0_high, bank.nr1_enable, bank.nr1_low, bank.nr1_high,
+             bank.ref_low, bank.ref_high};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] window;
   logic        rx_valid;
   logic        ref_valid;
@@ -62,67 +86,69 @@ module band_detector
   logic [20:0] ref_segments;
   logic [10:0] ref_bins;
 
-  assign ref_bins = 11'($signed(settings.ref_high) - $signed(settings.ref_low)) + 11'd1;
+  assign settings = bank_settings[settings_bank];
+  assign ref_bins = 11'($signed(ranges.ref_high) - $signed(ranges.ref_low)) + 11'd1;
 
-  // ARRIVAL, STAGE A
+  // ARRIVAL
+  // Cross sums are taken as magnitudes, so a value is registered once and
+  // captured from there.
   logic        a_valid;
   logic [3:0]  a_value;
   logic [55:0] a_sum;
-
   logic [2:0]  a_above_low;                  // per range: NR0, NR1, REF
   logic [2:0]  a_below_high;
+  logic [3:0]  arriving_local;
+  logic        arriving_cross;
+
+  assign arriving_local = totals_value - FIRST_VALUE;
+  assign arriving_cross = arriving_local == 4'd1 || arriving_local == 4'd2 || arriving_local == 4'd4
+                          || arriving_local == 4'd5;
 
   // Natural bin k read as 10-bit two's complement is the signed bin index.
   always_ff @(posedge clk) begin
     a_valid <= totals_valid && state == S_STREAM && !rst;
     a_value <= totals_value;
-    a_sum <= totals_sum;
-    a_above_low[0] <= $signed(totals_bin) >= $signed(settings.nr0_low);
-    a_below_high[0] <= $signed(totals_bin) <= $signed(settings.nr0_high);
-    a_above_low[1] <= $signed(totals_bin) >= $signed(settings.nr1_low);
-    a_below_high[1] <= $signed(totals_bin) <= $signed(settings.nr1_high);
-    a_above_low[2] <= $signed(totals_bin) >= $signed(settings.ref_low);
-    a_below_high[2] <= $signed(totals_bin) <= $signed(settings.ref_high);
-  end
-
-  // ARRIVAL, STAGE B
-  logic        b_valid;
-  logic        b_in_nr;
-  logic        b_in_ref;
-  logic [6:0]  b_role;                        // P0, Cr0, Ci0, P1, Cr1, Ci1, Q
-  logic [55:0] b_sum;
-  logic [55:0] b_magnitude;
-  logic [3:0]  a_local;
-
-  assign a_local = a_value - FIRST_VALUE;
-
-  always_ff @(posedge clk) begin
-    b_valid <= a_valid && !rst;
-    b_in_nr <= (settings.nr0_enable && a_above_low[0] && a_below_high[0])
-               || (settings.nr1_enable && a_above_low[1] && a_below_high[1]);
-    b_in_ref <= a_above_low[2] && a_below_high[2];
-    for (int i = 0; i < 6; i++) b_role[i] <= a_local == 4'(i);
-    b_role[6] <= a_value == REFERENCE_VALUE;
-    b_sum <= a_sum;
-    b_magnitude <= a_sum[55] ? 56'(-$signed(a_sum)) : a_sum;
+    a_sum <= arriving_cross && totals_sum[55] ? 56'(-$signed(totals_sum)) : totals_sum;
+    a_above_low[0] <= $signed(totals_bin) >= $signed(ranges.nr0_low);
+    a_below_high[0] <= $signed(totals_bin) <= $signed(ranges.nr0_high);
+    a_above_low[1] <= $signed(totals_bin) >= $signed(ranges.nr1_low);
+    a_below_high[1] <= $signed(totals_bin) <= $signed(ranges.nr1_high);
+    a_above_low[2] <= $signed(totals_bin) >= $signed(ranges.ref_low);
+    a_below_high[2] <= $signed(totals_bin) <= $signed(ranges.ref_high);
   end
 
   // BAND POWER AND BIN CAPTURE
+  logic        a_in_nr;
+  logic        a_in_ref;
+  logic [6:0]  a_role;                        // P0, Cr0, Ci0, P1, Cr1, Ci1, Q
+  logic [3:0]  a_local;
   logic [66:0] band_power;
-  logic [55:0] power0, cross_re0, cross_im0, power1, cross_re1, cross_im1;
+  logic [55:0] power0, cross_re0, cross_im0, power1, cross_re1, cross_im1, reference;
   logic        trigger;
 
-  assign trigger = b_valid && b_in_ref && b_role[6];
+  assign a_local = a_value - FIRST_VALUE;
+  assign a_in_nr = (ranges.nr0_enable && a_above_low[0] && a_below_high[0])
+                   || (ranges.nr1_enable && a_above_low[1] && a_below_high[1]);
+  assign a_in_ref = a_above_low[2] && a_below_high[2];
+  always_comb begin
+    for (int i = 0; i < 6; i++) a_role[i] = a_local == 4'(i);
+    a_role[6] = a_value == REFERENCE_VALUE;
+  end
 
   always_ff @(posedge clk) begin
-    if (b_valid && b_in_ref) begin
-      if (b_role[0]) power0 <= b_sum;
-      if (b_role[1]) cross_re0 <= b_magnitude;
-      if (b_role[2]) cross_im0 <= b_magnitude;
-      if (b_role[3]) power1 <= b_sum;
-      if (b_role[4]) cross_re1 <= b_magnitude;
-      if (b_role[5]) cross_im1 <= b_magnitude;
+    if (a_valid && a_in_ref) begin
+      if (a_role[0]) power0 <= a_sum;
+      if (a_role[1]) cross_re0 <= a_sum;
+      if (a_role[2]) cross_im0 <= a_sum;
+      if (a_role[3]) power1 <= a_sum;
+      if (a_role[4]) cross_re1 <= a_sum;
+      if (a_role[5]) cross_im1 <= a_sum;
+      if (a_role[6]) reference <= a_sum;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    trigger <= a_valid && a_in_ref && a_role[6] && !rst;
   end
 
   // COHERENCE LANES
@@ -132,13 +158,13 @@ module band_detector
 
   coherence_lane u_lane0 (
     .clk(clk), .rst(rst), .start(trigger),
-    .power(power0), .ref_power(b_sum), .cross_re(cross_re0), .cross_im(cross_im0),
+    .power(power0), .ref_power(reference), .cross_re(cross_re0), .cross_im(cross_im0),
     .busy(lane_busy[0]), .idle(lane_idle[0]), .result_valid(lane_valid[0]), .result(lane_result[0])
   );
 
   coherence_lane u_lane1 (
     .clk(clk), .rst(rst), .start(trigger),
-    .power(power1), .ref_power(b_sum), .cross_re(cross_re1), .cross_im(cross_im1),
+    .power(power1), .ref_power(reference), .cross_re(cross_re1), .cross_im(cross_im1),
     .busy(lane_busy[1]), .idle(lane_idle[1]), .result_valid(lane_valid[1]), .result(lane_result[1])
   );
 
@@ -330,7 +356,6 @@ module band_detector
   logic [31:0] floor_value;
   logic        floor_present;
   logic [31:0] ratio;
-  logic [31:0] segment_power;
   logic [43:0] threshold_bins;
   logic [1:0]  pim_flags;
   logic        ratio_needed;
@@ -368,9 +393,9 @@ module band_detector
       band_power <= '0;
       coherence0 <= '0;
       coherence1 <= '0;
-      settings <= DETECTOR_DEFAULT;
+      settings_bank <= 1'b0;
     end else begin
-      if (b_valid && b_in_nr && (b_role[0] || b_role[3])) band_power <= band_power + 67'(b_sum);
+      if (a_valid && a_in_nr && (a_role[0] || a_role[3])) band_power <= band_power + 67'(a_sum);
       if (lane_valid[0]) coherence0 <= coherence0 + 27'(lane_result[0]);
       if (lane_valid[1]) coherence1 <= coherence1 + 27'(lane_result[1]);
 
@@ -380,7 +405,13 @@ module band_detector
         ref_valid <= totals_end_rx_valid && totals_end_ref_valid;
         segments <= totals_end_segments;
         ref_segments <= totals_end_ref_segments;
-        if (state == S_IDLE) settings <= bank_settings[totals_end_bank];
+        if (state == S_IDLE) begin
+          settings_bank <= totals_end_bank;
+          ranges <= ranges_of(bank_settings[totals_end_bank]);
+          band_power <= '0;
+          coherence0 <= '0;
+          coherence1 <= '0;
+        end
         flush_count <= '0;
         state <= S_FLUSH;
       end
@@ -396,8 +427,12 @@ module band_detector
         end
 
         S_IDLE: if (totals_start && !totals_end) begin
-          settings <= bank_settings[totals_start_bank];
+          settings_bank <= totals_start_bank;
+          ranges <= ranges_of(bank_settings[totals_start_bank]);
           window <= totals_start_window;
+          band_power <= '0;
+          coherence0 <= '0;
+          coherence1 <= '0;
           state <= S_STREAM;
         end
 
@@ -451,7 +486,6 @@ module band_detector
 
         // per-segment power min(2^32 - 1, floor(B * 2^8 / (2 * segs)))
         S_FLOOR: if (divide_done) begin
-          segment_power <= divide_result;
           track_push <= rx_valid && segments != 0;
           multiplicand <= settings.pim_threshold;
           multiplier <= 27'(ref_bins);
@@ -491,20 +525,11 @@ module band_detector
             flush_count <= 4'd1;
           end else begin
             decision_valid <= 1'b1;
-            decision_window <= window;
-            decision_flags <= {pim_flags, nr_flag, floor_present, ref_valid, rx_valid, 1'b1};
-            decision_ratio <= floor_present ? ratio : 32'd0;
-            decision_coherence0 <= coherence0;
-            decision_coherence1 <= coherence1;
-            decision_floor <= floor_value;
             nr_alarm <= nr_flag;
             pim_alarm <= |pim_flags;
             history_write <= 1'b1;
             history_write_address <= window[9:0];
-            history_write_data <= {|pim_flags, nr_flag, ref_valid, rx_valid, floor_present ? ratio : 32'd0};
-            band_power <= '0;
-            coherence0 <= '0;
-            coherence1 <= '0;
+            history_write_data <= {|pim_flags, nr_flag, ref_valid, rx_valid, ratio};
             state <= S_IDLE;
           end
         end
@@ -519,6 +544,17 @@ module band_detector
     end
   end
 
-  assign track_value = segment_power;
+  // per-segment power, held by the divider until its next division
+  assign track_value = divide_result;
+
+  // DECISION OUTPUTS
+  // The window's registers hold their values from the decision pulse until the
+  // next window begins.
+  assign decision_window = window;
+  assign decision_flags = {pim_flags, nr_flag, floor_present, ref_valid, rx_valid, 1'b1};
+  assign decision_ratio = ratio;
+  assign decision_coherence0 = coherence0;
+  assign decision_coherence1 = coherence1;
+  assign decision_floor = floor_value;
 
 endmodule

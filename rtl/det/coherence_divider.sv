@@ -1,10 +1,9 @@
-// Non-restoring divider for the per-bin coherence, two divisions in flight.
+// Non-restoring divider for the per-bin coherence, one 114-bit step per cycle.
 module coherence_divider (
   input  logic         clk,
   input  logic         rst,
-  input  logic         start,                 // level, held until accept
-  output logic         accept,
-  input  logic [111:0] numerator,             // taken in the cycle after accept
+  input  logic         start,                 // pulse, operands taken with it
+  input  logic [111:0] numerator,
   input  logic [111:0] denominator,
   input  logic         zero,                  // denominator is zero: quotient 0
   output logic         done,
@@ -12,112 +11,83 @@ module coherence_divider (
   output logic         idle
 );
 
-  // A 114-bit add does not close at 167 MHz, so every step is split into a low
-  // and a high half on consecutive cycles. Two divisions circulate through the
-  // two halves in turn (positions L and H), each taking a step every second
-  // cycle. A new division enters the low half directly when position L is
-  // empty, with its first step a subtraction without shift that decides the
-  // clamp, so no select sits behind either adder.
+  // The remainder is kept doubled, R = 2r, so that R = N stands for r = N/2
+  // and the first step, 2R - 2D = 2(N - D), decides the clamp with the same
+  // shift and subtract as the others. R stays within (-2D, 2D) and fits 114
+  // bits, and the shifted remainder is taken modulo 2^114.
   localparam int STEPS = 17;
 
-  // POSITION L
-  logic         l_busy;
-  logic         l_zero;
-  logic [4:0]   l_count;
-  logic [113:0] l_remainder;
-  logic [111:0] l_denominator;
-  logic [15:0]  l_bits;
+  logic         busy;
+  logic         finish;
+  logic         zero_held;
+  logic [4:0]   count;
+  logic [112:0] remainder;                    // sign held in subtract
+  logic [16:0]  bits;
 
-  // POSITION H
-  logic         h_busy;
-  logic         h_zero;
-  logic         h_subtract;
-  logic         h_carry;
-  logic [4:0]   h_count;
-  logic [56:0]  h_operand;                    // upper half of the shifted remainder
-  logic [56:0]  h_low;
-  logic [111:0] h_denominator;
-  logic [15:0]  h_bits;
+  // STEP
+  // The adders take registers only. The addend holds 2D or -2D - 1 for the
+  // step to come and is inverted after a step that changes the sign, so the
+  // select sits behind the adders, where it has the time. The carry in is the
+  // addend's own bit 0 (the subtract flag), which lies at the start of the
+  // chain. Both upper sums are kept, or synthesis folds the select back into
+  // one 114-bit carry chain.
+  logic         subtract;
+  logic [113:0] addend;
+  logic [113:0] operand;
+  logic [57:0]  low_sum;
+  (* keep *) logic [56:0] high_sum;
+  /* verilator lint_off UNUSEDSIGNAL */
+  (* keep *) logic [57:0] high_sum_carry;     // bit 0 only carries the +1
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [113:0] step_result;
+  logic         subtract_next;
+  logic         flip;
 
-  logic        finishing;
-
-  // LOW HALF
-  logic        enter;
-  logic        subtract;
-  logic [56:0] low_operand;
-  logic [56:0] low_divisor;
-  logic [57:0] low_sum;
-
-  // The entry is decided a cycle ahead, because its select reaches every bit
-  // of both halves.
-  assign accept = start && !(h_busy && !finishing) && !enter;
-
-  always_ff @(posedge clk) begin
-    if (rst) enter <= 1'b0;
-    else enter <= accept;
-  end
-
-  assign subtract = enter || !l_remainder[113];
-  assign low_operand = enter ? numerator[56:0] : {l_remainder[55:0], 1'b0};
-  assign low_divisor = (enter ? denominator[56:0] : l_denominator[56:0]) ^ {57{subtract}};
-  assign low_sum = {1'b0, low_operand} + {1'b0, low_divisor} + {57'd0, subtract};
-
-  // HIGH HALF
-  logic [56:0] high_divisor;
-  logic [56:0] high_sum;
-  logic [16:0] bits;
-  logic [16:0] final_bits;
-  logic        final_zero;
-  logic        final_step;
-
-  assign high_divisor = {2'b00, h_denominator[111:57]} ^ {57{h_subtract}};
-  assign high_sum = h_operand + high_divisor + {56'd0, h_carry};
-  assign finishing = h_busy && h_count == 5'd0;
-  assign bits = {h_bits, !high_sum[56]};
+  assign operand = {remainder[112:0], 1'b0};
+  assign low_sum = {1'b0, operand[56:0]} + {1'b0, addend[56:0]} + {57'd0, addend[0]};
+  assign high_sum = operand[113:57] + addend[113:57];
+  assign high_sum_carry = {operand[113:57], 1'b1} + {addend[113:57], 1'b1};
+  assign step_result = {low_sum[57] ? high_sum_carry[57:1] : high_sum, low_sum[56:0]};
+  assign subtract_next = !step_result[113];
+  assign flip = subtract ^ subtract_next;
 
   always_ff @(posedge clk) begin
-    h_subtract <= subtract;
-    h_carry <= low_sum[57];
-    h_low <= low_sum[56:0];
-    if (enter) begin
-      h_zero <= zero;
-      h_count <= 5'(STEPS - 1);
-      h_operand <= {2'b00, numerator[111:57]};
-      h_denominator <= denominator;
-      h_bits <= '0;
-    end else begin
-      h_zero <= l_zero;
-      h_count <= l_count;
-      h_operand <= l_remainder[112:56];
-      h_denominator <= l_denominator;
-      h_bits <= l_bits;
+    if (start) begin
+      remainder <= {1'b0, numerator};
+      addend <= ~{1'b0, denominator, 1'b0};
+      subtract <= 1'b1;
+      zero_held <= zero;
+      count <= 5'(STEPS - 1);
+    end else if (busy) begin
+      remainder <= step_result[112:0];
+      addend <= addend ^ {114{flip}};
+      subtract <= subtract_next;
+      bits <= {bits[15:0], subtract_next};
+      count <= count - 5'd1;
     end
-
-    l_zero <= h_zero;
-    l_count <= h_count - 5'd1;
-    l_remainder <= {high_sum, h_low};
-    l_denominator <= h_denominator;
-    l_bits <= bits[15:0];
-
-    final_bits <= bits;
-    final_zero <= h_zero;
-    quotient <= final_zero ? 17'd0 : (final_bits[16] ? 17'h1_0000 : {1'b0, final_bits[15:0]});
+    if (finish) quotient <= zero_held ? 17'd0 : (bits[16] ? 17'h1_0000 : {1'b0, bits[15:0]});
   end
 
+  // CONTROL
   always_ff @(posedge clk) begin
     if (rst) begin
-      l_busy <= 1'b0;
-      h_busy <= 1'b0;
-      final_step <= 1'b0;
+      busy <= 1'b0;
+      finish <= 1'b0;
       done <= 1'b0;
     end else begin
-      h_busy <= l_busy || enter;
-      l_busy <= h_busy && !finishing;
-      final_step <= finishing;
-      done <= final_step;
+      finish <= busy && count == 5'd0 && !start;
+      done <= finish;
+      if (start) busy <= 1'b1;
+      else if (count == 5'd0) busy <= 1'b0;
     end
   end
 
-  assign idle = !enter && !l_busy && !h_busy && !final_step && !done;
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && start && busy) $error("coherence_divider: start while a division is in progress");
+  end
+`endif
+
+  assign idle = !start && !busy && !finish && !done;
 
 endmodule

@@ -35,31 +35,68 @@ module pim_synth #(
   localparam int LATENCY = 21;
 
   // CONTROL AND RECEIVE DELAY
-  localparam int FLAG_WIDTH = 4 + CONTROL_WIDTH;
-  logic [FLAG_WIDTH-1:0] flag_pipe [LATENCY + 1];
-  logic [63:0]           rx_pipe [LATENCY + 1];
-  logic [LATENCY:0]      valid_at;
+  // The receive streams and the low control bits wait in a block RAM ring. Only
+  // the flags that a stage taps, and control bits beyond the ring width, stay in
+  // registers.
+  localparam int RING_CONTROL = CONTROL_WIDTH > 8 ? 8 : CONTROL_WIDTH;
+  localparam int RING_WIDTH = 64 + RING_CONTROL;
+  localparam int PIPE_WIDTH = 4 + CONTROL_WIDTH - RING_CONTROL;
+
+  logic [CONTROL_WIDTH+3:0] flags_out;
+  logic [PIPE_WIDTH-1:0]    flag_pipe [LATENCY + 1];
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [LATENCY:0]      in_frame_at, frame_end_at, bank_at;   // only some stages tap these
+  logic [CONTROL_WIDTH+3:0] flags_in;                             // low control bits go to the ring
+  logic [LATENCY:0]         valid_at, in_frame_at, frame_end_at, bank_at;   // only some stages tap these
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign flag_pipe[0] = {in_valid && !rst, in_frame, in_frame_end, in_bank, in_control};
-  assign rx_pipe[0] = in_rx;
+  assign flags_in = {in_valid && !rst, in_frame, in_frame_end, in_bank, in_control};
+  assign flag_pipe[0] = flags_in[CONTROL_WIDTH + 3:RING_CONTROL];
 
   for (genvar k = 1; k <= LATENCY; k++) begin : g_pipe
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk)
       flag_pipe[k] <= rst ? '0 : flag_pipe[k - 1];
-      rx_pipe[k] <= rx_pipe[k - 1];
-    end
   end
 
   for (genvar k = 0; k <= LATENCY; k++) begin : g_tap
-    assign {valid_at[k], in_frame_at[k], frame_end_at[k], bank_at[k]} = flag_pipe[k][FLAG_WIDTH - 1:CONTROL_WIDTH];
+    assign {valid_at[k], in_frame_at[k], frame_end_at[k], bank_at[k]} = flag_pipe[k][PIPE_WIDTH - 1 -: 4];
   end
 
-  assign out_valid = valid_at[LATENCY];
-  assign out_rx = rx_pipe[LATENCY];
-  assign out_control = flag_pipe[LATENCY][CONTROL_WIDTH - 1:0];
+  // Written every cycle and read 19 cycles later, then registered once more in
+  // fabric. The pointers run free and never reset, so the delay holds through a
+  // reset, and a read never meets a write. The read pointer follows the write
+  // pointer, so any start value gives the same delay. The initial value only
+  // keeps four-state simulation known. The control bits from the ring are
+  // cleared for LATENCY cycles after a reset, like the flags.
+  (* ram_style = "block", no_rw_check *) logic [RING_WIDTH-1:0] ring [32];
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0]              ring_write = 5'd0;
+  /* verilator lint_on PROCASSINIT */
+  logic [4:0]              ring_read;             // 19 behind the write pointer
+  logic [RING_WIDTH-1:0]   ring_data;
+  logic [RING_CONTROL-1:0] ring_control;
+  logic [4:0]              ring_clear;
+
+  always_ff @(posedge clk) begin
+    ring_write <= ring_write + 5'd1;
+    ring_read <= ring_write + 5'd14;
+    ring[ring_write] <= {in_control[RING_CONTROL - 1:0], in_rx};
+    ring_data <= ring[ring_read];
+
+    out_rx <= ring_data[63:0];
+    if (rst || ring_clear != 5'd0)
+      ring_control <= '0;
+    else
+      ring_control <= ring_data[RING_WIDTH - 1:64];
+
+    if (rst)
+      ring_clear <= 5'(LATENCY - 1);
+    else if (ring_clear != 5'd0)
+      ring_clear <= ring_clear - 5'd1;
+  end
+
+  assign flags_out = {flag_pipe[LATENCY], ring_control};
+  assign out_valid = flags_out[CONTROL_WIDTH + 3];
+  assign out_control = flags_out[CONTROL_WIDTH - 1:0];
 
   // ROUNDING HELPERS
   // Round to nearest, ties to even, then saturate symmetrically; split over two
@@ -101,8 +138,12 @@ module pim_synth #(
 
   // STAGES 1-5: SQUARE
   // Multiplier operands are registered after their phase select, so products
-  // land two and three cycles after the first operand stage.
-  logic signed [15:0] square_operand_a, square_operand_b, square_operand_c;
+  // land two and three cycles after the first operand stage. The operand and
+  // product registers are the multipliers' own input and output registers.
+  logic signed [15:0] square_select;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] square_product_0, square_product_1;   // exact in 32 bits
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [31:0] square_0, square_1;
   logic signed [35:0] square_re_raw, square_re_q, square_im_q;
   logic signed [17:0] square_re, square_im;
@@ -110,12 +151,19 @@ module pim_synth #(
   logic [9:0]         table_index_2, table_index_4, table_index_6, table_index_8;
   logic [1:0]         square_events;
 
+  assign square_select = valid_at[2] ? u_im : u_re;
+
+  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b0), .OUTPUT_REGISTER(1'b1)) u_square_0 (
+    .clk(clk), .ce(1'b1), .a(18'(u_re)), .b(18'(square_select)), .p(square_product_0)
+  );
+  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b0), .OUTPUT_REGISTER(1'b1)) u_square_1 (
+    .clk(clk), .ce(1'b1), .a(18'(u_im)), .b(18'(u_im)), .p(square_product_1)
+  );
+
+  assign square_0 = square_product_0[31:0];
+  assign square_1 = square_product_1[31:0];
+
   always_ff @(posedge clk) begin
-    square_operand_a <= u_re;
-    square_operand_b <= valid_at[2] ? u_im : u_re;
-    square_operand_c <= u_im;
-    square_0 <= square_operand_a * square_operand_b;
-    square_1 <= square_operand_c * square_operand_c;
     if (valid_at[2]) begin
       v_re_2 <= v_re;
       v_im_2 <= v_im;
@@ -137,37 +185,53 @@ module pim_synth #(
   end
 
   // STAGES 6-11: TIMES CONJ(V)
-  logic signed [17:0] cross_operand_0, cross_operand_1;
-  logic signed [15:0] cross_operand_re, cross_operand_im;
+  // The V operands must hold for both products of a sample, so they are taken
+  // from registers loaded at stage 5 rather than from the stage 4 registers.
+  // The real part is summed at stage 8 and the imaginary part at stage 9, and
+  // both share one rounding and saturation path, a cycle apart.
+  logic signed [17:0] cross_select_0, cross_select_1;
+  logic signed [15:0] v_re_5, v_im_5;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] cross_product_0, cross_product_1;     // exact in 34 bits
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [33:0] cross_0, cross_1;
-  logic signed [35:0] cross_re_raw, cross_im_raw, cross_re_q, cross_im_q;
+  logic signed [35:0] cross_raw, cross_q;
   logic signed [17:0] cross_re, cross_im;
   logic [1:0]         cross_events;
 
+  assign cross_select_0 = valid_at[7] ? square_im : square_re;
+  assign cross_select_1 = valid_at[7] ? square_re : square_im;
+
   always_ff @(posedge clk) begin
-    cross_operand_0 <= valid_at[7] ? square_im : square_re;
-    cross_operand_1 <= valid_at[7] ? square_re : square_im;
-    if (valid_at[6]) begin
-      cross_operand_re <= v_re_4;
-      cross_operand_im <= v_im_4;
+    if (valid_at[5]) begin
+      v_re_5 <= v_re_4;
+      v_im_5 <= v_im_4;
+    end
+    if (valid_at[6])
       table_index_6 <= table_index_4;
-    end
-    cross_0 <= cross_operand_0 * cross_operand_re;
-    cross_1 <= cross_operand_1 * cross_operand_im;
-    if (valid_at[8]) begin
-      cross_re_raw <= 36'(cross_0) + 36'(cross_1);
+  end
+
+  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b0), .OUTPUT_REGISTER(1'b1)) u_cross_0 (
+    .clk(clk), .ce(1'b1), .a(cross_select_0), .b(18'(v_re_5)), .p(cross_product_0)
+  );
+  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b0), .OUTPUT_REGISTER(1'b1)) u_cross_1 (
+    .clk(clk), .ce(1'b1), .a(cross_select_1), .b(18'(v_im_5)), .p(cross_product_1)
+  );
+
+  assign cross_0 = cross_product_0[33:0];
+  assign cross_1 = cross_product_1[33:0];
+
+  always_ff @(posedge clk) begin
+    if (valid_at[8])
       table_index_8 <= table_index_6;
-    end
-    if (valid_at[9])
-      cross_im_raw <= 36'(cross_0) - 36'(cross_1);
-    if (valid_at[10]) begin
-      cross_re_q <= round_even(cross_re_raw, 16);
-      cross_im_q <= round_even(cross_im_raw, 16);
-    end
-    if (valid_at[11]) begin
-      {cross_events[0], cross_re} <= saturate(cross_re_q, 18);
-      {cross_events[1], cross_im} <= saturate(cross_im_q, 18);
-    end
+    if (valid_at[8] || valid_at[9])
+      cross_raw <= valid_at[9] ? 36'(cross_0) - 36'(cross_1) : 36'(cross_0) + 36'(cross_1);
+    if (valid_at[9] || valid_at[10])
+      cross_q <= round_even(cross_raw, 16);
+    if (valid_at[10])
+      {cross_events[0], cross_re} <= saturate(cross_q, 18);
+    if (valid_at[11])
+      {cross_events[1], cross_im} <= saturate(cross_q, 18);
   end
 
   // NCO TABLE
@@ -185,7 +249,7 @@ module pim_synth #(
   end
 
   // STAGES 12-17: FREQUENCY SHIFT
-  logic signed [17:0] shift_operand, table_operand_0, table_operand_1;
+  logic signed [17:0] shift_select, table_select_0, table_select_1;
   logic signed [35:0] shift_0, shift_1, shift_0_held, shift_1_held;
   logic signed [35:0] reference_re_raw, reference_im_raw, reference_re_q, reference_im_q;
   logic signed [15:0] reference_re, reference_im;
@@ -194,12 +258,18 @@ module pim_synth #(
   logic [17:0]        reference_re_wide, reference_im_wide;   // saturated to 16 bits
   /* verilator lint_on UNUSEDSIGNAL */
 
+  assign shift_select = valid_at[13] ? cross_im : cross_re;
+  assign table_select_0 = valid_at[13] ? sine : cosine;
+  assign table_select_1 = valid_at[13] ? cosine : sine;
+
+  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b0), .OUTPUT_REGISTER(1'b1)) u_shift_0 (
+    .clk(clk), .ce(1'b1), .a(shift_select), .b(table_select_0), .p(shift_0)
+  );
+  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b0), .OUTPUT_REGISTER(1'b1)) u_shift_1 (
+    .clk(clk), .ce(1'b1), .a(shift_select), .b(table_select_1), .p(shift_1)
+  );
+
   always_ff @(posedge clk) begin
-    shift_operand <= valid_at[13] ? cross_im : cross_re;
-    table_operand_0 <= valid_at[13] ? sine : cosine;
-    table_operand_1 <= valid_at[13] ? cosine : sine;
-    shift_0 <= shift_operand * table_operand_0;
-    shift_1 <= shift_operand * table_operand_1;
     if (valid_at[14]) begin
       shift_0_held <= shift_0;
       shift_1_held <= shift_1;

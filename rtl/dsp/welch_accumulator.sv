@@ -18,8 +18,10 @@ module welch_accumulator
 
   // band reference engine, unused when REFERENCE
   input  logic                     r_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic signed [17:0]       r_re,
   input  logic signed [17:0]       r_im,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [9:0]               r_index,
   input  logic [TAG_WIDTH-1:0]     r_tag,
 
@@ -42,26 +44,42 @@ module welch_accumulator
 
   // TRANSPORT REGISTERS
   // The own and the reference inputs get the same number of stages, so the
-  // two bins still meet in one cycle.
+  // two bins still meet in one cycle. The reference valid, index and tag are
+  // read by the checks only, so synthesis removes their stages.
   localparam int X_WIDTH = 1 + 36 + 10 + TAG_WIDTH + 11;
-  localparam int R_WIDTH = 1 + 36 + 10 + TAG_WIDTH;
+  localparam int R_WIDTH = 1 + 10 + TAG_WIDTH;
   logic [X_WIDTH-1:0] x_stage [TRANSPORT + 1];
   logic [R_WIDTH-1:0] r_stage [TRANSPORT + 1];
+  logic [35:0]        r_value_t;
 
   assign x_stage[0] = {x_valid && !rst, x_re, x_im, x_index, x_tag, x_sat_count};
-  assign r_stage[0] = {r_valid && !rst, r_re, r_im, r_index, r_tag};
+  assign r_stage[0] = {r_valid && !rst, r_index, r_tag};
 
-  // The keep stops the reference stages of the two receive accumulators of a
-  // band, which see the same input, from being merged into one.
   for (genvar k = 1; k <= TRANSPORT; k++) begin : g_transport
     (* keep *) always_ff @(posedge clk) begin
       x_stage[k] <= x_stage[k - 1];
-      r_stage[k] <= r_stage[k - 1];
-      if (rst) begin
+      if (rst)
         x_stage[k][X_WIDTH - 1] <= 1'b0;
-        r_stage[k][R_WIDTH - 1] <= 1'b0;
-      end
     end
+
+    always_ff @(posedge clk)
+      r_stage[k] <= rst ? '0 : r_stage[k - 1];
+  end
+
+  // The reference kind squares its own values. In the receive kind the keep
+  // stops the reference stages of the two receive accumulators of a band,
+  // which see the same input, from being merged into one.
+  if (REFERENCE) begin : g_own_only
+    assign r_value_t = '0;
+  end else begin : g_reference
+    logic [35:0] r_value_stage [TRANSPORT + 1];
+
+    assign r_value_stage[0] = {r_re, r_im};
+    for (genvar k = 1; k <= TRANSPORT; k++) begin : g_stage
+      (* keep *) always_ff @(posedge clk)
+        r_value_stage[k] <= r_value_stage[k - 1];
+    end
+    assign r_value_t = r_value_stage[TRANSPORT];
   end
 
   logic                     x_valid_t, r_valid_t;
@@ -71,21 +89,18 @@ module welch_accumulator
   logic [10:0]              x_sat_t;
 
   assign {x_valid_t, x_re_t, x_im_t, x_index_t, x_tag_t, x_sat_t} = x_stage[TRANSPORT];
-  assign {r_valid_t, r_re_t, r_im_t, r_index_t, r_tag_t} = r_stage[TRANSPORT];
+  assign {r_valid_t, r_index_t, r_tag_t} = r_stage[TRANSPORT];
+  assign {r_re_t, r_im_t} = r_value_t;
 
   // INPUT REGISTERS
+  // The bin values go straight to the multiplier input registers.
   logic                     valid_0;
-  logic signed [17:0]       xr_0, xi_0, rr_0, ri_0;
   logic [9:0]               index_0;
   logic [TAG_WIDTH-1:0]     tag_0;
   logic [10:0]              sat_0;
 
   always_ff @(posedge clk) begin
     valid_0 <= x_valid_t & ~rst;
-    xr_0 <= x_re_t;
-    xi_0 <= x_im_t;
-    rr_0 <= REFERENCE ? x_re_t : r_re_t;
-    ri_0 <= REFERENCE ? x_im_t : r_im_t;
     index_0 <= x_index_t;
     tag_0 <= x_tag_t;
     sat_0 <= x_sat_t;
@@ -134,19 +149,36 @@ module welch_accumulator
   end
 
   // PRODUCTS
-  // Each product is exact in 36 bits, each pair sum in 37.
-  logic [5:0][35:0]         product_1;
+  // Each product is exact in 36 bits, each pair sum in 37. The multipliers keep
+  // their operands, products and one pipeline stage in their own registers, so
+  // the products land at stage 2 and the pair sums at stage 3.
+  logic [5:0][35:0]         product_2;
   logic                     valid_1, half_1, close_1;
   logic [9:0]               index_1;
   logic [2:0]               add_1, first_1;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0][17:0]         operand_a, operand_b;   // four idle in the reference kind
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [17:0]       rr_t, ri_t;
+
+  assign rr_t = REFERENCE ? x_re_t : r_re_t;
+  assign ri_t = REFERENCE ? x_im_t : r_im_t;
+  assign operand_a = {x_re_t, x_im_t, x_im_t, x_re_t, x_im_t, x_re_t};
+  assign operand_b = {ri_t, rr_t, ri_t, rr_t, x_im_t, x_re_t};
+
+  // The reference kind builds only the two power products.
+  for (genvar m = 0; m < 6; m++) begin : g_product
+    if (!REFERENCE || m == 2 || m == 3) begin : g_multiplier
+      mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b1), .OUTPUT_REGISTER(1'b1)) u_multiplier (
+        .clk(clk), .ce(1'b1), .a(operand_a[m]), .b(operand_b[m]), .p(product_2[m])
+      );
+    end else begin : g_idle
+      assign product_2[m] = '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    product_1[0] <= 36'(xr_0 * xr_0);
-    product_1[1] <= 36'(xi_0 * xi_0);
-    product_1[2] <= 36'(xr_0 * rr_0);
-    product_1[3] <= 36'(xi_0 * ri_0);
-    product_1[4] <= 36'(xi_0 * rr_0);
-    product_1[5] <= 36'(xr_0 * ri_0);
     valid_1 <= valid_0 & ~rst;
     half_1 <= active;
     close_1 <= tag_0[TAG_CLOSE];
@@ -160,27 +192,13 @@ module welch_accumulator
     end
   end
 
-  // PAIR SUMS
-  function automatic logic [36:0] widen(logic [35:0] value);
-    return {value[35], value};
-  endfunction
-
-  logic [2:0][36:0]         term_2;              // upper terms idle in the reference kind
+  // STAGE 2
   logic                     valid_2, half_2, close_2;
   logic [9:0]               index_2;
   logic [2:0]               add_2;
   logic [2:0]               first_2;             // upper bits idle in the reference kind
 
   always_ff @(posedge clk) begin
-    if (REFERENCE) begin
-      term_2[0] <= widen(product_1[2]) + widen(product_1[3]);
-      term_2[1] <= '0;
-      term_2[2] <= '0;
-    end else begin
-      term_2[0] <= widen(product_1[0]) + widen(product_1[1]);
-      term_2[1] <= widen(product_1[2]) + widen(product_1[3]);
-      term_2[2] <= widen(product_1[4]) - widen(product_1[5]);
-    end
     valid_2 <= valid_1 & ~rst;
     half_2 <= half_1;
     close_2 <= close_1;
@@ -223,7 +241,11 @@ module welch_accumulator
     end
   end
 
-  // ALIGN WITH THE READ DATA
+  // PAIR SUMS, ALIGNED WITH THE READ DATA
+  function automatic logic [36:0] widen(logic [35:0] value);
+    return {value[35], value};
+  endfunction
+
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0][36:0]         term_3;              // upper terms idle in the reference kind
   logic [2:0]               first_3;
@@ -233,7 +255,15 @@ module welch_accumulator
   logic [2:0]               add_3;
 
   always_ff @(posedge clk) begin
-    term_3 <= term_2;
+    if (REFERENCE) begin
+      term_3[0] <= widen(product_2[2]) + widen(product_2[3]);
+      term_3[1] <= '0;
+      term_3[2] <= '0;
+    end else begin
+      term_3[0] <= widen(product_2[0]) + widen(product_2[1]);
+      term_3[1] <= widen(product_2[2]) + widen(product_2[3]);
+      term_3[2] <= widen(product_2[4]) - widen(product_2[5]);
+    end
     first_3 <= first_2;
     valid_3 <= valid_2 & ~rst;
     half_3 <= half_2;

@@ -52,10 +52,24 @@ module fft_bf2_pair #(
     return (!value[18] && value[17]) || (value[18] && (!value[17] || value[16:0] == '0));
   endfunction
 
-  function automatic logic signed [17:0] limit(input logic signed [18:0] value, input logic scaled);
-    if (scaled) return halve(value);
-    if (!overflow(value)) return value[17:0];
-    return value[18] ? -LIMIT : LIMIT;
+  // Negative overflow is tested first, so that -LIMIT is loaded by the
+  // synchronous reset of the output register and every other output bit is
+  // one four-input function.
+  function automatic logic signed [17:0] limit(input logic signed [18:0] value,
+                                               input logic signed [17:0] halved,
+                                               input logic scaled);
+    if (!scaled && value[18] && (!value[17] || value[16:0] == '0)) return -LIMIT;
+    if (scaled) return halved;
+    if (!value[18] && value[17]) return LIMIT;
+    return value[17:0];
+  endfunction
+
+  // rhe(v, 1) is bits [18:2] of v + 1 above bit 1 of v taken alone when bit 0
+  // is clear. That bit is found from the two low bits of both addends.
+  function automatic logic half_low(input logic [1:0] a, input logic [1:0] b);
+    logic [1:0] low;
+    low = a + b;
+    return low[1] & !low[0];
   endfunction
 
   // FIRST OF THE PAIR
@@ -68,8 +82,18 @@ module fft_bf2_pair #(
   );
 
   // ADD AND SUBTRACT
+  // A scaled sum adds 1 through the carry input, so no incrementer follows
+  // it. The -j swap of the imaginary sum and difference waits until after
+  // rounding, so that the sum keeps this form. The carry takes the scale bit
+  // of the previous sample, the first of the pair, which lies in the same
+  // segment.
   logic signed [17:0] term_re, term_im;
   logic signed [18:0] sum1_re, sum1_im, difference1_re, difference1_im;
+  logic low1_re, low1_im, rotate1, scale_held;
+
+  always_ff @(posedge clk) begin
+    if (ce) scale_held <= scale;
+  end
   logic signed [17:0] sum2_re, sum2_im, difference2_re, difference2_im;
   logic signed [17:0] late_re, late_im;
   logic compute1, scale1, last1, compute2, last2, parity1, parity2;
@@ -80,10 +104,13 @@ module fft_bf2_pair #(
 
   always_ff @(posedge clk) begin
     if (ce) begin
-      sum1_re <= early_re + term_re;
+      sum1_re <= 19'(early_re) + 19'(term_re) + 19'(scale_held);
       difference1_re <= early_re - term_re;
-      sum1_im <= rotate ? early_im - term_im : early_im + term_im;
-      difference1_im <= rotate ? early_im + term_im : early_im - term_im;
+      sum1_im <= 19'(early_im) + 19'(term_im) + 19'(scale_held);
+      difference1_im <= early_im - term_im;
+      low1_re <= half_low(early_re[1:0], term_re[1:0]);
+      low1_im <= half_low(early_im[1:0], term_im[1:0]);
+      rotate1 <= rotate;
       compute1 <= second;
       scale1 <= scale;
       last1 <= last;
@@ -94,10 +121,12 @@ module fft_bf2_pair #(
   // ROUND OR SATURATE
   always_ff @(posedge clk) begin
     if (ce) begin
-      sum2_re <= limit(sum1_re, scale1);
-      sum2_im <= limit(sum1_im, scale1);
-      difference2_re <= limit(difference1_re, scale1);
-      difference2_im <= limit(difference1_im, scale1);
+      sum2_re <= limit(sum1_re, {sum1_re[18:2], low1_re}, scale1);
+      sum2_im <= rotate1 ? limit(difference1_im, halve(difference1_im), scale1)
+                         : limit(sum1_im, {sum1_im[18:2], low1_im}, scale1);
+      difference2_re <= limit(difference1_re, halve(difference1_re), scale1);
+      difference2_im <= rotate1 ? limit(sum1_im, {sum1_im[18:2], low1_im}, scale1)
+                                : limit(difference1_im, halve(difference1_im), scale1);
       flags2 <= {4{compute1 && !scale1}} & {overflow(sum1_re), overflow(sum1_im),
                                             overflow(difference1_re), overflow(difference1_im)};
       compute2 <= compute1;

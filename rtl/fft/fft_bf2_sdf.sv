@@ -77,29 +77,56 @@ module fft_bf2_sdf #(
     return (!value[18] && value[17]) || (value[18] && (!value[17] || value[16:0] == '0));
   endfunction
 
-  function automatic logic signed [17:0] limit(input logic signed [18:0] value, input logic scaled);
-    if (scaled) return halve(value);
-    if (!overflow(value)) return value[17:0];
-    return value[18] ? -LIMIT : LIMIT;
+  // Negative overflow is tested first, so that -LIMIT is loaded by the
+  // synchronous reset of the output register and every other output bit is
+  // one four-input function.
+  function automatic logic signed [17:0] limit(input logic signed [18:0] value,
+                                               input logic signed [17:0] halved,
+                                               input logic scaled);
+    if (!scaled && value[18] && (!value[17] || value[16:0] == '0)) return -LIMIT;
+    if (scaled) return halved;
+    if (!value[18] && value[17]) return LIMIT;
+    return value[17:0];
+  endfunction
+
+  // rhe(v, 1) is bits [18:2] of v + 1 above bit 1 of v taken alone when bit 0
+  // is clear. That bit is found from the two low bits of both addends.
+  function automatic logic half_low(input logic [1:0] a, input logic [1:0] b);
+    logic [1:0] low;
+    low = a + b;
+    return low[1] & !low[0];
   endfunction
 
   // ADD AND SUBTRACT
+  // A scaled sum adds 1 through the carry input, so no incrementer follows
+  // it. The imaginary sum of a rotating stage needs that input for the
+  // negation and keeps its incrementer.
   logic signed [17:0] feedback_re, feedback_im;
   logic signed [18:0] sum_re, sum_im, difference_re, difference_im;
+  logic carry, scale_held;
+
+  // The carry takes the scale bit of the previous sample, which keeps the
+  // bank select out of the adder path. A sum is never formed on position 0
+  // of a segment, so that sample always lies in the same segment.
+  always_ff @(posedge clk) begin
+    if (ce) scale_held <= scale;
+  end
 
   logic signed [18:0] wide_feedback_im, wide_x_im;
 
   always_comb begin
-    sum_re = feedback_re + x_re;
+    carry = second_x & (ROTATE ? scale_x : scale_held);
+    sum_re = 19'(feedback_re) + 19'(x_re) + 19'(carry);
     difference_re = feedback_re - x_re;
     wide_feedback_im = 19'(feedback_im);
     wide_x_im = 19'(x_im);
-    sum_im = wide_feedback_im + (rotate_x ? ~wide_x_im : wide_x_im) + 19'(rotate_x);
+    sum_im = wide_feedback_im + (rotate_x ? ~wide_x_im : wide_x_im) + 19'(ROTATE ? rotate_x : carry);
     difference_im = wide_feedback_im + (rotate_x ? wide_x_im : ~wide_x_im) + 19'(!rotate_x);
   end
 
   logic signed [18:0] out1_re, out1_im, back1_re, back1_im;
   logic signed [17:0] back_re, back_im;
+  logic low1_re, low1_im;
   logic compute1, scaled1, last1, last2, parity1, parity2;
   logic [3:0] flags2;
 
@@ -109,6 +136,8 @@ module fft_bf2_sdf #(
       out1_im <= second_x ? sum_im : 19'(feedback_im);
       back1_re <= second_x ? difference_re : 19'(x_re);
       back1_im <= second_x ? difference_im : 19'(x_im);
+      low1_re <= half_low(feedback_re[1:0], x_re[1:0]);
+      low1_im <= half_low(feedback_im[1:0], x_im[1:0]);
       compute1 <= second_x;
       scaled1 <= second_x & scale_x;
       last1 <= last_x;
@@ -119,10 +148,10 @@ module fft_bf2_sdf #(
   // ROUND OR SATURATE
   always_ff @(posedge clk) begin
     if (ce) begin
-      out_re <= limit(out1_re, scaled1);
-      out_im <= limit(out1_im, scaled1);
-      back_re <= limit(back1_re, scaled1);
-      back_im <= limit(back1_im, scaled1);
+      out_re <= limit(out1_re, {out1_re[18:2], low1_re}, scaled1);
+      out_im <= limit(out1_im, ROTATE ? halve(out1_im) : {out1_im[18:2], low1_im}, scaled1);
+      back_re <= limit(back1_re, halve(back1_re), scaled1);
+      back_im <= limit(back1_im, halve(back1_im), scaled1);
       flags2 <= {4{compute1 && !scaled1}} & {overflow(out1_re), overflow(out1_im),
                                             overflow(back1_re), overflow(back1_im)};
       last2 <= last1;

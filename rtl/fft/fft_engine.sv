@@ -101,7 +101,7 @@ module fft_engine #(
   logic [13:0] unit_finished, unit_parity;
 
   fft_window #(.HANN_FILE({TABLE_DIR, "/hann.hex"})) u_window (
-    .clk, .rst, .ce(ce_copy[CE_WINDOW]),
+    .clk, .ce(ce_copy[CE_WINDOW]),
     .position(position[9:0]),
     .in_sample(sample),
     .out_re(stage_re[0]),
@@ -122,7 +122,7 @@ module fft_engine #(
       .DELAY(SPAN),
       .ROTATE(1'b0),
       .POSITION_RESET(12'(-FIRST_IN)),
-      .MEMORY(SPAN >= 64 ? "block" : SPAN >= 16 ? "distributed" : "register")
+      .MEMORY(SPAN >= 64 ? "block" : SPAN >= 8 ? "distributed" : "register")
     ) u_first (
       .clk, .rst, .ce(ce_copy[CE_FIRST + p]),
       .in_re(stage_re[3*p]),
@@ -140,7 +140,7 @@ module fft_engine #(
       .DELAY(SPAN / 2),
       .ROTATE(1'b1),
       .POSITION_RESET(12'(-SECOND_IN)),
-      .MEMORY(SPAN / 2 >= 64 ? "block" : SPAN / 2 >= 16 ? "distributed" : "register")
+      .MEMORY(SPAN / 2 >= 64 ? "block" : SPAN / 2 >= 8 ? "distributed" : "register")
     ) u_second (
       .clk, .rst, .ce(ce_copy[CE_SECOND + p]),
       .in_re(stage_re[3*p+1]),
@@ -158,7 +158,7 @@ module fft_engine #(
       .LENGTH(2 * SPAN),
       .POSITION_RESET(12'(-TWIDDLE_IN)),
       .TABLE_FILE({TABLE_DIR, TABLE_NAME}),
-      .TABLE_STYLE(SPAN >= 128 ? "block" : "logic")
+      .TABLE_STYLE(SPAN >= 32 ? "block" : "logic")
     ) u_twiddle (
       .clk, .rst, .ce(ce_copy[CE_TWIDDLE + p]),
       .in_re(stage_re[3*p+2]),

@@ -30,7 +30,6 @@ module fft_twiddle #(
 
   // EXPONENT
   // Quarter 1 of a block takes W^2m, quarter 2 W^m and quarter 3 W^3m.
-  // Quarter 0 passes unchanged, because 1.0 is not in the table.
   logic [AW-3:0] offset;
   logic [1:0] quarter;
   logic [AW-1:0] exponent;
@@ -50,8 +49,7 @@ module fft_twiddle #(
   // TABLE
   logic [AW-1:0] address;
   logic [35:0] table_word, coefficient;
-  logic signed [17:0] z1_re, z1_im, z2_re, z2_im, zc_re, zc_im, z3_re, z3_im;
-  logic signed [17:0] z4_re, z4_im, z5_re, z5_im;
+  logic signed [17:0] z1_re, z1_im, z2_re, z2_im, zc_re, zc_im;
   logic last1, last2, lastc, last3, last4, last5, last6, last7;
   logic bypass1, bypass2, bypassc, bypass3, bypass4, bypass5, bypass6;
   logic [9:1] parity;
@@ -82,10 +80,14 @@ module fft_twiddle #(
   end
 
   // A fabric register after the table lets the block RAM output and the
-  // multiplier inputs be placed apart.
+  // multiplier inputs be placed apart. Quarter 0 passes unchanged, because
+  // 1.0 is not in the table. It is multiplied by 0.5 instead and taken one
+  // bit higher after the products, so no copy of the sample runs alongside.
+  localparam logic [35:0] HALF = {18'sd65536, 18'sd0};
+
   always_ff @(posedge clk) begin
     if (ce) begin
-      coefficient <= table_word;
+      coefficient <= bypass2 ? HALF : table_word;
       zc_re <= z2_re;
       zc_im <= z2_im;
       lastc <= last2;
@@ -94,74 +96,40 @@ module fft_twiddle #(
   end
 
   // MULTIPLY
-  // Every multiplier gets its own operand registers, so each can sit next to
-  // its MULT18X18D. The second copy of each operand has a reset only so that
-  // synthesis does not merge it with the first.
-  logic signed [17:0] re_for_cos, re_for_sin, im_for_cos, im_for_sin;
-  logic signed [17:0] cos_for_re, sin_for_re, cos_for_im, sin_for_im;
-  logic signed [35:0] re_cos_early, im_sin_early, re_sin_early, im_cos_early;
+  // Operand, product and second product registers are the input, pipeline
+  // and output registers of each MULT18X18D.
   logic signed [35:0] re_cos, im_sin, re_sin, im_cos;
-  logic signed [17:0] zp_re, zp_im;
   logic lastp, bypassp;
 
+  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b1), .OUTPUT_REGISTER(1'b1)) u_re_cos (
+    .clk, .ce, .a(zc_re), .b(coefficient[35:18]), .p(re_cos)
+  );
+
+  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b1), .OUTPUT_REGISTER(1'b1)) u_im_sin (
+    .clk, .ce, .a(zc_im), .b(coefficient[17:0]), .p(im_sin)
+  );
+
+  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b1), .OUTPUT_REGISTER(1'b1)) u_re_sin (
+    .clk, .ce, .a(zc_re), .b(coefficient[17:0]), .p(re_sin)
+  );
+
+  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b1), .OUTPUT_REGISTER(1'b1)) u_im_cos (
+    .clk, .ce, .a(zc_im), .b(coefficient[35:18]), .p(im_cos)
+  );
+
   always_ff @(posedge clk) begin
     if (ce) begin
-      re_for_cos <= zc_re;
-      im_for_cos <= zc_im;
-      cos_for_re <= coefficient[35:18];
-      sin_for_re <= coefficient[17:0];
       last3 <= lastc;
       bypass3 <= bypassc;
-      z3_re <= zc_re;
-      z3_im <= zc_im;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      re_for_sin <= '0;
-      im_for_sin <= '0;
-      cos_for_im <= '0;
-      sin_for_im <= '0;
-    end else if (ce) begin
-      re_for_sin <= zc_re;
-      im_for_sin <= zc_im;
-      cos_for_im <= coefficient[35:18];
-      sin_for_im <= coefficient[17:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce) begin
-      re_cos_early <= re_for_cos * cos_for_re;
-      im_sin_early <= im_for_sin * sin_for_im;
-      re_sin_early <= re_for_sin * sin_for_re;
-      im_cos_early <= im_for_cos * cos_for_im;
       lastp <= last3;
       bypassp <= bypass3;
-      zp_re <= z3_re;
-      zp_im <= z3_im;
-    end
-  end
-
-  // A second product register leaves the first one free to sit at the DSP.
-  always_ff @(posedge clk) begin
-    if (ce) begin
-      re_cos <= re_cos_early;
-      im_sin <= im_sin_early;
-      re_sin <= re_sin_early;
-      im_cos <= im_cos_early;
       last4 <= lastp;
       bypass4 <= bypassp;
-      z4_re <= zp_re;
-      z4_im <= zp_im;
     end
   end
 
   // SUM, ROUND AND SATURATE
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [36:0] sum_re, sum_im;       // low bits feed only the carry
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [36:0] sum_re, sum_im;
   logic signed [36:16] product_re, product_im;
   logic sticky_re, sticky_im;
 
@@ -170,7 +138,7 @@ module fft_twiddle #(
   logic signed [19:0] rounded_re, rounded_im;
   logic [1:0] flags7;
 
-  // rhe(value, 17), with the OR of value[15:0] found a step earlier
+  // rhe(value, 17), with the OR of value[15:0] registered beside it
   function automatic logic signed [19:0] round17(input logic signed [36:16] value,
                                                  input logic sticky);
     logic round_up;
@@ -192,16 +160,12 @@ module fft_twiddle #(
     if (ce) begin
       product_re <= sum_re[36:16];
       product_im <= sum_im[36:16];
-      // The low 16 bits of a - b are zero when those of a and b are equal,
-      // and those of a + b when a ^ b equals (a | b) << 1.
-      sticky_re <= re_cos[15:0] != im_sin[15:0];
-      sticky_im <= (re_sin[15:0] ^ im_cos[15:0]) != 16'((re_sin[15:0] | im_cos[15:0]) << 1);
+      sticky_re <= |sum_re[15:0];
+      sticky_im <= |sum_im[15:0];
       last5 <= last4;
       bypass5 <= bypass4;
-      z5_re <= z4_re;
-      z5_im <= z4_im;
-      rounded_re <= bypass5 ? 20'(z5_re) : round17(product_re, sticky_re);
-      rounded_im <= bypass5 ? 20'(z5_im) : round17(product_im, sticky_im);
+      rounded_re <= bypass5 ? product_re[35:16] : round17(product_re, sticky_re);
+      rounded_im <= bypass5 ? product_im[35:16] : round17(product_im, sticky_im);
       last6 <= last5;
       bypass6 <= bypass5;
       out_re <= clip(rounded_re);

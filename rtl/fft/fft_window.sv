@@ -3,7 +3,6 @@ module fft_window #(
   parameter string HANN_FILE = "rtl/gen/hann.hex"
 ) (
   input  logic clk,
-  input  logic rst,
   input  logic ce,
   input  logic [9:0] position,              // of the sample on in_sample
   input  logic [31:0] in_sample,
@@ -14,9 +13,11 @@ module fft_window #(
   (* rom_style = "block" *) logic [17:0] hann [1024];
   initial $readmemh(HANN_FILE, hann);
 
-  logic [17:0] weight_read, weight_for_re, weight_for_im;
-  logic signed [15:0] i_read, q_read, i_hold, q_hold;
-  logic signed [33:0] product_re, product_im;
+  logic [17:0] weight_read;
+  logic signed [15:0] i_read, q_read;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] product_re, product_im;   // [35:34] copy the sign
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // rhe(value, 15), which cannot leave 18 bits for a 16-bit sample
   function automatic logic signed [17:0] round15(input logic signed [33:0] value);
@@ -27,31 +28,29 @@ module fft_window #(
     return 18'(quotient + 19'(round_up));
   endfunction
 
-  // ROM AND OPERAND REGISTERS
+  // ROM AND SAMPLE REGISTERS
   always_ff @(posedge clk) begin
     if (ce) begin
       weight_read <= hann[position];
       {i_read, q_read} <= in_sample;
-      weight_for_re <= weight_read;
-      i_hold <= i_read;
-      q_hold <= q_read;
     end
   end
 
-  // One weight register per multiplier, so each can sit next to its
-  // MULT18X18D. The second has a reset only so that synthesis keeps it apart.
-  always_ff @(posedge clk) begin
-    if (rst) weight_for_im <= '0;
-    else if (ce) weight_for_im <= weight_read;
-  end
-
   // MULTIPLY AND ROUND
+  // The operand and product registers are the input and output registers of
+  // the MULT18X18D.
+  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b0), .OUTPUT_REGISTER(1'b1)) u_re (
+    .clk, .ce, .a(18'(i_read)), .b(weight_read), .p(product_re)
+  );
+
+  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b0), .OUTPUT_REGISTER(1'b1)) u_im (
+    .clk, .ce, .a(18'(q_read)), .b(weight_read), .p(product_im)
+  );
+
   always_ff @(posedge clk) begin
     if (ce) begin
-      product_re <= i_hold * $signed(weight_for_re);
-      product_im <= q_hold * $signed(weight_for_im);
-      out_re <= round15(product_re);
-      out_im <= round15(product_im);
+      out_re <= round15(product_re[33:0]);
+      out_im <= round15(product_im[33:0]);
     end
   end
 

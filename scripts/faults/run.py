@@ -62,10 +62,16 @@ def main():
         lines = open(path).readlines()
         number = int(row["line"])
         if number > len(lines) or line_hash(lines[number - 1]) != row["hash"]:
-            print("fault %s: line %s of %s is gone (hash differs); the row must leave the table"
-                  % (row["id"], number, row["file"]))
-            survived += 1
-            continue
+            # Edits above the line move it; the row follows its text.
+            matches = [n + 1 for n, text in enumerate(lines) if line_hash(text) == row["hash"]]
+            if not matches:
+                print("fault %s: line %s of %s is gone (hash differs); the row must leave the table"
+                      % (row["id"], number, row["file"]))
+                survived += 1
+                continue
+            moved = min(matches, key=lambda n: abs(n - number))
+            print("fault %s: line %s of %s has moved to %s" % (row["id"], number, row["file"], moved))
+            number = moved
         pattern, replace = OPERATORS[row["operator"]]
         mutated = pattern.sub(replace, lines[number - 1], count=1)
         if mutated == lines[number - 1]:

@@ -174,7 +174,8 @@ module tb_totals_path;
     eth_rst = 1'b0;
     @(posedge sram_clk);
     sram_rst = 1'b0;
-    wait (u_sram.u_engine.state == u_sram.u_engine.S_IDLE);
+    // S_IDLE by position: a hierarchical enum item stops Verilator 5.046
+    wait (u_sram.u_engine.state == 4'd7);
     repeat (2000) @(posedge dsp_clk);
 
     // One frame a window, trailer: 9 segments, 7 ref segments, both valid. A

@@ -123,3 +123,108 @@ CAUGHT expected: FAIL mismatch:        one expected ratio bit flipped
 CAUGHT burst: FAIL sim: simulator exited with 1
   %Error: band_detector.sv:154: ... band_detector: bin arrived while a lane was busy
 ```
+
+# Area reduction
+
+The whole image does not fit (94% of the flip-flops), and the detectors stood
+at three times their LUT estimate. We cut them without changing how the totals are
+taken: every bin is still processed as it arrives, because a 1-frame window
+delivers a bin of one band every 23.3 dsp_clk cycles and two exact 114-bit
+divisions per bin leave no room for a narrower divider. Buffering the totals
+of a window instead would take about 22 block RAMs per band. The changes are:
+
+- The lane splits each 56-bit operand into a 2-bit bottom and three 18-bit
+  limbs of bits 55:2. The bottom terms use the limbs that the multiplier takes
+  in the same step, so the 60-bit top-product sums, their 8-way select and the
+  three column-term stages are gone.
+- The lane's multiplier is a MULT18X18D in unsigned mode with its own input and
+  product registers (`mult18_reg` is signed only, so the cell is instantiated
+  in the lane).
+- The coherence divider takes one division at a time and does a non-restoring
+  step of 114 bits per cycle (17 cycles a division), with a carry-select upper
+  half, in place of two interleaved divisions over two half steps. The lane no
+  longer stages N, and D's low columns shift straight into the denominator.
+- The band has one arrival stage, holds Q once for both lanes, drives the
+  decision outputs from the window registers, and reads the settings through
+  the bank select, with only the ranges copied.
+
+The decision latency did not change: at most 1,306 cycles after the end beat in
+the testbench (`make det-test`, seed 2), and about 1,340 cycles worst case
+(flush 50, scan of 1,024 tracked floors, two tail divisions of 68 and four
+multiplications of 28). That is 10.7 µs, far inside the 10 ms frame.
+
+Synthesis of `detectors` (both bands) with `yosys -p "read_slang -v
+$(yosys-config --datdir)/ecp5/cells_bb.v rtl/gomera_pkg.sv rtl/det/coherence_divider.sv
+rtl/det/coherence_lane.sv rtl/det/band_detector.sv rtl/det/detectors.sv --top detectors;
+synth_ecp5 -top detectors -nowidelut; stat"`, before on commit 868aa6f (without
+the cell library, which it does not need) and after on the working tree on top
+of it:
+
+| cell | 868aa6f | working tree |
+|---|---|---|
+| TRELLIS_FF | 9,665 | 6,301 |
+| LUT4 | 8,884 | 6,226 |
+| CCU2C | 1,382 | 1,362 |
+| DP16KD | 8 | 8 |
+| MULT18X18D | 4 | 4 |
+
+Per band that is 3,099 LUT4 and 695 CCU2C (4,693 TRELLIS_COMB in nextpnr)
+against the plan's 2,000 LUTs, so the estimate is still not met. Each lane
+divider alone is 294 LUT4, 90 CCU2C and 271 flip-flops (521 flip-flops before).
+
+## Timing
+
+The unit was placed and routed with the command below, on seeds 1 and 2 (the
+make target now passes `--placer static` as well):
+
+```
+nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --threads 1 --freq 167 \
+  --placer static --seed 1 --json band_detector.json --pre-pack clocks.py \
+  --report report_1.json -l pnr_1.log
+```
+
+| tree | seed | Fmax clk, MHz | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|
+| 868aa6f | 1 | 156.86 | 6,073 | 4,918 |
+| 868aa6f | 2 | 164.47 | 6,073 | 4,918 |
+| working tree | 1 | 158.43 | 4,693 | 3,152 |
+| working tree | 2 | 162.81 | 4,693 | 3,152 |
+
+The 167 MHz target is missed on every run, before as after. With the static
+placer the old divider's entry (`enter` into the low-half adder) limited
+868aa6f. The new limit is one divider step: the 57-bit upper chain, the select
+that decides the sign and the inversion of the addend.
+
+```
+seed 2
+Info:   clk-to-q  0.40  0.40 Source u_lane1.u_divider.remainder_TRELLIS_FF_Q_23.Q
+Info:    routing  1.05  1.45 Net u_lane1.u_divider.operand[59]
+Info:    routing  0.89  4.47 Net u_lane1.u_divider.high_sum[56]
+Info:    routing  1.19  5.84 Net u_lane1.u_divider.subtract_LUT4_A_Z[3]
+Info:      setup  0.00  6.14 Source u_lane1.u_divider.addend_TRELLIS_FF_Q_113.DI
+```
+
+With the default heap placer (seed 1 only) 868aa6f reaches 170.71 MHz and the
+working tree 165.62 MHz, so the new divider costs about 3% there. The runs that
+led to the kept netlist, on seeds 1 and 2 with the static placer:
+
+| change | seeds 1, 2, MHz |
+|---|---|
+| first reduced netlist (old divider, bottom terms summed in one stage) | 134.6 (seed 1 only) |
+| bottom terms over two stages, divider of one 113-bit step a cycle, carry select folded back into one chain by synthesis | 141.1, 140.6 |
+| carry select kept, sign in four registers ahead of the adders, MULT18X18D registers | 149.8, 141.1 |
+| addend inverted behind the adders | 152.2, 158.3 |
+| as above, carry in from the addend's bit 0, tail multiplier bit taken by index | 123.8, 131.0 (tail multiplier) |
+| as above, tail multiplier shift register restored | 158.4, 162.8 (kept) |
+| kept netlist with the inversion split into four selects | 154.4, 158.6 |
+
+`make det-ooc` on the kept tree (seed 1) gives the same netlist and 158.43 MHz,
+and the target fails as it should:
+
+```
+ERROR: Max frequency for clock 'clk': 158.43 MHz (FAIL at 167.00 MHz)
+make: *** [mk/det.mk:93: build/det/ooc/band_detector.pnr.log] Error 1
+```
+
+Not checked here: seed 3, the heap placer on seed 2, the wrapper `detectors`
+placed as a whole, and the whole image, which was not synthesized again.

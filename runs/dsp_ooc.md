@@ -83,3 +83,93 @@ multiplier path, which we take as placement noise.
 - Hold time was not checked.
 - Only seeds 1 to 3 were run, and only at 167 MHz.
 - Timing in the placed image, with the floorplan regions, is not covered by these runs.
+
+## Register reduction in pim_synth and welch_accumulator
+
+The whole image did not fit the device (94% of the flip-flops), so the two
+largest DSP units were cut down with every output kept bit-exact. The runs below
+are on the working tree on top of commit 868aa6f, with yosys 0.69 and
+nextpnr-ecp5 0.11.1, seeds 1 and 2, static placer:
+
+```
+make dsp-ooc DSP_BUILD=build/dsp/final3 DSP_OOC_SEED=1
+yosys -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v rtl/gomera_pkg.sv rtl/common/mult18_reg.sv \
+  rtl/dsp/<unit>.sv --top <unit>; synth_ecp5 -top <unit> -nowidelut -json <unit>.json"
+nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --freq 167 --seed <1|2> --placer static \
+  --json <unit>.json --report <unit>.report.json --log <unit>.pnr.log
+```
+
+The "before" figures are the same commands on the unchanged RTL of 868aa6f
+(without the cell library and wrapper, which that RTL does not use). The
+reference kind of the accumulator was synthesized only (`-G REFERENCE=1`).
+`dsp-ooc` now places with `--placer static` and takes its seed from
+DSP_OOC_SEED, so its figures match the full-image flow.
+
+What changed:
+
+- pim_synth delays the two receive streams and the low eight control bits in
+  one 32-entry block RAM ring (72 bits, two DP16KD) instead of a 21-stage
+  register pipe. Its pointers run free without a reset, so the delay is the
+  same through a reset. The ring control bits are cleared for 21 cycles after
+  a reset, matching the flags. Only the valid, frame, frame end and bank flags,
+  and control bits above the eighth, stay in registers.
+- All twelve multipliers use mult18_reg, so their operand and product
+  registers are the MULT18X18D input, pipeline and output registers. In the
+  accumulator the pipeline register replaces the pair-sum stage, and the sums
+  are formed straight into the stage that meets the read data.
+- The real and imaginary cross terms of pim_synth share one sum, rounding
+  and saturation path, a cycle apart.
+- The accumulator carries the reference valid, index and tag only for the
+  checks, so synthesis drops them. The reference kind carries no reference
+  values and builds only its two multipliers.
+
+| unit | FF | LUT4 | CCU2C | DP16KD | MULT18X18D | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|---|---|
+| pim_synth, before | 2862 | 535 | 317 | 3 | 6 | 151.63 (fail) | 171.23 |
+| pim_synth, after | 1041 | 553 | 295 | 5 | 6 | 176.34 | 189.57 |
+| welch_accumulator receive, before | 1811 | 550 | 162 | 18 | 6 | 173.13 | 168.98 |
+| welch_accumulator receive, after | 1384 | 550 | 162 | 18 | 6 | 194.14 | 180.57 |
+| welch_accumulator reference, before | 791 | 307 | 68 | 6 | 2 | not placed | not placed |
+| welch_accumulator reference, after | 646 | 307 | 68 | 6 | 2 | not placed | not placed |
+
+FF, LUT4 and CCU2C are the yosys counts. nextpnr reports 1267 TRELLIS_COMB for
+pim_synth before and 1241 after, and 924 for the accumulator in both.
+With two synthesizers, four receive and two reference accumulators, the image
+should lose about 5,500 flip-flops and gain four DP16KD. The top level passes
+nine control bits, so the ninth stays in a 21-stage register pipe in band A.
+
+Seed 1 of the unchanged pim_synth failed at 151.63 MHz on the combinational
+multiplier, which the earlier runs above did not see with the default placer:
+
+```
+Info:   clk-to-q  0.40  0.40 Source table_operand_1_TRELLIS_FF_Q_10.Q
+Info:      logic  3.07  4.81 Source table_operand_1_MULT18X18D_B9.P24
+Info:    routing  1.78  6.59 Net table_operand_1_MULT18X18D_B9_P9[24] (92,10) -> (92,24)
+```
+
+With the registers inside the multiplier, pim_synth is limited by the
+rounding of the square, which now starts at the multiplier output register,
+and the accumulator by the block RAM clock-to-out into its fabric register:
+
+```
+pim_synth, seed 1
+Info:   clk-to-q  0.58  0.58 Source u_square_0.u_mult.P12
+Info:    routing  1.02  1.59 Net square_0[12] (87,58) -> (87,59)
+Info:      setup  0.00  5.67 Source square_im_q_TRELLIS_FF_Q_18.DI
+welch_accumulator, seed 1
+Info:      setup  0.00  5.15 Source g_half[0].g_value[2].read_hold_TRELLIS_FF_Q_51.M
+```
+
+The same seed-1 run of `dsp-ooc` gave segmenter 194.17, frame_timing 198.49
+and drain_sequencer 176.96 MHz, all unchanged RTL. An earlier pim_synth netlist
+of this round, which differed only in how the ring read pointer was started,
+reached 188.57 and 182.55 MHz, so the pim_synth figures move by about 10 MHz
+with placement.
+
+Not checked in this round:
+
+- Hold time, seeds other than 1 and 2, and the placed image.
+- The reset clearing of the ring control bits is not reached by the unit
+  testbench, which resets only at the start. It was compared against the
+  previous RTL in a throwaway two-instance testbench with 143 mid-traffic
+  resets, which is not part of the repository.

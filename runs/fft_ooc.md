@@ -90,3 +90,94 @@ are marked no_rw_check, and fft_delay asserts the distance in simulation.
   and output registers would remove these paths, but they need a direct
   instantiation of the primitive.
 - Only the engine alone was placed. Six engines in the full device were not.
+
+## Multiplier registers in the MULT18X18D and leaner butterflies
+
+Source: working tree on top of commit 868aa6f, with rtl/fft, mk/fft.mk and the
+new rtl/common/mult18_reg.sv and rtl/sim/MULT18X18D.sv as left after this
+change. Tools as above. The three seeds were placed side by side from one
+netlist.
+
+```
+make build/fft/v7_ooc/fft_engine.json FFT_OOC=build/fft/v7_ooc
+make fft-ooc FFT_OOC=build/fft/v7_ooc FFT_NEXTPNR_SEED=1    # and 2, 3
+# yosys -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v rtl/fft/*.sv \
+#   rtl/common/mult18_reg.sv --top fft_engine; synth_ecp5 -top fft_engine -nowidelut ..."
+```
+
+The "before" column is the netlist of commit 868aa6f, synthesized with the
+earlier command and placed with the same nextpnr options and seeds.
+
+### Changes
+
+- Each multiplier is a mult18_reg. The twiddle uses the input, pipeline and
+  output registers of its four MULT18X18D in place of the operand, first
+  product and second product registers. The window uses the input and output
+  registers of its two. Every latency is unchanged (twiddle 9, window 4,
+  engine 1090).
+- The twiddle no longer carries a copy of the sample past the multipliers for
+  quarter 0. That quarter is multiplied by 0.5 (coefficient 2^16, 0) and the
+  product is taken one bit higher. The OR of the low 16 bits for rounding is
+  taken from the sums themselves.
+- A scaled butterfly sum adds 1 through the carry input of its adder, and
+  rhe(v, 1) is then bits [18:2] of v + 1 above a low bit found from the two
+  low bits of the addends. This removes the incrementer after every sum.
+  Differences and the imaginary sum of a rotating stage keep theirs.
+- The clip tests negative overflow first, so -LIMIT is loaded through the
+  synchronous reset of the output register and every other output bit is one
+  LUT4.
+- The delay lines of 8 words are in distributed RAM, and the 64-entry twiddle
+  ROM is in block RAM. That gives 10 block RAMs per engine, the 60 of the plan
+  for six engines.
+
+### Result
+
+| | before | after |
+|---|---|---|
+| TRELLIS_FF | 6,798 | 4,346 |
+| LUT4 (synth_ecp5) | 4,118 | 3,274 |
+| CCU2C | 1,251 | 1,107 |
+| LUT4 + 2 x CCU2C | 6,620 | 5,488 |
+| TRELLIS_COMB (after packing) | 7,348 | 6,206 |
+| TRELLIS_DPR16X4 | 27 | 36 |
+| DP16KD | 9 | 10 |
+| MULT18X18D | 18 | 18 |
+
+| seed | before | after |
+|---|---|---|
+| 1 | 162.10 MHz (fails 167) | 172.00 MHz |
+| 2 | 171.09 MHz | 171.91 MHz |
+| 3 | 168.61 MHz | 173.19 MHz |
+
+Critical paths after the change (seeds 1 and 2):
+
+```
+clk-to-q   4.10 ns  u_window.hann.0.0
+routing    1.67 ns  u_window.u_re.u_mult
+setup      0.04 ns  u_window.u_re.u_mult
+
+clk-to-q   0.58 ns  g_stage[1].u_twiddle.u_im_cos.u_mult
+routing    1.76 ns  g_stage[1].u_twiddle.sum_im_CCU2C_S1_9_CIN_...
+...        (37-bit sum, OR of its low 16 bits into sticky_im)
+```
+
+Before the change seed 1 failed on the window multiplier, from the fabric
+weight register through the unregistered MULT18X18D (3.07 ns) to the product
+register. For six engines the change saves about 14,700 flip-flops and
+6,800 LUT4 equivalents.
+
+An intermediate netlist, with the rounding carry formed from the low addend
+bits and the bank select in front of the adder carry input, reached only
+140.43 MHz on seed 1. The carry now takes the scale bit of the previous
+sample, which is the same segment whenever a sum is formed.
+
+### Not met or not checked
+
+- The aim of 5,000 LUT4 + 2 x CCU2C per engine is not met (5,488).
+- The Hann ROM output feeds both window multipliers directly. Its 4.10 ns
+  clock-to-out leaves about 0.2 ns of routing margin at 167 MHz.
+- nextpnr does not time the path inside a MULT18X18D between its registers.
+  The window multipliers have no pipeline register, so their multiply (3.07 ns
+  cell delay in the earlier netlist) lies between the input and output
+  registers unchecked by the router's timing.
+- Only the engine alone was placed. The whole image was not run again.
