@@ -22,8 +22,8 @@ Structure
        snapshot writer, host read slot, arbiter, read latency calibration
    * - ``sram_phy``
      - sram_clk, sram_fb_clk
-     - pin registers, write data stages, read capture on the feedback clock and an
-       eight-entry ring back into sram_clk
+     - pin registers, write data stages, read capture and calibration pattern
+       compare on the feedback clock, and an eight-entry ring back into sram_clk
    * - ``sram_snapshot_capture``
      - dsp_clk
      - one-shot capture of one frame of the selected sample stream
@@ -65,7 +65,8 @@ Ports
      - the last frame of a window begins summing, before its first value
    * - ``totals_valid``, ``totals_bin``, ``totals_value``, ``totals_sum[55:0]``
      - dsp_clk
-     - final sums of the last frame of a window, as they are written
+     - final sums of the last frame of a window, pushed one sram_clk cycle after
+       the grant of their second word
    * - ``totals_end``, ``totals_window[31:0]``, ``totals_bank``, ``totals_rx_valid``, ``totals_ref_valid``,
        ``totals_segments[20:0]``, ``totals_ref_segments[20:0]``, ``totals_set[1:0]``,
        ``totals_frames[9:0]``, ``totals_ref_frames[9:0]``
@@ -143,9 +144,19 @@ Summing pipeline
 The first frame of a window writes its values. A later frame reads both words,
 adds and writes both words back. Up to eight values are in flight in a queue.
 Reads leave in queue order and come back in order after the calibrated latency,
-so a 16-stage tag line tells drain data from host data. The sum takes four
+so a 16-stage tag line tells drain data from host data. A tag enters the line at
+stage 15 minus the read latency and leaves it at stage 15. The sum takes four
 stages (operands, 58-bit add, clamp, queue write). P and Q clamp to 0 .. 2^56 - 1 and C to
 plus or minus (2^55 - 1), and each clamp is counted in record word 8.
+
+The arbiter sees only flops. The queue keeps its occupancy and its read backlog
+as counters beside the pointers, and the head-ready flag, the snapshot request and
+the two bus windows (writes may be granted, reads may be granted) are loaded with
+their values for the next cycle. Each grant is then at most two LUTs from
+flops, and the decision to take a value is one. Simulation assertions in ``sram_engine`` compare every
+one of these flops with the expression that it replaces, in every cycle. The
+tail slot of the queue is written whenever the queue has room, and a slot that
+is not taken is simply written again.
 
 A trailer, a header or a DSP reset is acted on only when the queue is empty. The
 sequencer checks that every frame brings exactly 14,336 values, that a later
@@ -162,6 +173,8 @@ tells whether C and Q may be used.
 The read latency depends on the board. After every SRAM reset the engine writes a
 pattern to 1,048,575 and its complement to 1,048,574, waits 32 cycles and reads the
 first word back, counting cycles until the pattern shows on the read path. The
+compare with the pattern is made on sram_fb_clk and travels through the ring
+as a 37th bit. The
 count (11 cycles in the unit testbench) selects the tap of the tag line. A board
 with more than 15 cycles never calibrates, and the engine then retries forever.
 
@@ -336,6 +349,12 @@ ignores the lock, and a trailer taken while the queue holds values, with a queue
 deeper than a frame. The last one cannot happen in the RTL, whose queue of 8
 values is shorter than a frame of 14,336 values, and the stall is kept because it
 also orders the record writes.
+
+The one-cycle-ahead requests of the arbiter give the same grants in the same
+cycles as the combinational requests that the model was checked against, and
+the stages, stalls and the first-frame bypass of the pipeline are unchanged, so
+the model was not changed or rerun for them. The later push of a totals value
+beat lies outside the model, which leaves out the totals stream.
 
 The following were decided while the model was written:
 

@@ -23,6 +23,8 @@ rtl/dsp/pim_synth.sv
 rtl/dsp/segmenter.sv
 rtl/fft/fft_window.sv
 rtl/fft/fft_delay.sv
+rtl/fft/fft_carry_chain.sv
+rtl/fft/fft_halve_clip.sv
 rtl/fft/fft_bf2_sdf.sv
 rtl/fft/fft_bf2_pair.sv
 rtl/fft/fft_twiddle.sv

@@ -7,7 +7,7 @@ FFT_SEEDS ?= 1 2 3
 FFT_LATENCY := 1090
 FFT_NEXTPNR_SEED ?= 1
 
-.PHONY: fft-lint fft-test fft-test-engine fft-test-twiddle fft-test-mutant fft-ooc
+.PHONY: fft-lint fft-test fft-test-engine fft-test-twiddle fft-test-carry fft-test-mutant fft-ooc
 
 fft-lint:
 	verilator --lint-only -Wall --timescale 1ps/1ps --top-module fft_engine $(FFT_SRC) $(FFT_MULT) $(FFT_MULT_MODEL)
@@ -23,7 +23,7 @@ $(FFT_BUILD)/stimulus_%.txt: tests/fft/gen_stimulus.py
 	mkdir -p $(FFT_BUILD)
 	$(PYTHON) tests/fft/gen_stimulus.py --seed $* --out $@
 
-fft-test: fft-test-twiddle fft-test-engine
+fft-test: fft-test-carry fft-test-twiddle fft-test-engine
 
 fft-test-engine: $(FFT_BUILD)/obj/Vfft_engine $(foreach s,$(FFT_SEEDS),$(FFT_BUILD)/stimulus_$(s).txt)
 	set -e; for seed in $(FFT_SEEDS); do \
@@ -37,7 +37,8 @@ fft-test-engine: $(FFT_BUILD)/obj/Vfft_engine $(foreach s,$(FFT_SEEDS),$(FFT_BUI
 FFT_TWIDDLE_LENGTHS := 1024 256 64 16
 fft_twiddle_style = $(if $(filter 1024 256 64,$(1)),block,logic)
 
-FFT_TWIDDLE_SRC := rtl/fft/fft_twiddle.sv rtl/fft/fft_event_counter.sv $(FFT_MULT) $(FFT_MULT_MODEL)
+FFT_TWIDDLE_SRC := rtl/fft/fft_twiddle.sv rtl/fft/fft_carry_chain.sv rtl/fft/fft_event_counter.sv \
+                   $(FFT_MULT) $(FFT_MULT_MODEL)
 
 $(FFT_BUILD)/twiddle_L%/obj/Vfft_twiddle: $(FFT_TWIDDLE_SRC) tests/fft/tb_twiddle.cpp
 	mkdir -p $(FFT_BUILD)/twiddle_L$*
@@ -54,6 +55,30 @@ fft-test-twiddle: $(foreach l,$(FFT_TWIDDLE_LENGTHS),$(FFT_BUILD)/twiddle_L$(l)/
 	  $$dir/obj/Vfft_twiddle $$dir/inputs.txt $$dir/outputs.txt; \
 	  $(PYTHON) tests/fft/check_twiddle.py --length $$length --inputs $$dir/inputs.txt \
 	    --outputs $$dir/outputs.txt; \
+	done
+
+# CARRY CHAINS
+# Every WIDTH and INIT pair of fft_carry_chain in the butterflies is proved
+# equal to its ripple description, with the yosys CCU2C model in the cells.
+FFT_CARRY_FILE ?= rtl/fft/fft_carry_chain.sv
+FFT_CARRY_CHAINS := 19:6A6A 19:9A6A 19:D2D8 19:D278 18:FAC0 20:CA00
+FFT_CELL_MODEL := $(shell yosys-config --datdir)/ecp5/cells_sim.v
+
+fft-test-carry:
+	mkdir -p $(FFT_BUILD)/carry
+	set -e; for chain in $(FFT_CARRY_CHAINS); do \
+	  width=$${chain%%:*}; init=$${chain##*:}; log=$(FFT_BUILD)/carry/w$${width}_$$init.log; \
+	  rm -f $$log; \
+	  yosys -l $$log -p "read_slang -U SYNTHESIS $(FFT_CARRY_FILE) --top fft_carry_chain \
+	      -G WIDTH=$$width -G INIT=16'h$$init; rename fft_carry_chain gold; design -stash gold; \
+	    read_slang $(FFT_CARRY_FILE) --top fft_carry_chain -G WIDTH=$$width -G INIT=16'h$$init; \
+	    read_verilog -overwrite $(FFT_CELL_MODEL); rename fft_carry_chain gate; \
+	    hierarchy -top gate; proc; flatten -wb; opt_clean; design -stash gate; \
+	    design -copy-from gold -as gold gold; design -copy-from gate -as gate gate; \
+	    miter -equiv -flatten -make_assert gold gate miter; \
+	    sat -verify -prove-asserts miter" > /dev/null || { echo "carry chain $$width bits, INIT $$init: not equal, see $$log"; exit 1; }; \
+	  grep -q "SAT proof finished - no model found: SUCCESS" $$log; \
+	  echo "carry chain $$width bits, INIT $$init: equal"; \
 	done
 
 # The same test with one twiddle bit flipped must fail with value mismatches.

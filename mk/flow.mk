@@ -36,10 +36,15 @@ pack: $(FLOW)/gomera.json $(LPF)
 PLACER ?= static
 FLOORPLAN ?= scripts/flow/floorplan.py
 
+# HeAP's per-cell search limit is the square of the cell count over this
+# divisor, which overflows a 32-bit int above 46,341 cells and falls back
+# to 10,000 tries. Zero removes the limit.
+HEAP_OPTIONS = $(if $(filter heap,$(PLACER)),--placer-heap-cell-placement-timeout 0)
+
 $(FLOW)/seed$(SEED)/routed.json: $(FLOW)/gomera.json $(LPF) $(FLOORPLAN)
 	mkdir -p $(FLOW)/seed$(SEED)
 	-nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(FLOW)/gomera.json --lpf $(LPF) --seed $(SEED) \
-	  --placer $(PLACER) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
+	  --placer $(PLACER) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) $(HEAP_OPTIONS) \
 	  --report $(FLOW)/seed$(SEED)/report.json --write $@ \
 	  --textcfg $(FLOW)/seed$(SEED)/gomera.config --log $(FLOW)/seed$(SEED)/pnr.log \
 	  > $(FLOW)/seed$(SEED)/stdout.txt 2>&1

@@ -49,8 +49,9 @@ sram-test-bad: $(SRAM_BUILD)/unit/Vsram_unit_tb
 	done
 
 # OUT-OF-CONTEXT TIMING
-# sram_clk and its feedback at 200 MHz, the 125 MHz domains at 167 MHz.
-SRAM_OOC := $(SRAM_BUILD)/ooc
+# sram_clk and its feedback at 200 MHz, the 125 MHz domains at 167 MHz. Every
+# seed has its own folder, so that seeds can run side by side.
+SRAM_OOC := $(SRAM_BUILD)/ooc/seed$(SRAM_OOC_SEED)
 
 $(SRAM_OOC)/sram_controller.json: $(SRAM_RTL)
 	mkdir -p $(SRAM_OOC)

@@ -39,27 +39,23 @@ module fft_bf2_pair #(
   assign scale = bank_table[position[11:10]] ? scale_bits[1] : scale_bits[0];
   assign last = &position[9:0];
 
-  // rhe(value, 1)
   // A scaled sum of two 18-bit words always fits after rhe(value, 1), so
   // only an unscaled sum can clip.
-  function automatic logic signed [17:0] halve(input logic signed [18:0] value);
-    logic signed [18:0] floor_half;
-    floor_half = value >>> 1;
-    return 18'(floor_half + 19'(value[0] & value[1]));
+  function automatic logic negative(input logic signed [18:0] value, input logic scaled);
+    return !scaled && value[18] && (!value[17] || value[16:0] == '0);
   endfunction
 
   function automatic logic overflow(input logic signed [18:0] value);
     return (!value[18] && value[17]) || (value[18] && (!value[17] || value[16:0] == '0));
   endfunction
 
-  // Negative overflow is tested first, so that -LIMIT is loaded by the
-  // synchronous reset of the output register and every other output bit is
-  // one four-input function.
+  // The scaled case is tested first, so that no branch loads a constant and
+  // synthesis does not turn the limits into a reset net of their own.
   function automatic logic signed [17:0] limit(input logic signed [18:0] value,
                                                input logic signed [17:0] halved,
                                                input logic scaled);
-    if (!scaled && value[18] && (!value[17] || value[16:0] == '0)) return -LIMIT;
     if (scaled) return halved;
+    if (negative(value, scaled)) return -LIMIT;
     if (!value[18] && value[17]) return LIMIT;
     return value[17:0];
   endfunction
@@ -119,14 +115,26 @@ module fft_bf2_pair #(
   end
 
   // ROUND OR SATURATE
+  // The differences are halved in their own carry chains.
+  logic signed [17:0] halved_re, halved_im, limited_im, rounded_im;
+
+  fft_halve_clip u_halve_re (
+    .value(difference1_re), .scaled(scale1), .negative(negative(difference1_re, scale1)), .result(halved_re)
+  );
+
+  fft_halve_clip u_halve_im (
+    .value(difference1_im), .scaled(scale1), .negative(negative(difference1_im, scale1)), .result(halved_im)
+  );
+
+  assign limited_im = halved_im;
+  assign rounded_im = limit(sum1_im, {sum1_im[18:2], low1_im}, scale1);
+
   always_ff @(posedge clk) begin
     if (ce) begin
       sum2_re <= limit(sum1_re, {sum1_re[18:2], low1_re}, scale1);
-      sum2_im <= rotate1 ? limit(difference1_im, halve(difference1_im), scale1)
-                         : limit(sum1_im, {sum1_im[18:2], low1_im}, scale1);
-      difference2_re <= limit(difference1_re, halve(difference1_re), scale1);
-      difference2_im <= rotate1 ? limit(sum1_im, {sum1_im[18:2], low1_im}, scale1)
-                                : limit(difference1_im, halve(difference1_im), scale1);
+      sum2_im <= rotate1 ? limited_im : rounded_im;
+      difference2_re <= halved_re;
+      difference2_im <= rotate1 ? rounded_im : limited_im;
       flags2 <= {4{compute1 && !scale1}} & {overflow(sum1_re), overflow(sum1_im),
                                             overflow(difference1_re), overflow(difference1_im)};
       compute2 <= compute1;

@@ -30,20 +30,23 @@ module fft_bf2_sdf #(
     else if (ce) position <= position + 1'b1;
   end
 
-  logic second, rotate, scale, last;
+  logic second, scale, last;
   assign second = position[SHIFT];
-  assign rotate = ROTATE & position[SHIFT+1] & position[SHIFT];
   assign scale = bank_table[position[11:10]] ? scale_bits[1] : scale_bits[0];
   assign last = &position[9:0];
 
   // INPUT STAGE
   // -j x swaps the parts and negates the new imaginary part. The swap gets its
-  // own register, so that only the choice of add or subtract is left in
-  // front of the imaginary adders.
+  // own register, so that only the choice of add or subtract is left to the
+  // imaginary adders.
   logic signed [17:0] x_re, x_im;
-  logic second_x, rotate_x, scale_x, last_x, parity_x;
+  logic second_x, scale_x, last_x, parity_x;
 
   if (ROTATE) begin : g_rotate
+    logic rotate, rotate_x;
+
+    assign rotate = position[SHIFT+1] & position[SHIFT];
+
     always_ff @(posedge clk) begin
       if (ce) begin
         x_re <= rotate ? in_im : in_re;
@@ -59,7 +62,6 @@ module fft_bf2_sdf #(
     assign x_re = in_re;
     assign x_im = in_im;
     assign second_x = second;
-    assign rotate_x = rotate;
     assign scale_x = scale;
     assign last_x = last;
     assign parity_x = position[10];
@@ -67,24 +69,21 @@ module fft_bf2_sdf #(
 
   // A scaled sum of two 18-bit words always fits after rhe(value, 1), so
   // only an unscaled sum can clip.
-  function automatic logic signed [17:0] halve(input logic signed [18:0] value);
-    logic signed [18:0] floor_half;
-    floor_half = value >>> 1;
-    return 18'(floor_half + 19'(value[0] & value[1]));
+  function automatic logic negative(input logic signed [18:0] value, input logic scaled);
+    return !scaled && value[18] && (!value[17] || value[16:0] == '0);
   endfunction
 
   function automatic logic overflow(input logic signed [18:0] value);
     return (!value[18] && value[17]) || (value[18] && (!value[17] || value[16:0] == '0));
   endfunction
 
-  // Negative overflow is tested first, so that -LIMIT is loaded by the
-  // synchronous reset of the output register and every other output bit is
-  // one four-input function.
+  // The scaled case is tested first, so that no branch loads a constant and
+  // synthesis does not turn the limits into a reset net of their own.
   function automatic logic signed [17:0] limit(input logic signed [18:0] value,
                                                input logic signed [17:0] halved,
                                                input logic scaled);
-    if (!scaled && value[18] && (!value[17] || value[16:0] == '0)) return -LIMIT;
     if (scaled) return halved;
+    if (negative(value, scaled)) return -LIMIT;
     if (!value[18] && value[17]) return LIMIT;
     return value[17:0];
   endfunction
@@ -98,9 +97,16 @@ module fft_bf2_sdf #(
   endfunction
 
   // ADD AND SUBTRACT
-  // A scaled sum adds 1 through the carry input, so no incrementer follows
-  // it. The imaginary sum of a rotating stage needs that input for the
-  // negation and keeps its incrementer.
+  // Each adder also makes the first-half choice (out1 = feedback, back1 = x)
+  // in its own carry-chain LUTs, so no multiplexer follows it. A scaled sum
+  // adds 1 through the carry input, so no incrementer follows it. The
+  // imaginary sum of a rotating stage needs that input for the negation and
+  // is halved after the register like the differences.
+  localparam logic [15:0] ADD = 16'h6A6A;         // a + (c ? b : 0)
+  localparam logic [15:0] ADD_SWAP = 16'h9A6A;    // a + (c ? b ^ d : 0)
+  localparam logic [15:0] SUBTRACT = 16'hD2D8;    // (a ? b : 0) + (a ? ~c : c)
+  localparam logic [15:0] SUBTRACT_SWAP = 16'hD278; // (a ? b : 0) + (a & d ? ~c : c)
+
   logic signed [17:0] feedback_re, feedback_im;
   logic signed [18:0] sum_re, sum_im, difference_re, difference_im;
   logic carry, scale_held;
@@ -112,32 +118,67 @@ module fft_bf2_sdf #(
     if (ce) scale_held <= scale;
   end
 
-  logic signed [18:0] wide_feedback_im, wide_x_im;
+  assign carry = second_x & (ROTATE ? scale_x : scale_held);
 
-  always_comb begin
-    carry = second_x & (ROTATE ? scale_x : scale_held);
-    sum_re = 19'(feedback_re) + 19'(x_re) + 19'(carry);
-    difference_re = feedback_re - x_re;
-    wide_feedback_im = 19'(feedback_im);
-    wide_x_im = 19'(x_im);
-    sum_im = wide_feedback_im + (rotate_x ? ~wide_x_im : wide_x_im) + 19'(ROTATE ? rotate_x : carry);
-    difference_im = wide_feedback_im + (rotate_x ? wide_x_im : ~wide_x_im) + 19'(!rotate_x);
+  logic [18:0] wide_feedback_re, wide_feedback_im, wide_x_re, wide_x_im;
+  logic [18:0] all_second;
+
+  assign wide_feedback_re = 19'(feedback_re);
+  assign wide_feedback_im = 19'(feedback_im);
+  assign wide_x_re = 19'(x_re);
+  assign wide_x_im = 19'(x_im);
+  assign all_second = {19{second_x}};
+
+  fft_carry_chain #(.WIDTH(19), .INIT(ADD)) u_sum_re (
+    .a(wide_feedback_re), .b(wide_x_re), .c(all_second), .d('1),
+    .carry, .sum(sum_re)
+  );
+
+  fft_carry_chain #(.WIDTH(19), .INIT(SUBTRACT)) u_difference_re (
+    .a(all_second), .b(wide_feedback_re), .c(wide_x_re), .d('1),
+    .carry(second_x), .sum(difference_re)
+  );
+
+  if (ROTATE) begin : g_rotate_im
+    logic [18:0] all_rotate, all_direct;
+
+    assign all_rotate = {19{g_rotate.rotate_x}};
+    assign all_direct = {19{!g_rotate.rotate_x}};
+
+    fft_carry_chain #(.WIDTH(19), .INIT(ADD_SWAP)) u_sum_im (
+      .a(wide_feedback_im), .b(wide_x_im), .c(all_second), .d(all_rotate),
+      .carry(g_rotate.rotate_x), .sum(sum_im)
+    );
+
+    fft_carry_chain #(.WIDTH(19), .INIT(SUBTRACT_SWAP)) u_difference_im (
+      .a(all_second), .b(wide_feedback_im), .c(wide_x_im), .d(all_direct),
+      .carry(second_x & !g_rotate.rotate_x), .sum(difference_im)
+    );
+  end else begin : g_direct_im
+    fft_carry_chain #(.WIDTH(19), .INIT(ADD)) u_sum_im (
+      .a(wide_feedback_im), .b(wide_x_im), .c(all_second), .d('1),
+      .carry, .sum(sum_im)
+    );
+
+    fft_carry_chain #(.WIDTH(19), .INIT(SUBTRACT)) u_difference_im (
+      .a(all_second), .b(wide_feedback_im), .c(wide_x_im), .d('1),
+      .carry(second_x), .sum(difference_im)
+    );
   end
 
   logic signed [18:0] out1_re, out1_im, back1_re, back1_im;
   logic signed [17:0] back_re, back_im;
-  logic low1_re, low1_im;
+  logic low1_re;
   logic compute1, scaled1, last1, last2, parity1, parity2;
   logic [3:0] flags2;
 
   always_ff @(posedge clk) begin
     if (ce) begin
-      out1_re <= second_x ? sum_re : 19'(feedback_re);
-      out1_im <= second_x ? sum_im : 19'(feedback_im);
-      back1_re <= second_x ? difference_re : 19'(x_re);
-      back1_im <= second_x ? difference_im : 19'(x_im);
+      out1_re <= sum_re;
+      out1_im <= sum_im;
+      back1_re <= difference_re;
+      back1_im <= difference_im;
       low1_re <= half_low(feedback_re[1:0], x_re[1:0]);
-      low1_im <= half_low(feedback_im[1:0], x_im[1:0]);
       compute1 <= second_x;
       scaled1 <= second_x & scale_x;
       last1 <= last_x;
@@ -146,12 +187,43 @@ module fft_bf2_sdf #(
   end
 
   // ROUND OR SATURATE
+  // The halved and clipped outputs are formed in their own carry chains.
+  logic signed [17:0] halved_back_re, halved_back_im;
+
+  if (ROTATE) begin : g_halve_im
+    logic signed [17:0] halved_out_im;
+
+    fft_halve_clip u_halve_out_im (
+      .value(out1_im), .scaled(scaled1), .negative(negative(out1_im, scaled1)), .result(halved_out_im)
+    );
+
+    always_ff @(posedge clk) begin
+      if (ce) out_im <= halved_out_im;
+    end
+  end else begin : g_round_im
+    logic low1_im;
+
+    always_ff @(posedge clk) begin
+      if (ce) begin
+        low1_im <= half_low(feedback_im[1:0], x_im[1:0]);
+        out_im <= limit(out1_im, {out1_im[18:2], low1_im}, scaled1);
+      end
+    end
+  end
+
+  fft_halve_clip u_halve_back_re (
+    .value(back1_re), .scaled(scaled1), .negative(negative(back1_re, scaled1)), .result(halved_back_re)
+  );
+
+  fft_halve_clip u_halve_back_im (
+    .value(back1_im), .scaled(scaled1), .negative(negative(back1_im, scaled1)), .result(halved_back_im)
+  );
+
   always_ff @(posedge clk) begin
     if (ce) begin
       out_re <= limit(out1_re, {out1_re[18:2], low1_re}, scaled1);
-      out_im <= limit(out1_im, ROTATE ? halve(out1_im) : {out1_im[18:2], low1_im}, scaled1);
-      back_re <= limit(back1_re, halve(back1_re), scaled1);
-      back_im <= limit(back1_im, halve(back1_im), scaled1);
+      back_re <= halved_back_re;
+      back_im <= halved_back_im;
       flags2 <= {4{compute1 && !scaled1}} & {overflow(out1_re), overflow(out1_im),
                                             overflow(back1_re), overflow(back1_im)};
       last2 <= last1;

@@ -138,12 +138,10 @@ module fft_twiddle #(
   logic signed [19:0] rounded_re, rounded_im;
   logic [1:0] flags7;
 
-  // rhe(value, 17), with the OR of value[15:0] registered beside it
-  function automatic logic signed [19:0] round17(input logic signed [36:16] value,
-                                                 input logic sticky);
-    logic round_up;
-    round_up = value[16] & (value[17] | sticky);
-    return value[36:17] + 20'(round_up);
+  // rhe(value, 17) adds this to value[36:17], from value[17:16] and the OR
+  // of value[15:0] registered beside them
+  function automatic logic round_up(input logic [1:0] low, input logic sticky);
+    return low[0] & (low[1] | sticky);
   endfunction
 
   function automatic logic overflow(input logic signed [19:0] value);
@@ -156,6 +154,25 @@ module fft_twiddle #(
     return value[19] ? -LIMIT : LIMIT;
   endfunction
 
+  // The quarter 0 choice and the rounding increment share one carry chain
+  // per component (propagate c ? b : a, no generate).
+  localparam logic [15:0] ROUND_OR_BYPASS = 16'hCA00;
+
+  logic signed [19:0] chosen_re, chosen_im;
+  logic [19:0] all_bypass;
+
+  assign all_bypass = {20{bypass5}};
+
+  fft_carry_chain #(.WIDTH(20), .INIT(ROUND_OR_BYPASS)) u_round_re (
+    .a(product_re[36:17]), .b(product_re[35:16]), .c(all_bypass), .d('1),
+    .carry(!bypass5 && round_up(product_re[17:16], sticky_re)), .sum(chosen_re)
+  );
+
+  fft_carry_chain #(.WIDTH(20), .INIT(ROUND_OR_BYPASS)) u_round_im (
+    .a(product_im[36:17]), .b(product_im[35:16]), .c(all_bypass), .d('1),
+    .carry(!bypass5 && round_up(product_im[17:16], sticky_im)), .sum(chosen_im)
+  );
+
   always_ff @(posedge clk) begin
     if (ce) begin
       product_re <= sum_re[36:16];
@@ -164,8 +181,8 @@ module fft_twiddle #(
       sticky_im <= |sum_im[15:0];
       last5 <= last4;
       bypass5 <= bypass4;
-      rounded_re <= bypass5 ? product_re[35:16] : round17(product_re, sticky_re);
-      rounded_im <= bypass5 ? product_im[35:16] : round17(product_im, sticky_im);
+      rounded_re <= chosen_re;
+      rounded_im <= chosen_im;
       last6 <= last5;
       bypass6 <= bypass5;
       out_re <= clip(rounded_re);

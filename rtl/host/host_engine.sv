@@ -99,11 +99,11 @@ module host_engine #(
   state_t state;
 
   // HOST REGISTERS
-  // Address writes land in the written copy and move to the active copy when
-  // the response to the write has left, so that response uses the old address.
-  logic [47:0] mac_written;
-  logic [31:0] ip_written;
-  logic [15:0] port_written;
+  // An address write is held back until the response to it has left, so that
+  // response uses the old address. The parser still holds the written value
+  // in request_data at that point, so only the register select is kept.
+  logic        address_write;
+  logic [1:0]  address_select;                  // 0 MAC high, 1 MAC low, 2 IP, 3 port
   logic [15:0] refused_count;
   logic [15:0] replayed_count;
 
@@ -144,12 +144,15 @@ module host_engine #(
   assign region = request_address[31:24];
   assign select = request_address[23:20];
   assign first = request_address[19:0];
-  assign end_item = {1'b0, first} + {12'd0, request_data[8:0]};   // only checked with a count below 512
   assign set_offset = select == 4'd1 ? SET_WORDS : select == 4'd2 ? SET_WORDS << 1 : '0;
+
+  // End item, registered ahead of the first stage
+  always_ff @(posedge clk)
+    end_item <= {1'b0, first} + {12'd0, request_data[8:0]};   // only checked with a count below 512
 
   // First stage: field compares, adders and range checks
   logic [31:0] last_plus_one;
-  logic        same_sequence, next_sequence, same_op, same_address, same_data, same_source;
+  logic        same_sequence, next_sequence, same_op, same_address, same_data, same_mac, same_ip_port;
   logic        region_sums, region_record, region_snapshot;
   logic        select_set, select_zero;
   logic        count_sums, count_record, count_snapshot;
@@ -164,7 +167,8 @@ module host_engine #(
     same_op <= request_op[1:0] == stored_op;
     same_address <= request_address == stored_address;
     same_data <= request_data == stored_data;
-    same_source <= request_mac == stored_mac && request_ip == stored_ip && request_port == stored_port;
+    same_mac <= request_mac == stored_mac;
+    same_ip_port <= request_ip == stored_ip && request_port == stored_port;
 
     region_sums <= region == 8'd1;
     region_record <= region == 8'd2;
@@ -188,7 +192,8 @@ module host_engine #(
     decode_stale <= request_count != device_count;
     decode_block <= request_op == OP_BLOCK_READ;
     decode_next <= next_sequence;
-    decode_replay <= stored_valid && same_sequence && same_op && same_address && same_data && same_source;
+    decode_replay <= stored_valid && same_sequence && same_op && same_address && same_data && same_mac
+                     && same_ip_port;
     decode_bus_legal <= request_address[31:12] == '0 && request_address[1:0] == 2'd0;
     decode_local <= request_address[11:8] == 4'h3;
 
@@ -200,6 +205,18 @@ module host_engine #(
     decode_words <= region_sums ? {request_data[8:0], 1'b0} : request_data[9:0];
   end
 
+  // The parser holds the request fields until request_done, so the block read
+  // fields and the write data are taken from them without another copy.
+  assign block_kind = decode_kind;
+  assign block_set = select[1:0];
+  assign block_addr = decode_word;
+  assign block_count = decode_words;
+  assign bus_wdata = request_data;
+
+  // Block words go straight into the readout buffer
+  assign buffer_write = state == BLOCK_WAIT && block_word_valid && buffer_address != 9'd511;
+  assign buffer_data = block_word;
+
   // LOCAL REGISTER ACCESS
   logic [31:0] local_value;
   logic        local_error;
@@ -208,10 +225,10 @@ module host_engine #(
     local_value = '0;
     local_error = 1'b0;
     case (request_address[7:0])
-      8'h00: local_value = {16'd0, mac_written[47:32]};
-      8'h04: local_value = mac_written[31:0];
-      8'h08: local_value = ip_written;
-      8'h0C: local_value = {16'd0, port_written};
+      8'h00: local_value = {16'd0, own_mac[47:32]};
+      8'h04: local_value = own_mac[31:0];
+      8'h08: local_value = own_ip;
+      8'h0C: local_value = {16'd0, own_port};
       8'h10: local_value = {30'd0, event_enable};
       8'h14: begin local_value = event_ip; local_error = request_op == OP_WRITE; end
       8'h18: begin local_value = {16'd0, event_port}; local_error = request_op == OP_WRITE; end
@@ -223,8 +240,10 @@ module host_engine #(
   end
 
   // ACTION
-  // Second decode stage: one flag per outcome, so the decision below only
-  // reads flops. IDLE waits two cycles for both stages.
+  // Third decode stage: one flag per outcome, so the decision below only
+  // reads flops. The request fields are final at least five cycles before
+  // the parser raises request_valid, and DECODE waits three more, so the
+  // end item, the three stages and the decided value have all settled.
   logic        action_malformed, action_query, action_stale, action_execute, action_replay;
   logic        execute_range, execute_block, execute_error, execute_local, execute_bus;
   logic        local_write;
@@ -244,6 +263,16 @@ module host_engine #(
     execute_bus <= !decode_block && decode_bus_legal && !decode_local;
     local_write <= request_op == OP_WRITE;
     local_read <= local_value;
+  end
+
+  // Value of a response decided in DECIDE, one stage after the flags
+  logic [31:0] decide_value;
+
+  always_ff @(posedge clk) begin
+    if (action_query) decide_value <= last_sequence;
+    else if (action_replay) decide_value <= stored_value;
+    else if (action_execute && execute_local && !local_write) decide_value <= local_read;
+    else decide_value <= '0;
   end
 
   // EXECUTION
@@ -267,7 +296,6 @@ module host_engine #(
     bus_req <= 1'b0;
     block_req <= 1'b0;
     request_done <= 1'b0;
-    buffer_write <= 1'b0;
 
     if (rst) begin
       state <= COUNT_READ;
@@ -275,9 +303,7 @@ module host_engine #(
       response_valid <= 1'b0;
       stored_valid <= 1'b0;
       last_sequence <= '0;
-      mac_written <= MAC_DEFAULT;
-      ip_written <= IP_DEFAULT;
-      port_written <= PORT_DEFAULT;
+      address_write <= 1'b0;
       own_mac <= MAC_DEFAULT;
       own_ip <= IP_DEFAULT;
       own_port <= PORT_DEFAULT;
@@ -319,7 +345,7 @@ module host_engine #(
 
         DECIDE: begin
           state <= RESPOND;
-          response_value <= '0;
+          response_value <= decide_value;
           response_items <= '0;
           if (action_malformed || action_stale || !(action_query || action_execute || action_replay)) begin
             if (refused_count != '1) refused_count <= refused_count + 1'b1;
@@ -331,12 +357,10 @@ module host_engine #(
 
           if (action_query) begin
             response_status <= STATUS_OK;
-            response_value <= last_sequence;
           end
 
           if (action_replay) begin
             response_status <= stored_status;
-            response_value <= stored_value;
             response_replayed <= 1'b1;
             response_items <= stored_items;
             response_sums <= stored_sums;
@@ -354,19 +378,14 @@ module host_engine #(
             stored_port <= request_port;
             stored_items <= '0;
             stored_sums <= 1'b0;
-            block_kind <= decode_kind;
-            block_set <= select[1:0];
-            block_addr <= decode_word;
-            block_count <= decode_words;
             block_timer <= '0;
             buffer_address <= '0;
             bus_we <= request_op == OP_WRITE;
             bus_addr <= request_address[11:0];
-            bus_wdata <= request_data;
 
-            if (execute_range) finish_executed(STATUS_RANGE, '0);
-            if (execute_error) finish_executed(STATUS_BUS_ERROR, '0);
-            if (execute_local) finish_executed(STATUS_OK, local_write ? 32'd0 : local_read);
+            if (execute_range) finish_executed(STATUS_RANGE, decide_value);
+            if (execute_error) finish_executed(STATUS_BUS_ERROR, decide_value);
+            if (execute_local) finish_executed(STATUS_OK, decide_value);
             if (execute_block) state <= BLOCK_START;
             if (execute_bus) begin
               bus_req <= 1'b1;
@@ -374,18 +393,15 @@ module host_engine #(
             end
 
             if (execute_local && local_write) begin
-              case (request_address[7:0])
-                8'h00: mac_written[47:32] <= request_data[15:0];
-                8'h04: mac_written[31:0] <= request_data;
-                8'h08: ip_written <= request_data;
-                8'h0C: port_written <= request_data[15:0];
-                default: begin
-                  event_enable <= request_data[1:0];
-                  event_mac <= request_mac;
-                  event_ip <= request_ip;
-                  event_port <= request_port;
-                end
-              endcase
+              address_select <= request_address[3:2];
+              if (request_address[7:4] == 4'h0) begin
+                address_write <= 1'b1;
+              end else begin
+                event_enable <= request_data[1:0];
+                event_mac <= request_mac;
+                event_ip <= request_ip;
+                event_port <= request_port;
+              end
             end
           end
         end
@@ -407,10 +423,6 @@ module host_engine #(
 
         BLOCK_WAIT: begin
           block_timer <= block_timer + 1'b1;
-          if (block_word_valid && buffer_address != 9'd511) begin
-            buffer_write <= 1'b1;
-            buffer_data <= block_word;
-          end
           if (buffer_write) buffer_address <= buffer_address + 1'b1;
 
           if (block_done) begin
@@ -442,9 +454,15 @@ module host_engine #(
           if (response_valid && response_sent) begin
             response_valid <= 1'b0;
             request_done <= 1'b1;
-            own_mac <= mac_written;
-            own_ip <= ip_written;
-            own_port <= port_written;
+            address_write <= 1'b0;
+            if (address_write) begin
+              case (address_select)
+                2'd0: own_mac[47:32] <= request_data[15:0];
+                2'd1: own_mac[31:0] <= request_data;
+                2'd2: own_ip <= request_data;
+                default: own_port <= request_data[15:0];
+              endcase
+            end
             state <= IDLE;
           end
         end

@@ -52,31 +52,49 @@ module host_parser (
 
   // OWN ADDRESS BYTES
   // The byte of the own addresses expected at the next index is registered
-  // one byte ahead, so every address check is one 8-bit compare. The table is
-  // keyed by the current index to keep an adder off the path.
+  // one byte ahead, so every address check is one 8-bit compare. Which byte
+  // that is gets decided one byte earlier still, as a code keyed by the
+  // current index, so the index decode and the byte mux are in separate
+  // stages.
+  typedef enum logic [3:0] {
+    OWN_NONE, OWN_MAC2, OWN_MAC3, OWN_MAC4, OWN_MAC5, OWN_IP0, OWN_IP1, OWN_IP2, OWN_IP3, OWN_PORT0, OWN_PORT1
+  } own_t;
+  own_t       expected_code;                    // byte expected two bytes after the current one
   logic [7:0] expected;
-
-  function automatic logic [7:0] own_byte_after(input logic [5:0] at, input logic [31:0] mac,
-                                                input logic [31:0] ip, input logic [15:0] port);
-    case (at)
-      6'd1:          return mac[31:24];
-      6'd2:          return mac[23:16];
-      6'd3:          return mac[15:8];
-      6'd4:          return mac[7:0];
-      6'd29, 6'd37: return ip[31:24];
-      6'd30, 6'd38: return ip[23:16];
-      6'd31, 6'd39: return ip[15:8];
-      6'd32, 6'd40: return ip[7:0];
-      6'd35:         return port[15:8];
-      6'd36:         return port[7:0];
-      default:        return 8'h00;
-    endcase
-  endfunction
 
   always_ff @(posedge clk) begin
     if (fifo_valid) begin
-      if (kind == KIND_FIRST) expected <= own_mac[39:32];
-      else expected <= own_byte_after(index, own_mac[31:0], own_ip, own_port);
+      if (kind == KIND_FIRST) begin
+        expected_code <= OWN_MAC2;
+        expected <= own_mac[39:32];
+      end else begin
+        case (index)
+          6'd1:          expected_code <= OWN_MAC3;
+          6'd2:          expected_code <= OWN_MAC4;
+          6'd3:          expected_code <= OWN_MAC5;
+          6'd28, 6'd36: expected_code <= OWN_IP0;
+          6'd29, 6'd37: expected_code <= OWN_IP1;
+          6'd30, 6'd38: expected_code <= OWN_IP2;
+          6'd31, 6'd39: expected_code <= OWN_IP3;
+          6'd34:         expected_code <= OWN_PORT0;
+          6'd35:         expected_code <= OWN_PORT1;
+          default:        expected_code <= OWN_NONE;
+        endcase
+
+        case (expected_code)
+          OWN_MAC2:  expected <= own_mac[31:24];
+          OWN_MAC3:  expected <= own_mac[23:16];
+          OWN_MAC4:  expected <= own_mac[15:8];
+          OWN_MAC5:  expected <= own_mac[7:0];
+          OWN_IP0:   expected <= own_ip[31:24];
+          OWN_IP1:   expected <= own_ip[23:16];
+          OWN_IP2:   expected <= own_ip[15:8];
+          OWN_IP3:   expected <= own_ip[7:0];
+          OWN_PORT0: expected <= own_port[15:8];
+          OWN_PORT1: expected <= own_port[7:0];
+          default:   expected <= 8'h00;
+        endcase
+      end
     end
   end
 

@@ -67,16 +67,17 @@ module host_port #(
   );
 
   // The parser takes a byte every cycle, so the FIFO only absorbs the clock
-  // offset and the parser never stalls it.
-  async_fifo #(.WIDTH(10), .DEPTH_LOG2(9)) u_rx_fifo (
+  // offset and the pointer synchronizers, and never holds more than about
+  // eight bytes. Sixteen entries fit distributed RAM, which keeps the slow
+  // block RAM output off the read path.
+  async_fifo #(.WIDTH(10), .DEPTH_LOG2(4)) u_rx_fifo (
     .wr_clk(eth_rx_clk), .wr_rst(eth_rx_rst), .wr_en(rx_write), .wr_data(rx_data),
     .wr_ready(rx_ready), .wr_overflow(rx_overflow),
     .rd_clk(eth_tx_clk), .rd_rst(eth_tx_rst), .rd_en(fifo_valid),
     .rd_valid(fifo_valid), .rd_data(fifo_data)
   );
 
-  // The FIFO output comes straight from block RAM, so it is registered once
-  // before any logic.
+  // FIFO output register
   always_ff @(posedge eth_tx_clk) begin
     frame_valid <= fifo_valid;
     frame_data <= fifo_data;

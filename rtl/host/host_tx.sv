@@ -76,14 +76,35 @@ module host_tx (
   logic [11:0] data_end;
   logic [11:0] fcs_end;
 
-  // Fields of the job, latched at its start
+  // Destination of the job, latched at its start, because an EVENT_CONTROL
+  // write may move the event destination while an event is being sent
   logic [47:0]  dest_mac;
   logic [31:0]  dest_ip;
   logic [15:0]  dest_port;
+  logic         job_event;
+
+  // Event fields, latched at the pick, because the queue is distributed RAM
+  // and its read is too slow in front of the header mux
+  logic         saved_complete;
+  logic         saved_band;
+  logic [31:0]  saved_sequence;
+  logic [31:0]  saved_window;
+  logic [127:0] saved_body;
+
+  // Payload fields. The response fields are read live, because the engine and
+  // the parser hold them until response_sent, after the FCS has left.
   logic [7:0]   head_op;
   logic [15:0]  head_count;
   logic [31:0]  head_sequence;
   logic [191:0] tail;                           // payload bytes 12 to 35
+
+  assign head_op = job_event ? 8'h80 : request_op;
+  assign head_count = job_event ? device_count : request_count;
+  assign head_sequence = job_event ? saved_sequence : request_sequence;
+  assign tail = job_event
+    ? {saved_complete ? 8'd2 : 8'd1, saved_complete ? 8'hFF : {7'd0, saved_band}, 16'd0, saved_window, saved_body}
+    : {request_address, device_count, response_status, {7'd0, response_replayed}, response_value, 96'd0};
+
   logic [10:0] item_body;
 
   // Registered, because the engine sets the items a cycle before response_valid
@@ -121,25 +142,24 @@ module host_tx (
 
       if (pick_event) begin
         job <= JOB_EVENT;
+        job_event <= 1'b1;
         dest_mac <= event_mac;
         dest_ip <= event_ip;
         dest_port <= event_port;
-        head_op <= 8'h80;
-        head_count <= device_count;
-        head_sequence <= event_sequence;
-        tail <= {event_complete ? 8'd2 : 8'd1, event_complete ? 8'hFF : {7'd0, event_band}, 16'd0,
-                 event_window, event_body};
+        saved_complete <= event_complete;
+        saved_band <= event_band;
+        saved_sequence <= event_sequence;
+        saved_window <= event_window;
+        saved_body <= event_body;
       end else if (pick_response) begin
         job <= JOB_RESPONSE;
+        job_event <= 1'b0;
         dest_mac <= request_mac;
         dest_ip <= request_ip;
         dest_port <= request_port;
-        head_op <= request_op;
-        head_count <= request_count;
-        head_sequence <= request_sequence;
-        tail <= {request_address, device_count, response_status, {7'd0, response_replayed}, response_value, 96'd0};
       end else if (pick_arp) begin
         job <= JOB_ARP;
+        job_event <= 1'b0;
         dest_mac <= arp_mac;
         dest_ip <= arp_ip;
       end
@@ -200,7 +220,6 @@ module host_tx (
   logic        next_valid;
   logic [8:0]  items_fetched;
   logic [1:0]  fetch_step;
-  logic [35:0] first_word;
   logic        body_advance;
   logic        fetch_start;
 
@@ -225,11 +244,12 @@ module host_tx (
           fetch_step <= 2'd2;
         end
         2'd2: begin
-          first_word <= buffer_data;
+          if (response_sums) next_item[35:0] <= buffer_data;
+          else next_item <= {4'd0, buffer_data, 16'd0};
           fetch_step <= 2'd3;
         end
         default: begin
-          next_item <= response_sums ? {buffer_data[19:0], first_word} : {4'd0, first_word, 16'd0};
+          if (response_sums) next_item[55:36] <= buffer_data[19:0];
           next_valid <= 1'b1;
           items_fetched <= items_fetched + 1'b1;
           fetch_step <= 2'd0;

@@ -201,6 +201,7 @@ module sram_controller
   logic [19:0] cmd_addr;
   logic [35:0] cmd_wdata;
   logic [35:0] rd_data;
+  logic        rd_match;
   logic        rd_ready;
   logic [1:0]  newest_set, locked_set, summing_set;
   logic        lock_failed, calibrated, totals_dropped, snap_held;
@@ -209,7 +210,11 @@ module sram_controller
   logic [15:0] windows_valid, windows_invalid;
   logic [19:0] snap_words;
 
-  sram_engine #(.BINS(BINS), .SNAPSHOT_WORDS(SNAPSHOT_WORDS)) u_engine (
+  // The read latency is measured with this word. The PHY compares the bus with
+  // it on the feedback clock, which keeps the 36-bit compare off sram_clk.
+  localparam logic [35:0] CAL_PATTERN = 36'hA5C3_5A3C_9;
+
+  sram_engine #(.BINS(BINS), .SNAPSHOT_WORDS(SNAPSHOT_WORDS), .CAL_PATTERN(CAL_PATTERN)) u_engine (
     .clk(sram_clk), .rst(sram_reset_copy[4]), .dsp_reset(dsp_reset_at_sram),
     .drain_valid(drain_fifo_valid), .drain_data(drain_fifo_data), .drain_pop(drain_pop),
     .snap_valid(snap_fifo_valid), .snap_data(snap_fifo_data), .snap_pop(snap_pop), .snap_arm(arm_at_sram),
@@ -217,17 +222,17 @@ module sram_controller
     .host_data(read_data), .lock_pulse(lock_at_sram), .unlock_pulse(unlock_at_sram),
     .totals_ready(totals_ready), .totals_push(totals_push), .totals_data(totals_data),
     .cmd_valid(cmd_valid), .cmd_write(cmd_write), .cmd_addr(cmd_addr), .cmd_wdata(cmd_wdata),
-    .rd_data(rd_data), .rd_ready(rd_ready),
+    .rd_data(rd_data), .rd_match(rd_match), .rd_ready(rd_ready),
     .newest_set(newest_set), .locked_set(locked_set), .lock_failed(lock_failed), .set_valid(set_valid),
     .summing_set(summing_set), .calibrated(calibrated), .read_latency(read_latency),
     .totals_dropped(totals_dropped), .windows_valid(windows_valid), .windows_invalid(windows_invalid),
     .snap_held(snap_held), .snap_words(snap_words)
   );
 
-  sram_phy u_phy (
+  sram_phy #(.MATCH_PATTERN(CAL_PATTERN)) u_phy (
     .clk(sram_clk), .rst(sram_reset_copy[5]),
     .cmd_valid(cmd_valid), .cmd_write(cmd_write), .cmd_addr(cmd_addr), .cmd_wdata(cmd_wdata),
-    .rd_data(rd_data), .rd_ready(rd_ready),
+    .rd_data(rd_data), .rd_match(rd_match), .rd_ready(rd_ready),
     .sram_addr(sram_addr), .sram_dq_out(sram_dq_out), .sram_dq_oe(sram_dq_oe), .sram_we_n(sram_we_n),
     .sram_bw_n(sram_bw_n), .sram_ce_n(sram_ce_n), .sram_adv_n(sram_adv_n), .sram_cke_n(sram_cke_n),
     .sram_oe_n(sram_oe_n), .sram_fb_clk(sram_fb_clk), .sram_dq_in(sram_dq_in)

@@ -4,7 +4,8 @@ module sram_engine
 #(
   parameter int BINS = 1024,
   parameter int SNAPSHOT_WORDS = 614400,
-  parameter bit BUS_TURNAROUND = 1'b1
+  parameter bit BUS_TURNAROUND = 1'b1,
+  parameter logic [35:0] CAL_PATTERN = '0
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -42,6 +43,7 @@ module sram_engine
   output logic [19:0] cmd_addr,
   output logic [35:0] cmd_wdata,
   input  logic [35:0] rd_data,
+  input  logic        rd_match,                 // rd_data is CAL_PATTERN
   input  logic        rd_ready,
 
   // STATUS
@@ -66,7 +68,6 @@ module sram_engine
   localparam logic [19:0] RECORD_BASE = 20'(SNAPSHOT_WORDS + 3 * SET_WORDS);
   localparam logic [19:0] CAL_ADDR_A = 20'hFFFFF;
   localparam logic [19:0] CAL_ADDR_B = 20'hFFFFE;
-  localparam logic [35:0] CAL_PATTERN = 36'hA5C3_5A3C_9;
   localparam logic [1:0] NONE = 2'd3;
 
   // record status states
@@ -80,6 +81,7 @@ module sram_engine
   } state_t;
 
   state_t state;
+  logic   values_open;                           // state is S_VALUES
   logic   grant_snap, grant_host, grant_ctl, grant_write, grant_read;
 
   // WINDOW STATE
@@ -121,24 +123,36 @@ module sram_engine
   logic [63:0] entry_data;
   logic        entry_pop;
   logic        entry_follows;                    // header continues the open window
-  logic        entry_is_value, entry_is_trailer, entry_is_header, entry_is_other;
+  logic        entry_opens;                      // header of a first frame
+  logic        entry_is_value, entry_is_trailer, entry_is_header, entry_is_other; // only while valid
 
   assign drain_pop = !entry_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= 1'b0;
+      entry_is_value <= 1'b0;
+      entry_is_trailer <= 1'b0;
+      entry_is_header <= 1'b0;
+      entry_is_other <= 1'b0;
+      entry_opens <= 1'b0;
     end else if (!entry_valid) begin
       entry_valid <= drain_valid;
+      entry_is_value <= drain_valid && drain_data[67:64] == DRAIN_VALUE;
+      entry_is_trailer <= drain_valid && drain_data[67:64] == DRAIN_TRAILER;
+      entry_is_header <= drain_valid && drain_data[67:64] == DRAIN_HEADER;
+      entry_is_other <= drain_valid && !(drain_data[67:64] inside {DRAIN_VALUE, DRAIN_TRAILER, DRAIN_HEADER});
+      entry_opens <= drain_valid && drain_data[67:64] == DRAIN_HEADER && drain_data[21];
     end else if (entry_pop) begin
       entry_valid <= 1'b0;
+      entry_is_value <= 1'b0;
+      entry_is_trailer <= 1'b0;
+      entry_is_header <= 1'b0;
+      entry_is_other <= 1'b0;
+      entry_opens <= 1'b0;
     end
     if (!entry_valid) begin
       entry_data <= drain_data[63:0];
-      entry_is_value <= drain_data[67:64] == DRAIN_VALUE;
-      entry_is_trailer <= drain_data[67:64] == DRAIN_TRAILER;
-      entry_is_header <= drain_data[67:64] == DRAIN_HEADER;
-      entry_is_other <= !(drain_data[67:64] inside {DRAIN_VALUE, DRAIN_TRAILER, DRAIN_HEADER});
       entry_follows <= drain_data[67:64] == DRAIN_HEADER && !drain_data[21] && drain_data[63:32] == win_seq
                        && drain_data[31:22] == frame_expect && drain_data[19] == win_bank;
     end
@@ -147,13 +161,11 @@ module sram_engine
   // DRAIN ENTRY FIELDS
   logic [31:0] header_seq;
   logic [9:0]  header_index;
-  logic        header_first;
   logic        header_last;
   logic        header_bank;
 
   assign header_seq = entry_data[63:32];
   assign header_index = entry_data[31:22];
-  assign header_first = entry_data[21];
   assign header_last = entry_data[20];
   assign header_bank = entry_data[19];
 
@@ -170,18 +182,40 @@ module sram_engine
   logic [35:0] q_old_low [QD];
   logic [55:0] q_new [QD];
   logic [QD-1:0] q_ready;
-  logic        pipeline_empty;
+  logic        pipeline_empty;                   // queue_count is zero
 
-  assign pipeline_empty = q_tail == q_head;
+  // QUEUE OCCUPANCY
+  // Counts kept beside the pointers, so that room, emptiness and the read
+  // request are one LUT from flops instead of a pointer compare.
+  logic [3:0]  queue_count;                      // q_tail - q_head
+  logic [3:0]  read_backlog;                     // q_tail - q_read outside the first frame
+  logic        queue_room;
+  logic        head_ready;                       // head value may be written
+  logic        pop_value;                        // a drain value enters the queue
+  logic        read_advance;                     // second read word of a value granted
+
+`ifndef SYNTHESIS
+  // consistency checks start with the first reset
+  /* verilator lint_off PROCASSINIT */
+  logic        checking = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) if (rst) checking <= 1'b1;
+`endif
+
+  assign queue_room = !queue_count[3];
 
   // READ TAGS
   localparam logic [1:0] TAG_NONE = 2'd0;
   localparam logic [1:0] TAG_DRAIN = 2'd1;
   localparam logic [1:0] TAG_HOST = 2'd2;
+  // A new tag enters at stage 15 - read_latency and every tag leaves at stage
+  // 15, so the return tag comes from a flop instead of a 16-way select.
   logic [1:0]  tag_line [16];
+  logic [15:0] tag_tap;                          // one-hot entry stage
   logic [1:0]  return_tag;
 
-  assign return_tag = tag_line[read_latency];
+  assign return_tag = tag_line[15];
 
   function automatic logic [19:0] set_base(input logic [1:0] set);
     case (set)
@@ -207,6 +241,8 @@ module sram_engine
   // CONTROL WRITES (calibration and records)
   // The sequencer loads one request into a register and waits until it has been
   // granted, so the grant never reaches back into the sequencer in the same cycle.
+  // The request fields follow the state whenever no request is held, which keeps
+  // the state decode off their enables.
   logic        ctl_load;
   logic        load_write;
   logic [19:0] load_addr;
@@ -215,14 +251,19 @@ module sram_engine
   logic        ctl_write;
   logic [19:0] ctl_addr;
   logic [35:0] ctl_data;
-  logic [3:0]  record_step;
   logic [3:0]  record_word;
+  logic [19:0] record_base;
+  logic [19:0] record_addr;
+  logic [35:0] record_data;                      // data of record_word
+  logic [31:0] completion_number;                // completions + close_valid, one cycle late
   logic [1:0]  init_set;
   logic [3:0]  cal_count;
   logic [4:0]  gap_count;
 
   // close order: words 0, 2..15, then the status word
-  assign record_word = (record_step == 4'd15) ? 4'd1 : ((record_step == 4'd0) ? 4'd0 : record_step + 4'd1);
+  logic [3:0] record_following;
+
+  assign record_following = (record_word == 4'd15) ? 4'd1 : ((record_word == 4'd0) ? 4'd2 : record_word + 4'd1);
 
   function automatic logic [35:0] status_word(input logic [1:0] rec_state);
     return {28'd0, overrun_seen, cause_reset, cause_order, cause_frame, win_bank, win_ref_good, rec_state};
@@ -260,24 +301,30 @@ module sram_engine
       end
       S_RECORD: begin
         ctl_load = 1'b1;
-        load_addr = RECORD_BASE + {14'd0, open_set, record_word};
-        case (record_word)
-          4'd0: load_data = {4'd0, win_seq};
-          4'd1: load_data = status_word(close_valid ? REC_VALID : REC_INVALID);
-          4'd2: load_data = {26'd0, frames};
-          4'd3: load_data = {26'd0, ref_frames};
-          4'd4: load_data = {15'd0, segments};
-          4'd5: load_data = {15'd0, ref_segments};
-          4'd6: load_data = {4'd0, fft_saturations};
-          4'd7: load_data = {4'd0, pim_saturations};
-          4'd8: load_data = {4'd0, sum_saturations};
-          4'd9: load_data = {4'd0, completions + {31'd0, close_valid}};
-          default: load_data = '0;
-        endcase
+        load_addr = record_addr;
+        load_data = record_data;
       end
       default: ;
     endcase
     if (ctl_valid) ctl_load = 1'b0;
+  end
+
+  // A record word is loaded at least two cycles after record_word steps, so its
+  // data can be selected a cycle ahead.
+  always_ff @(posedge clk) begin
+    case (record_word)
+      4'd0: record_data <= {4'd0, win_seq};
+      4'd1: record_data <= status_word(close_valid ? REC_VALID : REC_INVALID);
+      4'd2: record_data <= {26'd0, frames};
+      4'd3: record_data <= {26'd0, ref_frames};
+      4'd4: record_data <= {15'd0, segments};
+      4'd5: record_data <= {15'd0, ref_segments};
+      4'd6: record_data <= {4'd0, fft_saturations};
+      4'd7: record_data <= {4'd0, pim_saturations};
+      4'd8: record_data <= {4'd0, sum_saturations};
+      4'd9: record_data <= {4'd0, completion_number};
+      default: record_data <= '0;
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -288,7 +335,7 @@ module sram_engine
     end else if (grant_ctl) begin
       ctl_valid <= 1'b0;
     end
-    if (ctl_load) begin
+    if (!ctl_valid) begin
       ctl_write <= load_write;
       ctl_addr <= load_addr;
       ctl_data <= load_data;
@@ -307,6 +354,7 @@ module sram_engine
   logic        snap_active;
   logic [19:0] snap_addr;
   logic        snap_wants;
+  logic        snap_pending;                     // snap_wants outside calibration
   logic        snap_drop;
   logic        host_issued;
   logic        host_wants;
@@ -344,49 +392,92 @@ module sram_engine
 
   assign snap_start = snap_word[32];
   assign snap_last = snap_word[35];
-  assign snap_wants = snap_word_valid && !in_calibration && (snap_start || snap_active);
   assign snap_drop = snap_word_valid && !in_calibration && !(snap_start || snap_active);
   assign host_wants = host_request && !host_done && !host_issued && calibrated;
-  assign write_wants = !pipeline_empty && q_ready[q_head[2:0]];
-  assign read_wants = (q_read != q_tail) && !open_first;
+  assign write_wants = head_ready;
+  assign snap_wants = snap_pending && !in_calibration;
   assign want_write = snap_wants || (ctl_valid && ctl_write) || write_wants;
   assign want_read = host_wants || read_wants;
 
-  always_comb begin
-    grant_snap = 1'b0;
-    grant_host = 1'b0;
-    grant_ctl = 1'b0;
-    grant_write = 1'b0;
-    grant_read = 1'b0;
-    if (in_calibration) grant_ctl = ctl_valid;
-    else if (!bus_turn && bus_writing) begin
-      if (snap_wants) grant_snap = 1'b1;
-      else if (ctl_valid) grant_ctl = 1'b1;
-      else grant_write = write_wants;
-    end else if (!bus_turn) begin
-      if (host_wants) grant_host = 1'b1;
-      else grant_read = read_wants;
-    end
-  end
+  // REQUESTS ONE CYCLE AHEAD
+  // The snapshot and drain read requests and the two bus windows are flops
+  // loaded with what they will stand for in the next cycle, so that no grant is
+  // more than two LUTs from flops.
+  logic [1:0] snap_count_next;
+  logic       snap_start_next;
+  logic       snap_active_next;
+  logic [3:0] read_backlog_next;
+  logic       in_calibration_next;
+  logic       bus_writing_next;
+  logic       bus_turn_next;
+  logic       write_window;                      // writes may be granted
+  logic       read_window;                       // reads may be granted
 
-  always_ff @(posedge clk) begin
-    if (rst) in_calibration <= 1'b1;
-    else if (state == S_INIT) in_calibration <= 1'b0;
+  always_comb begin
+    snap_count_next = snap_count + {1'b0, snap_fetch} - {1'b0, snap_take};
+    snap_start_next = snap_word[32];
+    if (snap_take) begin
+      if (snap_count == 2'd2) snap_start_next = snap_spare[32];
+      else if (snap_fetch) snap_start_next = snap_data[32];
+    end else if (snap_fetch && snap_count == 2'd0) begin
+      snap_start_next = snap_data[32];
+    end
+
+    snap_active_next = snap_active;
+    if (grant_snap) begin
+      if (snap_start) snap_active_next = 1'b1;
+      if (snap_last || (!snap_start && snap_addr == 20'(SNAPSHOT_WORDS - 1))) snap_active_next = 1'b0;
+    end
+
+    read_backlog_next = read_backlog + {3'd0, pop_value && !open_first} - {3'd0, read_advance};
+    in_calibration_next = in_calibration && state != S_INIT;
+
+    bus_writing_next = bus_writing;
+    bus_turn_next = 1'b0;
+    if (!bus_turn && bus_writing && !want_write && want_read) begin
+      bus_writing_next = 1'b0;
+      bus_turn_next = BUS_TURNAROUND;
+    end else if (!bus_turn && !bus_writing && !want_read && want_write) begin
+      bus_writing_next = 1'b1;
+      bus_turn_next = BUS_TURNAROUND;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      in_calibration <= 1'b1;
       bus_writing <= 1'b1;
       bus_turn <= 1'b0;
-    end else if (bus_turn) begin
-      bus_turn <= 1'b0;
-    end else if (bus_writing && !want_write && want_read) begin
-      bus_writing <= 1'b0;
-      bus_turn <= BUS_TURNAROUND;
-    end else if (!bus_writing && !want_read && want_write) begin
-      bus_writing <= 1'b1;
-      bus_turn <= BUS_TURNAROUND;
+      write_window <= 1'b0;
+      read_window <= 1'b0;
+      snap_pending <= 1'b0;
+      read_wants <= 1'b0;
+    end else begin
+      in_calibration <= in_calibration_next;
+      bus_writing <= bus_writing_next;
+      bus_turn <= bus_turn_next;
+      write_window <= !in_calibration_next && !bus_turn_next && bus_writing_next;
+      read_window <= !in_calibration_next && !bus_turn_next && !bus_writing_next;
+      snap_pending <= snap_count_next != 2'd0 && (snap_start_next || snap_active_next);
+      read_wants <= read_backlog_next != 4'd0;
     end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (checking && !rst && (snap_pending != (snap_word_valid && (snap_start || snap_active))
+                 || read_wants != (read_backlog != 4'd0)
+                 || write_window != (!in_calibration && !bus_turn && bus_writing)
+                 || read_window != (!in_calibration && !bus_turn && !bus_writing)))
+      $error("sram_engine: registered requests disagree");
+`endif
+
+  always_comb begin
+    grant_snap = write_window && snap_pending;
+    grant_ctl = in_calibration ? ctl_valid : write_window && !snap_pending && ctl_valid;
+    grant_write = write_window && !snap_pending && !ctl_valid && write_wants;
+    grant_host = read_window && host_wants;
+    grant_read = read_window && !host_wants && read_wants;
   end
 
   assign snap_take = grant_snap || snap_drop;
@@ -443,12 +534,16 @@ module sram_engine
   end
 
   // TAG LINE
+  logic [1:0] new_tag;
+
+  assign new_tag = grant_read ? TAG_DRAIN : (grant_host ? TAG_HOST : TAG_NONE);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < 16; i++) tag_line[i] <= TAG_NONE;
     end else begin
-      tag_line[0] <= grant_read ? TAG_DRAIN : (grant_host ? TAG_HOST : TAG_NONE);
-      for (int i = 1; i < 16; i++) tag_line[i] <= tag_line[i-1];
+      tag_line[0] <= tag_tap[0] ? new_tag : TAG_NONE;
+      for (int i = 1; i < 16; i++) tag_line[i] <= tag_tap[i] ? new_tag : tag_line[i-1];
     end
   end
 
@@ -480,16 +575,15 @@ module sram_engine
       snap_words <= '0;
     end else begin
       if (snap_arm) snap_held <= 1'b0;
+      snap_active <= snap_active_next;
       if (grant_snap) begin
         if (snap_start) begin
-          snap_active <= 1'b1;
           snap_held <= 1'b0;
           snap_addr <= 20'd1;
         end else begin
           snap_addr <= snap_addr + 20'd1;
         end
         if (snap_last || (!snap_start && snap_addr == 20'(SNAPSHOT_WORDS - 1))) begin
-          snap_active <= 1'b0;
           snap_held <= snap_last;
           snap_words <= snap_start ? 20'd1 : snap_addr + 20'd1;
         end
@@ -508,6 +602,10 @@ module sram_engine
   logic [2:0]  sum_slot;
   logic [57:0] sum_raw;
   logic        sum_signed;
+  logic [3:0]  sum_zero_part;                    // sum_raw[54:0] is zero, in four parts
+  logic        sum_low_zero;
+  logic [54:0] zero_carry;
+  logic [55:0] zero_term;
   logic [55:0] old_value;
   logic [2:0]  return_slot;
 
@@ -529,7 +627,21 @@ module sram_engine
     sum_slot <= operand_slot;
     sum_signed <= operand_signed;
     sum_raw <= operand_old + operand_payload;
+    for (int k = 0; k < 4; k++) sum_zero_part[k] <= &zero_term[14*k +: 14];
   end
+
+  // The low 55 bits of a sum are zero exactly when every bit's carry in equals
+  // a ^ b, and then the carry out of bit i is a | b. Comparing with that carry
+  // pattern finds a zero sum beside the adder instead of behind it.
+  assign zero_carry = {operand_old[53:0] | operand_payload[53:0], 1'b0};
+  assign zero_term = {1'b1, ~(operand_old[54:0] ^ operand_payload[54:0] ^ zero_carry)};
+  assign sum_low_zero = &sum_zero_part;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (checking && !rst && sum_valid && sum_low_zero != (sum_raw[54:0] == '0))
+      $error("sram_engine: zero detect disagrees with the sum");
+`endif
 
   // saturation: P and Q to 0 .. 2^56-1, C symmetric to +-(2^55-1)
   logic [55:0] sum_clamped;
@@ -554,7 +666,7 @@ module sram_engine
       if (!sum_raw[57] && sum_raw[56:55] != 2'b00) begin
         sum_clamped = {1'b0, {55{1'b1}}};
         sum_clipped = 1'b1;
-      end else if (sum_raw[57] && (sum_raw[56:55] != 2'b11 || sum_raw[54:0] == '0)) begin
+      end else if (sum_raw[57] && (sum_raw[56:55] != 2'b11 || sum_low_zero)) begin
         sum_clamped = {1'b1, {54{1'b0}}, 1'b1};
         sum_clipped = 1'b1;
       end
@@ -570,25 +682,54 @@ module sram_engine
   end
 
   // QUEUE STORAGE
-  logic pop_value;
+  // The tail slot is written whenever the queue has room, so the write enables
+  // come from flops and not from the take decision. A slot that is not taken is
+  // free and is written again in the next cycle. In the first frame q_new takes
+  // the payload at the tail; afterwards it takes only the sums.
   logic value_signed;
+  logic        new_write;
+  logic [2:0]  new_slot;
+  logic [55:0] new_data;
 
   assign value_signed = value_index < 4'd12 && value_index != 4'd0 && value_index != 4'd3
                         && value_index != 4'd6 && value_index != 4'd9;
 
+  assign new_write = open_first ? queue_room : result_valid;
+  assign new_slot = open_first ? q_tail[2:0] : result_slot;
+  assign new_data = open_first ? entry_data[55:0] : result;
+
   always_ff @(posedge clk) begin
-    if (pop_value) begin
+    if (queue_room) begin
       q_addr[q_tail[2:0]] <= value_addr[19:1];
       q_bin[q_tail[2:0]] <= value_bin;
       q_value[q_tail[2:0]] <= value_index;
       q_payload[q_tail[2:0]] <= entry_data[55:0];
       q_signed[q_tail[2:0]] <= value_signed;
       q_totals[q_tail[2:0]] <= open_last;
-      if (open_first) q_new[q_tail[2:0]] <= entry_data[55:0];
     end
+    if (new_write) q_new[new_slot] <= new_data;
     if (return_tag == TAG_DRAIN && !return_word) q_old_low[return_slot] <= rd_data;
-    if (result_valid) q_new[result_slot] <= result;
   end
+
+  // QUEUE POINTERS
+  logic       head_advance;
+  logic [2:0] head_following;
+  logic       result_at_head;
+  logic       result_at_following;
+  logic       ready_stay;
+  logic       ready_move;
+
+  assign head_advance = grant_write && write_word;
+  assign read_advance = grant_read && read_word;
+  assign head_following = q_head[2:0] + 3'd1;
+  assign result_at_head = result_valid && result_slot == q_head[2:0];
+  assign result_at_following = result_valid && result_slot == head_following;
+
+  // head_ready one cycle ahead: the head slot stays or the next slot takes over
+  assign ready_stay = head_ready || (!pipeline_empty && result_at_head)
+                      || (pipeline_empty && pop_value && open_first);
+  assign ready_move = (queue_count > 4'd1 && (q_ready[head_following] || result_at_following))
+                      || (queue_count == 4'd1 && pop_value && open_first);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -600,6 +741,10 @@ module sram_engine
       return_word <= 1'b0;
       write_word <= 1'b0;
       q_ready <= '0;
+      queue_count <= '0;
+      pipeline_empty <= 1'b1;
+      read_backlog <= '0;
+      head_ready <= 1'b0;
     end else begin
       if (pop_value) begin
         q_tail <= q_tail + 4'd1;
@@ -609,38 +754,53 @@ module sram_engine
           q_return <= q_return + 4'd1;
         end
       end
-      if (grant_read) begin
-        read_word <= !read_word;
-        if (read_word) q_read <= q_read + 4'd1;
-      end
+      if (read_advance) q_read <= q_read + 4'd1;
+      if (grant_read) read_word <= !read_word;
       if (return_tag == TAG_DRAIN) begin
         return_word <= !return_word;
         if (return_word) q_return <= q_return + 4'd1;
       end
       if (result_valid) q_ready[result_slot] <= 1'b1;
-      if (grant_write) begin
-        write_word <= !write_word;
-        if (write_word) q_head <= q_head + 4'd1;
-      end
+      if (grant_write) write_word <= !write_word;
+      if (head_advance) q_head <= q_head + 4'd1;
+
+      queue_count <= queue_count + {3'd0, pop_value} - {3'd0, head_advance};
+      pipeline_empty <= (pipeline_empty && !pop_value) || (queue_count == 4'd1 && head_advance && !pop_value);
+      read_backlog <= read_backlog_next;
+      head_ready <= head_advance ? ready_move : ready_stay;
     end
   end
 
+`ifndef SYNTHESIS
+  // the counts and the ready flag must agree with the pointers
+  always_ff @(posedge clk)
+    if (checking && !rst && (queue_count != q_tail - q_head || pipeline_empty != (q_tail == q_head)
+                 || read_wants != ((q_read != q_tail) && !open_first)
+                 || head_ready != (q_tail != q_head && q_ready[q_head[2:0]])))
+      $error("sram_engine: queue counts disagree with the pointers");
+`endif
+
   // TOTALS
   // The final frame of a window is announced before its first value and closed
-  // by an end beat with the record fields. The queue is empty whenever the start
-  // or end beat is pushed, so no value push can meet them.
-  logic start_due;
-  logic value_due;
+  // by an end beat with the record fields. The queue is empty in every state
+  // that pushes a start or end beat, so the beat kind follows from the state.
+  // A value beat is taken from the head in the cycle of its second word and
+  // pushed one cycle later, to keep the grant away from the FIFO push.
+  logic        start_due;
+  logic        value_due;
+  logic [69:0] value_beat;                       // {bin, value, sum}
 
-  assign start_due = (state == S_OPEN && ctl_load && open_last)
+  assign start_due = (state == S_OPEN && !ctl_valid && open_last)
                      || (state == S_NEXT && entry_valid && !dsp_reset_seen && entry_follows && header_last);
-  assign value_due = grant_write && write_word && q_totals[q_head[2:0]];
 
   always_ff @(posedge clk) begin
+    value_beat <= {q_bin[q_head[2:0]], q_value[q_head[2:0]], head_new};
     if (rst) begin
+      value_due <= 1'b0;
       totals_push <= 1'b0;
       totals_dropped <= 1'b0;
     end else begin
+      value_due <= head_advance && q_totals[q_head[2:0]];
       totals_push <= 1'b0;
       if (value_due || start_due || (state == S_FINISH && !ctl_valid)) begin
         totals_push <= totals_ready;
@@ -651,24 +811,24 @@ module sram_engine
     if (state == S_FINISH)
       totals_data <= {TOTALS_END, ref_frames, frames, open_set, ref_segments, segments,
                       close_valid && win_ref_good, close_valid, win_seq, win_bank};
-    else if (start_due)
+    else if (state == S_OPEN || state == S_NEXT)
       totals_data <= {TOTALS_START, 66'd0, win_seq, win_bank};
     else
-      totals_data <= {TOTALS_VALUE, 29'd0, q_bin[q_head[2:0]], q_value[q_head[2:0]], head_new};
+      totals_data <= {TOTALS_VALUE, 29'd0, value_beat};
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && value_due && (start_due || state == S_FINISH)) $error("sram_engine: totals value meets a start or end beat");
+    if (checking && !rst && value_due && (state == S_OPEN || state == S_NEXT || state == S_FINISH))
+      $error("sram_engine: totals value meets a start or end beat");
+  always_ff @(posedge clk)
+    if (checking && !rst && values_open != (state == S_VALUES)) $error("sram_engine: values_open disagrees with the state");
 `endif
 
   // DRAIN SEQUENCER
-  logic       value_room;
   logic       trailer_complete;
 
-  assign value_room = !(q_tail[2:0] == q_head[2:0] && q_tail[3] != q_head[3]);
-  assign pop_value = state == S_VALUES && entry_valid && entry_is_value
-                     && value_room && !frame_full;
+  assign pop_value = values_open && entry_is_value && queue_room && !frame_full;
   assign trailer_complete = entry_data[0] && win_good && frame_full;
 
   function automatic logic [31:0] add_saturating(input logic [31:0] a, input logic [15:0] b);
@@ -683,12 +843,12 @@ module sram_engine
       S_IDLE: entry_pop = entry_valid;
       S_VALUES: begin
         if (pop_value) entry_pop = 1'b1;
-        else if (entry_valid && entry_is_value && frame_full) entry_pop = 1'b1;
-        else if (entry_valid && entry_is_trailer && pipeline_empty && !dsp_reset_seen) entry_pop = 1'b1;
-        else if (entry_valid && entry_is_other) entry_pop = 1'b1;
+        else if (entry_is_value && frame_full) entry_pop = 1'b1;
+        else if (entry_is_trailer && pipeline_empty && !dsp_reset_seen) entry_pop = 1'b1;
+        else if (entry_is_other) entry_pop = 1'b1;
       end
       S_NEXT: begin
-        if (entry_valid && !dsp_reset_seen && !(entry_is_header && header_first)) entry_pop = 1'b1;
+        if (entry_valid && !dsp_reset_seen && !entry_opens) entry_pop = 1'b1;
       end
       default: ;
     endcase
@@ -697,8 +857,10 @@ module sram_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= S_CAL_WAIT;
+      values_open <= 1'b0;
       calibrated <= 1'b0;
       read_latency <= '0;
+      tag_tap <= 16'h8000;
       cal_count <= '0;
       gap_count <= '0;
       init_set <= '0;
@@ -708,7 +870,7 @@ module sram_engine
       locked_set <= NONE;
       lock_failed <= 1'b0;
       set_valid <= '0;
-      record_step <= '0;
+      record_word <= '0;
       completions <= '0;
       windows_valid <= '0;
       windows_invalid <= '0;
@@ -744,8 +906,9 @@ module sram_engine
           cal_count <= '0;
         end else begin
           cal_count <= cal_count + 4'd1;
-          if (rd_data == CAL_PATTERN) begin
+          if (rd_match) begin
             read_latency <= cal_count;
+            tag_tap <= 16'h8000 >> cal_count;
             calibrated <= 1'b1;
             state <= S_INIT;
             init_set <= '0;
@@ -762,7 +925,7 @@ module sram_engine
 
         S_IDLE: begin
           dsp_reset_seen <= dsp_reset;
-          if (entry_valid && entry_is_header && header_first) begin
+          if (entry_opens) begin
             open_set <= rotate_to;
             current_set <= rotate_to;
             set_valid[rotate_to] <= 1'b0;
@@ -775,18 +938,15 @@ module sram_engine
             win_good <= header_index == 10'd0;
             cause_order <= header_index != 10'd0;
             cause_reset <= 1'b0;
-            value_count <= '0;
-            frame_full <= 1'b0;
-            value_addr <= set_base(rotate_to);
-            value_bin <= '0;
-            value_index <= '0;
-            value_bin_end <= 1'b0;
             state <= S_OPEN;
           end
         end
 
         // status word says summing before any sum is written
-        S_OPEN: if (ctl_load) state <= S_VALUES;
+        S_OPEN: if (ctl_load) begin
+          state <= S_VALUES;
+          values_open <= 1'b1;
+        end
 
         S_VALUES: begin
           if (dsp_reset_seen) begin
@@ -794,19 +954,9 @@ module sram_engine
               cause_reset <= 1'b1;
               close_valid <= 1'b0;
               state <= S_CLOSE;
+              values_open <= 1'b0;
             end
-          end else if (pop_value) begin
-            value_count <= value_count + 14'd1;
-            frame_full <= value_count == 14'(FRAME_VALUES - 1);
-            value_addr <= value_addr + 20'd2;
-            if (value_bin_end) begin
-              value_index <= '0;
-              value_bin <= value_bin + 10'd1;
-            end else begin
-              value_index <= value_index + 4'd1;
-            end
-            value_bin_end <= !value_bin_end && value_index == 4'(VALUES_PER_BIN - 2);
-          end else if (entry_valid) begin
+          end else if (!pop_value) begin
             if (entry_is_value && frame_full) begin
               win_good <= 1'b0;
               cause_order <= 1'b1;
@@ -815,14 +965,17 @@ module sram_engine
               if (!trailer_complete || open_last) begin
                 close_valid <= trailer_complete;
                 state <= S_CLOSE;
+                values_open <= 1'b0;
               end else begin
                 state <= S_NEXT;
+                values_open <= 1'b0;
                 open_first <= 1'b0;
               end
             end else if (entry_is_header && pipeline_empty) begin
               cause_order <= 1'b1;
               close_valid <= 1'b0;
               state <= S_CLOSE;
+              values_open <= 1'b0;
             end else if (entry_is_other) begin
               win_good <= 1'b0;
               cause_order <= 1'b1;
@@ -835,33 +988,34 @@ module sram_engine
             cause_reset <= 1'b1;
             close_valid <= 1'b0;
             state <= S_CLOSE;
+            values_open <= 1'b0;
           end else if (entry_valid) begin
             if (entry_follows) begin
               frame_expect <= frame_expect + 10'd1;
               open_last <= header_last;
-              value_count <= '0;
-              frame_full <= 1'b0;
-              value_addr <= set_base(open_set);
-              value_bin <= '0;
-              value_index <= '0;
-              value_bin_end <= 1'b0;
               state <= S_VALUES;
+              values_open <= 1'b1;
             end else begin
               cause_order <= 1'b1;
               close_valid <= 1'b0;
               state <= S_CLOSE;
+              values_open <= 1'b0;
             end
           end
         end
 
         S_CLOSE: if (pipeline_empty) begin
-          record_step <= '0;
+          record_addr <= record_base;
           state <= S_RECORD;
         end
 
         S_RECORD: if (ctl_load) begin
-          record_step <= record_step + 4'd1;
-          if (record_step == 4'd15) state <= S_FINISH;
+          record_word <= record_following;
+          record_addr <= record_base + {16'd0, record_following};
+          if (record_word == 4'd1) begin
+            record_word <= '0;
+            state <= S_FINISH;
+          end
         end
 
         // the set turns valid only once its status word has been issued
@@ -887,6 +1041,31 @@ module sram_engine
     end
   end
 
+  // VALUE COUNTERS
+  // They stand at the first value of the set while the state is not S_VALUES,
+  // which covers both S_OPEN and S_NEXT, so the state machine never loads them.
+  always_ff @(posedge clk) begin
+    if (!values_open) begin
+      value_count <= '0;
+      frame_full <= 1'b0;
+      value_addr <= set_base(open_set);
+      value_bin <= '0;
+      value_index <= '0;
+      value_bin_end <= 1'b0;
+    end else if (pop_value && !dsp_reset_seen) begin
+      value_count <= value_count + 14'd1;
+      frame_full <= value_count == 14'(FRAME_VALUES - 1);
+      value_addr <= value_addr + 20'd2;
+      if (value_bin_end) begin
+        value_index <= '0;
+        value_bin <= value_bin + 10'd1;
+      end else begin
+        value_index <= value_index + 4'd1;
+      end
+      value_bin_end <= !value_bin_end && value_index == 4'(VALUES_PER_BIN - 2);
+    end
+  end
+
   // WINDOW COUNTS
   // The trailer fields are added one cycle after the trailer is taken, which is
   // long before the record is written.
@@ -894,13 +1073,18 @@ module sram_engine
   logic        trailer_taken;
   logic [56:0] trailer_word;
 
-  assign window_opening = state == S_IDLE && entry_valid && entry_is_header && header_first;
+  assign window_opening = state == S_IDLE && entry_opens;
+
+  always_ff @(posedge clk) begin
+    completion_number <= completions + {31'd0, close_valid};
+    record_base <= RECORD_BASE + {14'd0, open_set, 4'd0};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       trailer_taken <= 1'b0;
     end else begin
-      trailer_taken <= state == S_VALUES && entry_valid && entry_is_trailer && pipeline_empty && !dsp_reset_seen;
+      trailer_taken <= state == S_VALUES && entry_is_trailer && pipeline_empty && !dsp_reset_seen;
     end
     trailer_word <= entry_data[56:0];
 

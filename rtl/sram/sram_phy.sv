@@ -1,5 +1,7 @@
 // Pin registers of the pipelined SRAM and the read path from the feedback clock.
-module sram_phy (
+module sram_phy #(
+  parameter logic [35:0] MATCH_PATTERN = '0
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -11,6 +13,7 @@ module sram_phy (
 
   // READ DATA, ONE BUS SAMPLE PER CYCLE
   output logic [35:0] rd_data,
+  output logic        rd_match,                 // rd_data equals MATCH_PATTERN
   output logic        rd_ready,                 // read pointer placed
 
   // PINS
@@ -78,11 +81,13 @@ module sram_phy (
   logic [2:0]  fb_pointer = '0;
   logic [2:0]  fb_gray = '0;
   /* verilator lint_on PROCASSINIT */
-  logic [35:0] ring [8];
+  logic [36:0] ring [8];                        // {matches MATCH_PATTERN, bus sample}
 
+  // The pattern compare is made here, where the feedback clock has a wide margin,
+  // and travels through the ring beside its sample.
   always_ff @(posedge sram_fb_clk) begin
     capture <= sram_dq_in;
-    ring[fb_pointer] <= capture;
+    ring[fb_pointer] <= {capture == MATCH_PATTERN, capture};
     fb_pointer <= fb_pointer + 3'd1;
     fb_gray <= (fb_pointer + 3'd1) ^ ((fb_pointer + 3'd1) >> 1);
   end
@@ -115,7 +120,7 @@ module sram_phy (
     end else begin
       read_pointer <= read_pointer + 3'd1;
     end
-    rd_data <= ring[read_pointer];
+    {rd_match, rd_data} <= ring[read_pointer];
   end
 
 endmodule

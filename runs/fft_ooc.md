@@ -181,3 +181,137 @@ sample, which is the same segment whenever a sum is formed.
   cell delay in the earlier netlist) lies between the input and output
   registers unchecked by the router's timing.
 - Only the engine alone was placed. The whole image was not run again.
+
+## Mode selection inside the carry chains
+
+Source: working tree on top of commit 868aa6f plus the previous section's
+changes (the same files as commit 061534b), with rtl/fft and mk/fft.mk as
+left after this change (two new files, rtl/fft/fft_carry_chain.sv and
+rtl/fft/fft_halve_clip.sv). Tools as above.
+The three seeds were placed side by side from one netlist.
+
+```
+make fft-test                  # now also runs fft-test-carry
+make fft-test-mutant
+make build/fft/r2_final/fft_engine.json FFT_OOC=build/fft/r2_final
+make fft-ooc FFT_OOC=build/fft/r2_final FFT_NEXTPNR_SEED=1    # and 2, 3
+```
+
+The "before" column is the previous section's netlist and runs (same
+commands, seeds 1 to 3).
+
+### Cause
+
+A synthesis of the engine by unit showed that most of the remaining LUTs
+were multiplexers behind adders, not the adders themselves:
+
+- Every SDF butterfly chose between the sum and the feedback word, and
+  between the difference and the input word, in 76 LUT4 after its adders.
+- Every halved output (both differences of each butterfly, the imaginary
+  sum of a rotating SDF stage) had a 9-CCU2C incrementer followed by an
+  18-LUT clip multiplexer.
+- Each twiddle component had a 10-CCU2C rounding incrementer followed by
+  a 20-LUT multiplexer for the quarter 0 bypass.
+
+Yosys maps an adder to CCU2C cells that use only two of the four inputs of
+each LUT, so none of these multiplexers could be absorbed.
+
+### Changes
+
+- fft_carry_chain builds a chain of CCU2C cells directly, with one INIT for
+  every bit. The propagate is any function of four inputs and the generate
+  is INIT[3:0], so each use picks its inputs to keep INIT[3:0] valid as both.
+  The carry enters through an extra half cell at the bottom. Verilator and
+  other simulators get a ripple model of the same cell behaviour.
+- The SDF adders take the first-half choice inside the chain
+  (feedback + (second ? x : 0), and (second ? feedback : 0) + (second ? -x : x)
+  in the difference). The conditional negation of the rotating stage is
+  also inside the chain.
+- fft_halve_clip forms rhe(v, 1), the value itself or +LIMIT in one chain,
+  selected by two mode inputs. -LIMIT still comes from the synchronous reset
+  of the output register. It serves the SDF and pair differences and the
+  rotating imaginary sum.
+- The twiddle's rounding carry and the bypass choice share one chain per
+  component.
+- fft-test-carry proves every WIDTH and INIT pair in use equal to its ripple
+  model with the yosys CCU2C cell model (miter and SAT).
+
+Flip-flops, memories, multipliers, latency (1090) and the engine ports are
+unchanged. The position counters, event counters and the twiddle's sample
+copy were left as they were, because the aim was reached without them.
+
+### Result
+
+| | before | after |
+|---|---|---|
+| TRELLIS_FF | 4,346 | 4,346 |
+| LUT4 (synth_ecp5) | 3,274 | 1,910 |
+| CCU2C | 1,107 | 1,139 |
+| LUT4 + 2 x CCU2C | 5,488 | 4,188 |
+| TRELLIS_COMB (after packing) | 6,206 | 4,906 |
+| TRELLIS_DPR16X4 | 36 | 36 |
+| DP16KD | 10 | 10 |
+| MULT18X18D | 18 | 18 |
+
+| seed | before | after |
+|---|---|---|
+| 1 | 172.00 MHz | 170.56 MHz |
+| 2 | 171.91 MHz | 173.94 MHz |
+| 3 | 173.19 MHz | 170.50 MHz |
+
+Intermediate netlists on the same seeds (the same commands with FFT_OOC set
+to build/fft/r2_a, r2_b and r2_c):
+
+| netlist | TRELLIS_COMB | seeds 1, 2, 3 |
+|---|---|---|
+| SDF adders with the first-half choice | 5,373 | 169.55, 173.94, 175.44 MHz |
+| and halving in the chain | 5,050 | 173.19, 172.50, 170.94 MHz |
+| and twiddle rounding in the chain | 4,906 | 170.56, 173.94, 170.50 MHz |
+
+The critical path on every seed is still the Hann ROM output into the window
+multiplier:
+
+```
+Fmax (after routing): 170.56 MHz, target 167 MHz      (seed 1)
+critical path, 5.86 ns:
+  clk-to-q   4.10 ns  u_window.hann.0.0
+  routing    1.72 ns  u_window.u_re.u_mult
+  setup      0.04 ns  u_window.u_re.u_mult
+```
+
+For six engines the change saves about 7,800 TRELLIS_COMB.
+
+### Checks
+
+- fft-test passed: carry chains (6 of 6 equal), twiddle tie cases for
+  L = 1024, 256, 64 and 16, and the engine on seeds 1 to 3 against the model
+  (18,945 values and 17 saturation counts on seed 3). fft-test-mutant
+  reported value mismatches, as it must.
+- fft-test-carry was seen to fail on a copy of fft_carry_chain whose carry
+  feed half had INIT 16'h00A0 in place of 16'h00AA ("carry chain 19 bits,
+  INIT 6A6A: not equal", yosys "Called with -verify and proof did fail!").
+- Five mutants of the new INIT values and carries were built by hand (a
+  copy of rtl/fft with one line changed, Verilator and check_fft.py as in
+  fft-test-engine) and every one failed on seeds 1 to 3 with value
+  mismatches: ADD without the gate (16'h6666), the rotating difference as a
+  plain one, the positive clip taking the value (16'hCAC0), bit 17 of the
+  positive clip taking 1, and the twiddle rounding carry left on in
+  quarter 0.
+- The chains use the C and D inputs of the CCU2C, which the yosys adders
+  never drive from logic. A small design whose only register-to-register
+  paths enter a chain on C and D was placed, and nextpnr timed them
+  (C to FCO 0.355 ns in its path report).
+
+### Not met or not checked
+
+- The new files must be added to the whole-image file list
+  (flow/rtl_files.f), which is outside this unit. The image was not built.
+- fft_carry_chain declares a CCU2C black box when SYNTHESIS is defined, and
+  synth_ecp5 replaces it with its own cell. A gate-level simulation of the
+  whole engine netlist was not run; the cell behaviour is covered only by the
+  chain proofs.
+- The FFT_CARRY_CHAINS list in mk/fft.mk is kept by hand and must follow
+  any new INIT in the RTL.
+- The pair butterflies are now the largest units (about 270 and 360
+  TRELLIS_COMB equivalents). Their output and rotation multiplexers were
+  not reworked.

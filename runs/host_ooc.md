@@ -96,3 +96,115 @@ before the next row.
   Gray pointers and open flags) were not compared with their 8.0 ns bound; the
   flow check for crossings is not written.
 - Hold was not reported separately by this nextpnr run.
+
+## Second pass: seed 3 and the resource count
+
+This pass starts from the working tree on top of commit 868aa6f, with the RTL
+of the unit unchanged, and ends on the working tree on top of commit 868aa6f
+with the changes below. Both are timed with the same command, on seeds 1, 2 and
+3, one netlist per tree copied into each seed folder:
+
+```
+make host-ooc HOST_BUILD=build/host/<run>_s<seed> HOST_SEED=<seed>
+```
+
+| seed | before rx MHz | before tx MHz | after rx MHz | after tx MHz | after result |
+|---|---|---|---|---|---|
+| 1 | 178.67 | 169.72 | 243.01 | 167.81 | pass, 0.5% margin |
+| 2 | 184.30 | 170.10 | 241.14 | 182.62 | pass |
+| 3 | 190.01 | 166.33 (fail) | 223.51 | 174.70 | pass |
+
+| resource | before | after |
+|---|---|---|
+| TRELLIS_COMB (nextpnr) | 3,585 | 3,522 |
+| TRELLIS_FF | 2,501 | 2,277 |
+| TRELLIS_RAMW | 49 | 52 |
+| DP16KD | 3 | 2 |
+| LUT4 / CCU2C / PFUMX (yosys) | 2,457 / 316 / 319 | 2,366 / 317 / 297 |
+| TRELLIS_DPR16X4 (yosys) | 49 | 52 |
+
+The unit is still 522 LUTs (17%) over its estimate of 3,000.
+
+### Cause and fix
+
+Seed 3 failed on the receive FIFO's block RAM output into its first register
+(4.26 ns clock-to-output and 1.75 ns of routing). The parser takes a byte
+every cycle, so the FIFO holds only what the pointer synchronizers and the
+clock offset leave in it. We cut it from 512 to 16 entries, which yosys maps
+to distributed RAM, so this block RAM output is gone and one EBR is free.
+
+The logic paths that then set the limit were fixed one at a time:
+
+- the end item of a block read (a 21-bit adder) fed three range compares in
+  one cycle. It is now registered a stage ahead. The request fields are final
+  at least five cycles before the parser raises request_valid, and DECODE
+  waits three more, so the decision still reads settled flags.
+- the parser's own-address table decoded the byte index and selected the byte
+  in one cycle. A 4-bit code for the byte is now registered one byte earlier.
+- the response value was chosen from the state and the outcome flags in front
+  of its register. The value decided in DECIDE is now a register of its own.
+- reading the event queue's distributed RAM live in front of the header mux
+  gave 5.7 to 5.9 ns, so the event fields are latched when the event is
+  picked.
+
+The flip-flops came from copies of fields whose source already holds them:
+
+- the response header fields are read live in host_tx, because the engine and
+  the parser hold them until response_sent (248 flip-flops less, 194 added
+  back for the event fields).
+- the block read fields and the bus write data come from the decode stage and
+  the request, and block words are written into the readout buffer without a
+  register.
+- a MAC, IP or port write no longer keeps a written copy. The register select
+  is kept and request_data is applied when the response has left.
+- the first word of a 7-byte item goes straight into the prefetch register.
+
+### Runs
+
+Each row is one netlist on the three seeds (eth_tx_clk MHz).
+
+| run | change before the run | seed 1 | seed 2 | seed 3 | FF | COMB |
+|---|---|---|---|---|---|---|
+| 1 | 16-entry receive FIFO | 171.38 | 173.85 | 165.18 (end item) | 2,471 | 3,619 |
+| 2 | end item registered, prefetch and block fields | 175.44 | not run | not run | 2,425 | 3,602 |
+| 3 | response and event fields read live | 175.56 (event RAM) | 170.10 | 170.62 (event RAM) | 2,177 | 3,503 |
+| 4 | event fields latched | 159.87 (address table) | 177.62 | 165.18 (response value) | 2,371 | 3,522 |
+| 5 | address code, decided value | 175.84 | 173.76 | 183.69 | 2,407 | 3,518 |
+| 6 | address copies and buffer write register removed | 167.81 | 182.62 | 174.70 | 2,277 | 3,522 |
+| 7 | a second register after the readout buffer | 169.58 | 182.15 | 172.80 | 2,314 | 3,516 |
+
+Run 7 was taken out again, so the final tree is run 6. make host-test passed
+on run 6 (7,386 checks, 0 failed, all 17 planted faults caught, block reader
+30 passed). `make tb-run TB_JOBS=2` on run 6 passed 10 of its 12 runs. A second
+tb-run, started by another process in the same build/tb/runs folder, deleted
+the logs of reset_ref and reset_rx while they ran, so these two were run again
+alone from the same binary (`Vtb_top +cases=build/model/cases +seed=1
++reset=ref`, then `+reset=rx`) and both passed (8 checks each, 0 missed).
+
+### What is still open
+
+Seed 1 passes by 0.5% only. Its limit is again the readout buffer's block RAM
+output, where 4.26 of the 5.99 ns are the RAM's own clock-to-output:
+
+```
+Info:   clk-to-q  4.26  4.26 Source buffer_low.0.0.DOB10
+Info:    routing  1.70  5.96 Net buffer_ram_data[10] (24,22) -> (23,4)
+```
+
+The placer keeps the first register near the logic at the top rows and not
+beside the RAM. Run 7 gave that register no other load, and it was still
+placed 17 rows away (1.52 to 1.63 ns). The same netlist placed at 180 MHz
+with `--timing-allow-fail` (a probe, not part of the flow) gave exactly the
+same 167.81 and 174.70 MHz on seeds 1 and 3, so a tighter target does not move
+these registers either. In the full image the RAM sits below the host region
+(rows 1 to 16, block RAM from row 22), where the path has the 8 ns period of
+eth_tx_clk.
+
+Not checked in this pass:
+
+- The FIFO's distributed RAM is written on eth_rx_clk and read on
+  eth_tx_clk. nextpnr reports the crossing as register to synchronizer only
+  (0.94 to 1.12 ns, seeds 1 to 3), and the RAM data path is not a timed arc.
+  A word is read only after its pointer step has passed the two-flop
+  synchronizer, as with the block RAM before.
+- Hold was not reported separately, and the full image was not placed.

@@ -89,3 +89,110 @@ The read ring of `sram_phy` is written on sram_fb_clk and read on sram_clk
 through LUT RAM. Its entries are read at least two cycles after they are written,
 but the asynchronous read through LUT RAM is not reported as a crossing by
 nextpnr, so its routed delay is not checked here.
+
+## Attempt 12: requests one cycle ahead
+
+`for s in 1 2 3; do make sram-ooc SRAM_OOC_SEED=$s & done`, working tree on top
+of commit 868aa6f, seeds 1, 2 and 3 side by side, each in `build/sram/ooc/seed<n>`.
+The before figures are `make sram-ooc` on the same seeds with the RTL of 868aa6f
+unchanged. The target is still not met. sram_clk reaches 192.5 MHz at best
+(seed 3) and 177.5 MHz at worst (seed 1), against 200 MHz.
+
+| Clock (target) | 868aa6f seed 1 | seed 2 | seed 3 | Attempt 12 seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|---|
+| sram_clk (200) | 164.50 | 158.65 | 161.97 | 177.46 | 187.20 | 192.53 |
+| sram_fb_clk (200) | 607.53 | 625.39 | 566.57 | 253.55 | 290.70 | 296.12 |
+| dsp_clk (167) | 163.72 FAIL | 175.96 | 183.02 | 217.49 | 199.48 | 207.64 |
+| eth_clk (167) | 345.54 | 293.08 | 321.75 | 283.61 | 242.48 | 286.94 |
+
+| Resource | 868aa6f | Attempt 12 |
+|---|---|---|
+| TRELLIS_FF | 3,104 | 2,830 |
+| TRELLIS_COMB | 3,625 | 3,044 |
+| TRELLIS_RAMW | 98 | 113 |
+
+The counts are the same on every seed. The unit is still 844 LUTs above the
+estimate of 2,200.
+
+### Changes
+
+Every request that the arbiter reads is now a flop or one LUT of flops, so each
+grant is at most two LUTs deep, and the value-take decision is one LUT:
+
+- queue occupancy, emptiness and the drain read backlog are counters beside the
+  pointers, and the head-ready flag is loaded with its next value;
+- the snapshot request and the two bus windows (writes may be granted, reads may
+  be granted) are loaded with their next values;
+- the drain entry register decodes the entry kind together with its valid bit;
+- the tail slot of the queue is written whenever the queue has room, so no
+  storage enable depends on the take decision. The sums and the first-frame
+  payloads share one write port, which moves q_new into LUT RAM;
+- the tag line takes a new tag at stage 15 minus the read latency and is read at
+  stage 15, instead of a 16-way select;
+- record words and their addresses are selected a cycle ahead, and the control
+  request fields follow the state while no request is held;
+- the value counters are held at the set base outside S_VALUES instead of being
+  loaded by the state machine;
+- the zero test of the negative clamp is made beside the adder from the operands;
+- the calibration compare is made on sram_fb_clk in `sram_phy` and carried
+  through the read ring.
+
+All SRAM accesses stay in the same cycles. Simulation assertions in
+`sram_engine` check every registered request against the expression it replaces.
+A traced copy of the unit testbench, which is not part of the repository, gave
+the same SRAM pin trace (address masked while deselected) and the same host read
+answers as 868aa6f on seeds 1 to 3. The totals beats were equal in order and
+content. The one visible change is that a totals value beat is pushed one
+sram_clk cycle later, to keep the grant off the FIFO push.
+
+On the same tree `make sram-suite` passes (33 checks, and each of the 17 bad
+inputs is caught, `SRAM_SEED=1`), and `make tb-run TB_JOBS=2` passes 12 runs of
+12 (`TB_SEED=1`).
+
+### What limits the worst path
+
+Seeds 2 and 3 end inside `async_fifo` of the totals crossing. The full flag is
+decoded from the synchronized Gray pointer, and `wr_ready` then gates the write
+enable of all 26 LUT RAM cells. The engine does not take part.
+
+```
+clk-to-q  0.40  0.40 Source u_totals_fifo.u_rd_gray.sync_TRELLIS_FF_Q_4.Q
+routing   0.84  3.56 Net totals_ready (30,4) -> (39,6)
+routing   1.34  5.08 Net u_totals_fifo.push (39,6) -> (49,13)
+setup     0.27  5.34 Source u_totals_fifo.mem.0.12$DPRAM_COMB3.WRE
+1.38 ns logic, 3.96 ns routing
+```
+
+Seed 1 ends in the one-cycle-ahead logic of the queue itself. That path runs
+from the snapshot request through the write grant and the head advance to the
+next head-ready flag, in four LUTs and 4.33 ns of routing:
+
+```
+clk-to-q  0.40  0.40 Source u_engine.snap_pending_TRELLIS_FF_Q.Q
+routing   1.03  1.43 Net u_engine.snap_pending (65,12) -> (59,6)
+routing   0.93  3.80 Net u_engine.head_advance (48,5) -> (36,5)
+setup     0.00  5.64 Source u_engine.head_ready_TRELLIS_FF_Q.M
+1.31 ns logic, 4.33 ns routing
+```
+
+Routing is 73 to 77 % of the three worst paths, with single nets of 1 to 1.3 ns
+between cells 10 to 20 columns apart. No floorplan region was tried.
+
+### What failed or was not checked
+
+- 200 MHz is not met on any seed. The next steps would be a registered full
+  flag in `async_fifo`, a placement region for the engine, and then grant
+  registers in front of the queue pointers. None of them was tried.
+- In the first try the calibration compare sat behind the LUT RAM read on
+  sram_clk, and it was the worst path of seeds 1 and 3 (175.8 and 182.0 MHz).
+  It now runs on sram_fb_clk. That clock drops from about 600 MHz to 254 to
+  296 MHz, which still passes.
+- The worst sram_clk figure moved between 158 and 196 MHz over eight
+  intermediate runs of small changes. One seed therefore decides little.
+- The unit testbench never forms a sum whose low 55 bits are zero, so the zero
+  test of the clamp is not exercised there at that point. Its identity was
+  checked exhaustively on an 8-bit analogue and on 200,000 random 58-bit pairs
+  outside the repository.
+- The clock crossing delays were read from the seed 1 to 3 logs, and the worst
+  is 1.41 ns (sram_clk to eth_clk, seed 3). The table above in this file was not
+  redone.
