@@ -126,7 +126,7 @@ The design never writes the PHY's management registers, so the board must set th
 Register bus
 ------------
 
-The host port masters a 32-bit register bus on eth_tx_clk, one access at a time: ``req`` (one-cycle pulse), ``we``, ``addr[11:0]`` (byte address, word aligned), ``wdata[31:0]``. The top level registers the bus once in each direction between the host port and its two targets, the register file and the SRAM status block (0x200 to 0x2FF), because they sit far apart on the device. Each target answers one cycle after it takes the request, so the host port sees ``ack`` (one-cycle pulse), ``rdata[31:0]`` and ``err`` three cycles after its ``req``. In simulation (``GOMERA_SIM``) the host port also offers ``reg_write`` and ``reg_read`` tasks that drive the same bus, so a testbench can reach the registers without the UDP path.
+The host port masters a 32-bit register bus on eth_tx_clk, one access at a time: ``req`` (one-cycle pulse), ``we``, ``addr[11:0]`` (byte address, word aligned), ``wdata[31:0]``. The top level registers the bus once in each direction between the host port and its two targets, the register file and the SRAM status block (0x200 to 0x2FF), because they sit far apart on the device. The register file passes an access through three register stages (request, check, write) and answers three cycles after it takes the request, so the host port sees ``ack`` (one-cycle pulse), ``rdata[31:0]`` and ``err`` five cycles after its ``req`` for addresses 0x000 to 0x1FF. The SRAM status block answers one cycle after it takes the request, three cycles after ``req``. A new request must not be issued before the previous ``ack``. In simulation (``GOMERA_SIM``) the host port also offers ``reg_write`` and ``reg_read`` tasks that drive the same bus, so a testbench can reach the registers without the UDP path.
 
 An access answers ``err = 1`` and changes nothing when:
 
@@ -135,7 +135,7 @@ An access answers ``err = 1`` and changes nothing when:
 * a pending register is written, or a commit is asked for, while a commit is outstanding (busy),
 * the access needs logic that is in reset: a commit, snapshot arm or snapshot trigger while the DSP domain is in reset, a snapshot or set-lock command while the SRAM domain is in reset. The current register file refuses a snapshot arm or trigger only for an SRAM reset, so one written during a DSP reset alone is lost without an error.
 
-A register whose value comes from another clock domain is read through a two-flop synchronizer and may be up to three cycles of the slower clock old.
+A register whose value comes from another clock domain is read through a two-flop synchronizer and may be up to three cycles of the slower clock old when the register file samples it, one cycle after it takes the request, and two eth_tx_clk cycles older at ``ack``.
 
 Register map
 ------------

@@ -298,7 +298,7 @@ Host port
 
 The host port runs RGMII at 1000 Mb/s full duplex with the PHY's internal delays on both directions, answers ARP for its address, and carries a request and response protocol over UDP onto the register bus. It also serves block reads of window sums, window records and the snapshot, and sends event datagrams for alarms and completed windows. The formats are in the interface note. The history block read is defined there but not built, because the detectors' history read port is not connected, so it answers RANGE.
 
-The host port sits at the top edge of the device, and the register file and the SRAM controller's status block lie far from it, so the top level registers the register bus once in each direction. Every register access then takes three eth_tx_clk cycles from request to acknowledge. A block read goes to the block reader, which checks the set lock (or the held snapshot) once at the start and turns the request into single-word SRAM host reads, with one register stage each way between it and the SRAM controller. The receive side (eth_rx_clk) only captures frames and checks the FCS, and all parsing runs on eth_tx_clk. The port holds one request at a time, and a request that arrives while the previous one is still being handled is dropped, which the host's resend covers like any loss.
+The host port sits at the top edge of the device, and the register file and the SRAM controller's status block lie far from it, so the top level registers the register bus once in each direction. A register file access then takes five eth_tx_clk cycles from request to acknowledge, because the register file also passes it through request, check and write stages before any settings register is touched, and an SRAM status access takes three. A block read goes to the block reader, which checks the set lock (or the held snapshot) once at the start and turns the request into single-word SRAM host reads, with one register stage each way between it and the SRAM controller. The receive side (eth_rx_clk) only captures frames and checks the FCS, and all parsing runs on eth_tx_clk. The port holds one request at a time, and a request that arrives while the previous one is still being handled is dropped, which the host's resend covers like any loss.
 
 The protocol was model-checked before any of its RTL (``murphi/host_protocol.m``, ``make docs-model``, record in ``runs/murphi_host.md``). The model has a host, the device's request handler and replay buffer, a network that loses, duplicates and reorders datagrams in both directions, and host-domain resets at any point between requests. It checks that no request executes twice, that no request from before a reset and no delayed duplicate ever executes, that every response the host accepts answers its own request, that the host's count never runs ahead of the device, and that the host can always finish. The rules it settled are these:
 
@@ -588,54 +588,54 @@ Notes on the budgets:
 Logic
 ^^^^^
 
-The plan estimated 52,000 LUTs. The unit runs recorded so far (``runs/fft_ooc.md``, ``runs/dsp_ooc.md``, ``runs/link_ooc.md``, ``runs/host_ooc.md``, ``runs/det_ooc.md``, ``runs/sram_ooc.md``, each naming its work tree) give the figures below, counted as LUT4 plus two per CCU2C carry cell (TRELLIS_COMB where the run reports it).
+The plan estimated 52,000 LUTs. The synthesis of the whole design at commit bc92198 (``make synth``) gives the figures below, counted per unit from the cell names of the netlist as LUT4 plus two per CCU2C carry cell. LUT RAM (420 TRELLIS_DPR16X4) is not included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 34 16 16
+   :widths: 40 15 15 15
 
    * - Unit
-     - Source
      - LUTs
-     - Plan
+     - Flip-flops
+     - Plan LUTs
    * - FFT engines, 6
-     - 7,333 per engine
-     - 43,998
+     - 26,255
+     - 26,766
      - 25,200
    * - Welch accumulators, 6
-     - 874 per receive accumulator, used for all six
-     - 5,244
+     - 3,804
+     - 6,633
      - 7,200
    * - PIM synthesizers, 2
-     - 1,169 each
-     - 2,338
+     - 2,277
+     - 2,078
      - 6,400
-   * - Link receivers, aligner, register file
-     - receive link 556, transmit link taken as the same, aligner 117, register file 290
-     - 1,519
+   * - Link receivers, aligner, slices, register file
+     - 2,471
+     - 4,231
      - 2,800 + part of 1,200
-   * - Frame timing, segmenter, drain sequencer
-     - 244 + 86 + 1,212
-     - 1,542
+   * - Frame timing, segmenter, drain sequencer, DSP core
+     - 1,670
+     - 3,273
      - part of 1,200
-   * - Host port
-     - 3,585
-     - 3,585
+   * - Host port, block reader, event queue
+     - 3,326
+     - 2,682
      - 3,000
    * - Detectors, 2
-     - 6,113 per band
-     - 12,226
+     - 8,309
+     - 6,204
      - 4,000
    * - SRAM controller
-     - 3,612
-     - 3,612
+     - 2,173
+     - 2,823
      - 2,200
    * - Total
-     -
-     - 74,064
-     - 52,000 of 83,640
+     - 50,587
+     - 54,890
+     - 52,000
 
-The sum is 88.6% of the device's 83,640 LUTs, against the plan's 62%. The FFT engines take 1.75 times their estimate and the detectors three times theirs. These are sums of separate out-of-context runs. The synthesis of the whole design at commit d8ef2e7 (run 4 of ``runs/pnr_full_size.md``, ``make full-pnr``) gives 44,744 LUT4 and 11,091 CCU2C, 66,926 LUTs counted as above (80%), with 78,902 flip-flops (94%), 169 DP16KD and 152 MULT18X18D. Its placement had not finished on any seed when the run was recorded, so no routed figure of the whole design exists. This is listed under `Open items`_.
+The whole design uses 60% of the device's 83,640 LUTs and 66% of its flip-flops. The FFT engines are within 5% of their estimate. The detectors take twice theirs, because each bin needs two exact 114-bit quotients at the rate the totals arrive (``runs/det_ooc.md``).
 
 Block RAM
 ^^^^^^^^^
@@ -659,16 +659,16 @@ Counted in DP16KD blocks (1K × 18 or 512 × 36).
      - 12
      - (in FFT)
    * - FFT engines
-     - per engine: Hann ROM 1, delay lines of 512, 256, 128 and 64 words × 36 bits 4, twiddle ROMs for L = 1,024 and 256 3, tag delay of D = 1,090 × 4 bits 1
-     - 54
+     - per engine: Hann ROM 1, delay lines of 512, 256, 128 and 64 words × 36 bits 4, twiddle ROMs for L = 1,024, 256 and 64 4, tag delay of D = 1,090 × 4 bits 1
+     - 60
      - 60
    * - Welch accumulators
      - 54-bit sums, 1,024 bins, two halves: receive P, Cr, Ci (18 each), reference Q (6 each)
      - 84
      - 84
    * - PIM synthesizers
-     - NCO table 1,024 × 36 (2), reference delay 512 × 32 (1), per band
-     - 6
+     - NCO table 1,024 × 36 (2), reference delay 512 × 32 (1), receive delay ring 32 × 72 (2), per band
+     - 10
      - 8
    * - Detectors
      - history 1,024 × 36 and tracked floors 1,024 × 32 per band (``runs/det_ooc.md``)
@@ -679,15 +679,15 @@ Counted in DP16KD blocks (1K × 18 or 512 × 36).
      - 0
      - 4
    * - Host port
-     - receive FIFO 1, readout and replay buffer 2 (``runs/host_ooc.md``)
-     - 3
+     - readout and replay buffer 2, receive FIFO 16 deep in LUT RAM (``runs/host_ooc.md``)
+     - 2
      - 6
    * - Total
      -
-     - 173
+     - 182
      - 172 of 208
 
-The plan's 60 blocks for the FFT engines included the segment buffers, which now sit in the segmenter. The unit synthesis runs of ``make fft-ooc`` and ``make dsp-ooc`` (``runs/fft_ooc.md``, ``runs/dsp_ooc.md``) gave 9 blocks per FFT engine, 12 for the segmenter, 18 for a receive accumulator and 3 for a synthesizer, as counted here. The SRAM controller row follows its note, and the host port and detector rows their runs. The other rows are counts of the memories that the formats require. 173 of 208 leaves 35 spare.
+The plan's 60 blocks for the FFT engines included the segment buffers, which now sit in the segmenter. The synthesis of the whole design at bc92198 places 178 blocks: the detector history memories are removed there, because their read port is not connected (see `Open items`_), which leaves 4 of the 8 in the detector row. 182 of 208 leaves 26 spare.
 
 Multipliers
 ^^^^^^^^^^^
@@ -771,10 +771,10 @@ Open items
 * A snapshot at FRAME_LEN 40,960 to 41,984 makes the drain overrun, because of the SRAM bus turnarounds. The register range stays as specified, and a window whose drain overruns closes invalid with its overrun flag set.
 * The window record holds the settings bank but not the settings, so the host cannot read back which commit a window ran with.
 * The FFT needs 108 multipliers where the plan had 72, leaving 4 spare on the device.
-* The unit runs add up to 74,064 LUTs, 88.6% of the device, with the FFT engines at 1.75 times and the detectors at three times their estimates. The synthesis of the whole design gives 66,926 LUTs and 94% of the flip-flops, and its placement has not finished. No reduction is decided.
+* The detectors take 8,309 LUTs against their estimate of 4,000 (synthesis at bc92198).
 * The routed-delay check of the clock crossings is not written, and the interface timing budgets rest on assumed figures.
 * The detector history cannot be read by the host. Its read port is unconnected, and block read region 3 answers RANGE.
 * The PHY management interface is not driven (MDC low, MDIO released), so the PHY must be configured by its straps.
-* The floorplan regions (synthesizer B and both detectors in the left half, each FFT engine beside its multiplier and block RAM row) are not built.
+* The floorplan binds only the multipliers of each FFT engine and its accumulator to one half of a multiplier row (``scripts/flow/floorplan.py``). Regions holding every cell of an engine were tried and dropped, because the placers could not legalise them (``runs/pnr_full_size.md``, run 5). Synthesizer B and the detectors are not placed by region.
 * The detector note and the model cover one noise-rise range and the programmed floor. The second range, the range enables and the tracked floor are in the interface note and the detector RTL only.
 * The model closes a frame whose last sample has arrived as valid, where the frame timing also needs the next marker on time. The test cases avoid the difference.

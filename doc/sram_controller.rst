@@ -71,7 +71,8 @@ Ports
        ``totals_segments[20:0]``, ``totals_ref_segments[20:0]``, ``totals_set[1:0]``,
        ``totals_frames[9:0]``, ``totals_ref_frames[9:0]``
      - dsp_clk
-     - window closed, with the fields of its record; ref-valid is set only with rx-valid
+     - window closed, with the fields of its record; ref-valid is set only with rx-valid.
+       The record fields also change at ``totals_start`` and carry no meaning there
    * - ``sram_addr``, ``sram_we_n``, ``sram_bw_n``, ``sram_ce_n``, ``sram_adv_n``,
        ``sram_cke_n``, ``sram_oe_n``
      - sram_clk

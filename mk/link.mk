@@ -72,7 +72,10 @@ LINK_FAULTS := \
   tb_regs:transfer_glitch:crossing \
   tb_regs:detector_default:defaults \
   tb_regs:floor_track_legal:limits \
-  tb_regs:result_lost:results
+  tb_regs:result_lost:results \
+  tb_regs:short_latency:latency \
+  tb_regs:no_arm:control \
+  tb_regs:back_to_back:bus
 
 .PHONY: link-test link-test-pass link-test-icarus link-test-faults link-lint link-ooc
 

@@ -99,9 +99,23 @@ module dsp_core
   logic [31:0] record_window;
   logic [9:0] record_frame;
 
+  // FRAME TIMING INPUT STAGE
+  // A window start loads a whole settings bank, whose registers sit beside
+  // their users all over the device. The decision therefore starts from
+  // registers of its own next to frame timing. The receive status is delayed
+  // with the samples, so frame timing sees the same sequence one cycle later.
+  logic aligned_valid_q, rx_link_up_q;
+  sample_vector_t aligned_q;
+
+  always_ff @(posedge clk) begin
+    aligned_valid_q <= aligned_valid && !reset_copy[RESET_FRAME];
+    aligned_q <= aligned;
+    rx_link_up_q <= rx_link_up;
+  end
+
   frame_timing u_frame_timing (
     .clk(clk), .rst(reset_copy[RESET_FRAME]),
-    .in_valid(aligned_valid), .in_vector(aligned), .rx_link_up(rx_link_up), .settings(settings),
+    .in_valid(aligned_valid_q), .in_vector(aligned_q), .rx_link_up(rx_link_up_q), .settings(settings),
     .out_valid(framed_valid), .out_rx(framed_rx), .out_tx(framed_tx),
     .in_frame(in_frame), .frame_first(frame_first), .frame_last(frame_last),
     .window_first(window_first), .tx_ok(framed_tx_ok), .bank(bank),
@@ -129,7 +143,7 @@ module dsp_core
   assign control_in = {aligned_rx_ok_q, bank, frame_push, frame_abort, framed_tx_ok, window_first,
                        frame_last, frame_first, in_frame};
 
-  always_ff @(posedge clk) aligned_rx_ok_q <= aligned.rx_ok;
+  always_ff @(posedge clk) aligned_rx_ok_q <= aligned_q.rx_ok;
 
   for (genvar b = 0; b < 2; b++) begin : g_band
     logic [1:0] product;

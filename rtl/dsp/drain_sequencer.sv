@@ -79,14 +79,55 @@ module drain_sequencer
     end
   end
 
+  // ACCUMULATOR INPUT STAGES
+  // The accumulators are placed far from the sequencer, so everything they send
+  // is registered here before any logic. The close, its counts and the write
+  // conflicts all take two stages, so a conflict keeps its place against the
+  // close of the same half. The second stage also selects the finished half and
+  // adds the FFT saturations in pairs.
+  logic                          swap_1, swap_2;
+  logic                          finished_1, finished_2;
+  logic [1:0][10:0]              segments_1, ref_segments_1;
+  logic [10:0]                   segments_2, ref_segments_2;
+  logic [ENGINES-1:0][1:0][15:0] fft_saturations_1;
+  logic [ENGINES/2-1:0][16:0]    fft_pair_2;
+  logic [ENGINES-1:0][1:0]       write_conflict_1;
+  logic [1:0]                    conflict_1, conflict;
+
+  always_ff @(posedge clk) begin
+    swap_1 <= swap && !rst;
+    finished_1 <= finished_half;
+    segments_1 <= half_segments;
+    ref_segments_1 <= half_ref_segments;
+    fft_saturations_1 <= half_fft_saturations;
+    write_conflict_1 <= rst ? '0 : write_conflict;
+  end
+
+  always_comb begin
+    conflict_1 = '0;
+    for (int e = 0; e < ENGINES; e++) conflict_1 = conflict_1 | write_conflict_1[e];
+  end
+
+  always_ff @(posedge clk) begin
+    swap_2 <= swap_1 && !rst;
+    finished_2 <= finished_1;
+    segments_2 <= segments_1[finished_1];
+    ref_segments_2 <= ref_segments_1[finished_1];
+    for (int p = 0; p < ENGINES / 2; p++)
+      fft_pair_2[p] <= {1'b0, fft_saturations_1[2 * p][finished_1]} +
+                       {1'b0, fft_saturations_1[2 * p + 1][finished_1]};
+    conflict <= rst ? '0 : conflict_1;
+  end
+
   // DRAIN QUEUE
+  // The FFT saturation total is queued unsaturated and limited at the trailer.
   typedef struct packed {
     record_t     record;
     logic        half;
     logic [7:0]  serial;
     logic [10:0] segments;
     logic [10:0] ref_segments;
-    logic [15:0] fft_saturations;
+    logic [18:0] fft_total;
     logic [15:0] synth_saturations;
     logic        lost;                        // an earlier frame was dropped on a full queue
   } entry_t;
@@ -100,11 +141,10 @@ module drain_sequencer
   logic        lost_pending;
   logic [18:0] fft_total;
 
-
   always_comb begin
     fft_total = '0;
-    for (int e = 0; e < ENGINES; e++)
-      fft_total = fft_total + 19'(half_fft_saturations[e][finished_half]);
+    for (int p = 0; p < ENGINES / 2; p++)
+      fft_total = fft_total + 19'(fft_pair_2[p]);
   end
 
   always_ff @(posedge clk) begin
@@ -114,7 +154,7 @@ module drain_sequencer
       synth_read <= '0;
       serial <= '0;
       lost_pending <= 1'b0;
-    end else if (swap) begin
+    end else if (swap_2) begin
       record_read <= record_read + 3'd1;
       synth_read <= synth_read + 3'd1;
       if (queue_full)
@@ -122,11 +162,11 @@ module drain_sequencer
       else begin
         queue_memory[queue_write[3:0]] <= '{
           record: record_memory[record_read[1:0]],
-          half: finished_half,
+          half: finished_2,
           serial: serial,
-          segments: half_segments[finished_half],
-          ref_segments: half_ref_segments[finished_half],
-          fft_saturations: fft_total > 19'hFFFF ? 16'hFFFF : fft_total[15:0],
+          segments: segments_2,
+          ref_segments: ref_segments_2,
+          fft_total: fft_total,
           synth_saturations: synth_memory[synth_read[1:0]],
           lost: lost_pending};
         queue_write <= queue_write + 5'd1;
@@ -150,20 +190,18 @@ module drain_sequencer
 
   // OVERWRITE TRACKING
   // A write into a half whose drain is still owed spoils every owed frame of that
-  // half up to the newest one queued.
+  // half up to the newest one queued. The accumulators gate their conflict flag
+  // with drain_owed, which rises only in the third cycle after the close that
+  // sets it. A conflict is therefore taken only while the half is still owed
+  // here. No half is written in the three cycles after its own close (asserted
+  // in the accumulator), so the late drain_owed adds or loses no spoiled frame.
   logic [1:0][3:0] owed_count;
   logic [1:0][7:0] newest_serial;
   logic [1:0][7:0] spoiled_serial;
   logic [1:0]      spoiled;
-  logic [1:0]      conflict;
   entry_t          current;
 
-  always_comb begin
-    conflict = '0;
-    for (int e = 0; e < ENGINES; e++) conflict = conflict | write_conflict[e];
-  end
-
-  assign push_entry = swap && !queue_full && !rst;
+  assign push_entry = swap_2 && !queue_full && !rst;
   assign drain_owed = {owed_count[1] != '0, owed_count[0] != '0};
 
   always_ff @(posedge clk) begin
@@ -174,9 +212,9 @@ module drain_sequencer
       spoiled <= '0;
     end else begin
       for (int h = 0; h < 2; h++) begin
-        owed_count[h] <= owed_count[h] + 4'(push_entry && finished_half == h[0])
+        owed_count[h] <= owed_count[h] + 4'(push_entry && finished_2 == h[0])
                                         - 4'(finish_entry && current.half == h[0]);
-        if (push_entry && finished_half == h[0])
+        if (push_entry && finished_2 == h[0])
           newest_serial[h] <= serial;
         if (conflict[h] && owed_count[h] != '0) begin
           spoiled[h] <= 1'b1;
@@ -223,7 +261,7 @@ module drain_sequencer
       value <= '0;
       wait_count <= '0;
     end else begin
-      overrun <= (swap && queue_full) ||
+      overrun <= (swap_2 && queue_full) ||
                  (state == TRAILER && send && (entry_spoiled || current.lost));
       if (fifo_ready) fifo_valid <= 1'b0;
 
@@ -282,7 +320,8 @@ module drain_sequencer
           if (send) begin
             fifo_valid <= 1'b1;
             fifo_data <= {DRAIN_TRAILER, 7'd0, entry_spoiled || current.lost,
-                          current.synth_saturations, current.fft_saturations,
+                          current.synth_saturations,
+                          |current.fft_total[18:16] ? 16'hFFFF : current.fft_total[15:0],
                           current.ref_segments, current.segments,
                           current.record.ref_valid && !entry_spoiled && !current.lost,
                           current.record.rx_valid && !entry_spoiled && !current.lost};
@@ -304,7 +343,7 @@ module drain_sequencer
     end
 
   always_ff @(posedge clk)
-    if (!rst && swap) begin
+    if (!rst && swap_2) begin
       assert (record_write != record_read)
         else $error("drain_sequencer: close without a frame record");
       assert (synth_write != synth_read)

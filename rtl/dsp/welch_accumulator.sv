@@ -347,6 +347,8 @@ module welch_accumulator
 `ifndef SYNTHESIS
   // CHECKS
   logic [9:0] expected_index;
+  logic [2:0] swapped, swapped_half;      // swap and its half, one to three cycles back
+
   always_ff @(posedge clk) begin
     if (rst)
       expected_index <= '0;
@@ -364,6 +366,17 @@ module welch_accumulator
           else $error("welch_accumulator: receive tag %h index %0d, reference tag %h index %0d",
                       x_tag_t, x_index_t, r_tag_t, r_index_t);
     end
+
+    // the drain sequencer owes a finished half only from the third cycle after its close
+    if (!rst && swap)
+      assert (!writes_5[finished_half])
+        else $error("welch_accumulator: half %0d written in its swap cycle", finished_half);
+    for (int k = 0; k < 3; k++)
+      if (!rst && swapped[k])
+        assert (!writes_5[swapped_half[k]])
+          else $error("welch_accumulator: half %0d written %0d cycles after its swap", swapped_half[k], k + 1);
+    swapped <= rst ? '0 : {swapped[1:0], swap};
+    swapped_half <= {swapped_half[1:0], finished_half};
 
     // read of a bin must never overtake the write-back of the same bin
     if (!rst)

@@ -162,19 +162,43 @@ module register_file
 `endif
 
   // PENDING SETTINGS
+  // Field numbers: 0 to 10 follow the general map from FRAME_LEN to
+  // SNAPSHOT_STREAM, and detector offset 4k of band b is field 11 + 7b + k.
+  localparam int FIELDS = 25;
+
   settings_t pending;
   logic [4:0] error_bits;
 
-  logic       detector_address;
-  logic       detector_band;
-  logic [5:0] detector_offset;
+  function automatic logic [FIELDS-1:0] field_hits(input logic [11:0] addr);
+    logic [FIELDS-1:0] hits;
+    hits = '0;
+    case (addr)
+      ADDR_FRAME_LEN:        hits[0] = 1'b1;
+      ADDR_WINDOW_LEN:       hits[1] = 1'b1;
+      ADDR_FFT_SCHEDULE:     hits[2] = 1'b1;
+      ADDR_SKEW_WINDOW:      hits[3] = 1'b1;
+      ADDR_BAND_A_PRODUCT:   hits[4] = 1'b1;
+      ADDR_BAND_A_NCO:       hits[5] = 1'b1;
+      ADDR_BAND_A_REF_DELAY: hits[6] = 1'b1;
+      ADDR_BAND_B_PRODUCT:   hits[7] = 1'b1;
+      ADDR_BAND_B_NCO:       hits[8] = 1'b1;
+      ADDR_BAND_B_REF_DELAY: hits[9] = 1'b1;
+      ADDR_SNAPSHOT_STREAM:  hits[10] = 1'b1;
+      default:               ;
+    endcase
+    if (addr[11:7] == 5'b00010 && addr[1:0] == 2'd0 && addr[5:0] <= DET_PIM_THRESHOLD)
+      hits[11 + (addr[6] ? 7 : 0) + int'(addr[4:2])] = 1'b1;
+    return hits;
+  endfunction
 
-  assign detector_address = bus_addr[11:7] == 5'b00010;
-  assign detector_band = bus_addr[6];
-  assign detector_offset = bus_addr[5:0];
-
-  function automatic logic detector_pending(input logic [5:0] offset);
-    return offset <= DET_PIM_THRESHOLD;
+  function automatic logic readable(input logic [11:0] addr);
+    if (addr[11:7] == 5'b00010)
+      return addr[1:0] == 2'd0 && (addr[5:0] <= DET_PIM_THRESHOLD
+                                   || (addr[5:0] >= DET_RESULT_WINDOW && addr[5:0] <= DET_ALARM_COUNT));
+    case (addr)
+      ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_ERROR: return 1'b1;
+      default:                                        return |field_hits(addr);
+    endcase
   endfunction
 
   function automatic logic legal_range(input logic [31:0] value, input logic with_enable);
@@ -182,174 +206,227 @@ module register_file
            && $signed(value[9:0]) <= $signed(value[25:16]);
   endfunction
 
-  function automatic logic legal_detector(input logic [5:0] offset, input logic [31:0] value);
-    case (offset)
-      DET_NR_RANGE0, DET_NR_RANGE1: return legal_range(value, 1'b1);
-      DET_REF_RANGE:                return legal_range(value, 1'b0);
-      DET_FLOOR_MODE:               return value[31:27] == '0 && value[15:1] == '0
-                                           && value[26:16] >= 11'd1 && value[26:16] <= 11'd1024;
-      default:                      return 1'b1;
+  function automatic logic legal_detector(input logic [2:0] field, input logic [31:0] value);
+    case (field)
+      3'd0, 3'd1: return legal_range(value, 1'b1);
+      3'd2:       return legal_range(value, 1'b0);
+      3'd3:       return value[31:27] == '0 && value[15:1] == '0
+                         && value[26:16] >= 11'd1 && value[26:16] <= 11'd1024;
+      default:    return 1'b1;
     endcase
   endfunction
 
-  function automatic logic legal_value(input logic [11:0] addr, input logic [31:0] value);
-    if (addr[11:7] == 5'b00010) return legal_detector(addr[5:0], value);
-    case (addr)
-      ADDR_FRAME_LEN:        return value[8:0] == 0 && value >= 32'(FRAME_LEN_MIN) && value <= 32'(FRAME_LEN_DEFAULT);
-      ADDR_WINDOW_LEN:       return value >= 1 && value <= 1000;
-      ADDR_FFT_SCHEDULE:     return value < 32'h400;
-      ADDR_SKEW_WINDOW:      return value <= 256;
-      ADDR_BAND_A_PRODUCT,
-      ADDR_BAND_B_PRODUCT:   return value <= 1;
-      ADDR_BAND_A_NCO,
-      ADDR_BAND_B_NCO:       return 1'b1;
-      ADDR_BAND_A_REF_DELAY,
-      ADDR_BAND_B_REF_DELAY: return value <= 511;
-      ADDR_SNAPSHOT_STREAM:  return value <= 5;
-      default:               return 1'b0;
-    endcase
+  // Every field checks the word alone, so the checks do not wait for the
+  // address decode and the access check only picks one of them.
+  function automatic logic [FIELDS-1:0] legal_values(input logic [31:0] value);
+    logic [FIELDS-1:0] legal;
+    legal[0] = value[31:20] == '0 && value[8:0] == '0 && value[19:9] >= FRAME_LEN_MIN[19:9]
+               && value[19:9] <= FRAME_LEN_DEFAULT[19:9];
+    legal[1] = value[31:10] == '0 && value[9:0] != '0 && value[9:0] <= 10'd1000;
+    legal[2] = value[31:10] == '0;
+    legal[3] = value[31:8] == '0 || value == 32'd256;
+    legal[4] = value[31:1] == '0;
+    legal[5] = 1'b1;
+    legal[6] = value[31:9] == '0;
+    legal[7] = legal[4];
+    legal[8] = 1'b1;
+    legal[9] = legal[6];
+    legal[10] = value[31:3] == '0 && value[2:0] <= 3'd5;
+    for (int k = 0; k < 7; k++) begin
+      legal[11 + k] = legal_detector(3'(k), value);
+      legal[18 + k] = legal[11 + k];
+    end
+    return legal;
   endfunction
 
-  function automatic logic pending_address(input logic [11:0] addr);
-    if (addr[11:7] == 5'b00010) return detector_pending(addr[5:0]);
-    case (addr)
-      ADDR_FRAME_LEN, ADDR_WINDOW_LEN, ADDR_FFT_SCHEDULE, ADDR_SKEW_WINDOW,
-      ADDR_BAND_A_PRODUCT, ADDR_BAND_A_NCO, ADDR_BAND_A_REF_DELAY,
-      ADDR_BAND_B_PRODUCT, ADDR_BAND_B_NCO, ADDR_BAND_B_REF_DELAY,
-      ADDR_SNAPSHOT_STREAM: return 1'b1;
-      default:              return 1'b0;
-    endcase
-  endfunction
-
-  function automatic detector_settings_t detector_write(input detector_settings_t d, input logic [5:0] offset,
+  function automatic detector_settings_t detector_write(input detector_settings_t d, input logic [6:0] hits,
                                                        input logic [31:0] value);
     detector_settings_t n;
     n = d;
-    case (offset)
-      DET_NR_RANGE0: begin
-        n.nr0_enable = value[31];
-        n.nr0_low = value[9:0];
-        n.nr0_high = value[25:16];
-      end
-      DET_NR_RANGE1: begin
-        n.nr1_enable = value[31];
-        n.nr1_low = value[9:0];
-        n.nr1_high = value[25:16];
-      end
-      DET_REF_RANGE: begin
-        n.ref_low = value[9:0];
-        n.ref_high = value[25:16];
-      end
-      DET_FLOOR_MODE: begin
-        n.floor_mode = value[0];
-        n.floor_track = value[26:16];
-      end
-      DET_FLOOR:        n.floor = value;
-      DET_NR_THRESHOLD: n.nr_threshold = value;
-      default:          n.pim_threshold = value;
-    endcase
+    if (hits[0]) begin
+      n.nr0_enable = value[31];
+      n.nr0_low = value[9:0];
+      n.nr0_high = value[25:16];
+    end
+    if (hits[1]) begin
+      n.nr1_enable = value[31];
+      n.nr1_low = value[9:0];
+      n.nr1_high = value[25:16];
+    end
+    if (hits[2]) begin
+      n.ref_low = value[9:0];
+      n.ref_high = value[25:16];
+    end
+    if (hits[3]) begin
+      n.floor_mode = value[0];
+      n.floor_track = value[26:16];
+    end
+    if (hits[4]) n.floor = value;
+    if (hits[5]) n.nr_threshold = value;
+    if (hits[6]) n.pim_threshold = value;
     return n;
   endfunction
 
+  // REQUEST STAGE
+  // The request is taken into local registers with only the address decode and
+  // the value checks in front of them, because the bus arrives from the far
+  // side of the device.
+  logic               take_valid;
+  logic               take_we;
+  logic [11:0]        take_addr;
+  logic [31:0]        take_wdata;
+  logic [FIELDS-1:0]  take_field;
+  logic [FIELDS-1:0]  take_legal;
+  logic               take_control;
+  logic               take_error;
+  logic               take_readable;
+
+  always_ff @(posedge clk) begin
+    take_valid <= bus_req && !rst;
+    take_we <= bus_we;
+    take_addr <= bus_addr;
+    take_wdata <= bus_wdata;
+    take_field <= field_hits(bus_addr);
+    take_legal <= legal_values(bus_wdata);
+    take_control <= bus_addr == ADDR_CONTROL;
+    take_error <= bus_addr == ADDR_ERROR;
+    take_readable <= readable(bus_addr);
+  end
+
   // READ MUX
-  logic [31:0] read_value;
-  logic        read_mapped;
-  logic [31:0] detector_value;
-  logic        detector_mapped;
+  // Its sources are spread widely, so the general, detector setting and
+  // detector result words are registered apart and joined one cycle later.
+  logic [31:0] general_value;
+  logic [31:0] setting_value;
+  logic [31:0] result_value;
+  logic        detector_band;
   logic [1:0][31:0] result_floor;
   logic [1:0][15:0] nr_alarm_count;
   logic [1:0][15:0] pim_alarm_count;
+
+  assign detector_band = take_addr[6];
 
   function automatic logic [31:0] range_word(input logic enable, input logic [9:0] low, input logic [9:0] high);
     return {enable, 5'd0, high, 6'd0, low};
   endfunction
 
   always_comb begin
-    detector_settings_t d;
-    d = detector_band ? pending.detector[1] : pending.detector[0];
-    detector_mapped = 1'b1;
-    case (detector_offset)
-      DET_NR_RANGE0:         detector_value = range_word(d.nr0_enable, d.nr0_low, d.nr0_high);
-      DET_NR_RANGE1:         detector_value = range_word(d.nr1_enable, d.nr1_low, d.nr1_high);
-      DET_REF_RANGE:         detector_value = range_word(1'b0, d.ref_low, d.ref_high);
-      DET_FLOOR_MODE:        detector_value = {5'd0, d.floor_track, 15'd0, d.floor_mode};
-      DET_FLOOR:             detector_value = d.floor;
-      DET_NR_THRESHOLD:      detector_value = d.nr_threshold;
-      DET_PIM_THRESHOLD:     detector_value = d.pim_threshold;
-      DET_RESULT_WINDOW:     detector_value = result_window[detector_band];
-      DET_RESULT_FLAGS:      detector_value = 32'(result_flags[detector_band]);
-      DET_RESULT_RATIO:      detector_value = result_ratio[detector_band];
-      DET_RESULT_COHERENCE0: detector_value = result_coherence0[detector_band];
-      DET_RESULT_COHERENCE1: detector_value = result_coherence1[detector_band];
-      DET_RESULT_FLOOR:      detector_value = result_floor[detector_band];
-      DET_ALARM_COUNT:       detector_value = {pim_alarm_count[detector_band], nr_alarm_count[detector_band]};
-      default: begin
-        detector_value = '0;
-        detector_mapped = 1'b0;
-      end
+    case (take_addr[7:0])
+      ADDR_ID[7:0]:               general_value = ID_VALUE;
+      ADDR_STATUS[7:0]:           general_value = {reset_count, 8'd0, status_sync[6:0], commit_pending};
+      ADDR_ERROR[7:0]:            general_value = {27'd0, error_bits};
+      ADDR_FRAME_LEN[7:0]:        general_value = 32'(pending.frame_len);
+      ADDR_WINDOW_LEN[7:0]:       general_value = 32'(pending.window_len);
+      ADDR_FFT_SCHEDULE[7:0]:     general_value = 32'(pending.fft_schedule);
+      ADDR_SKEW_WINDOW[7:0]:      general_value = 32'(pending.skew_window);
+      ADDR_BAND_A_PRODUCT[7:0]:   general_value = 32'(pending.band_product[0]);
+      ADDR_BAND_A_NCO[7:0]:       general_value = pending.band_nco[0];
+      ADDR_BAND_A_REF_DELAY[7:0]: general_value = 32'(pending.band_ref_delay[0]);
+      ADDR_BAND_B_PRODUCT[7:0]:   general_value = 32'(pending.band_product[1]);
+      ADDR_BAND_B_NCO[7:0]:       general_value = pending.band_nco[1];
+      ADDR_BAND_B_REF_DELAY[7:0]: general_value = 32'(pending.band_ref_delay[1]);
+      ADDR_SNAPSHOT_STREAM[7:0]:  general_value = 32'(pending.snapshot_stream);
+      default:                    general_value = '0;
     endcase
   end
 
   always_comb begin
-    read_mapped = 1'b1;
-    case (bus_addr)
-      ADDR_ID:               read_value = ID_VALUE;
-      ADDR_CONTROL:          read_value = '0;
-      ADDR_STATUS:           read_value = {reset_count, 8'd0, status_sync[6:0], commit_pending};
-      ADDR_ERROR:            read_value = {27'd0, error_bits};
-      ADDR_FRAME_LEN:        read_value = 32'(pending.frame_len);
-      ADDR_WINDOW_LEN:       read_value = 32'(pending.window_len);
-      ADDR_FFT_SCHEDULE:     read_value = 32'(pending.fft_schedule);
-      ADDR_SKEW_WINDOW:      read_value = 32'(pending.skew_window);
-      ADDR_BAND_A_PRODUCT:   read_value = 32'(pending.band_product[0]);
-      ADDR_BAND_A_NCO:       read_value = pending.band_nco[0];
-      ADDR_BAND_A_REF_DELAY: read_value = 32'(pending.band_ref_delay[0]);
-      ADDR_BAND_B_PRODUCT:   read_value = 32'(pending.band_product[1]);
-      ADDR_BAND_B_NCO:       read_value = pending.band_nco[1];
-      ADDR_BAND_B_REF_DELAY: read_value = 32'(pending.band_ref_delay[1]);
-      ADDR_SNAPSHOT_STREAM:  read_value = 32'(pending.snapshot_stream);
-      default: begin
-        read_value = detector_value;
-        read_mapped = detector_address && detector_mapped;
-      end
+    detector_settings_t d;
+    d = detector_band ? pending.detector[1] : pending.detector[0];
+    case (take_addr[4:0])
+      DET_NR_RANGE0[4:0]:     setting_value = range_word(d.nr0_enable, d.nr0_low, d.nr0_high);
+      DET_NR_RANGE1[4:0]:     setting_value = range_word(d.nr1_enable, d.nr1_low, d.nr1_high);
+      DET_REF_RANGE[4:0]:     setting_value = range_word(1'b0, d.ref_low, d.ref_high);
+      DET_FLOOR_MODE[4:0]:    setting_value = {5'd0, d.floor_track, 15'd0, d.floor_mode};
+      DET_FLOOR[4:0]:         setting_value = d.floor;
+      DET_NR_THRESHOLD[4:0]:  setting_value = d.nr_threshold;
+      DET_PIM_THRESHOLD[4:0]: setting_value = d.pim_threshold;
+      default:                setting_value = '0;
     endcase
   end
 
-  // BUS ACCESS
+  always_comb begin
+    case (take_addr[4:0])
+      DET_RESULT_WINDOW[4:0]:     result_value = result_window[detector_band];
+      DET_RESULT_FLAGS[4:0]:      result_value = 32'(result_flags[detector_band]);
+      DET_RESULT_RATIO[4:0]:      result_value = result_ratio[detector_band];
+      DET_RESULT_COHERENCE0[4:0]: result_value = result_coherence0[detector_band];
+      DET_RESULT_COHERENCE1[4:0]: result_value = result_coherence1[detector_band];
+      DET_RESULT_FLOOR[4:0]:      result_value = result_floor[detector_band];
+      DET_ALARM_COUNT[4:0]:       result_value = {pim_alarm_count[detector_band], nr_alarm_count[detector_band]};
+      default:                    result_value = '0;
+    endcase
+  end
+
+  // CHECK STAGE
+  // Every effect of an access is decided here from the request registers and
+  // registered as a strobe, so the settings registers see only flip-flops on
+  // their data and enables.
   logic write_pending;
-  logic write_control;
-  logic write_error;
   logic commit_request;
   logic snapshot_request;
   logic busy;
   logic illegal;
   logic access_error;
 
-  assign write_pending = bus_req && bus_we && pending_address(bus_addr);
-  assign write_control = bus_req && bus_we && bus_addr == ADDR_CONTROL;
-  assign write_error = bus_req && bus_we && bus_addr == ADDR_ERROR;
-  assign commit_request = write_control && bus_wdata[0];
-  assign snapshot_request = write_control && |bus_wdata[4:1];
+  assign write_pending = take_we && |take_field;
+  assign commit_request = take_we && take_control && take_wdata[0];
+  assign snapshot_request = take_we && take_control && |take_wdata[4:1];
   assign busy = (write_pending || commit_request) && commit_pending;
-  assign illegal = write_pending && !legal_value(bus_addr, bus_wdata);
+  assign illegal = write_pending && !(|(take_field & take_legal));
 
   always_comb begin
     access_error = 1'b0;
-    if (bus_we) begin
-      if (!(pending_address(bus_addr) || bus_addr == ADDR_CONTROL || bus_addr == ADDR_ERROR))
-        access_error = 1'b1;
+    if (take_we) begin
+      if (!(write_pending || take_control || take_error)) access_error = 1'b1;
       if (busy || illegal) access_error = 1'b1;
       if (commit_request && dsp_in_reset) access_error = 1'b1;
       if (snapshot_request && sram_in_reset) access_error = 1'b1;
-    end else if (!read_mapped) begin
+    end else if (!take_readable) begin
       access_error = 1'b1;
     end
   end
 
+  logic              done_valid;
+  logic              done_error;
+  logic [2:0][31:0]  done_read;               // general, detector setting, detector result
+  logic [2:0]        done_source;
+  logic [31:0]       done_data;
+  logic [FIELDS-1:0] done_field;
+  logic              done_commit;
+  logic [3:0]        done_control;            // arm, trigger, lock, unlock
+  logic [4:0]        done_clear;
+  logic              done_frame_illegal;
+  logic              done_busy;
+
   always_ff @(posedge clk) begin
-    bus_ack <= bus_req && !rst;
-    bus_err <= access_error;
-    bus_rdata <= bus_we ? 32'd0 : read_value;
+    done_valid <= take_valid && !rst;
+    done_error <= access_error;
+    done_read <= {result_value, setting_value, general_value};
+    done_source[0] <= !take_we && take_addr[11:8] == 4'h0;
+    done_source[1] <= !take_we && take_addr[11:8] == 4'h1 && !take_addr[5];
+    done_source[2] <= !take_we && take_addr[11:8] == 4'h1 && take_addr[5];
+    done_data <= take_wdata;
+    done_field <= take_valid && take_we && !access_error ? take_field : '0;
+    done_commit <= take_valid && !access_error && commit_request;
+    done_control <= take_valid && !access_error && take_we && take_control ? take_wdata[4:1] : 4'd0;
+    done_clear <= take_valid && take_we && take_error ? take_wdata[4:0] : 5'd0;
+    done_frame_illegal <= take_valid && illegal && take_field[0];
+    done_busy <= take_valid && busy;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && bus_req && (take_valid || done_valid)) $error("bus: request while an access is in flight");
+  end
+`endif
+
+  // WRITE STAGE
+  always_ff @(posedge clk) begin
+    bus_ack <= done_valid && !rst;
+    bus_err <= done_error;
+    bus_rdata <= (done_source[0] ? done_read[0] : 32'd0) | (done_source[1] ? done_read[1] : 32'd0)
+                 | (done_source[2] ? done_read[2] : 32'd0);
     snapshot_arm <= 1'b0;
     snapshot_trigger <= 1'b0;
     set_lock <= 1'b0;
@@ -360,40 +437,37 @@ module register_file
       pending <= SETTINGS_DEFAULT;
       error_bits <= '0;
     end else begin
-      if (bus_req && !access_error) begin
-        if (write_pending && detector_address) begin
-          if (detector_band) pending.detector[1] <= detector_write(pending.detector[1], detector_offset, bus_wdata);
-          else pending.detector[0] <= detector_write(pending.detector[0], detector_offset, bus_wdata);
-        end else if (write_pending) begin
-          case (bus_addr)
-            ADDR_FRAME_LEN:        pending.frame_len <= bus_wdata[19:0];
-            ADDR_WINDOW_LEN:       pending.window_len <= bus_wdata[9:0];
-            ADDR_FFT_SCHEDULE:     pending.fft_schedule <= bus_wdata[9:0];
-            ADDR_SKEW_WINDOW:      pending.skew_window <= bus_wdata[8:0];
-            ADDR_BAND_A_PRODUCT:   pending.band_product[0] <= bus_wdata[0];
-            ADDR_BAND_A_NCO:       pending.band_nco[0] <= bus_wdata;
-            ADDR_BAND_A_REF_DELAY: pending.band_ref_delay[0] <= bus_wdata[8:0];
-            ADDR_BAND_B_PRODUCT:   pending.band_product[1] <= bus_wdata[0];
-            ADDR_BAND_B_NCO:       pending.band_nco[1] <= bus_wdata;
-            ADDR_BAND_B_REF_DELAY: pending.band_ref_delay[1] <= bus_wdata[8:0];
-            default:               pending.snapshot_stream <= bus_wdata[2:0];
-          endcase
-        end
-        if (write_control) begin
-          snapshot_arm <= bus_wdata[1];
-          snapshot_trigger <= bus_wdata[2];
-          set_lock <= bus_wdata[3];
-          set_unlock <= bus_wdata[4];
-        end
-      end
+      if (done_field[0]) pending.frame_len <= done_data[19:0];
+      if (done_field[1]) pending.window_len <= done_data[9:0];
+      if (done_field[2]) pending.fft_schedule <= done_data[9:0];
+      if (done_field[3]) pending.skew_window <= done_data[8:0];
+      if (done_field[4]) pending.band_product[0] <= done_data[0];
+      if (done_field[5]) pending.band_nco[0] <= done_data;
+      if (done_field[6]) pending.band_ref_delay[0] <= done_data[8:0];
+      if (done_field[7]) pending.band_product[1] <= done_data[0];
+      if (done_field[8]) pending.band_nco[1] <= done_data;
+      if (done_field[9]) pending.band_ref_delay[1] <= done_data[8:0];
+      if (done_field[10]) pending.snapshot_stream <= done_data[2:0];
+      pending.detector[0] <= detector_write(pending.detector[0], done_field[17:11], done_data);
+      pending.detector[1] <= detector_write(pending.detector[1], done_field[24:18], done_data);
+
+      {set_unlock, set_lock, snapshot_trigger, snapshot_arm} <= done_control;
 
       // ERROR BITS
-      if (write_error) error_bits <= error_bits & ~bus_wdata[4:0];
-      if (illegal && bus_addr == ADDR_FRAME_LEN) error_bits[0] <= 1'b1;
-      if (busy) error_bits[1] <= 1'b1;
+      error_bits <= error_bits & ~done_clear;
+      if (done_frame_illegal) error_bits[0] <= 1'b1;
+      if (done_busy) error_bits[1] <= 1'b1;
       for (int i = 0; i < 3; i++) begin
         if (fault_level[i] && !fault_last[i]) error_bits[2+i] <= 1'b1;
       end
+    end
+  end
+
+  // COMMIT
+  always_ff @(posedge clk) begin
+    if (!rst && done_commit) begin
+      transfer <= pending;
+      request <= !request;
     end
   end
 
@@ -460,14 +534,6 @@ module register_file
         if (flags_in[4] && nr_alarm_count[b] != 16'hFFFF) nr_alarm_count[b] <= nr_alarm_count[b] + 16'd1;
         if (|flags_in[6:5] && pim_alarm_count[b] != 16'hFFFF) pim_alarm_count[b] <= pim_alarm_count[b] + 16'd1;
       end
-    end
-  end
-
-  // COMMIT
-  always_ff @(posedge clk) begin
-    if (!rst && bus_req && !access_error && commit_request) begin
-      transfer <= pending;
-      request <= !request;
     end
   end
 

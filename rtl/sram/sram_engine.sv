@@ -351,7 +351,6 @@ module sram_engine
   logic        in_calibration;                   // register, set by reset
   logic        snap_start;
   logic        snap_last;
-  logic        snap_active;
   logic [19:0] snap_addr;
   logic        snap_wants;
   logic        snap_pending;                     // snap_wants outside calibration
@@ -367,15 +366,41 @@ module sram_engine
   // Snapshot words go through a two-word buffer whose FIFO read enable depends on
   // its own count alone, so samples can still be written back to back.
   logic        snap_word_valid;
-  logic [35:0] snap_word;
-  logic [35:0] snap_spare;
+  logic [36:0] snap_word;                        // {writable, FIFO word}
+  logic [36:0] snap_spare;
   logic [1:0]  snap_count;
   logic        snap_take;
   logic        snap_fetch;
+  logic [36:0] snap_fetched;
 
   assign snap_pop = snap_count != 2'd2;
   assign snap_fetch = snap_valid && snap_count != 2'd2;
   assign snap_word_valid = snap_count != 2'd0;
+
+  // BUFFER INPUT TRACKING
+  // Whether a word is written or dropped depends only on the words before it, so
+  // it is decided as the word enters the buffer. fetch_active and fetch_addr are
+  // the capture state and address as they will stand when that word reaches the
+  // head, which keeps the snapshot request two LUTs from flops.
+  logic        fetch_active;
+  logic [19:0] fetch_addr;
+  logic        fetch_addr_last;                  // fetch_addr is the last snapshot word
+  logic        fetch_writable;
+
+  assign fetch_writable = snap_data[32] || fetch_active;
+  assign snap_fetched = {fetch_writable, snap_data};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_active <= 1'b0;
+      fetch_addr <= '0;
+      fetch_addr_last <= 1'b0;
+    end else if (snap_fetch && fetch_writable) begin
+      fetch_active <= !(snap_data[35] || (!snap_data[32] && fetch_addr_last));
+      fetch_addr <= snap_data[32] ? 20'd1 : fetch_addr + 20'd1;
+      fetch_addr_last <= snap_data[32] ? SNAPSHOT_WORDS == 2 : fetch_addr == 20'(SNAPSHOT_WORDS - 2);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) snap_count <= '0;
@@ -383,16 +408,16 @@ module sram_engine
 
     if (snap_take) begin
       if (snap_count == 2'd2) snap_word <= snap_spare;
-      else if (snap_fetch) snap_word <= snap_data;
+      else if (snap_fetch) snap_word <= snap_fetched;
     end else if (snap_fetch) begin
-      if (snap_count == 2'd0) snap_word <= snap_data;
-      else snap_spare <= snap_data;
+      if (snap_count == 2'd0) snap_word <= snap_fetched;
+      else snap_spare <= snap_fetched;
     end
   end
 
   assign snap_start = snap_word[32];
   assign snap_last = snap_word[35];
-  assign snap_drop = snap_word_valid && !in_calibration && !(snap_start || snap_active);
+  assign snap_drop = snap_word_valid && !in_calibration && !snap_pending;
   assign host_wants = host_request && !host_done && !host_issued && calibrated;
   assign write_wants = head_ready;
   assign snap_wants = snap_pending && !in_calibration;
@@ -403,9 +428,8 @@ module sram_engine
   // The snapshot and drain read requests and the two bus windows are flops
   // loaded with what they will stand for in the next cycle, so that no grant is
   // more than two LUTs from flops.
-  logic [1:0] snap_count_next;
-  logic       snap_start_next;
-  logic       snap_active_next;
+  logic       snap_pending_take;                 // snap_pending after a take
+  logic       snap_pending_hold;
   logic [3:0] read_backlog_next;
   logic       in_calibration_next;
   logic       bus_writing_next;
@@ -414,20 +438,8 @@ module sram_engine
   logic       read_window;                       // reads may be granted
 
   always_comb begin
-    snap_count_next = snap_count + {1'b0, snap_fetch} - {1'b0, snap_take};
-    snap_start_next = snap_word[32];
-    if (snap_take) begin
-      if (snap_count == 2'd2) snap_start_next = snap_spare[32];
-      else if (snap_fetch) snap_start_next = snap_data[32];
-    end else if (snap_fetch && snap_count == 2'd0) begin
-      snap_start_next = snap_data[32];
-    end
-
-    snap_active_next = snap_active;
-    if (grant_snap) begin
-      if (snap_start) snap_active_next = 1'b1;
-      if (snap_last || (!snap_start && snap_addr == 20'(SNAPSHOT_WORDS - 1))) snap_active_next = 1'b0;
-    end
+    snap_pending_take = snap_count[1] ? snap_spare[36] : snap_valid && fetch_writable;
+    snap_pending_hold = snap_word_valid ? snap_pending : snap_valid && fetch_writable;
 
     read_backlog_next = read_backlog + {3'd0, pop_value && !open_first} - {3'd0, read_advance};
     in_calibration_next = in_calibration && state != S_INIT;
@@ -458,14 +470,27 @@ module sram_engine
       bus_turn <= bus_turn_next;
       write_window <= !in_calibration_next && !bus_turn_next && bus_writing_next;
       read_window <= !in_calibration_next && !bus_turn_next && !bus_writing_next;
-      snap_pending <= snap_count_next != 2'd0 && (snap_start_next || snap_active_next);
-      read_wants <= read_backlog_next != 4'd0;
+      snap_pending <= snap_take ? snap_pending_take : snap_pending_hold;
+      read_wants <= (pop_value && !open_first) || (read_advance ? read_backlog != 4'd1 : read_wants);
     end
   end
 
 `ifndef SYNTHESIS
+  // Reference for the snapshot request, updated at the head as before.
+  logic snap_active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snap_active <= 1'b0;
+    end else if (grant_snap) begin
+      if (snap_start) snap_active <= 1'b1;
+      if (snap_last || (!snap_start && snap_addr == 20'(SNAPSHOT_WORDS - 1))) snap_active <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk)
     if (checking && !rst && (snap_pending != (snap_word_valid && (snap_start || snap_active))
+                 || (snap_word_valid && snap_word[36] != (snap_start || snap_active))
                  || read_wants != (read_backlog != 4'd0)
                  || write_window != (!in_calibration && !bus_turn && bus_writing)
                  || read_window != (!in_calibration && !bus_turn && !bus_writing)))
@@ -518,7 +543,7 @@ module sram_engine
     end
     stage_ctl_write <= ctl_write;
     stage_snap_addr <= snap_addr;
-    stage_snap_data <= snap_word;
+    stage_snap_data <= snap_word[35:0];
     stage_host_addr <= host_address;
     stage_ctl_addr <= ctl_addr;
     stage_ctl_data <= ctl_data;
@@ -567,15 +592,19 @@ module sram_engine
   end
 
   // SNAPSHOT WRITES
+  // The arm pulse is registered once after its synchronizer to keep it off the
+  // snapshot grant logic.
+  logic snap_arm_seen;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      snap_active <= 1'b0;
+      snap_arm_seen <= 1'b0;
       snap_addr <= '0;
       snap_held <= 1'b0;
       snap_words <= '0;
     end else begin
-      if (snap_arm) snap_held <= 1'b0;
-      snap_active <= snap_active_next;
+      snap_arm_seen <= snap_arm;
+      if (snap_arm_seen) snap_held <= 1'b0;
       if (grant_snap) begin
         if (snap_start) begin
           snap_held <= 1'b0;
@@ -808,13 +837,13 @@ module sram_engine
       end
     end
 
-    if (state == S_FINISH)
-      totals_data <= {TOTALS_END, ref_frames, frames, open_set, ref_segments, segments,
-                      close_valid && win_ref_good, close_valid, win_seq, win_bank};
-    else if (state == S_OPEN || state == S_NEXT)
-      totals_data <= {TOTALS_START, 66'd0, win_seq, win_bank};
-    else
+    // Start beats carry the end fields as well, which their receiver ignores, so
+    // that only the two kind bits decode the state.
+    if (value_due)
       totals_data <= {TOTALS_VALUE, 29'd0, value_beat};
+    else
+      totals_data <= {state == S_FINISH ? TOTALS_END : TOTALS_START, ref_frames, frames, open_set,
+                      ref_segments, segments, close_valid && win_ref_good, close_valid, win_seq, win_bank};
   end
 
 `ifndef SYNTHESIS

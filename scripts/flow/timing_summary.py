@@ -40,7 +40,9 @@ def main():
     errors = [line for line in log.splitlines() if line.startswith("ERROR")]
     timing_errors = [e for e in errors if "Max frequency" in e or "timing" in e.lower()]
     other_errors = [e for e in errors if e not in timing_errors]
-    hold = [line for line in log.splitlines() if re.search(r"hold", line, re.I)]
+    # Path lines name nets and cells, which can contain the word
+    hold = [line for line in log.splitlines()
+            if re.search(r"\bhold\b", line, re.I) and not re.search(r"\b(Net|Source|Sink)\b", line)]
     print()
     print("hold lines in log: %d" % len(hold))
     for line in hold[:10]:

@@ -58,6 +58,11 @@ def build():
     plan.add(134010, "CONFLICT", 5, 1)                          # spoils both owed frames of half 1
     plan.frames[-3]["spoiled"] = True
     plan.frames[-1]["spoiled"] = True
+    plan.frame(210000, 0, 0xFFFFFFF1, 0, 1, 0, 1, 1, 20, 20, 4)
+    plan.frame(212000, 1, 0xFFFFFFF1, 1, 0, 0, 1, 1, 21, 21, 5)
+    plan.frame(214000, 0, 0xFFFFFFF1, 2, 0, 1, 1, 1, 22, 22, 6)
+    plan.add(214000, "CONFLICT", 3, 0)                          # with the close: spoils only the older frame
+    plan.frames[-3]["spoiled"] = True
     plan.add(300000, "CONFLICT", 0, 0)                          # nothing owed: no effect
     plan.add(310000, "STALL", 200000)
     for n in range(18):

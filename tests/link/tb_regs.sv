@@ -80,6 +80,9 @@ module tb_regs;
   endtask
 
   // BUS MASTER
+  // The register file answers in the third cycle after it takes a request.
+  int ack_delay = 2;
+
   task automatic access(input bit write, input logic [11:0] addr, input logic [31:0] data,
                         output logic [31:0] rdata, output logic err);
     int cycles;
@@ -96,6 +99,7 @@ module tb_regs;
       cycles++;
     end
     if (!bus_ack) fail("bus", $sformatf("no ack for address %h", addr));
+    else if (cycles != ack_delay) fail("latency", $sformatf("ack for address %h after %0d cycles", addr, cycles + 1));
     rdata = bus_rdata;
     err = bus_err;
   endtask
@@ -141,6 +145,17 @@ module tb_regs;
     rst = 1'b0;
   endtask
 
+  // CONTROL PULSE MONITOR
+  int control_pulses[4] = '{0, 0, 0, 0};
+  always @(posedge clk) begin
+    if ({set_unlock, set_lock, snapshot_trigger, snapshot_arm} != 4'd0 && !bus_ack)
+      fail("control", "CONTROL pulse outside the cycle of its ack");
+    control_pulses[0] += int'(snapshot_arm);
+    control_pulses[1] += int'(snapshot_trigger);
+    control_pulses[2] += int'(set_lock);
+    control_pulses[3] += int'(set_unlock);
+  end
+
   // UPDATE MONITOR
   int updates = 0;
   always @(posedge dsp_clk) if (dsp_settings_update) updates++;
@@ -152,6 +167,7 @@ module tb_regs;
     int count_before;
 
     if (!$value$plusargs("fault=%s", fault)) fault = "none";
+    if (fault == "short_latency") ack_delay = 1;
     $display("tb_regs: fault %s", fault);
     #(100ns);
     @(negedge clk) rst = 1'b0;
@@ -183,6 +199,14 @@ module tb_regs;
     end
     read_reg(12'h008, value, err);
     if (value[31:16] != 16'd1) fail("reset_count", $sformatf("count %0d after power-up", value[31:16]));
+    if (fault == "back_to_back") begin
+      @(negedge clk) bus_req = 1'b1;
+      bus_we = 1'b0;
+      bus_addr = 12'h000;
+      repeat (2) @(negedge clk);
+      bus_req = 1'b0;
+      repeat (4) @(negedge clk);
+    end
 
     // Unmapped and read-only addresses
     read_reg(fault == "mapped_read" ? 12'h040 : 12'h044, value, err);
@@ -205,6 +229,7 @@ module tb_regs;
     expect_write("frame_len", 12'h010, 32'd40448, 1'b1);
     expect_write("frame_len", 12'h010, 32'd614912, 1'b1);
     expect_write("frame_len", 12'h010, 32'h0010_0000, 1'b1);
+    expect_write("frame_len", 12'h010, 32'h8009_6000, 1'b1);
     expect_read("frame_len", 12'h010, 32'd614400);
     read_reg(12'h00C, value, err);
     if (value[0] !== 1'b1) fail("frame_len", "ERROR[0] not set by an illegal frame_len");
@@ -226,6 +251,11 @@ module tb_regs;
     expect_write("limits", 12'h028, 32'd511, 1'b0);
     expect_write("limits", 12'h040, 32'd6, 1'b1);
     expect_write("limits", 12'h040, 32'd5, 1'b0);
+    expect_write("limits", 12'h014, 32'h0001_0001, 1'b1);
+    expect_write("limits", 12'h01C, 32'h0000_0300, 1'b1);
+    expect_write("limits", 12'h01C, 32'h0001_0000, 1'b1);
+    expect_write("limits", 12'h040, 32'h0000_0008, 1'b1);
+    expect_write("limits", 12'h028, 32'h0000_0A00, 1'b1);
     expect_write("limits", 12'h024, 32'hDEAD_BEEF, 1'b0);
     expect_write("limits", 12'h034, 32'h1234_5678, 1'b0);
     expect_write("limits", 12'h038, 32'd300, 1'b0);
@@ -295,12 +325,15 @@ module tb_regs;
     if (dsp_settings.window_len != 10'd7) fail("commit", "second commit not taken");
 
     // Snapshot controls, refused while the SRAM domain is in reset
-    expect_write("control", 12'h004, 32'h1E, 1'b0);
+    expect_write("control", 12'h004, fault == "no_arm" ? 32'h1C : 32'h1E, 1'b0);
     sram_rst = 1'b1;
     repeat (4) @(negedge clk);
     expect_write("control", 12'h004, 32'h2, 1'b1);
     sram_rst = 1'b0;
     repeat (4) @(negedge clk);
+    for (int i = 0; i < 4; i++) begin
+      if (control_pulses[i] != 1) fail("control", $sformatf("CONTROL bit %0d pulsed %0d times", i + 1, control_pulses[i]));
+    end
 
     // Status levels and error edges from other domains
     if (fault != "status_idle") status_in[6:0] = 7'b1010101;
@@ -353,6 +386,7 @@ module tb_regs;
     @(negedge clk);
     bus_req = 1'b0;
     rst = 1'b0;
+    repeat (ack_delay) @(negedge clk);
     if (!bus_ack || bus_err) fail("first_access", "write in the first cycle after reset not taken");
     expect_read("first_access", 12'h014, 32'd9);
     expect_read("reset_defaults", 12'h010, 32'd614400);

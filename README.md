@@ -49,7 +49,7 @@ Other targets:
 |---|---|
 | make lint | Verilator -Wall and read_slang on the whole design |
 | make synth, make pack | synth_ecp5 of the whole design, nextpnr-ecp5 --pack-only |
-| make pnr SEED=n | place and route on one seed, with the timing summary |
+| make pnr SEED=n | place and route on one seed with the static placer and the multiplier floorplan (`PLACER=heap`, `FLOORPLAN=` change them), with the timing summary |
 | make full | the release runs: four seeds side by side, bitstream, Murphi models, full-length model runs, gate-level and four-state runs, coverage |
 | make model | the Murphi models (rumur from Debian) |
 | make model-full | the full-length model runs on 614,400-sample frames |
@@ -58,9 +58,9 @@ Other targets:
 ## Status
 
 The figures below come from the records in `runs/`, each of which gives its
-command, commit or working tree, and seed. The CI suite was last run from a
-clean clone of commit 659052a with an empty HOME: 15 groups passed, 0
-failed, in 7.9 minutes, and every planted fault was caught.
+command, commit or working tree, and seed. The CI suite (`make test`) passed
+on the tree of commit bc92198: 15 groups passed, 0 failed, and every planted
+fault was caught. CI_CLEAN_CLONE
 
 | item | state | figure, record |
 |---|---|---|
@@ -70,14 +70,15 @@ failed, in 7.9 minutes, and every planted fault was caught.
 | Murphi, host protocol | no error | 38,926 states (runs/murphi_host.md) |
 | Murphi, SRAM summing pipeline | no error | 4,545,979 states (runs/murphi_sram.md) |
 | Link receivers, aligner, registers | built, unit-tested | OOC above target (runs/link_ooc.md) |
-| FFT engines | built, bit-exact with the model | OOC 168-170 MHz against 167 (runs/fft_ooc.md) |
-| PIM synthesizers, segmenter, accumulators, drain | built, bit-exact | OOC 168.6-226 MHz (runs/dsp_ooc.md) |
-| SRAM controller | built, unit-tested | OOC sram_clk 152.3 MHz, target 200 not met (runs/sram_ooc.md) |
-| Host port (RGMII, ARP, IPv4, UDP, protocol) | built, unit-tested | OOC 166.3-170.1 MHz, seed 3 misses 167 by 0.4% (runs/host_ooc.md) |
-| Detectors | built, bit-exact with the model | OOC 170.7-178.7 MHz (runs/det_ooc.md) |
-| Top-level testbench | 12 runs match the model bit for bit | basic1, basic3, rxdrop (R1), txdrop (R3), regwrite and a reset of each of seven domains (make tb-run, 659052a, seed 1) |
-| Planted faults | 5 of 5 caught | faults/table.csv, make faults (659052a) |
-| Full-size place and route | routed without detectors, not closed; the whole image does not place | runs/pnr_full_size.md |
+| FFT engines | built, bit-exact with the model | OOC 164.8, 170.7 and 167.6 MHz against 167, seed 1 misses (runs/fft_ooc.md, bc92198) |
+| PIM synthesizers, segmenter, accumulators, drain | built, bit-exact | OOC 176.3-198.5 MHz against 167 (runs/dsp_ooc.md, working tree before 061534b) |
+| SRAM controller | built, unit-tested | OOC sram_clk 177.5, 187.2 and 192.5 MHz, target 200 not met (runs/sram_ooc.md, working tree before bc92198) |
+| Host port (RGMII, ARP, IPv4, UDP, protocol) | built, unit-tested | OOC 167.8-182.6 MHz against 167 on three seeds (runs/host_ooc.md, working tree before bc92198) |
+| Detectors | built, bit-exact with the model | OOC 158.4 and 162.8 MHz against 167, not met (runs/det_ooc.md, working tree before 061534b) |
+| Top-level testbench | 12 runs match the model bit for bit | basic1, basic3, rxdrop (R1), txdrop (R3), regwrite and a reset of each of seven domains (make test, bc92198) |
+| Planted faults | 5 of 5 caught | faults/table.csv, make faults (bc92198) |
+| Whole-design synthesis | 60% of the LUTs, 66% of the flip-flops | 29,849 LUT4, 10,369 CCU2C, 54,890 FF, 178 DP16KD, 152 of 156 MULT18X18D (make synth, bc92198) |
+| Full-size place and route | FULLSIZE_STATE | runs/pnr_full_size.md, run 6 |
 
 ## Known issues
 
@@ -100,9 +101,21 @@ failed, in 7.9 minutes, and every planted fault was caught.
   659052a. Units are above their estimates: FFT engine 7.3k LUTs against
   4.2k, detectors 6.1k per band against 2k, SRAM controller 3.6k against
   2.2k, host port 3.6k against 3k.
-* Out-of-context margins: the SRAM controller reaches 152.3 MHz against its
-  200 MHz target and the host port misses 167 MHz by 0.4% on one of three
-  seeds.
+* Out-of-context targets not met: the SRAM controller reaches 177.5 to
+  192.5 MHz against 200 after twelve recorded attempts (the totals FIFO's
+  full flag and the snapshot grant path), the detectors 158.4 and 162.8 MHz
+  against 167 (one 114-bit divider step per cycle), and the FFT engine
+  misses 167 MHz on one of three seeds (164.8 MHz, the Hann ROM's block RAM
+  output into the window multiplier). The host port meets 167 MHz on three
+  seeds with 0.5% to spare on seed 1.
+* Units above their estimates (synthesis at bc92198): detectors 8,309 LUTs
+  against 4,000 and host port 3,326 against 3,000 (doc/specification.rst).
+* nextpnr does not time the paths inside a MULT18X18D between its input,
+  pipeline and output registers, and those registers have no reset. The
+  FFT's carry chains use CCU2C functions other than yosys's adders; they are
+  proved equal to their ripple models against yosys's CCU2C model, and no
+  gate-level simulation covers them. The gate-level model of MULT18X18D in
+  tests/tb covers the unregistered configuration only.
 * Top-level testbench line coverage is 78.3% against the 90% release target
   (make tb-coverage on the working tree before a6c658b, seed 1).
   The testbench sends no Ethernet traffic (the host port has its own unit

@@ -173,3 +173,79 @@ Not checked in this round:
   testbench, which resets only at the start. It was compared against the
   previous RTL in a throwaway two-instance testbench with 143 mid-traffic
   resets, which is not part of the repository.
+
+## Registered accumulator inputs in drain_sequencer
+
+The full-size place and route of commit bc92198 reached 106 to 110 MHz on
+dsp_clk on three seeds, and every seed failed through the same path. It started at the `finished_half` register of accumulator 0, ran
+about 2 ns across the device to the drain sequencer, selected the finished
+half of six FFT saturation counts, added them in a 14-cell carry chain and
+ended at the write data of the drain queue (LUT RAM). On seed 4 of that run
+the path took 9.13 ns, of which 6.63 ns was routing.
+
+The sequencer now registers everything the accumulators send (`swap`,
+`finished_half`, both segment counts, the twelve saturation counts and
+`write_conflict`) in a first stage with only the reset gate in front. A second stage
+selects the finished half, sums the saturation counts in pairs and ORs the
+conflict flags. The queue entry takes the sum of the three registered pairs
+and keeps it at 19 bits, and the trailer limits it to 16 bits as before.
+
+- The close is pushed into the queue two cycles later than before, so the
+  header, the trailer, an `overrun` pulse for a dropped frame and the rise
+  and fall of `drain_owed` all move two cycles later. Port lists and the
+  drain stream format are unchanged.
+- `write_conflict` takes the same two stages as the close. A conflict
+  therefore still spoils the owed frames queued before the close it arrives
+  with and never the frame that close pushes. A new case in
+  `run_drain_sequencer.py` (a conflict in the cycle of a close) checks this.
+- The accumulators see `drain_owed` two cycles later than before. The
+  sequencer takes a conflict only while the half is owed in its own count, and
+  a half is never written in the three cycles after its own close, so the
+  result is the same. An assertion in `welch_accumulator` checks the second
+  point.
+
+All runs below used the working tree on top of commit bc92198 on 2026-12-20.
+`make dsp-suite DSP_BUILD=build/dsp/drainfix_suite` passed, its negative checks
+included, with the drain case at 27 drains, 387,126 words and 6 overrun
+pulses. `make dsp-lint` passed. The new conflict case also passes on the
+bc92198 sequencer, and it fails (7 overrun pulses, one trailer flagged) on a
+copy that gives the conflict flags one stage more than the close. The new
+accumulator assertion fired ("half 1 written in its swap cycle") on a copy
+whose write enable took the half of the bin one stage ahead.
+
+Seed 1 was run with `make dsp-ooc DSP_BUILD=build/dsp/drainfix_ooc
+DSP_OOC_UNITS=drain_sequencer DSP_OOC_SEED=1`. The "before" column is the
+bc92198 file, put through the same yosys and nextpnr commands by hand.
+Seed 2 reused the new netlist with the same nextpnr command.
+
+| drain_sequencer | bc92198 | working tree |
+|---|---|---|
+| Fmax MHz, seed 1 | 176.96 | 208.29 |
+| Fmax MHz, seed 2 | not run | 183.52 |
+| LUT4 | 1151 | 1082 |
+| CCU2C | 39 | 66 |
+| TRELLIS_FF | 1039 | 1369 |
+| TRELLIS_DPR16X4 | 44 | 45 |
+
+```
+seed 1, working tree
+Info:   clk-to-q  0.40  0.40 Source value_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  4.80 Source fifo_data_TRELLIS_FF_Q_63.DI
+Info: 1.29 ns logic, 3.51 ns routing
+seed 2, working tree
+Info:      setup  0.29  5.45 Source bin_sums_TRELLIS_FF_Q_213.LSR
+```
+
+The unit's inputs are ports out of context, so this run cannot show the
+distance from the accumulators. On both seeds the worst path lies in the
+value multiplexer, as it did before the change. The queue write is not
+reported on its own.
+
+Not checked in this round:
+
+- The placed image and its seeds. The top-level testbench, which compares the
+  drain stream with the model, was not run.
+- Hold time.
+- `drain_sum` still enters the zeroing multiplexer in front of `bin_sums` in
+  the cycle it arrives. That multiplexer is a LUT or a register reset, with no
+  carry chain, and it was left as it is.

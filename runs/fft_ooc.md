@@ -315,3 +315,41 @@ For six engines the change saves about 7,800 TRELLIS_COMB.
 - The pair butterflies are now the largest units (about 270 and 360
   TRELLIS_COMB equivalents). Their output and rotation multiplexers were
   not reworked.
+
+## Negative limit inside the chain (bc92198)
+
+`make fft-ooc FFT_OOC=build/fft/ooc_bc FFT_NEXTPNR_SEED=n` on the RTL of
+commit bc92198, seeds 1 to 3 side by side, same options as above.
+
+The butterflies no longer load -LIMIT through the output register's
+synchronous reset. fft_halve_clip takes the negative overflow as a fourth
+mode of its chain (propagate 0 on bits 1 to 16, 1 on bits 0 and 17), and
+the unchained limit tests the scaled case first. The reset trick had given
+each clipped word an LSR net of its own, about 70 per engine, and the whole
+image could not be legalised with that many (runs/pnr_full_size.md, run 5).
+An engine now has 37 LSR nets.
+
+| | previous section | bc92198 |
+|---|---|---|
+| LUT4 | 1,910 | 2,108 |
+| CCU2C | 1,139 | 1,139 |
+| TRELLIS_COMB after packing | 4,906 | 5,104 |
+| TRELLIS_FF | 4,346 | 4,346 |
+| Fmax seed 1 | 170.56 MHz | 164.80 MHz (fails 167) |
+| Fmax seed 2 | 173.94 MHz | 170.65 MHz |
+| Fmax seed 3 | 170.50 MHz | 167.64 MHz |
+
+Seed 1 fails on the path that was already the tightest, the Hann ROM's
+block RAM output into the window multiplier's input register:
+
+    clk-to-q   4.10 ns  u_window.hann.0.0
+    routing    1.93 ns  u_window.u_re.u_mult
+
+The ROM has no output register (yosys maps it without one), so 4.1 of the
+6.0 ns are the RAM's clock-to-output. Reading the ROM two samples ahead
+into a fabric register would remove it, but the weights of the first two
+samples after a reset would then need a preload. This is not done, and the
+engine misses its out-of-context target on one of three seeds.
+
+make fft-test passed on this RTL (three seeds, 18,945 values on seed 3, and
+the chain proofs, whose INIT values did not change).

@@ -65,3 +65,70 @@ became a four-way case per lane. It costs about 100 LUTs and some sclk margin.
   target.
 - Input timing of the IDDRX2F capture at 491.52 Mb/s is not analysed by
   nextpnr and is not covered by these runs.
+
+## Register file bus pipeline
+
+In the full-size placement of commit bc92198, eth_tx_clk reached only 75 to
+92 MHz on three seeds. On every seed the worst path started at the top level's
+registered write data and ran through the register file's write decode into
+the pending or transfer registers. Seed 3 had 13.34 ns, of which 10.28 ns was
+routing:
+
+```
+bus_wdata_q[0] (62,69) -> (82,59)            2.01 ns
+u_registers.access_error (73,63) -> (101,64)  1.68 ns
+u_registers.read_value_... (101,64) -> (115,90) 2.20 ns
+```
+
+The access check, the value limits and the read mux sat between the bus and
+the enables of several hundred widely placed settings flops. We split the
+access into three register stages:
+
+- request: address, write data, one-hot field decode, per-field value checks
+  and the readable flag are registered, with nothing else behind the bus,
+- check: the error is computed from these registers, and the field write
+  strobes, commit strobe, CONTROL pulses, ERROR set and clear masks and three
+  partial read words are registered,
+- write: pending, transfer, ERROR, the pulses and ack, err and rdata all update
+  on the same edge.
+
+The value limits were rewritten as narrow compares (for example FRAME_LEN
+checks bits 19:9 against 80 and 1,200) so that no 32-bit carry chain remains
+on the check path. A sequence run without the narrow compares and the split
+read mux reached 128.2 and 158.5 MHz on seed 1.
+
+The register file now acknowledges in the third cycle after it takes a request
+instead of the next cycle, so the host port sees ack five cycles after its
+req for 0x000 to 0x1FF. The SRAM status block still answers in three. Relative
+to ack nothing moved: rdata and err come with it, and the CONTROL pulses, the
+pending write, the commit toggle and the ERROR update happen on its edge. A
+request taken before a host reset and not yet acknowledged is dropped with no
+effect. A detector address that is not word aligned now answers err, where a
+write to one below offset 0x1C used to reach PIM_THRESHOLD.
+
+```
+yosys -p "read_slang rtl/gomera_pkg.sv rtl/common/sync_bits.sv rtl/regs/register_file.sv; synth_ecp5 -top register_file -json register_file.json"
+nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8 --threads 1 --seed 1 \
+  --json register_file.json --pre-pack clocks.py     # clk 167.0, dsp_clk 167.0
+```
+
+Both versions were run on the working tree on top of commit bc92198, the
+earlier one from a copy of the committed file.
+
+| register_file | eth_tx_clk Fmax, seed 1 | seed 2 | dsp_clk, seed 1 | LUT4 | FF | CCU2C |
+|---|---|---|---|---|---|---|
+| bc92198 | 197.16 | | 358.94 | 926 | 2224 | 120 |
+| three-stage bus | 194.67 | 206.61 | 328.95 | 1049 | 2478 | 56 |
+
+```
+Info: Max frequency for clock 'dsp_clk': 328.95 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock     'clk': 194.67 MHz (PASS at 167.00 MHz)
+```
+
+The seed-1 critical path now runs from the field decode register through the
+access check to a write strobe (1.62 ns logic, 3.52 ns routing). The
+out-of-context runs do not time paths from the ports, so they show neither
+the old failure nor the gain on the bus paths. Only a full-size placement
+shows that, and it was not run here. make link-test passed with the tb_regs
+latency, CONTROL pulse and back-to-back request checks added. The top-level
+testbench was not run with this change.

@@ -133,3 +133,42 @@ down first, by about 10,000, before floorplan regions can be tried:
 | FFT engines, 6 | 6 x 6,800 | a second register on every twiddle product (730 each), pipeline registers of short delays |
 | detectors, 2 | 2 x 4,918 | operand and divider registers of the 114-bit coherence path |
 | PIM synthesizers, 2 | 2 x 2,800 | the receive streams' matching delay in registers |
+
+The fix (061534b) moved the multiplier registers into the MULT18X18D cells
+and cut the FFT, PIM and detector logic, as listed in runs/fft_ooc.md,
+runs/dsp_ooc.md and runs/det_ooc.md.
+
+## Run 5: trial placements of the smaller image
+
+Working tree at 061534b without its detector change, seeds side by side,
+started at 19:39 UTC. Synthesis gave 58,770 FF (70%), 66,794 TRELLIS_COMB
+(80%), 179 DP16KD and 152 MULT18X18D. None of the placements finished:
+
+| seed | placer | floorplan | outcome |
+|---|---|---|---|
+| 1 | static | none | still in "Strict legalising 69540 cells" after 55 minutes, stopped |
+| 3 | static | every engine and accumulator cell in a box | the same, stopped |
+| 2 | HeAP | every engine and accumulator cell in a box | "Unable to find legal placement for cell ... after 10001 attempts" |
+| 2 | HeAP | multipliers only | the same error, on a cell without a region |
+| 2, 4 | HeAP, no attempt limit | multipliers only, none | no output after 25 minutes in the main analytical placer, stopped |
+
+HeAP's limit of tries per cell is the square of the cell count over a
+divisor, computed in a 32-bit int. Above 46,341 cells it overflows and falls
+back to 10,000 tries, so `--placer-heap-cell-placement-timeout 0` (no limit)
+is now passed with HeAP.
+
+The static placer's legaliser places each LUT and flip-flop pair at a random
+free spot near its solved position and keeps it only where the slice and
+tile rules hold. In nextpnr-ecp5 all flip-flops of a tile (eight) share one
+clock and one LSR net, and the two of a slice share one clock enable. A
+count of the netlist showed 679 distinct (clock, LSR) pairs against 349 in
+the netlist of run 3, which placed. 354 of them came from the FFT
+butterflies, whose clip loaded -LIMIT through the output register's
+synchronous reset, so each 18-bit word had an LSR net of its own and 4,542
+flip-flops sat in groups of 32 or fewer. Every such group claims whole tiles
+and leaves the rest of their flip-flop places to nobody.
+
+Fix: the butterflies form -LIMIT inside the carry chain that already halves
+and clips (fft_halve_clip), which costs no LUT per bit, and the unchained
+limit tests the scaled case first so that no branch loads a constant. An
+engine now has 37 LSR nets instead of about 70.

@@ -196,3 +196,114 @@ between cells 10 to 20 columns apart. No floorplan region was tried.
 - The clock crossing delays were read from the seed 1 to 3 logs, and the worst
   is 1.41 ns (sram_clk to eth_clk, seed 3). The table above in this file was not
   redone.
+
+## Attempt 13: snapshot request from registered terms
+
+`for s in 1 2; do make sram-ooc SRAM_OOC_SEED=$s & done`, working tree on top of
+commit bc92198, each seed in its own folder. Seeds 3 and 4 were run the same way
+afterwards. The before figures are the same command on the RTL of bc92198
+unchanged. sram_clk meets 200 MHz on seeds 1, 3 and 4 and misses it on seed 2
+(186.1 MHz).
+
+| Clock (target) | bc92198 seed 1 | seed 2 | seed 3 | seed 4 | Attempt 13 seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| sram_clk (200) | 177.46 | 187.20 | 192.53 | 203.29 | 200.68 | 186.08 FAIL | 202.27 | 200.88 |
+| sram_fb_clk (200) | 253.55 | 290.70 | 296.12 | 272.78 | 279.80 | 273.15 | 287.03 | 261.37 |
+| dsp_clk (167) | 217.49 | 199.48 | 207.64 | 207.17 | 200.60 | 217.53 | 216.08 | 193.42 |
+| eth_clk (167) | 283.61 | 242.48 | 286.94 | 280.19 | 282.09 | 320.41 | 324.68 | 324.57 |
+
+| Resource | bc92198 | Attempt 13 |
+|---|---|---|
+| TRELLIS_FF | 2,830 | 2,853 |
+| TRELLIS_COMB | 3,044 | 3,126 |
+| TRELLIS_RAMW | 113 | 113 |
+
+### Cause
+
+In the placed and routed full image the worst sram_clk path on seeds 2 to 4 ran
+from the snapshot buffer head through the grant back into `snap_pending`. The
+next value of `snap_pending` was formed from the buffer count after the take,
+the start bit of whichever word would be at the head, and `snap_active` after the
+grant, which itself held a 20-bit compare of `snap_addr`. That is three to four
+LUTs in a loop through the grant. The arm pulse only clears `snap_held` in this
+domain, so the net named after the arm synchronizer on that path is most likely
+a LUT that yosys shared between the two. The full-image netlist was not opened
+to confirm it.
+
+### Changes
+
+- Whether a snapshot word is written or dropped depends only on the words ahead
+  of it, so it is now decided when the word enters the two-word buffer and kept
+  as a 37th bit. A copy of the capture state and address on the fetch side
+  (`fetch_active`, `fetch_addr` and a registered last-address flag) gives it.
+  `snap_pending` is then a mux, selected by the take, between the stored bit of
+  the next word and its own value, so the loop through the grant is two LUTs.
+  `snap_active` is kept in simulation only, as the reference for the assertion.
+- The arm pulse is registered once after its synchronizer before it clears
+  `snap_held`, one sram_clk cycle later than before. The arm and the triggers
+  that start a capture act in the DSP domain and are unchanged.
+- `totals_data` is selected by `value_due` (a flop) instead of the state. Start
+  beats now carry the record fields of the end beat, and only the two kind bits
+  still decode the state. This path (state to `totals_data`, 5.04 ns) was the
+  worst of seed 1 after the first change alone.
+- `read_wants` is loaded from the take, the grant and a compare of the backlog
+  with 1, instead of from the 4-bit sum. Seed 4 ended there (`frame_full` to
+  `read_wants`, 5.17 ns) before this change.
+
+The SRAM accesses stay in the same cycles. The stages, stalls and bypasses of
+the summing pipeline are unchanged, so `murphi/sram_pipeline.m` was not changed
+or rerun. The snapshot request lies outside it.
+
+| sram_clk MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| snapshot request and arm only | 198.45 | 190.22 | not run | not run |
+| and totals select | 206.48 | 195.08 | 195.96 | 193.46 |
+| and `read_wants` (final) | 200.68 | 186.08 | 202.27 | 200.88 |
+
+### What limits the worst path
+
+Seeds 1 and 4 end in the full flag of the totals FIFO inside `async_fifo`, as
+seed 2 of bc92198 did. Seed 2 ends in the state machine's control load, and
+seed 3 at the drain entry decode.
+
+```
+clk-to-q  0.40  0.40 Source u_totals_fifo.u_rd_gray.sync_TRELLIS_FF_Q.Q
+routing   1.36  4.72 Net u_totals_fifo.push (42,5) -> (52,12)
+setup     0.27  4.98 Source u_totals_fifo.mem.0.12$DPRAM_COMB3.WRE
+1.38 ns logic, 3.60 ns routing
+
+clk-to-q  0.40  0.40 Source u_engine.state_TRELLIS_FF_Q_3.Q
+routing   1.24  4.62 Net u_engine.ctl_load (53,8) -> (39,11)
+setup     0.00  5.37 Source u_engine.gap_count_TRELLIS_FF_Q.CE
+1.12 ns logic, 4.26 ns routing
+```
+
+### Checks
+
+`make sram-suite` passes on this tree (33 checks, each of the 17 bad inputs
+caught, `SRAM_SEED=1`), and `make sram-lint` is clean. The simulation assertion
+in `sram_engine` now also compares the stored writable bit of the head word with
+the expression it replaces. It was seen to fail ("registered requests
+disagree") on two copies with a planted fault, one with the writable bit taken
+from the start bit alone and one with `read_wants` compared with 2 instead of 1.
+
+A random testbench outside the repository ran the snapshot logic of bc92198
+and of this tree side by side for 2,000,000 cycles each with 2, 5 and 64
+snapshot words, random FIFO words, start and last bits, write windows,
+calibration, arms and resets. Grants, takes, FIFO pops, addresses, `snap_held`
+and `snap_words` were equal in every cycle, with drops and captures ended by the
+address limit included. A fetch-side address compare that was off by one gave
+1,088,649 mismatches.
+
+### What failed or was not checked
+
+- 200 MHz is missed on seed 2 (186.08 MHz). The spread between seeds is still
+  about 16 MHz.
+- The full flag of the totals FIFO remains on the worst path of two seeds. A
+  registered full flag in `async_fifo` was not tried.
+- `make tb-run` and the full-image place and route were not run on this tree.
+- The SRAM pin trace was not compared with bc92198. The equality of the
+  snapshot grants rests on the random testbench above, and that of `read_wants`
+  on the assertion.
+- The unit testbench ends every capture at a frame start, so it does not reach
+  the address limit or drop a word. Only the random testbench covers those.
