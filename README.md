@@ -59,8 +59,8 @@ Other targets:
 
 The figures below come from the records in `runs/`, each of which gives its
 command, commit or working tree, and seed. The CI suite (`make test`) passed
-on the tree of commit bc92198: 15 groups passed, 0 failed, and every planted
-fault was caught. CI_CLEAN_CLONE
+on the tree of commit c76d89d: 15 groups passed, 0 failed, and every planted
+fault was caught.
 
 | item | state | figure, record |
 |---|---|---|
@@ -72,38 +72,32 @@ fault was caught. CI_CLEAN_CLONE
 | Link receivers, aligner, registers | built, unit-tested | OOC above target (runs/link_ooc.md) |
 | FFT engines | built, bit-exact with the model | OOC 164.8, 170.7 and 167.6 MHz against 167, seed 1 misses (runs/fft_ooc.md, bc92198) |
 | PIM synthesizers, segmenter, accumulators, drain | built, bit-exact | OOC 176.3-198.5 MHz against 167 (runs/dsp_ooc.md, working tree before 061534b) |
-| SRAM controller | built, unit-tested | OOC sram_clk 177.5, 187.2 and 192.5 MHz, target 200 not met (runs/sram_ooc.md, working tree before bc92198) |
+| SRAM controller | built, unit-tested | OOC sram_clk 200.7, 186.1, 202.3 and 200.9 MHz on seeds 1-4, target 200 missed on seed 2 (runs/sram_ooc.md, working tree before c76d89d) |
 | Host port (RGMII, ARP, IPv4, UDP, protocol) | built, unit-tested | OOC 167.8-182.6 MHz against 167 on three seeds (runs/host_ooc.md, working tree before bc92198) |
 | Detectors | built, bit-exact with the model | OOC 158.4 and 162.8 MHz against 167, not met (runs/det_ooc.md, working tree before 061534b) |
-| Top-level testbench | 12 runs match the model bit for bit | basic1, basic3, rxdrop (R1), txdrop (R3), regwrite and a reset of each of seven domains (make test, bc92198) |
-| Planted faults | 5 of 5 caught | faults/table.csv, make faults (bc92198) |
+| Top-level testbench | 12 runs match the model bit for bit | basic1, basic3, rxdrop (R1), txdrop (R3), regwrite and a reset of each of seven domains (make test, c76d89d) |
+| Planted faults | 5 of 5 caught | faults/table.csv, make faults (c76d89d) |
 | Whole-design synthesis | 60% of the LUTs, 66% of the flip-flops | 29,849 LUT4, 10,369 CCU2C, 54,890 FF, 178 DP16KD, 152 of 156 MULT18X18D (make synth, bc92198) |
-| Full-size place and route | FULLSIZE_STATE | runs/pnr_full_size.md, run 6 |
+| Full-size place and route | placed and routed on four seeds, timing not closed | dsp_clk 99.5-109.6, eth_tx_clk 75.0-92.2, sram_pll_clk 129.6-157.2 MHz against 125, 125 and 150; 69% of the LUT cells (make full-pnr, bc92198, seeds 1-4; runs/pnr_full_size.md, run 6) |
 
 ## Known issues
 
-* The whole image does not place as built. At d8ef2e7 neither the static
-  placer (four seeds) nor HeAP (one seed) finished placement within an hour.
-  Its 78,902 flip-flops in 1,088 control sets need at least 39,728 of the
-  41,820 slices on their own (runs/pnr_full_size.md, run 4), so about 10,000
-  flip-flops must go before the floorplan regions of the plan can be tried.
-  The last routed run (run 3, the image without the detectors) is the basis
-  of the timing figures here.
-* Not met at full size (run 3, seeds 1 and 2): dsp_clk 71.8 and 69.2 MHz
-  against 125, sram_clk 109.5 and 117.9 against 150, eth_tx_clk 74.0 and 83.3
-  against 125. The limits are multipliers placed far from their FFT stage
-  because 94% of the multipliers are in use, the SRAM domain's reset net that
-  spans the device, and the host transmitter spread over the device. The
-  floorplan regions of the plan are not built yet. nextpnr gives no hold
+* Timing is not closed at full size (run 6 of runs/pnr_full_size.md, commit
+  bc92198, seeds 1 to 4): dsp_clk reaches 99.5 to 109.6 MHz against 125,
+  eth_tx_clk 75.0 to 92.2 against 125 and sram_pll_clk 129.6 to 157.2
+  against 150 (met on seed 4 only). The limits were the accumulators' close
+  flags into the drain sequencer's queue, the window start loading a
+  settings bank spread over the device, the register file's write decode
+  into the pending settings, and the SRAM snapshot request loop. Each of
+  these paths has been registered since (see the run record), and the image
+  has not been placed again with those changes. nextpnr gives no hold
   figures for this device, so hold is not reported.
-* The whole design fills 94% of the flip-flops (78,910), 88% of the LUTs
-  (73,736 TRELLIS_COMB) and 97% of the multipliers (152), by `make pack` at
-  659052a. Units are above their estimates: FFT engine 7.3k LUTs against
-  4.2k, detectors 6.1k per band against 2k, SRAM controller 3.6k against
-  2.2k, host port 3.6k against 3k.
-* Out-of-context targets not met: the SRAM controller reaches 177.5 to
-  192.5 MHz against 200 after twelve recorded attempts (the totals FIFO's
-  full flag and the snapshot grant path), the detectors 158.4 and 162.8 MHz
+* The floorplan binds only each engine's and accumulator's multipliers to a
+  half multiplier row. Regions holding every cell of an engine could not be
+  legalised by either placer (run 5).
+* Out-of-context targets not met: the SRAM controller misses 200 MHz on one
+  of four seeds (186.1 MHz on seed 2, after thirteen recorded attempts; the
+  totals FIFO's full flag and the state machine's control load), the detectors 158.4 and 162.8 MHz
   against 167 (one 114-bit divider step per cycle), and the FFT engine
   misses 167 MHz on one of three seeds (164.8 MHz, the Hann ROM's block RAM
   output into the window multiplier). The host port meets 167 MHz on three

@@ -172,3 +172,66 @@ Fix: the butterflies form -LIMIT inside the carry chain that already halves
 and clips (fft_halve_clip), which costs no LUT per bit, and the unchained
 limit tests the scaled case first so that no branch loads a constant. An
 engine now has 37 LSR nets instead of about 70.
+
+## Run 6: the whole image placed and routed, four seeds
+
+Commit bc92198, `make full-pnr SEEDS="1 2 3 4"`: static placer, the
+multiplier floorplan of scripts/flow/floorplan.py, router1, started at
+20:52 UTC. Every seed placed and routed. Seeds 2 to 4 finished after about
+38 minutes, seed 1 after 56 (its router took 2,371 s).
+
+Utilization (every seed): 57,427 of 83,640 TRELLIS_COMB (69%), 54,890 FF
+(66%), 420 TRELLIS_RAMW, 178 of 208 DP16KD, 152 of 156 MULT18X18D, 116 I/O.
+The netlist has 465 distinct (clock, LSR) pairs.
+
+| clock | seed 1 | seed 2 | seed 3 | seed 4 | target |
+|---|---|---|---|---|---|
+| dsp_clk | 99.53 | 106.26 | 107.42 | 109.57 | 125 |
+| eth_tx_clk | 92.13 | 80.33 | 74.95 | 92.15 | 125 |
+| sram_pll_clk | 145.33 | 141.44 | 129.62 | 157.23 | 150 |
+| eth_rxc | 200.00 | 202.80 | 202.06 | 174.09 | 125 |
+| rx_sclk | 177.37 | 175.93 | 168.69 | 162.23 | 122.88 |
+| tx_sclk | 222.57 | 202.51 | 208.46 | 177.43 | 122.88 |
+| sram_fb_clk | 250.88 | 248.26 | 246.43 | 281.77 | 150 |
+| ref_clk | 303.58 | 283.29 | 299.49 | 326.16 | 25 |
+
+All figures in MHz. dsp_clk misses by 12% to 20%, eth_tx_clk by 26% to 40%
+and sram_pll_clk by 3% to 14% (met on seed 4). nextpnr reports no hold
+figures for this architecture, so hold is not checked. Every routed clock
+crossing is inside its bound on every seed (scripts/flow/cdc_check.py; the
+worst is rx_sclk to dsp_clk, 3.94 ns against 8 ns on seed 4).
+
+What limits each missed clock:
+
+- dsp_clk, seeds 2 to 4: a closing accumulator's finished_half flag runs
+  straight into the drain sequencer's queue write through five LUTs and a
+  carry chain. Seed 4, 9.13 ns with 6.63 ns routing:
+
+      clk-to-q  0.40  u_dsp.g_accumulator[0].u_accumulator.finished_half
+      routing   2.06  u_dsp.finished_half[0] (65,20) -> (69,37)
+      ...       u_dsp.u_drain.queue_memory (LUT RAM write data)
+
+- dsp_clk, seed 1: the window start decision in frame timing, taken from
+  the aligner's output, loads a whole settings bank whose registers sit next
+  to their users (10.05 ns, 9.11 ns routing; new_window alone 3.75 ns from
+  (93,65) to (32,44)).
+- eth_tx_clk, every seed: the registered bus write data runs through the
+  register file's write decode (access_error, the read mux) into the pending
+  settings and transfer registers, which are spread as widely as the bank
+  registers (seed 3, 13.34 ns with 10.28 ns routing).
+- sram_pll_clk: the snapshot request loop from snap_pending or snap_start
+  through the synchronized arm's logic back into snap_pending, three to four
+  LUTs across 20 tiles (seed 3, 7.72 ns with 5.88 ns routing).
+
+![placement, run 6 seed 1](img/pnr_run6_seed1.png)
+
+Each colour is one block of the hierarchy. The six engines sit in the
+halves of their multiplier rows (purple, green and orange on the left,
+yellow, red and blue on the right) and the detectors on the right.
+
+Fixes taken after this run: the drain sequencer registers every signal from
+the accumulators and builds its queue entry from registers, the register
+file passes each access through request, check and write stages (ack five
+cycles after req at the host port), the SRAM engine decides the snapshot
+request from registered terms, and frame timing gets its aligner input and
+link status through one register stage of its own.
