@@ -7,7 +7,7 @@ FFT_SEEDS ?= 1 2 3
 FFT_LATENCY := 1090
 FFT_NEXTPNR_SEED ?= 1
 
-.PHONY: fft-lint fft-test fft-test-engine fft-test-twiddle fft-test-carry fft-test-mutant fft-ooc
+.PHONY: fft-lint fft-test fft-test-engine fft-test-twiddle fft-test-carry fft-test-halve-clip fft-test-mutant fft-ooc
 
 fft-lint:
 	verilator --lint-only -Wall --timescale 1ps/1ps --top-module fft_engine $(FFT_SRC) $(FFT_MULT) $(FFT_MULT_MODEL)
@@ -23,7 +23,7 @@ $(FFT_BUILD)/stimulus_%.txt: tests/fft/gen_stimulus.py
 	mkdir -p $(FFT_BUILD)
 	$(PYTHON) tests/fft/gen_stimulus.py --seed $* --out $@
 
-fft-test: fft-test-carry fft-test-twiddle fft-test-engine
+fft-test: fft-test-carry fft-test-halve-clip fft-test-twiddle fft-test-engine
 
 fft-test-engine: $(FFT_BUILD)/obj/Vfft_engine $(foreach s,$(FFT_SEEDS),$(FFT_BUILD)/stimulus_$(s).txt)
 	set -e; for seed in $(FFT_SEEDS); do \
@@ -63,6 +63,15 @@ fft-test-twiddle: $(foreach l,$(FFT_TWIDDLE_LENGTHS),$(FFT_BUILD)/twiddle_L$(l)/
 FFT_CARRY_FILE ?= rtl/fft/fft_carry_chain.sv
 FFT_CARRY_CHAINS := 19:6A6A 19:9A6A 19:D2D8 19:D278 18:FAC0 20:CA00
 FFT_CELL_MODEL := $(shell yosys-config --datdir)/ecp5/cells_sim.v
+
+# Halving and clipping on every 19-bit value, scaled and unscaled
+$(FFT_BUILD)/halve_clip/Vtb_halve_clip: rtl/fft/fft_carry_chain.sv rtl/fft/fft_halve_clip.sv tests/fft/tb_halve_clip.sv
+	mkdir -p $(FFT_BUILD)/halve_clip
+	verilator --binary -Wno-fatal --top-module tb_halve_clip -Mdir $(FFT_BUILD)/halve_clip $^ \
+	  > $(FFT_BUILD)/halve_clip/verilate.log
+
+fft-test-halve-clip: $(FFT_BUILD)/halve_clip/Vtb_halve_clip
+	$<
 
 fft-test-carry:
 	mkdir -p $(FFT_BUILD)/carry

@@ -119,11 +119,11 @@ module fft_bf2_pair #(
   logic signed [17:0] halved_re, halved_im, limited_im, rounded_im;
 
   fft_halve_clip u_halve_re (
-    .value(difference1_re), .scaled(scale1), .negative(negative(difference1_re, scale1)), .result(halved_re)
+    .value(difference1_re), .scaled(scale1), .result(halved_re)
   );
 
   fft_halve_clip u_halve_im (
-    .value(difference1_im), .scaled(scale1), .negative(negative(difference1_im, scale1)), .result(halved_im)
+    .value(difference1_im), .scaled(scale1), .result(halved_im)
   );
 
   assign limited_im = halved_im;

@@ -194,7 +194,7 @@ module fft_bf2_sdf #(
     logic signed [17:0] halved_out_im;
 
     fft_halve_clip u_halve_out_im (
-      .value(out1_im), .scaled(scaled1), .negative(negative(out1_im, scaled1)), .result(halved_out_im)
+      .value(out1_im), .scaled(scaled1), .result(halved_out_im)
     );
 
     always_ff @(posedge clk) begin
@@ -212,11 +212,11 @@ module fft_bf2_sdf #(
   end
 
   fft_halve_clip u_halve_back_re (
-    .value(back1_re), .scaled(scaled1), .negative(negative(back1_re, scaled1)), .result(halved_back_re)
+    .value(back1_re), .scaled(scaled1), .result(halved_back_re)
   );
 
   fft_halve_clip u_halve_back_im (
-    .value(back1_im), .scaled(scaled1), .negative(negative(back1_im, scaled1)), .result(halved_back_im)
+    .value(back1_im), .scaled(scaled1), .result(halved_back_im)
   );
 
   always_ff @(posedge clk) begin

@@ -101,7 +101,7 @@ module fft_engine #(
   logic [13:0] unit_finished, unit_parity;
 
   fft_window #(.HANN_FILE({TABLE_DIR, "/hann.hex"})) u_window (
-    .clk, .ce(ce_copy[CE_WINDOW]),
+    .clk, .rst, .ce(ce_copy[CE_WINDOW]),
     .position(position[9:0]),
     .in_sample(sample),
     .out_re(stage_re[0]),

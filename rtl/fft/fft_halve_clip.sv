@@ -2,7 +2,6 @@
 module fft_halve_clip (
   input  logic signed [18:0] value,
   input  logic scaled,
-  input  logic negative,                    // unscaled value below -LIMIT
   output logic signed [17:0] result
 );
 
@@ -14,10 +13,15 @@ module fft_halve_clip (
   // register's reset leaves every register of a unit on one reset net.
   localparam logic [15:0] SELECT = 16'hFAC0;
 
-  logic positive;
-  logic [17:0] mode_c, mode_d;
+  // -131072 passes as a plain value, which differs from -LIMIT only in bit
+  // 0. That bit is set after the chain, so the 17-bit zero test stays off
+  // the chain's mode inputs.
+  logic positive, negative, minimum;
+  logic [17:0] mode_c, mode_d, chain_sum;
 
   assign positive = !value[18] && value[17];
+  assign negative = !scaled && value[18] && !value[17];
+  assign minimum = !scaled && value[18:17] == 2'b11 && value[16:0] == '0;
 
   always_comb begin
     mode_c = {18{!scaled && !negative}};
@@ -30,7 +34,9 @@ module fft_halve_clip (
 
   fft_carry_chain #(.WIDTH(18), .INIT(SELECT)) u_chain (
     .a(value[18:1]), .b(value[17:0]), .c(mode_c), .d(mode_d),
-    .carry(scaled & value[1] & value[0]), .sum(result)
+    .carry(scaled & value[1] & value[0]), .sum(chain_sum)
   );
+
+  assign result = {chain_sum[17:1], chain_sum[0] | minimum};
 
 endmodule
