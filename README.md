@@ -70,38 +70,36 @@ fault was caught.
 | Murphi, host protocol | no error | 38,926 states (runs/murphi_host.md) |
 | Murphi, SRAM summing pipeline | no error | 4,545,979 states (runs/murphi_sram.md) |
 | Link receivers, aligner, registers | built, unit-tested | OOC above target (runs/link_ooc.md) |
-| FFT engines | built, bit-exact with the model | OOC 164.8, 170.7 and 167.6 MHz against 167, seed 1 misses (runs/fft_ooc.md, bc92198) |
+| FFT engines | built, bit-exact with the model | OOC 190.8, 185.4 and 182.1 MHz against 167 on seeds 1-3 (runs/fft_ooc.md, RTL of c13447d) |
 | PIM synthesizers, segmenter, accumulators, drain | built, bit-exact | OOC 176.3-198.5 MHz against 167 (runs/dsp_ooc.md, working tree before 061534b) |
 | SRAM controller | built, unit-tested | OOC sram_clk 200.7, 186.1, 202.3 and 200.9 MHz on seeds 1-4, target 200 missed on seed 2 (runs/sram_ooc.md, working tree before c76d89d) |
 | Host port (RGMII, ARP, IPv4, UDP, protocol) | built, unit-tested | OOC 167.8-182.6 MHz against 167 on three seeds (runs/host_ooc.md, working tree before bc92198) |
 | Detectors | built, bit-exact with the model | OOC 158.4 and 162.8 MHz against 167, not met (runs/det_ooc.md, working tree before 061534b) |
 | Top-level testbench | 12 runs match the model bit for bit | basic1, basic3, rxdrop (R1), txdrop (R3), regwrite and a reset of each of seven domains (make test, c76d89d) |
 | Planted faults | 5 of 5 caught | faults/table.csv, make faults (c76d89d) |
-| Whole-design synthesis | 60% of the LUTs, 66% of the flip-flops | 29,849 LUT4, 10,369 CCU2C, 54,890 FF, 178 DP16KD, 152 of 156 MULT18X18D (make synth, bc92198) |
-| Full-size place and route | placed and routed on four seeds, timing not closed | dsp_clk 99.5-109.6, eth_tx_clk 75.0-92.2, sram_pll_clk 129.6-157.2 MHz against 125, 125 and 150; 69% of the LUT cells (make full-pnr, bc92198, seeds 1-4; runs/pnr_full_size.md, run 6) |
+| Whole-design synthesis | 60% of the LUTs, 67% of the flip-flops | 29,892 LUT4, 10,344 CCU2C, 55,694 FF, 178 DP16KD, 152 of 156 MULT18X18D (make synth, c76d89d) |
+| Full-size place and route | placed and routed, timing not closed | c76d89d, seeds 1-3: dsp_clk 103.5-107.4 MHz against 125 (missed), eth_tx_clk 126.7, 128.8 and 119.9 against 125, sram_pll_clk 181.2-184.8 against 150 (met); 69% of the LUT cells, 67% of the flip-flops (make full-pnr; runs/pnr_full_size.md, run 7; run 6 for bc92198 on four seeds) |
 
 ## Known issues
 
-* Timing is not closed at full size (run 6 of runs/pnr_full_size.md, commit
-  bc92198, seeds 1 to 4): dsp_clk reaches 99.5 to 109.6 MHz against 125,
-  eth_tx_clk 75.0 to 92.2 against 125 and sram_pll_clk 129.6 to 157.2
-  against 150 (met on seed 4 only). The limits were the accumulators' close
-  flags into the drain sequencer's queue, the window start loading a
-  settings bank spread over the device, the register file's write decode
-  into the pending settings, and the SRAM snapshot request loop. Each of
-  these paths has been registered since (see the run record), and the image
-  has not been placed again with those changes. nextpnr gives no hold
-  figures for this device, so hold is not reported.
+* Timing is not closed at full size (run 7 of runs/pnr_full_size.md, commit
+  c76d89d). dsp_clk reaches 103.5 to 107.4 MHz against 125 on seeds 1 to 3,
+  limited by a detector multiplier placed on a far free site, the SRAM drain
+  FIFO's full flag into the drain sequencer, and the window start loading a
+  settings bank spread over the device. eth_tx_clk misses 125 MHz on seed 3
+  (119.9 MHz, the host reset into the transmitter's frame pick). The fourth
+  seed's router had not finished its last 12 arcs after 40 minutes. Later
+  commits change the FFT only and have not been placed. nextpnr gives no
+  hold figures for this device, so hold is not reported.
 * The floorplan binds only each engine's and accumulator's multipliers to a
   half multiplier row. Regions holding every cell of an engine could not be
   legalised by either placer (run 5).
 * Out-of-context targets not met: the SRAM controller misses 200 MHz on one
   of four seeds (186.1 MHz on seed 2, after thirteen recorded attempts; the
-  totals FIFO's full flag and the state machine's control load), the detectors 158.4 and 162.8 MHz
-  against 167 (one 114-bit divider step per cycle), and the FFT engine
-  misses 167 MHz on one of three seeds (164.8 MHz, the Hann ROM's block RAM
-  output into the window multiplier). The host port meets 167 MHz on three
-  seeds with 0.5% to spare on seed 1.
+  totals FIFO's full flag and the state machine's control load) and the
+  detectors reach 158.4 and 162.8 MHz against 167 (one 114-bit divider step
+  per cycle). The host port meets 167 MHz on three seeds with 0.5% to spare
+  on seed 1.
 * Units above their estimates (synthesis at bc92198): detectors 8,309 LUTs
   against 4,000 and host port 3,326 against 3,000 (doc/specification.rst).
 * nextpnr does not time the paths inside a MULT18X18D between its input,

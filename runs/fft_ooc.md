@@ -353,3 +353,43 @@ engine misses its out-of-context target on one of three seeds.
 
 make fft-test passed on this RTL (three seeds, 18,945 values on seed 3, and
 the chain proofs, whose INIT values did not change).
+
+## Hann ROM read ahead and the minimum outside the chain
+
+`make fft-ooc FFT_OOC=build/fft/<run> FFT_NEXTPNR_SEED=n`, seeds 1 to 3 side
+by side, working tree on top of d086405 in two steps. Step 2 is commit
+c13447d.
+
+Step 1 (build/fft/ooc_win): the window reads the Hann ROM one sample ahead
+into a fabric register, so the block RAM output (4.1 ns clock-to-output)
+never drives a multiplier input. In reset the ROM reads the weight of
+sample 0, which the first sample after the reset takes, so the window's
+latency and its first weights are unchanged. Fmax 168.55, 169.89 and 164.88
+MHz: seed 3 still failed, now on the butterflies' negative-overflow test,
+whose 17-bit zero detection of -131072 fed the chain's mode inputs through
+five LUTs.
+
+Step 2 (build/fft/ooc_neg): -131072 differs from -LIMIT only in bit 0, so
+fft_halve_clip lets it pass as a plain value and sets bit 0 after the
+chain. The mode inputs now take the overflow from bits 18 and 17 alone.
+
+| | d086405 (bc92198 RTL) | step 1 | step 2 |
+|---|---|---|---|
+| TRELLIS_COMB after packing | 5,104 | 5,104 | 5,166 |
+| TRELLIS_FF | 4,346 | 4,363 | 4,363 |
+| Fmax seed 1 | 164.80 MHz | 168.55 MHz | 190.84 MHz |
+| Fmax seed 2 | 170.65 MHz | 169.89 MHz | 185.36 MHz |
+| Fmax seed 3 | 167.64 MHz | 164.88 MHz | 182.08 MHz |
+
+The engine now passes 167 MHz on three seeds with 9% or more to spare. Its
+worst paths are a twiddle ROM's block RAM output into the coefficient
+register (seeds 1 and 3, 4.1 to 4.3 ns of the path are the RAM) and the
+window multiplier's output into its rounding (seed 2).
+
+make fft-test passed on step 2 (three seeds against the model, the chain
+proofs and the twiddle tie cases). A new test, fft-test-halve-clip
+(tests/fft/tb_halve_clip.sv), compares fft_halve_clip with halving and
+symmetric clipping on every 19-bit value, scaled and unscaled, and found
+no mismatch. It was written together with the change, not by a separate
+author. On a copy without the bit-0 fix it failed with "MISMATCH
+v=-131072 s=0 got -131072 want -131071".

@@ -235,3 +235,62 @@ file passes each access through request, check and write stages (ack five
 cycles after req at the host port), the SRAM engine decides the snapshot
 request from registered terms, and frame timing gets its aligner input and
 link status through one register stage of its own.
+
+## Run 7: the registered paths, four seeds
+
+Commit c76d89d, `make full-pnr SEEDS="1 2 3 4"` with the same options as
+run 6, started at 21:59 UTC. Synthesis gave 29,892 LUT4, 10,344 CCU2C,
+55,694 FF, 178 DP16KD and 152 MULT18X18D; after packing 57,442
+TRELLIS_COMB (69%) and 55,694 FF (67%). Seeds 1 to 3 placed and routed
+(placement 12 to 14 minutes, router1 1,911 to 2,090 s). Seed 4 placed, and
+its router was still working on its last 12 arcs after 40 minutes, with
+930 s per batch, when this record was written.
+
+| clock | seed 1 | seed 2 | seed 3 | target |
+|---|---|---|---|---|
+| dsp_clk | 103.51 | 104.20 | 107.41 | 125 |
+| eth_tx_clk | 126.65 | 128.77 | 119.92 | 125 |
+| sram_pll_clk | 184.81 | 184.74 | 181.23 | 150 |
+| eth_rxc | 221.19 | 223.91 | 241.90 | 125 |
+| rx_sclk | 172.89 | 192.86 | 158.81 | 122.88 |
+| tx_sclk | 190.51 | 194.36 | 207.04 | 122.88 |
+| sram_fb_clk | 286.20 | 235.79 | 214.92 | 150 |
+| ref_clk | 277.16 | 308.45 | 335.68 | 25 |
+
+Against run 6, sram_pll_clk now passes on every seed with 21% or more to
+spare, and eth_tx_clk passes on seeds 1 and 2 and misses by 4% on seed 3.
+dsp_clk still misses by 14% to 17%. Every routed clock crossing is inside
+its bound (scripts/flow/cdc_check.py; worst rx_sclk to dsp_clk, 4.46 ns
+against 8 ns on seed 3). nextpnr reports no hold figures.
+
+The worst dsp_clk path differs on each seed now:
+
+- seed 1: a detector lane's multiplier was placed at (63,10), on a free
+  multiplier site of the top row, while its adder sits at (102,93). The
+  product crosses the device (6.34 ns of 9.66 ns). The floorplan binds only
+  the engines' and accumulators' multipliers, so the PIM synthesizers' and
+  detectors' 16 take whichever of the 20 free sites are left.
+- seed 2: the SRAM drain FIFO's full flag (its write side sits beside the
+  FIFO memory at the bottom left) gates the drain sequencer's output
+  register near the middle (3.00 ns of 9.60 ns in one net).
+- seed 3: the window start in frame timing still loads a whole settings
+  bank, 952 enables spread over the device (new_window, 4.03 ns of 9.31
+  ns), although the decision now starts from registers.
+
+The worst eth_tx_clk path of seed 3 runs from the host reset through the
+transmitter's frame pick (eth_tx_rst 2.30 ns, 7.90 ns in all).
+
+![placement, run 7 seed 1](img/pnr_run7_seed1.png)
+
+The engines again sit in the halves of their multiplier rows (purple, red
+and orange on the left, green, yellow and blue on the right).
+
+Next steps, not taken: bind the PIM synthesizers' multipliers to the free
+sites of the middle row and the detectors' to the bottom row in the
+floorplan script, put a register slice between the drain sequencer and the
+SRAM drain FIFO, and load a settings bank from a registered strobe with
+frame timing's outputs delayed by one cycle to match.
+
+The floorplan script's own check was seen to fail on a netlist without
+engines: nextpnr stopped with "RuntimeError: floorplan: a region holds no
+multiplier" (a one-multiplier test design, build/scratch/multtest).
