@@ -58,9 +58,10 @@ Other targets:
 ## Status
 
 The figures below come from the records in `runs/`, each of which gives its
-command, commit or working tree, and seed. The CI suite (`make test`) passed
-on the tree of commit c76d89d: 15 groups passed, 0 failed, and every planted
-fault was caught.
+command, commit or working tree, and seed. The CI suite (`.ci/run`, `make test`)
+passed from a clean clone of commit 1db839f with an empty HOME: 15 groups
+passed, 0 failed, in 18.3 minutes, and every planted fault was caught.
+Later commits change only this README.
 
 | item | state | figure, record |
 |---|---|---|
