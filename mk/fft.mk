@@ -4,7 +4,7 @@ FFT_MULT := rtl/common/mult18_reg.sv
 FFT_MULT_MODEL := rtl/sim/MULT18X18D.sv
 FFT_TABLES := rtl/gen
 FFT_SEEDS ?= 1 2 3
-FFT_LATENCY := 1090
+FFT_LATENCY := 1086
 FFT_NEXTPNR_SEED ?= 1
 
 .PHONY: fft-lint fft-test fft-test-engine fft-test-twiddle fft-test-carry fft-test-halve-clip fft-test-mutant fft-ooc

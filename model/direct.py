@@ -2,7 +2,7 @@ import numpy as np
 
 from model.accumulate import WindowSum, transform_stream
 from model.fft import natural_order
-from model.synth import nco_phase, synthesize
+from model.synth import synthesize_band
 
 
 def spectra(re, im, schedule, frame_len):
@@ -25,7 +25,9 @@ def cross_sum(x, r):
 
 def reference(t1, t2, product, increment, delay, history=None):
     count = len(t1[0])
-    r_re, r_im, events = synthesize(t1[0], t1[1], t2[0], t2[1], product, nco_phase(increment, count))
+    start = np.zeros(count, dtype=bool)
+    start[0] = True
+    r_re, r_im, events = synthesize_band(t1[0], t1[1], t2[0], t2[1], start, product, increment)
     if delay:
         before = history if history is not None else (np.zeros(delay, dtype=np.int64), np.zeros(delay, dtype=np.int64))
         r_re = np.concatenate([before[0][-delay:], r_re[:-delay]])

@@ -16,10 +16,11 @@ def pair_word(high, low):
 
 def table_texts():
     texts = {}
-    texts["hann.hex"] = "".join(f"{int(w) & MASK18:05x}\n" for w in tables.HANN)
+    texts["hann.hex"] = "".join(f"{int(w) & MASK18:05x}\n" for w in tables.HANN[:512])
     for length, (cos_part, sin_part) in tables.TWIDDLES.items():
         texts[f"twiddle_L{length}.hex"] = "".join(
             f"{pair_word(c, d):09x}\n" for c, d in zip(cos_part, sin_part))
+    # 17-bit c and s, each sign-extended into its 18-bit field
     texts["nco.hex"] = "".join(
         f"{pair_word(c, s):09x}\n" for c, s in zip(tables.NCO_COS, tables.NCO_SIN))
     return texts

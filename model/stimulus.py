@@ -5,6 +5,7 @@ import numpy as np
 from model.link import SYNC, START, SlotStream, pack_iq
 
 FULL_SCALE = 32767.0
+AIR_FACTOR = 4
 
 
 def dbfs_power(level_dbfs):
@@ -17,7 +18,7 @@ class Pim:
     product: int = 0                           # 0: T1^2 conj(T2), 1: T2^2 conj(T1)
     level_db: float = -20.0                    # relative to branch noise in the occupied bins
     delay: int = 0
-    nco: int = 0                               # phase increment per sample, 2^32 = one cycle
+    nco: int = 0                               # shift nco x 122.88 MHz / 2^32, as BAND_NCO
     phase: float = 0.3
     occupied: tuple = (-120, 120)              # signed bins over which the level is set
 
@@ -39,7 +40,7 @@ class Scenario:
     lead: int = 16
     seed: int = 1
     carrier_dbfs: float = -12.0
-    carrier_bandwidth: float = 0.08            # two-sided, as a fraction of the sample rate
+    carrier_bandwidth: float = 0.08            # occupied width over 61.44 MHz, at most 2/3
     carrier_offsets: tuple = (0.0, 0.0)
     noise_dbfs: tuple = (-70.0, -70.0, -70.0, -70.0)
     pims: tuple = ()
@@ -51,6 +52,8 @@ class Scenario:
 
 
 def band_limited(rng, count, bandwidth, offset, power):
+    if not 0 < bandwidth <= 2 / 3 + 1e-12:
+        raise ValueError("carrier width must lie between 0 and 40.96 MHz")
     spectrum = rng.standard_normal(count) + 1j * rng.standard_normal(count)
     frequency = np.fft.fftfreq(count)
     distance = np.abs(((frequency - offset) + 0.5) % 1.0 - 0.5)
@@ -77,11 +80,33 @@ def band_power_fraction(signal, low_bin, high_bin, points=1024):
     return spectrum[inside].sum() / spectrum.sum()
 
 
+def interpolate_periodic(signal, factor):
+    count = len(signal)
+    spectrum = np.fft.fft(signal)
+    wide = np.zeros(count * factor, dtype=complex)
+    half = (count + 1) // 2
+    wide[:half] = spectrum[:half]
+    wide[half - count:] = spectrum[half:]
+    return np.fft.ifft(wide) * factor
+
+
+# The product is formed on air at four times the sample rate, where even 40.96 MHz carriers
+# leave it unfolded. It is then shifted by nco, cut to the receive band and decimated.
+def air_product(t1, t2, product, nco, phase=0.0, start=0):
+    u, v = (t1, t2) if product == 0 else (t2, t1)
+    count = len(u)
+    u = interpolate_periodic(np.asarray(u, dtype=complex), AIR_FACTOR)
+    v = interpolate_periodic(np.asarray(v, dtype=complex), AIR_FACTOR)
+    spectrum = np.fft.fft(u * u * np.conj(v))
+    shift = 2 * (((int(nco) + 2**31) % 2**32) - 2**31) / 2**32          # cycles per receive sample
+    frequency = np.fft.fftfreq(count * AIR_FACTOR) * AIR_FACTOR + shift
+    spectrum[(frequency < -0.5) | (frequency >= 0.5)] = 0
+    received = np.fft.ifft(spectrum)[::AIR_FACTOR]
+    return received * np.exp(1j * (2 * np.pi * shift * (np.arange(count) - start) + phase))
+
+
 def pim_signal(t1, t2, pim, count):
-    u, v = (t1, t2) if pim.product == 0 else (t2, t1)
-    product = u * u * np.conj(v)
-    n = np.arange(len(product))
-    product = product * np.exp(1j * (2 * np.pi * (pim.nco / 2**32) * n + pim.phase))
+    product = air_product(t1, t2, pim.product, pim.nco, pim.phase)
     delayed = np.zeros(count, dtype=complex)
     delayed[pim.delay:] = product[:count - pim.delay]
     return delayed

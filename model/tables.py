@@ -10,8 +10,8 @@ def _round(x):
     return int(math.floor(x + 0.5))
 
 
-def _clip(v):
-    return max(-LIMIT, min(LIMIT, v))
+def _clip(v, limit=LIMIT):
+    return max(-limit, min(limit, v))
 
 
 # The end points round to zero at 17 fractional bits, so the table is held at one
@@ -27,9 +27,12 @@ def twiddle_table(length):
     return np.array(cos_part, dtype=np.int64), np.array(sin_part, dtype=np.int64)
 
 
+# The NCO table is one bit narrower than the twiddles, so that c + s and s - c of the
+# synthesizer's three-multiplier form still fit an 18-bit operand.
 def nco_table(points=1024):
-    cos_part = [_clip(_round(ONE * math.cos(2 * math.pi * k / points))) for k in range(points)]
-    sin_part = [_clip(_round(ONE * math.sin(2 * math.pi * k / points))) for k in range(points)]
+    one = ONE >> 1
+    cos_part = [_clip(_round(one * math.cos(2 * math.pi * k / points)), one - 1) for k in range(points)]
+    sin_part = [_clip(_round(one * math.sin(2 * math.pi * k / points)), one - 1) for k in range(points)]
     return np.array(cos_part, dtype=np.int64), np.array(sin_part, dtype=np.int64)
 
 

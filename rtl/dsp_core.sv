@@ -39,7 +39,8 @@ module dsp_core
   localparam int RESET_ENGINE = 5;            // 5..10
   localparam int RESET_ACCUMULATE = 11;       // 11..16
   localparam int RESET_DRAIN = 17;
-  localparam int RESET_COPIES = 18;
+  localparam int RESET_CARRIERS = 18;
+  localparam int RESET_COPIES = 19;
 
   logic [RESET_COPIES-1:0] reset_copy;
 
@@ -83,7 +84,7 @@ module dsp_core
   sample_vector_t aligned;
 
   aligner u_aligner (
-    .clk(clk), .rst(reset_copy[RESET_ALIGN]), .skew_window(settings.skew_window),
+    .clk(clk), .rst(reset_copy[RESET_ALIGN]), .skew_window(settings.skew_window), .rx_link_up(rx_link_up),
     .rx_valid(rx_slice_valid[2]), .rx_word(rx_slice_word[2]), .rx_ready(rx_slice_ready[2]),
     .tx_valid(tx_slice_valid[2]), .tx_word(tx_slice_word[2]), .tx_ready(tx_slice_ready[2]),
     .out_valid(aligned_valid), .out_vector(aligned), .joined(tx_joined)
@@ -104,18 +105,25 @@ module dsp_core
   // their users all over the device. The decision therefore starts from
   // registers of its own next to frame timing. The receive status is delayed
   // with the samples, so frame timing sees the same sequence one cycle later.
+  // Frame timing's outputs leave two cycles after its input, so the copy that
+  // the synthesizer control registers once more (aligned_q) is taken a cycle
+  // after the input stage.
   logic aligned_valid_q, rx_link_up_q;
-  sample_vector_t aligned_q;
+  sample_vector_t timing_vector;
+  /* verilator lint_off UNUSEDSIGNAL */
+  sample_vector_t aligned_q;                  // only rx_ok is read
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     aligned_valid_q <= aligned_valid && !reset_copy[RESET_FRAME];
-    aligned_q <= aligned;
+    timing_vector <= aligned;
     rx_link_up_q <= rx_link_up;
+    aligned_q <= timing_vector;
   end
 
   frame_timing u_frame_timing (
     .clk(clk), .rst(reset_copy[RESET_FRAME]),
-    .in_valid(aligned_valid_q), .in_vector(aligned_q), .rx_link_up(rx_link_up_q), .settings(settings),
+    .in_valid(aligned_valid_q), .in_vector(timing_vector), .rx_link_up(rx_link_up_q), .settings(settings),
     .out_valid(framed_valid), .out_rx(framed_rx), .out_tx(framed_tx),
     .in_frame(in_frame), .frame_first(frame_first), .frame_last(frame_last),
     .window_first(window_first), .tx_ok(framed_tx_ok), .bank(bank),
@@ -128,10 +136,14 @@ module dsp_core
 
   // PIM REFERENCE SYNTHESIZERS
   // Both bands run in lockstep, so band A's copy of the frame controls is used
-  // downstream and band B's is left open.
+  // downstream and band B's is left open. The abort and push pulses can fall
+  // between two samples, so the synthesizers carry them apart from the sample
+  // flags and return them in the cycle before the sample that followed them.
   localparam int CONTROL_WIDTH = 9;
+  localparam int FLAG_WIDTH = 7;
 
-  logic [CONTROL_WIDTH-1:0] control_in, control_out;
+  logic [CONTROL_WIDTH-1:0] control_out;
+  logic [FLAG_WIDTH-1:0] flags_in;
   logic [1:0] synth_valid, synth_saturation_valid;
   logic [1:0][31:0] reference;
   logic [1:0][1:0][31:0] synth_rx;
@@ -140,15 +152,27 @@ module dsp_core
 
   logic aligned_rx_ok_q;
 
-  assign control_in = {aligned_rx_ok_q, bank, frame_push, frame_abort, framed_tx_ok, window_first,
-                       frame_last, frame_first, in_frame};
+  assign flags_in = {aligned_rx_ok_q, bank, framed_tx_ok, window_first, frame_last, frame_first, in_frame};
 
   always_ff @(posedge clk) aligned_rx_ok_q <= aligned_q.rx_ok;
+
+  logic carrier_valid, square_valid;
+  logic [1:0][33:0] carrier, square;
+  logic [1:0][1:0] square_clip;
+
+  pim_carriers u_carriers (
+    .clk(clk), .rst(reset_copy[RESET_CARRIERS]),
+    .in_valid(framed_valid), .in_tx(framed_tx),
+    .out_valid(carrier_valid), .out_carrier(carrier),
+    .square_valid(square_valid), .out_square(square), .out_square_clip(square_clip)
+  );
 
   for (genvar b = 0; b < 2; b++) begin : g_band
     logic [1:0] product;
     logic [1:0][31:0] nco;
     logic [1:0][8:0] delay;
+    logic [FLAG_WIDTH-1:0] flags;
+    logic [1:0] pulses;
 
     for (genvar k = 0; k < 2; k++) begin : g_bank
       assign product[k] = bank_settings[k].band_product[b];
@@ -156,16 +180,20 @@ module dsp_core
       assign delay[k] = bank_settings[k].band_ref_delay[b];
     end
 
-    pim_synth #(.CONTROL_WIDTH(CONTROL_WIDTH)) u_synth (
+    pim_synth #(.CONTROL_WIDTH(FLAG_WIDTH), .EVENT_WIDTH(2)) u_synth (
       .clk(clk), .rst(reset_copy[RESET_SYNTH + b]),
-      .in_valid(framed_valid), .in_tx(framed_tx), .in_rx(framed_rx[2*b +: 2]),
+      .in_valid(framed_valid), .in_rx(framed_rx[2*b +: 2]),
       .in_window_first(window_first), .in_frame(in_frame), .in_frame_end(frame_end), .in_bank(bank),
-      .in_control(control_in),
+      .in_control(flags_in), .in_event({frame_push, frame_abort}),
+      .carrier_valid(carrier_valid), .carrier(carrier),
+      .square_valid(square_valid), .square(square), .square_clip(square_clip),
       .bank_product(product), .bank_nco(nco), .bank_delay(delay),
       .out_valid(synth_valid[b]), .out_reference(reference[b]), .out_rx(synth_rx[b]),
-      .out_control(synth_control[b]),
+      .out_control(flags), .out_event(pulses),
       .saturation_valid(synth_saturation_valid[b]), .saturation_count(synth_saturations[b])
     );
+
+    assign synth_control[b] = {flags[6:5], pulses, flags[4:0]};
   end
 
   assign control_out = synth_control[0];
@@ -173,7 +201,7 @@ module dsp_core
   // SEGMENTER
   logic [ENGINES-1:0][31:0] lockstep;
   logic [ENGINES-1:0] segment_valid;
-  logic [ENGINES-1:0][31:0] segment_sample;
+  logic [ENGINES-1:0][35:0] segment_sample;            // windowed {re, im}
   logic [ENGINES-1:0][TAG_WIDTH-1:0] segment_tag;
   logic segment_overlap;
   logic synth_bank;
@@ -206,7 +234,7 @@ module dsp_core
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     logic [TRANSPORT:0] transport_valid;
-    logic [TRANSPORT:0][31:0] transport_sample;
+    logic [TRANSPORT:0][35:0] transport_sample;
     logic [TRANSPORT:0][TAG_WIDTH-1:0] transport_tag;
 
     assign transport_valid[0] = segment_valid[e];
@@ -280,6 +308,8 @@ module dsp_core
 
   // DRAIN
   logic overrun;
+  logic sequence_valid, sequence_ready;
+  logic [DRAIN_WIDTH-1:0] sequence_data;
 
   drain_sequencer #(.READ_LATENCY(5)) u_drain (
     .clk(clk), .rst(reset_copy[RESET_DRAIN]),
@@ -292,8 +322,17 @@ module dsp_core
     .half_fft_saturations(half_fft_saturations), .write_conflict(write_conflict),
     .drain_owed(drain_owed), .drain_half(drain_half), .drain_address(drain_address),
     .drain_sum(drain_sum),
-    .fifo_valid(drain_valid), .fifo_data(drain_data), .fifo_ready(drain_ready),
+    .fifo_valid(sequence_valid), .fifo_data(sequence_data), .fifo_ready(sequence_ready),
     .overrun(overrun)
+  );
+
+  // The drain FIFO's write side sits beside its memory in the SRAM controller,
+  // and its full flag is decoded from the synchronized read pointer. A register
+  // slice takes that flag, so the sequencer sees a ready from a register.
+  skid_buffer #(.WIDTH(DRAIN_WIDTH)) u_drain_slice (
+    .clk(clk), .rst(reset_copy[RESET_DRAIN]),
+    .in_valid(sequence_valid), .in_data(sequence_data), .in_ready(sequence_ready),
+    .out_valid(drain_valid), .out_data(drain_data), .out_ready(drain_ready)
   );
 
   always_ff @(posedge clk) drain_overrun <= !reset_copy[RESET_DRAIN] && (overrun || segment_overlap);

@@ -1,19 +1,30 @@
-// Third-order PIM reference of one band, shifted by an NCO and delayed, with the band's receive streams in lockstep.
+// Third-order PIM reference of one band at 122.88 MS/s, decimated, delayed, with the band's receive streams in lockstep.
 module pim_synth #(
   parameter string NCO_FILE = "rtl/gen/nco.hex",
-  parameter int CONTROL_WIDTH = 8
+  parameter int CONTROL_WIDTH = 7,
+  parameter int EVENT_WIDTH = 2,
+  parameter int CARRIER_DELAY = 7,              // pim_carriers, input sample to its carrier pair
+  parameter int SQUARE_DELAY = 4,               // pim_carriers, carrier sample to its square
+  parameter int SUM_STAGES = 3
 ) (
   input  logic                      clk,
   input  logic                      rst,
 
   input  logic                      in_valid,
-  input  logic [1:0][31:0]          in_tx,            // T1, T2 as {I, Q}
   input  logic [1:0][31:0]          in_rx,            // the band's two receive streams
   input  logic                      in_window_first,
   input  logic                      in_frame,
-  input  logic                      in_frame_end,
+  input  logic                      in_frame_end,     // a frame ended before this cycle's sample
   input  logic                      in_bank,
-  input  logic [CONTROL_WIDTH-1:0]  in_control,
+  input  logic [CONTROL_WIDTH-1:0]  in_control,       // flags of this cycle's sample
+  input  logic [EVENT_WIDTH-1:0]    in_event,         // pulses that fall between two samples
+
+  // shared carriers from pim_carriers
+  input  logic                      carrier_valid,
+  input  logic [1:0][33:0]          carrier,          // T1, T2 at 122.88 MS/s, {re, im}
+  input  logic                      square_valid,
+  input  logic [1:0][33:0]          square,           // T1^2, T2^2
+  input  logic [1:0][1:0]           square_clip,
 
   // band settings per bank
   input  logic [1:0]                bank_product,     // 0: T1^2 conj(T2), 1: T2^2 conj(T1)
@@ -21,341 +32,434 @@ module pim_synth #(
   input  logic [1:0][8:0]           bank_delay,
 
   output logic                      out_valid,
-  output logic [31:0]               out_reference,
+  output logic [31:0]               out_reference,    // {I, Q}
   output logic [1:0][31:0]          out_rx,
-  output logic [CONTROL_WIDTH-1:0]  out_control,
+  output logic [CONTROL_WIDTH-1:0]  out_control,      // held until the next sample
+  output logic [EVENT_WIDTH-1:0]    out_event,        // in the cycle before the sample they preceded
 
-  output logic                      saturation_valid, // with the frame's frame_end at the output
+  output logic                      saturation_valid, // one count per frame
   output logic [15:0]               saturation_count
 );
 
-  // Stage n below is cycle n after the sample's in_valid cycle. Samples are at
-  // least two cycles apart, so each multiplier pair does two products per sample
-  // and every stage register holds its sample for the two cycles that read it.
-  localparam int LATENCY = 21;
+  // STAGES
+  // Stage s is the cycle s after an input sample. Input sample n brings the
+  // carrier pair of sample k = n - 5, which enters this band at stage PAIR, and
+  // the reference r[n - 13], which leaves at stage OUTPUT together with the
+  // receive sample and the flags of sample n - 13. A pair takes two consecutive
+  // cycles, even then odd.
+  localparam int LOOK_AHEAD = 13;
+  localparam int PAIR_LEAD = 5;
+  localparam int PAIR = CARRIER_DELAY;
+  localparam int Y_READY = PAIR + 10;           // Y1 even, odd in the next cycle
+  localparam int TAPS = Y_READY + 2;            // decimator taps, I then Q
+  localparam int R_READY = TAPS + 3 + SUM_STAGES;
+  localparam int WRITE = R_READY + 1;           // reference written, I and Q together
+  localparam int OUTPUT = WRITE + 3;
+  localparam int LAST = OUTPUT;
 
-  // CONTROL AND RECEIVE DELAY
-  // The receive streams and the low control bits wait in a block RAM ring. Only
-  // the flags that a stage taps, and control bits beyond the ring width, stay in
-  // registers.
-  localparam int RING_CONTROL = CONTROL_WIDTH > 8 ? 8 : CONTROL_WIDTH;
-  localparam int RING_WIDTH = 64 + RING_CONTROL;
-  localparam int PIPE_WIDTH = 4 + CONTROL_WIDTH - RING_CONTROL;
-
-  logic [CONTROL_WIDTH+3:0] flags_out;
-  logic [PIPE_WIDTH-1:0]    flag_pipe [LATENCY + 1];
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [CONTROL_WIDTH+3:0] flags_in;                             // low control bits go to the ring
-  logic [LATENCY:0]         valid_at, in_frame_at, frame_end_at, bank_at;   // only some stages tap these
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign flags_in = {in_valid && !rst, in_frame, in_frame_end, in_bank, in_control};
-  assign flag_pipe[0] = flags_in[CONTROL_WIDTH + 3:RING_CONTROL];
-
-  for (genvar k = 1; k <= LATENCY; k++) begin : g_pipe
-    always_ff @(posedge clk)
-      flag_pipe[k] <= rst ? '0 : flag_pipe[k - 1];
-  end
-
-  for (genvar k = 0; k <= LATENCY; k++) begin : g_tap
-    assign {valid_at[k], in_frame_at[k], frame_end_at[k], bank_at[k]} = flag_pipe[k][PIPE_WIDTH - 1 -: 4];
-  end
-
-  // Written every cycle and read 19 cycles later, then registered once more in
-  // fabric. The pointers run free and never reset, so the delay holds through a
-  // reset, and a read never meets a write. The read pointer follows the write
-  // pointer, so any start value gives the same delay. The initial value only
-  // keeps four-state simulation known. The control bits from the ring are
-  // cleared for LATENCY cycles after a reset, like the flags.
-  (* ram_style = "block", no_rw_check *) logic [RING_WIDTH-1:0] ring [32];
-  /* verilator lint_off PROCASSINIT */
-  logic [4:0]              ring_write = 5'd0;
-  /* verilator lint_on PROCASSINIT */
-  logic [4:0]              ring_read;             // 19 behind the write pointer
-  logic [RING_WIDTH-1:0]   ring_data;
-  logic [RING_CONTROL-1:0] ring_control;
-  logic [4:0]              ring_clear;
+  // STARTUP
+  // After a reset the history is zero: samples before the reset never reach
+  // the filters, because the first five inputs bring no pair and the first
+  // thirteen no output.
+  logic [3:0]    taken;                         // inputs since the reset, up to 13
+  logic [LAST:0] pair_at, output_at;
+  logic          first_pair;
 
   always_ff @(posedge clk) begin
-    ring_write <= ring_write + 5'd1;
-    ring_read <= ring_write + 5'd14;
-    ring[ring_write] <= {in_control[RING_CONTROL - 1:0], in_rx};
-    ring_data <= ring[ring_read];
-
-    out_rx <= ring_data[63:0];
-    if (rst || ring_clear != 5'd0)
-      ring_control <= '0;
-    else
-      ring_control <= ring_data[RING_WIDTH - 1:64];
-
     if (rst)
-      ring_clear <= 5'(LATENCY - 1);
-    else if (ring_clear != 5'd0)
-      ring_clear <= ring_clear - 5'd1;
+      taken <= '0;
+    else if (in_valid && taken != 4'(LOOK_AHEAD))
+      taken <= taken + 4'd1;
   end
 
-  assign flags_out = {flag_pipe[LATENCY], ring_control};
-  assign out_valid = flags_out[CONTROL_WIDTH + 3];
-  assign out_control = flags_out[CONTROL_WIDTH - 1:0];
+  assign pair_at[0] = in_valid && !rst && taken >= 4'(PAIR_LEAD);
+  assign output_at[0] = in_valid && !rst && taken == 4'(LOOK_AHEAD);
 
-  // ROUNDING HELPERS
-  // Round to nearest, ties to even, then saturate symmetrically; split over two
-  // stages to keep one carry chain per cycle.
-  function automatic logic signed [35:0] round_even(logic signed [35:0] value, int shift);
-    logic signed [35:0] quotient;
-    logic [35:0] low, half;
-    quotient = value >>> shift;
-    low = 36'(value) & ((36'd1 << shift) - 36'd1);
-    half = 36'd1 << (shift - 1);
-    return quotient + 36'((low > half || (low == half && quotient[0])) ? 1 : 0);
+  always_ff @(posedge clk) begin
+    pair_at[LAST:1] <= rst ? '0 : pair_at[LAST-1:0];
+    output_at[LAST:1] <= rst ? '0 : output_at[LAST-1:0];
+    first_pair <= in_valid && taken == 4'(PAIR_LEAD);
+  end
+
+  // PAIR CONTROL
+  // The window start, bank and frame flag of sample k, taken from a line of
+  // the last six samples in stage 1 and carried along with the pair.
+  typedef struct packed {
+    logic bank;
+    logic window_first;
+    logic frame;
+  } sample_flags_t;
+
+  typedef struct packed {
+    logic bank;
+    logic first;                                // NCO phase restarts at the even sample
+    logic frame;
+    logic swap;                                 // S = T2^2, V = T1
+  } pair_flags_t;
+
+  sample_flags_t [PAIR_LEAD:0]  flag_line;
+  pair_flags_t [Y_READY:2]      pair_flags;
+  logic [31:0]                  increment;
+
+  always_ff @(posedge clk) begin
+    if (in_valid)
+      flag_line <= {flag_line[PAIR_LEAD-1:0], sample_flags_t'{in_bank, in_window_first, in_frame}};
+
+    pair_flags[2].bank <= flag_line[PAIR_LEAD].bank;
+    pair_flags[2].first <= flag_line[PAIR_LEAD].window_first || first_pair;
+    pair_flags[2].frame <= flag_line[PAIR_LEAD].frame;
+    pair_flags[2].swap <= bank_product[flag_line[PAIR_LEAD].bank];
+    pair_flags[Y_READY:3] <= pair_flags[Y_READY-1:2];
+
+    increment <= bank_nco[pair_flags[PAIR - 3].bank];
+  end
+
+  // ROUNDING
+  // Round to nearest, ties to even, by a carry into the quotient.
+  function automatic logic signed [35:0] round_even(input logic signed [35:0] value, input int shift);
+    return (value >>> shift) + 36'(value[shift - 1] && ((value & ((36'sd1 <<< (shift - 1)) - 36'sd1)) != 0
+                                                         || value[shift]));
   endfunction
 
-  function automatic logic [18:0] saturate(logic signed [35:0] value, int width);
-    logic signed [35:0] limit;
-    limit = (36'sd1 <<< (width - 1)) - 36'sd1;
-    if (value > limit) return {1'b1, limit[17:0]};
-    if (value < -limit) return {1'b1, 18'(-limit)};
-    return {1'b0, value[17:0]};
-  endfunction
-
-  // STAGE 0: PRODUCT SELECT AND NCO
-  logic signed [15:0] u_re, u_im, v_re, v_im;
+  // NCO
+  // phi is 0 at the even sample of a window's first pair, and of the first pair
+  // after a reset, and steps by the bank's increment at every 122.88 MS/s
+  // sample. The table is read two stages ahead of the pair, so that its output
+  // register meets the carrier.
   logic [31:0]        phase;
-  logic [9:0]         table_index_0;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      phase <= '0;
-    else if (in_valid)
-      phase <= (in_window_first ? 32'd0 : phase) + bank_nco[in_bank];
-
-    if (in_valid) begin
-      {u_re, u_im} <= bank_product[in_bank] ? in_tx[1] : in_tx[0];
-      {v_re, v_im} <= bank_product[in_bank] ? in_tx[0] : in_tx[1];
-      table_index_0 <= in_window_first ? 10'd0 : phase[31:22];
-    end
-  end
-
-  // STAGES 1-5: SQUARE
-  // Multiplier operands are registered after their phase select, so products
-  // land two and three cycles after the first operand stage. The operand and
-  // product registers are the multipliers' own input and output registers.
-  logic signed [15:0] square_select;
+  logic [35:0]        nco_table [1024];               // {cos[17:0], sin[17:0]}
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [35:0] square_product_0, square_product_1;   // exact in 32 bits
+  logic [35:0]        nco_read;                       // 17-bit values
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [31:0] square_0, square_1;
-  logic signed [35:0] square_re_raw, square_re_q, square_im_q;
-  logic signed [17:0] square_re, square_im;
-  logic signed [15:0] v_re_2, v_im_2, v_re_4, v_im_4;
-  logic [9:0]         table_index_2, table_index_4, table_index_6, table_index_8;
-  logic [1:0]         square_events;
-
-  assign square_select = valid_at[2] ? u_im : u_re;
-
-  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b0), .OUTPUT_REGISTER(1'b1)) u_square_0 (
-    .clk(clk), .ce(1'b1), .a(18'(u_re)), .b(18'(square_select)), .p(square_product_0)
-  );
-  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b0), .OUTPUT_REGISTER(1'b1)) u_square_1 (
-    .clk(clk), .ce(1'b1), .a(18'(u_im)), .b(18'(u_im)), .p(square_product_1)
-  );
-
-  assign square_0 = square_product_0[31:0];
-  assign square_1 = square_product_1[31:0];
-
-  always_ff @(posedge clk) begin
-    if (valid_at[2]) begin
-      v_re_2 <= v_re;
-      v_im_2 <= v_im;
-      table_index_2 <= table_index_0;
-    end
-    if (valid_at[3])
-      square_re_raw <= 36'(square_0) - 36'(square_1);
-    if (valid_at[4]) begin
-      square_re_q <= round_even(square_re_raw, 15);
-      square_im_q <= round_even(36'(square_0) <<< 1, 15);
-      v_re_4 <= v_re_2;
-      v_im_4 <= v_im_2;
-      table_index_4 <= table_index_2;
-    end
-    if (valid_at[5]) begin
-      {square_events[0], square_re} <= saturate(square_re_q, 18);
-      {square_events[1], square_im} <= saturate(square_im_q, 18);
-    end
-  end
-
-  // STAGES 6-11: TIMES CONJ(V)
-  // The V operands must hold for both products of a sample, so they are taken
-  // from registers loaded at stage 5 rather than from the stage 4 registers.
-  // The real part is summed at stage 8 and the imaginary part at stage 9, and
-  // both share one rounding and saturation path, a cycle apart.
-  logic signed [17:0] cross_select_0, cross_select_1;
-  logic signed [15:0] v_re_5, v_im_5;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [35:0] cross_product_0, cross_product_1;     // exact in 34 bits
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [33:0] cross_0, cross_1;
-  logic signed [35:0] cross_raw, cross_q;
-  logic signed [17:0] cross_re, cross_im;
-  logic [1:0]         cross_events;
-
-  assign cross_select_0 = valid_at[7] ? square_im : square_re;
-  assign cross_select_1 = valid_at[7] ? square_re : square_im;
-
-  always_ff @(posedge clk) begin
-    if (valid_at[5]) begin
-      v_re_5 <= v_re_4;
-      v_im_5 <= v_im_4;
-    end
-    if (valid_at[6])
-      table_index_6 <= table_index_4;
-  end
-
-  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b0), .OUTPUT_REGISTER(1'b1)) u_cross_0 (
-    .clk(clk), .ce(1'b1), .a(cross_select_0), .b(18'(v_re_5)), .p(cross_product_0)
-  );
-  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b0), .OUTPUT_REGISTER(1'b1)) u_cross_1 (
-    .clk(clk), .ce(1'b1), .a(cross_select_1), .b(18'(v_im_5)), .p(cross_product_1)
-  );
-
-  assign cross_0 = cross_product_0[33:0];
-  assign cross_1 = cross_product_1[33:0];
-
-  always_ff @(posedge clk) begin
-    if (valid_at[8])
-      table_index_8 <= table_index_6;
-    if (valid_at[8] || valid_at[9])
-      cross_raw <= valid_at[9] ? 36'(cross_0) - 36'(cross_1) : 36'(cross_0) + 36'(cross_1);
-    if (valid_at[9] || valid_at[10])
-      cross_q <= round_even(cross_raw, 16);
-    if (valid_at[10])
-      {cross_events[0], cross_re} <= saturate(cross_q, 18);
-    if (valid_at[11])
-      {cross_events[1], cross_im} <= saturate(cross_q, 18);
-  end
-
-  // NCO TABLE
-  // {cos[17:0], sin[17:0]}, read at stage 10 for the operands of stages 12 and 13.
-  logic [35:0] nco_table [1024];
-  logic [35:0] nco_read;
-  logic signed [17:0] cosine, sine;
+  logic signed [16:0] cosine, sine;
 
   initial $readmemh(NCO_FILE, nco_table);
 
   always_ff @(posedge clk) begin
-    nco_read <= nco_table[table_index_8];
-    if (valid_at[11])
-      {cosine, sine} <= nco_read;
+    if (pair_at[PAIR - 2] || pair_at[PAIR - 1])
+      phase <= (phase + increment) & {32{!(pair_at[PAIR - 2] && pair_flags[PAIR - 2].first)}};
+    nco_read <= nco_table[phase[31:22]];
+    cosine <= nco_read[34:18];
+    sine <= nco_read[16:0];
   end
 
-  // STAGES 12-17: FREQUENCY SHIFT
-  logic signed [17:0] shift_select, table_select_0, table_select_1;
-  logic signed [35:0] shift_0, shift_1, shift_0_held, shift_1_held;
-  logic signed [35:0] reference_re_raw, reference_im_raw, reference_re_q, reference_im_q;
-  logic signed [15:0] reference_re, reference_im;
-  logic [1:0]         reference_events;
+  // W = CONJ(V)(C + JS)
+  // Wr = c (Vr - Vi) + Vi (c + s) and Wi = c (Vr - Vi) + Vr (s - c).
+  logic signed [16:0] v_re, v_im;
+  logic signed [17:0] v_difference, cos_plus_sin, sin_minus_cos;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [17:0]        reference_re_wide, reference_im_wide;   // saturated to 16 bits
+  logic signed [35:0] w_product_0, w_product_1, w_product_2;   // 35 bits used
   /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [35:0] w_re_sum, w_im_sum;
+  logic signed [16:0] w_re_clipped, w_im_clipped, w_re, w_im;
+  logic [1:0]         w_clipped, w_clip;
 
-  assign shift_select = valid_at[13] ? cross_im : cross_re;
-  assign table_select_0 = valid_at[13] ? sine : cosine;
-  assign table_select_1 = valid_at[13] ? cosine : sine;
+  always_ff @(posedge clk)
+    {v_re, v_im} <= pair_flags[PAIR].swap ? carrier[0] : carrier[1];
 
-  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b0), .OUTPUT_REGISTER(1'b1)) u_shift_0 (
-    .clk(clk), .ce(1'b1), .a(shift_select), .b(table_select_0), .p(shift_0)
+  assign v_difference = 18'(v_re) - 18'(v_im);
+  assign cos_plus_sin = 18'(cosine) + 18'(sine);
+  assign sin_minus_cos = 18'(sine) - 18'(cosine);
+
+  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b0), .OUTPUT_REGISTER(1'b1)) u_nco_0 (
+    .clk(clk), .ce(1'b1), .a(18'(cosine)), .b(v_difference), .p(w_product_0)
   );
-  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b0), .OUTPUT_REGISTER(1'b1)) u_shift_1 (
-    .clk(clk), .ce(1'b1), .a(shift_select), .b(table_select_1), .p(shift_1)
+  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b0), .OUTPUT_REGISTER(1'b1)) u_nco_1 (
+    .clk(clk), .ce(1'b1), .a(18'(v_re)), .b(sin_minus_cos), .p(w_product_1)
+  );
+  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b0), .OUTPUT_REGISTER(1'b1)) u_nco_2 (
+    .clk(clk), .ce(1'b1), .a(18'(v_im)), .b(cos_plus_sin), .p(w_product_2)
+  );
+
+  round_clip #(.IN_WIDTH(36), .SHIFT(16), .WIDTH(17)) u_w_re (
+    .clk(clk), .value(w_re_sum), .result(w_re_clipped), .clip(w_clipped[1])
+  );
+  round_clip #(.IN_WIDTH(36), .SHIFT(16), .WIDTH(17)) u_w_im (
+    .clk(clk), .value(w_im_sum), .result(w_im_clipped), .clip(w_clipped[0])
   );
 
   always_ff @(posedge clk) begin
-    if (valid_at[14]) begin
-      shift_0_held <= shift_0;
-      shift_1_held <= shift_1;
-    end
-    if (valid_at[15]) begin
-      reference_re_raw <= shift_0_held - shift_0;
-      reference_im_raw <= shift_1_held + shift_1;
-    end
-    if (valid_at[16]) begin
-      reference_re_q <= round_even(reference_re_raw, 19);
-      reference_im_q <= round_even(reference_im_raw, 19);
-    end
-    if (valid_at[17]) begin
-      {reference_events[0], reference_re_wide} <= saturate(reference_re_q, 16);
-      {reference_events[1], reference_im_wide} <= saturate(reference_im_q, 16);
-    end
+    w_re_sum <= w_product_0 + w_product_2;
+    w_im_sum <= w_product_0 + w_product_1;
+    w_re <= w_re_clipped;
+    w_im <= w_im_clipped;
+    w_clip <= w_clipped;
   end
 
-  assign reference_re = reference_re_wide[15:0];
-  assign reference_im = reference_im_wide[15:0];
+  // Y = S W
+  // Yr = Wr (Sr + Si) - Si (Wr + Wi) and Yi = Wr (Sr + Si) + Sr (Wi - Wr),
+  // exact, then Y1 = rhe(Y, 11).
+  logic signed [16:0] s_re, s_im;
+  logic [1:0]         s_clip;
+  logic [35:0]        s_selected;                   // {re, im, clips}, a cycle ahead of W
+  logic signed [17:0] s_sum, w_sum, w_difference;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] y_product_0, y_product_1, y_product_2;   // 35 bits used
+  logic signed [35:0] y_re_rounded, y_im_rounded;              // |Y1| < 2^22
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [35:0] y_re_sum, y_im_sum;
+  logic signed [23:0] y_re, y_im;
 
-  // STAGES 18-20: REFERENCE DELAY
-  // Written at stage 18 and read at stage 19, so a delay of 0 reads the sample
-  // just written and a delay of 511 reads the slot the next sample overwrites.
-  // A used read never meets a write, so no collision logic is built (checked below).
-  (* no_rw_check *) logic [31:0] delay_line [512];
-  logic [8:0]  write_pointer, written_at;
-  logic [31:0] delay_read;
+  always_ff @(posedge clk) begin
+    s_selected <= pair_flags[PAIR + SQUARE_DELAY].swap ? {square[1], square_clip[1]}
+                                                       : {square[0], square_clip[0]};
+    {s_re, s_im, s_clip} <= s_selected;
+  end
+
+  assign s_sum = 18'(s_re) + 18'(s_im);
+  assign w_sum = 18'(w_re) + 18'(w_im);
+  assign w_difference = 18'(w_im) - 18'(w_re);
+
+  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b0), .OUTPUT_REGISTER(1'b1)) u_cross_0 (
+    .clk(clk), .ce(1'b1), .a(18'(w_re)), .b(s_sum), .p(y_product_0)
+  );
+  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b0), .OUTPUT_REGISTER(1'b1)) u_cross_1 (
+    .clk(clk), .ce(1'b1), .a(18'(s_re)), .b(w_difference), .p(y_product_1)
+  );
+  mult18_reg #(.INPUT_REGISTER(1'b1), .PIPELINE_REGISTER(1'b0), .OUTPUT_REGISTER(1'b1)) u_cross_2 (
+    .clk(clk), .ce(1'b1), .a(18'(s_im)), .b(w_sum), .p(y_product_2)
+  );
+
+  assign y_re_rounded = round_even(y_re_sum, 11);
+  assign y_im_rounded = round_even(y_im_sum, 11);
+
+  always_ff @(posedge clk) begin
+    y_re_sum <= y_product_0 - y_product_2;
+    y_im_sum <= y_product_0 + y_product_1;
+    y_re <= y_re_rounded[23:0];
+    y_im <= y_im_rounded[23:0];
+  end
+
+  // PAIR EVENTS
+  // Clips of S and W, both samples of the pair, counted with sample k.
+  logic [2:0]      even_events, events_now;
+  logic [2:0][3:0] pair_events;                 // visible at Y_READY - 2 .. Y_READY
+
+  assign events_now = 3'(s_clip[0]) + 3'(s_clip[1]) + 3'(w_clip[0]) + 3'(w_clip[1]);
+
+  always_ff @(posedge clk) begin
+    even_events <= events_now;
+    pair_events <= {pair_events[1:0], 4'(even_events) + 4'(events_now)};
+  end
+
+  // CENTRE RING
+  // Y1[2k] with the pair's events and flags waits eight pairs in LUT RAM for
+  // the decimator output r[k - 8]. The read address is taken in the cycle
+  // after the write, so it holds for the two reads of a pair.
+  typedef struct packed {
+    logic signed [23:0] re;
+    logic signed [23:0] im;
+    logic [3:0]         events;
+    logic               bank;
+    logic               frame;
+  } centre_t;
+
+  (* ram_style = "distributed" *) centre_t centre_ring [16];
+  logic [3:0] centre_write, centre_read;
+  centre_t    centre;
 
   always_ff @(posedge clk) begin
     if (rst)
+      centre_write <= '0;
+    else if (pair_at[Y_READY])
+      centre_write <= centre_write + 4'd1;
+    if (pair_at[Y_READY])
+      centre_ring[centre_write] <= '{y_re, y_im, pair_events[2], pair_flags[Y_READY].bank, pair_flags[Y_READY].frame};
+    if (pair_at[Y_READY + 1])
+      centre_read <= centre_write - 4'd9;
+  end
+
+  assign centre = centre_ring[centre_read];
+
+  // DECIMATOR
+  // The odd samples Y1[2m + 1] enter a line I then Q, like the carrier taps,
+  // so that one adder tree serves both components a cycle apart.
+  // r[j] = rhe(2^14 Y1[2j] + sum of D_i (u[j - i] + u[j + i - 1]), 19) with
+  // u[m] = Y1[2m + 1] and the taps D_i = 8 D'_i.
+  localparam int LINE = 35;
+
+  logic [LINE-1:0][23:0] odd_line;
+  logic [23:0]           odd_hold;
+  logic [9:0][24:0]      decimator_operand;     // centre, then the nine tap pairs
+  logic signed [40:0]    decimator_sum;
+  logic signed [15:0]    r_clipped, r, r_hold;
+  logic                  r_clipped_flag, r_clip, r_clip_hold;
+
+  always_ff @(posedge clk) begin
+    odd_hold <= y_im;
+    if (rst)
+      odd_line <= '0;
+    else if (pair_at[Y_READY + 1] || pair_at[Y_READY + 2])
+      odd_line <= {odd_line[LINE-2:0], pair_at[Y_READY + 1] ? y_re : odd_hold};
+
+    decimator_operand[0] <= 25'(pair_at[TAPS] ? centre.re : centre.im);
+    for (int i = 1; i <= 9; i++)
+      decimator_operand[i] <= 25'($signed(odd_line[2 * (8 + i)])) + 25'($signed(odd_line[2 * (9 - i)]));
+  end
+
+  csd_sum #(
+    .OPERANDS(10), .WIDTH(25), .STAGES(SUM_STAGES), .SUM_WIDTH(41),
+    .COEFFICIENT({32'sd16384, 32'sd10352, -32'sd3248, 32'sd1724, -32'sd1019, 32'sd609, -32'sd352, 32'sd189,
+                  -32'sd90, 32'sd38})
+  ) u_decimator (
+    .clk(clk), .operand(decimator_operand), .sum(decimator_sum)
+  );
+
+  round_clip #(.IN_WIDTH(41), .SHIFT(19), .WIDTH(16)) u_r (
+    .clk(clk), .value(decimator_sum), .result(r_clipped), .clip(r_clipped_flag)
+  );
+
+  always_ff @(posedge clk) begin
+    r <= r_clipped;
+    r_clip <= r_clipped_flag;
+    r_hold <= r;
+    r_clip_hold <= r_clip;
+  end
+
+  // SAMPLE EVENTS AND FLAGS OF THE OUTPUT SAMPLE
+  // The centre's events and flags follow the decimator to stage WRITE.
+  localparam int FOLLOW = WRITE - TAPS;
+
+  logic [FOLLOW:1][5:0] follow;                 // {events, bank, frame}, visible at TAPS + 1 .. WRITE
+  logic [3:0]           centre_events;
+  logic                 centre_frame;
+  logic [8:0]           delay;
+  logic [3:0]           sample_events, sample_events_held;
+  logic                 sample_frame, sample_frame_held;
+
+  assign centre_events = follow[FOLLOW][5:2];
+  assign centre_frame = follow[FOLLOW][0];
+
+  always_ff @(posedge clk) begin
+    follow <= {follow[FOLLOW-1:1], {centre.events, centre.bank, centre.frame}};
+    delay <= bank_delay[follow[FOLLOW - 1][1]];
+    sample_events <= centre_events + 4'(r_clip_hold) + 4'(r_clip);
+    sample_frame <= centre_frame;
+    sample_events_held <= sample_events;
+    sample_frame_held <= sample_frame;
+  end
+
+  // REFERENCE DELAY
+  // Written at stage WRITE and read in the next cycle, so a delay of 0 reads
+  // the sample just written and a delay of 511 the slot that the next sample
+  // overwrites. Slots written before the reset read as zero.
+  (* no_rw_check *) logic [31:0] delay_line [512];
+  logic [8:0]  write_pointer, read_pointer;
+  logic [9:0]  filled;                              // slots written since the reset, up to 512
+  logic        present;
+  logic [31:0] delay_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       write_pointer <= '0;
-    else if (valid_at[18])
+      filled <= '0;
+    end else if (output_at[WRITE]) begin
       write_pointer <= write_pointer + 9'd1;
-    if (valid_at[18]) begin
-      delay_line[write_pointer] <= {reference_re, reference_im};
-      written_at <= write_pointer;
+      if (!filled[9])
+        filled <= filled + 10'd1;
     end
-    delay_read <= delay_line[written_at - bank_delay[bank_at[19]]];
+    if (output_at[WRITE]) begin
+      delay_line[write_pointer] <= {r_hold, r};
+      read_pointer <= write_pointer - delay;
+      present <= {1'b0, delay} <= filled;
+    end
+    // the RAM's own output reset clears slots from before the reset
+    if (!present)
+      delay_read <= '0;
+    else
+      delay_read <= delay_line[read_pointer];
     out_reference <= delay_read;
   end
 
-  // SATURATION COUNT PER FRAME
-  // Each event stage counts with the frame flags of its own sample; a frame
-  // ends at one stage at a time and the three counts meet at stage 19.
-  logic [2:0][15:0] stage_count, frame_count;
-  logic [2:0][1:0]  stage_events;
-  logic [2:0]       stage_tap_frame, stage_tap_end, stage_tap_valid;
-  logic [17:0]      total;
+  // RECEIVE AND CONTROL DELAY
+  // The receive samples and the sample flags wait in block RAM, indexed by
+  // sample, and are read at stage OUTPUT - 2 for the output at stage OUTPUT.
+  // Pulses between samples are gathered and stored with the next sample in
+  // LUT RAM, and leave in the cycle before it.
+  localparam int RING_WIDTH = 64 + CONTROL_WIDTH;
 
-  assign stage_events = {reference_events, cross_events, square_events};
-  assign stage_tap_valid = {valid_at[18], valid_at[12], valid_at[6]};
-  assign stage_tap_frame = {in_frame_at[18], in_frame_at[12], in_frame_at[6]};
-  assign stage_tap_end = {frame_end_at[18], frame_end_at[12], frame_end_at[6]};
+  (* no_rw_check *) logic [RING_WIDTH-1:0] sample_ring [512];
+  (* ram_style = "distributed" *) logic [EVENT_WIDTH:0] event_ring [32];
+  logic [8:0]             sample_write, sample_read;
+  logic [RING_WIDTH-1:0]  sample_data;
+  logic [EVENT_WIDTH:0]   pending, events_in;
+  logic [EVENT_WIDTH:0]   events_read, events_out;  // {frame end, events}
 
-  for (genvar s = 0; s < 3; s++) begin : g_count
-    logic [16:0] next;
-    logic [1:0]  events;
-    assign events = stage_tap_valid[s] && stage_tap_frame[s] ? stage_events[s] : 2'd0;
-    assign next = (stage_tap_end[s] ? 17'd0 : {1'b0, stage_count[s]}) + 17'(events[0]) + 17'(events[1]);
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        stage_count[s] <= '0;
-        frame_count[s] <= '0;
-      end else begin
-        stage_count[s] <= next[16] ? 16'hFFFF : next[15:0];
-        if (stage_tap_end[s])
-          frame_count[s] <= stage_count[s];
-      end
-    end
-  end
+  assign events_in = pending | {in_frame_end, in_event};
 
   always_ff @(posedge clk) begin
-    total <= 18'(frame_count[0]) + 18'(frame_count[1]) + 18'(frame_count[2]);
-    saturation_valid <= !rst && frame_end_at[20];
-    saturation_count <= total > 18'hFFFF ? 16'hFFFF : total[15:0];
+    if (rst) begin
+      sample_write <= '0;
+      sample_read <= '0;
+      pending <= '0;
+    end else begin
+      // cleared by logic, so that the valid strobe does not become a reset net
+      pending <= events_in & ~{(EVENT_WIDTH + 1){in_valid}};
+      if (in_valid)
+        sample_write <= sample_write + 9'd1;
+      if (output_at[OUTPUT - 2])
+        sample_read <= sample_read + 9'd1;
+    end
+
+    if (in_valid) begin
+      sample_ring[sample_write] <= {in_control, in_rx};
+      event_ring[sample_write[4:0]] <= events_in;
+    end
+    sample_data <= sample_ring[sample_read];
+    events_read <= event_ring[sample_read[4:0]];
+  end
+
+  // The block RAM output is registered once in fabric, because its clock-to-out
+  // is long. The flags are held for the pulses that follow a sample.
+  always_ff @(posedge clk) begin
+    out_rx <= sample_data[63:0];
+    if (rst)
+      out_control <= '0;
+    else if (output_at[OUTPUT - 1])
+      out_control <= sample_data[RING_WIDTH-1:64];
+  end
+
+  assign events_out = output_at[OUTPUT - 1] ? events_read : '0;
+  assign out_valid = output_at[OUTPUT];
+  assign out_event = events_out[EVENT_WIDTH-1:0];
+
+  // SATURATION COUNT PER FRAME
+  // A frame end reaches the count in the cycle before the first sample after
+  // the frame, whose own events are added in that same cycle.
+  logic [15:0] count;
+  logic [16:0] count_next;
+
+  assign count_next = (events_out[EVENT_WIDTH] ? 17'd0 : {1'b0, count})
+                      + (sample_frame_held ? 17'(sample_events_held) : 17'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count <= '0;
+      saturation_valid <= 1'b0;
+    end else begin
+      if (output_at[OUTPUT - 1])
+        count <= count_next[16] ? 16'hFFFF : count_next[15:0];
+      saturation_valid <= events_out[EVENT_WIDTH];
+    end
+    if (events_out[EVENT_WIDTH])
+      saturation_count <= count;
   end
 
 `ifndef SYNTHESIS
   // CHECKS
+  logic valid_1;
+
+  always_ff @(posedge clk) valid_1 <= in_valid && !rst;
+
   always_ff @(posedge clk)
     if (!rst) begin
-      assert (!(in_valid && valid_at[1]))
+      assert (!(in_valid && valid_1))
         else $error("pim_synth: samples on consecutive cycles");
-      assert (!(valid_at[19] && valid_at[18]))
+      if (pair_at[PAIR])
+        assert (carrier_valid) else $error("pim_synth: carrier pair out of step");
+      if (pair_at[PAIR + SQUARE_DELAY])
+        assert (square_valid) else $error("pim_synth: carrier square out of step");
+      assert (!(output_at[WRITE + 1] && output_at[WRITE]))
         else $error("pim_synth: reference delay read and write in one cycle");
     end
 `endif

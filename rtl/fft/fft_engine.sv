@@ -1,11 +1,11 @@
-// Streaming 1024-point windowed FFT, radix-2^2 single-path delay feedback.
+// Streaming 1024-point FFT of windowed samples, radix-2^2 single-path delay feedback.
 module fft_engine #(
   parameter string TABLE_DIR = "rtl/gen"
 ) (
   input  logic clk,
   input  logic rst,
   input  logic in_valid,
-  input  logic [31:0] in_sample,            // {I, Q}
+  input  logic [35:0] in_sample,            // windowed {re, im}
   input  logic [3:0] in_tag,
   input  logic [9:0] schedule0,
   input  logic [9:0] schedule1,
@@ -19,9 +19,8 @@ module fft_engine #(
 
   // PIPELINE LATENCY
   // Counted in accepted samples from the input register to the output
-  // register: window 4, butterfly with memory DELAY + 2 (DELAY + 3 with the
-  // -j swap), short butterfly DELAY + 3, twiddle 9, output 2.
-  localparam int WINDOW_LATENCY = 4;
+  // register: butterfly with memory DELAY + 2 (DELAY + 3 with the -j swap),
+  // short butterfly DELAY + 3, twiddle 9, output 2.
   localparam int SDF_PIPE = 2;
   localparam int PAIR_PIPE = 3;
   localparam int TWIDDLE_PIPE = 9;
@@ -32,7 +31,7 @@ module fft_engine #(
 
   function automatic int latency_before(input int p);
     int total;
-    total = WINDOW_LATENCY;
+    total = 0;
     for (int i = 0; i < p; i++) total += stage_latency(i);
     return total;
   endfunction
@@ -41,13 +40,13 @@ module fft_engine #(
   localparam int OUTPUT_LATENCY = LAST_STAGE_IN + 2 + PAIR_PIPE + 1 + PAIR_PIPE + 2;
 
   // Output n of a segment is presented two cycles after input n + PUSH_LATENCY
-  // of the stream is offered (1090).
+  // of the stream is offered (1086).
   localparam int PUSH_LATENCY = OUTPUT_LATENCY - 1;
 
   // INPUT REGISTER
   // Every register below is enabled by the registered in_valid.
   logic ce;
-  logic [31:0] sample;
+  logic [35:0] sample;
   logic [3:0] tag;
 
   always_ff @(posedge clk) begin
@@ -59,13 +58,12 @@ module fft_engine #(
   // Each group of registers gets its own copy of the registered in_valid. The
   // keep stops synthesis from merging the copies, which would leave one net
   // driving every enable of all six engines.
-  localparam int CE_COPIES = 16;
-  localparam int CE_WINDOW = 1;
-  localparam int CE_FIRST = 2;                // 2..5
-  localparam int CE_SECOND = 6;               // 6..9
-  localparam int CE_TWIDDLE = 10;             // 10..13
-  localparam int CE_LAST = 14;
-  localparam int CE_TAG = 15;
+  localparam int CE_COPIES = 15;
+  localparam int CE_FIRST = 1;                // 1..4
+  localparam int CE_SECOND = 5;               // 5..8
+  localparam int CE_TWIDDLE = 9;              // 9..12
+  localparam int CE_LAST = 13;
+  localparam int CE_TAG = 14;
 
   logic [CE_COPIES-1:0] ce_copy;
 
@@ -94,19 +92,14 @@ module fft_engine #(
     end
   end
 
-  // WINDOW
+  // STAGE INPUTS
   logic signed [17:0] stage_re [15];
   logic signed [17:0] stage_im [15];
   logic [11:0] unit_count [14];
   logic [13:0] unit_finished, unit_parity;
 
-  fft_window #(.HANN_FILE({TABLE_DIR, "/hann.hex"})) u_window (
-    .clk, .rst, .ce(ce_copy[CE_WINDOW]),
-    .position(position[9:0]),
-    .in_sample(sample),
-    .out_re(stage_re[0]),
-    .out_im(stage_im[0])
-  );
+  assign stage_re[0] = sample[35:18];
+  assign stage_im[0] = sample[17:0];
 
   // STAGES 0 TO 3
   for (genvar p = 0; p < 4; p++) begin : g_stage

@@ -5,6 +5,7 @@ module aligner
   input  logic                  clk,
   input  logic                  rst,
   input  logic [8:0]            skew_window,
+  input  logic                  rx_link_up,
   input  logic                  rx_valid,
   input  logic [32*RX_STREAMS+3:0] rx_word,
   output logic                  rx_ready,
@@ -32,10 +33,47 @@ module aligner
   assign tx_start = tx_word[TX_WIDTH-4];
   assign tx_locked = tx_word[TX_WIDTH-3];
 
-  // The receive FIFO is popped whenever it has a word, whatever the transmit
-  // side does, so a transmit outage can never back up the receive link.
-  assign rx_ready = !rst;
-  assign rx_pop = rx_valid && !rst;
+  // LINK-DOWN FLUSH AND ISSUE RATE
+  // After the receive link goes down and its words have stopped, FLUSH_VECTORS
+  // zero vectors follow the last word popped, so the synthesizer look-ahead and
+  // the lockstep delays drain. Words stop within a few cycles of a clock loss,
+  // because the FIFO's read side then discards, but they go on after a loss of
+  // lock by bad frame words, which therefore issues no zero vectors.
+  // A vector, word or zero, leaves at most every second cycle, because the
+  // window and synthesizer stages serve one sample over two cycles and the
+  // FIFO's read side can show two words in consecutive cycles.
+  localparam int FLUSH_VECTORS = 16;
+  localparam int FLUSH_IDLE = 8;                // cycles without a word; words come at most 3 apart
+
+  logic       link_up_q, flush_armed, flush_start;
+  logic [2:0] idle_count;
+  logic [4:0] flush_left;
+  logic       issue_zero;
+
+  assign issue_zero = flush_left != '0 && !out_valid && !rst;
+  assign flush_start = flush_armed && !rx_link_up && idle_count == 3'(FLUSH_IDLE - 1);
+
+  // The clears below are written as logic, so that only rst resets these
+  // registers and no other reset net is formed.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_up_q <= 1'b0;
+      flush_armed <= 1'b0;
+      idle_count <= '0;
+      flush_left <= '0;
+    end else begin
+      link_up_q <= rx_link_up;
+      idle_count <= (idle_count + 3'(idle_count != 3'(FLUSH_IDLE - 1))) & {3{!rx_valid}};
+      flush_armed <= (flush_armed || link_up_q) && !rx_link_up && !flush_start;
+      flush_left <= (flush_left - 5'(issue_zero)) | (flush_start ? 5'(FLUSH_VECTORS) : 5'd0);
+    end
+  end
+
+  // The receive FIFO is popped whenever it has a word and the rate allows,
+  // whatever the transmit side does, so a transmit outage can never back up
+  // the receive link.
+  assign rx_ready = !rst && !out_valid && flush_left == '0;
+  assign rx_pop = rx_valid && rx_ready;
 
   // JOIN CONTROL
   state_t                state;
@@ -103,15 +141,17 @@ module aligner
 
   // OUTPUT VECTOR
   always_ff @(posedge clk) begin
-    out_valid <= rx_pop;
-    out_vector.frame_start <= rx_start;
-    out_vector.rx_ok <= rx_locked && !rx_error;
+    out_valid <= rx_pop || issue_zero;
+    out_vector.frame_start <= rx_start && !issue_zero;
+    out_vector.rx_ok <= rx_locked && !rx_error && !issue_zero;
     out_vector.tx_ok <= pair_valid && pair_word[TX_WIDTH-3] && !pair_word[TX_WIDTH-2];
     if (rst) out_valid <= 1'b0;
   end
 
+  // The zero vectors clear the receive samples by logic rather than by the
+  // registers' reset, which would be a reset net of its own.
   for (genvar s = 0; s < RX_STREAMS; s++) begin : g_rx
-    always_ff @(posedge clk) out_vector.rx[s] <= rx_word[32*(RX_STREAMS-1-s) +: 32];
+    always_ff @(posedge clk) out_vector.rx[s] <= rx_word[32*(RX_STREAMS-1-s) +: 32] & {32{!issue_zero}};
   end
 
   for (genvar s = 0; s < TX_STREAMS; s++) begin : g_tx

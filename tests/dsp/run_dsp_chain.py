@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 import pathlib
 import random
 import subprocess
@@ -10,187 +11,177 @@ import numpy as np
 REPO = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(REPO))
 
-from model.fft import fft_segment  # noqa: E402
-from model.fixed import rhe, sat  # noqa: E402
-from model.tables import NCO_COS, NCO_SIN  # noqa: E402
+from model.accumulate import frame_sums  # noqa: E402
+from model.chain import FLUSH_VECTORS, Frame, SampleStream, Window, reference_streams  # noqa: E402
+from model.drain import frame_entries  # noqa: E402
+from model.settings import Settings  # noqa: E402
 
-HEADER, VALUE, TRAILER = 1, 2, 3
-MASK54 = (1 << 54) - 1
-MASK64 = (1 << 64) - 1
-FRAME = 10240
-SETTINGS = {"frame_len": FRAME, "window_len": 2, "fft_schedule": 0x3F0, "band_product": 0b10,
-            "nco": (0x0345_6789, 0xFC00_0123), "delay": (17, 300)}
-DEFAULTS = {"band_product": 0b10, "nco": (0, 0), "delay": (0, 0)}
+FRAME = 40960                                  # the shortest legal FRAME_LEN
+HOLD_SAMPLES = 2048                            # markers ignored after an abandoned frame
+TX_LEAD = 8                                    # transmit words offered ahead of the receive word
+START, LOCKED, ERROR = 1, 2, 4                 # link word tag bits
+SETTINGS = Settings(frame_len=FRAME, window_len=2, fft_schedule=0x3F0, band_product=(1, 0),
+                    band_nco=(0x0345_6789, 0xFC00_0123), band_ref_delay=(17, 300))
 
 
-def split(word):
-    re, im = (word >> 16) & 0xFFFF, word & 0xFFFF
-    return re - (1 << 16) if re >> 15 else re, im - (1 << 16) if im >> 15 else im
+class AmbiguousStimulus(Exception):
+    pass
 
 
 def join(re, im):
     return ((int(re) & 0xFFFF) << 16) | (int(im) & 0xFFFF)
 
 
-def round_sat(value, shift, width):
-    clipped, events = sat(rhe(value, shift), width)
-    return int(clipped), events
+def split(word):
+    re, im = (word >> 16) & 0xFFFF, word & 0xFFFF
+    return re - ((re >> 15) << 16), im - ((im >> 15) << 16)
+
+
+def clip16(value):
+    return int(np.clip(value, -32768, 32767))
 
 
 # STIMULUS
+@dataclasses.dataclass
+class Word:
+    idle: int
+    rx_tag: int
+    tx_tag: int
+    rx: tuple
+    tx: tuple
+
+
 def build(rng):
-    # Each entry: (valid, start, rx_ok, tx_ok, link_up, A0, A1, B0, B1, T1, T2) plus the
-    # plan of frames as the specification defines them.
-    cycles = []
-    plan = []
+    words = []
 
-    def noise(scale):
-        return join(int(rng.gauss(0, scale)), int(rng.gauss(0, scale)))
+    # Full-scale corner points on both carriers clip r, and through the
+    # interpolator's overshoot also S and W, so the saturation counts see events.
+    burst = set()
+    for first in (700 + 3 * FRAME + FRAME // 2, 700 + 6 * FRAME - 24):
+        burst.update(range(first, first + 48))
 
-    def sample(start=0, rx_ok=1, tx_ok=1):
-        for _ in range(rng.randint(1, 2)):
-            cycles.append((0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0))
-        t1 = join(int(9000 * np.cos(0.05 * len(cycles))), int(9000 * np.sin(0.05 * len(cycles))))
-        t2 = join(int(7000 * np.cos(-0.11 * len(cycles))), int(7000 * np.sin(-0.11 * len(cycles))))
-        rx = [noise(300) for _ in range(4)]
-        rx[1] = join(*(np.clip(np.array(split(rx[1])) + np.array(split(t1)) // 8, -32768, 32767)))
-        cycles.append((1, start, rx_ok, tx_ok, 1, *rx, t1, t2))
+    def corner():
+        return join(rng.choice((-32767, 32767)), rng.choice((-32767, 32767)))
+
+    def sample(start=0, rx_error=0, tx_error=0):
+        n = len(words)
+        if n in burst:
+            t1, t2 = corner(), corner()
+        else:
+            t1 = join(int(9000 * np.cos(0.05 * n)), int(9000 * np.sin(0.05 * n)))
+            t2 = join(int(7000 * np.cos(-0.11 * n)), int(7000 * np.sin(-0.11 * n)))
+        rx = [join(int(rng.gauss(0, 300)), int(rng.gauss(0, 300))) for _ in range(4)]
+        (a1_re, a1_im), (t1_re, t1_im) = split(rx[1]), split(t1)
+        rx[1] = join(clip16(a1_re + t1_re // 8), clip16(a1_im + t1_im // 8))
+        rx_tag = LOCKED | (START if start else 0) | (ERROR if rx_error else 0)
+        tx_tag = LOCKED | (START if start else 0) | (ERROR if tx_error else 0)
+        words.append(Word(rng.randint(0, 2), rx_tag, tx_tag, tuple(rx), (t1, t2)))
 
     for _ in range(700):
         sample()
-    specs = [
-        {},
-        {"tx_bad": 5000},
-        {},
-        {},
-        {"abort": 3000},
-        {},
-        {"tx_bad": 9000},
-        {},
-    ]
+    specs = [{}, {"tx_bad": 5000}, {}, {}, {"abort": 3000}, {}, {"tx_bad": 9000}, {}]
     for spec in specs:
         for p in range(FRAME):
-            if p == spec.get("abort"):
-                sample(0, 0, 1)
-                for q in range(p + 1, FRAME):
-                    sample()
-                break
-            sample(int(p == 0), 1, 0 if p == spec.get("tx_bad") else 1)
-            if p == 0:
-                first_cycle = len(cycles) - 1
-        plan.append(dict(spec, first_cycle=first_cycle))
-    sample(1)
-    for _ in range(2500):
+            sample(start=p == 0, rx_error=p == spec.get("abort"), tx_error=p == spec.get("tx_bad"))
+
+    # The link drops five samples after the last marker, so the zero vectors
+    # alone push the last frame out of the synthesizer look-ahead.
+    sample(start=1)
+    for _ in range(5):
         sample()
-    return cycles, plan
+    return words
 
 
 # REFERENCE MODEL
-def synthesize(t1, t2, product, cos_value, sin_value):
-    u, v = (t2, t1) if product else (t1, t2)
-    (ua, ub), (va, vb) = split(u), split(v)
-    sr, _ = round_sat(ua * ua - ub * ub, 15, 18)
-    si, _ = round_sat(2 * ua * ub, 15, 18)
-    pr, _ = round_sat(sr * va + si * vb, 16, 18)
-    pi, _ = round_sat(si * va - sr * vb, 16, 18)
-    rr, _ = round_sat(pr * cos_value - pi * sin_value, 19, 16)
-    ri, _ = round_sat(pr * sin_value + pi * cos_value, 19, 16)
-    return join(rr, ri)
+def aligned_stream(words):
+    # The transmit link leads by TX_LEAD samples, so the aligner joins at the
+    # first receive marker, pairs word n with word n from then on, and feeds
+    # transmit zeros before. The link drop appends the zero vectors.
+    count = len(words) + FLUSH_VECTORS
+    stream = SampleStream(count)
+    stream.count = count
+    stream.slot[:] = np.arange(count)
+    stream.tx_known[:] = True
+    start = np.zeros(count, dtype=bool)
+    rx_ok = np.zeros(count, dtype=bool)
+    joined = False
+    for n, word in enumerate(words):
+        start[n] = bool(word.rx_tag & START)
+        rx_ok[n] = bool(word.rx_tag & LOCKED) and not word.rx_tag & ERROR
+        joined = joined or (start[n] and bool(word.tx_tag & START))
+        stream.rx[n] = word.rx
+        if joined:
+            stream.tx[n] = word.tx
+            stream.tx_ok[n] = int(bool(word.tx_tag & LOCKED) and not word.tx_tag & ERROR)
+    return stream, start, rx_ok
 
 
-def expected_stream(cycles, plan):
-    # Frames and windows, as the plan lays them out: window_len 2, an abandoned
-    # frame ends its window and the next window starts at the next marker.
-    frames = []
-    window = -1
-    index_in_window = 2
-    for spec in plan:
-        if index_in_window >= SETTINGS["window_len"]:
-            window += 1
-            index_in_window = 0
-        abort = spec.get("abort")
-        last = abort is not None or index_in_window == SETTINGS["window_len"] - 1
-        frames.append({"first_cycle": spec["first_cycle"], "window": window, "frame": index_in_window,
-                       "last": last, "abort": abort, "tx_bad": spec.get("tx_bad")})
-        index_in_window = SETTINGS["window_len"] if abort is not None else index_in_window + 1
-    window_starts = {f["first_cycle"]: f["window"] for f in frames if f["frame"] == 0}
+def frames_of(stream, start, rx_ok, settings):
+    # Frame and window rules on the aligned samples: a frame runs from a good
+    # marker for FRAME_LEN good samples and is valid when the next sample is a
+    # good marker. Anything else ends it, and its window, as invalid.
+    windows = []
+    window = frame = None
+    hold_end = -HOLD_SAMPLES
+    for n in range(stream.count):
+        marker = start[n] and rx_ok[n]
+        if frame is not None:
+            taken = n - frame.start
+            if taken < settings.frame_len:
+                if rx_ok[n] and not start[n]:
+                    continue
+                frame.end = n
+                window, frame = None, None
+                hold_end = n + HOLD_SAMPLES
+                continue
+            frame.end = n
+            frame.valid = bool(marker)
+            frame = None
+            if not marker or len(window.frames) == settings.window_len:
+                window.valid = bool(marker)
+                window = None
+            if not marker:
+                hold_end = n + HOLD_SAMPLES
+                continue
+        if marker:
+            if n < hold_end + 64:
+                if n >= hold_end - 64:
+                    raise AmbiguousStimulus(f"marker {n} too close to the end of the marker hold")
+                continue
+            if window is None:
+                window = Window(seq=len(windows), settings=settings, start_slot=n)
+                windows.append(window)
+                stream.window_start[n] = True
+            frame = Frame(window=window.seq, index=len(window.frames), start=n, slot=n)
+            window.frames.append(frame)
+    if frame is not None:
+        window.frames.remove(frame)
+    return windows
 
-    # Streams per valid sample, with the bank of each sample.
-    banks = [dict(DEFAULTS), dict(DEFAULTS)]
-    bank = 1
-    phase = [0, 0]
-    history = [[], []]
-    streams = []
-    sample_of_cycle = {}
-    for c, entry in enumerate(cycles):
-        if not entry[0]:
-            continue
-        first = c in window_starts
-        if first:
-            bank = window_starts[c] % 2
-            banks[bank] = dict(SETTINGS)
-        references = []
-        for b in range(2):
-            if first:
-                phase[b] = 0
-            index = phase[b] >> 22
-            phase[b] = (phase[b] + banks[bank]["nco"][b]) & 0xFFFFFFFF
-            product = (banks[bank]["band_product"] >> b) & 1
-            history[b].append(synthesize(entry[9], entry[10], product, int(NCO_COS[index]),
-                                         int(NCO_SIN[index])))
-            source = len(history[b]) - 1 - banks[bank]["delay"][b]
-            references.append(history[b][source])
-        sample_of_cycle[c] = len(streams)
-        streams.append((*entry[5:9], *references))
-    streams = np.array(streams, dtype=np.int64)
-    iq = np.stack([(((streams >> 16) & 0xFFFF) ^ 0x8000) - 0x8000,
-                   ((streams & 0xFFFF) ^ 0x8000) - 0x8000], axis=-1)
 
-    words = []
-    for f in frames:
-        start = sample_of_cycle[f["first_cycle"]]
-        end = f["abort"] if f["abort"] is not None else FRAME
-        segments = [k for k in range((FRAME - 1024) // 512 + 1) if 512 * k + 1023 < end]
-        power = np.zeros((6, 1024), dtype=object)
-        cross = np.zeros((4, 2, 1024), dtype=object)
-        ref_count = 0
-        saturations = 0
-        for k in segments:
-            span = slice(start + 512 * k, start + 512 * k + 1024)
-            ref_ok = f["tx_bad"] is None or not (512 * k <= f["tx_bad"] < 512 * k + 1024)
-            spectra = []
-            for e in range(6):
-                re, im, count = fft_segment(iq[span, e], SETTINGS["fft_schedule"])
-                saturations += int(count)
-                spectra.append((re.astype(object), im.astype(object)))
-            ref_count += ref_ok
-            for e in range(6):
-                re, im = spectra[e]
-                if e < 4 or ref_ok:
-                    power[e] += re * re + im * im
-                if e < 4 and ref_ok:
-                    rr, ri = spectra[4 + e // 2]
-                    cross[e, 0] += re * rr + im * ri
-                    cross[e, 1] += im * rr - re * ri
-        valid = f["abort"] is None
-        ref_valid = valid and f["tx_bad"] is None
-        header = (f["window"] << 32) | (f["frame"] << 22) | ((f["frame"] == 0) << 21) \
-            | (int(f["last"]) << 20) | ((f["window"] % 2) << 19)
-        words.append((HEADER << 64) | header)
-        for k in range(1024):
-            n = int(f"{k:010b}"[::-1], 2)
-            values = []
-            for e in range(4):
-                values += [power[e][n], cross[e, 0][n], cross[e, 1][n]]
-            values += [power[4][n], power[5][n]]
-            kinds = ["P", "C", "C"] * 4 + ["Q", "Q"]
-            for value, kind in zip(values, kinds):
-                known = len(segments) > 0 if kind == "P" else ref_count > 0
-                words.append((VALUE << 64) | (int(value) & MASK64) if known else None)
-        trailer = int(valid) | (int(ref_valid) << 1) | (len(segments) << 2) | (ref_count << 13) \
-            | (min(saturations, 0xFFFF) << 24)
-        words.append((TRAILER << 64) | trailer)
-    return words, frames
+def expected_stream(words, settings):
+    stream, start, rx_ok = aligned_stream(words)
+    windows = frames_of(stream, start, rx_ok, settings)
+    first = int(np.flatnonzero(stream.window_start)[0])
+    stream.settings_id[first:] = 1
+    stream.settings_list = [Settings(), settings]
+    references = reference_streams(stream)
+
+    expected = []
+    for window in windows:
+        for frame in window.frames:
+            end = frame.start + settings.frame_len if frame.valid else frame.end
+            length = end - frame.start
+            count = 0 if length < 1024 else (length - 1024) // 512 + 1
+            tx_ok = stream.tx_ok[frame.start:end]
+            ref_ok = np.array([np.all(tx_ok[512 * k:512 * k + 1024] == 1) for k in range(count)], dtype=bool)
+            frame.ref_valid = frame.valid and bool(np.all(tx_ok == 1))
+            refs = [(out_re[frame.start:end], out_im[frame.start:end]) for out_re, out_im, _, _ in references]
+            frame.synth_saturations = sum(int(events[frame.start:end].sum()) for _, _, _, events in references)
+            frame.sums = frame_sums(stream.rx[frame.start:end], refs, settings.fft_schedule, settings.frame_len,
+                                    count, ref_ok)
+            expected += [(kind << 64) | payload for kind, payload in frame_entries(window, frame)]
+    return expected, [f for w in windows for f in w.frames]
 
 
 def main():
@@ -202,15 +193,16 @@ def main():
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
-    cycles, plan = build(rng)
+    words = build(rng)
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     stimulus = work / "stimulus.txt"
     output = work / "drain.txt"
-    lines = [f"{SETTINGS['frame_len']} {SETTINGS['window_len']} {SETTINGS['fft_schedule']:x} "
-             f"{SETTINGS['band_product']} {SETTINGS['nco'][0]:08x} {SETTINGS['nco'][1]:08x} "
-             f"{SETTINGS['delay'][0]} {SETTINGS['delay'][1]}"]
-    lines += [" ".join(str(x) for x in c[:5]) + " " + " ".join(f"{x:08x}" for x in c[5:]) for c in cycles]
+    product = SETTINGS.band_product[0] | (SETTINGS.band_product[1] << 1)
+    lines = [f"{SETTINGS.frame_len} {SETTINGS.window_len} {SETTINGS.fft_schedule:x} {product} "
+             f"{SETTINGS.band_nco[0]:08x} {SETTINGS.band_nco[1]:08x} "
+             f"{SETTINGS.band_ref_delay[0]} {SETTINGS.band_ref_delay[1]} 1 {TX_LEAD}"]
+    lines += [f"{w.idle} {w.rx_tag:x} {w.tx_tag:x} " + " ".join(f"{x:08x}" for x in (*w.rx, *w.tx)) for w in words]
     stimulus.write_text("\n".join(lines) + "\n")
     if output.exists():
         output.unlink()
@@ -221,9 +213,11 @@ def main():
         print("FAIL: DSP chain simulation stopped with an error")
         return 1
 
+    settings = SETTINGS
     if args.corrupt == "delay":
-        SETTINGS["delay"] = (SETTINGS["delay"][0] + 1, SETTINGS["delay"][1])
-    want, frames = expected_stream(cycles, plan)
+        settings = dataclasses.replace(SETTINGS, band_ref_delay=(SETTINGS.band_ref_delay[0] + 1,
+                                                                 SETTINGS.band_ref_delay[1]))
+    want, frames = expected_stream(words, settings)
     text = output.read_text().split()
     got = [int(x, 16) for x in text if x != "OVERRUN"]
     errors = []
@@ -231,11 +225,7 @@ def main():
         errors.append(f"{text.count('OVERRUN')} overrun pulses")
     if len(got) != len(want):
         errors.append(f"{len(got)} drain words, expected {len(want)}")
-    compared = 0
     for i, (g, w) in enumerate(zip(got, want)):
-        if w is None:
-            continue
-        compared += 1
         if g != w:
             errors.append(f"word {i} (frame {i // 14338}, offset {i % 14338}): {g:017x}, expected {w:017x}")
             if len(errors) > 8:
@@ -245,7 +235,9 @@ def main():
             print(error)
         print("FAIL: DSP chain")
         return 1
-    print(f"PASS: DSP chain, {len(frames)} frames drained, {compared} words compared, seed {args.seed}")
+    saturations = sum(f.synth_saturations for f in frames)
+    print(f"PASS: DSP chain, {len(frames)} frames drained, {len(want)} words compared, "
+          f"{saturations} synthesizer saturations, seed {args.seed}")
     return 0
 
 

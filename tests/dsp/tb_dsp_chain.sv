@@ -1,4 +1,4 @@
-// Testbench for the DSP chain: frame timing, PIM synthesizers, segmenter, six FFT engines, accumulators and drain.
+// Testbench for the DSP core from the link FIFO words to the drain stream.
 module tb_dsp_chain;
   import gomera_pkg::*;
 
@@ -6,16 +6,22 @@ module tb_dsp_chain;
   logic rst = 1'b1;
   always #4 clk = ~clk;
 
-  // STIMULUS
-  logic           in_valid, rx_link_up;
-  sample_vector_t in_vector;
-  settings_t      settings;
-  int             stimulus_file, output_file, status;
-  int             f [5];
-  logic [31:0]    words [6];
-  logic [31:0]    setting_words [8];
-  string          stimulus_name, output_name;
-  bit             stimulus_done = 1'b0;
+  localparam int RX_WIDTH = 32 * RX_STREAMS + 4;
+  localparam int TX_WIDTH = 32 * TX_STREAMS + 4;
+  localparam int DROP_DELAY = 20;               // cycles from the last receive word to the link drop
+
+  // STIMULUS FILE
+  settings_t             settings;
+  logic [RX_WIDTH-1:0]   rx_words [$];
+  logic [TX_WIDTH-1:0]   tx_words [$];
+  int                    idle_cycles [$];
+  int                    link_drop, tx_lead;
+  int                    stimulus_file, output_file, status;
+  int                    idle;
+  logic [3:0]            rx_tag, tx_tag;
+  logic [31:0]           setting_words [8];
+  logic [31:0]           words [6];
+  string                 stimulus_name, output_name;
 
   initial begin
     if (!$value$plusargs("stim=%s", stimulus_name)) $fatal(1, "no +stim");
@@ -23,10 +29,11 @@ module tb_dsp_chain;
     stimulus_file = $fopen(stimulus_name, "r");
     output_file = $fopen(output_name, "w");
     if (stimulus_file == 0 || output_file == 0) $fatal(1, "cannot open files");
-    status = $fscanf(stimulus_file, "%d %d %h %d %h %h %d %d\n", setting_words[0], setting_words[1],
+
+    status = $fscanf(stimulus_file, "%d %d %h %d %h %h %d %d %d %d\n", setting_words[0], setting_words[1],
                      setting_words[2], setting_words[3], setting_words[4], setting_words[5],
-                     setting_words[6], setting_words[7]);
-    if (status != 8) $fatal(1, "bad settings line");
+                     setting_words[6], setting_words[7], link_drop, tx_lead);
+    if (status != 10) $fatal(1, "bad settings line");
     settings = SETTINGS_DEFAULT;
     settings.frame_len = 20'(setting_words[0]);
     settings.window_len = 10'(setting_words[1]);
@@ -36,141 +43,92 @@ module tb_dsp_chain;
     settings.band_nco[1] = setting_words[5];
     settings.band_ref_delay[0] = 9'(setting_words[6]);
     settings.band_ref_delay[1] = 9'(setting_words[7]);
-    in_valid = 1'b0;
-    in_vector = '0;
-    rx_link_up = 1'b1;
-    repeat (4) @(posedge clk);
-    rst = 1'b0;
+
     while (!$feof(stimulus_file)) begin
-      status = $fscanf(stimulus_file, "%d %d %d %d %d %h %h %h %h %h %h\n", f[0], f[1], f[2], f[3], f[4],
+      status = $fscanf(stimulus_file, "%d %h %h %h %h %h %h %h %h\n", idle, rx_tag, tx_tag,
                        words[0], words[1], words[2], words[3], words[4], words[5]);
-      if (status != 11) $fatal(1, "bad stimulus line, %0d fields", status);
-      in_valid = f[0][0];
-      in_vector.frame_start = f[1][0];
-      in_vector.rx_ok = f[2][0];
-      in_vector.tx_ok = f[3][0];
-      rx_link_up = f[4][0];
-      for (int s = 0; s < 4; s++) in_vector.rx[s] = words[s];
-      for (int s = 0; s < 2; s++) in_vector.tx[s] = words[4 + s];
-      @(posedge clk);
+      if (status != 9) $fatal(1, "bad stimulus line, %0d fields", status);
+      idle_cycles.push_back(idle);
+      rx_words.push_back({rx_tag, words[0], words[1], words[2], words[3]});
+      tx_words.push_back({tx_tag, words[4], words[5]});
     end
-    in_valid = 1'b0;
-    stimulus_done = 1'b1;
+    $fclose(stimulus_file);
+
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
   end
 
-  // FRAME TIMING
-  logic                        ft_valid, in_frame, frame_first, frame_last, window_first, tx_ok, bank;
-  logic                        frame_abort, frame_push, frame_end;
-  logic [RX_STREAMS-1:0][31:0] ft_rx;
-  logic [TX_STREAMS-1:0][31:0] ft_tx;
-  settings_t [1:0]             bank_settings;
-  logic                        record_valid, record_first, record_last, record_bank;
-  logic                        record_rx_valid, record_ref_valid;
-  logic [31:0]                 record_window;
-  logic [9:0]                  record_frame;
+  // LINK WORD SOURCES
+  // The receive words come at most as fast as the aligner takes them, after
+  // their own idle cycles. The transmit word of a sample is offered from
+  // tx_lead receive words ahead, so the transmit link leads within the skew
+  // window and the aligner joins at the first receive marker.
+  logic                rx_valid, rx_ready, tx_valid, tx_ready, rx_link_up;
+  logic [RX_WIDTH-1:0] rx_word;
+  logic [TX_WIDTH-1:0] tx_word;
+  int                  rx_next = 0, tx_next = 0, idle_left = 0, after_last = 0;
+  bit                  stimulus_done = 1'b0;
 
-  frame_timing #(.MIN_FRAME_LEN(4096)) u_frame_timing (
-    .clk, .rst, .in_valid, .in_vector, .rx_link_up, .settings,
-    .out_valid(ft_valid), .out_rx(ft_rx), .out_tx(ft_tx), .in_frame, .frame_first, .frame_last,
-    .window_first, .tx_ok, .bank, .frame_abort, .frame_push, .frame_end, .bank_settings,
-    .record_valid, .record_window, .record_frame, .record_first, .record_last, .record_bank,
-    .record_rx_valid, .record_ref_valid);
+  assign rx_valid = !rst && rx_next < rx_words.size() && idle_left == 0;
+  assign rx_word = rx_next < rx_words.size() ? rx_words[rx_next] : '0;
+  assign tx_valid = !rst && tx_next < tx_words.size() && tx_next <= rx_next + tx_lead;
+  assign tx_word = tx_next < tx_words.size() ? tx_words[tx_next] : '0;
 
-  // PIM SYNTHESIZERS
-  localparam int CONTROL = 7;
-  logic [1:0]               synth_valid, saturation_valid;
-  logic [1:0][31:0]         reference;
-  logic [1:0][1:0][31:0]    synth_rx;
-  logic [1:0][CONTROL-1:0]  synth_control;
-  logic [1:0][15:0]         saturation_count;
+  initial rx_link_up = 1'b1;
 
-  for (genvar b = 0; b < 2; b++) begin : g_band
-    pim_synth #(.CONTROL_WIDTH(CONTROL)) u_synth (
-      .clk, .rst, .in_valid(ft_valid), .in_tx(ft_tx), .in_rx(ft_rx[2 * b +: 2]),
-      .in_window_first(window_first), .in_frame, .in_frame_end(frame_end), .in_bank(bank),
-      .in_control({frame_first, frame_last, tx_ok, bank, frame_abort, frame_push, in_frame}),
-      .bank_product({bank_settings[1].band_product[b], bank_settings[0].band_product[b]}),
-      .bank_nco({bank_settings[1].band_nco[b], bank_settings[0].band_nco[b]}),
-      .bank_delay({bank_settings[1].band_ref_delay[b], bank_settings[0].band_ref_delay[b]}),
-      .out_valid(synth_valid[b]), .out_reference(reference[b]), .out_rx(synth_rx[b]),
-      .out_control(synth_control[b]), .saturation_valid(saturation_valid[b]),
-      .saturation_count(saturation_count[b]));
+  always @(posedge clk) begin
+    if (rst) begin
+      idle_left <= idle_cycles.size() > 0 ? idle_cycles[0] : 0;
+    end else begin
+      if (rx_valid && rx_ready) begin
+        rx_next <= rx_next + 1;
+        idle_left <= rx_next + 1 < idle_cycles.size() ? idle_cycles[rx_next + 1] : 0;
+      end else if (idle_left > 0) begin
+        idle_left <= idle_left - 1;
+      end
+      if (tx_valid && tx_ready)
+        tx_next <= tx_next + 1;
+
+      // The link drops only after the last word has passed frame timing, so
+      // the zero vectors follow it.
+      if (rx_next == rx_words.size() && !stimulus_done) begin
+        after_last <= after_last + 1;
+        if (after_last == DROP_DELAY) begin
+          if (link_drop != 0) rx_link_up <= 1'b0;
+          stimulus_done <= 1'b1;
+        end
+      end
+    end
   end
 
-  // SEGMENTER
-  logic [ENGINES-1:0]                 seg_valid;
-  logic [ENGINES-1:0][31:0]           seg_sample;
-  logic [ENGINES-1:0][TAG_WIDTH-1:0]  seg_tag;
-  logic                               segment_overlap;
-  logic                               c_first, c_last, c_tx_ok, c_bank, c_abort, c_push, c_frame;
+  // DSP CORE
+  logic                   drain_valid, drain_ready, drain_overrun, tx_joined;
+  logic [DRAIN_WIDTH-1:0] drain_data;
+  settings_t [1:0]        bank_settings;
 
-  assign {c_first, c_last, c_tx_ok, c_bank, c_abort, c_push, c_frame} = synth_control[0];
-
-  segmenter u_segmenter (
-    .clk, .rst, .in_valid(synth_valid[0]),
-    .in_sample({reference[1], reference[0], synth_rx[1], synth_rx[0]}),
-    .in_frame(c_frame), .frame_first(c_first), .frame_last(c_last), .tx_ok(c_tx_ok), .bank(c_bank),
-    .frame_abort(c_abort), .frame_push(c_push),
-    .out_valid(seg_valid), .out_sample(seg_sample), .out_tag(seg_tag), .segment_overlap);
-
-  // FFT ENGINES AND ACCUMULATORS
-  logic [ENGINES-1:0]                   fft_valid;
-  logic signed [ENGINES-1:0][17:0]      fft_re, fft_im;
-  logic [ENGINES-1:0][9:0]              fft_index;
-  logic [ENGINES-1:0][3:0]              fft_tag;
-  logic [ENGINES-1:0][10:0]             fft_saturations;
-  logic [ENGINES-1:0]                   swap, finished_half;
-  logic [ENGINES-1:0][1:0][10:0]        half_segments, half_ref_segments;
-  logic [ENGINES-1:0][1:0][15:0]        half_fft_saturations;
-  logic [ENGINES-1:0][1:0]              write_conflict;
-  logic [ENGINES-1:0][2:0][53:0]        drain_sum;
-  logic [1:0]                           drain_owed;
-  logic                                 drain_half;
-  logic [9:0]                           drain_address;
-
-  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
-    localparam int R = e < 4 ? 4 + e / 2 : e;
-
-    fft_engine u_fft (
-      .clk, .rst, .in_valid(seg_valid[e]), .in_sample(seg_sample[e]), .in_tag(seg_tag[e]),
-      .schedule0(bank_settings[0].fft_schedule), .schedule1(bank_settings[1].fft_schedule),
-      .out_valid(fft_valid[e]), .out_re(fft_re[e]), .out_im(fft_im[e]), .out_index(fft_index[e]),
-      .out_tag(fft_tag[e]), .out_sat_count(fft_saturations[e]));
-
-    welch_accumulator #(.REFERENCE(e >= 4)) u_accumulator (
-      .clk, .rst, .x_valid(fft_valid[e]), .x_re(fft_re[e]), .x_im(fft_im[e]), .x_index(fft_index[e]),
-      .x_tag(fft_tag[e]), .x_sat_count(fft_saturations[e]),
-      .r_valid(fft_valid[R]), .r_re(fft_re[R]), .r_im(fft_im[R]), .r_index(fft_index[R]), .r_tag(fft_tag[R]),
-      .drain_owed, .drain_half, .drain_address, .drain_sum(drain_sum[e]), .swap(swap[e]),
-      .finished_half(finished_half[e]), .half_segments(half_segments[e]),
-      .half_ref_segments(half_ref_segments[e]), .half_fft_saturations(half_fft_saturations[e]),
-      .write_conflict(write_conflict[e]));
-  end
-
-  // DRAIN
-  logic                   fifo_valid, fifo_ready, overrun;
-  logic [DRAIN_WIDTH-1:0] fifo_data;
-
-  drain_sequencer u_drain (
-    .clk, .rst, .record_valid, .record_window, .record_frame, .record_first, .record_last,
-    .record_bank, .record_rx_valid, .record_ref_valid,
-    .synth_valid(saturation_valid[0]), .synth_saturations(saturation_count),
-    .swap(swap[0]), .finished_half(finished_half[0]), .half_segments(half_segments[0]),
-    .half_ref_segments(half_ref_segments[0]), .half_fft_saturations, .write_conflict,
-    .drain_owed, .drain_half, .drain_address, .drain_sum, .fifo_valid, .fifo_data, .fifo_ready,
-    .overrun);
+  dsp_core u_core (
+    .clk(clk), .rst(rst),
+    .settings(settings), .settings_update(1'b0), .bank_settings(bank_settings),
+    .rx_valid(rx_valid), .rx_word(rx_word), .rx_ready(rx_ready),
+    .tx_valid(tx_valid), .tx_word(tx_word), .tx_ready(tx_ready),
+    .rx_link_up(rx_link_up),
+    .drain_valid(drain_valid), .drain_data(drain_data), .drain_ready(drain_ready),
+    .snapshot_valid(), .snapshot_data(), .snapshot_frame_start(),
+    .tx_joined(tx_joined), .drain_overrun(drain_overrun)
+  );
 
   // OUTPUT AND CHECKS
   int quiet = 0;
+
   always @(posedge clk) begin
-    fifo_ready <= $urandom % 10 != 0;
-    if (fifo_valid && fifo_ready) $fwrite(output_file, "%h\n", fifo_data);
-    if (overrun) $fwrite(output_file, "OVERRUN\n");
-    if (!rst && swap != '0 && swap != '1) $error("accumulators swap in different cycles");
-    if (!rst && saturation_valid[0] != saturation_valid[1]) $error("synthesizer counts differ in time");
-    if (segment_overlap) $error("segment overlap");
-    quiet <= (!stimulus_done || fifo_valid || drain_owed != 0) ? 0 : quiet + 1;
-    if (quiet == 5000) begin
+    drain_ready <= $urandom % 10 != 0;
+    if (drain_valid && drain_ready) $fwrite(output_file, "%h\n", drain_data);
+    if (drain_overrun) $fwrite(output_file, "OVERRUN\n");
+    if (!rst && u_core.synth_saturation_valid[0] != u_core.synth_saturation_valid[1])
+      $error("synthesizer counts differ in time");
+    if (u_core.segment_overlap) $error("segment overlap");
+    quiet <= (!stimulus_done || drain_valid || u_core.drain_owed != 0) ? 0 : quiet + 1;
+    if (quiet == 20000) begin
       $fclose(output_file);
       $finish;
     end

@@ -1,4 +1,4 @@
-// Testbench for segmenter: plays control and samples from a file and dumps every output cycle.
+// Testbench for segmenter: plays control and samples from a file and dumps every windowed output cycle.
 module tb_segmenter;
   import gomera_pkg::*;
 
@@ -10,7 +10,7 @@ module tb_segmenter;
   logic                              tx_ok, bank, frame_abort, frame_push;
   logic [ENGINES-1:0][31:0]          in_sample;
   logic [ENGINES-1:0]                out_valid;
-  logic [ENGINES-1:0][31:0]          out_sample;
+  logic [ENGINES-1:0][35:0]          out_sample;
   logic [ENGINES-1:0][TAG_WIDTH-1:0] out_tag;
   logic                              segment_overlap;
 

@@ -49,8 +49,8 @@ def read_outputs(path, reset_lines):
     return phases
 
 
-def signed16(v):
-    return v - 0x10000 if v & 0x8000 else v
+def signed18(v):
+    return v - 0x40000 if v & 0x20000 else v
 
 
 def error_bound(x18, schedule):
@@ -105,11 +105,11 @@ def main():
         results = {}
         for k in range(complete):
             segment = inputs[k * POINTS:(k + 1) * POINTS]
-            samples = np.array([(signed16(s >> 16), signed16(s & 0xFFFF))
+            samples = np.array([(signed18(s >> 18), signed18(s & 0x3FFFF))
                                 for _, s, _, _, _ in segment], dtype=np.int64)
             bank = segment[0][2] >> 3
             schedule = segment[0][3 + bank]
-            re, im, count = model_fft.fft_segment(samples, schedule)
+            re, im, count = model_fft.transform(samples[:, 0], samples[:, 1], schedule)
             results[k] = (re, im, int(count), schedule, samples)
         for g, (cycle, index, re, im, tag, sat) in enumerate(outputs):
             k, n = divmod(g, POINTS)
@@ -140,8 +140,7 @@ def main():
             if count:
                 saturated_segments += 1
                 continue
-            x18_re, x18_im = model_fft.window(samples[:, 0], samples[:, 1])
-            x18 = x18_re + 1j * x18_im
+            x18 = samples[:, 0] + 1j * samples[:, 1]
             scales = bin(schedule).count("1")
             ideal = np.fft.fft(x18)[model_fft.BIN_OF_POSITION] / 2 ** scales
             error = float(np.linalg.norm((ref_re + 1j * ref_im) - ideal))

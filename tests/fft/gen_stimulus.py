@@ -1,11 +1,19 @@
 #!/usr/bin/env python3
 """Stimulus for the FFT engine testbench: one line per clock,
-`reset valid sample tag schedule0 schedule1` (sample, tag and schedules in hex)."""
+`reset valid sample tag schedule0 schedule1` (sample, tag and schedules in hex).
+A sample is the windowed 36-bit word {re[17:0], im[17:0]} that the segmenter sends."""
 import argparse
+import pathlib
+import sys
 
 import numpy as np
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2]))
+
+from model.fft import window  # noqa: E402
+
 POINTS = 1024
+MASK18 = (1 << 18) - 1
 
 
 def segment_samples(kind, rng):
@@ -32,7 +40,8 @@ def segment_samples(kind, rng):
         raise ValueError(kind)
     i = np.clip(np.round(i), -32768, 32767).astype(np.int64)
     q = np.clip(np.round(q), -32768, 32767).astype(np.int64)
-    return ((i & 0xFFFF) << 16) | (q & 0xFFFF)
+    re, im = window(i, q)
+    return ((re & MASK18) << 18) | (im & MASK18)
 
 
 class Writer:
@@ -43,20 +52,20 @@ class Writer:
 
     def idle(self, cycles, reset=0):
         for _ in range(cycles):
-            junk = int(self.rng.integers(0, 1 << 32))
+            junk = int(self.rng.integers(0, 1 << 36))
             valid = int(self.rng.integers(0, 2))
-            self.lines.append(f"{reset} {valid} {junk:08x} {int(self.rng.integers(0, 16)):x} "
+            self.lines.append(f"{reset} {valid} {junk:09x} {int(self.rng.integers(0, 16)):x} "
                               f"{self.schedule[0]:03x} {self.schedule[1]:03x}")
 
     def segment(self, kind, bank, gap_rate=0.25, first_gap=True):
         samples = segment_samples(kind, self.rng)
         for n in range(POINTS):
             while (n > 0 or first_gap) and self.rng.random() < gap_rate:
-                self.lines.append(f"0 0 {int(self.rng.integers(0, 1 << 32)):08x} "
+                self.lines.append(f"0 0 {int(self.rng.integers(0, 1 << 36)):09x} "
                                   f"{int(self.rng.integers(0, 16)):x} "
                                   f"{self.schedule[0]:03x} {self.schedule[1]:03x}")
             tag = (bank << 3) | int(self.rng.integers(0, 8))
-            self.lines.append(f"0 1 {int(samples[n]):08x} {tag:x} "
+            self.lines.append(f"0 1 {int(samples[n]):09x} {tag:x} "
                               f"{self.schedule[0]:03x} {self.schedule[1]:03x}")
 
 

@@ -30,8 +30,9 @@ int main(int argc, char** argv) {
     long cycle = 0;
     long lines = 0;
     while (std::fgets(line, sizeof line, stimulus)) {
-        unsigned reset, valid, sample, tag, schedule0, schedule1;
-        if (std::sscanf(line, "%u %u %x %x %x %x", &reset, &valid, &sample, &tag,
+        unsigned reset, valid, tag, schedule0, schedule1;
+        unsigned long long sample;
+        if (std::sscanf(line, "%u %u %llx %x %x %x", &reset, &valid, &sample, &tag,
                         &schedule0, &schedule1) != 6) {
             std::fprintf(stderr, "bad stimulus line %ld: %s", lines + 1, line);
             return 2;

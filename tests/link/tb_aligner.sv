@@ -28,7 +28,7 @@ module tb_aligner;
   sample_vector_t out_vector;
 
   aligner dut (
-    .clk(clk), .rst(rst), .skew_window(skew_window),
+    .clk(clk), .rst(rst), .skew_window(skew_window), .rx_link_up(1'b1),
     .rx_valid(rx_valid), .rx_word(rx_word), .rx_ready(rx_ready),
     .tx_valid(tx_valid), .tx_word(tx_word), .tx_ready(tx_ready),
     .out_valid(out_valid), .out_vector(out_vector), .joined(joined)
@@ -212,6 +212,10 @@ module tb_aligner;
     run_samples(3 * FRAME);
     while (rx_n % FRAME != FRAME / 2) run_samples(1);
     if (!joined) fail("join", "not joined before the outage");
+
+    // The backlog queued during reset drains at only 62.5 - 61.44 M/s under the
+    // two-cycle vector spacing, so the depth is measured from the outage on.
+    rx_max_depth = 0;
     if (fault != "tx_stop_ignored") tx_enable = 1'b0;
     run_samples(100);
     if (joined) fail("unjoin", "still joined 100 samples into a transmit outage");

@@ -61,7 +61,7 @@ module tb_link_pair;
   sample_vector_t out_vector;
 
   aligner u_aligner (
-    .clk(dsp_clk), .rst(dsp_rst), .skew_window(9'd64),
+    .clk(dsp_clk), .rst(dsp_rst), .skew_window(9'd64), .rx_link_up(1'b1),
     .rx_valid(rx_valid), .rx_word(rx_word), .rx_ready(rx_ready),
     .tx_valid(tx_valid), .tx_word(tx_word), .tx_ready(tx_ready),
     .out_valid(out_valid), .out_vector(out_vector), .joined(joined)

@@ -4,8 +4,8 @@ import pytest
 from model import cases, chain, detectors
 from model.accumulate import segment_starts
 from model.direct import cross_sum, power_sum, spectra
-from model.stimulus import Pim, build_links, generate_samples
-from model.synth import synthesize
+from model.stimulus import Pim, band_limited, build_links, dbfs_power, generate_samples, quantize
+from model.synth import nco_phase, synthesize_band
 from model.tables import HANN
 
 FRAME = 40960
@@ -24,14 +24,11 @@ def independent_sums(scenario, markers, window_starts, joined, product, incremen
     rx, tx = generate_samples(scenario, slots + scenario.lead, np.random.default_rng(scenario.seed))
     count = slots
     t = [(np.where(joined, re[:count], 0), np.where(joined, im[:count], 0)) for re, im in tx]
-    n = np.arange(count)
-    start = np.zeros(count, dtype=np.int64)
-    for s in window_starts:
-        start[s:] = s
+    start = np.zeros(count, dtype=bool)
+    start[list(window_starts)] = True
     references = []
     for band in range(2):
-        phase = ((n - start) * increment[band]) & 0xFFFFFFFF
-        r_re, r_im, _ = synthesize(t[0][0], t[0][1], t[1][0], t[1][1], product[band], phase)
+        r_re, r_im, _ = synthesize_band(t[0][0], t[0][1], t[1][0], t[1][1], start, product[band], increment[band])
         d = delay[band]
         references.append((np.concatenate([np.zeros(d, np.int64), r_re[:count - d]]),
                            np.concatenate([np.zeros(d, np.int64), r_im[:count - d]])))
@@ -59,10 +56,11 @@ def txdrop():
     windows, markers = run_case(case)
     slots = len(markers) and case.scenario.pre + case.scenario.frames * FRAME + case.scenario.tail
     # The transmit link stops 10,256 samples into frame 1 and rejoins at frame 2, so segments 0
-    # to 18 of frame 1 (samples 0 to 10,239) keep their reference.
+    # to 18 of frame 1 (samples 0 to 10,239) keep their reference. Their last 13 reference samples
+    # look ahead into samples 10,240 to 10,252, which the aligner still delivers.
     joined = np.ones(slots, dtype=bool)
     joined[:markers[0]] = False
-    joined[markers[1] + TXDROP_REF_SEGMENTS * 512 + 512:markers[2]] = False
+    joined[markers[1] + 10256:markers[2]] = False
     expected = independent_sums(case.scenario, markers, [markers[0], markers[3]], joined, (0, 1),
                                 (cases.BAND_A_NCO, cases.BAND_B_NCO), (3, 5), range(6), {1: TXDROP_REF_SEGMENTS})
     return windows, expected
@@ -166,19 +164,26 @@ def test_window_sum_saturates():
 
 # PRODUCT SELECTION
 
+# Narrow carriers leave the product unfolded at 61.44 MS/s, so the ideal can be formed there.
+# The tolerance covers the NCO's 10-bit phase (6.1e-3 rad), the ripple of both half-bands
+# (1.1e-3 and 7.1e-4) and the final rounding.
 def test_synthesizer_products_follow_selection():
     rng = np.random.default_rng(5)
-    t1 = rng.integers(-12000, 12000, size=(2, 4096))
-    t2 = rng.integers(-12000, 12000, size=(2, 4096))
-    a = t1[0] + 1j * t1[1]
-    b = t2[0] + 1j * t2[1]
-    phase = (np.arange(4096) * 0x01234567) & 0xFFFFFFFF
-    rotation = np.exp(2j * np.pi * (phase >> 22) / 1024)
+    count = 4096
+    carriers = [quantize(band_limited(rng, count, 0.08, 0.0, dbfs_power(-12.0))) for _ in range(2)]
+    (a_re, a_im), (b_re, b_im) = carriers
+    a = a_re + 1j * a_im
+    b = b_re + 1j * b_im
+    start = np.zeros(count, dtype=bool)
+    start[100] = True
+    rotation = np.exp(2j * np.pi * nco_phase(0x01234567, start)[0::2] / 2**32)
+    inner = slice(120, count - 20)
     for product, ideal in ((0, a * a * np.conj(b)), (1, b * b * np.conj(a))):
-        r_re, r_im, events = synthesize(t1[0], t1[1], t2[0], t2[1], product, phase)
-        expected = ideal * rotation / 2**33
+        r_re, r_im, events = synthesize_band(a_re, a_im, b_re, b_im, start, product, 0x01234567)
+        expected = ideal * rotation / 2**31
+        error = np.abs(r_re + 1j * r_im - expected)[inner]
         assert events.sum() == 0
-        assert np.max(np.abs(r_re + 1j * r_im - expected)) < 2.0
+        assert np.max(error) < 0.01 * np.max(np.abs(expected[inner])) + 3
 
 
 @pytest.mark.parametrize("selected", [0, 1])
