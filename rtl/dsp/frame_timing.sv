@@ -101,7 +101,6 @@ module frame_timing
       settings_held <= SETTINGS_DEFAULT;
       held_length_less_one <= FRAME_LEN_DEFAULT - 20'd1;
       length_changed <= 1'b0;
-      bank_settings <= {SETTINGS_DEFAULT, SETTINGS_DEFAULT};
     end else begin
       settings_held <= settings;
       held_length_less_one <= settings.frame_len - 20'd1;
@@ -141,7 +140,6 @@ module frame_timing
         frame_len <= settings_held.frame_len;
         length_less_one <= held_length_less_one;
         length_changed <= 1'b0;
-        bank_settings[~window[0]] <= settings_held;
       end else if (frame_continue) begin
         frame_index <= frame_index + 10'd1;
         frames_left <= frames_left - 10'd1;
@@ -150,36 +148,106 @@ module frame_timing
     end
   end
 
-  // OUTPUT STAGE
-  always_ff @(posedge clk) begin
-    out_valid <= in_valid && !rst;
-    out_rx <= in_vector.rx;
-    out_tx <= in_vector.tx;
-    in_frame <= !rst && (start_frame || sample_taken);
-    frame_first <= !rst && start_frame;
-    frame_last <= sample_taken && last_due;
-    window_first <= !rst && new_window;
-    tx_ok <= in_vector.tx_ok;
-    bank <= new_window ? ~window[0] : window[0];
-    frame_abort <= !rst && early_abort;
-    frame_push <= !rst && late_push;
-    frame_end <= !rst && (early_abort || frame_done);
+  // BANK LOAD
+  // The bank registers sit beside their users all over the device, so a bank
+  // is loaded from a registered strobe a cycle after the window start, with
+  // the settings of the start cycle. The outputs below are held back a cycle
+  // to stay in step with the load.
+  logic [1:0] load_bank;
+  logic       load_reset;
+  settings_t  settings_load;            // settings_held one cycle late
 
-    record_valid <= !rst && (early_abort || frame_done);
-    record_window <= window;
-    record_frame <= frame_index;
-    record_first <= frame_index == '0;
-    record_last <= end_invalid || window_full;
-    record_bank <= window[0];
-    record_rx_valid <= !end_invalid;
-    record_ref_valid <= !end_invalid && ref_good;
+  always_ff @(posedge clk) begin
+    settings_load <= settings_held;
+    load_reset <= rst;
+    load_bank <= {new_window && !window[0], new_window && window[0]};
+
+    if (load_reset)
+      bank_settings <= {SETTINGS_DEFAULT, SETTINGS_DEFAULT};
+    else
+      for (int k = 0; k < 2; k++)
+        if (load_bank[k]) bank_settings[k] <= settings_load;
   end
+
+  // OUTPUT STAGES
+  typedef struct packed {
+    logic                        valid;
+    logic [RX_STREAMS-1:0][31:0] rx;
+    logic [TX_STREAMS-1:0][31:0] tx;
+    logic                        in_frame;
+    logic                        frame_first;
+    logic                        frame_last;
+    logic                        window_first;
+    logic                        tx_ok;
+    logic                        bank;
+    logic                        frame_abort;
+    logic                        frame_push;
+    logic                        frame_end;
+    logic                        record_valid;
+    logic [31:0]                 record_window;
+    logic [9:0]                  record_frame;
+    logic                        record_first;
+    logic                        record_last;
+    logic                        record_bank;
+    logic                        record_rx_valid;
+    logic                        record_ref_valid;
+  } stage_t;
+
+  stage_t formed, delayed;
+
+  always_ff @(posedge clk) begin
+    formed.valid <= in_valid && !rst;
+    formed.rx <= in_vector.rx;
+    formed.tx <= in_vector.tx;
+    formed.in_frame <= !rst && (start_frame || sample_taken);
+    formed.frame_first <= !rst && start_frame;
+    formed.frame_last <= sample_taken && last_due;
+    formed.window_first <= !rst && new_window;
+    formed.tx_ok <= in_vector.tx_ok;
+    formed.bank <= new_window ? ~window[0] : window[0];
+    formed.frame_abort <= !rst && early_abort;
+    formed.frame_push <= !rst && late_push;
+    formed.frame_end <= !rst && (early_abort || frame_done);
+
+    formed.record_valid <= !rst && (early_abort || frame_done);
+    formed.record_window <= window;
+    formed.record_frame <= frame_index;
+    formed.record_first <= frame_index == '0;
+    formed.record_last <= end_invalid || window_full;
+    formed.record_bank <= window[0];
+    formed.record_rx_valid <= !end_invalid;
+    formed.record_ref_valid <= !end_invalid && ref_good;
+
+    delayed <= formed;
+  end
+
+  assign out_valid = delayed.valid;
+  assign out_rx = delayed.rx;
+  assign out_tx = delayed.tx;
+  assign in_frame = delayed.in_frame;
+  assign frame_first = delayed.frame_first;
+  assign frame_last = delayed.frame_last;
+  assign window_first = delayed.window_first;
+  assign tx_ok = delayed.tx_ok;
+  assign bank = delayed.bank;
+  assign frame_abort = delayed.frame_abort;
+  assign frame_push = delayed.frame_push;
+  assign frame_end = delayed.frame_end;
+
+  assign record_valid = delayed.record_valid;
+  assign record_window = delayed.record_window;
+  assign record_frame = delayed.record_frame;
+  assign record_first = delayed.record_first;
+  assign record_last = delayed.record_last;
+  assign record_bank = delayed.record_bank;
+  assign record_rx_valid = delayed.record_rx_valid;
+  assign record_ref_valid = delayed.record_ref_valid;
 
 `ifndef SYNTHESIS
   // CHECKS
   always_ff @(posedge clk)
     if (!rst) begin
-      assert (!(in_valid && out_valid))
+      assert (!(in_valid && formed.valid))
         else $error("frame_timing: samples on consecutive cycles");
       if (start_frame)
         assert ((new_window ? settings_held.frame_len : frame_len) >= 20'(MIN_FRAME_LEN))

@@ -112,17 +112,15 @@ module host_tx (
     item_body <= response_sums ? ({2'd0, response_items} << 3) - {2'd0, response_items}
                                : ({2'd0, response_items} << 2) + {2'd0, response_items};
 
+  // The reset clears only the job state and the sent pulses. It stays off the
+  // enables of the wide field latches, which the host reset would otherwise
+  // reach through the pick logic.
   always_ff @(posedge clk) begin
     arp_sent <= 1'b0;
     response_sent <= 1'b0;
     event_sent <= 1'b0;
 
-    if (rst) begin
-      busy <= 1'b0;
-      pick_event <= 1'b0;
-      pick_response <= 1'b0;
-      pick_arp <= 1'b0;
-    end else if (!busy) begin
+    if (!busy) begin
       position <= '0;
       index <= -11'(PREAMBLE - 2);
       pick_event <= event_valid && !start;
@@ -175,6 +173,16 @@ module host_tx (
         response_sent <= job == JOB_RESPONSE;
         event_sent <= job == JOB_EVENT;
       end
+    end
+
+    if (rst) begin
+      busy <= 1'b0;
+      pick_event <= 1'b0;
+      pick_response <= 1'b0;
+      pick_arp <= 1'b0;
+      arp_sent <= 1'b0;
+      response_sent <= 1'b0;
+      event_sent <= 1'b0;
     end
   end
 
@@ -358,7 +366,7 @@ module host_tx (
     arp_header[41] = dest_ip[7:0];
     udp_header[42] = 8'h47;
     udp_header[43] = 8'h4D;
-    udp_header[44] = 8'h01;
+    udp_header[44] = 8'h02;
     udp_header[45] = head_op;
     udp_header[46] = head_count[15:8];
     udp_header[47] = head_count[7:0];

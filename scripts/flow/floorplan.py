@@ -1,51 +1,108 @@
-# nextpnr-ecp5 --pre-place script: the multipliers of each FFT engine and its
-# accumulator go to one half of one multiplier row.
-#
-# Band A sits on the left half and band B on the right. Each receive engine
-# takes the multiplier row at tile row 10 or 58 and the reference engine the
-# row at 34. An engine and its accumulator need 24 multipliers (20 for a
-# reference engine) and a half row holds 26, which leaves the rest of the
-# device's 156 for the PIM synthesizers and detectors.
-#
-# Only the multipliers are bound. Binding every cell of an engine to a box
-# made HeAP give up when seeding cells into a box that unconstrained cells
-# had already filled, so the fabric logic is left to follow its multipliers.
+import re
 
-LEFT = (0, 62)
-RIGHT = (63, 126)
+# DEVICE
+# Multiplier rows at tile rows 10, 34 and 58, each with 28 sites left of the
+# centre and 24 right of it. The site counts are read from the device.
 ROWS = {"top": 10, "middle": 34, "bottom": 58}
+CENTRE = 64                                 # first column of the right half
 
-REGIONS = {
-    0: (LEFT, "top"),        # A0
-    4: (LEFT, "middle"),     # RA
-    1: (LEFT, "bottom"),     # A1
-    2: (RIGHT, "top"),       # B0
-    5: (RIGHT, "middle"),    # RB
-    3: (RIGHT, "bottom"),    # B1
+sites = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "MULT18X18D":
+        location = ctx.getBelLocation(bel)
+        sites.setdefault((location.x >= CENTRE, location.y), []).append(location.x)
+
+if sorted({y for _, y in sites}) != sorted(ROWS.values()):
+    raise RuntimeError("floorplan: multiplier rows %s, expected %s"
+                       % (sorted({y for _, y in sites}), sorted(ROWS.values())))
+
+# REGIONS
+# One region per half row and one per side. A side region covers all three
+# multiplier rows of its half.
+capacity = {}
+for side, right in (("left", False), ("right", True)):
+    x0 = min(min(sites[right, y]) for y in ROWS.values())
+    x1 = max(max(sites[right, y]) for y in ROWS.values())
+    ctx.createRectangularRegion(side, x0, min(ROWS.values()), x1, max(ROWS.values()))
+    capacity[side] = sum(len(sites[right, y]) for y in ROWS.values())
+    for row, y in ROWS.items():
+        name = f"{side}_{row}"
+        ctx.createRectangularRegion(name, x0, y, x1, y)
+        capacity[name] = len(sites[right, y])
+
+# GROUPS
+# Streams A0 A1 B0 B1 RA RB. Band A takes the left half and band B the right,
+# with the reference engine in the middle row. An engine's group holds its
+# rotators, its window multiplier and its accumulator. The detectors sit in
+# the lower-left corner beside the SRAM controller.
+ENGINE_REGIONS = {
+    0: "left_top",
+    4: "left_middle",
+    1: "left_bottom",
+    2: "right_top",
+    5: "right_middle",
+    3: "right_bottom",
 }
 
-counts = {}
-prefixes = []
-for engine, ((x0, x1), row) in REGIONS.items():
-    name = f"engine{engine}"
-    ctx.createRectangularRegion(name, x0, ROWS[row], x1, ROWS[row])
-    counts[name] = 0
-    prefixes.append((f"u_dsp.g_engine[{engine}].", name))
-    prefixes.append((f"u_dsp.g_accumulator[{engine}].", name))
+groups = []
+for engine, region in ENGINE_REGIONS.items():
+    pattern = (rf"u_dsp\.(g_engine\[{engine}\]|g_accumulator\[{engine}\]"
+               rf"|u_segmenter\.g_stream\[{engine}\]\.u_window)\.")
+    groups.append((f"engine {engine}", pattern, region, True))
 
-for name, cell in ctx.cells:
+# The carrier squares sit inside the synthesizers until the shared carrier
+# unit exists, so that group alone may be empty.
+groups += [
+    ("synthesizer A", r"u_dsp\.g_band\[0\]\.u_synth\.", "left", True),
+    ("synthesizer B", r"u_dsp\.g_band\[1\]\.u_synth\.", "right", True),
+    ("carriers", r"u_dsp\.u_carriers\.", "left", False),
+    ("detectors", r"u_detectors\.", "left_bottom", True),
+]
+
+members = {name: [] for name, _, _, _ in groups}
+unmatched = []
+for cell_name, cell in ctx.cells:
     if cell.type != "MULT18X18D":
         continue
-    for prefix, region in prefixes:
-        if name.startswith(prefix):
-            ctx.constrainCellToRegion(name, region)
-            counts[region] += 1
+    for name, pattern, _, _ in groups:
+        if re.match(pattern, cell_name):
+            members[name].append(cell_name)
             break
+    else:
+        unmatched.append(cell_name)
 
-for region, count in sorted(counts.items()):
-    print(f"floorplan: {region} holds {count} multipliers")
+# CHECKS
+errors = []
+if unmatched:
+    errors.append("%d multipliers match no group: %s" % (len(unmatched), ", ".join(sorted(unmatched)[:8])))
 
-if any(count == 0 for count in counts.values()):
-    raise RuntimeError("floorplan: a region holds no multiplier")
-if any(count > 26 for count in counts.values()):
-    raise RuntimeError("floorplan: a half row holds 26 multipliers")
+used = dict.fromkeys(capacity, 0)
+for name, _, region, required in groups:
+    count = len(members[name])
+    if required and count == 0:
+        errors.append(f"{name} holds no multiplier")
+    used[region] += count
+    side = region.split("_")[0]
+    if side != region:
+        used[side] += count
+
+print("floorplan: %-14s %-13s %5s" % ("group", "region", "count"))
+for name, _, region, _ in groups:
+    print("floorplan: %-14s %-13s %5d" % (name, region, len(members[name])))
+for region in sorted(capacity):
+    print("floorplan: region %-12s %3d of %3d sites" % (region, used[region], capacity[region]))
+    if used[region] == 0:
+        errors.append(f"region {region} holds no multiplier")
+    if used[region] > capacity[region]:
+        errors.append(f"region {region} needs {used[region]} multipliers and has {capacity[region]} sites")
+
+if errors:
+    raise RuntimeError("floorplan: " + "; ".join(errors))
+
+# BINDING
+# Only multipliers are bound. Regions holding every cell of an engine could
+# not be legalised (runs/pnr_full_size.md, run 5), so the fabric logic is
+# left to follow its multipliers.
+for name, _, region, _ in groups:
+    for cell_name in members[name]:
+        ctx.constrainCellToRegion(cell_name, region)

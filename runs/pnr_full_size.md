@@ -294,3 +294,41 @@ frame timing's outputs delayed by one cycle to match.
 The floorplan script's own check was seen to fail on a netlist without
 engines: nextpnr stopped with "RuntimeError: floorplan: a region holds no
 multiplier" (a one-multiplier test design, build/scratch/multtest).
+
+## Run 8: the FFT's read-ahead Hann ROM and carry chains off the minimum test, four seeds
+
+Commit 365c468 (RTL of c13447d), `make full-pnr SEEDS="1 2 3 4"` with the
+options of run 7, started at 00:10 UTC on a machine loaded by unit runs
+(load average 15 to 25), so router1 took 1,956 to 3,074 s. All four seeds
+placed and routed. Packing gave 57,623 TRELLIS_COMB (69%) and 55,796
+TRELLIS_FF (67%), 178 DP16KD and 152 MULT18X18D.
+
+| clock | seed 1 | seed 2 | seed 3 | seed 4 | target |
+|---|---|---|---|---|---|
+| dsp_clk | 100.70 | 113.75 | 118.16 | 102.56 | 125 |
+| eth_tx_clk | 106.32 | 133.23 | 123.89 | 127.19 | 125 |
+| sram_pll_clk | 170.50 | 185.98 | 187.16 | 175.44 | 150 |
+
+The link, Ethernet receive, SRAM feedback and reference clocks pass on every
+seed. Every routed crossing is inside its bound (scripts/flow/cdc_check.py;
+worst dsp_clk to sram_pll_clk, 4.08 ns against 6.67 ns on seed 1). nextpnr
+printed no hold lines.
+
+The worst dsp_clk path is the same on all four seeds: the window start in
+frame timing (new_window) loads the settings bank, whose clock enables are
+spread over the device. On seed 2 it is 8.79 ns, of which 2.37 ns and
+3.77 ns are the two routed legs of new_window:
+
+    routing 2.37 u_frame_timing.new_window_LUT4_Z.F [55, 54] -> new_window_LUT4_D_1.D [98, 63]
+    routing 3.77 u_frame_timing.new_window_LUT4_D_1.F [98, 63] -> bank_settings_TRELLIS_FF_Q_408.CE [28, 52]
+
+The worst eth_tx_clk path of seed 1 is again the host reset into the
+transmitter's frame pick (eth_tx_rst 3.75 ns, 9.41 ns in all). On seeds 2
+and 3 it is the register file's check stage.
+
+![placement, run 8 seed 1](img/pnr_run8_seed1.png)
+
+The FFT change of c13447d did not move the limit, because the settings-bank
+load now limits every seed. Fix taken next: the bank is loaded from a
+registered strobe with frame timing's outputs delayed one cycle, and the host
+transmitter's reset copy is registered near its user.
