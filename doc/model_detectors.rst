@@ -5,10 +5,10 @@ The detectors work on the window sums that the SRAM controller holds for a
 closed window: per natural bin k the 56-bit sums P (receive power), Cr and Ci
 (cross spectrum against the band reference) and Q (reference power), together
 with the window's counts of receive segments (segs) and reference segments
-(ref_segs). No RTL exists for the detectors yet, so this note fixes their
-arithmetic and the bit-exact model in ``model/detectors.py`` follows it. Every
-operation is on unsigned or signed integers without rounding except where a
-floor is stated.
+(ref_segs). This note fixes their arithmetic. The bit-exact model in
+``model/detectors.py`` follows it, and ``make det-test`` compares the RTL of
+both bands with the model. Every operation is on unsigned or signed integers
+without rounding except where a floor is stated.
 
 Band A uses branches A0 and A1 with reference RA, band B uses B0 and B1 with
 reference RB.
@@ -21,7 +21,10 @@ The detector settings are the per-band registers of the interface note
 PIM_THRESHOLD). They belong to the window-shaping set, so they are double
 buffered and the detectors decide with the settings of the closing window's
 bank. ``model/detectors.py`` decodes them from the register words and holds the
-reset values as defaults.
+reset values as defaults. The chain model carries the seven words of each band
+in its pending and committed settings (``model/settings.py``), refuses the
+words that the register file refuses, and decides every window with the words
+of that window's own commit.
 
 Signed bin s is natural bin s mod 1024, so a band centred on DC is one range.
 The default NR_RANGE0 of -180 to 180 covers natural bins 844 to 1023 and 0 to
@@ -32,7 +35,8 @@ Noise rise
 
 The band power is the exact sum over both branches of the band and over the
 union of the enabled noise-rise ranges, so a bin inside both ranges counts
-once:
+once and a disabled range adds nothing, even where it overlaps the other.
+With both ranges disabled the band power is 0:
 
     B = sum over e in band, k in union of P_e[k]
 
@@ -50,14 +54,38 @@ The floor depends on FLOOR_MODE:
 
 * Mode 0 uses FLOOR. A FLOOR of 0 means no floor, so the ratio is 0 and there
   is no alarm.
-* Mode 1 uses the smallest per-segment band power of the last FLOOR_TRACK
-  rx-valid windows before the one being decided. The per-segment band power of
-  a window is min(2^32 - 1, floor(B * 2^8 / (2 * segs))), in the format of
-  FLOOR. The window being decided enters the list after its decision, so the
-  first valid window after a reset has no floor.
+* Mode 1 uses the tracked floor below.
 
 A host that programs the floor from a quiet window uses the same per-segment
 band power.
+
+Tracked floor
+-------------
+
+Each band keeps a list of the per-segment band powers of its last 1,024
+entered windows, newest last. The per-segment band power of a window is
+
+    min(2^32 - 1, floor(B * 2^8 / (2 * segs)))
+
+in the format of FLOOR. The rules are:
+
+* A window enters the list after its own decision when it is rx-valid and has
+  at least one segment, whatever its floor mode. Windows decided on the
+  programmed floor therefore keep the list current, and a switch to mode 1
+  finds it filled.
+* Invalid windows and windows without a segment are decided like the others
+  but do not enter the list.
+* In mode 1 the floor is the minimum over the newest min(FLOOR_TRACK, n)
+  entries, n being the length of the list. With n = 0 there is no floor, so
+  flag 3 of the result is clear, the ratio is 0 and there is no alarm. A
+  minimum of 0 is a floor (flag 3 set) whose ratio is 0.
+* FLOOR_TRACK takes 1 to 1,024. With 1 the floor is the previous entered
+  window, so a step in power raises the alarm once.
+* A DSP reset empties the list. The first valid window after it has no floor.
+
+The RTL keeps the list in a block RAM of 1,024 words per band and scans the
+newest entries once per decision in mode 1, one entry a cycle, so a decision
+with FLOOR_TRACK 1,024 takes about 1,030 cycles more than one in mode 0.
 
 PIM coherence
 -------------
@@ -190,7 +218,27 @@ Results
 
 The figures from ``make model-full`` (seed 20260, frames of 614,400 samples)
 are kept in runs/model_full.md together with the working tree they were run
-on.
+on. Part ``nr_track`` runs a sequence of one-frame windows with steps of
+noise rise through the band detector in mode 1, with two overlapping
+noise-rise ranges, at FLOOR_TRACK 64, 1 and 1,024.
+
+Comparison with the RTL
+-----------------------
+
+``tests/det/run_detectors.py`` feeds both bands of the RTL with window totals
+and compares every decision and history entry with this model. Besides
+random settings and sums it runs fixed cases that the runner checks for
+sensitivity before the simulation: it fails when a case gives the same
+decisions with the rule under test changed.
+
+* Both noise-rise ranges enabled, disjoint and overlapping, each enable off
+  and both off, where flipping either enable changes the decisions.
+* The tracked floor at FLOOR_TRACK 1, 16 and 300, over 24, 70 and 420 windows
+  with low windows that age out, invalid windows and windows without a
+  segment, where FLOOR_TRACK one lower or higher changes the decisions.
+* FLOOR_TRACK 16 with windows in mode 0 in between, where keeping those
+  windows out of the list changes the decisions.
+* FLOOR_TRACK 1,024 over 1,100 windows, so the list wraps.
 
 Known issues
 ------------

@@ -1,6 +1,6 @@
 DET_BUILD := $(BUILD)/det
-DET_SOURCES := rtl/gomera_pkg.sv rtl/det/coherence_divider.sv rtl/det/coherence_lane.sv \
-  rtl/det/band_detector.sv rtl/det/detectors.sv
+DET_SOURCES := rtl/gomera_pkg.sv rtl/common/sync_bits.sv rtl/fft/fft_carry_chain.sv rtl/det/coherence_divider.sv \
+  rtl/det/coherence_lane.sv rtl/det/band_detector.sv rtl/det/detectors.sv
 # The lanes instantiate MULT18X18D, so simulation reads its model and yosys
 # the cell library.
 DET_MULT_MODEL := rtl/sim/MULT18X18D.sv
@@ -9,7 +9,7 @@ DET_VERILATOR := verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint 
 DET_OOC_FREQ := 167
 DET_SEED ?= 1
 
-.PHONY: det-lint det-test det-test-negative det-events-test det-path-test det-ooc
+.PHONY: det-lint det-test det-test-negative det-events-test det-path-test det-test-carry det-ooc
 
 # LINT
 det-lint:
@@ -17,7 +17,7 @@ det-lint:
 	yosys -q -p "read_slang -v $(DET_CELLS) $(DET_SOURCES) --top detectors; hierarchy -check -top detectors"
 
 # UNIT TEST
-$(DET_BUILD)/sim/Vtb_detectors: $(DET_MULT_MODEL) $(DET_SOURCES) tests/det/tb_detectors.sv
+$(DET_BUILD)/sim/Vtb_detectors: $(DET_MULT_MODEL) $(DET_SOURCES) rtl/host/block_reader.sv tests/det/tb_detectors.sv
 	@mkdir -p $(DET_BUILD)/sim
 	$(DET_VERILATOR) --Mdir $(DET_BUILD)/sim --top-module tb_detectors $^ > $(DET_BUILD)/sim.build.log 2>&1 \
 	  || { tail -20 $(DET_BUILD)/sim.build.log; false; }
@@ -28,6 +28,16 @@ det-test: det-lint $(DET_BUILD)/sim/Vtb_detectors
 	$(MAKE) det-test-negative
 	$(MAKE) det-events-test
 	$(MAKE) det-path-test
+	$(MAKE) det-test-carry
+
+# CARRY CHAINS
+# The coherence divider and the magnitude of the cross sums use fft_carry_chain
+# with functions of their own. Each width and INIT pair is proved equal to the
+# ripple description that the simulations run, as the FFT's are.
+DET_CARRY_CHAINS := 58:A55A 57:A55A 56:0FF0
+
+det-test-carry:
+	$(MAKE) fft-test-carry FFT_BUILD=$(DET_BUILD) FFT_CARRY_CHAINS="$(DET_CARRY_CHAINS)"
 
 # NEGATIVE CHECKS
 # A flipped sum bit, a wrong expected value and a drain faster than the SRAM
@@ -67,7 +77,7 @@ det-events-test: $(DET_BUILD)/events/Vtb_detector_events
 # rate. Without the start beat the coherence must come out zero and fail.
 DET_PATH_SOURCES := rtl/gomera_pkg.sv rtl/common/sync_bits.sv rtl/common/toggle_sync.sv rtl/common/async_fifo.sv \
   rtl/sram/sram_status_sync.sv rtl/sram/sram_phy.sv rtl/sram/sram_engine.sv rtl/sram/sram_snapshot_capture.sv \
-  rtl/sram/sram_host_port.sv rtl/sram/sram_controller.sv $(DET_MULT_MODEL) $(filter-out rtl/gomera_pkg.sv,$(DET_SOURCES)) \
+  rtl/sram/sram_host_port.sv rtl/sram/sram_controller.sv $(DET_MULT_MODEL) $(filter-out rtl/gomera_pkg.sv rtl/common/sync_bits.sv,$(DET_SOURCES)) \
   tests/tb/zbt_sram_model.sv tests/tb/sram_board.sv tests/det/tb_totals_path.sv
 
 $(DET_BUILD)/path/Vtb_totals_path: $(DET_PATH_SOURCES)

@@ -1,7 +1,8 @@
 DOCS_BUILD := $(BUILD)/docs
 DOCS_MODEL := murphi/host_protocol.m
 DOCS_MODEL_TIMEOUT := 300
-DOCS_RST := doc/specification.rst doc/interface.rst doc/design_review.rst
+DOCS_RST := doc/specification.rst doc/interface.rst doc/design_review.rst doc/clocks_resets.rst \
+  doc/floorplan.rst
 
 .PHONY: docs-model docs-model-large docs-model-mutants docs-lint
 
@@ -22,22 +23,28 @@ endef
 docs-model:
 	$(call docs_check_model,host_protocol,$(DOCS_MODEL))
 
-# Three requests and two resets, beside the smallest colliding size that docs-model runs.
+# Three requests and two reconfigurations, beside the smallest colliding size that docs-model runs.
 docs-model-large:
 	mkdir -p $(DOCS_BUILD)
-	sed -e 's/^  REQUESTS: 2;/  REQUESTS: 3;/' -e 's/^  RESETS: 1;/  RESETS: 2;/' \
-	  -e 's/^  QUERIES: 2;/  QUERIES: 3;/' $(DOCS_MODEL) > $(DOCS_BUILD)/host_protocol_large.m
+	sed -e 's/^  REQUESTS: 2;/  REQUESTS: 3;/' -e 's/^  REBOOTS: 1;/  REBOOTS: 2;/' \
+	  -e 's/^  OPENS: 4;/  OPENS: 6;/' -e 's/^  QUERIES: 4;/  QUERIES: 6;/' \
+	  $(DOCS_MODEL) > $(DOCS_BUILD)/host_protocol_large.m
 	grep -q '^  REQUESTS: 3;' $(DOCS_BUILD)/host_protocol_large.m
-	grep -q '^  RESETS: 2;' $(DOCS_BUILD)/host_protocol_large.m
+	grep -q '^  REBOOTS: 2;' $(DOCS_BUILD)/host_protocol_large.m
+	grep -q '^  OPENS: 6;' $(DOCS_BUILD)/host_protocol_large.m
 	$(call docs_check_model,host_protocol_large,$(DOCS_BUILD)/host_protocol_large.m)
 
 # MUTANTS
 # Each broken rule must be caught with its own message, or the target fails.
+# nosession is the device without session checks and a host whose only sign
+# of a reconfiguration is a refusal, so it opens again at once.
 DOCS_MUTANTS := \
-  nocount:'s/elsif q.count != device.count then/elsif false then/':'request from before a reset executed' \
   anyseq:'s/elsif q.seq = device.last + 1 then/elsif q.seq != device.last then/':'request executed twice' \
-  keeplast:'/reset asserts/,/^end;/{/device.last := 0;/d}':'sequence refusal of the outstanding request' \
-  noecho:'s/ & r.req_count = host.count & r.seq = host.next then/ \& r.seq = host.next then/':'response answers another request'
+  nosession:'s/elsif device.session = 0 | q.session != device.session then/elsif false then/; s/error "sequence refusal of the outstanding request";/host_requery();/; s/error "stale refusal of a request in a session";/host_requery();/':'request from before a reset or reboot executed' \
+  nonumber:'s/elsif device.session = 0 | q.session != device.session then/elsif device.session = 0 then/':'stale refusal of a request in a session' \
+  nosettle:'s/host.state := H_SETTLE;/host_next_request();/':'request from before a reset or reboot executed' \
+  noopenecho:'s/ & r.opened = host.session then/ then/':'response answers another open' \
+  keepsession:'/^rule "device reconfigured"/,/^end;/{s/  clear_session();/  device.settings := false;/}':'request from before a reset or reboot executed'
 
 docs-model-mutants:
 	mkdir -p $(DOCS_BUILD)
@@ -47,7 +54,7 @@ docs-model-mutants:
 	  model=$(DOCS_BUILD)/mutant_$$name.m; \
 	  sed "$$edit" $(DOCS_MODEL) > $$model; \
 	  if cmp -s $(DOCS_MODEL) $$model; then echo "$$name: edit matched nothing"; failed=1; continue; fi; \
-	  rumur --threads 2 --deadlock-detection stuck --output $$model.c $$model || { echo "$$name: rumur failed"; failed=1; continue; }; \
+	  rumur --threads 1 --deadlock-detection stuck --output $$model.c $$model || { echo "$$name: rumur failed"; failed=1; continue; }; \
 	  cc -O2 -mcx16 -o $$model.bin $$model.c -lpthread || { echo "$$name: cc failed"; failed=1; continue; }; \
 	  timeout $(DOCS_MODEL_TIMEOUT) $$model.bin > $$model.log 2>&1; status=$$?; \
 	  if [ $$status -eq 124 ]; then echo "$$name: time-out"; failed=1; \

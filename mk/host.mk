@@ -1,11 +1,11 @@
 HOST_BUILD := $(BUILD)/host
 HOST_RTL := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/async_fifo.sv \
   rtl/host/host_crc32.sv rtl/host/host_mac_rx.sv rtl/host/host_parser.sv rtl/host/host_engine.sv \
-  rtl/host/host_events.sv rtl/host/host_tx.sv rtl/host/host_port.sv
+  rtl/host/host_events.sv rtl/host/host_tx.sv rtl/host/readout_buffer.sv rtl/host/host_port.sv
 HOST_TB := rtl/gomera_pkg.sv rtl/regs/register_file.sv rtl/sim/IDDRX1F.sv rtl/sim/ODDRX1F.sv \
   $(HOST_RTL) tests/host/tb_host.sv
 HOST_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -j 2 -Wall -Wno-fatal -Wno-DECLFILENAME \
-  -Wno-UNUSEDPARAM -Wno-ZERODLY -DGOMERA_SIM
+  -Wno-UNUSEDPARAM -Wno-ZERODLY
 
 # Each bad input must make the bench fail with the named check.
 HOST_FAULTS := \
@@ -31,7 +31,6 @@ HOST_FAULTS := \
 
 host-lint:
 	verilator --lint-only -Wall $(HOST_RTL) --top-module host_port
-	verilator --lint-only -Wall --timing -DGOMERA_SIM $(HOST_RTL) --top-module host_port
 
 $(HOST_BUILD)/tb_host/bench: $(HOST_TB)
 	@mkdir -p $(HOST_BUILD)/tb_host
@@ -52,7 +51,7 @@ host-test-faults: $(HOST_BUILD)/tb_host/bench
 	  echo "CAUGHT +fault=$$fault: $$(grep -m1 "^FAIL $$check:" $$log)"; \
 	done
 
-host-test: host-lint host-test-pass host-test-faults host-block-test
+host-test: host-lint host-test-pass host-test-faults host-block-test host-session-test
 
 # OUT-OF-CONTEXT TIMING
 # Both Ethernet clocks are 125 MHz and are timed at 167 MHz. A failing clock
@@ -89,3 +88,31 @@ host-block-test:
 	$(HOST_BUILD)/block_reader/tb
 	! $(HOST_BUILD)/block_reader/tb +fault=order > $(HOST_BUILD)/block_reader/fault.log 2>&1
 	grep -q "FAIL word 0 of kind 1 in order" $(HOST_BUILD)/block_reader/fault.log
+	! $(HOST_BUILD)/block_reader/tb +fault=latency > $(HOST_BUILD)/block_reader/fault_latency.log 2>&1
+	grep -q "FAIL word 0 of kind 0 in order" $(HOST_BUILD)/block_reader/fault_latency.log
+
+# SESSIONS
+# Session and sequence rules and the host protocol model's counterexamples, with the
+# top-level host model on the RGMII pins. Each bad input must fail the named check.
+HOST_SESSION_TB := rtl/gomera_pkg.sv rtl/regs/register_file.sv rtl/sim/IDDRX1F.sv rtl/sim/ODDRX1F.sv \
+  $(HOST_RTL) tests/tb/host_model.sv tests/host/tb_session.sv
+HOST_SESSION_FAULTS := open_zero:malformed open_sequence:open older_is_last:older_duplicate \
+  no_open_echo:stale_copy old_session_open:takeover
+
+.PHONY: host-session-test
+$(HOST_BUILD)/session/bench: $(HOST_SESSION_TB)
+	@mkdir -p $(HOST_BUILD)/session
+	verilator --binary --timing -j 2 -Wno-fatal --top-module tb_session -Mdir $(HOST_BUILD)/session -o bench \
+	  $(HOST_SESSION_TB) > $(HOST_BUILD)/session/verilate.log 2>&1 || { grep -m 20 '%Error' $(HOST_BUILD)/session/verilate.log; exit 1; }
+
+host-session-test: $(HOST_BUILD)/session/bench
+	$(HOST_BUILD)/session/bench > $(HOST_BUILD)/session/run.log 2>&1 || true
+	@grep -q "tb_session PASSED" $(HOST_BUILD)/session/run.log || { grep -E "^FAIL" $(HOST_BUILD)/session/run.log | head -20; exit 1; }
+	@grep "^tb_session:.*checks" $(HOST_BUILD)/session/run.log
+	@for entry in $(HOST_SESSION_FAULTS); do \
+	  fault=$${entry%%:*}; check=$${entry#*:}; log=$(HOST_BUILD)/session/fault_$$fault.log; \
+	  $(HOST_BUILD)/session/bench +fault=$$fault > $$log 2>&1 || true; \
+	  if grep -q "tb_session PASSED" $$log; then echo "MISSED +fault=$$fault passed"; exit 1; fi; \
+	  grep -q "^FAIL $$check:" $$log || { echo "MISSED +fault=$$fault did not fail check $$check"; exit 1; }; \
+	  echo "CAUGHT +fault=$$fault: $$(grep -m1 "^FAIL $$check:" $$log)"; \
+	done

@@ -57,6 +57,14 @@ def settings_from_registers(words):
         pim_threshold=words[0x18])
 
 
+def chain_settings(settings, band):
+    # the committed register words of one band, as the chain model carries them in its settings
+    return settings_from_registers({
+        0x00: settings.nr_range0[band], 0x04: settings.nr_range1[band], 0x08: settings.ref_range[band],
+        0x0C: settings.floor_mode[band], 0x10: settings.floor[band], 0x14: settings.nr_threshold[band],
+        0x18: settings.pim_threshold[band]})
+
+
 # ARITHMETIC
 
 def noise_rise_bins(settings):

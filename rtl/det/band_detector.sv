@@ -37,6 +37,7 @@ module band_detector
   output logic                     overrun,   // pulse: a bin arrived before the lanes were free
 
   // HISTORY READ
+  output logic                     history_cleared,  // dsp_clk level: reset over and history cleared
   input  logic                     history_clk,
   input  logic [9:0]               history_address,
   output logic [35:0]              history_data
@@ -46,9 +47,11 @@ module band_detector
   localparam logic [3:0] REFERENCE_VALUE = 4'(12 + BAND);
   localparam int TRACK_DEPTH = 1024;
 
+  // Every wait and every one-cycle step has its own state, so no control
+  // decision decodes a counter.
   typedef enum logic [3:0] {
-    S_CLEAR, S_IDLE, S_STREAM, S_FLUSH, S_SCAN, S_DENOMINATOR, S_RATIO, S_FLOOR,
-    S_THRESHOLD, S_PIM0, S_PIM1, S_DECIDE
+    S_CLEAR, S_IDLE, S_STREAM, S_FLUSH, S_SCAN, S_SETTLE, S_SCALE, S_DENOMINATOR, S_RATIO, S_FLOOR,
+    S_THRESHOLD, S_PIM0, S_PIM0_FLAG, S_PIM1, S_PIM1_FLAG, S_DECIDE
   } state_t;
 
   state_t state;
@@ -93,22 +96,30 @@ module band_detector
   // Cross sums are taken as magnitudes, so a value is registered once and
   // captured from there.
   logic        a_valid;
-  logic [3:0]  a_value;
+  logic [6:0]  a_role;                        // P0, Cr0, Ci0, P1, Cr1, Ci1, Q
   logic [55:0] a_sum;
   logic [2:0]  a_above_low;                  // per range: NR0, NR1, REF
   logic [2:0]  a_below_high;
   logic [3:0]  arriving_local;
-  logic        arriving_cross;
+  logic        arriving_negative;
+  logic [55:0] arriving_magnitude;
 
   assign arriving_local = totals_value - FIRST_VALUE;
-  assign arriving_cross = arriving_local == 4'd1 || arriving_local == 4'd2 || arriving_local == 4'd4
-                          || arriving_local == 4'd5;
+  assign arriving_negative = totals_sum[55] && (arriving_local == 4'd1 || arriving_local == 4'd2
+                                                || arriving_local == 4'd4 || arriving_local == 4'd5);
+
+  // (x ^ s) + s in one carry chain, with x on input c and s on input d
+  fft_carry_chain #(.WIDTH(56), .INIT(16'h0FF0)) u_magnitude (
+    .a('0), .b('0), .c(totals_sum), .d({56{arriving_negative}}), .carry(arriving_negative),
+    .sum(arriving_magnitude)
+  );
 
   // Natural bin k read as 10-bit two's complement is the signed bin index.
   always_ff @(posedge clk) begin
     a_valid <= totals_valid && state == S_STREAM && !rst;
-    a_value <= totals_value;
-    a_sum <= arriving_cross && totals_sum[55] ? 56'(-$signed(totals_sum)) : totals_sum;
+    for (int i = 0; i < 6; i++) a_role[i] <= arriving_local == 4'(i);
+    a_role[6] <= totals_value == REFERENCE_VALUE;
+    a_sum <= arriving_magnitude;
     a_above_low[0] <= $signed(totals_bin) >= $signed(ranges.nr0_low);
     a_below_high[0] <= $signed(totals_bin) <= $signed(ranges.nr0_high);
     a_above_low[1] <= $signed(totals_bin) >= $signed(ranges.nr1_low);
@@ -120,19 +131,21 @@ module band_detector
   // BAND POWER AND BIN CAPTURE
   logic        a_in_nr;
   logic        a_in_ref;
-  logic [6:0]  a_role;                        // P0, Cr0, Ci0, P1, Cr1, Ci1, Q
-  logic [3:0]  a_local;
+  logic        power_add;
+  logic [55:0] power_addend;
   logic [66:0] band_power;
   logic [55:0] power0, cross_re0, cross_im0, power1, cross_re1, cross_im1, reference;
   logic        trigger;
 
-  assign a_local = a_value - FIRST_VALUE;
   assign a_in_nr = (ranges.nr0_enable && a_above_low[0] && a_below_high[0])
                    || (ranges.nr1_enable && a_above_low[1] && a_below_high[1]);
   assign a_in_ref = a_above_low[2] && a_below_high[2];
-  always_comb begin
-    for (int i = 0; i < 6; i++) a_role[i] = a_local == 4'(i);
-    a_role[6] = a_value == REFERENCE_VALUE;
+
+  // The band power takes its addend a cycle later, so the range decision
+  // does not drive the 67-bit accumulator's select.
+  always_ff @(posedge clk) begin
+    power_add <= a_valid && a_in_nr && (a_role[0] || a_role[3]);
+    power_addend <= a_sum;
   end
 
   always_ff @(posedge clk) begin
@@ -201,8 +214,9 @@ module band_detector
   end
 
   // HISTORY MEMORY
-  // Written on dsp_clk, read on the host clock. The host reads only entries up
-  // to the last decided window, so a read never meets the write of its entry.
+  // Written on dsp_clk, read on the host clock. A read that meets the write of
+  // its own entry returns undefined data for that entry, so the host reads only
+  // entries up to the last decided window.
   logic [35:0] history_memory [1024];
   logic        history_write;
   logic [9:0]  history_write_address;
@@ -215,6 +229,8 @@ module band_detector
   always_ff @(posedge history_clk) begin
     history_data <= history_memory[history_address];
   end
+
+  always_ff @(posedge clk) history_cleared <= !rst && state != S_CLEAR;
 
   // TAIL: SERIAL MULTIPLIER
   // product = multiplicand * multiplier in 27 cycles after multiply_go.
@@ -324,6 +340,7 @@ module band_detector
   logic        scan_data;
   logic        scan_done;
   logic [10:0] scan_left;
+  logic        scan_first;
   logic [31:0] scan_minimum;
 
   always_ff @(posedge clk) begin
@@ -334,7 +351,6 @@ module band_detector
       scan_busy <= 1'b0;
     end else if (scan_go) begin
       scan_busy <= 1'b1;
-      scan_minimum <= 32'hFFFF_FFFF;
       track_read_address <= track_write - 10'd1;
     end else if (scan_busy) begin
       if (scan_left != 0) begin
@@ -346,7 +362,11 @@ module band_detector
         scan_done <= 1'b1;
       end
     end
-    if (scan_data && track_read_held < scan_minimum) scan_minimum <= track_read_held;
+    // The first entry is taken without a compare, so the compare drives only
+    // the load enable.
+    if (scan_go) scan_first <= 1'b1;
+    else if (scan_data) scan_first <= 1'b0;
+    if (scan_data && (scan_first || track_read_held < scan_minimum)) scan_minimum <= track_read_held;
     if (scan_go) scan_left <= settings.floor_track < track_count ? settings.floor_track : track_count;
   end
 
@@ -395,7 +415,7 @@ module band_detector
       coherence1 <= '0;
       settings_bank <= 1'b0;
     end else begin
-      if (a_valid && a_in_nr && (a_role[0] || a_role[3])) band_power <= band_power + 67'(a_sum);
+      if (power_add) band_power <= band_power + 67'(power_addend);
       if (lane_valid[0]) coherence0 <= coherence0 + 27'(lane_result[0]);
       if (lane_valid[1]) coherence1 <= coherence1 + 27'(lane_result[1]);
 
@@ -452,27 +472,27 @@ module band_detector
 
         S_SCAN: if (scan_done || (!settings.floor_mode && !scan_go)) begin
           if (settings.floor_mode) floor_value <= floor_present ? scan_minimum : 32'd0;
-          state <= S_DENOMINATOR;
-          flush_count <= '0;
+          state <= S_SETTLE;
         end
 
-        // 2 * segs * F, with F settled one cycle after the scan
-        S_DENOMINATOR: begin
-          if (flush_count == 4'd0) begin
-            flush_count <= 4'd1;
-          end else if (flush_count == 4'd1) begin
-            multiplicand <= floor_present ? floor_value : 32'd0;
-            multiplier <= 27'(segments);
-            multiply_go <= 1'b1;
-            flush_count <= 4'd2;
-          end else if (multiply_done) begin
-            ratio <= '0;
-            divide_for_ratio <= ratio_needed;
-            divide_load <= 1'b1;
-            divide_go <= 1'b1;
-            if (ratio_needed) state <= S_RATIO;
-            else state <= S_FLOOR;
-          end
+        // F settles here, and ratio_needed one cycle later
+        S_SETTLE: state <= S_SCALE;
+
+        S_SCALE: begin
+          multiplicand <= floor_present ? floor_value : 32'd0;
+          multiplier <= 27'(segments);
+          multiply_go <= 1'b1;
+          state <= S_DENOMINATOR;
+        end
+
+        // 2 * segs * F
+        S_DENOMINATOR: if (multiply_done) begin
+          ratio <= '0;
+          divide_for_ratio <= ratio_needed;
+          divide_load <= 1'b1;
+          divide_go <= 1'b1;
+          if (ratio_needed) state <= S_RATIO;
+          else state <= S_FLOOR;
         end
 
         // ratio = min(2^32 - 1, floor(B * 2^24 / (2 * segs * F)))
@@ -502,39 +522,32 @@ module band_detector
           state <= S_PIM0;
         end
 
-        S_PIM0: if (multiply_done) begin
-          flush_count <= '0;
+        S_PIM0: if (multiply_done) state <= S_PIM0_FLAG;
+
+        // product_reaches holds the compare of the finished product
+        S_PIM0_FLAG: begin
+          pim_flags[0] <= ref_valid && ref_segments != 0 && product_reaches;
+          multiplicand <= 32'(coherence1);
+          multiply_go <= 1'b1;
           state <= S_PIM1;
         end
 
-        S_PIM1: begin
-          if (flush_count == 4'd0) begin
-            pim_flags[0] <= ref_valid && ref_segments != 0 && product_reaches;
-            multiplicand <= 32'(coherence1);
-            multiply_go <= 1'b1;
-            flush_count <= 4'd1;
-          end else if (multiply_done) begin
-            flush_count <= '0;
-            state <= S_DECIDE;
-          end
+        S_PIM1: if (multiply_done) state <= S_PIM1_FLAG;
+
+        S_PIM1_FLAG: begin
+          pim_flags[1] <= ref_valid && ref_segments != 0 && product_reaches;
+          state <= S_DECIDE;
         end
 
         S_DECIDE: begin
-          if (flush_count == 4'd0) begin
-            pim_flags[1] <= ref_valid && ref_segments != 0 && product_reaches;
-            flush_count <= 4'd1;
-          end else begin
-            decision_valid <= 1'b1;
-            nr_alarm <= nr_flag;
-            pim_alarm <= |pim_flags;
-            history_write <= 1'b1;
-            history_write_address <= window[9:0];
-            history_write_data <= {|pim_flags, nr_flag, ref_valid, rx_valid, ratio};
-            state <= S_IDLE;
-          end
+          decision_valid <= 1'b1;
+          nr_alarm <= nr_flag;
+          pim_alarm <= |pim_flags;
+          history_write <= 1'b1;
+          history_write_address <= window[9:0];
+          history_write_data <= {|pim_flags, nr_flag, ref_valid, rx_valid, ratio};
+          state <= S_IDLE;
         end
-
-        default: state <= S_IDLE;
       endcase
 
       if (track_push) begin

@@ -2,9 +2,9 @@
 module coherence_divider (
   input  logic         clk,
   input  logic         rst,
-  input  logic         start,                 // pulse, operands taken with it
+  input  logic         start,                 // pulse, numerator taken with it
   input  logic [111:0] numerator,
-  input  logic [111:0] denominator,
+  input  logic [111:0] denominator,           // taken one cycle after start
   input  logic         zero,                  // denominator is zero: quotient 0
   output logic         done,
   output logic [16:0]  quotient,              // min(2^16, floor(numerator * 2^16 / denominator))
@@ -15,52 +15,71 @@ module coherence_divider (
   // and the first step, 2R - 2D = 2(N - D), decides the clamp with the same
   // shift and subtract as the others. R stays within (-2D, 2D) and fits 114
   // bits, and the shifted remainder is taken modulo 2^114.
+  //
+  // The numerator enters through the adder: the cycle after start adds N on
+  // the divisor input to a cleared remainder. A load select on the remainder
+  // would add a LUT level behind the chains, where the step has no time.
   localparam int STEPS = 17;
+  localparam int LOW = 57;
+  localparam int HIGH = 114 - LOW;
 
+  // Each CCU2C half forms R_i ^ D_i ^ s from R_i on inputs a and b, D_i on c
+  // and the subtract flag s on d. The generate INIT[{b, a}] is then R_i,
+  // which is the carry whenever the two addend bits are equal.
+  localparam logic [15:0] ADD_OR_SUBTRACT = 16'hA55A;
+
+  logic         loading;
   logic         busy;
   logic         finish;
   logic         zero_held;
   logic [4:0]   count;
-  logic [112:0] remainder;                    // sign held in subtract
+  logic [112:0] remainder;
+  logic [113:0] divisor;                      // N while loading, then 2D
   logic [16:0]  bits;
+  logic         subtract;
 
   // STEP
-  // The adders take registers only. The addend holds 2D or -2D - 1 for the
-  // step to come and is inverted after a step that changes the sign, so the
-  // select sits behind the adders, where it has the time. The carry in is the
-  // addend's own bit 0 (the subtract flag), which lies at the start of the
-  // chain. Both upper sums are kept, or synthesis folds the select back into
-  // one 114-bit carry chain.
-  logic         subtract;
-  logic [113:0] addend;
+  // Carry select: the low half ripples once, the high half twice (carry in 0
+  // and 1), and the low carry picks one after the chains.
   logic [113:0] operand;
-  logic [57:0]  low_sum;
-  (* keep *) logic [56:0] high_sum;
-  /* verilator lint_off UNUSEDSIGNAL */
-  (* keep *) logic [57:0] high_sum_carry;     // bit 0 only carries the +1
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [LOW:0] low_sum;
+  logic [HIGH-1:0] high_sum, high_sum_carry;
   logic [113:0] step_result;
   logic         subtract_next;
-  logic         flip;
 
-  assign operand = {remainder[112:0], 1'b0};
-  assign low_sum = {1'b0, operand[56:0]} + {1'b0, addend[56:0]} + {57'd0, addend[0]};
-  assign high_sum = operand[113:57] + addend[113:57];
-  assign high_sum_carry = {operand[113:57], 1'b1} + {addend[113:57], 1'b1};
-  assign step_result = {low_sum[57] ? high_sum_carry[57:1] : high_sum, low_sum[56:0]};
+  assign operand = {remainder, 1'b0};
+
+  fft_carry_chain #(.WIDTH(LOW + 1), .INIT(ADD_OR_SUBTRACT)) u_low (
+    .a({1'b0, operand[LOW-1:0]}), .b({1'b0, operand[LOW-1:0]}), .c({1'b0, divisor[LOW-1:0]}),
+    .d({1'b0, {LOW{subtract}}}), .carry(subtract), .sum(low_sum)
+  );
+
+  fft_carry_chain #(.WIDTH(HIGH), .INIT(ADD_OR_SUBTRACT)) u_high (
+    .a(operand[113:LOW]), .b(operand[113:LOW]), .c(divisor[113:LOW]),
+    .d({HIGH{subtract}}), .carry(1'b0), .sum(high_sum)
+  );
+
+  fft_carry_chain #(.WIDTH(HIGH), .INIT(ADD_OR_SUBTRACT)) u_high_carry (
+    .a(operand[113:LOW]), .b(operand[113:LOW]), .c(divisor[113:LOW]),
+    .d({HIGH{subtract}}), .carry(1'b1), .sum(high_sum_carry)
+  );
+
+  assign step_result = {low_sum[LOW] ? high_sum_carry : high_sum, low_sum[LOW-1:0]};
   assign subtract_next = !step_result[113];
-  assign flip = subtract ^ subtract_next;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      remainder <= {1'b0, numerator};
-      addend <= ~{1'b0, denominator, 1'b0};
-      subtract <= 1'b1;
+      remainder <= '0;
+      divisor <= {2'b00, numerator};
+      subtract <= 1'b0;
       zero_held <= zero;
       count <= 5'(STEPS - 1);
+    end else if (loading) begin
+      remainder <= step_result[112:0];
+      divisor <= {1'b0, denominator, 1'b0};
+      subtract <= 1'b1;
     end else if (busy) begin
       remainder <= step_result[112:0];
-      addend <= addend ^ {114{flip}};
       subtract <= subtract_next;
       bits <= {bits[15:0], subtract_next};
       count <= count - 5'd1;
@@ -71,23 +90,25 @@ module coherence_divider (
   // CONTROL
   always_ff @(posedge clk) begin
     if (rst) begin
+      loading <= 1'b0;
       busy <= 1'b0;
       finish <= 1'b0;
       done <= 1'b0;
     end else begin
+      loading <= start;
       finish <= busy && count == 5'd0 && !start;
       done <= finish;
-      if (start) busy <= 1'b1;
+      if (loading) busy <= 1'b1;
       else if (count == 5'd0) busy <= 1'b0;
     end
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!rst && start && busy) $error("coherence_divider: start while a division is in progress");
+    if (!rst && start && (loading || busy)) $error("coherence_divider: start while a division is in progress");
   end
 `endif
 
-  assign idle = !start && !busy && !finish && !done;
+  assign idle = !start && !loading && !busy && !finish && !done;
 
 endmodule

@@ -224,8 +224,9 @@ module coherence_lane (
 
   // COLUMN ACCUMULATOR
   // The low columns of D shift straight into the denominator, those of N into
-  // low_columns. The divider takes N in the cycle after its last step, before
-  // the next bin can shift into the denominator (at least 21 cycles apart).
+  // low_columns. The divider takes N in the cycle after its last step and D
+  // one cycle later. With bins at least 21 cycles apart the next bin's first
+  // shift into the denominator comes no earlier than that second edge.
   logic [43:0]  accumulator;
   logic [71:0]  low_columns;
   logic [111:0] denominator;
@@ -271,7 +272,8 @@ module coherence_lane (
   );
 
 `ifndef SYNTHESIS
-  // A finished D must stay in place until its N reaches the divider.
+  // A finished D must stay in place until the divider takes it, the cycle
+  // after N. A shift at the end of the start cycle would be too early.
   logic denominator_held;
 
   always_ff @(posedge clk) begin

@@ -34,15 +34,17 @@ module detectors
   output logic [1:0]        pim_alarm,
   output logic [1:0]        overrun,
 
-  // HISTORY READ (host clock)
+  // HISTORY READ, all on history_clk
   input  logic            history_clk,
   input  logic            history_band,
   input  logic [9:0]      history_address,
-  output logic [35:0]     history_data
+  output logic [35:0]     history_data,       // entry of the address taken three edges before
+  output logic            history_ready       // neither band in reset or clearing its history
 );
 
   logic [35:0] band_history [2];
-  logic        history_band_last;
+  logic [1:0]  history_cleared;
+  logic [9:0]  read_address;
 
   for (genvar b = 0; b < 2; b++) begin : g_band
     detector_settings_t [1:0] band_settings;
@@ -62,14 +64,25 @@ module detectors
       .decision_flags(decision_flags[b]), .decision_ratio(decision_ratio[b]),
       .decision_coherence0(decision_coherence0[b]), .decision_coherence1(decision_coherence1[b]),
       .decision_floor(decision_floor[b]), .nr_alarm(nr_alarm[b]), .pim_alarm(pim_alarm[b]),
-      .overrun(overrun[b]),
-      .history_clk(history_clk), .history_address(history_address), .history_data(band_history[b])
+      .overrun(overrun[b]), .history_cleared(history_cleared[b]),
+      .history_clk(history_clk), .history_address(read_address), .history_data(band_history[b])
     );
   end
 
-  // HISTORY READ MUX
-  always_ff @(posedge history_clk) history_band_last <= history_band;
+  // HISTORY READ
+  // Address, memory and band select each have a register, so the port can
+  // sit far from the host logic that drives it.
+  logic [1:0]  read_band;
+  logic        ready_level;
 
-  assign history_data = band_history[history_band_last];
+  always_ff @(posedge history_clk) begin
+    read_address <= history_address;
+    read_band <= {read_band[0], history_band};
+    history_data <= band_history[read_band[1]];
+  end
+
+  always_ff @(posedge clk) ready_level <= &history_cleared;
+
+  sync_bits u_ready_sync (.clk(history_clk), .d(ready_level), .q(history_ready));
 
 endmodule

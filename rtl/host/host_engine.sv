@@ -1,4 +1,4 @@
-// Request execution: sequence and reset-count rules, replay, register bus, host registers, block reads.
+// Request execution: session, sequence and reset-count rules, replay, register bus, host registers, block reads.
 module host_engine #(
   parameter logic [47:0] MAC_DEFAULT = 48'h02474D500001,
   parameter logic [31:0] IP_DEFAULT = 32'hA9FE4D50,
@@ -20,6 +20,7 @@ module host_engine #(
   input  logic [31:0] request_sequence,
   input  logic [31:0] request_address,
   input  logic [31:0] request_data,
+  input  logic [31:0] request_session,
   output logic        request_done,
 
   // Register bus master
@@ -34,7 +35,7 @@ module host_engine #(
   // Block read port (SRAM controller)
   input  logic        block_ready,
   output logic        block_req,
-  output logic [1:0]  block_kind,               // 1 sums, 2 record, 3 snapshot
+  output logic [1:0]  block_kind,               // 0 history, 1 sums, 2 record, 3 snapshot
   output logic [1:0]  block_set,
   output logic [19:0] block_addr,               // first SRAM word
   output logic [9:0]  block_count,              // words
@@ -66,13 +67,16 @@ module host_engine #(
   output logic [47:0] event_mac,
   output logic [31:0] event_ip,
   output logic [15:0] event_port,
-  input  logic [31:0] event_sequence
+  input  logic [31:0] event_sequence,
+  output logic        session_open
 );
 
   // OPERATIONS AND STATUS CODES
   localparam logic [7:0] OP_QUERY = 8'd0;
   localparam logic [7:0] OP_WRITE = 8'd2;
   localparam logic [7:0] OP_BLOCK_READ = 8'd3;
+  localparam logic [7:0] OP_OPEN = 8'd4;
+  localparam logic [7:0] PROTOCOL_VERSION = 8'd2;
 
   localparam logic [7:0] STATUS_OK = 8'd0;
   localparam logic [7:0] STATUS_BUS_ERROR = 8'd1;
@@ -83,6 +87,7 @@ module host_engine #(
   localparam logic [7:0] STATUS_NOT_LOCKED = 8'd6;
   localparam logic [7:0] STATUS_NOT_HELD = 8'd7;
   localparam logic [7:0] STATUS_RESET = 8'd8;
+  localparam logic [7:0] STATUS_NO_SESSION = 8'd9;
 
   localparam logic [11:0] ADDR_STATUS = 12'h008;
 
@@ -109,8 +114,9 @@ module host_engine #(
 
   // REPLAY STATE
   logic        stored_valid;
+  logic [31:0] session;                         // 0 while no session is open
   logic [31:0] last_sequence;
-  logic [1:0]  stored_op;
+  logic [2:0]  stored_op;
   logic [31:0] stored_address;
   logic [31:0] stored_data;
   logic [47:0] stored_mac;
@@ -125,6 +131,9 @@ module host_engine #(
   // Registered every cycle from fields that hold still while a request waits.
   logic        decode_malformed;
   logic        decode_query;
+  logic        decode_open;
+  logic        decode_no_session;
+  logic        decode_new_session;
   logic        decode_stale;
   logic        decode_block;
   logic        decode_next;
@@ -153,10 +162,11 @@ module host_engine #(
   // First stage: field compares, adders and range checks
   logic [31:0] last_plus_one;
   logic        same_sequence, next_sequence, same_op, same_address, same_data, same_mac, same_ip_port;
-  logic        region_sums, region_record, region_snapshot;
-  logic        select_set, select_zero;
+  logic        same_session, session_zero, data_zero, data_session;
+  logic        region_sums, region_record, region_history, region_snapshot;
+  logic        select_set, select_band, select_zero;
   logic        count_sums, count_record, count_snapshot;
-  logic        end_sums, end_record, end_snapshot;
+  logic        end_sums, end_record, end_history, end_snapshot;
   logic [19:0] sums_word;
   logic [19:0] record_word;
 
@@ -164,22 +174,29 @@ module host_engine #(
     last_plus_one <= last_sequence + 1'b1;
     same_sequence <= request_sequence == last_sequence;
     next_sequence <= request_sequence == last_plus_one;
-    same_op <= request_op[1:0] == stored_op;
+    same_op <= request_op[2:0] == stored_op;
     same_address <= request_address == stored_address;
     same_data <= request_data == stored_data;
     same_mac <= request_mac == stored_mac;
     same_ip_port <= request_ip == stored_ip && request_port == stored_port;
+    same_session <= request_session == session;
+    session_zero <= session == '0;
+    data_zero <= request_data == '0;
+    data_session <= request_data == session;
 
     region_sums <= region == 8'd1;
     region_record <= region == 8'd2;
+    region_history <= region == 8'd3;
     region_snapshot <= region == 8'd4;
     select_set <= select <= 4'd2;
+    select_band <= select <= 4'd1;
     select_zero <= select == 4'd0;
     count_sums <= request_data[31:8] == '0 && request_data[7:0] != '0 && request_data[7:0] <= 8'd206;
     count_record <= request_data[31:5] == '0 && request_data[4:0] != '0 && request_data[4:0] <= 5'd16;
     count_snapshot <= request_data[31:9] == '0 && request_data[8:0] != '0 && request_data[8:0] <= 9'd289;
     end_sums <= end_item <= 21'(SUM_ITEMS);
     end_record <= end_item <= 21'd16;
+    end_history <= end_item <= 21'd1024;
     end_snapshot <= end_item <= 21'(SNAPSHOT_ITEMS);
     sums_word <= SUMS_BASE + set_offset + {first[18:0], 1'b0};
     record_word <= RECORD_BASE + {14'd0, select[1:0], first[3:0]};
@@ -187,8 +204,12 @@ module host_engine #(
 
   // Second stage: request class
   always_ff @(posedge clk) begin
-    decode_malformed <= !request_length_ok || request_version != 8'd1 || request_op > OP_BLOCK_READ;
+    decode_malformed <= !request_length_ok || request_version != PROTOCOL_VERSION || request_op > OP_OPEN
+                        || (request_op == OP_OPEN && data_zero);
     decode_query <= request_op == OP_QUERY;
+    decode_open <= request_op == OP_OPEN;
+    decode_no_session <= session_zero || !same_session;
+    decode_new_session <= !data_session;
     decode_stale <= request_count != device_count;
     decode_block <= request_op == OP_BLOCK_READ;
     decode_next <= next_sequence;
@@ -199,8 +220,9 @@ module host_engine #(
 
     decode_range_ok <= (region_sums && select_set && count_sums && end_sums)
                        || (region_record && select_set && count_record && end_record)
+                       || (region_history && select_band && count_snapshot && end_history)
                        || (region_snapshot && select_zero && count_snapshot && end_snapshot);
-    decode_kind <= region_sums ? 2'd1 : region_record ? 2'd2 : 2'd3;
+    decode_kind <= region_sums ? 2'd1 : region_record ? 2'd2 : region_history ? 2'd0 : 2'd3;
     decode_word <= region_sums ? sums_word : region_record ? record_word : first;
     decode_words <= region_sums ? {request_data[8:0], 1'b0} : request_data[9:0];
   end
@@ -244,26 +266,41 @@ module host_engine #(
   // reads flops. The request fields are final at least five cycles before
   // the parser raises request_valid, and DECODE waits three more, so the
   // end item, the three stages and the decided value have all settled.
-  logic        action_malformed, action_query, action_stale, action_execute, action_replay;
-  logic        execute_range, execute_block, execute_error, execute_local, execute_bus;
+  logic        action_malformed, action_query, action_no_session, action_stale, action_execute, action_replay;
+  logic        execute_open, execute_range, execute_block, execute_error, execute_local, execute_bus;
   logic        local_write;
   logic [31:0] local_read;
+
+  // Check order: malformed, query, session (not for OPEN), count, then the
+  // sequence rules. An OPEN executes on a new session number whatever its
+  // sequence number, and a replay never meets an execution.
+  logic decode_no_session_applies;
+  logic decode_checked;
+  logic decode_executes;
+
+  assign decode_no_session_applies = !decode_open && decode_no_session;
+  assign decode_checked = !decode_malformed && !decode_query && !decode_no_session_applies && !decode_stale;
+  assign decode_executes = decode_open ? decode_new_session : decode_next;
 
   always_ff @(posedge clk) begin
     action_malformed <= decode_malformed;
     action_query <= !decode_malformed && decode_query;
-    action_stale <= !decode_malformed && !decode_query && decode_stale;
-    action_execute <= !decode_malformed && !decode_query && !decode_stale && decode_next;
-    action_replay <= !decode_malformed && !decode_query && !decode_stale && !decode_next && decode_replay;
+    action_no_session <= !decode_malformed && !decode_query && decode_no_session_applies;
+    action_stale <= !decode_malformed && !decode_query && !decode_no_session_applies && decode_stale;
+    action_execute <= decode_checked && decode_executes;
+    action_replay <= decode_checked && !decode_executes && decode_replay;
 
+    execute_open <= decode_open;
     execute_range <= decode_block && !decode_range_ok;
     execute_block <= decode_block && decode_range_ok;
-    execute_error <= !decode_block && (!decode_bus_legal || (decode_local && local_error));
-    execute_local <= !decode_block && decode_bus_legal && decode_local && !local_error;
-    execute_bus <= !decode_block && decode_bus_legal && !decode_local;
+    execute_error <= !decode_block && !decode_open && (!decode_bus_legal || (decode_local && local_error));
+    execute_local <= !decode_block && !decode_open && decode_bus_legal && decode_local && !local_error;
+    execute_bus <= !decode_block && !decode_open && decode_bus_legal && !decode_local;
     local_write <= request_op == OP_WRITE;
     local_read <= local_value;
   end
+
+  assign session_open = !session_zero;
 
   // Value of a response decided in DECIDE, one stage after the flags
   logic [31:0] decide_value;
@@ -271,6 +308,7 @@ module host_engine #(
   always_ff @(posedge clk) begin
     if (action_query) decide_value <= last_sequence;
     else if (action_replay) decide_value <= stored_value;
+    else if (execute_open) decide_value <= request_data;   // every response to an OPEN carries its number
     else if (action_execute && execute_local && !local_write) decide_value <= local_read;
     else decide_value <= '0;
   end
@@ -302,6 +340,7 @@ module host_engine #(
       store <= 1'b0;
       response_valid <= 1'b0;
       stored_valid <= 1'b0;
+      session <= '0;
       last_sequence <= '0;
       address_write <= 1'b0;
       own_mac <= MAC_DEFAULT;
@@ -352,6 +391,7 @@ module host_engine #(
           end
 
           if (action_malformed) response_status <= STATUS_MALFORMED;
+          else if (action_no_session) response_status <= STATUS_NO_SESSION;
           else if (action_stale) response_status <= STATUS_STALE;
           else if (!(action_query || action_execute || action_replay)) response_status <= STATUS_SEQUENCE;
 
@@ -370,7 +410,7 @@ module host_engine #(
           if (action_execute) begin
             last_sequence <= request_sequence;
             stored_valid <= 1'b0;
-            stored_op <= request_op[1:0];
+            stored_op <= request_op[2:0];
             stored_address <= request_address;
             stored_data <= request_data;
             stored_mac <= request_mac;
@@ -383,6 +423,10 @@ module host_engine #(
             bus_we <= request_op == OP_WRITE;
             bus_addr <= request_address[11:0];
 
+            if (execute_open) begin
+              session <= request_data;
+              finish_executed(STATUS_OK, decide_value);
+            end
             if (execute_range) finish_executed(STATUS_RANGE, decide_value);
             if (execute_error) finish_executed(STATUS_BUS_ERROR, decide_value);
             if (execute_local) finish_executed(STATUS_OK, decide_value);

@@ -17,13 +17,14 @@ module host_parser (
   output logic [47:0] request_mac,
   output logic [31:0] request_ip,
   output logic [15:0] request_port,
-  output logic        request_length_ok,        // UDP payload of exactly 20 bytes
+  output logic        request_length_ok,        // UDP payload of exactly 24 bytes
   output logic [7:0]  request_version,
   output logic [7:0]  request_op,
   output logic [15:0] request_count,
   output logic [31:0] request_sequence,
   output logic [31:0] request_address,
   output logic [31:0] request_data,
+  output logic [31:0] request_session,
   input  logic        request_done
 );
 
@@ -34,6 +35,7 @@ module host_parser (
   logic [1:0]  kind;
   logic [7:0]  data;
   logic [5:0]  index;                          // byte index for field decode, saturates at 63
+  logic [2:0]  session_left;                   // session bytes still to come, past the index range
   logic [10:0] length;                         // bytes so far, saturates at 2047
   logic        active;                          // inside a frame that may still be ours
   logic        is_arp;
@@ -136,6 +138,7 @@ module host_parser (
         if (kind == KIND_FIRST) begin
           active <= data == own_mac[47:40] || data == 8'hFF;
           index <= 6'd1;
+          session_left <= '0;
           length <= 11'd1;
           is_arp <= 1'b0;
           is_ip <= 1'b0;
@@ -203,6 +206,13 @@ module host_parser (
               6'd58, 6'd59, 6'd60, 6'd61: request_data <= {request_data[23:0], data};
               default: ;
             endcase
+
+            // The four session bytes follow the data field
+            if (index == 6'd61) session_left <= 3'd4;
+            if (session_left != '0) begin
+              request_session <= {request_session[23:0], data};
+              session_left <= session_left - 1'b1;
+            end
             if (!request_free) active <= 1'b0;
           end
         end else if (kind == KIND_GOOD && active) begin
@@ -210,7 +220,7 @@ module host_parser (
           if (is_arp && length >= 11'd46) arp_valid <= 1'b1;
           if (is_ip && header_ok && fields_ok && {5'd0, length} >= frame_needed) begin
             request_valid <= 1'b1;
-            request_length_ok <= udp_length == 16'd28;
+            request_length_ok <= udp_length == 16'd32;
           end
           active <= 1'b0;
         end else begin

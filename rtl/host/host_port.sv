@@ -31,8 +31,8 @@ module host_port #(
   // with the status. The host port gives up after 2^18 cycles (RESET status).
   input  logic         block_ready,
   output logic         block_req,               // pulse, fields held until block_done
-  output logic [1:0]   block_kind,              // 1 window sums, 2 window record, 3 snapshot
-  output logic [1:0]   block_set,               // window set for kinds 1 and 2
+  output logic [1:0]   block_kind,              // 0 history, 1 window sums, 2 window record, 3 snapshot
+  output logic [1:0]   block_set,               // window set for kinds 1 and 2, band for kind 0
   output logic [19:0]  block_addr,              // first SRAM word
   output logic [9:0]   block_count,             // words, 1 to 412
   input  logic         block_word_valid,
@@ -45,7 +45,9 @@ module host_port #(
   input  logic         event_alarm_band,        // 0 band A, 1 band B
   input  logic         event_window_complete,
   input  logic [31:0]  event_window,            // window sequence number
-  input  logic [127:0] event_body               // the 16 body bytes, first byte in [127:120]
+  input  logic [127:0] event_body,              // the 16 body bytes, first byte in [127:120]
+
+  output logic         session_open             // STATUS[8]
 );
 
   // RECEIVE FRAMING AND CROSSING
@@ -96,7 +98,7 @@ module host_port #(
   logic [15:0] request_port;
   logic [7:0]  request_version, request_op;
   logic [15:0] request_count;
-  logic [31:0] request_sequence, request_address, request_data;
+  logic [31:0] request_sequence, request_address, request_data, request_session;
 
   host_parser u_parser (
     .clk(eth_tx_clk), .rst(eth_tx_rst),
@@ -107,7 +109,7 @@ module host_port #(
     .request_port(request_port), .request_length_ok(request_length_ok),
     .request_version(request_version), .request_op(request_op), .request_count(request_count),
     .request_sequence(request_sequence), .request_address(request_address),
-    .request_data(request_data), .request_done(request_done)
+    .request_data(request_data), .request_session(request_session), .request_done(request_done)
   );
 
   // REQUEST ENGINE
@@ -134,7 +136,7 @@ module host_port #(
     .request_port(request_port), .request_length_ok(request_length_ok),
     .request_version(request_version), .request_op(request_op), .request_count(request_count),
     .request_sequence(request_sequence), .request_address(request_address),
-    .request_data(request_data), .request_done(request_done),
+    .request_data(request_data), .request_session(request_session), .request_done(request_done),
     .bus_req(engine_req), .bus_we(engine_we), .bus_addr(engine_addr), .bus_wdata(engine_wdata),
     .bus_ack(bus_ack), .bus_rdata(bus_rdata), .bus_err(bus_err),
     .block_ready(block_ready), .block_req(block_req), .block_kind(block_kind), .block_set(block_set),
@@ -146,30 +148,14 @@ module host_port #(
     .response_value(response_value), .response_items(response_items), .response_sums(response_sums),
     .own_mac(own_mac), .own_ip(own_ip), .own_port(own_port),
     .event_enable(event_enable), .event_mac(event_mac), .event_ip(event_ip), .event_port(event_port),
-    .event_sequence(event_last)
+    .event_sequence(event_last), .session_open(session_open)
   );
 
   // READOUT BUFFER
-  // The transmitter reads only a block that is complete, so a read never
-  // meets a write on one address and no bypass is built (no_rw_check). A
-  // fabric register follows each block RAM output, whose clock-to-output delay
-  // alone is two thirds of the period. Two 18-bit halves in two blocks leave
-  // fewer of these registers to place beside each block.
-  (* no_rw_check *) logic [17:0] buffer_high [512];
-  (* no_rw_check *) logic [17:0] buffer_low [512];
-  logic [35:0] buffer_ram_data;
-
-  always_ff @(posedge eth_tx_clk) begin
-    if (buffer_write) begin
-      buffer_high[buffer_write_address] <= buffer_write_data[35:18];
-      buffer_low[buffer_write_address] <= buffer_write_data[17:0];
-    end
-  end
-
-  always_ff @(posedge eth_tx_clk) begin
-    buffer_ram_data <= {buffer_high[buffer_read_address], buffer_low[buffer_read_address]};
-    buffer_read_data <= buffer_ram_data;
-  end
+  readout_buffer u_buffer (
+    .clk(eth_tx_clk), .write(buffer_write), .write_address(buffer_write_address),
+    .write_data(buffer_write_data), .read_address(buffer_read_address), .read_data(buffer_read_data)
+  );
 
   // EVENTS
   logic         head_valid, head_sent, head_complete, head_band;
@@ -204,55 +190,9 @@ module host_port #(
   );
 
   // REGISTER BUS
-`ifdef GOMERA_SIM
-  // The testbench can still drive the bus directly, as through the idle stub.
-  logic        sim_owner = 1'b0;
-  logic        sim_req = 1'b0;
-  logic        sim_we = 1'b0;
-  logic [11:0] sim_addr = '0;
-  logic [31:0] sim_wdata = '0;
-
-  assign bus_req = sim_owner ? sim_req : engine_req;
-  assign bus_we = sim_owner ? sim_we : engine_we;
-  assign bus_addr = sim_owner ? sim_addr : engine_addr;
-  assign bus_wdata = sim_owner ? sim_wdata : engine_wdata;
-
-  // TESTBENCH ACCESS
-  task automatic reg_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output logic err);
-    int cycles;
-    @(posedge eth_tx_clk);
-    while (request_valid || response_valid) @(posedge eth_tx_clk);
-    sim_owner <= 1'b1;
-    sim_we <= write;
-    sim_addr <= addr;
-    sim_wdata <= wdata;
-    sim_req <= 1'b1;
-    @(posedge eth_tx_clk);
-    sim_req <= 1'b0;
-    cycles = 0;
-    while (!bus_ack && cycles < 4096) begin
-      @(posedge eth_tx_clk);
-      cycles++;
-    end
-    rdata = bus_rdata;
-    err = bus_err | ~bus_ack;
-    sim_owner <= 1'b0;
-  endtask
-
-  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, output logic err);
-    logic [31:0] unused;
-    reg_access(1'b1, addr, data, unused, err);
-  endtask
-
-  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, output logic err);
-    reg_access(1'b0, addr, '0, data, err);
-  endtask
-`else
   assign bus_req = engine_req;
   assign bus_we = engine_we;
   assign bus_addr = engine_addr;
   assign bus_wdata = engine_wdata;
-`endif
 
 endmodule

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 import math
 import pathlib
 import random
@@ -99,6 +100,42 @@ def values(sums, k):
     return row + [sums.reference[0][k], sums.reference[1][k]]
 
 
+def level_sums(rng, levels, bins):
+    # Every listed bin of both bands carries about the power given by levels[k], so the band power
+    # is set by the window's levels and ranges. Cross and reference sums stay random.
+    sums = random_sums(rng, "noise", [])
+    for k in bins:
+        for band in range(2):
+            q = rng.getrandbits(40)
+            sums.reference[band][k] = q
+            for branch in range(2):
+                e = 2 * band + branch
+                p = int(levels[k] * (1 + 0.01 * (rng.random() - 0.5)))
+                bound = math.isqrt(p * q) // 4
+                sums.power[e][k] = p
+                sums.cross_re[e][k] = rng.randint(-bound, bound)
+                sums.cross_im[e][k] = rng.randint(-bound, bound)
+    return sums
+
+
+def replay(runs, change):
+    # Decisions of a sequence of windows under changed settings, to show that a case depends on
+    # the rule it is meant to test.
+    detector = detectors.BandDetector(0)
+    out = []
+    for seq, (sums, valid, segs, settings) in enumerate(runs):
+        d = detector.decide(seq, sums, valid, valid, segs, segs, change(settings))
+        out.append((d.flags(), d.ratio, d.floor))
+    return out
+
+
+def require_sensitive(name, runs, changes):
+    actual = replay(runs, lambda settings: settings)
+    for label, change in changes:
+        if replay(runs, change) == actual:
+            raise SystemExit(f"FAIL stimulus: case {name} gives the same decisions with {label}")
+
+
 # SCENARIO
 class Scenario:
     def __init__(self, seed):
@@ -116,6 +153,12 @@ class Scenario:
         self.lines.append("R")
         self.reset()
 
+    def reset_during_read(self):
+        self.lines.append("Y")
+        for name in ("reset_in_read", "during_reset", "first_after_reset"):
+            self.expected.append(f"HISTORY_READ {name} status=3")
+        self.reset()
+
     def dump_history(self):
         self.lines.append("H")
         for band in range(2):
@@ -123,7 +166,7 @@ class Scenario:
                 self.expected.append(f"HISTORY band={band} address={address} data={self.history[band][address]:09x}")
 
     def window(self, words, valid=True, ref_valid=True, segs=None, ref_segs=None, style="mixed", feed="all",
-               pace="sram", start=True):
+               pace="sram", start=True, sums=None):
         rng = self.rng
         seq, bank = self.seq, self.seq & 1
         self.seq += 1
@@ -138,7 +181,7 @@ class Scenario:
         bins = set()
         for s in settings:
             bins |= set(int(b) for b in detectors.noise_rise_bins(s)) | set(int(b) for b in s.ref_range.bins())
-        if feed != "none":
+        if feed != "none" and sums is None:
             sums = random_sums(rng, style, sorted(bins) if feed == "ranges" else None)
         fed = [k for k in range(1024) if feed == "all" or (feed == "ranges" and k in bins)]
         self.lines.append(f"W {seq} {bank} {int(valid)} {int(ref_valid and valid)} {segs} {ref_segs} "
@@ -186,6 +229,69 @@ def build(seed, quick):
     sc.window([tracked, tracked], valid=True, segs=0, feed="ranges")
     sc.window([tracked, tracked], style="noise", feed="ranges")
 
+    # noise-rise ranges: both enabled, overlapping, each enable off, both off
+    def ranges_case(name, nr0, nr1, enables, floor, threshold):
+        words = [range_word(*nr0, enables[0]), range_word(*nr1, enables[1]), range_word(-4, 4), 64 << 16,
+                 floor, threshold, 131072]
+        levels = [rng.choice((1 << 20, 1 << 21)) for _ in range(1024)]
+        runs = []
+        for i in range(3):
+            segs = rng.choice((79, 1199))
+            sums = level_sums(rng, levels, range(1024))
+            sc.window([words, words], style="noise", segs=segs, ref_segs=segs, sums=sums, pace="fast")
+            runs.append((sums, True, segs, decode(words)))
+        changes = [(f"NR_RANGE{r} enable flipped",
+                    lambda s, r=r: dataclasses.replace(s, **{f"nr_range{r}": dataclasses.replace(
+                        getattr(s, f"nr_range{r}"), enable=not getattr(s, f"nr_range{r}").enable)}))
+                   for r in (0, 1)]
+        require_sensitive(name, runs, changes)
+
+    ranges_case("disjoint", (-300, -200), (100, 180), (True, True), 1 << 28, 130762)
+    ranges_case("overlap", (-50, 20), (0, 60), (True, True), 1 << 28, 130762)
+    ranges_case("range1 off", (-40, 40), (200, 260), (True, False), 1 << 28, 130762)
+    ranges_case("range0 off", (-40, 40), (200, 260), (False, True), 1 << 28, 130762)
+    ranges_case("both off", (-40, 40), (200, 260), (False, False), 1 << 28, 130762)
+
+    # tracked floor over enough windows that the depth decides: FLOOR_TRACK 1, 16 and 300, with
+    # invalid windows, windows without segments and programmed-floor windows in between
+    def tracked_case(name, track, count, dips, programmed=()):
+        bins = [b % 1024 for b in range(-6, 10)]
+        words = [range_word(-6, 6, True), range_word(3, 9, True), range_word(-2, 2), 1 | (track << 16), 1 << 30,
+                 130762, 131072]
+        runs = []
+        for i in range(count):
+            valid = i % 9 != 4
+            segs = 0 if i % 13 == 12 else rng.choice((79, 1199))
+            level = (1 << 16) * max(segs, 79) * (1.0 + 0.02 * (i % 7))
+            level *= (0.45 if i in dips else 1.0) * (2.3 if i % 11 == 10 else 1.0)
+            window_words = list(words)
+            if i in programmed:
+                window_words[3] = track << 16
+            sums = level_sums(rng, [level] * 1024, bins)
+            sc.window([window_words, window_words], valid=valid, segs=segs, ref_segs=segs, sums=sums, feed="ranges",
+                      pace=rng.choice(("sram", "fast")))
+            runs.append((sums, valid, segs, decode(window_words)))
+        require_sensitive(name, runs, [(f"FLOOR_TRACK {track + d}",
+                                        lambda s, d=d: dataclasses.replace(s, floor_track=s.floor_track + d))
+                                       for d in (-1, 1) if track + d >= 1])
+        if programmed:
+            # the windows decided on the programmed floor still enter the tracked list
+            detector = detectors.BandDetector(0)
+            other = []
+            for seq, (sums, valid, segs, settings) in enumerate(runs):
+                d = detector.decide(seq, sums, valid, valid, segs, segs, settings)
+                if settings.floor_mode == 0 and valid and segs:
+                    detector.tracked.pop()
+                other.append((d.flags(), d.ratio, d.floor))
+            if other == replay(runs, lambda settings: settings):
+                raise SystemExit(f"FAIL stimulus: case {name} does not depend on FLOOR_MODE 0 windows being tracked")
+
+    tracked_case("track 1", 1, 24, {5, 6})
+    tracked_case("track 16", 16, 70, {3, 30})
+    tracked_case("track 16, mode 0 between", 16, 50, {2, 20}, programmed={5, 6, 7, 21, 23})
+    if not quick:
+        tracked_case("track 300", 300, 420, {3, 200})
+
     # random settings and sums
     for _ in range(6 if quick else 24):
         sc.window([random_words(rng), random_words(rng)], valid=rng.random() < 0.85,
@@ -203,8 +309,8 @@ def build(seed, quick):
                       segs=rng.randint(1, 1199), pace="fast")
         sc.dump_history()
 
-    # DSP reset clears history and tracked floors
-    sc.dsp_reset()
+    # DSP reset clears history and tracked floors, and a history read meeting it answers RESET
+    sc.reset_during_read()
     for i in range(3):
         sc.window([tracked, random_words(rng)], style="noise", feed="ranges")
     sc.dump_history()
@@ -256,8 +362,9 @@ def main():
         expected = corrupt(expected, "expected")
     if args.corrupt == "stimulus":
         # one sum bit flipped inside the reference range of the second window
+        second = next(i for i, line in enumerate(lines) if line.startswith("W 1 "))
         for i, line in enumerate(lines):
-            if line.startswith("B 5 ") and i > len(lines) // 20:
+            if line.startswith("B 5 ") and i > second:
                 fields = line.split()
                 fields[4] = f"{int(fields[4], 16) ^ (1 << 30):014x}"
                 lines[i] = " ".join(fields)

@@ -1,4 +1,4 @@
-// Detector testbench: window totals from the model's inputs, decisions and history compared by the runner.
+// Detector testbench: window totals from the model's inputs, decisions and history read through the block reader.
 `timescale 1ns / 1ps
 module tb_detectors;
   import gomera_pkg::*;
@@ -33,9 +33,10 @@ module tb_detectors;
   logic [1:0][26:0] decision_coherence0, decision_coherence1;
   logic [1:0][31:0] decision_floor;
   logic [1:0]       nr_alarm, pim_alarm, overrun;
-  logic             history_band = 1'b0;
-  logic [9:0]       history_address = '0;
+  logic             history_band;
+  logic [9:0]       history_address;
   logic [35:0]      history_data;
+  logic             history_ready;
 
   detectors dut (
     .clk(clk), .rst(rst), .bank_settings(bank_settings),
@@ -49,8 +50,34 @@ module tb_detectors;
     .decision_coherence1(decision_coherence1), .decision_floor(decision_floor),
     .nr_alarm(nr_alarm), .pim_alarm(pim_alarm), .overrun(overrun),
     .history_clk(history_clk), .history_band(history_band), .history_address(history_address),
+    .history_data(history_data), .history_ready(history_ready)
+  );
+
+  // HOST SIDE
+  // The block reader runs on the host clock and reads the history across the
+  // crossing, as in the device. Its SRAM side is never used here.
+  logic        host_rst = 1'b1;
+  logic        block_ready, block_req = 1'b0, block_word_valid, block_done;
+  logic [1:0]  block_set = '0, block_status;
+  logic [19:0] block_addr = '0;
+  logic [9:0]  block_count = '0;
+  logic [35:0] block_word;
+  logic        host_req, unused_host;
+  logic [19:0] host_addr;
+
+  block_reader u_reader (
+    .clk(history_clk), .rst(host_rst),
+    .block_ready(block_ready), .block_req(block_req), .block_kind(2'd0), .block_set(block_set),
+    .block_addr(block_addr), .block_count(block_count),
+    .block_word_valid(block_word_valid), .block_word(block_word), .block_done(block_done),
+    .block_status(block_status),
+    .set_locked(1'b0), .snapshot_held(1'b0), .host_req(host_req), .host_addr(host_addr),
+    .host_ack(1'b0), .host_rdata('0), .host_err(1'b0),
+    .history_ready(history_ready), .history_band(history_band), .history_address(history_address),
     .history_data(history_data)
   );
+
+  assign unused_host = host_req ^ ^host_addr;
 
   int out;
   int decisions [2];
@@ -179,17 +206,68 @@ module tb_detectors;
     repeat ($urandom % 50) @(posedge clk);
   endtask
 
+  // One block read of the history; the words go to the result file when the
+  // read ends with status OK.
+  logic [35:0] words [$];
+
+  task automatic read_history(input int band, input int first, input int count, output int status);
+    @(negedge history_clk);
+    while (!block_ready) @(negedge history_clk);
+    block_req = 1'b1;
+    block_set = 2'(band);
+    block_addr = 20'(first);
+    block_count = 10'(count);
+    @(negedge history_clk);
+    block_req = 1'b0;
+    words.delete();
+    status = -1;
+    for (int t = 0; t < 5000; t++) begin
+      if (block_word_valid) words.push_back(block_word);
+      if (block_done) begin
+        status = int'(block_status);
+        break;
+      end
+      @(negedge history_clk);
+    end
+  endtask
+
   task automatic dump_history();
+    int status;
     for (int b = 0; b < 2; b++) begin
-      for (int a = 0; a < 1024; a++) begin
-        @(posedge history_clk);
-        history_band <= b[0];
-        history_address <= a[9:0];
-        @(posedge history_clk);
-        @(posedge history_clk);
-        #0.1 $fdisplay(out, "HISTORY band=%0d address=%0d data=%09x", b, a, history_data);
+      for (int first = 0; first < 1024; first += 289) begin
+        int count;
+        count = first + 289 > 1024 ? 1024 - first : 289;
+        read_history(b, first, count, status);
+        if (status != 0 || words.size() != count)
+          $fdisplay(out, "FAIL history: band %0d items %0d to %0d gave status %0d and %0d words", b, first,
+                    first + count - 1, status, words.size());
+        foreach (words[i]) $fdisplay(out, "HISTORY band=%0d address=%0d data=%09x", b, first + i, words[i]);
       end
     end
+  endtask
+
+  // A DSP reset in the middle of a history read, a read while it lasts, and a
+  // read in the first host clock cycle after it ends, while the history is
+  // being cleared. Each must answer RESET.
+  task automatic reset_during_read();
+    int status;
+    fork
+      read_history(1, 100, 289, status);
+      begin
+        repeat (120) @(posedge history_clk);
+        @(posedge clk);
+        rst <= 1'b1;
+      end
+    join
+    $fdisplay(out, "HISTORY_READ reset_in_read status=%0d", status);
+    read_history(0, 0, 1, status);
+    $fdisplay(out, "HISTORY_READ during_reset status=%0d", status);
+    @(posedge clk);
+    rst <= 1'b0;
+    @(posedge clk);
+    read_history(0, 0, 1, status);
+    $fdisplay(out, "HISTORY_READ first_after_reset status=%0d", status);
+    repeat (1100) @(posedge clk);
   endtask
 
   initial begin
@@ -205,12 +283,15 @@ module tb_detectors;
 
     repeat (5) @(posedge clk);
     rst <= 1'b0;
+    @(posedge history_clk);
+    host_rst <= 1'b0;
     repeat (1100) @(posedge clk);
 
     while ($fscanf(fd, "%s", kind) == 1) begin
       case (kind)
         "W": run_window();
         "H": dump_history();
+        "Y": reset_during_read();
         "R": begin
           rst <= 1'b1;
           repeat (3) @(posedge clk);

@@ -91,6 +91,7 @@ module tb_totals_path;
   logic [1:0][6:0]  decision_flags;
   logic [1:0][26:0] decision_coherence0, decision_coherence1;
   logic [35:0]      history_data;
+  logic             history_ready;
 
   assign detector_start = totals_start && fault != "no_start";
 
@@ -105,7 +106,8 @@ module tb_totals_path;
     .decision_ratio(decision_ratio), .decision_coherence0(decision_coherence0),
     .decision_coherence1(decision_coherence1), .decision_floor(decision_floor),
     .nr_alarm(nr_alarm), .pim_alarm(pim_alarm), .overrun(overrun),
-    .history_clk(eth_clk), .history_band(1'b0), .history_address(10'd0), .history_data(history_data)
+    .history_clk(eth_clk), .history_band(1'b0), .history_address(10'd0), .history_data(history_data),
+    .history_ready(history_ready)
   );
 
   // CHECKS

@@ -60,9 +60,11 @@ module tb_host;
     .block_addr(block_addr), .block_count(block_count), .block_word_valid(block_word_valid),
     .block_word(block_word), .block_done(block_done), .block_status(block_status),
     .event_alarm(event_alarm), .event_alarm_band(event_alarm_band),
-    .event_window_complete(event_window_complete), .event_window(event_window), .event_body(event_body)
+    .event_window_complete(event_window_complete), .event_window(event_window), .event_body(event_body),
+    .session_open(session_open)
   );
 
+  logic session_open;
   gomera_pkg::settings_t dsp_settings;
   logic dsp_settings_update;
   logic snapshot_arm, snapshot_trigger, set_lock, set_unlock;
@@ -79,6 +81,7 @@ module tb_host;
     .drain_overrun(1'b0), .rx_overflow(1'b0), .tx_overflow(1'b0), .sram_rst(1'b0),
     .snapshot_arm(snapshot_arm), .snapshot_trigger(snapshot_trigger),
     .set_lock(set_lock), .set_unlock(set_unlock),
+    .session_open(session_open), .mdio_start(), .mdio_command(), .mdio_busy(1'b0), .mdio_read_data(16'd0),
     .dsp_clk(eth_tx_clk), .dsp_rst(eth_tx_rst),
     .dsp_settings(dsp_settings), .dsp_settings_update(dsp_settings_update),
     .detector_valid(2'b00), .detector_window('0), .detector_flags('0), .detector_ratio('0),
@@ -251,18 +254,25 @@ module tb_host;
     return ~sum[15:0];
   endfunction
 
+  // Version 2 requests carry the bench's session number; a version 1 request
+  // has the 20-byte layout without it.
+  logic [31:0] session = 32'd0;
+
   task automatic build_request(input logic [7:0] op, input logic [15:0] count, input logic [31:0] sequence_number,
-                               input logic [31:0] address, input logic [31:0] data, input int version = 1);
+                               input logic [31:0] address, input logic [31:0] data, input int version = 2);
     logic [15:0] checksum;
+    int          payload;
+    payload = version == 1 ? 20 : 24;
     ethernet_header(DEVICE_MAC, 16'h0800);
-    put(8'h45); put(8'h00); put16(16'd48); put16(16'h1234); put16(16'h4000); put(8'd64); put(8'd17);
+    put(8'h45); put(8'h00); put16(16'(28 + payload)); put16(16'h1234); put16(16'h4000); put(8'd64); put(8'd17);
     put16(16'h0000); put32(HOST_IP); put32(DEVICE_IP);
     checksum = ip_checksum(tx_frame, 14);
     tx_frame[24] = checksum[15:8];
     tx_frame[25] = checksum[7:0];
-    put16(HOST_PORT); put16(DEVICE_PORT); put16(16'd28); put16(16'd0);
+    put16(HOST_PORT); put16(DEVICE_PORT); put16(16'(8 + payload)); put16(16'd0);
     put16(16'h474D); put(8'(version)); put(op); put16(count); put16(16'd0);
     put32(sequence_number); put32(address); put32(data);
+    if (version != 1) put32(session);
   endtask
 
   // FRAME RECEPTION FROM THE DEVICE
@@ -404,14 +414,14 @@ module tb_host;
     response.status = rx_frames[slot][60];
     response.replayed = rx_frames[slot][61][0];
     response.value = get32(slot, 62);
-    check("udp", get16(slot, 42) == 16'h474D && rx_frames[slot][44] == 8'd1, "response magic and version");
+    check("udp", get16(slot, 42) == 16'h474D && rx_frames[slot][44] == 8'd2, "response magic and version");
     check_udp_headers(slot, HOST_MAC, HOST_IP, HOST_PORT, 24 + int'(response.body_length));
   endtask
 
   // One request and its response, with the echo checked.
   task automatic transact(input logic [7:0] op, input logic [15:0] count, input logic [31:0] sequence_number,
                           input logic [31:0] address, input logic [31:0] data, output response_t response,
-                          input logic bad_fcs = 1'b0, input int version = 1);
+                          input logic bad_fcs = 1'b0, input int version = 2);
     build_request(op, count, sequence_number, address, data, version);
     send_frame(bad_fcs);
     receive_response(response);
@@ -439,11 +449,15 @@ module tb_host;
     next_sequence++;
   endtask
 
+  // Opens session number_new under the current count with the next sequence number.
+  task automatic open_session(input logic [31:0] number_new, output response_t response);
+    session = number_new;
+    request(8'd4, 32'd0, number_new, response);
+  endtask
+
   initial begin
     response_t response, first_response;
     int slot, writes_before;
-    logic [31:0] value;
-    logic err;
 
     if (!$value$plusargs("fault=%s", fault)) fault = "none";
     $display("tb_host: fault %s", fault);
@@ -483,6 +497,11 @@ module tb_host;
     count = response.device_count;
     next_sequence = response.value + 1;
 
+    // SESSION
+    open_session(32'h5E55_0001, response);
+    check("session", response.received && response.status == STATUS_OK && response.value == 32'h5E55_0001,
+          "first session opened");
+
     // WRITE AND READ
     request(8'd2, 32'h010, 32'd40960, response);
     check("register", response.received && response.status == STATUS_OK && !response.replayed, "FRAME_LEN write");
@@ -497,17 +516,15 @@ module tb_host;
     check("register", response.received && response.status == STATUS_OK && response.value == DEVICE_IP, "HOST_IP read");
     request(8'd2, 32'h314, 32'd1, response);
     check("register", response.received && response.status == STATUS_BUS_ERROR, "read-only host register written");
-    dut.reg_read(12'h010, value, err);
-    check("register", !err && value == 32'd40960, "FRAME_LEN through the testbench task");
 
     // REPLAY OF A DUPLICATE
-    build_request(8'd2, count, next_sequence, 32'h014, 32'd7, 1);
+    build_request(8'd2, count, next_sequence, 32'h014, 32'd7);
     writes_before = bus_writes;
     send_frame(1'b0);
     receive_response(first_response);
     check("replay", first_response.received && first_response.status == STATUS_OK && !first_response.replayed,
           "first copy executed");
-    if (is_fault("replay_changed")) build_request(8'd2, count, next_sequence, 32'h014, 32'd8, 1);
+    if (is_fault("replay_changed")) build_request(8'd2, count, next_sequence, 32'h014, 32'd8);
     send_frame(1'b0);
     receive_response(response);
     check("replay", response.received && response.replayed && response.status == first_response.status
@@ -519,7 +536,7 @@ module tb_host;
     // SEQUENCE, MALFORMED AND STALE REFUSALS
     transact(8'd1, count, is_fault("sequence_next") ? next_sequence : next_sequence + 5, 32'h000, 32'd0, response);
     check("sequence", response.received && response.status == STATUS_SEQUENCE, "skipped sequence number refused");
-    transact(8'd1, count, next_sequence, 32'h000, 32'd0, response, 1'b0, is_fault("malformed_version") ? 1 : 2);
+    transact(8'd1, count, next_sequence, 32'h000, 32'd0, response, 1'b0, is_fault("malformed_version") ? 2 : 1);
     check("malformed", response.received && response.status == STATUS_MALFORMED, "wrong version refused");
     writes_before = bus_writes;
     transact(8'd2, is_fault("stale_current") ? count : count - 1'b1, next_sequence, 32'h014, 32'd9, response);
@@ -710,8 +727,11 @@ module tb_host;
     join
     check("tx_reset", !eth_tx_rst, "host reset still asserted when the next request starts");
     count = count + 1'b1;
+    next_sequence = 0;
+    session = 32'h5E55_0002;
+    transact(8'd4, is_fault("old_count") ? count - 1'b1 : count, 32'd0, 32'd0, session, response);
     next_sequence = 1;
-    transact(8'd1, is_fault("old_count") ? count - 1'b1 : count, 32'd1, 32'h010, 32'd0, response);
+    transact(8'd1, count, 32'd1, 32'h010, 32'd0, response);
     check("tx_reset", response.received && response.status == STATUS_OK && response.device_count == count,
           $sformatf("first request after the host reset: status %0d count %0d", response.status, response.device_count));
     check("tx_reset", response.value == 32'd614400, "FRAME_LEN back at its default");

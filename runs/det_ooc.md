@@ -228,3 +228,152 @@ make: *** [mk/det.mk:93: build/det/ooc/band_detector.pnr.log] Error 1
 
 Not checked here: seed 3, the heap placer on seed 2, the wrapper `detectors`
 placed as a whole, and the whole image, which was not synthesized again.
+
+# Divider step and tail control
+
+The working tree on top of 365c468 was placed and routed with the static
+placer on seeds 1 to 4 (`make det-ooc DET_SEED=1`, seeds 2 to 4 with the same
+nextpnr command on the same netlist), on 2026-12-21 between 00:10 and 01:58
+UTC. HEAD was run the same way on all four seeds for the table below. Every
+change is in the RTL and was checked with `make det-test` before its run.
+
+## Causes and fixes
+
+At HEAD three of four seeds ended in one coherence divider step: the remainder
+into the 57-bit carry-select chain, then the LUT that decides the sign, the
+inversion of all 114 addend bits on a 114-load net, and the addend register.
+Seed 3 ended in the noise-rise range decision, which drove the enable of the
+67-bit band power accumulator through three LUT levels.
+
+```
+HEAD, seed 1, 158.43 MHz
+Info:    routing  1.06  1.46 Net u_lane1.u_divider.operand[57] (60,71) -> (59,68)
+Info:    routing  1.00  4.66 Net u_lane1.u_divider.high_sum_carry[57] (66,68) -> (60,71)
+Info:    routing  1.18  6.01 Net u_lane1.u_divider.subtract_LUT4_A_Z[3] (60,71) -> (67,68)
+Info:      setup  0.00  6.31 Source u_lane1.u_divider.addend_TRELLIS_FF_Q_100.DI
+```
+
+- The divider keeps 2D fixed and folds the add-or-subtract into the carry
+  chains: each CCU2C half takes the remainder bit on two inputs, the divisor
+  bit and the subtract flag (`fft_carry_chain`, INIT 0xA55A), so the XOR in
+  front of the addend register and its 114-load net are gone. The flag is
+  one register with a load of 171 chain inputs: six copies were tried, and
+  synthesis merged them back into one.
+- The band power takes its addend a cycle after the range decision, and the
+  value roles are decoded at arrival.
+- The magnitude of a cross sum is (x ^ s) + s in one chain (INIT 0x0FF0)
+  instead of a negation and a select.
+- The divider then ended in the select of the numerator load behind the
+  chains (two LUT levels). The numerator now enters through the adder: in the
+  cycle after start the chains add N, placed on the divisor input, to a
+  cleared remainder, and the divisor takes 2D a cycle later. The lane holds D
+  until then; the existing assertion on its denominator covers that cycle.
+  A division takes one cycle more than before and the divider is free again
+  20 cycles after its start, inside the 21 cycles of a lane's program.
+- The tail then ended in its sequencer (a sub-step counter decoded into the
+  divider loads) and in the tracked-floor minimum (compare into the set and
+  load of the minimum). Every wait and one-cycle step now has a state of its
+  own, and the scan takes its first entry without a compare.
+
+The longest decision latency in `make det-test` is 1,315 cycles after the end
+beat (seed 1), against 1,306 at HEAD on the earlier stimulus. The worst case
+stays about 1,340 cycles, because only the lanes' flush gained a cycle.
+
+| change | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| HEAD 365c468 | 158.43 | 162.81 | 163.24 | 161.39 |
+| subtract folded into the chains | 164.93 | | | |
+| band power addend registered, magnitude chain | 164.77 | | | |
+| numerator through the adder | 178.35 | 158.68 | 163.77 | |
+| tail states split, scan minimum without set | 182.45 | 188.29 | 176.37 | 188.96 |
+| one subtract register in the source (kept, same logic) | 173.94 | 178.44 | 181.13 | 176.21 |
+
+Fmax of clk in MHz against 167. The last two rows differ only in the source
+of the subtract flag. Synthesis gave 2,756 LUT4 instead of 2,758, and the
+placements moved. The kept netlist meets the target on every seed, with 4.2%
+to spare on seed 1. Its limits are now spread: the tracked-floor memory's
+output over a long route (seed 1), the bank select of the settings into the
+scan count (seed 2), a divider step through the low chain into the remainder
+(seed 3) and a lane's program step into its control register (seed 4).
+
+```
+kept netlist, seed 1, 173.94 MHz
+Info:   clk-to-q  4.26  4.26 Source track_memory.0.0.DOB17
+Info:    routing  1.49  5.75 Net track_read_data[17] (69,70) -> (69,54)
+Info:      setup  0.00  5.75 Source track_read_held_TRELLIS_FF_Q_9.M
+Info: 4.26 ns logic, 1.49 ns routing
+```
+
+`make det-ooc` (seed 1) on the kept tree reports:
+
+```
+band_detector: Max frequency for clock 'clk': 173.94 MHz (PASS at 167.00 MHz)
+band_detector: TRELLIS_FF:    3206/  83640     3%
+band_detector: TRELLIS_COMB:    4354/  83640     5%
+band_detector yosys: 698   CCU2C
+band_detector yosys: 2756   LUT4
+```
+
+## Unit test on the kept tree
+
+`make det-test BUILD=build/det` (3 min 18 s) passes. Each seed compares 3,450
+decisions and the 2,048 history entries of each of three dumps with the
+model, the history now read through `block_reader` on a separate clock, plus
+three history reads that meet a DSP reset and must answer RESET. No mismatch.
+The negative checks, the event and totals-path benches and the carry-chain
+proofs pass as listed in mk/det.mk. The runner's own check that a fixed case
+depends on its rule was seen to fail once: FLOOR_TRACK 16 with mode-0
+windows over 30 windows gave "FAIL stimulus: case track 16, mode 0 between
+gives the same decisions with FLOOR_TRACK 15", so that case runs 50 windows.
+
+## Size
+
+| unit, synthesis (yosys, `synth_ecp5 -nowidelut`) | LUT4 | CCU2C | LUT4 + 2 CCU2C | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|
+| band_detector, HEAD | 3,099 | 695 | 4,489 | 3,152 | 4 | 2 |
+| band_detector, kept | 2,756 | 698 | 4,152 | 3,206 | 4 | 2 |
+| coherence_divider, HEAD | 294 | 90 | 474 | 271 | | |
+| coherence_divider, kept | 182 | 91 | 364 | 271 | | |
+| detectors (both bands and the history read port), HEAD | 6,226 | 1,362 | 8,950 | 6,301 | 8 | 4 |
+| detectors, kept | 5,552 | 1,396 | 8,344 | 6,463 | 8 | 4 |
+
+The detectors are 7% smaller and still twice the plan's 4,000 LUTs, so the
+estimate stays not met. What was cut costs nothing elsewhere: the addend
+inversion, the numerator select and the negation. The rest of a lane (533
+LUT4) is mostly the selection of 18-bit limbs from three operands in column
+order, and the band's tail (about 1,330 LUT4) holds the serial multiplier,
+the serial divider, the range compares and the bank select of the settings.
+Neither has a cheap cut left that we could find; both were last reworked in
+061534b. The flip-flops grew by 162, for the registered band power addend and
+the history read registers.
+
+## History read port
+
+The `detectors` wrapper now registers the history address, the memory output
+and the band select on the host clock, so the entry leaves three edges after
+its address and no path of the port is left untimed inside the host logic.
+The wrapper was not placed on its own, so these registers have no figure
+here; the host clock has no interior path in the `band_detector` run, as
+before.
+
+## Whole design
+
+`make synth BUILD=build/det` ran once on the working tree at 01:36 UTC, with
+other units' uncommitted changes in it and the divider's subtract flag still
+written as six copies (merged by synthesis, as above). It gave 30,211 LUT4,
+12,118 CCU2C (54,447 LUTs), 62,549 FF, 189 DP16KD and 150 MULT18X18D. The
+cells named under `u_detectors` are 5,323 LUT4, 1,396 CCU2C (8,115 LUTs),
+6,461 FF, 8 DP16KD and 4 MULT18X18D, the history memories now kept because
+their read port is used. The block reader is 154 LUT4 and 20 CCU2C.
+
+## Not checked here
+
+- The heap placer, and the wrapper `detectors` placed as a whole.
+- The whole image was not placed or routed with these changes, so the routed
+  delay of the history ready crossing is not measured.
+- The CCU2C functions of the divider and the magnitude stage are proved equal
+  to their ripple descriptions (`make det-test-carry`), and the simulations
+  run those ripple descriptions. No gate-level simulation covers them. The
+  proof was seen to fail once on a copy of `fft_carry_chain.sv` whose carry
+  feed INIT was changed from 0x00AA to 0x00A8 ("carry chain 58 bits, INIT
+  A55A: not equal").

@@ -208,3 +208,87 @@ Not checked in this pass:
   A word is read only after its pointer step has passed the two-flop
   synchronizer, as with the block RAM before.
 - Hold was not reported separately, and the full image was not placed.
+
+## Third pass: sessions and the readout buffer's output register
+
+This pass times the working tree on top of 365c468 after the protocol moved to
+version 2 with sessions (a 32-bit session register, its compares, OPEN and
+NO_SESSION in the request engine, and the session bytes in the parser). The
+working tree also holds changes to host_engine.sv (history block read) and
+host_tx.sv (its reset) that other work made at the same time, so the netlists
+below include them. Each run is one netlist on three seeds:
+
+```
+make host-ooc BUILD=build/hostrtl HOST_BUILD=build/hostrtl/<run>_s<seed> HOST_SEED=<seed>
+```
+
+| run | change before the run | seed 1 | seed 2 | seed 3 | FF | COMB |
+|---|---|---|---|---|---|---|
+| 1 | sessions, parser index widened to 7 bits | 155.47 (parser index) | 177.05 | 165.29 (parser index) | 2,359 | 3,657 |
+| 2 | parser index back to 6 bits, session bytes counted apart | 171.38 | 164.37 (readout RAM) | 175.62 | 2,357 | 3,704 |
+| 3 | readout buffer in DP16KD with its output register | 174.79 | 182.38 | 178.67 | 2,321 | 3,675 |
+
+eth_tx_clk in MHz, all at 167 MHz. eth_rx_clk passed in every run (210.93 MHz
+or more).
+
+### Cause and fix
+
+The session field sits at bytes 62 to 65 of the frame, past the 6-bit index of
+the parser. Run 1 widened the index to 7 bits, and the path from the index
+adder through the own-address code decode went to 6.43 ns on seed 1:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_parser.index_TRELLIS_FF_Q_6.Q
+Info:      setup  0.00  6.43 Source u_parser.expected_code_TRELLIS_FF_Q_3_DI_LUT4_Z_D_TRELLIS_FF_Q.M
+Info: 2.12 ns logic, 4.31 ns routing
+```
+
+Run 2 keeps the 6-bit index and loads a 3-bit count of session bytes at the
+last data byte. Seed 2 then failed by 1.6% on the readout buffer, the path
+that the second pass left open:
+
+```
+Info:   clk-to-q  4.26  4.26 Source buffer_high.0.0.DOB5
+Info:    routing  1.82  6.08 Net buffer_ram_data[23] (19,22) -> (18,3)
+```
+
+yosys does not map the output register of the DP16KD, so the new
+rtl/host/readout_buffer.sv instantiates the two block RAMs with
+REGMODE_B = OUTREG under SYNTHESIS, and keeps a behavioural two-cycle read for
+simulation. The read latency stays two cycles and the fabric register after
+the RAM is gone. A probe of one DP16KD on its own gave a clock-to-output of
+0.72 ns with OUTREG against 4.26 ns without. All three seeds now end on the
+same logic path, the request address through the host register read mux into
+local_read (5.48 to 5.72 ns, about 4.2 ns of it routing):
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_parser.request_address_TRELLIS_FF_Q_16.Q
+Info:      setup  0.00  5.72 Source u_engine.local_read_TRELLIS_FF_Q_18.M
+Info: 1.31 ns logic, 4.41 ns routing
+```
+
+| resource (yosys) | second pass | run 3, working tree | run 3 without the other changes |
+|---|---|---|---|
+| LUT4 | 2,366 | 2,517 | 2,523 |
+| CCU2C | 317 | 318 | 316 |
+| PFUMX | 297 | 339 | 326 |
+| TRELLIS_FF | 2,277 | 2,321 | 2,318 |
+| DP16KD | 2 | 2 | 2 |
+
+The last column is HEAD with only the session, version and readout buffer
+changes, synthesized but not placed. The sessions cost about 160 LUTs and 77
+flip-flops, and the output registers inside the RAMs save 36 flip-flops. The
+unit is now 675 TRELLIS_COMB (23%) over its estimate of 3,000 LUTs.
+
+### Not checked
+
+- The simulation never runs the DP16KD branch of readout_buffer.sv, and the
+  yosys cell library has no behaviour for DP16KD. Its hookup (word address on
+  AD[13:4], byte enables on ADA[1:0], two-cycle read) was checked once outside
+  the repository: tests/host/tb_host.sv passed with SYNTHESIS defined and a
+  behavioural DP16KD written for the check, and failed on all three block-read
+  comparisons when REGMODE_B was set to NOREG. The gate-level smoke test would
+  be the place for it.
+- The MDIO master (rtl/host/mdio_master.sv) sits in gomera_top and is not part
+  of this target. Its input is a two-flop synchronizer on an asynchronous pin.
+- Hold was not reported separately, and the full image was not placed.

@@ -1,73 +1,216 @@
 # Host protocol model
 
-Model `murphi/host_protocol.m`, checked with `make docs-model` (rumur v2025.02.02, 2 threads, `--deadlock-detection stuck`, C built with `cc -O2 -mcx16 -lpthread`, gcc 12.4.0). The runs in the tables were repeated on HEAD 9e177cb with the model and `mk/docs.mk` not yet committed, with the figures shown. The three-slot run was made earlier on the same model. The model has no random seed.
+Model `murphi/host_protocol.m`, protocol version 2 with sessions, checked with
+`make model` (its docs-model part) and `make docs-model-large`, rumur
+v2025.02.02 with 2 threads and `--deadlock-detection stuck`, C built with
+`cc -O2 -mcx16 -lpthread` (gcc 12.4.0). All runs below are on the working tree
+on top of 365c468. The model has no random seed.
 
 ## What is modelled
 
-One host, the device's request handler with its replay buffer and host reset count, and a network that loses, duplicates and reorders datagrams in both directions (two slots each way, slots are a scalarset so their order does not count). The host makes sequenced READ or WRITE requests one at a time, resends at any moment while waiting, queries the count at start and after a stale refusal, and either takes the count from the refusal or queries again. Host-domain resets assert and release at any point between device steps, and requests that arrive during a reset are dropped. Idle fields (empty slots, the replay buffer after a reset, the host's outstanding request when it has none) are undefined.
+One host, the device's request handler and a network that loses, duplicates
+and reorders datagrams in both directions (two slots each way, a scalarset).
+The device has the host reset count, the session number, the last executed
+sequence number and the stored response, and checks a request in the order of
+the interface note: QUERY answered, NO_SESSION (not for OPEN), STALE, replay,
+OPEN of a new number, next sequence number, SEQUENCE.
 
-A message that a state does not expect is an error. The host accepts a response only when its echoed count, sequence number and operation match the outstanding request, and otherwise must be able to show it comes from an earlier request. A SEQUENCE refusal of the outstanding request is an error.
+The host learns the count with a QUERY and opens a session with a number it has
+not used before. Every OPEN carries sequence number 16, so the first request of
+a session is 17, as in the review's case. The host resends at any moment while
+it waits. After NO_SESSION it waits the datagram lifetime and opens a new
+session, taking the count from the refusal or from a new QUERY. After STALE of
+an OPEN it opens with a new number at once. The datagram lifetime is one rule
+that empties both channels, which is what a wait of one lifetime guarantees.
 
+Host-domain resets assert and release between device steps, and requests that
+arrive in reset are dropped. A configuration is one step: the count goes back
+to 1, the session and the last executed number to 0, the replay buffer is
+emptied and the registers return to their defaults (a ghost flag that a write
+has executed). Idle fields (empty slots, the replay buffer after a reset, the
+host's request when it has none) are undefined.
+
+A message that a state does not expect is an error: SEQUENCE for the
+outstanding request, STALE for a request in a session, or SEQUENCE for an OPEN.
 Checked properties:
 
 - no request executes twice (ghost flag per request);
-- no request from before a reset executes (ghost epoch);
-- a request executes only while it is the host's outstanding request, so no delayed duplicate executes;
-- every response the host accepts answers its own request, and every replay answers the request it replays;
-- the host's count never runs ahead of the device's;
-- liveness: from every reachable state the host can still finish all its requests, and no state is stuck. The finished host has an idle rule so that the end of a run is not reported as stuck, and progress everywhere else rests on the liveness property.
+- no request started before a reset or a configuration executes after it
+  (ghost epoch);
+- a request executes only while it is the host's outstanding one;
+- no request executes after a write of the host's session was answered and the
+  registers have since returned to their defaults;
+- every response the host accepts answers its own request or its own OPEN, and
+  every replay answers the request it replays;
+- the last executed sequence number stays within the requests made;
+- liveness: from every reachable state the host can still finish.
 
-Six cover points show that the colliding cases are reached: a stale request carrying the next expected sequence number, a duplicate answered by replay, a delayed duplicate refused by sequence, a late response discarded while a request waits, a request dropped in reset, and the host learning of a reset from a refusal. An unreached cover point fails the run.
+The version 1 invariant that the host's count never runs ahead of the device's
+was dropped, because a configuration moves the device's count back to 1.
+
+Ten cover points must be reached or the run fails, among them an OPEN from
+before a configuration executing, a request of an earlier session refused, a
+refused OPEN under an old count, and a replayed OPEN.
 
 ## Size
 
-Requests collide at two sequenced requests and one reset: a delayed copy of request 1 meets request 2, and a copy from before the reset meets request 1 of the new count. Two slots each way are the least that hold an original and its duplicate. `make docs-model` runs this size. `make docs-model-large` runs three requests and two resets, so that a response from before the first reset can meet the recovery from the second.
-
-| Target | Requests, resets, slots | States | Rules fired | Time |
+| Target | Requests, resets, configurations, slots | States | Rules fired | Time |
 |---|---|---|---|---|
-| docs-model | 2, 1, 2 | 38,926 | 328,586 | 1 s (6.5 s with compile) |
-| docs-model-large | 3, 2, 2 | 1,365,367 | 12,003,990 | 23 s (28 s with compile) |
-| not a target | 3, 2, 3 | 68.75 million explored, 9 million queued | 409 million | stopped by a 20 min time-out (exit 124) |
+| docs-model (in make model) | 2, 1, 1, 2 | 163,729 | 1,351,565 | 6 s (15 s with compile) |
+| docs-model-large | 3, 1, 2, 2 | 2,064,591 | 17,784,901 | 63 s (72 s with compile) |
+| by hand | 3, 1, 1, 2 | 500,360 | 4,256,830 | 13 s |
+| by hand | 2, 1, 2, 2 | 748,809 | 6,304,699 | 20 s |
+| by hand | 2, 2, 1, 2 | 1,830,141 | 15,528,576 | 47 s |
+| by hand | 3, 2, 1, 2 | 4,170,885 | 36,102,442 | 156 s |
+| by hand | 2, 2, 2, 2 | 9,894,926 | 85,224,189 | 303 s, past the limit |
+| by hand | 3, 2, 2, 2 | 16.9 million explored, 0.43 million queued | 75 million | stopped at 300 s |
+| by hand | 2, 1, 1, 3 | 4.7 million | 31 million | states in 180 s, liveness not done at 300 s |
 
-Three slots each way ran past five minutes and was stopped, so no target runs it. What that leaves out is three copies of one datagram in flight in the same direction at once. Every property above needs only an original and one copy to be violated, and all four broken rules below are caught with two slots.
+`make model BUILD=build/hostrtl` took 2 min 56 s in all, 153 s of it the SRAM
+model. The by-hand runs use the same model with the constants changed by sed
+and ran while the machine was loaded (load average 16 to 20), so their times
+are high. The session number range (OPENS) is 4 at the committed size and 5 to
+9 in the larger runs, and no run stopped on it. With 3 at the committed size
+the model stops on "more sessions than resets and reboots allow".
 
-The model checks the protocol between requests. It does not model a reset in the middle of one request's execution (the RTL's case of a write done and its response lost is the same as a response lost in the network followed by a reset), the block-read data, events, or a host that restarts its own software while its earlier requests are still in flight.
+Three slots each way and two resets with two configurations run past five
+minutes, so no target runs them. What this leaves out is three copies of one
+datagram in flight in the same direction, and a third event across one
+session. Every counterexample below needs two copies and at most one reset and
+one configuration.
 
-## Decisions
+The model checks the protocol between requests. It leaves out a reset in the
+middle of one request's execution, the block-read data, events, MDIO, two
+hosts, and a host that restarts its own software (it would have to keep its
+used session numbers, which the interface note asks for).
 
-The rules below went into the specification and the interface note.
+## Counterexamples found and fixed
 
-- Execute only sequence number last + 1 under the current count. Replay the stored response for the last number. Refuse everything else without any effect, and store no refusal.
-- A host-domain reset sets the last executed number to 0 and empties the replay buffer. The first request after a reset carries number 1.
-- Every response echoes the request's count, number, operation and address, and carries the device's count. The host matches on the echo.
-- A stale refusal means the request can never execute. Its outcome before the reset is unknown, and the host takes the new count (from the refusal or a query) and restarts at 1.
-- The count query has no count or sequence check and changes nothing.
+The first runs used the rules as first set down for version 2: the host waits
+the datagram lifetime after NO_SESSION, opens with a new number, and goes on at
+once after the OK of its OPEN. They were run by hand with the options of the
+target (2 threads, `timeout 300`), and each stopped at one counterexample.
 
-## Broken rules
+| Run | Rules | States | Result |
+|---|---|---|---|
+| 1 | first version 2 rules | 618 | stale refusal of an executable open |
+| 2 | STALE of an OPEN not taken as final | 16,184 | request from before a reset or reboot executed |
+| 3 | host waits the lifetime after an OPEN | 18,363 | response answers another open |
+| 4 | responses to an OPEN carry its session number | 163,729 | no error |
 
-`make docs-model-mutants` edits one rule of the model with sed, runs it, and passes only if each edit is caught with its own message. Run at the committed size:
-
-| Mutant | Edit | Result |
-|---|---|---|
-| nocount | stale-count check removed | caught: request from before a reset executed |
-| anyseq | any number other than the last executes | caught: request executed twice |
-| keeplast | reset keeps the last executed number | caught: sequence refusal of the outstanding request |
-| noecho | host matches without the echoed count | caught: response answers another request |
-| design | none | no error, 38,926 states |
-
-The noecho trace is the case behind the echo rule: the host learns count 0, a reset follows, its request under count 0 is refused as stale, the network duplicates the refusal, the host restarts at number 1 under count 1, and the second copy of the refusal matches the new request on number and operation.
-
-The target was also seen to fail as a whole. `make docs-model DOCS_MODEL=build/docs/mutant_nocount.m` printed
+1. A STALE refusal of an OPEN is not final. The host asks the count (1), a
+   host-domain reset makes it 2, the host's OPEN (count 1, sequence 16,
+   session 1) is refused as STALE, and a configuration brings the count back
+   to 1 before the host reads the refusal. A copy of that OPEN would now
+   execute. The assertion was wrong, not the device. The host never uses a
+   refused number again, so a late execution opens a session that nobody
+   uses, and the interface note says so.
+2. A copy of an OPEN reopens its session after a configuration. The OPEN
+   (count 1, sequence 16, session 1) is sent twice and the first copy
+   executes. The host sends READ (count 1, sequence 17, session 1). The
+   device is configured (count 1, session 0, last 0), the second copy of the
+   OPEN executes (session 1, last 16), and then READ 17 executes although it
+   was sent before the configuration, so the host never learns that its
+   settings are gone. This is the review's failing case again, with the
+   sessions in place. Fix: after the OK of an OPEN the host waits the
+   datagram lifetime before the first request of the session.
+3. Responses to two OPENs are not told apart. Every OPEN carries sequence
+   number 16 and address 0, and the response does not echo the session. The
+   OPEN of session 1 (count 1) is refused as STALE after a reset, the
+   refusal is duplicated, a configuration brings the count back to 1, the
+   host queries and opens session 2 (count 1, sequence 16), and the second
+   copy of the old refusal matches it. Fix: every response to an OPEN
+   carries the request's data field (the session number) in its value
+   field, and the host matches on it.
 
 ```
-	Assertion failed: build/docs/mutant_nocount.m:313.7-74: request from before a reset executed
+	Assertion failed: murphi/host_protocol.m:441.7-84: request from before a reset or reboot executed
+	1 error(s) found.
+	16184 states, 81647 rules fired in 0s.
+```
+
+## Sessions disabled (the review's failing case)
+
+The mutant nosession removes the NO_SESSION check, and a host without sessions
+can only learn of a configuration from a refusal, so the mutant also lets the
+host query and open again after SEQUENCE or STALE. The trace is the review's
+case: OPEN (count 1, sequence 16, session 1) answered OK, the wait, READ (count
+1, sequence 17) sent twice, configuration, the first copy refused as SEQUENCE
+(last 0), the host queries (count 1, last 0) and opens session 2 with sequence
+16, and the second copy of READ count 1 sequence 17 is accepted as new. Run as
+the whole target on the bad model:
+
+```
+make docs-model BUILD=build/hostrtl DOCS_MODEL=build/hostrtl/docs/mutant_nosession.m
+	70026 states, 500914 rules fired in 1s.
+	Assertion failed: build/hostrtl/docs/mutant_nosession.m:447.7-84: request from before a reset or reboot executed
 	1 error(s) found.
 host_protocol: verifier exit 1 (124 is a time-out)
 make: *** [mk/docs.mk:23: docs-model] Error 1
 ```
 
-and `make docs-model-large DOCS_MODEL_TIMEOUT=2` printed `host_protocol_large: verifier exit 124 (124 is a time-out)` and failed, which is how a model that does not finish is reported.
+With only the NO_SESSION check removed, the first error is "sequence refusal
+of the outstanding request" (5,887 states): the host cannot tell a
+configuration from a lost place.
+
+## Broken rules
+
+`make docs-model-mutants` edits the model with sed, runs each copy on one
+thread so that the reported trace is a shortest one, and passes only if each
+is caught with the message named:
+
+| Mutant | Edit | Result |
+|---|---|---|
+| anyseq | any number other than the last executes | caught: request executed twice |
+| nosession | no session check, host reopens after any refusal | caught: request from before a reset or reboot executed |
+| nonumber | session checked against 0 only | caught: stale refusal of a request in a session |
+| nosettle | no wait after the OK of an OPEN | caught: request from before a reset or reboot executed |
+| noopenecho | OPEN response matched without the session echo | caught: response answers another open |
+| keepsession | configuration keeps the session | caught: request from before a reset or reboot executed |
+
+The nonumber trace is an OPEN of session 1 (count 1) delayed across a reset and
+a configuration: the host opens session 2 under count 2, the old copy opens
+session 1 under count 1, and the host's READ (count 2, sequence 17, session 2)
+passes a check against 0 and is refused as STALE.
+
+The registers assertion ("settings lost without the host noticing") is never
+the first to fail in these runs, because the epoch assertion fires earlier in
+the same step. With `--max-errors 100000` on keepsession it fails in 40 traces
+(26 for the epoch assertion, 4,192 for STALE in a session).
+
+Four edits from the version 1 list are no longer caught and left the target:
+
+- the count check removed (nocount): only two cover points go unreached. A
+  reset clears the session and the host never reuses a number, so the count
+  is not needed for any property. It stays in the protocol for the host's
+  view of resets.
+- the echoed count not matched (noecho), and a reset that keeps the last
+  executed number (keeplast): no error. Every OPEN sets the last executed
+  number, and the waits let no response outlive its session.
+- no wait after NO_SESSION (probe, not a target): no error, 417,429 states.
+  The wait after an OPEN already empties the network before any request of
+  the new session. The wait after NO_SESSION is kept as the host rule.
+
+## Decisions
+
+These went into the interface note (Host protocol, Sessions, sequence and
+reset count):
+
+- Check order: MALFORMED, QUERY answered, NO_SESSION (not for OPEN), STALE,
+  replay, OPEN of a new number, next number, SEQUENCE.
+- An OPEN executes on a session number other than the device's, whatever its
+  sequence number, and its sequence number becomes the last executed one.
+- Every response to an OPEN carries the session number in its value field.
+- After the OK of an OPEN the host waits the datagram lifetime before the
+  first request of the session.
+- After NO_SESSION the host waits the datagram lifetime and opens a new
+  session. After STALE of an OPEN it opens with a new number and never uses
+  the refused one again.
 
 ## Not done
 
-The host port testbench (tests/host/tb_host.sv, make host-test), written after this model, checks a stale count carrying the next expected number, a skipped sequence number, a replayed duplicate, the echo in every response, and a write from before a host reset. Two mutant traces are not yet replayed against the RTL: a delayed duplicate of an older request arriving after the next one has executed, and a duplicated stale refusal, which is a host-side rule. This record did not run make host-test.
+The counterexamples above, as host-port and top-level cases, are written by
+another engineer from the interface note. `tests/host/tb_host.sv` only opens a
+session before its requests and reopens one after its host-domain reset. It
+does not wait the datagram lifetime, because its network neither delays nor
+copies datagrams.
