@@ -16,12 +16,16 @@ rtl/host/host_parser.sv
 rtl/host/host_engine.sv
 rtl/host/host_events.sv
 rtl/host/host_tx.sv
+rtl/host/readout_buffer.sv
 rtl/host/host_port.sv
 rtl/host/block_reader.sv
+rtl/host/mdio_master.sv
 rtl/dsp/frame_timing.sv
+rtl/dsp/csd_sum.sv
+rtl/dsp/round_clip.sv
+rtl/dsp/pim_carriers.sv
 rtl/dsp/pim_synth.sv
 rtl/dsp/segmenter.sv
-rtl/fft/fft_window.sv
 rtl/fft/fft_delay.sv
 rtl/fft/fft_carry_chain.sv
 rtl/fft/fft_halve_clip.sv

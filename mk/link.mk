@@ -72,9 +72,12 @@ LINK_FAULTS := \
   tb_regs:transfer_glitch:crossing \
   tb_regs:detector_default:defaults \
   tb_regs:floor_track_legal:limits \
+  tb_regs:ref_range_legal:limits \
   tb_regs:result_lost:results \
   tb_regs:short_latency:latency \
   tb_regs:no_arm:control \
+  tb_regs:snapshot_limit_legal:snapshot_limit \
+  tb_regs:arm_pending:control \
   tb_regs:back_to_back:bus
 
 .PHONY: link-test link-test-pass link-test-icarus link-test-faults link-lint link-ooc

@@ -2,11 +2,10 @@ import dataclasses
 
 import numpy as np
 
-from model import link
+from model import link, synth
 from model.accumulate import frame_sums, WindowSum
-from model.link import AmbiguousCase
+from model.link import STOP_UNCERTAIN, AmbiguousCase
 from model.settings import RegisterFile, Settings
-from model.synth import synthesize
 
 # DETERMINISM GUARDS
 # The model decides a join, a settings load or a transmit outage only where FIFO and synchronizer
@@ -15,6 +14,9 @@ REGISTER_MARGIN = 2048                         # slots between a commit and the 
 JOIN_CLEAN = 2048                              # clean slots on both links before a join
 JOIN_GUARD = 4                                 # transmit lead kept inside 0..skew_window by this much
 TX_FLUSHED = 200                               # slots into a transmit clock stop: FIFO certainly empty
+FLUSH_VECTORS = 16                             # zero vectors the aligner issues when the receive link drops
+HOLD_VECTORS = 2048                            # markers ignored for this many vectors after an abandoned frame
+HOLD_SLACK = 300                               # vectors by which a clock stop and relock can move the hold's end
 
 
 @dataclasses.dataclass
@@ -39,6 +41,7 @@ class Window:
     frames: list = dataclasses.field(default_factory=list)
     valid: bool = False
     closed: bool = False
+    close_slot: int = -1                       # slot of the marker that closed it valid
     sums: WindowSum = None
 
     @property
@@ -67,10 +70,14 @@ class SampleStream:
         self.tx_ok = np.zeros(capacity, dtype=np.int8)    # 1 ok, 0 not, -1 unknown
         self.settings_id = np.zeros(capacity, dtype=np.int64)
         self.window_start = np.zeros(capacity, dtype=bool)
+        self.frame_first = np.zeros(capacity, dtype=bool)
+        self.rx_ok = np.zeros(capacity, dtype=bool)
+        self.delivery_uncertain = np.zeros(capacity, dtype=bool)
         self.count = 0
 
     def trim(self):
-        for name in ("slot", "rx", "tx", "tx_known", "tx_ok", "settings_id", "window_start"):
+        for name in ("slot", "rx", "tx", "tx_known", "tx_ok", "settings_id", "window_start", "frame_first", "rx_ok",
+                     "delivery_uncertain"):
             setattr(self, name, getattr(self, name)[:self.count])
 
 
@@ -152,6 +159,20 @@ class Aligner:
         return np.zeros(2, dtype=np.int64), 0
 
 
+# A stop of the receive clock that reaches the loss time takes the link down in the DSP domain,
+# and the aligner then issues the flush vectors after the last word it delivered.
+def receive_stops(rx_stream):
+    stopped = np.asarray(rx_stream.flags) == "X"
+    first = np.flatnonzero(stopped & ~np.concatenate([[False], stopped[:-1]]))
+    after = np.flatnonzero(~stopped & np.concatenate([[False], stopped[:-1]]))
+    lengths = [(int(np.min(after[after > f], initial=len(stopped))) - f) for f in first]
+    tail = np.zeros(len(stopped), dtype=bool)
+    for f in first:
+        tail[max(0, f - STOP_UNCERTAIN):f] = True
+    down = {int(f) + link.CLOCK_LOSS_SLOTS - 1 for f, length in zip(first, lengths) if length >= link.CLOCK_LOSS_SLOTS}
+    return tail, down
+
+
 def run(rx_stream, tx_stream, writes, compute=True):
     rx_state = link.receive(rx_stream)
     tx_state = link.receive(tx_stream)
@@ -164,14 +185,17 @@ def run(rx_stream, tx_stream, writes, compute=True):
 
     settings_list = [Settings()]
     active = 0
-    stream = SampleStream(len(rx_stream))
+    stop_tail, link_down = receive_stops(rx_stream)
+    stream = SampleStream(len(rx_stream) + FLUSH_VECTORS * len(link_down))
     windows = []
     closed = []
     window = None
     frame = None
-    state = "idle"
+    state = "idle"                             # idle, frame, or expect once every sample of the frame is in
     position = 0
     last_slot = -1
+    hold_end = -HOLD_VECTORS - HOLD_SLACK      # markers of vectors up to this index are ignored
+    hold_exact = True
 
     def close_window(valid):
         nonlocal window
@@ -180,16 +204,41 @@ def run(rx_stream, tx_stream, writes, compute=True):
         closed.append(window)
         window = None
 
+    def abandon(last, exact=True):
+        nonlocal state, hold_end, hold_exact
+        close_window(False)
+        state = "idle"
+        hold_end = last + HOLD_VECTORS
+        hold_exact = exact
+
     for s in range(len(rx_stream)):
         while write_index < len(pending_writes) and pending_writes[write_index][0] < s:
             _, address, data = pending_writes[write_index]
-            registers.write(address, data)
-            if address == 0x004 and data & 1:
+            accepted = registers.write(address, data)
+            if accepted and address == 0x004 and data & 1:
                 commit_slot = pending_writes[write_index][0]
                 if window is not None and registers.committed.frame_len != settings_list[active].frame_len:
                     raise AmbiguousCase(f"frame_len change committed inside window {window.seq}")
             write_index += 1
+
+        # LINK DOWN
+        # A frame in progress ends abnormally, and a complete one has lost its closing marker.
+        if s in link_down:
+            if state in ("frame", "expect"):
+                frame.valid = False
+                if state == "frame":
+                    frame.end = stream.count
+                frame.fault_uncertain = True
+                abandon(stream.count - 1, exact=False)
+            for _ in range(FLUSH_VECTORS):
+                i = stream.count
+                stream.count += 1
+                stream.slot[i] = s
+                stream.tx_known[i] = True
+                stream.settings_id[i] = active
         if not rx_delivered[s]:
+            if stream.count - 1 <= hold_end + HOLD_SLACK:
+                hold_exact = False
             continue
         gap = last_slot >= 0 and s != last_slot + 1
         last_slot = s
@@ -204,39 +253,52 @@ def run(rx_stream, tx_stream, writes, compute=True):
             stream.tx[i] = tx_words[:2]
             stream.tx_known[i] = True
         stream.tx_ok[i] = tx_ok
+        stream.rx_ok[i] = bool(rx_locked[s]) and not rx_error[s]
+        stream.delivery_uncertain[i] = stop_tail[s]
+        stream.settings_id[i] = active
 
         marker = bool(rx_start[s]) and bool(rx_locked[s])
         ok = bool(rx_locked[s]) and not rx_error[s] and not rx_uncertain[s] and not gap
+        doubtful = bool(rx_uncertain[s]) or gap
         if rx_uncertain[s] and rx_start[s]:
             raise AmbiguousCase(f"receive marker at slot {s} falls where the receiver timing decides")
 
         # FRAME IN PROGRESS
+        # A bad sample or an early marker abandons the frame, and that marker starts nothing.
         if state == "frame":
             if not ok or marker:
                 frame.valid = False
                 frame.end = i
-                frame.fault_uncertain = bool(rx_uncertain[s]) or gap
-                close_window(False)
-                state = "idle"
-            else:
-                position += 1
-                if position == settings_list[active].frame_len - 1:
-                    frame.valid = True
-                    frame.end = i + 1
-                    if len(window.frames) == window.settings.window_len:
-                        close_window(True)
-                        state = "idle"
-                    else:
-                        state = "expect"
-                stream.settings_id[i] = active
+                frame.fault_uncertain = doubtful
+                abandon(i, exact=not doubtful)
                 continue
-        elif state == "expect":
+            position += 1
+            if position == settings_list[active].frame_len - 1:
+                frame.end = i + 1
+                state = "expect"
+            continue
+
+        # CLOSING MARKER
+        # A complete frame is valid only if the next sample is a good marker.
+        if state == "expect":
             if not (marker and ok):
-                raise AmbiguousCase(f"no marker at slot {s} inside window {window.seq}")
+                frame.valid = False
+                frame.fault_uncertain = doubtful
+                abandon(i, exact=not doubtful)
+                continue
+            frame.valid = True
+            if len(window.frames) == window.settings.window_len:
+                window.close_slot = s
+                close_window(True)
+                state = "idle"
 
         # FRAME START
-        if marker and ok and state in ("idle", "expect"):
+        if marker and ok:
             if state == "idle":
+                if not hold_exact and hold_end - HOLD_SLACK < i <= hold_end + HOLD_SLACK:
+                    raise AmbiguousCase(f"marker at slot {s} falls near the end of the hold after a clock stop")
+                if i <= hold_end:
+                    continue
                 if commit_slot is not None:
                     if s - commit_slot < REGISTER_MARGIN:
                         raise AmbiguousCase(f"commit at slot {commit_slot} too close to marker at slot {s}")
@@ -249,13 +311,12 @@ def run(rx_stream, tx_stream, writes, compute=True):
                 window = Window(seq=len(windows), settings=settings_list[active], start_slot=s)
                 windows.append(window)
                 stream.window_start[i] = True
+                stream.settings_id[i] = active
             frame = Frame(window=window.seq, index=len(window.frames), start=i, slot=s)
             window.frames.append(frame)
+            stream.frame_first[i] = True
             state = "frame"
             position = 0
-        elif marker and not ok and state == "idle" and rx_uncertain[s]:
-            raise AmbiguousCase(f"receive marker at slot {s} is uncertain")
-        stream.settings_id[i] = active
 
     stream.trim()
     stream.settings_list = settings_list
@@ -277,33 +338,29 @@ def reference_streams(stream):
             increment[band, mask] = settings.band_nco[band]
             delay[band, mask] = settings.band_ref_delay[band]
 
-    # NCO phase restarts at every window start
-    starts = np.flatnonzero(stream.window_start)
-    phase = np.zeros((2, count), dtype=np.int64)
-    bounds = [0] + list(starts) + [count]
-    for a, b in zip(bounds[:-1], bounds[1:]):
-        if b <= a:
-            continue
-        steps = np.arange(b - a, dtype=np.int64)
-        for band in range(2):
-            phase[band, a:b] = (steps * increment[band, a]) & 0xFFFFFFFF
+    # A transmit sample whose delivery the receiver decides is harmless only when it is zero,
+    # because the flush zeros that follow it then look the same whether it arrived or not.
+    silent = np.all(stream.tx == 0, axis=1)
+    certain = stream.tx_known & (~stream.delivery_uncertain | silent)
+    known = synth.reference_known(certain)
 
     t1_re, t1_im = link.unpack_iq(stream.tx[:, 0])
     t2_re, t2_im = link.unpack_iq(stream.tx[:, 1])
+    shared = synth.carriers(t1_re, t1_im, t2_re, t2_im)
     references = []
     for band in range(2):
-        r_re, r_im, events = synthesize(t1_re, t1_im, t2_re, t2_im, product[band], phase[band])
+        r_re, r_im, events = synth.band(shared, product[band], increment[band], stream.window_start)
         source = np.arange(count) - delay[band]
         inside = source >= 0
         safe = np.where(inside, source, 0)
         out_re = np.where(inside, r_re[safe], 0)
         out_im = np.where(inside, r_im[safe], 0)
-        known = np.where(inside, stream.tx_known[safe], True)
-        references.append((out_re, out_im, known, events))
+        out_known = np.where(inside, known[safe], True)
+        references.append((out_re, out_im, out_known, events))
     return references
 
 
-UNCERTAIN_TAIL = 16
+UNCERTAIN_TAIL = 16                            # samples by which the receiver's timing may extend a frame
 
 
 def _segment_count(length):
@@ -318,7 +375,8 @@ def _compute(stream, closed):
         for frame in window.frames:
             end = frame.start + settings.frame_len if frame.valid else frame.end
             count = _segment_count(end - frame.start)
-            if frame.fault_uncertain and _segment_count(end + UNCERTAIN_TAIL - frame.start) != count:
+            if frame.fault_uncertain and (_segment_count(end + UNCERTAIN_TAIL - frame.start) != count
+                                          or _segment_count(end - STOP_UNCERTAIN - frame.start) != count):
                 continue
             tx_ok = stream.tx_ok[frame.start:end]
             segment_ok = []

@@ -8,11 +8,10 @@ import time
 
 import numpy as np
 
-from model import detectors
+from model import detectors, synth
 from model.accumulate import WindowSum
 from model.direct import cross_sum, power_sum, spectra
-from model.stimulus import Pim, band_limited, dbfs_power, quantize, scale_pim, white_noise
-from model.synth import nco_phase, synthesize
+from model.stimulus import Pim, air_product, band_limited, dbfs_power, quantize, scale_pim, white_noise
 from model.tables import HANN
 
 FRAME = 614400
@@ -20,9 +19,19 @@ SEGMENTS = (FRAME - 1024) // 512 + 1
 SCHEDULE = 0x3F0
 SEED = 20260
 FLOOR_DBFS = -70.0
-BAND_NCO = 0x0C000000
-PIM_RANGE = (-72, 168)
+PIM_CASES = {
+    "narrow": {"width": 4.9152, "nco": 0x06000000, "bins": (-72, 168)},     # +2.88 MHz
+    "wide": {"width": 40.0, "nco": 0x97D55555, "bins": (-409, 166)},        # -50.00 MHz
+}
+PIM_HISTORY = 64
+PIM_TAIL = 192                                 # 614,656 samples in all, 7-smooth for the FFTs of the air product
+FOLD_WIDTHS = (4.9152, 10.0, 20.0, 30.0, 40.0, 40.96)
+FOLD_SHIFTS = tuple(round(-61.44 + 5.12 * j, 2) for j in range(24)) + (-50.0, 50.0)
+LEVELS = (-12.0, -14.0, -16.0, -18.0, -20.0, -22.0)
+LEVEL_CASES = ((40.0, -50.0), (40.0, 0.0), (4.9152, 2.88))
 NR_RANGE = (-180, 180)
+TRACK_RANGES = ((-180, -1), (-40, 180))       # overlapping, union equal to NR_RANGE
+TRACK_STEPS = ((0.0, 80), (3.5, 80), (0.0, 80), (2.5, 80))
 TONE_BIN = 60.3
 WORK = {}
 
@@ -75,47 +84,108 @@ def linearity(index):
     return {"kind": kind, "level": level, "band": int(power_sum(out)[bins].sum()), "saturations": out[2]}
 
 
-def pim_window(rng, delay, with_pim, with_tone):
-    history = 64
-    count = FRAME + history
-    carriers = [quantize(band_limited(rng, count, 0.08, 0.0, dbfs_power(-12.0))) for _ in range(2)]
-    t1 = carriers[0][0] + 1j * carriers[0][1]
-    t2 = carriers[1][0] + 1j * carriers[1][1]
+def pim_carriers(rng, width, count, level=-12.0):
+    carriers = [quantize(band_limited(rng, count, width / synth.SAMPLE_RATE_MHZ, 0.0, dbfs_power(level)))
+                for _ in range(2)]
+    return carriers, [re + 1j * im for re, im in carriers]
+
+
+def pim_window(rng, case, delay, with_pim, with_tone):
+    setup = PIM_CASES[case]
+    count = PIM_HISTORY + FRAME + PIM_TAIL
+    frame = slice(PIM_HISTORY, PIM_HISTORY + FRAME)
+    carriers, (t1, t2) = pim_carriers(rng, setup["width"], count)
     rx = white_noise(rng, FRAME, FLOOR_DBFS)
     if with_pim:
-        pim = Pim(branch=0, product=0, level_db=-20.0, delay=0, nco=BAND_NCO, phase=rng.uniform(0, 2 * np.pi),
-                  occupied=PIM_RANGE)
-        n = np.arange(count) - history
-        product = t1 * t1 * np.conj(t2) * np.exp(1j * (2 * np.pi * (BAND_NCO / 2**32) * n + pim.phase))
-        product = scale_pim(product, pim, FLOOR_DBFS)
-        rx = rx + product[history - delay:history - delay + FRAME]
+        pim = Pim(branch=0, product=0, level_db=-20.0, delay=delay, nco=setup["nco"],
+                  phase=rng.uniform(0, 2 * np.pi), occupied=setup["bins"])
+        product = scale_pim(air_product(t1, t2, 0, setup["nco"], pim.phase), pim, FLOOR_DBFS)
+        rx = rx + product[PIM_HISTORY - delay:PIM_HISTORY - delay + FRAME]
     if with_tone:
         n = np.arange(FRAME)
         rx = rx + math.sqrt(dbfs_power(-40.0)) * np.exp(2j * np.pi * ((TONE_BIN + 48) / 1024) * n)
     x_re, x_im = quantize(rx)
-    a = (carriers[0][0][history:], carriers[0][1][history:])
-    b = (carriers[1][0][history:], carriers[1][1][history:])
-    r_re, r_im, events = synthesize(a[0], a[1], b[0], b[1], 0, nco_phase(BAND_NCO, FRAME))
+    start = np.zeros(count, dtype=bool)
+    start[PIM_HISTORY] = True
+    (a_re, a_im), (b_re, b_im) = carriers
+    r_re, r_im, events = synth.synthesize_band(a_re, a_im, b_re, b_im, start, 0, setup["nco"])
     x = spectra(x_re, x_im, SCHEDULE, FRAME)
-    r = spectra(r_re, r_im, SCHEDULE, FRAME)
+    r = spectra(r_re[frame], r_im[frame], SCHEDULE, FRAME)
     sums = WindowSum()
     sums.power[0] = power_sum(x)
     sums.cross_re[0], sums.cross_im[0] = cross_sum(x, r)
     sums.reference[0] = power_sum(r)
-    settings = detectors.DetectorSettings(ref_range=detectors.BinRange(*PIM_RANGE))
+    bins = detectors.BinRange(*setup["bins"])
+    settings = detectors.DetectorSettings(ref_range=bins)
     decision = detectors.BandDetector(0).decide(0, sums, True, True, SEGMENTS, SEGMENTS, settings)
-    return {"delay": delay, "statistic": decision.coherence[0] * SEGMENTS / (2**16 * 241),
-            "alarm": any(decision.pim_alarms), "saturations": x[2] + r[2], "synth_events": int(events.sum())}
+    return {"delay": delay, "statistic": decision.coherence[0] * SEGMENTS / (2**16 * len(bins.bins())),
+            "alarm": any(decision.pim_alarms), "saturations": x[2] + r[2], "synth_events": int(events[frame].sum())}
 
 
 @work
 def pim_detect(index):
-    return pim_window(rng_for("pim_detect", index), index % 65, True, False)
+    return pim_window(rng_for("pim_detect", index), "narrow", index % 65, True, False)
 
 
 @work
 def pim_false(index):
-    return pim_window(rng_for("pim_false", index), 0, False, True)
+    return pim_window(rng_for("pim_false", index), "narrow", 0, False, True)
+
+
+@work
+def pim_detect_wide(index):
+    return pim_window(rng_for("pim_detect_wide", index), "wide", index % 65, True, False)
+
+
+@work
+def pim_false_wide(index):
+    return pim_window(rng_for("pim_false_wide", index), "wide", 0, False, True)
+
+
+def welch_power(signal):
+    starts = np.arange(SEGMENTS) * 512
+    window = np.sin(np.pi * (np.arange(1024) + 0.5) / 1024) ** 2
+    segments = signal[starts[:, None] + np.arange(1024)] * window
+    return np.fft.fftshift((np.abs(np.fft.fft(segments, axis=-1)) ** 2).mean(axis=0))
+
+
+# The reference is compared with the product formed on air, shifted by the NCO's exact phase
+# and cut to the receive band. The peak is the product's largest bin with its centre at bin 0.
+def fold_error(rng, width, shift, level=-12.0):
+    count = PIM_HISTORY + FRAME + PIM_TAIL
+    frame = slice(PIM_HISTORY, PIM_HISTORY + FRAME)
+    carriers, (t1, t2) = pim_carriers(rng, width, count, level)
+    nco = round(shift / synth.SYNTH_RATE_MHZ * 2**32) & 0xFFFFFFFF
+    start = np.zeros(count, dtype=bool)
+    start[PIM_HISTORY] = True
+    (a_re, a_im), (b_re, b_im) = carriers
+    r_re, r_im, events = synth.synthesize_band(a_re, a_im, b_re, b_im, start, 0, nco)
+    unfolded = air_product(t1, t2, 0, nco, 0.0, PIM_HISTORY)[frame] * 2.0**-31
+    centred = air_product(t1, t2, 0, 0, 0.0, PIM_HISTORY)[frame] * 2.0**-31
+    error = welch_power((r_re + 1j * r_im)[frame] - unfolded)
+    peak = float(welch_power(centred).max())
+    bins = np.arange(-512, 512)
+    rule = np.isin(bins, synth.unfolded_bins(width, shift))
+    passband = np.abs(bins) <= synth.PASS_BIN
+    relative = 10 * np.log10(np.maximum(error, 1e-30) / peak)
+    return {"width": width, "shift": shift, "level": level, "nco": nco, "bins": int(rule.sum()), "peak": peak,
+            "worst_rule": float(relative[rule].max()) if rule.any() else float("nan"),
+            "worst_rule_bin": int(bins[rule][np.argmax(relative[rule])]) if rule.any() else 0,
+            "worst_passband": float(relative[passband].max()),
+            "synth_events": int(events[frame].sum())}
+
+
+@work
+def pim_fold(index):
+    width = FOLD_WIDTHS[index // len(FOLD_SHIFTS)]
+    shift = FOLD_SHIFTS[index % len(FOLD_SHIFTS)]
+    return fold_error(rng_for("pim_fold", index), width, shift)
+
+
+@work
+def pim_level(index):
+    width, shift = LEVEL_CASES[index // len(LEVELS)]
+    return fold_error(rng_for("pim_level", index), width, shift, LEVELS[index % len(LEVELS)])
 
 
 def nr_window(test, index, rise_db):
@@ -151,6 +221,29 @@ def nr_high(index):
 @work
 def nr_low(index):
     return nr_window("nr_low", index, 2.5)
+
+
+def track_rise(index):
+    for rise, count in TRACK_STEPS:
+        if index < count:
+            return rise
+        index -= count
+    raise IndexError(index)
+
+
+# One window of the tracked-floor sequence: both branches' power spectra, decided in the report.
+@work
+def nr_track(index):
+    rng = rng_for("nr_track", index)
+    rise = track_rise(index)
+    power = np.zeros((2, 1024), dtype=np.int64)
+    saturations = 0
+    for branch in range(2):
+        re, im = quantize(white_noise(rng, FRAME, FLOOR_DBFS + rise))
+        out = spectra(re, im, SCHEDULE, FRAME)
+        saturations += out[2]
+        power[branch] = power_sum(out)
+    return {"rise": rise, "power": power, "saturations": saturations}
 
 
 def dispatch(item):
@@ -220,10 +313,15 @@ PLAN = {
     "linearity": [("linearity", i) for i in range(42)],
     "pim_detect": [("pim_detect", i) for i in range(300)],
     "pim_false": [("pim_false", i) for i in range(300)],
+    "pim_detect_wide": [("pim_detect_wide", i) for i in range(300)],
+    "pim_false_wide": [("pim_false_wide", i) for i in range(300)],
+    "pim_fold": [("pim_fold", i) for i in range(len(FOLD_WIDTHS) * len(FOLD_SHIFTS))],
+    "pim_level": [("pim_level", i) for i in range(len(LEVEL_CASES) * len(LEVELS))],
     "nr_floor": [("nr_floor", i) for i in range(10)],
     "nr_level": [("nr_level", i) for i in range(33)],
     "nr_high": [("nr_high", i) for i in range(300)],
     "nr_low": [("nr_low", i) for i in range(300)],
+    "nr_track": [("nr_track", i) for i in range(sum(count for _, count in TRACK_STEPS))],
 }
 
 

@@ -8,6 +8,7 @@ LOCK_WORDS = 32
 LOSS_WORDS = 4
 CLOCK_LOSS_SLOTS = 123                         # 2 us at 61.44 MS/s
 RELOCK_SLOTS = 256
+STOP_UNCERTAIN = 4                             # last words before a clock stop that may stay in the receiver
 
 
 class AmbiguousCase(Exception):
@@ -88,7 +89,7 @@ def receive(stream):
         if flag == "X":
             stopped_run += 1
             if stopped_run == 1:
-                uncertain[max(0, s - 16):s] = True
+                uncertain[max(0, s - STOP_UNCERTAIN):s] = True
             if stopped_run >= CLOCK_LOSS_SLOTS:
                 is_locked = False
                 good_run = 0

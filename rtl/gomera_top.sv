@@ -131,7 +131,7 @@ module gomera_top
   settings_t dsp_settings;
   logic dsp_settings_update;
   logic snapshot_arm, snapshot_trigger, set_lock, set_unlock;
-  logic tx_joined, snapshot_held, drain_overrun;
+  logic tx_joined, snapshot_held, drain_overrun, drain_overrun_host;
   logic sram_bus_req, sram_bus_ack, sram_bus_err;
   logic [31:0] sram_bus_rdata;
 
@@ -141,7 +141,11 @@ module gomera_top
   logic [19:0] block_addr;
   logic [9:0] block_count;
   logic [35:0] block_word;
+  logic history_ready, history_band;
+  logic [9:0] history_address;
+  logic [35:0] history_data;
   logic event_alarm, event_alarm_band, event_window_complete;
+  logic session_open;
   logic [31:0] event_window;
   logic [127:0] event_body;
   logic [1:0] decision_valid;
@@ -164,7 +168,8 @@ module gomera_top
     .block_word_valid(block_word_valid), .block_word(block_word),
     .block_done(block_done), .block_status(block_status),
     .event_alarm(event_alarm), .event_alarm_band(event_alarm_band),
-    .event_window_complete(event_window_complete), .event_window(event_window), .event_body(event_body)
+    .event_window_complete(event_window_complete), .event_window(event_window), .event_body(event_body),
+    .session_open(session_open)
   );
 
   // REGISTER BUS
@@ -190,6 +195,10 @@ module gomera_top
   assign register_bus_req = bus_req_q && bus_addr_q[11:8] != 4'h2;
   assign sram_bus_req = bus_req_q && bus_addr_q[11:8] == 4'h2;
 
+  logic mdio_start, mdio_busy;
+  logic [26:0] mdio_command;
+  logic [15:0] mdio_read_data;
+
   register_file u_registers (
     .clk(eth_tx_clk), .rst(eth_tx_rst),
     .bus_req(register_bus_req), .bus_we(bus_we_q), .bus_addr(bus_addr_q), .bus_wdata(bus_wdata_q),
@@ -197,10 +206,12 @@ module gomera_top
     .rx_locked(rx_dsp_locked), .tx_locked(tx_dsp_locked),
     .rx_clock_ok(rx_clock_ok), .tx_clock_ok(tx_clock_ok),
     .tx_joined(tx_joined), .pll_locked(pll_lock), .snapshot_held(snapshot_held),
-    .drain_overrun(drain_overrun), .rx_overflow(rx_overflow), .tx_overflow(tx_overflow),
+    .drain_overrun(drain_overrun_host), .rx_overflow(rx_overflow), .tx_overflow(tx_overflow),
     .sram_rst(sram_rst),
     .snapshot_arm(snapshot_arm), .snapshot_trigger(snapshot_trigger),
     .set_lock(set_lock), .set_unlock(set_unlock),
+    .session_open(session_open), .mdio_start(mdio_start), .mdio_command(mdio_command),
+    .mdio_busy(mdio_busy), .mdio_read_data(mdio_read_data),
     .dsp_clk(dsp_clk), .dsp_rst(dsp_rst),
     .dsp_settings(dsp_settings), .dsp_settings_update(dsp_settings_update),
     .detector_valid(decision_valid), .detector_window(decision_window), .detector_flags(decision_flags),
@@ -229,6 +240,24 @@ module gomera_top
     .snapshot_frame_start(snapshot_frame_start),
     .tx_joined(tx_joined), .drain_overrun(drain_overrun)
   );
+
+  // DRAIN OVERRUN
+  // The one-cycle overrun pulse raises a level that falls only after the host
+  // domain has seen it and sent it back, so ERROR[2] is set whatever the phase
+  // and frequency of the two clocks. A pulse that comes while the level is up,
+  // or before its return has fallen, adds nothing, as the bit is set already.
+  /* verilator lint_off PROCASSINIT */
+  logic drain_overrun_level = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic drain_overrun_returned;
+
+  sync_bits #(.WIDTH(1)) u_overrun_host (.clk(eth_tx_clk), .d(drain_overrun_level), .q(drain_overrun_host));
+  sync_bits #(.WIDTH(1)) u_overrun_return (.clk(dsp_clk), .d(drain_overrun_host), .q(drain_overrun_returned));
+
+  always_ff @(posedge dsp_clk) begin
+    if (drain_overrun_returned) drain_overrun_level <= 1'b0;
+    else if (drain_overrun) drain_overrun_level <= 1'b1;
+  end
 
   // SRAM
   // The controller owns every SRAM pin register; only the forwarded clock and
@@ -281,9 +310,10 @@ module gomera_top
   // write data half a period after they change.
   ODDRX1F u_sram_clk (.SCLK(sram_pll_clk), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sram_clk));
 
+  // The pads are instantiated so that each release register in the
+  // controller drives its pad's T input directly and stays in the IOLOGIC.
   for (genvar i = 0; i < 36; i++) begin : g_sram_dq
-    assign sram_dq[i] = sram_dq_oe[i] ? sram_dq_out[i] : 1'bz;
-    assign sram_dq_in[i] = sram_dq[i];
+    BB u_pad (.I(sram_dq_out[i]), .T(!sram_dq_oe[i]), .O(sram_dq_in[i]), .B(sram_dq[i]));
   end
 
   // BLOCK READOUT
@@ -306,14 +336,13 @@ module gomera_top
     .block_done(block_done), .block_status(block_status),
     .set_locked(locked_set_host == block_set), .snapshot_held(snapshot_held),
     .host_req(host_sram_req), .host_addr(host_sram_addr), .host_ack(host_sram_ack),
-    .host_rdata(host_sram_rdata), .host_err(host_sram_err)
+    .host_rdata(host_sram_rdata), .host_err(host_sram_err),
+    .history_ready(history_ready), .history_band(history_band), .history_address(history_address),
+    .history_data(history_data)
   );
 
   // DETECTORS
-  // The host port has no history read yet (block read region 3 answers
-  // RANGE), so the history port is parked on the host clock.
   logic [1:0] nr_alarm, pim_alarm, detector_overrun;
-  logic [35:0] history_data;
   logic detector_rst;
 
   // reset copy, so the detectors' fanout stays off the DSP core's reset net
@@ -330,7 +359,8 @@ module gomera_top
     .decision_ratio(decision_ratio), .decision_coherence0(decision_coherence0),
     .decision_coherence1(decision_coherence1), .decision_floor(decision_floor),
     .nr_alarm(nr_alarm), .pim_alarm(pim_alarm), .overrun(detector_overrun),
-    .history_clk(eth_tx_clk), .history_band(1'b0), .history_address(10'd0), .history_data(history_data)
+    .history_clk(eth_tx_clk), .history_band(history_band), .history_address(history_address),
+    .history_data(history_data), .history_ready(history_ready)
   );
 
   always_ff @(posedge dsp_clk) detector_trigger <= !dsp_rst && |{nr_alarm, pim_alarm};
@@ -349,7 +379,7 @@ module gomera_top
   );
 
   logic unused_top;
-  assign unused_top = ^{snapshot_frame_start, snapshot_data[35], detector_overrun, history_data};
+  assign unused_top = ^{snapshot_frame_start, snapshot_data[35], detector_overrun};
 
   // RGMII
   // The PHY adds its internal delay on both directions, so data and clock
@@ -375,10 +405,39 @@ module gomera_top
     if (eth_rx_rst) eth_rx_activity <= 1'b0;
     else eth_rx_activity <= rgmii_rx_rise[4];
 
-  assign eth_mdc = 1'b0;
-  assign eth_mdio = 1'bz;
+  // PHY MANAGEMENT
+  logic mdio_out, mdio_oe, mdio_in;
 
-  always_ff @(posedge eth_tx_clk) eth_rst_n <= ~eth_tx_rst;
+  mdio_master u_mdio (
+    .clk(eth_tx_clk), .rst(eth_tx_rst), .start(mdio_start), .command(mdio_command),
+    .busy(mdio_busy), .read_data(mdio_read_data),
+    .mdc(eth_mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio_in)
+  );
+
+  assign eth_mdio = mdio_oe ? mdio_out : 1'bz;
+  assign mdio_in = eth_mdio;
+
+  // PHY RESET
+  // After every host-domain reset but the first, the PHY is held in reset
+  // for a further PHY_RESET_CYCLES (10 ms, the minimum reset pulse assumed for
+  // the PHY), however short the reset was. The release after configuration
+  // is not stretched, because the board holds the PHY in reset until
+  // configuration ends.
+  localparam int PHY_RESET_CYCLES = 1_250_000;
+
+  /* verilator lint_off PROCASSINIT */
+  logic        phy_reset_armed = 1'b0;
+  logic [20:0] phy_reset_count = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge eth_tx_clk) begin
+    if (!eth_tx_rst) phy_reset_armed <= 1'b1;
+
+    if (eth_tx_rst && phy_reset_armed) phy_reset_count <= 21'(PHY_RESET_CYCLES - 1);
+    else if (phy_reset_count != '0) phy_reset_count <= phy_reset_count - 21'd1;
+
+    eth_rst_n <= !eth_tx_rst && phy_reset_count == '0;
+  end
 
   // STATUS
   assign led = {eth_rx_activity, tx_joined, tx_dsp_locked, rx_dsp_locked};

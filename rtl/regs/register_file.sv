@@ -26,6 +26,11 @@ module register_file
   output logic        snapshot_trigger,
   output logic        set_lock,
   output logic        set_unlock,
+  input  logic        session_open,           // host port, STATUS[8]
+  output logic        mdio_start,             // pulse with mdio_command
+  output logic [26:0] mdio_command,
+  input  logic        mdio_busy,
+  input  logic [15:0] mdio_read_data,
   input  logic        dsp_clk,
   input  logic        dsp_rst,
   output settings_t   dsp_settings,
@@ -65,6 +70,8 @@ module register_file
   localparam logic [11:0] ADDR_BAND_B_NCO = 12'h034;
   localparam logic [11:0] ADDR_BAND_B_REF_DELAY = 12'h038;
   localparam logic [11:0] ADDR_SNAPSHOT_STREAM = 12'h040;
+  localparam logic [11:0] ADDR_MDIO_COMMAND = 12'h044;
+  localparam logic [11:0] ADDR_MDIO_STATUS = 12'h048;
 
   // detector block of band b at 0x100 + 0x40 b
   localparam logic [5:0] DET_NR_RANGE0 = 6'h00;
@@ -134,6 +141,14 @@ module register_file
 
   assign commit_pending = request != acknowledge_sync;
 
+  // Arming is checked against the FRAME_LEN of the last accepted commit. Like
+  // the DSP copy, that flag has no reset and starts from the default length.
+  localparam logic [19:0] SNAPSHOT_LEN_MIN = 20'd87040;  // SRAM under 70% busy with a snapshot
+
+  /* verilator lint_off PROCASSINIT */
+  logic snapshot_short = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   // The DSP copy is kept through a DSP reset and starts from the defaults at
   // configuration. A host reset clears only the pending set.
   /* verilator lint_off PROCASSINIT */
@@ -196,7 +211,7 @@ module register_file
       return addr[1:0] == 2'd0 && (addr[5:0] <= DET_PIM_THRESHOLD
                                    || (addr[5:0] >= DET_RESULT_WINDOW && addr[5:0] <= DET_ALARM_COUNT));
     case (addr)
-      ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_ERROR: return 1'b1;
+      ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_ERROR, ADDR_MDIO_COMMAND, ADDR_MDIO_STATUS: return 1'b1;
       default:                                        return |field_hits(addr);
     endcase
   endfunction
@@ -209,7 +224,9 @@ module register_file
   function automatic logic legal_detector(input logic [2:0] field, input logic [31:0] value);
     case (field)
       3'd0, 3'd1: return legal_range(value, 1'b1);
-      3'd2:       return legal_range(value, 1'b0);
+      // the reference's bins end at +-409, where the decimator's passband ends
+      3'd2:       return legal_range(value, 1'b0) && $signed(value[9:0]) >= -10'sd409
+                         && $signed(value[25:16]) <= 10'sd409;
       3'd3:       return value[31:27] == '0 && value[15:1] == '0
                          && value[26:16] >= 11'd1 && value[26:16] <= 11'd1024;
       default:    return 1'b1;
@@ -279,6 +296,7 @@ module register_file
   logic [FIELDS-1:0]  take_legal;
   logic               take_control;
   logic               take_error;
+  logic               take_mdio;
   logic               take_readable;
 
   always_ff @(posedge clk) begin
@@ -290,6 +308,7 @@ module register_file
     take_legal <= legal_values(bus_wdata);
     take_control <= bus_addr == ADDR_CONTROL;
     take_error <= bus_addr == ADDR_ERROR;
+    take_mdio <= bus_addr == ADDR_MDIO_COMMAND;
     take_readable <= readable(bus_addr);
   end
 
@@ -313,7 +332,7 @@ module register_file
   always_comb begin
     case (take_addr[7:0])
       ADDR_ID[7:0]:               general_value = ID_VALUE;
-      ADDR_STATUS[7:0]:           general_value = {reset_count, 8'd0, status_sync[6:0], commit_pending};
+      ADDR_STATUS[7:0]:           general_value = {reset_count, 7'd0, session_open, status_sync[6:0], commit_pending};
       ADDR_ERROR[7:0]:            general_value = {27'd0, error_bits};
       ADDR_FRAME_LEN[7:0]:        general_value = 32'(pending.frame_len);
       ADDR_WINDOW_LEN[7:0]:       general_value = 32'(pending.window_len);
@@ -326,6 +345,8 @@ module register_file
       ADDR_BAND_B_NCO[7:0]:       general_value = pending.band_nco[1];
       ADDR_BAND_B_REF_DELAY[7:0]: general_value = 32'(pending.band_ref_delay[1]);
       ADDR_SNAPSHOT_STREAM[7:0]:  general_value = 32'(pending.snapshot_stream);
+      ADDR_MDIO_COMMAND[7:0]:     general_value = {5'd0, mdio_command};
+      ADDR_MDIO_STATUS[7:0]:      general_value = {15'd0, mdio_busy, mdio_read_data};
       default:                    general_value = '0;
     endcase
   end
@@ -365,6 +386,7 @@ module register_file
   logic write_pending;
   logic commit_request;
   logic snapshot_request;
+  logic arm_request;
   logic busy;
   logic illegal;
   logic access_error;
@@ -372,16 +394,19 @@ module register_file
   assign write_pending = take_we && |take_field;
   assign commit_request = take_we && take_control && take_wdata[0];
   assign snapshot_request = take_we && take_control && |take_wdata[4:1];
+  assign arm_request = take_we && take_control && take_wdata[1];
   assign busy = (write_pending || commit_request) && commit_pending;
   assign illegal = write_pending && !(|(take_field & take_legal));
 
   always_comb begin
     access_error = 1'b0;
     if (take_we) begin
-      if (!(write_pending || take_control || take_error)) access_error = 1'b1;
+      if (!(write_pending || take_control || take_error || take_mdio)) access_error = 1'b1;
       if (busy || illegal) access_error = 1'b1;
+      if (take_mdio && mdio_busy) access_error = 1'b1;
       if (commit_request && dsp_in_reset) access_error = 1'b1;
       if (snapshot_request && sram_in_reset) access_error = 1'b1;
+      if (arm_request && snapshot_short) access_error = 1'b1;
     end else if (!take_readable) begin
       access_error = 1'b1;
     end
@@ -394,6 +419,7 @@ module register_file
   logic [31:0]       done_data;
   logic [FIELDS-1:0] done_field;
   logic              done_commit;
+  logic              done_mdio;
   logic [3:0]        done_control;            // arm, trigger, lock, unlock
   logic [4:0]        done_clear;
   logic              done_frame_illegal;
@@ -409,6 +435,7 @@ module register_file
     done_data <= take_wdata;
     done_field <= take_valid && take_we && !access_error ? take_field : '0;
     done_commit <= take_valid && !access_error && commit_request;
+    done_mdio <= take_valid && !access_error && take_we && take_mdio;
     done_control <= take_valid && !access_error && take_we && take_control ? take_wdata[4:1] : 4'd0;
     done_clear <= take_valid && take_we && take_error ? take_wdata[4:0] : 5'd0;
     done_frame_illegal <= take_valid && illegal && take_field[0];
@@ -431,12 +458,19 @@ module register_file
     snapshot_trigger <= 1'b0;
     set_lock <= 1'b0;
     set_unlock <= 1'b0;
+    mdio_start <= 1'b0;
     fault_last <= fault_level;
 
     if (rst) begin
       pending <= SETTINGS_DEFAULT;
       error_bits <= '0;
+      mdio_command <= '0;
     end else begin
+      if (done_mdio) begin
+        mdio_start <= 1'b1;
+        mdio_command <= done_data[26:0];
+      end
+
       if (done_field[0]) pending.frame_len <= done_data[19:0];
       if (done_field[1]) pending.window_len <= done_data[9:0];
       if (done_field[2]) pending.fft_schedule <= done_data[9:0];
@@ -468,6 +502,7 @@ module register_file
     if (!rst && done_commit) begin
       transfer <= pending;
       request <= !request;
+      snapshot_short <= pending.frame_len < SNAPSHOT_LEN_MIN;
     end
   end
 

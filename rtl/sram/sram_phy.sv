@@ -31,25 +31,50 @@ module sram_phy #(
 );
 
   // ADDRESS AND CONTROL STAGE
-  always_ff @(posedge clk) begin
+  // Every pin register below is placed in its pin's IOLOGIC (syn_useioff),
+  // which nextpnr allows only for a register that drives that one pin. keep
+  // stops yosys from merging registers with equal inputs, such as sram_bw_n
+  // and sram_we_n, into one register that drives several pins.
+  (* syn_useioff *) logic [19:0] addr_pin;
+  (* syn_useioff *) logic [3:0]  bw_n_pin;
+  (* syn_useioff *) logic        we_n_pin;
+  (* syn_useioff *) logic        ce_n_pin;
+  (* syn_useioff *) logic        adv_n_pin;
+  (* syn_useioff *) logic        cke_n_pin;
+  (* syn_useioff *) logic        oe_n_pin;
+
+  (* keep *) always_ff @(posedge clk) begin
     if (rst) begin
-      sram_ce_n <= 1'b1;
-      sram_we_n <= 1'b1;
-      sram_bw_n <= 4'hF;
-      sram_adv_n <= 1'b0;
-      sram_cke_n <= 1'b0;
-      sram_oe_n <= 1'b1;
-      sram_addr <= '0;
+      ce_n_pin <= 1'b1;
+      we_n_pin <= 1'b1;
+      adv_n_pin <= 1'b0;
+      cke_n_pin <= 1'b0;
+      oe_n_pin <= 1'b1;
+      addr_pin <= '0;
     end else begin
-      sram_ce_n <= !cmd_valid;
-      sram_we_n <= !(cmd_valid && cmd_write);
-      sram_bw_n <= (cmd_valid && cmd_write) ? 4'h0 : 4'hF;
-      sram_adv_n <= 1'b0;
-      sram_cke_n <= 1'b0;
-      sram_oe_n <= 1'b0;
-      sram_addr <= cmd_addr;
+      ce_n_pin <= !cmd_valid;
+      we_n_pin <= !(cmd_valid && cmd_write);
+      adv_n_pin <= 1'b0;
+      cke_n_pin <= 1'b0;
+      oe_n_pin <= 1'b0;
+      addr_pin <= cmd_addr;
     end
   end
+
+  for (genvar i = 0; i < 4; i++) begin : g_bw
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) bw_n_pin[i] <= 1'b1;
+      else     bw_n_pin[i] <= !(cmd_valid && cmd_write);
+    end
+  end
+
+  assign sram_addr = addr_pin;
+  assign sram_bw_n = bw_n_pin;
+  assign sram_we_n = we_n_pin;
+  assign sram_ce_n = ce_n_pin;
+  assign sram_adv_n = adv_n_pin;
+  assign sram_cke_n = cke_n_pin;
+  assign sram_oe_n = oe_n_pin;
 
   // WRITE DATA STAGES
   // These flops have no reset: a write whose address is already at the pins
@@ -67,8 +92,27 @@ module sram_phy #(
     wdata_1 <= cmd_wdata;
     write_2 <= write_1;
     wdata_2 <= wdata_1;
-    sram_dq_out <= wdata_2;
-    sram_dq_oe <= {36{write_2}};
+  end
+
+  // DATA PIN REGISTERS
+  // The enable is registered inverted, as the pad's tristate input T wants
+  // it, because an inverter between the register and T would keep the
+  // register out of the IOLOGIC. The inversion back to sram_dq_oe cancels
+  // against the one at the pad. One register pair per pin, under keep for
+  // the reason above.
+  for (genvar i = 0; i < 36; i++) begin : g_dq
+    (* syn_useioff *) logic data_pin;
+    /* verilator lint_off PROCASSINIT */
+    (* syn_useioff *) logic release_pin = 1'b1;   // high leaves the pin undriven
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *) always_ff @(posedge clk) begin
+      data_pin <= wdata_2[i];
+      release_pin <= !write_2;
+    end
+
+    assign sram_dq_out[i] = data_pin;
+    assign sram_dq_oe[i] = !release_pin;
   end
 
   // CAPTURE ON THE FEEDBACK CLOCK

@@ -44,6 +44,7 @@ module tb_regs;
     .tx_overflow(status_in[9]), .sram_rst(sram_rst),
     .snapshot_arm(snapshot_arm), .snapshot_trigger(snapshot_trigger),
     .set_lock(set_lock), .set_unlock(set_unlock),
+    .session_open(1'b0), .mdio_start(), .mdio_command(), .mdio_busy(1'b0), .mdio_read_data(16'd0),
     .dsp_clk(dsp_clk), .dsp_rst(dsp_rst),
     .dsp_settings(dsp_settings), .dsp_settings_update(dsp_settings_update),
     .detector_valid(detector_valid), .detector_window(detector_window), .detector_flags(detector_flags),
@@ -209,7 +210,7 @@ module tb_regs;
     end
 
     // Unmapped and read-only addresses
-    read_reg(fault == "mapped_read" ? 12'h040 : 12'h044, value, err);
+    read_reg(fault == "mapped_read" ? 12'h040 : 12'h04C, value, err);
     if (!err) fail("map", "read of an unmapped address answered without error");
     expect_write("map", 12'h000, 32'h1, 1'b1);
     expect_write("map", 12'h008, 32'h1, 1'b1);
@@ -267,7 +268,32 @@ module tb_regs;
     expect_write("limits", 12'h100, 32'h8002_0003, 1'b1);                 // low 3 above high 2
     expect_write("limits", 12'h100, 32'h0002_03FF, 1'b0);                 // -1 to 2, disabled
     expect_write("limits", 12'h148, 32'h8078_0388, 1'b1);                 // no enable in REF_RANGE
-    expect_write("limits", 12'h148, 32'h01FF_0200, 1'b0);                 // -512 to 511
+    expect_write("limits", 12'h148, 32'h01FF_0200, 1'b1);                 // -512 to 511
+    expect_read("limits", 12'h148, 32'h0078_0388);
+
+    // REF_RANGE bounds, each refused write leaving the last accepted value
+    for (int b = 0; b < 2; b++) begin
+      logic [11:0] ref_range;
+      ref_range = 12'h108 + 12'(b * 64);
+      expect_write("limits", ref_range, fault == "ref_range_legal" ? 32'h0000_0267 : 32'h0000_0266, 1'b1);  // low -410
+      expect_read("limits", ref_range, 32'h0078_0388);
+      expect_write("limits", ref_range, 32'h0000_0267, 1'b0);             // low -409
+      expect_read("limits", ref_range, 32'h0000_0267);
+      expect_write("limits", ref_range, 32'h0199_0199, 1'b0);             // low 409
+      expect_read("limits", ref_range, 32'h0199_0199);
+      expect_write("limits", ref_range, 32'h019A_019A, 1'b1);             // low 410
+      expect_read("limits", ref_range, 32'h0199_0199);
+      expect_write("limits", ref_range, 32'h0266_0266, 1'b1);             // high -410
+      expect_read("limits", ref_range, 32'h0199_0199);
+      expect_write("limits", ref_range, 32'h0267_0267, 1'b0);             // high -409
+      expect_read("limits", ref_range, 32'h0267_0267);
+      expect_write("limits", ref_range, 32'h0199_0000, 1'b0);             // high 409
+      expect_read("limits", ref_range, 32'h0199_0000);
+      expect_write("limits", ref_range, 32'h019A_0000, 1'b1);             // high 410
+      expect_read("limits", ref_range, 32'h0199_0000);
+    end
+    expect_write("limits", 12'h108, 32'h0078_0388, 1'b0);
+    expect_write("limits", 12'h148, 32'h0199_0267, 1'b0);                 // -409 to 409
     expect_write("limits", 12'h14C, 32'h0000_0001, 1'b1);                 // FLOOR_TRACK 0
     expect_write("limits", 12'h14C, fault == "floor_track_legal" ? 32'h0400_0001 : 32'h0401_0001, 1'b1);
     expect_write("limits", 12'h14C, 32'h0400_0001, 1'b0);
@@ -276,7 +302,8 @@ module tb_regs;
     expect_write("limits", 12'h154, 32'h0000_0001, 1'b0);
     expect_write("limits", 12'h158, 32'h1234_5678, 1'b0);
     expect_read("limits", 12'h100, 32'h0002_03FF);
-    expect_read("limits", 12'h148, 32'h01FF_0200);
+    expect_read("limits", 12'h108, 32'h0078_0388);
+    expect_read("limits", 12'h148, 32'h0199_0267);
     expect_read("limits", 12'h14C, 32'h0400_0001);
     expect_read("limits", 12'h144, 32'h81FF_0180);
     expect_read("limits", 12'h00C, 32'h0);
@@ -303,7 +330,7 @@ module tb_regs;
       fail("commit", "DSP settings do not match the committed set");
     if (dsp_settings.detector[0].nr0_enable || dsp_settings.detector[0].nr0_low != 10'h3FF ||
         dsp_settings.detector[0].nr0_high != 10'd2 || dsp_settings.detector[0].floor != 32'hFFFF_FFFF ||
-        dsp_settings.detector[1].ref_low != 10'h200 || dsp_settings.detector[1].ref_high != 10'h1FF ||
+        dsp_settings.detector[1].ref_low != 10'h267 || dsp_settings.detector[1].ref_high != 10'h199 ||
         !dsp_settings.detector[1].floor_mode || dsp_settings.detector[1].floor_track != 11'd1024 ||
         !dsp_settings.detector[1].nr1_enable || dsp_settings.detector[1].nr1_low != 10'h180 ||
         dsp_settings.detector[1].nr_threshold != 32'd1 || dsp_settings.detector[1].pim_threshold != 32'h1234_5678 ||
@@ -323,6 +350,24 @@ module tb_regs;
     expect_write("commit", 12'h004, 32'h1, 1'b0);
     wait_commit_done();
     if (dsp_settings.window_len != 10'd7) fail("commit", "second commit not taken");
+
+    // Snapshot arming against the committed frame length
+    count_before = control_pulses[0];
+    expect_write("snapshot_limit", 12'h004, 32'h2, 1'b1);
+    expect_write("snapshot_limit", 12'h010, fault == "snapshot_limit_legal" ? 32'd87040 : 32'd86528, 1'b0);
+    expect_write("snapshot_limit", 12'h004, 32'h1, 1'b0);
+    wait_commit_done();
+    expect_write("snapshot_limit", 12'h004, 32'h2, 1'b1);
+    expect_write("snapshot_limit", 12'h004, 32'h1E, 1'b1);
+    expect_write("snapshot_limit", 12'h010, 32'd87040, 1'b0);
+    expect_write("snapshot_limit", 12'h004, 32'h3, 1'b1);
+    if (fault != "arm_pending") begin
+      expect_write("snapshot_limit", 12'h004, 32'h1, 1'b0);
+      wait_commit_done();
+    end
+    if (control_pulses[0] != count_before || control_pulses[2] != 0)
+      fail("snapshot_limit", "a refused CONTROL write pulsed");
+    if (dsp_settings.frame_len != 20'd87040) fail("snapshot_limit", "frame_len 87,040 not committed");
 
     // Snapshot controls, refused while the SRAM domain is in reset
     expect_write("control", 12'h004, fault == "no_arm" ? 32'h1C : 32'h1E, 1'b0);
@@ -406,6 +451,16 @@ module tb_regs;
     host_reset(1);
     wait_commit_done();
     if (dsp_settings.window_len != 10'd9) fail("commit", "commit lost by a host reset during the crossing");
+
+    // The arm check keeps the committed length through a host reset
+    expect_write("snapshot_limit", 12'h010, 32'd86528, 1'b0);
+    expect_write("snapshot_limit", 12'h004, 32'h1, 1'b0);
+    wait_commit_done();
+    host_reset(2);
+    expect_read("snapshot_limit", 12'h010, 32'd614400);
+    count_before = control_pulses[0];
+    expect_write("snapshot_limit", 12'h004, 32'h2, 1'b1);
+    if (control_pulses[0] != count_before) fail("snapshot_limit", "arm refused but pulsed");
 
     $display("tb_regs: %0d settings updates, %0d errors", updates, errors);
     if (errors != 0) $fatal(1, "tb_regs FAILED");

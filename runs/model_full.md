@@ -1,8 +1,8 @@
 # Full-length model runs
 
-Command: `make model-full MODEL_JOBS=6` (model/full_runs.py), run from 2026-12-20 17:12 to 17:23 UTC on a checkout whose model/ and rtl/gen/ were those of commit de5130e (HEAD moved from e009558 to d8ef2e7 during the run without touching them). Base seed 20260, frames of 614400 samples (1199 segments), schedule 0x3F0, floor -70 dBFS complex sample power relative to a full-scale sine.
+Command: `make model-full BUILD=build/synthmodel MODEL_JOBS=4` (model/full_runs.py), run on the working tree (HEAD 365c468, uncommitted model files) from 2026-12-21 00:21 to 01:06 UTC. Base seed 20260, frames of 614400 samples (1199 segments), schedule 0x3F0, floor -70 dBFS complex sample power relative to a full-scale sine.
 
-Parts run: variance1 (23 s), variance10 (69 s), linearity (8 s), pim_detect (176 s), pim_false (184 s), nr_floor (5 s), nr_level (13 s), nr_high (100 s), nr_low (110 s).
+Parts run: variance1 (61 s), variance10 (213 s), linearity (23 s), pim_detect (529 s), pim_false (322 s), pim_detect_wide (530 s), pim_false_wide (360 s), pim_fold (272 s), nr_floor (12 s), nr_level (33 s), nr_high (185 s), nr_low (182 s).
 
 | run | target | result | figure |
 |---|---|---|---|
@@ -12,8 +12,11 @@ Parts run: variance1 (23 s), variance10 (69 s), linearity (8 s), pim_detect (176
 | samples with zero window weight | none | met | 0 per frame (samples []) |
 | band power linearity, noise | within 0.5% | met | worst 0.015% at -64 dBFS, 21 levels -70 to -30 dBFS |
 | band power linearity, tone over the floor | within 0.5% | met | worst 0.009% at -66 dBFS, 21 levels -70 to -30 dBFS |
-| PIM detection, -20 dB, delay 0 to 64 | at least 99% | met | 300 of 300 windows (100.00%) |
-| PIM false alarm, noise, tone, carriers | at most 1% | met | 0 of 300 windows (0.00%) |
+| PIM detection, -20 dB, delay 0 to 64, 4.9152 MHz carriers | at least 99% | met | 300 of 300 windows (100.00%) |
+| PIM false alarm, noise, tone, 4.9152 MHz carriers | at most 1% | met | 0 of 300 windows (0.00%) |
+| PIM detection, -20 dB, delay 0 to 64, 40 MHz carriers | at least 99% | met | 300 of 300 windows (100.00%) |
+| PIM false alarm, noise, tone, 40 MHz carriers | at most 1% | met | 0 of 300 windows (0.00%) |
+| reference against unfolded product in the A1 rule's bins, carriers up to 40.96 MHz | 40 dB below the peak bin | met | worst -46.7 dB (4.9152 MHz, shift -20.48 MHz, bin -331) over 156 settings |
 | noise rise against floating point, 0 to 10 dB | within 0.2 dB | met | worst 0.0158 dB over 33 windows |
 | noise-rise alarm at 3.5 dB | at least 99% | met | 300 of 300 windows (100.00%), readings 3.470 to 3.505 dB |
 | noise-rise alarm at 2.5 dB | at most 1% | met | 0 of 300 windows (0.00%), readings 2.475 to 2.513 dB |
@@ -55,14 +58,50 @@ FFT saturation events over the 21 levels: 0.
 
 ## PIM detector
 
-Band A, product T1^2 conj(T2) shifted by NCO 0x0C000000, occupied bins -72 to 168 (241), threshold 2.0 (K times the mean coherence per bin). The statistic below is K/N times the coherence sum, about 1 + 2c^2 = 1.056 for noise alone.
+Band A, product T1^2 conj(T2), PIM into A0 at -20 dB against the noise in the occupied bins, threshold 2.0 (K times the mean coherence per bin). The statistic below is K/N times the coherence sum, about 1 + 2c^2 = 1.056 for noise alone. The stimulus forms the PIM from the carriers at 245.76 MS/s, cuts it to the receive band and decimates it, and the reference comes from the bit-exact synthesizer at 122.88 MS/s.
+
+| case | carriers | BAND_NCO | shift | REF_RANGE |
+|---|---|---|---|---|
+| narrow | two of 4.9152 MHz at -12 dBFS | 0x06000000 | +2.88 MHz | -72 to 168 |
+| wide | two of 40 MHz at -12 dBFS | 0x97D55555 | -50.00 MHz | -409 to 166 |
 
 | run | windows | alarms | statistic min | mean | max | FFT saturations | synthesizer saturations |
 |---|---|---|---|---|---|---|---|
-| pim_detect | 300 | 300 | 10.943 | 12.562 | 14.207 | 0 | 0 |
-| pim_false | 300 | 0 | 0.793 | 1.053 | 1.314 | 0 | 0 |
+| pim_detect | 300 | 300 | 11.007 | 12.575 | 13.863 | 0 | 0 |
+| pim_false | 300 | 0 | 0.862 | 1.049 | 1.340 | 0 | 0 |
+| pim_detect_wide | 300 | 300 | 11.654 | 12.538 | 13.505 | 0 | 0 |
+| pim_false_wide | 300 | 0 | 0.903 | 1.046 | 1.194 | 0 | 0 |
 
-Lowest detection statistic by PIM delay: 0 to 15: 11.59, 16 to 31: 11.46, 32 to 47: 11.72, 48 to 63: 10.94, 64 to 64: 11.10.
+Lowest statistic of pim_detect by PIM delay: 0 to 15: 11.59, 16 to 31: 11.68, 32 to 47: 11.64, 48 to 63: 11.50, 64 to 64: 11.01.
+
+Lowest statistic of pim_detect_wide by PIM delay: 0 to 15: 12.15, 16 to 31: 11.69, 32 to 47: 11.91, 48 to 63: 11.65, 64 to 64: 11.66.
+
+## Fold
+
+Each point is one frame of two carriers at -12 dBFS, product 0, at one of 6 widths and 26 shifts (-61.44 to +56.32 MHz in 5.12 MHz steps, and -50 and +50 MHz). The error is the Welch bin power of the reference minus the unfolded product, relative to the product's peak bin, in the bins that the A1 rule leaves unfolded (margin 4 bins) and, for comparison, in every bin from -409 to 409.
+
+| carrier width (MHz) | worst in rule bins (dB) | worst in all bins (dB) |
+|---|---|---|
+| 4.9152 | -46.7 | -46.7 |
+| 10 | -47.7 | -47.7 |
+| 20 | -47.6 | -47.6 |
+| 30 | -47.5 | -13.6 |
+| 40 | -47.4 | -6.7 |
+| 40.96 | -47.4 | -6.4 |
+
+The review's case (40 MHz carriers, shift -50 MHz) keeps 620 bins, with a worst error of -49.7 dB there and -12.6 dB over all bins, where the wrapped edge lands. Synthesizer saturations over all points: 0.
+
+## Fold error against carrier level
+
+The final rounding of the reference does not scale with the carriers, so the same comparison was run at lower carrier levels, as part pim_level on its own (`python3 -m model.full_runs --jobs 2 --only pim_level`, working tree, 00:38 to 00:39 UTC, base seed 20260). Worst error in the rule bins, dB against the peak bin:
+
+| carriers, shift | -12 dBFS | -14 dBFS | -16 dBFS | -18 dBFS | -20 dBFS | -22 dBFS |
+|---|---|---|---|---|---|---|
+| 40 MHz, -50 MHz | -49.6 | -48.7 | -45.8 | -41.2 | -35.4 | -29.7 |
+| 40 MHz, +0 MHz | -54.9 | -51.8 | -47.0 | -41.4 | -35.6 | -29.6 |
+| 4.9152 MHz, +2.88 MHz | -52.9 | -52.6 | -51.4 | -48.8 | -44.2 | -38.7 |
+
+The 40 dB bar holds for two 40 MHz carriers down to -18 dBFS and fails from about -19 dBFS. The specification lists this as an open item.
 
 ## Noise rise
 
@@ -104,13 +143,63 @@ The floor register is 14964370 (band power per segment and branch, 8 fractional 
 | 10 | 9.9793 | 9.9950 | -0.01567 |
 | 10 | 9.9758 | 9.9915 | -0.01566 |
 
+## Tracked floor
+
+Part nr_track was run on its own after the parts above, with `python3 -m model.full_runs --jobs 4 --only nr_track --out build/det/model_full --record build/det/model_full/record.md` (`make model-full` now runs it with the others), on the working tree on top of HEAD 365c468 from 2026-12-21 01:18 to 01:21 UTC (184 s), base seed 20260. Its model files were those listed under the working tree of this run below, with further uncommitted changes to `model/detectors.py` (decoding of the chain's detector registers, no change of arithmetic), `model/settings.py` and `model/cases.py` (detector registers in the chain's settings), and `model/full_runs.py` and `model/full_report.py` (this part). The requirement's noise-rise rates are applied to the FLOOR_TRACK windows after each step, where the tracked floor still predates the step.
+
+| run | target | result | figure |
+|---|---|---|---|
+| tracked floor (FLOOR_TRACK 64), alarm in the 64 windows after a 3.5 dB step | at least 99% | met | 64 of 64 windows, readings 3.476 to 3.511 dB |
+| tracked floor (FLOOR_TRACK 64), alarm in the 64 windows after a 2.5 dB step | at most 1% | met | 0 of 64 windows, readings 2.486 to 2.520 dB |
+
+One sequence of 320 one-frame windows of white noise on two branches, in steps of 80 at +0.0 dB, 80 at +3.5 dB, 80 at +0.0 dB, 80 at +2.5 dB against the -70 dBFS floor, decided in order by the band detector with FLOOR_MODE 1, NR_RANGE0 -180 to -1 and NR_RANGE1 -40 to 180, both enabled. The band power of every window equals the sum over the single range -180 to 180, so the overlap is counted once. FFT saturation events: 0. The tracked floor at the end of the first step is -0.0181 dB from the mean band power of that step, the bias of a minimum over 64 estimates.
+
+Alarms per step, in the first FLOOR_TRACK windows of the step and in the rest, with the first window of the step without an alarm:
+
+| FLOOR_TRACK | step | first windows | rest | first without alarm | readings |
+|---|---|---|---|---|---|
+| 64 | 80 at +0.0 dB | 0 of 64 | 0 of 16 | 0 | -0.008 to 0.030 dB |
+| 64 | 80 at +3.5 dB | 64 of 64 | 0 of 16 | 64 | -0.004 to 3.511 dB |
+| 64 | 80 at +0.0 dB | 0 of 64 | 0 of 16 | 0 | -3.471 to 0.028 dB |
+| 64 | 80 at +2.5 dB | 0 of 64 | 0 of 16 | 0 | 0.005 to 2.520 dB |
+| 1 | 80 at +0.0 dB | 0 of 1 | 0 of 79 | 0 | -0.021 to 0.022 dB |
+| 1 | 80 at +3.5 dB | 1 of 1 | 0 of 79 | 1 | -0.017 to 3.494 dB |
+| 1 | 80 at +0.0 dB | 0 of 1 | 0 of 79 | 0 | -3.485 to 0.024 dB |
+| 1 | 80 at +2.5 dB | 0 of 1 | 0 of 79 | 0 | -0.034 to 2.480 dB |
+| 1024 | 80 at +0.0 dB | 0 of 80 | 0 of 0 | 0 | -0.008 to 0.030 dB |
+| 1024 | 80 at +3.5 dB | 80 of 80 | 0 of 0 | - | 3.488 to 3.515 dB |
+| 1024 | 80 at +0.0 dB | 0 of 80 | 0 of 0 | 0 | 0.005 to 0.034 dB |
+| 1024 | 80 at +2.5 dB | 0 of 80 | 0 of 0 | 0 | 2.492 to 2.526 dB |
+
+After a sustained step the tracked floor follows it once FLOOR_TRACK windows have passed (first window without an alarm: 64 at FLOOR_TRACK 64, 1 at FLOOR_TRACK 1), and at FLOOR_TRACK 1,024 the floor never follows within the run, as the rule says.
+
 ## Not covered
 
-These are model runs. No RTL or Verilator run is part of this record. The noise-rise floor is programmed from floor windows of the same chain, and the tracked floor (FLOOR_MODE 1) and the second noise-rise range were not run at full length. The zero-weight row above is a listed miss: the stored window is 0 at positions 0 and 1023.
+These are model runs. No RTL or Verilator run is part of this record. The noise-rise floor is programmed from floor windows of the same chain. The tracked floor runs on white noise only, in steps, with every window valid, and no window in it is decided on the programmed floor.
+
+## Working tree of this run
+
+The run started from HEAD 365c468 with these model files changed and not yet committed: `model/synth.py` (the synthesizer at 122.88 MS/s), `model/tables.py` (NCO table at 2^16), `model/stimulus.py` (PIM formed on air), `model/full_runs.py` and `model/full_report.py` (new PIM parts), `model/chain.py`, `model/cases.py`, `model/settings.py`, `model/direct.py` and `model/gen_tables.py` (the last with the 512-entry window table of the segmenter, which no full-length part reads). The parts ran from the files as they stood at 00:21. Later changes before the record was written touched only `model/chain.py` (imports, not used by these parts) and `model/full_runs.py` and `model/full_report.py`, which gained the pim_level part and its table. The pim_fold item was moved into a shared helper there without a change of arithmetic.
+
+## Changes since the previous record
+
+The previous record (model files of de5130e, run 2026-12-20 17:12 to 17:23 UTC with `MODEL_JOBS=6`, 11 minutes) had the synthesizer at 61.44 MS/s and a stimulus that formed the PIM as u^2 conj(v) at 61.44 MS/s, the same arithmetic as that synthesizer. This run has the synthesizer at 122.88 MS/s, a PIM formed at 245.76 MS/s and cut to the receive band, the new wide case, and the fold sweep. The NCO now counts at 122.88 MS/s, so the narrow case keeps its 2.88 MHz shift with BAND_NCO 0x06000000 in place of 0x0C000000. It took 45 minutes with four jobs on a shared machine.
+
+| run | previous record | this run |
+|---|---|---|
+| PIM detection, narrow carriers | 300 of 300, statistic 10.943 to 14.207 | 300 of 300, statistic 11.007 to 13.863 |
+| PIM false alarm, narrow carriers | 0 of 300, statistic 0.793 to 1.314 | 0 of 300, statistic 0.862 to 1.340 |
+| PIM detection, 40 MHz carriers, shift -50 MHz | not run | 300 of 300, statistic 11.654 to 13.505 |
+| PIM false alarm, 40 MHz carriers, shift -50 MHz | not run | 0 of 300, statistic 0.903 to 1.194 |
+| fold error in the rule's bins | not run | worst -46.7 dB against the 40 dB bar |
+
+The fold check fails as it should when it is measured over every bin from -409 to 409 instead of the rule's bins, with a worst error of -6.4 dB (Fold table above).
+
+The other parts do not use the synthesizer or the stimulus PIM, and their figures equal the previous record's to the digits shown. The previous record ended by calling its zero-weight row a listed miss while its table said met. The table was right: the window table has been held at one LSB at both ends since de5130e. The generator no longer writes that sentence. This run also comes after 70a519b, which changed how the model sums a reference-invalid frame, but no full-length part contains such a frame.
 
 ## Earlier run: zero window weight at the frame ends
 
-The first full-length run (15:10 to 15:41 UTC, model files of cc57562 before
+The first full-length run (2026-12-20 15:10 to 15:41 UTC, model files of cc57562 before
 they were committed, `MODEL_JOBS=2`) met every target but one. The stored
 window rounded positions 0 and 1023 to zero at 17 fractional bits, so the
 first and last sample of every frame had no weight:
@@ -119,16 +208,8 @@ first and last sample of every frame had no weight:
 |---|---|---|---|
 | samples with zero window weight | none | missed | 2 per frame (samples [0, 614399]) |
 
-Every other figure of that run equals the one above to the digits shown.
+Every other figure of that run equals the previous record's to the digits shown.
 Fix (de5130e): the table is held at one LSB at both end points
-(`model/tables.py`, `rtl/gen/hann.hex`). The run above is the re-run after the
-fix. Note that a full-scale impulse at sample 0 still rounds to zero in every
+(`model/tables.py`, `rtl/gen/hann.hex`). Note that a full-scale impulse at sample 0 still rounds to zero in every
 bin under the default schedule 0x3F0, because its windowed value is one LSB
-before six halving stages; the model test of the impulse runs with schedule 0.
-
-## Model changes since the runs above
-
-Commit 70a519b changed how the model sums a reference-invalid frame (its
-ref_ok segments now add their cross and reference sums, as the RTL does).
-None of the full-length runs above contains a reference-invalid frame, so
-their figures do not depend on that rule; they were not run again.
+before six halving stages, so the model test of the impulse runs with schedule 0.
