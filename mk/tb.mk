@@ -16,13 +16,13 @@ TB_COVERAGE_TARGET ?= 90
 TB_RTL := rtl/gomera_pkg.sv $(sort $(filter-out rtl/gomera_pkg.sv rtl/sim/%,$(wildcard rtl/*.sv rtl/*/*.sv)))
 TB_CELLS := $(wildcard rtl/sim/*.sv)
 TB_BENCH := $(TB_DIR)/zbt_sram_model.sv $(TB_DIR)/sram_board.sv $(TB_DIR)/link_driver.sv \
-  $(TB_DIR)/drifting_clock.sv $(TB_DIR)/tb_top.sv
+  $(TB_DIR)/drifting_clock.sv $(TB_DIR)/host_model.sv $(TB_DIR)/mdio_phy_model.sv $(TB_DIR)/tb_top.sv
 
 # Output enable of the FPGA's dq buffers, for the SRAM contention check under Verilator.
 TB_DQ_OE ?= dut.sram_dq_oe
 
 TB_VERILATOR_FLAGS := --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-  -DGOMERA_SIM '-DTB_SRAM_DQ_OE=$(TB_DQ_OE)' --top-module tb_top
+  '-DTB_SRAM_DQ_OE=$(TB_DQ_OE)' --top-module tb_top
 
 .PHONY: tb-sram-selftest tb-link-selftest tb-selftest tb-build tb-run tb-coverage tb-gate tb-gate-multiplier tb-xcheck tb-faults
 
@@ -97,9 +97,19 @@ define TB_RUN_ALL
 	done; echo "$$passed passed, $$failed failed" | tee $(2)/summary.txt
 endef
 
+TB_RUN_DIR ?= $(TB_BUILD)/runs
+
 tb-run: $(TB_BUILD)/verilator/Vtb_top $(foreach c,$(TB_CASES) basic1,$(TB_CASES_DIR)/$(c)/expected.txt)
-	$(call TB_RUN_ALL,$(TB_BUILD)/verilator/Vtb_top,$(TB_BUILD)/runs)
-	@grep -q " 0 failed" $(TB_BUILD)/runs/summary.txt
+	$(call TB_RUN_ALL,$(TB_BUILD)/verilator/Vtb_top,$(TB_RUN_DIR))
+	@grep -q " 0 failed" $(TB_RUN_DIR)/summary.txt
+
+# RELEASE CASES
+# Cases of the review table that would push CI past twenty minutes run in make full.
+TB_RELEASE_CASES ?= sameproduct nrnegative badmarker latemarker rxdrop8 rxdrop12 snapshot
+
+.PHONY: tb-run-release
+tb-run-release:
+	$(MAKE) --no-print-directory tb-run TB_CASES="$(TB_RELEASE_CASES)" TB_RESETS= TB_RUN_DIR=$(TB_BUILD)/release_runs
 
 # LINE COVERAGE
 $(TB_BUILD)/coverage/Vtb_top: $(TB_RTL) $(TB_CELLS) $(TB_BENCH) $(wildcard rtl/gen/*.hex)
@@ -116,16 +126,22 @@ tb-coverage: $(TB_BUILD)/coverage/Vtb_top $(foreach c,$(TB_CASES) basic1,$(TB_CA
 
 # BAD INPUTS
 # Each run spoils one input of a check (an expected sum, a record field, a window count, the
-# R1 and R3 limits, the identification word after a reset, the SRAM clock delay) and must
+# R1 and R3 limits, the identification word after a reset, the SRAM clock delay, an event
+# field, a sum read over Ethernet, a detector result, an alarm body, an MDIO read) and must
 # fail with that check missed.
 TB_FAULTS := \
   sum:+case=basic1+fault=sum:records.match \
   field:+case=basic1+fault=field:records.match \
   window:+case=basic1+fault=window:records.match \
-  r1:+case=rxdrop+fault=r1:R1:.window.record \
+  r1:+case=rxdrop+fault=r1:R1:.first.event \
   r3:+case=txdrop+fault=r3:R3:.reference.invalid \
   reset:+reset=eth_tx+fault=reset:access.in.the.first.cycle \
-  sram_clock:+case=basic1+fpga_clock_out_ns=7.0:SRAM.pins
+  sram_clock:+case=basic1+fpga_clock_out_ns=7.0:SRAM.pins \
+  event:+case=basic1+fault=event:window-complete.events \
+  readout:+case=basic1+fault=readout:window.sums.read \
+  result:+case=basic1+fault=result:detector.results \
+  alarm:+case=basic1+fault=alarm:alarm.events \
+  mdio:+case=basic1+fault=mdio:MDIO
 
 tb-faults: $(TB_BUILD)/verilator/Vtb_top $(foreach c,$(TB_CASES) basic1,$(TB_CASES_DIR)/$(c)/expected.txt)
 	mkdir -p $(TB_BUILD)/faults
@@ -138,40 +154,130 @@ tb-faults: $(TB_BUILD)/verilator/Vtb_top $(foreach c,$(TB_CASES) basic1,$(TB_CAS
 	  else echo "MISSED $$name: no missed check matching $$check"; fi' | tee $(TB_BUILD)/faults/summary.txt
 	@! grep -q "^MISSED" $(TB_BUILD)/faults/summary.txt
 
-# GATE-LEVEL SMOKE TEST AND UNKNOWN CHECK
-# The netlist is simulated with the ECP5 cell library of yosys, our models of the clock and
-# I/O cells that the library lacks, and a multiplier model that is first checked against
-# the behavioural product on a small netlist.
+# GATE-LEVEL SMOKE TEST
+# basic1 on the netlist that place and route reads, under Verilator with the ECP5 cell library
+# of yosys and our models of the cells it lacks (rtl/sim, and tests/tb/DP16KD.v). The CCU2C
+# of the carry chains must come from the yosys library alone. The reset tests force the
+# synchronizers by their RTL names and run at RTL only.
 TB_GATE_BUILD := $(TB_BUILD)/gate
-TB_ECP5_SHARE := $(shell $(TB_YOSYS)-config --datdir)/ecp5
-TB_GATE_CELLS := $(TB_ECP5_SHARE)/cells_sim.v $(TB_ECP5_SHARE)/../simcells.v $(TB_CELLS) $(TB_DIR)/MULT18X18D.v
-TB_GATE_ICARUS := $(TB_IVERILOG) -g2012 -DNO_INCLUDES -I$(TB_ECP5_SHARE)
+TB_GATE_JOBS ?= 4
+TB_GATE_TIME_LIMIT ?= 14400
+TB_GATE_ARGS ?=
+TB_YOSYS_SHARE := $(shell $(TB_YOSYS)-config --datdir)
+TB_ECP5_SHARE := $(TB_YOSYS_SHARE)/ecp5
+TB_ECP5_MODELS := $(TB_ECP5_SHARE)/common_sim.vh $(TB_ECP5_SHARE)/ccu2c_sim.vh
 
-$(TB_GATE_BUILD)/netlist.v: $(TB_RTL) $(wildcard rtl/gen/*.hex)
+# Verilator rejects the library's TRELLIS_IO, whose test for an undriven T makes T a tristate
+# port, so a copy of the library without it is used with tests/tb/TRELLIS_IO.v.
+TB_GATE_LIBRARY := $(TB_GATE_BUILD)/common_sim.vh
+TB_GATE_CELLS := $(TB_GATE_LIBRARY) $(TB_ECP5_SHARE)/ccu2c_sim.vh $(TB_YOSYS_SHARE)/simcells.v $(TB_CELLS) \
+  $(TB_DIR)/DP16KD.v $(TB_DIR)/TRELLIS_IO.v
+
+$(TB_GATE_LIBRARY): $(TB_ECP5_SHARE)/common_sim.vh
 	mkdir -p $(TB_GATE_BUILD)
-	$(TB_YOSYS) -l $(TB_GATE_BUILD)/synth.log -p "read_slang -v $(TB_ECP5_SHARE)/cells_bb.v $(TB_RTL) \
-	  --top gomera_top; synth_ecp5 -top gomera_top -nowidelut; write_verilog -noattr $@" > /dev/null \
-	  || { grep -m 10 -i error $(TB_GATE_BUILD)/synth.log; exit 1; }
+	sed '/^module TRELLIS_IO(/,/^endmodule/d' $< > $@
+	[ $$(grep -c "^module" $<) -eq $$(($$(grep -c "^module" $@) + 1)) ] || { rm -f $@; exit 1; }
+
+# The netlist keeps no sram_dq_oe, so the T input of the first dq pad (high releases the pin)
+# stands for all 36. Functions are split small, because gcc spends hours on the netlist's
+# functions of 13,000 register updates.
+TB_GATE_DQ_OE := (!dut.\g_sram_dq[0].u_pad .T)
+TB_GATE_VERILATOR_FLAGS := --binary --timing -j $(TB_GATE_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps --output-split-cfuncs 500 -DNO_INCLUDES -DTB_GATE '-DTB_SRAM_DQ_OE=$(TB_GATE_DQ_OE)' \
+  --top-module tb_top
+
+$(TB_GATE_BUILD)/netlist.v: $(FLOW)/gomera.json
+	mkdir -p $(TB_GATE_BUILD)
+	$(TB_YOSYS) -q -p "read_json $<; write_verilog -noattr $@"
+
+$(TB_GATE_BUILD)/verilator/Vtb_top: $(TB_GATE_BUILD)/netlist.v $(TB_GATE_CELLS) $(TB_BENCH)
+	@definers=$$(grep -l "^ *module  *CCU2C\b" $^); \
+	  if [ "$$definers" != "$(TB_ECP5_SHARE)/ccu2c_sim.vh" ]; then echo "CCU2C defined in: $$definers"; exit 1; fi
+	mkdir -p $(TB_GATE_BUILD)/verilator
+	$(TB_VERILATOR) $(TB_GATE_VERILATOR_FLAGS) -Mdir $(TB_GATE_BUILD)/verilator $(TB_GATE_BUILD)/netlist.v \
+	  $(TB_GATE_CELLS) $(TB_BENCH) > $(TB_GATE_BUILD)/verilator_build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(TB_GATE_BUILD)/verilator_build.log; exit 1; }
+	@if grep -q "MODDUP" $(TB_GATE_BUILD)/verilator_build.log; then \
+	  grep -m 5 -A2 MODDUP $(TB_GATE_BUILD)/verilator_build.log; rm -f $@; exit 1; fi
+
+# Each bad input must make the model check fail: one operand bit flipped on one cycle, and
+# the registered products expected one clock enable late.
+TB_MULTIPLIER_FAULTS := operand latency
 
 tb-gate-multiplier:
 	mkdir -p $(TB_GATE_BUILD)/multiplier
-	$(TB_YOSYS) -q -p "read_slang $(TB_DIR)/mult18_pair.sv --top mult18_pair; synth_ecp5 -top mult18_pair; \
-	  write_verilog -noattr $(TB_GATE_BUILD)/multiplier/netlist.v"
-	grep -q MULT18X18D $(TB_GATE_BUILD)/multiplier/netlist.v
-	$(TB_GATE_ICARUS) -o $(TB_GATE_BUILD)/multiplier/sim.vvp $(TB_GATE_BUILD)/multiplier/netlist.v \
-	  $(TB_ECP5_SHARE)/cells_sim.v $(TB_DIR)/MULT18X18D.v $(TB_DIR)/mult18_pair_tb.v
-	$(TB_VVP) -n $(TB_GATE_BUILD)/multiplier/sim.vvp | tee $(TB_GATE_BUILD)/multiplier/run.log
-	grep -q "^PASS" $(TB_GATE_BUILD)/multiplier/run.log
+	$(TB_YOSYS) -q -p "read_slang -v $(TB_ECP5_SHARE)/cells_bb.v rtl/common/mult18_reg.sv $(TB_DIR)/mult18_pair.sv \
+	  --top mult18_pair; synth_ecp5 -top mult18_pair; write_verilog -noattr $(TB_GATE_BUILD)/multiplier/netlist.v"
+	$(TB_IVERILOG) -g2012 -DNO_INCLUDES -o $(TB_GATE_BUILD)/multiplier/sim.vvp $(TB_GATE_BUILD)/multiplier/netlist.v \
+	  $(TB_ECP5_SHARE)/common_sim.vh rtl/sim/MULT18X18D.sv $(TB_DIR)/mult18_pair_tb.v
+	$(TB_VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DNO_INCLUDES \
+	  --top-module mult18_pair_tb -Mdir $(TB_GATE_BUILD)/multiplier/verilator $(TB_GATE_BUILD)/multiplier/netlist.v \
+	  $(TB_ECP5_SHARE)/common_sim.vh rtl/sim/MULT18X18D.sv $(TB_DIR)/mult18_pair_tb.v \
+	  > $(TB_GATE_BUILD)/multiplier/verilator_build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(TB_GATE_BUILD)/multiplier/verilator_build.log; exit 1; }
+	@for simulator in icarus verilator; do \
+	  if [ $$simulator = icarus ]; then run="$(TB_VVP) -n $(TB_GATE_BUILD)/multiplier/sim.vvp"; \
+	  else run=$(TB_GATE_BUILD)/multiplier/verilator/Vmult18_pair_tb; fi; \
+	  $$run > $(TB_GATE_BUILD)/multiplier/$$simulator.log 2>&1; \
+	  grep "^PASS\|^FAIL" $(TB_GATE_BUILD)/multiplier/$$simulator.log | sed "s/^/$$simulator: /"; \
+	  grep -q "^PASS" $(TB_GATE_BUILD)/multiplier/$$simulator.log || exit 1; \
+	  for fault in $(TB_MULTIPLIER_FAULTS); do log=$(TB_GATE_BUILD)/multiplier/$${simulator}_$$fault.log; \
+	    $$run +fault=$$fault > $$log 2>&1; \
+	    if grep -q "^FAIL" $$log; then echo "CAUGHT $$simulator $$fault: $$(grep -m1 '^FAIL' $$log)"; \
+	    else echo "MISSED $$simulator $$fault"; exit 1; fi; \
+	  done; \
+	done
 
-$(TB_GATE_BUILD)/gate.vvp: $(TB_GATE_BUILD)/netlist.v $(TB_GATE_CELLS) $(TB_BENCH)
-	$(TB_GATE_ICARUS) -DTB_GATE -o $@ $(TB_GATE_BUILD)/netlist.v $(TB_GATE_CELLS) $(TB_BENCH)
+# Every multiplier configuration of the netlist must be in the model check. A check netlist
+# without multipliers is the bad input.
+tb-gate: tb-gate-multiplier $(TB_GATE_BUILD)/verilator/Vtb_top $(TB_CASES_DIR)/basic1/expected.txt
+	$(PYTHON) $(TB_DIR)/netlist_cells.py $(TB_GATE_BUILD)/netlist.v \
+	  --multiplier-check $(TB_GATE_BUILD)/multiplier/netlist.v | tee $(TB_GATE_BUILD)/cells.txt
+	@if $(PYTHON) $(TB_DIR)/netlist_cells.py $(TB_GATE_BUILD)/netlist.v --multiplier-check $(TB_ECP5_SHARE)/ccu2c_sim.vh \
+	  > $(TB_GATE_BUILD)/cells_fault.txt; then echo "MISSED unchecked multipliers"; exit 1; \
+	  else echo "CAUGHT unchecked multipliers: $$(grep -c 'NOT CHECKED' $(TB_GATE_BUILD)/cells_fault.txt) configurations"; fi
+	/usr/bin/time -f "%e s" -o $(TB_GATE_BUILD)/basic1.time timeout $(TB_GATE_TIME_LIMIT) \
+	  $(TB_GATE_BUILD)/verilator/Vtb_top +cases=$(TB_CASES_DIR) +case=basic1 +seed=$(TB_SEED) $(TB_GATE_ARGS) \
+	  > $(TB_GATE_BUILD)/basic1.log 2>&1; code=$$?; grep -E "^ +(ok|MISS) |^(PASS|FAIL) " $(TB_GATE_BUILD)/basic1.log; \
+	  echo "exit $$code, $$(cat $(TB_GATE_BUILD)/basic1.time)"; [ $$code -eq 0 ]
+	grep -q "^PASS basic1" $(TB_GATE_BUILD)/basic1.log
 
-tb-gate: tb-gate-multiplier $(TB_GATE_BUILD)/gate.vvp $(TB_CASES_DIR)/basic1/expected.txt
-	timeout $(TB_TIME_LIMIT) $(TB_VVP) -n $(TB_GATE_BUILD)/gate.vvp +cases=$(TB_CASES_DIR) +case=basic1 \
-	  +gate_us=100 | tee $(TB_GATE_BUILD)/gate.log
-	grep -q "^PASS gate" $(TB_GATE_BUILD)/gate.log
+# FOUR-STATE RUN
+# Icarus on the RTL as the synthesis front end elaborates it (read_slang, proc, flatten, before
+# any mapping), with the same cell models as the gate-level run. Flip-flops without a reset or
+# an initial value start unknown, as they would not on the device after configuration. Icarus
+# had not elaborated the mapped netlist after 41 minutes, spent in the generate blocks of its
+# 62,000 TRELLIS_FF.
+TB_XCHECK_BUILD := $(TB_BUILD)/xcheck
+TB_XCHECK_CELLS := $(TB_YOSYS_SHARE)/simlib.v $(TB_ECP5_MODELS) $(TB_CELLS) $(TB_DIR)/DP16KD.v
+TB_XCHECK_ARGS ?=
 
-tb-xcheck: $(TB_GATE_BUILD)/gate.vvp
-	timeout $(TB_TIME_LIMIT) $(TB_VVP) -n $(TB_GATE_BUILD)/gate.vvp +unknown_only +gate_us=40 +known_from_us=20 \
-	  | tee $(TB_GATE_BUILD)/xcheck.log
-	grep -q "^PASS xcheck" $(TB_GATE_BUILD)/xcheck.log
+$(TB_XCHECK_BUILD)/rtl_netlist.v: $(TB_RTL) $(wildcard rtl/gen/*.hex)
+	mkdir -p $(TB_XCHECK_BUILD)
+	$(TB_YOSYS) -q -l $(TB_XCHECK_BUILD)/elaborate.log -p "read_slang -v $(TB_ECP5_SHARE)/cells_bb.v -v tests/pack/BB.v \
+	  $(TB_RTL) --top gomera_top; hierarchy -top gomera_top; proc; flatten; memory_collect; opt_clean; \
+	  write_verilog -noattr $@" > /dev/null || { grep -m 10 -i error $(TB_XCHECK_BUILD)/elaborate.log; exit 1; }
+
+$(TB_XCHECK_BUILD)/xcheck.vvp: $(TB_XCHECK_BUILD)/rtl_netlist.v $(TB_XCHECK_CELLS) $(TB_BENCH)
+	$(TB_IVERILOG) -g2012 -DNO_INCLUDES -DTB_XCHECK -s tb_top -o $@ $(TB_XCHECK_BUILD)/rtl_netlist.v \
+	  $(TB_XCHECK_CELLS) $(TB_BENCH) > $(TB_XCHECK_BUILD)/icarus_build.log 2>&1 \
+	  || { grep -m 20 -i "error" $(TB_XCHECK_BUILD)/icarus_build.log; exit 1; }
+
+# The bad input is an unknown level on the board reset pin in place of the second reset. It
+# must leave unknown an output group that the plain run finds known. Both runs are made
+# before the verdict, so a failing plain run still shows whether the check can fail.
+TB_XCHECK_RESULT := grep -E "^ +(ok|MISS) |^(PASS|FAIL) |reset released"
+TB_XCHECK_MISSED := sed -n 's/^ *MISS \(no unknown .* after reset\).*/\1/p'
+
+tb-xcheck: $(TB_XCHECK_BUILD)/xcheck.vvp $(TB_CASES_DIR)/basic1/expected.txt
+	for fault in none reset; do log=$(TB_XCHECK_BUILD)/xcheck_$$fault.log; \
+	  /usr/bin/time -f "%e s" -o $(TB_XCHECK_BUILD)/xcheck_$$fault.time timeout $(TB_TIME_LIMIT) \
+	    $(TB_VVP) -n $(TB_XCHECK_BUILD)/xcheck.vvp +cases=$(TB_CASES_DIR) +case=basic1 $(TB_XCHECK_ARGS) \
+	    $$([ $$fault = none ] || echo +fault=$$fault) > $$log 2>&1; \
+	  echo "== fault $$fault, $$(cat $(TB_XCHECK_BUILD)/xcheck_$$fault.time)"; $(TB_XCHECK_RESULT) $$log; \
+	  $(TB_XCHECK_MISSED) $$log | sort > $(TB_XCHECK_BUILD)/missed_$$fault.txt; \
+	done
+	@caught=$$(comm -13 $(TB_XCHECK_BUILD)/missed_none.txt $(TB_XCHECK_BUILD)/missed_reset.txt | head -1); \
+	  if [ -n "$$caught" ]; then echo "CAUGHT reset: $$caught"; \
+	  else echo "MISSED reset: no output group newly unknown"; exit 1; fi
+	grep -q "^PASS xcheck" $(TB_XCHECK_BUILD)/xcheck_none.log

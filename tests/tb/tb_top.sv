@@ -1,6 +1,7 @@
 `timescale 1ns / 1ps
 
 module tb_top;
+  import host_model_pkg::*;
 
   localparam int BINS = 1024;
   localparam int VALUES = 14;
@@ -17,6 +18,8 @@ module tb_top;
   int    seed = 1;
   real   timeout_ms = 20.0;
   string fault = "";                          // bad input for a check, to see it fail
+  int    sum_blocks = 2;                      // sums blocks read over Ethernet per valid window
+  int    lose_every = 16;                     // every n-th register response is lost on the way
 
   // RESULTS
   int    checks_failed = 0;
@@ -86,8 +89,8 @@ module tb_top;
   logic        eth_txc;
   logic        eth_tx_ctl;
   logic [3:0]  eth_txd;
-  logic        eth_rx_ctl = 1'b0;
-  logic [3:0]  eth_rxd = '0;
+  logic        eth_rx_ctl;
+  logic [3:0]  eth_rxd;
   logic        eth_mdc;
   wire         eth_mdio;
   logic        eth_rst_n;
@@ -105,6 +108,17 @@ module tb_top;
     .eth_rx_ctl(eth_rx_ctl), .eth_rxd(eth_rxd), .eth_mdc(eth_mdc), .eth_mdio(eth_mdio),
     .eth_rst_n(eth_rst_n)
   );
+
+  // HOST AND PHY
+  // The PHY's internal delays leave the receive clock 2 ns behind its data at the pins, and
+  // the PHY takes the device's edge-aligned transmit data on its own delayed clock.
+  localparam logic [4:0] PHY_ADDRESS = 5'd1;
+
+  host_model #(.RX_CLOCK_DELAY_NS(2.0), .TX_SAMPLE_DELAY_NS(2.0)) host (
+    .rxc(eth_rxc), .rx_ctl(eth_rx_ctl), .rxd(eth_rxd), .txc(eth_txc), .tx_ctl(eth_tx_ctl), .txd(eth_txd)
+  );
+
+  mdio_phy_model #(.ADDRESS(PHY_ADDRESS)) u_phy (.mdc(eth_mdc), .mdio(eth_mdio));
 
   // SRAM AND BOARD
   // A two-state simulator cannot see who drives dq, so the FPGA's output enable is taken
@@ -148,7 +162,7 @@ module tb_top;
     $fatal(1, "tb_top: %s", reason);
   endtask
 
-`ifndef TB_GATE
+`ifndef TB_XCHECK
   int          frame_len = 0;
   int          write_slot [$];
   logic [11:0] write_address [$];
@@ -270,66 +284,134 @@ module tb_top;
     $fclose(file);
   endtask
 
-  // REGISTER BUS
-  int register_errors = 0;
+  // DETECTOR DECISIONS OF THE MODEL
+  // Two lines per expected window, band A first.
+  logic [6:0]  decision_flags [$];
+  logic [31:0] decision_ratio [$];
+  logic [31:0] decision_coherence0 [$];
+  logic [31:0] decision_coherence1 [$];
+  logic [31:0] decision_floor [$];
 
-  // The host port's reg_write and reg_read set the request with a nonblocking assignment just
-  // after a rising edge. Under Verilator 5.046 --timing the register file can take that request
-  // on the same edge, and the task then returns the acknowledge and data of the access before.
-  // The testbench therefore drives the host port's own simulation request variables on falling
-  // edges and reads the answer on falling edges, which is free of that race.
-  task automatic bus_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output logic err, output logic acked,
-                            input bit at_falling_edge = 1'b0);
-    int cycles;
-    if (!at_falling_edge) @(negedge dut.eth_tx_clk);
-    dut.u_host.sim_owner = 1'b1;
-    dut.u_host.sim_we = write;
-    dut.u_host.sim_addr = address;
-    dut.u_host.sim_wdata = wdata;
-    dut.u_host.sim_req = 1'b1;
-    @(negedge dut.eth_tx_clk);
-    dut.u_host.sim_req = 1'b0;
-    cycles = 0;
-    acked = 1'b0;
-    while (cycles < 64) begin
-      if (dut.bus_ack) begin
-        acked = 1'b1;
-        break;
+  task automatic read_decisions();
+    int file;
+    int number;
+    int fields;
+    int window;
+    string band;
+    string line;
+    logic [31:0] value [5];
+    file = $fopen(path_of("detect.txt"), "r");
+    if (file == 0) fail_to_run({"missing ", path_of("detect.txt")});
+    number = 0;
+    while ($fgets(line, file) > 0) begin
+      // Invalid windows carry flags only.
+      fields = $sscanf(line, "DETECT seq=%d band=%s flags=%h ratio=%h coherence0=%h coherence1=%h floor=%h",
+                       window, band, value[0], value[1], value[2], value[3], value[4]);
+      if (fields != 7) begin
+        fields = $sscanf(line, "DETECT seq=%d band=%s flags=%h", window, band, value[0]);
+        if (fields != 3 || line.len() > 36) fail_to_run($sformatf("detect.txt:%0d: unparsed line", number + 1));
       end
-      @(negedge dut.eth_tx_clk);
-      cycles++;
+      if (number / 2 >= expected.size() || expected[number / 2].seq != window || band != (number % 2 == 0 ? "A" : "B"))
+        fail_to_run($sformatf("detect.txt:%0d: window %0d band %s out of order", number + 1, window, band));
+      if (fields == 3) for (int i = 1; i < 5; i++) value[i] = '0;
+      decision_flags.push_back(value[0][6:0]);
+      decision_ratio.push_back(value[1]);
+      decision_coherence0.push_back(value[2]);
+      decision_coherence1.push_back(value[3]);
+      decision_floor.push_back(value[4]);
+      number++;
     end
-    rdata = dut.bus_rdata;
-    err = dut.bus_err | ~acked;
-    dut.u_host.sim_owner = 1'b0;
+    $fclose(file);
+    if (number != 2 * expected.size())
+      fail_to_run($sformatf("detect.txt has %0d lines for %0d windows", number, expected.size()));
+  endtask
+
+  // HOST ACCESS
+  // Every register access is a UDP request through the RGMII pins. Bench threads take the
+  // host in turn, each for one short group of requests.
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_ERROR = 12'h00C;
+  localparam logic [11:0] ADDR_FRAME_LEN = 12'h010;
+  localparam logic [11:0] ADDR_MDIO_COMMAND = 12'h044;
+  localparam logic [11:0] ADDR_MDIO_STATUS = 12'h048;
+  localparam logic [11:0] ADDR_SET_STATE = 12'h200;
+  localparam logic [11:0] ADDR_EVENT_CONTROL = 12'h310;
+  localparam logic [31:0] ID_VALUE = 32'h474D5031;
+  localparam logic [47:0] DEVICE_MAC = 48'h02474D500001;
+
+  int  register_errors = 0;
+  int  losses_seen = 0;
+  bit  bench_busy = 1'b0;
+
+  task automatic take_host();
+    while (bench_busy) wait (!bench_busy);
+    bench_busy = 1'b1;
+  endtask
+
+  task automatic give_host();
+    bench_busy = 1'b0;
+  endtask
+
+  // A host-domain reset switches the events off with the other registers, so they are
+  // switched on again whenever the session had to be reopened.
+  task automatic events_on();
+    logic [7:0] status;
+    losses_seen = host.session_losses;
+    host.write(ADDR_EVENT_CONTROL, 32'd3, status);
+    if (status != STATUS_OK) begin
+      register_errors++;
+      $display("%t EVENT_CONTROL write answered %s", $realtime, status_name(status));
+    end
+  endtask
+
+  task automatic after_access();
+    while (host.session_losses != losses_seen) events_on();
   endtask
 
   task automatic register_write(input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] unused;
-    logic err;
-    logic acked;
-    bus_access(1'b1, address, data, unused, err, acked);
-    if (err) begin
+    logic [7:0] status;
+    host.write(address, data, status);
+    after_access();
+    if (status != STATUS_OK) begin
       register_errors++;
-      $display("%t register write %03h = %08h answered with %s", $realtime, address, data,
-               acked ? "an error" : "no acknowledge");
+      $display("%t register write %03h = %08h answered %s", $realtime, address, data, status_name(status));
     end
   endtask
 
-  task automatic register_read(input logic [11:0] address, output logic [31:0] data, output logic err);
-    logic acked;
-    bus_access(1'b0, address, 32'h0, data, err, acked);
+  task automatic register_read(input logic [11:0] address, output logic [31:0] data, output logic [7:0] status);
+    host.read(address, data, status);
+    after_access();
   endtask
 
   task automatic apply_register_writes();
+    wait (host_ready);
     for (int i = 0; i < write_slot.size(); i++) begin
       wait (u_rx.slots_sent > write_slot[i] || u_rx.finished);
+      take_host();
       register_write(write_address[i], write_data[i]);
+      give_host();
     end
   endtask
 
-  // WINDOW RECORDS
+  // The host waits for the PHY reset to end, finds the device's MAC address, opens its
+  // session and asks for events before the case's first register write.
+  bit host_ready = 1'b0;
+  bit device_found = 1'b0;
+
+  task automatic host_setup();
+    response_t response;
+    wait (eth_rst_n === 1'b1);
+    take_host();
+    host.resolve(device_found);
+    host.open_session(response);
+    events_on();
+    give_host();
+    host_ready = 1'b1;
+  endtask
+
+  // WINDOW RECORDS AT THE SRAM
   // Record of set s: 16 words at RECORD_BASE + 16 s, in the layout of the SRAM controller
   // (word 0 sequence, 1 status, 2 frames, 3 reference frames, 4 segments, 5 reference
   // segments). A window is closed by the status write that follows words 0 and 2 to 15.
@@ -529,14 +611,18 @@ module tb_top;
   end
 
   // RESET TESTS
-  // One domain's reset is forced in mid-traffic. Its synchronizer then releases it on its
-  // own clock, and a register access is placed in the first host cycle after that.
+  // One domain's reset is forced in mid-traffic. A register read reaches the device while
+  // it is in reset, and the next request comes in the first cycle after the synchronized
+  // reset falls: at the register bus, or at the pins for the two Ethernet domains.
   real   reset_time = -1.0;
   real   reset_end_time = -1.0;
   int    reset_slot = -1;
   string reset_domain = "";
 
   task automatic force_reset(input string domain, input bit on);
+`ifdef TB_GATE
+    fail_to_run("the netlist keeps no reset synchronizer under its RTL name, so reset tests run at RTL only");
+`else
     case (domain)
       "ref":    if (on) force dut.u_ref_reset.arst = 1'b1; else release dut.u_ref_reset.arst;
       "dsp":    if (on) force dut.u_dsp_reset.arst = 1'b1; else release dut.u_dsp_reset.arst;
@@ -546,6 +632,20 @@ module tb_top;
       "rx":     if (on) force dut.u_rx_reset.arst = 1'b1; else release dut.u_rx_reset.arst;
       "tx":     if (on) force dut.u_tx_reset.arst = 1'b1; else release dut.u_tx_reset.arst;
       default:  fail_to_run({"unknown reset domain ", domain});
+    endcase
+`endif
+  endtask
+
+  task automatic domain_edge();
+    case (reset_domain)
+      "ref":    @(posedge ref_clk);
+      "dsp":    @(posedge dut.dsp_clk);
+      "sram":   @(posedge dut.sram_pll_clk);
+      "eth_tx": @(posedge dut.eth_tx_clk);
+      "eth_rx": @(posedge eth_rxc);
+      "rx":     @(posedge dut.rx_sclk);
+      "tx":     @(posedge dut.tx_sclk);
+      default:  fail_to_run({"unknown reset domain ", reset_domain});
     endcase
   endtask
 
@@ -565,44 +665,573 @@ module tb_top;
     endcase
   end
 
+  always @(negedge selected_reset) if (reset_time >= 0.0 && reset_end_time < 0.0) reset_end_time = $realtime;
+
+  // Arrival of a request at the register bus and at the parser. Both are registered host
+  // port signals, so they are sampled on the falling edge and taken on the rising edge after.
+  real watch_start = 1.0e30;
+  real bus_seen = -1.0;
+  real parser_seen = -1.0;
+
+  always @(negedge dut.eth_tx_clk) begin
+    if ($realtime > watch_start) begin
+      if (bus_seen < 0.0 && dut.bus_req) bus_seen = $realtime + 4.0;
+`ifndef TB_GATE
+      if (parser_seen < 0.0 && dut.u_host.u_parser.fifo_valid) parser_seen = $realtime + 4.0;
+`endif
+    end
+  end
+
+  task automatic watch();
+    watch_start = $realtime;
+    bus_seen = -1.0;
+    parser_seen = -1.0;
+  endtask
+
   logic [31:0] status_before;
   logic [31:0] status_after;
   logic [31:0] id_during;
   logic [31:0] first_data;
-  logic        first_err;
-  logic        first_acked;
-  logic        during_err;
-  logic        during_acked;
   logic [31:0] frame_len_after;
-  logic        frame_len_err;
-  real         first_access_delay;
+  logic [7:0]  during_status;
+  logic [7:0]  first_status;
+  logic [7:0]  frame_len_status;
+  logic [15:0] first_count;
+  bit          during_answered;
+  bit          first_answered;
+  int          first_attempts = 0;
+  int          losses_before = 0;
+  real         first_access_delay = -1.0;
+  real         domain_period = 0.0;
+  real         parse_to_bus = 0.0;
 
   task automatic run_reset_test();
-    logic err;
-    logic [31:0] unused;
+    response_t   response;
+    logic [31:0] value;
+    logic [7:0]  status;
+    real         edge_time;
+    real         arrival;
+    real         release_at;
+    bit          host_domain;
+
+    host_domain = reset_domain == "eth_tx";
     wait (u_rx.slots_sent > reset_slot);
-    register_read(12'h008, status_before, err);
+    take_host();
+    host.lose_every = 0;
+    register_read(ADDR_STATUS, status_before, status);
+    losses_before = host.session_losses;
+
+    // Latency from the parser's first byte to the register bus
+    watch();
+    register_read(ADDR_ID, value, status);
+    parse_to_bus = bus_seen - parser_seen;
+
     reset_time = $realtime;
     $display("%t reset of the %s domain asserted", $realtime, reset_domain);
     force_reset(reset_domain, 1'b1);
     #500;
 
-    // Access while the domain is in reset
-    bus_access(1'b0, 12'h000, 32'h0, id_during, during_err, during_acked);
-    #500;
-    force_reset(reset_domain, 1'b0);
+    // Access while the domain is in reset, sent once
+    host.max_attempts = 1;
+    host.request(OP_READ, 32'(ADDR_ID), 32'd0, response, 1'b1);
+    host.max_attempts = 8;
+    during_answered = response.received;
+    during_status = response.status;
+    id_during = response.value;
 
-    // The reset falls just after a rising edge of its own clock. The request is placed on the
-    // next falling edge of eth_tx_clk and taken on the rising edge after it.
-    wait (selected_reset == 1'b0);
-    reset_end_time = $realtime;
-    @(negedge dut.eth_tx_clk);
-    first_access_delay = $realtime - reset_end_time;
-    bus_access(1'b0, 12'h000, 32'h0, first_data, first_err, first_acked, 1'b1);
-    $display("%t reset of the %s domain ended, first access acknowledged %0d, error %0d, data %08h",
-             reset_end_time, reset_domain, first_acked, first_err, first_data);
-    register_read(12'h008, status_after, err);
-    register_read(12'h010, frame_len_after, frame_len_err);
+    domain_edge();
+    edge_time = $realtime;
+    domain_edge();
+    domain_period = $realtime - edge_time;
+    edge_time = $realtime;
+
+    // In the Ethernet domains the request's preamble starts at the first receive clock edge
+    // after the release. In the others the request is already on its way and the release is
+    // placed so that it reaches the register bus in the first cycle after the reset falls.
+    watch();
+    if (reset_domain == "eth_rx" || host_domain) begin
+      force_reset(reset_domain, 1'b0);
+      wait (selected_reset == 1'b0);
+      if (host_domain) host.request(OP_QUERY, 32'd0, 32'd0, response);
+      else host.request(OP_READ, 32'(ADDR_ID), 32'd0, response);
+      first_access_delay = host.request_start - reset_end_time;
+    end else begin
+      fork
+        host.request(OP_READ, 32'(ADDR_ID), 32'd0, response);
+        begin
+          // The latest release edge whose synchronized reset falls at least 4 ns before the
+          // request reaches the bus; the reset falls on the second edge after the release.
+          // The parser's first byte fixes that arrival exactly.
+          wait (parser_seen > 0.0);
+          arrival = parser_seen + parse_to_bus;
+          release_at = edge_time + domain_period * $floor((arrival - 4.0 - 2.0 * domain_period - edge_time) / domain_period);
+          while ($realtime < release_at - domain_period / 2.0) domain_edge();
+          #0.1;
+          force_reset(reset_domain, 1'b0);
+        end
+      join
+      first_access_delay = bus_seen - reset_end_time;
+    end
+    first_answered = response.received;
+    first_status = response.status;
+    first_data = response.value;
+    first_count = response.device_count;
+    first_attempts = host.attempts;
+    $display("%t reset of the %s domain ended, first access %.1f ns later, %0d copies, %s, value %08h",
+             reset_end_time, reset_domain, first_access_delay, first_attempts, status_name(first_status), first_data);
+
+    register_read(ADDR_STATUS, status_after, status);
+    register_read(ADDR_FRAME_LEN, frame_len_after, frame_len_status);
+    host.lose_every = lose_every;
+    give_host();
+  endtask
+
+  // READOUT OVER ETHERNET
+  // Each window-complete event starts the host's readout of that window: its record, the
+  // detector results and history of both bands, and, after the lock of its set, sums blocks
+  // at bins that move from window to window. Windows whose event comes while a reset is in
+  // progress, or within 1.5 frames after it, are left out.
+  localparam int SUM_BLOCK = 206;
+  localparam int RECORD_ITEMS = 10;
+  localparam real ALARM_LIMIT_NS = 750000.0;
+
+  int  events_taken = 0;
+  bit  event_taken [$];
+  int  complete_events = 0;
+  int  windows_read = 0;
+  int  windows_left_out = 0;
+  int  completed_windows [$];
+  int  event_failures = 0;
+  int  event_gaps = 0;
+  int  record_failures = 0;
+  int  records_compared = 0;
+  int  lock_failures = 0;
+  int  sum_failures = 0;
+  int  sum_blocks_compared = 0;
+  int  result_failures = 0;
+  int  results_compared = 0;
+  int  results_replaced = 0;
+  int  history_failures = 0;
+  int  histories_compared = 0;
+  int  alarm_failures = 0;
+  int  alarms_expected = 0;
+  int  alarms_matched = 0;
+  real longest_alarm_ns = 0.0;
+
+  function automatic bit completed(input int window);
+    foreach (completed_windows[k]) if (completed_windows[k] == window) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit near_reset(input real when);
+    return reset_time >= 0.0 && when >= reset_time
+           && (reset_end_time < 0.0 || when <= reset_end_time + 1.5 * SLOT_NS * real'(frame_len));
+  endfunction
+
+  function automatic int seen_index(input int window, input int set);
+    for (int i = seen.size() - 1; i >= 0; i--)
+      if (seen[i].record.seq == window && seen[i].set == set) return i;
+    return -1;
+  endfunction
+
+  // Expected window of a window number: by its number, or in the reset tests by the sums
+  // of its record at the SRAM.
+  function automatic int expected_of(input int window, input int set);
+    int i;
+    if (!match_by_content) begin
+      foreach (expected[e])
+        if (expected[e].seq == window) return e;
+      return -1;
+    end
+    i = seen_index(window, set);
+    return i < 0 ? -1 : seen[i].content_match;
+  endfunction
+
+  function automatic real closing_marker(input int window, input int set);
+    int  i;
+    real marker;
+    i = seen_index(window, set);
+    if (i < 0) return -1.0;
+    marker = -1.0;
+    foreach (u_rx.marker_time[m])
+      if (u_rx.marker_time[m] < seen_time[i]) marker = u_rx.marker_time[m];
+    return marker;
+  endfunction
+
+  // Expected flags of band b. A reset test can leave a window with the model's power sums
+  // but without its reference (rx_only). Its decision then has no reference validity and no
+  // PIM alarm, and its coherence sums, formed from reference sums that the model does not
+  // have, are not compared.
+  function automatic logic [6:0] wanted_flags(input int e, input int b, input bit rx_only);
+    return rx_only ? decision_flags[2 * e + b] & 7'h1B : decision_flags[2 * e + b];
+  endfunction
+
+  // Alarm events of a window, which come before its completion
+  task automatic check_alarms(input int complete_index, input int window, input int set, input int e,
+                              input bit rx_only);
+    logic [6:0]   flags;
+    logic [127:0] body;
+    int           found;
+    real          latency;
+    for (int b = 0; b < 2; b++) begin
+      flags = wanted_flags(e, b, rx_only);
+      body = {25'd0, flags, decision_ratio[2 * e + b], decision_coherence0[2 * e + b], decision_coherence1[2 * e + b]};
+      if (fault == "alarm" && alarms_expected == 0) body[0] = !body[0];
+      found = -1;
+      for (int a = 0; a < complete_index && found < 0; a++)
+        if (!event_taken[a] && host.event_type[a] == 8'(EVENT_ALARM) && host.event_window[a] == window
+            && host.event_band[a] == 8'(b))
+          found = a;
+      if (flags[6:4] == 3'd0) begin
+        if (found >= 0) begin
+          event_taken[found] = 1'b1;
+          alarm_failures++;
+          $display("    alarm event for window %0d band %0d that the model does not raise", window, b);
+        end
+        continue;
+      end
+      alarms_expected++;
+      if (found < 0) begin
+        alarm_failures++;
+        $display("    no alarm event for window %0d band %0d before its completion", window, b);
+        continue;
+      end
+      event_taken[found] = 1'b1;
+      latency = host.event_start[found] - closing_marker(window, set);
+      if (latency > longest_alarm_ns) longest_alarm_ns = latency;
+      if (rx_only) body[63:0] = host.event_body[found][63:0];
+      if (host.event_body[found] !== body || latency > ALARM_LIMIT_NS) begin
+        alarm_failures++;
+        $display("    alarm of window %0d band %0d: body %032h expected %032h, %.1f us after the closing marker",
+                 window, b, host.event_body[found], body, latency / 1000.0);
+      end else begin
+        alarms_matched++;
+      end
+    end
+  endtask
+
+  task automatic compare_record(input int window, input int set, input bit valid, input bit ref_valid,
+                                input int frames, input int ref_frames, input int segs, input int ref_segs);
+    response_t   response;
+    logic [35:0] word [RECORD_ITEMS];
+    logic [39:0] item;
+    bit          ok;
+    take_host();
+    host.block_read(REGION_RECORD, set, 0, RECORD_ITEMS, response);
+    ok = response.status == STATUS_OK && response.value == RECORD_ITEMS && response.body_length == 16'(5 * RECORD_ITEMS);
+    for (int k = 0; k < RECORD_ITEMS; k++) begin
+      item = host.body_word(k);
+      word[k] = item[35:0];
+      if (item[39:36] != 4'd0 || word[k] !== u_board.u_sram.peek(RECORD_BASE + RECORD_WORDS * set + k)) ok = 1'b0;
+    end
+    after_access();
+    give_host();
+    ok = ok && word[0][31:0] == 32'(window) && word[1][1:0] == (valid ? RECORD_VALID : RECORD_INVALID)
+         && (!valid || word[1][2] == ref_valid) && word[2][9:0] == 10'(frames) && word[3][9:0] == 10'(ref_frames)
+         && word[4][20:0] == 21'(segs) && word[5][20:0] == 21'(ref_segs);
+    records_compared++;
+    if (!ok) begin
+      record_failures++;
+      $display("    record of set %0d read as %s: %09h %09h %09h %09h %09h %09h", set, status_name(response.status),
+               word[0], word[1], word[2], word[3], word[4], word[5]);
+    end
+  endtask
+
+  task automatic compare_results(input int window, input int set, input int e, input bit valid, input bit rx_only);
+    logic [11:0] base;
+    logic [31:0] value [7];
+    logic [7:0]  status [7];
+    logic [31:0] wanted [6];
+    bit          ok;
+    for (int b = 0; b < 2; b++) begin
+      base = b == 0 ? 12'h100 : 12'h140;
+      take_host();
+      for (int k = 0; k < 6; k++) register_read(base + 12'h20 + 12'(4 * k), value[k], status[k]);
+      register_read(base + 12'h20, value[6], status[6]);
+      give_host();
+      wanted[0] = 32'(window);
+      wanted[1] = {25'd0, wanted_flags(e, b, rx_only)};
+      wanted[2] = decision_ratio[2 * e + b];
+      wanted[3] = decision_coherence0[2 * e + b];
+      wanted[4] = decision_coherence1[2 * e + b];
+      wanted[5] = decision_floor[2 * e + b];
+      if (fault == "result" && results_compared == 0) wanted[3] ^= 32'd1;
+      ok = 1'b1;
+      for (int k = 0; k < 7; k++) if (status[k] != STATUS_OK) ok = 1'b0;
+
+      // A later window's decision may have replaced the results before they were read. The
+      // history entry is then compared alone.
+      if (ok && value[6] != wanted[0] && seen_index(window, set) >= 0 && seen_index(window, set) < seen.size() - 1) begin
+        results_replaced++;
+        continue;
+      end
+      ok = ok && value[6] == wanted[0];
+      for (int k = 0; k < (valid ? 6 : 2); k++)
+        if (value[k] != wanted[k] && !(rx_only && (k == 3 || k == 4))) ok = 1'b0;
+      results_compared++;
+      if (!ok) begin
+        result_failures++;
+        $display("    band %0d results: window %0d/%0d flags %02h ratio %08h coherence %08h %08h floor %08h", b,
+                 value[0], value[6], value[1], value[2], value[3], value[4], value[5]);
+        $display("    model:            window %0d flags %02h ratio %08h coherence %08h %08h floor %08h",
+                 wanted[0], wanted[1], wanted[2], wanted[3], wanted[4], wanted[5]);
+      end
+    end
+  endtask
+
+  // History entry: {4'b0, flags} then the ratio, flags [0] decided and rx-valid, [1] ref-valid,
+  // [2] noise-rise alarm, [3] PIM alarm.
+  task automatic compare_history(input int window, input int e, input bit valid, input bit rx_only);
+    response_t   response;
+    logic [6:0]  flags;
+    logic [39:0] wanted;
+    logic [39:0] item;
+    bit          ok;
+    for (int b = 0; b < 2; b++) begin
+      flags = wanted_flags(e, b, rx_only);
+      wanted = {4'd0, flags[5] | flags[6], flags[4], flags[2], flags[0] & flags[1], decision_ratio[2 * e + b]};
+      take_host();
+      host.block_read(REGION_HISTORY, b, window % 1024, 1, response);
+      item = host.body_word(0);
+      after_access();
+      give_host();
+      ok = response.status == STATUS_OK && response.value == 32'd1 && response.body_length == 16'd5
+           && item[39:32] == wanted[39:32] && (!valid || item[31:0] == wanted[31:0]);
+      histories_compared++;
+      if (!ok) begin
+        history_failures++;
+        $display("    band %0d history entry %0d: %s, %010h, model %010h", b, window % 1024,
+                 status_name(response.status), item, wanted);
+      end
+    end
+  endtask
+
+  task automatic compare_sum_blocks(input int set, input int e, input bit power_only);
+    response_t   response;
+    logic [31:0] state;
+    logic [7:0]  status;
+    logic [55:0] got;
+    logic [55:0] wanted;
+    int          first;
+    int          bad;
+    take_host();
+    register_write(ADDR_CONTROL, 32'h8);
+    register_read(ADDR_SET_STATE, state, status);
+    give_host();
+    if (status != STATUS_OK || state[3:2] != 2'(set)) begin
+      lock_failures++;
+      $display("    lock took set %0d instead of %0d (SET_STATE %08h, %s)", state[3:2], set, state, status_name(status));
+      return;
+    end
+    for (int j = 0; j < sum_blocks; j++) begin
+      first = VALUES * (((windows_read * sum_blocks + j) * 331 + 5) % (BINS - 15));
+      take_host();
+      host.block_read(REGION_SUMS, set, first, SUM_BLOCK, response);
+      bad = 0;
+      for (int i = 0; i < SUM_BLOCK; i++) begin
+        got = host.body_sum(i);
+        wanted = expected_sums[expected[e].first_sum + first + i];
+        if (fault == "readout" && sum_blocks_compared == 0 && i == 0) wanted ^= 56'h1;
+        if ((!power_only || ((first + i) % VALUES) inside {0, 3, 6, 9}) && got !== wanted) bad++;
+        if (got !== set_sum(set, first + i)) bad++;
+      end
+      after_access();
+      give_host();
+      sum_blocks_compared++;
+      if (response.status != STATUS_OK || response.value != SUM_BLOCK || response.body_length != 16'(7 * SUM_BLOCK)
+          || bad != 0) begin
+        sum_failures++;
+        $display("    sums %0d to %0d of set %0d: %s, %0d differences", first, first + SUM_BLOCK - 1, set,
+                 status_name(response.status), bad);
+      end
+    end
+  endtask
+
+  task automatic handle_complete(input int i);
+    int           window;
+    int           set;
+    int           e;
+    bit           valid;
+    bit           ref_valid;
+    int           frames;
+    int           ref_frames;
+    int           segs;
+    int           ref_segs;
+    bit           rx_only;
+    logic [127:0] body;
+
+    window = int'(host.event_window[i]);
+    body = host.event_body[i];
+    set = int'(body[121:120]);
+    valid = body[112];
+    ref_valid = body[113];
+    frames = int'(body[105:96]);
+    ref_frames = int'(body[89:80]);
+    segs = int'(body[68:48]);
+    ref_segs = int'(body[36:16]);
+    complete_events++;
+    completed_windows.push_back(window);
+    $display("%t window-complete event: window %0d set %0d valid %0d ref_valid %0d frames %0d ref_frames %0d segs %0d ref_segs %0d",
+             host.event_start[i], window, set, valid, ref_valid, frames, ref_frames, segs, ref_segs);
+
+    e = expected_of(window, set);
+    rx_only = e >= 0 && match_by_content && valid && !ref_valid && expected[e].ref_valid != 0;
+    if (e >= 0) begin
+      if (fault == "event" && complete_events == 1) frames++;
+      if (valid != expected[e].valid[0] || (valid && !rx_only && ref_valid != expected[e].ref_valid[0])
+          || frames != expected[e].frames || segs != expected[e].segs || body[15:0] != 16'd0
+          || (!rx_only && (ref_frames != expected[e].ref_frames || ref_segs != expected[e].ref_segs))) begin
+        event_failures++;
+        $display("    event differs from the model window %0d", expected[e].seq);
+      end
+    end else if (!match_by_content && !(u_rx.finished && !valid)) begin
+      event_failures++;
+      $display("    window not in the expected list");
+    end
+
+    if (e < 0) return;
+    if (near_reset(host.event_start[i])) begin
+      windows_left_out++;
+      return;
+    end
+    // The result registers hold the window only until the next decision, so they go first.
+    // The case ends when the last window has been read, so its sums are left to the SRAM
+    // comparison to keep the case short.
+    check_alarms(i, window, set, e, rx_only);
+    compare_results(window, set, e, valid, rx_only);
+    compare_record(window, set, valid, ref_valid, frames, ref_frames, segs, ref_segs);
+    compare_history(window, e, valid, rx_only);
+    if (valid && (match_by_content || e != expected.size() - 1))
+      compare_sum_blocks(set, e, match_by_content && !ref_valid);
+    windows_read++;
+  endtask
+
+  // Event sequence numbers run on from 1 after each host-domain reset.
+  task automatic handle_event(input int i);
+    event_taken.push_back(1'b0);
+    if (host.event_sequence[i] != (i == 0 ? 32'd1 : host.event_sequence[i - 1] + 32'd1)
+        && !(i > 0 && host.event_sequence[i] == 32'd1 && host.event_device_count[i] != host.event_device_count[i - 1])) begin
+      event_gaps++;
+      $display("%t event %0d follows event %0d", $realtime, host.event_sequence[i], i == 0 ? 0 : host.event_sequence[i - 1]);
+    end
+    if (host.event_type[i] == 8'(EVENT_ALARM)) begin
+      $display("%t alarm event: window %0d band %0d flags %02h", host.event_start[i], host.event_window[i],
+               host.event_band[i], host.event_body[i][102:96]);
+    end else if (host.event_type[i] == 8'(EVENT_WINDOW_COMPLETE) && host.event_band[i] == 8'hFF) begin
+      handle_complete(i);
+    end else begin
+      event_failures++;
+      $display("%t event of type %0d band %0d", $realtime, host.event_type[i], host.event_band[i]);
+    end
+  endtask
+
+  bit readout_idle = 1'b1;
+
+  task automatic readout();
+    forever begin
+      wait (host.events_received > events_taken);
+      readout_idle = 1'b0;
+      handle_event(events_taken);
+      events_taken++;
+      readout_idle = host.events_received == events_taken;
+    end
+  endtask
+
+  // PHY MANAGEMENT AND BLOCK READ LIMITS
+  // MDIO_COMMAND: [15:0] write data, [20:16] register, [25:21] PHY address, [26] read.
+  // MDIO_STATUS: [15:0] read data, [16] busy.
+  int mdio_failures = 0;
+  int limit_failures = 0;
+
+  task automatic mdio_idle(output logic [31:0] value, output bit ok);
+    logic [7:0] status;
+    real        deadline;
+    deadline = $realtime + 100000.0;
+    ok = 1'b0;
+    do begin
+      #2000;
+      register_read(ADDR_MDIO_STATUS, value, status);
+      ok = status == STATUS_OK && !value[16];
+    end while (!ok && $realtime < deadline);
+  endtask
+
+  task automatic mdio_transaction(input bit read_access, input logic [4:0] phy, input logic [4:0] register,
+                                  input logic [15:0] data, output logic [15:0] result, output bit ok);
+    logic [31:0] value;
+    register_write(ADDR_MDIO_COMMAND, {5'd0, read_access, phy, register, data});
+    mdio_idle(value, ok);
+    result = value[15:0];
+  endtask
+
+  task automatic mdio_test();
+    logic [31:0] value;
+    logic [15:0] result;
+    logic [15:0] wanted;
+    logic [7:0]  status;
+    bit          ok;
+    int          reads_before;
+    int          writes_before;
+    take_host();
+    reads_before = u_phy.reads;
+    writes_before = u_phy.writes;
+
+    // Write, then a second command while it runs
+    register_write(ADDR_MDIO_COMMAND, {5'd0, 1'b0, PHY_ADDRESS, 5'd4, 16'h0DE1});
+    host.write(ADDR_MDIO_COMMAND, {5'd0, 1'b1, PHY_ADDRESS, 5'd0, 16'h0}, status);
+    after_access();
+    if (status != STATUS_BUS_ERROR) begin
+      mdio_failures++;
+      $display("%t MDIO command while busy answered %s", $realtime, status_name(status));
+    end
+    mdio_idle(value, ok);
+    if (!ok) begin
+      mdio_failures++;
+      $display("%t MDIO write still busy", $realtime);
+    end
+    mdio_transaction(1'b1, PHY_ADDRESS, 5'd4, 16'h0, result, ok);
+    wanted = fault == "mdio" ? 16'h0DE0 : 16'h0DE1;
+    if (!ok || result != wanted || u_phy.registers[4] != 16'h0DE1) begin
+      mdio_failures++;
+      $display("%t MDIO register 4 written 0DE1, PHY holds %04h, read back %04h", $realtime, u_phy.registers[4], result);
+    end
+    mdio_transaction(1'b1, PHY_ADDRESS, 5'd2, 16'h0, result, ok);
+    if (!ok || result != u_phy.registers[2]) begin
+      mdio_failures++;
+      $display("%t MDIO identifier read as %04h", $realtime, result);
+    end
+    mdio_transaction(1'b1, PHY_ADDRESS + 5'd6, 5'd2, 16'h0, result, ok);
+    if (!ok || result != 16'hFFFF) begin
+      mdio_failures++;
+      $display("%t MDIO read of an absent PHY gave %04h", $realtime, result);
+    end
+    if (u_phy.reads != reads_before + 2 || u_phy.writes != writes_before + 1 || u_phy.frames_for_others != 1) begin
+      mdio_failures++;
+      $display("%t PHY saw %0d reads, %0d writes, %0d frames for others", $realtime, u_phy.reads - reads_before,
+               u_phy.writes - writes_before, u_phy.frames_for_others);
+    end
+    give_host();
+  endtask
+
+  task automatic limits_test();
+    response_t response;
+    take_host();
+    host.block_read(REGION_SNAPSHOT, 0, 0, 1, response);
+    if (response.status != STATUS_NOT_HELD || response.body_length != 0) begin
+      limit_failures++;
+      $display("%t snapshot read without a held snapshot answered %s", $realtime, status_name(response.status));
+    end
+    host.block_read(REGION_SUMS, 0, 0, SUM_BLOCK + 1, response);
+    if (response.status != STATUS_RANGE) begin
+      limit_failures++;
+      $display("%t sums block of %0d items answered %s", $realtime, SUM_BLOCK + 1, status_name(response.status));
+    end
+    host.block_read(REGION_HISTORY, 2, 0, 1, response);
+    if (response.status != STATUS_RANGE) begin
+      limit_failures++;
+      $display("%t history block of band 2 answered %s", $realtime, status_name(response.status));
+    end
+    after_access();
+    give_host();
   endtask
 
   // RUN
@@ -614,35 +1243,90 @@ module tb_top;
   task automatic finish_case();
     logic [31:0] status;
     logic [31:0] errors;
-    logic err_status;
-    logic err_errors;
-    string verdict;
+    logic [7:0]  status_status;
+    logic [7:0]  errors_status;
+    int          missing;
+    int          unmatched_alarms;
+    string       verdict;
 
     $display("%t end of case %s", $realtime, case_name);
-    register_read(12'h008, status, err_status);
-    register_read(12'h00C, errors, err_errors);
+    take_host();
+    register_read(ADDR_STATUS, status, status_status);
+    register_read(ADDR_ERROR, errors, errors_status);
+    give_host();
     u_board.u_sram.summary();
     $display("rx link: %0d slots, %0d stopped, %0d markers, ppm %.1f to %.1f", u_rx.slots_sent,
              u_rx.slots_stopped, u_rx.markers_sent, u_rx.lowest_ppm, u_rx.highest_ppm);
     $display("tx link: %0d slots, %0d stopped, %0d markers", u_tx.slots_sent, u_tx.slots_stopped,
              u_tx.markers_sent);
+    $display("host: %0d requests, %0d copies resent, %0d responses lost, %0d late copies, %0d sessions, longest response %.1f us",
+             host.requests, host.resends, host.responses_lost, host.late_copies, host.sessions_opened,
+             host.longest_response_ns / 1000.0);
+    $display("host: %0d events, %0d windows read, %0d left out near the reset, %0d result reads replaced, longest alarm %.1f us after its marker",
+             host.events_received, windows_read, windows_left_out, results_replaced, longest_alarm_ns / 1000.0);
     $display("STATUS %08h ERROR %08h", status, errors);
+
+    missing = 0;
+    if (!match_by_content)
+      foreach (expected[e]) begin
+        int i;
+        i = -1;
+        foreach (seen[k]) if (seen[k].record.seq == expected[e].seq) i = k;
+        if (!completed(expected[e].seq) && !(i >= 0 && near_reset(seen_time[i]))) begin
+          missing++;
+          $display("  no window-complete event for window %0d", expected[e].seq);
+        end
+      end
+    unmatched_alarms = 0;
+    foreach (event_taken[a])
+      if (!event_taken[a] && host.event_type[a] == 8'(EVENT_ALARM) && !near_reset(host.event_start[a])) begin
+        unmatched_alarms++;
+        $display("  alarm event of window %0d band %0d matches no expected alarm", host.event_window[a], host.event_band[a]);
+      end
 
     check("SRAM pins: setup, hold, contention, protocol, clock and unknown", u_board.u_sram.errors == 0,
           $sformatf("(%0d errors)", u_board.u_sram.errors));
     check("link files played", u_rx.errors == 0 && u_tx.errors == 0 && u_rx.finished && u_tx.finished);
+    check("host: ARP, framing, FCS, headers and responses", host.errors == 0 && device_found
+          && host.device_mac == DEVICE_MAC, $sformatf("(%0d errors, MAC %012h)", host.errors, host.device_mac));
     check("register writes accepted", register_errors == 0, $sformatf("(%0d refused)", register_errors));
     check("records match the expected windows", window_failures == 0,
           $sformatf("(%0d failures)", window_failures));
+    check("window-complete events match the model", event_failures == 0 && complete_events > 0,
+          $sformatf("(%0d events, %0d failures)", complete_events, event_failures));
+    check("event sequence without gaps", event_gaps == 0, $sformatf("(%0d gaps)", event_gaps));
+    check("window records read over Ethernet", record_failures == 0 && records_compared > 0,
+          $sformatf("(%0d read, %0d failures)", records_compared, record_failures));
+    check("lock takes the set of the closed window", lock_failures == 0, $sformatf("(%0d failures)", lock_failures));
+    check("window sums read over Ethernet", sum_failures == 0 && sum_blocks_compared > 0,
+          $sformatf("(%0d blocks of %0d, %0d failures)", sum_blocks_compared, SUM_BLOCK, sum_failures));
+    check("detector results match the model", result_failures == 0 && results_compared > 0,
+          $sformatf("(%0d compared, %0d failures)", results_compared, result_failures));
+    check("detector history read over Ethernet", history_failures == 0 && histories_compared > 0,
+          $sformatf("(%0d compared, %0d failures)", histories_compared, history_failures));
+    check("alarm events match the model within 0.75 ms of the closing marker",
+          alarm_failures == 0 && unmatched_alarms == 0 && alarms_matched == alarms_expected,
+          $sformatf("(%0d of %0d, %0d failures, %0d unmatched, longest %.1f us)", alarms_matched, alarms_expected,
+                    alarm_failures, unmatched_alarms, longest_alarm_ns / 1000.0));
 
     if (!match_by_content) begin
       check("every expected window seen", next_expected == expected.size(),
             $sformatf("(%0d of %0d)", next_expected, expected.size()));
-      check("error register clear", !err_errors && errors[4:0] == 5'b0, $sformatf("(ERROR %08h)", errors));
+      check("every expected window has its event", missing == 0, $sformatf("(%0d missing)", missing));
+      check("error register clear", errors_status == STATUS_OK && errors[4:0] == 5'b0, $sformatf("(ERROR %08h)", errors));
     end
 
-    // R1: the window closed just before a receive outage lands within one frame of its marker
+    if (case_name == "basic1") begin
+      check("MDIO write, read, identifier and absent PHY through MDIO_COMMAND and MDIO_STATUS",
+            mdio_failures == 0 && u_phy.errors == 0, $sformatf("(%0d failures, %0d PHY errors)", mdio_failures, u_phy.errors));
+      check("block reads outside their limits", limit_failures == 0, $sformatf("(%0d failures)", limit_failures));
+    end
+
+    // R1: the window closed just before a receive outage reaches the host within one frame
     if (case_name == "rxdrop") begin
+      int closed;
+      int first_event;
+      real event_time;
       r1_close_time = -1.0;
       r1_frame_time = 0.0;
       if (rx_stop_first.size() > 0)
@@ -655,14 +1339,18 @@ module tb_top;
       record_after_close = -1;
       foreach (seen[i])
         if (record_after_close < 0 && seen_time[i] > r1_close_time) record_after_close = i;
+      closed = record_after_close >= 0 ? seen[record_after_close].record.seq : -1;
+      first_event = -1;
+      foreach (host.event_window[i])
+        if (first_event < 0 && host.event_window[i] == closed && host.event_start[i] > r1_close_time) first_event = i;
+      event_time = first_event >= 0 ? host.event_start[first_event] - r1_close_time : -1.0;
       check("R1: outage found after a closing marker", r1_close_time > 0.0);
-      check("R1: window record within one frame of its closing marker",
-            record_after_close >= 0 && seen[record_after_close].record.valid != 0
-            && seen_time[record_after_close] - r1_close_time <= r1_frame_time,
-            record_after_close >= 0 ? $sformatf("(%.1f us after the marker, frame %.1f us, valid %0d)",
-                                               (seen_time[record_after_close] - r1_close_time) / 1000.0,
-                                               r1_frame_time / 1000.0, seen[record_after_close].record.valid)
-                                    : "(no record after the marker)");
+      check("R1: first event of the window at the RGMII pins within one frame of its closing marker",
+            record_after_close >= 0 && seen[record_after_close].record.valid != 0 && first_event >= 0
+            && event_time <= r1_frame_time,
+            first_event >= 0 ? $sformatf("(window %0d, %.1f us after the marker, frame %.1f us)", closed,
+                                         event_time / 1000.0, r1_frame_time / 1000.0)
+                             : "(no event after the marker)");
     end
 
     // R3: a transmit outage leaves the receive sums valid and costs only the frames it touches
@@ -683,6 +1371,7 @@ module tb_top;
       all_valid = 1;
       invalid_ref_ok = 1;
       foreach (seen[i]) begin
+        if (seen[i].expected_index < 0) continue;
         if (seen[i].record.valid == 0) all_valid = 0;
         lost += seen[i].record.frames - seen[i].record.ref_frames;
         if ((seen[i].record.ref_valid == 0) != (seen[i].record.ref_frames < seen[i].record.frames))
@@ -700,6 +1389,7 @@ module tb_top;
       int stale;
       int affected_window;
       int rejoined;
+      real first_limit;
 
       // Expected window of every record: by content, or by order for the host-side domains
       foreach (seen[i])
@@ -723,14 +1413,31 @@ module tb_top;
         if (window_of[i] == affected_window + 1 && seen[i].record.ref_valid != 0) rejoined = 1;
       end
 
-      check("access during the reset", reset_domain == "eth_tx" ? (during_err == 1'b1)
-                                                                : (during_acked && !during_err
-                                                                   && id_during == 32'h474D5031),
-            $sformatf("(acked %0d err %0d data %08h)", during_acked, during_err, id_during));
-      check("access in the first cycle after the reset", first_acked && !first_err
-            && first_data == (fault == "reset" ? 32'h474D5032 : 32'h474D5031)
-            && first_access_delay < 8.0, $sformatf("(acked %0d err %0d data %08h, request placed %.1f ns after the release)",
-                                                   first_acked, first_err, first_data, first_access_delay));
+      // The access lands in the first cycle of the slower of the domain's clock and eth_tx_clk.
+      first_limit = (domain_period > 8.0 ? domain_period : 8.0) + 8.0;
+      if (fault == "reset") first_data = ~first_data;
+      check("access during the reset", (reset_domain == "eth_tx" || reset_domain == "eth_rx")
+                                        ? !during_answered
+                                        : (during_answered && during_status == STATUS_OK && id_during == ID_VALUE),
+            $sformatf("(%s, data %08h)", status_name(during_status), id_during));
+      case (reset_domain)
+        "eth_tx":
+          check("access in the first cycle after the reset", first_answered && first_status == STATUS_OK
+                && first_count == status_before[31:16] + 16'd1 && first_data == 32'd0 && first_attempts == 1
+                && first_access_delay >= 0.0 && first_access_delay <= first_limit,
+                $sformatf("(query preamble %.1f ns after the release, %0d copies, %s, count %0d, last %0d)",
+                          first_access_delay, first_attempts, status_name(first_status), first_count, first_data));
+        "eth_rx":
+          check("access in the first cycle after the reset", first_answered && first_status == STATUS_OK
+                && first_data == ID_VALUE && first_attempts == 1 && first_access_delay >= 0.0 && first_access_delay <= first_limit,
+                $sformatf("(preamble %.1f ns after the release, %0d copies, %s, data %08h)", first_access_delay,
+                          first_attempts, status_name(first_status), first_data));
+        default:
+          check("access in the first cycle after the reset", first_answered && first_status == STATUS_OK
+                && first_data == ID_VALUE && first_attempts == 1 && first_access_delay > 0.0 && first_access_delay <= first_limit,
+                $sformatf("(bus request %.1f ns after the release, clock period %.2f ns, %0d copies, %s, data %08h)",
+                          first_access_delay, domain_period, first_attempts, status_name(first_status), first_data));
+      endcase
       check("valid windows resume within two frames", first_valid_after >= 0
             && first_valid_after <= affected_window + 2,
             $sformatf("(window %0d cut, first valid window after the reset %0d)", affected_window, first_valid_after));
@@ -738,7 +1445,10 @@ module tb_top;
         "eth_tx": begin
           check("host reset count steps by one", status_after[31:16] == status_before[31:16] + 16'd1,
                 $sformatf("(%0d then %0d)", status_before[31:16], status_after[31:16]));
-          check("pending settings back to defaults", !frame_len_err && frame_len_after == 32'd614400,
+          check("session closed by the reset and opened again", host.session_losses == losses_before + 1
+                && status_after[8] == 1'b1, $sformatf("(%0d refusals, STATUS %08h)", host.session_losses - losses_before,
+                                                    status_after));
+          check("pending settings back to defaults", frame_len_status == STATUS_OK && frame_len_after == 32'd614400,
                 $sformatf("(FRAME_LEN %0d)", frame_len_after));
         end
         "dsp", "sram", "rx", "ref":
@@ -762,6 +1472,8 @@ module tb_top;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("timeout_ms=%f", timeout_ms));
+    void'($value$plusargs("sum_blocks=%d", sum_blocks));
+    void'($value$plusargs("lose_every=%d", lose_every));
     stimulus_name = case_name;
     if ($value$plusargs("reset=%s", reset_domain)) begin
       stimulus_name = "basic1";
@@ -778,9 +1490,18 @@ module tb_top;
     $display("case %s (stimulus %s) seed %0d: radio %.0f ppm, ref_clk %.0f ppm, eth_rxc %.0f ppm, swing %.0f ppm",
              case_name, stimulus_name, seed, radio_ppm_centre, ref_ppm_centre, eth_ppm_centre, drift_swing);
 
+    // The bench's network delivers or loses a datagram at once, so its datagram lifetime is
+    // zero and a reopened session need not wait.
+    host.lifetime_ns = 0.0;
+    host.lose_every = lose_every;
+    host.session_base = 32'h5E550000 + 32'(seed << 8);
+    void'($value$plusargs("host_version=%d", host.version));
+    host.trace = $test$plusargs("host_trace");
+
     read_case();
     read_registers();
     read_expected();
+    read_decisions();
     scan_link("rx.txt", 1'b1);
     scan_link("tx.txt", 1'b0);
     if ($value$plusargs("fault=%s", fault)) begin
@@ -789,7 +1510,7 @@ module tb_top;
         "sum":    expected_sums[3 * VALUES + 1] = expected_sums[3 * VALUES + 1] ^ 56'h1;
         "field":  expected[0].ref_segs = expected[0].ref_segs + 1;
         "window": expected.push_back(expected[expected.size() - 1]);
-        "r1", "r3", "reset": ;
+        "r1", "r3", "reset", "alarm", "readout", "result", "event", "mdio": ;
         default:  fail_to_run({"unknown fault ", fault});
       endcase
     end
@@ -808,19 +1529,31 @@ module tb_top;
     fork
       u_rx.play(path_of("rx.txt"), 9000.0 + 0.37 * (seed % 7));
       u_tx.play(path_of("tx.txt"), 9000.0 + 1.13 * (seed % 5) + 0.61);
+      host_setup();
       apply_register_writes();
+      readout();
+    join_none
+    if (case_name == "basic1") fork
+      begin
+        wait (host_ready && write_slot.size() > 0 && u_rx.slots_sent > write_slot[write_slot.size() - 1]);
+        #20000;
+        mdio_test();
+        limits_test();
+      end
     join_none
     if (reset_domain != "") fork
       run_reset_test();
     join_none
 
     // The last windows drain after the links stop, so the wait allows three short frames.
+    // The readout of the last window then finishes.
     wait (u_rx.finished && u_tx.finished);
     end_time = $realtime;
-    while ((match_by_content || next_expected < expected.size())
+    while ((match_by_content || next_expected < expected.size() || !completed(expected[expected.size() - 1].seq))
            && $realtime - end_time < 3.0 * SLOT_NS * real'(frame_len))
       #1000;
     #20000;
+    wait (readout_idle && !bench_busy);
     finish_case();
   end
 
@@ -832,69 +1565,183 @@ module tb_top;
 
 `else
 
-  // GATE-LEVEL SMOKE TEST AND UNKNOWN CHECK
-  // The netlist has no simulation bus master, so the registers keep their defaults. The run
-  // checks lock, join, the SRAM pins and the control outputs instead of window sums.
-  real gate_us = 150.0;
-  real known_from_us = 20.0;
-  bit  unknown_only = 1'b0;
-  int  unknown_outputs = 0;
-  logic [15:0] control_outputs;
+  // UNKNOWN CHECK
+  // Four-state run with both links playing and the host resolving the device, opening a
+  // session, reading registers and starting one MDIO read. The board reset is applied again
+  // in mid-run and the host repeats its requests. Each group of outputs is checked from the
+  // first release of its domain's reset plus SETTLE_CYCLES of that domain's clock to the end
+  // of the run, through the second reset. sram_dq is checked only where the device drives
+  // it, and eth_txd only while eth_tx_ctl is high.
+  localparam int SETTLE_CYCLES = 2;
+  localparam int GROUPS = 4;
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_MDIO_COMMAND = 12'h044;
+  localparam logic [31:0] ID_VALUE = 32'h474D5031;
 
-  assign control_outputs = {sram_clk, sram_we_n, sram_ce_n, sram_oe_n, sram_adv_n, sram_cke_n, sram_bw_n,
-                            eth_txc, eth_tx_ctl, eth_rst_n, led};
+  real   run_us = 200.0;
+  real   second_reset_us = 110.0;
+  bit    [GROUPS-1:0] armed = '0;
+  real   released [GROUPS];
+  real   last_unknown [GROUPS];               // before the group is armed
+  int    unknown_samples [GROUPS];
+  int    host_sequences = 0;
+  int    sram_errors_before = 0;
 
-  task automatic check_known();
-    if ($realtime >= known_from_us * 1000.0 && $isunknown(control_outputs)) begin
-      unknown_outputs++;
-      if (unknown_outputs <= 10)
-        $display("%t unknown control output: sram clk/we/ce/oe/adv/cke %b%b%b%b%b%b bw %b eth txc/tx_ctl/rst_n %b%b%b led %b",
-                 $realtime, sram_clk, sram_we_n, sram_ce_n, sram_oe_n, sram_adv_n, sram_cke_n, sram_bw_n,
-                 eth_txc, eth_tx_ctl, eth_rst_n, led);
+  function automatic string group_name(input int group);
+    case (group)
+      0:       return "SRAM";
+      1:       return "Ethernet transmit and MDIO";
+      2:       return "DSP status (led[2:0])";
+      default: return "Ethernet receive (led[3])";
+    endcase
+  endfunction
+
+  // Checked bits of a group, data buses masked while their enables are off
+  function automatic logic [65:0] group_bits(input int group);
+    case (group)
+      0:       return {sram_clk, sram_we_n, sram_ce_n, sram_oe_n, sram_adv_n, sram_cke_n, sram_a, sram_bw_n,
+                       sram_dq & fpga_dq_oe};
+      1:       return {eth_txc, eth_tx_ctl, eth_mdc, eth_mdio, eth_rst_n, eth_tx_ctl !== 1'b0 ? eth_txd : 4'h0};
+      2:       return led[2:0];
+      default: return led[3];
+    endcase
+  endfunction
+
+  // First release of a group's reset, then the settling cycles
+  task automatic arm(input int group);
+    case (group)
+      0: begin
+        wait (dut.sram_rst === 1'b0);
+        released[0] = $realtime;
+        repeat (SETTLE_CYCLES) @(posedge dut.sram_pll_clk);
+        sram_errors_before = u_board.u_sram.errors;
+      end
+      1: begin
+        wait (dut.eth_tx_rst === 1'b0);
+        released[1] = $realtime;
+        repeat (SETTLE_CYCLES) @(posedge dut.eth_tx_clk);
+      end
+      2: begin
+        wait (dut.dsp_rst === 1'b0);
+        released[2] = $realtime;
+        repeat (SETTLE_CYCLES) @(posedge dut.dsp_clk);
+      end
+      default: begin
+        wait (dut.eth_rx_rst === 1'b0);
+        released[3] = $realtime;
+        repeat (SETTLE_CYCLES) @(posedge eth_rxc);
+      end
+    endcase
+    armed[group] = 1'b1;
+  endtask
+
+  // An unknown that resolves within its time step is a race of the simulator, not an output.
+  task automatic sample();
+    logic [65:0] bits;                        // Icarus misreads $isunknown of a function result
+    for (int g = 0; g < GROUPS; g++) begin
+      bits = group_bits(g);
+      if (!$isunknown(bits)) continue;
+      if (!armed[g]) begin
+        if (released[g] >= 0.0) last_unknown[g] = $realtime;
+        continue;
+      end
+      #0.001;
+      bits = group_bits(g);
+      if ($isunknown(bits)) begin
+        unknown_samples[g]++;
+        if (unknown_samples[g] <= 5)
+          $display("%t unknown %s output: %b (dq driven %b)", $realtime, group_name(g), bits, fpga_dq_oe);
+      end
     end
   endtask
 
-  always @(control_outputs) check_known();
+  always @(sram_clk, sram_we_n, sram_ce_n, sram_oe_n, sram_adv_n, sram_cke_n, sram_a, sram_bw_n, sram_dq,
+           eth_txc, eth_tx_ctl, eth_txd, eth_mdc, eth_mdio, eth_rst_n, led)
+    sample();
 
   initial forever begin
-    #5;
-    check_known();
+    #1;
+    sample();
   end
+
+  task automatic host_requests();
+    bit          found;
+    bit          ok;
+    response_t   response;
+    logic [31:0] value;
+    logic [7:0]  status;
+    wait (eth_rst_n === 1'b1);
+    host.resolve(found);
+    host.open_session(response);
+    host.read(ADDR_ID, value, status);
+    ok = found && status == STATUS_OK && value == ID_VALUE;
+    host.write(ADDR_MDIO_COMMAND, {5'd0, 1'b1, PHY_ADDRESS, 5'd2, 16'h0}, status);
+    ok = ok && status == STATUS_OK;
+    #5000;
+    host.read(ADDR_STATUS, value, status);
+    if (ok && status == STATUS_OK) host_sequences++;
+  endtask
 
   initial begin
     void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("case=%s", case_name));
-    void'($value$plusargs("gate_us=%f", gate_us));
-    void'($value$plusargs("known_from_us=%f", known_from_us));
-    unknown_only = $test$plusargs("unknown_only");
+    void'($value$plusargs("run_us=%f", run_us));
+    void'($value$plusargs("second_reset_us=%f", second_reset_us));
+    void'($value$plusargs("fault=%s", fault));
     stimulus_name = case_name;
-    case_name = unknown_only ? "xcheck" : "gate";
-    $display("%s run of the netlist for %.0f us, stimulus %s", case_name, gate_us, stimulus_name);
+    case_name = "xcheck";
+    for (int g = 0; g < GROUPS; g++) begin
+      released[g] = -1.0;
+      last_unknown[g] = -1.0;
+      unknown_samples[g] = 0;
+    end
+    $display("four-state run for %.0f us, second board reset at %.0f us, stimulus %s, fault '%s'", run_us,
+             second_reset_us, stimulus_name, fault);
+    host.lifetime_ns = 0.0;
+    fork
+      arm(0);
+      arm(1);
+      arm(2);
+      arm(3);
+    join_none
 
     #1000;
     rst_n = 1'b1;
-    if (!unknown_only) fork
+    fork
       u_rx.play(path_of("rx.txt"), 9000.0);
       u_tx.play(path_of("tx.txt"), 9000.0 + 0.61);
+      host_requests();
     join_none
-    #(gate_us * 1000.0 - 1000.0);
+
+    #(second_reset_us * 1000.0 - 1000.0);
+    rst_n = fault == "reset" ? 1'bx : 1'b0;
+    #2000;
+    rst_n = 1'b1;
+    fork
+      host_requests();
+    join_none
+    #((run_us - second_reset_us) * 1000.0 - 2000.0);
 
     u_board.u_sram.summary();
-    $display("led %b after %.0f us, %0d rx slots sent", led, gate_us, u_rx.slots_sent);
-    check("no unknown control output after reset", unknown_outputs == 0,
-          $sformatf("(%0d seen after %.0f us)", unknown_outputs, known_from_us));
-    check("SRAM clock running", u_board.u_sram.edges > 100);
-    check("SRAM pins: setup, hold, contention, protocol, clock and unknown", u_board.u_sram.errors == 0,
-          $sformatf("(%0d errors)", u_board.u_sram.errors));
-    if (!unknown_only) begin
-      check("link files played", u_rx.errors == 0 && u_tx.errors == 0 && u_rx.slots_sent > 0);
-      check("receive link locked (led[0])", led[0] === 1'b1);
-      check("transmit link locked (led[1])", led[1] === 1'b1);
-      check("transmit link joined (led[2])", led[2] === 1'b1);
-    end
+    for (int g = 0; g < GROUPS; g++)
+      if (last_unknown[g] < 0.0)
+        $display("%s: reset released at %.1f ns, known from then on", group_name(g), released[g]);
+      else
+        $display("%s: reset released at %.1f ns, last unknown %.1f ns after it", group_name(g), released[g],
+                 last_unknown[g] - released[g]);
+    check("every group checked", armed == '1, $sformatf("(%b)", armed));
+    for (int g = 0; g < GROUPS; g++)
+      check({"no unknown ", group_name(g), " output after reset"}, unknown_samples[g] == 0,
+            $sformatf("(%0d samples)", unknown_samples[g]));
+    check("host requests before and after the second reset", host_sequences == 2 && host.errors == 0,
+          $sformatf("(%0d of 2 sequences, %0d host errors)", host_sequences, host.errors));
+    check("SRAM pins after the SRAM reset: setup, hold, contention, protocol, clock and unknown",
+          u_board.u_sram.errors == sram_errors_before,
+          $sformatf("(%0d errors, %0d before)", u_board.u_sram.errors - sram_errors_before, sram_errors_before));
+    check("link files played", u_rx.errors == 0 && u_tx.errors == 0 && u_rx.slots_sent > 0);
     $display("%s %s (%0d checks passed, %0d missed)", checks_failed == 0 ? "PASS" : "FAIL", case_name,
              checks_passed, checks_failed);
-    $display("%0d passed, %0d failed", checks_passed, checks_failed);
     if (checks_failed != 0) $fatal(1, "tb_top: %s failed", case_name);
     $finish;
   end

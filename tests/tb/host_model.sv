@@ -1,0 +1,675 @@
+`timescale 1ns / 1ps
+
+package host_model_pkg;
+
+  localparam logic [7:0] OP_QUERY = 8'd0;
+  localparam logic [7:0] OP_READ = 8'd1;
+  localparam logic [7:0] OP_WRITE = 8'd2;
+  localparam logic [7:0] OP_BLOCK_READ = 8'd3;
+  localparam logic [7:0] OP_OPEN = 8'd4;
+  localparam logic [7:0] OP_EVENT = 8'h80;
+
+  localparam logic [7:0] STATUS_OK = 8'd0;
+  localparam logic [7:0] STATUS_BUS_ERROR = 8'd1;
+  localparam logic [7:0] STATUS_STALE = 8'd2;
+  localparam logic [7:0] STATUS_SEQUENCE = 8'd3;
+  localparam logic [7:0] STATUS_MALFORMED = 8'd4;
+  localparam logic [7:0] STATUS_RANGE = 8'd5;
+  localparam logic [7:0] STATUS_NOT_LOCKED = 8'd6;
+  localparam logic [7:0] STATUS_NOT_HELD = 8'd7;
+  localparam logic [7:0] STATUS_RESET = 8'd8;
+  localparam logic [7:0] STATUS_NO_SESSION = 8'd9;
+  localparam logic [7:0] STATUS_NONE = 8'hFF;   // no response taken
+
+  localparam int REGION_SUMS = 1;
+  localparam int REGION_RECORD = 2;
+  localparam int REGION_HISTORY = 3;
+  localparam int REGION_SNAPSHOT = 4;
+
+  localparam int EVENT_ALARM = 1;
+  localparam int EVENT_WINDOW_COMPLETE = 2;
+
+  typedef struct packed {
+    logic        received;
+    logic        replayed;
+    logic [7:0]  version;
+    logic [7:0]  op;
+    logic [15:0] request_count;
+    logic [15:0] body_length;
+    logic [31:0] sequence_number;
+    logic [31:0] address;
+    logic [15:0] device_count;
+    logic [7:0]  status;
+    logic [31:0] value;
+  } response_t;
+
+  function automatic string status_name(input logic [7:0] status);
+    case (status)
+      STATUS_OK:         return "OK";
+      STATUS_BUS_ERROR:  return "BUS_ERROR";
+      STATUS_STALE:      return "STALE";
+      STATUS_SEQUENCE:   return "SEQUENCE";
+      STATUS_MALFORMED:  return "MALFORMED";
+      STATUS_RANGE:      return "RANGE";
+      STATUS_NOT_LOCKED: return "NOT_LOCKED";
+      STATUS_NOT_HELD:   return "NOT_HELD";
+      STATUS_RESET:      return "RESET";
+      STATUS_NO_SESSION: return "NO_SESSION";
+      STATUS_NONE:       return "no response";
+      default:           return $sformatf("status %0d", status);
+    endcase
+  endfunction
+
+endpackage
+
+// Host computer and its PHY at the RGMII pins of the device, speaking ARP and the UDP request protocol.
+module host_model
+  import host_model_pkg::*;
+#(
+  parameter logic [47:0] HOST_MAC = 48'h0A1B2C3D4E5F,
+  parameter logic [31:0] HOST_IP = 32'hA9FE0001,        // 169.254.0.1
+  parameter logic [15:0] HOST_PORT = 16'd50123,
+  parameter real         RX_CLOCK_DELAY_NS = 2.0,       // PHY delay of RXC behind its data at the pins
+  parameter real         TX_SAMPLE_DELAY_NS = 2.0,      // PHY delay of TXC before it samples TXD
+  parameter int          MAX_MESSAGES = 20
+) (
+  input  logic       rxc,
+  output logic       rx_ctl,
+  output logic [3:0] rxd,
+  input  logic       txc,
+  input  logic       tx_ctl,
+  input  logic [3:0] txd
+);
+
+  localparam int FRAME_BYTES = 1536;
+  localparam int RING = 16;
+  localparam real HALF_NS = 4.0;
+
+  // SETTINGS
+  logic [47:0] device_mac = 48'hFFFFFFFFFFFF;    // learned by ARP
+  logic [31:0] device_ip = 32'hA9FE4D50;
+  logic [15:0] device_port = 16'd18256;
+  int          version = 2;
+  real         register_timeout_ns = 10000.0;
+  real         block_timeout_ns = 300000.0;
+  int          max_attempts = 8;
+  real         lifetime_ns = 2.0e9;              // datagram lifetime of the network
+  int          lose_every = 0;                   // every n-th register response is lost, 0 none
+  logic [31:0] session_base = 32'h00005E55;
+  bit          match_open_value = 1'b1;          // an OPEN's response must echo its session number
+  bit          trace = 1'b0;                     // print every request and its time
+
+  // PROTOCOL STATE
+  logic [15:0] count = 16'd0;                   // device reset count as last learned
+  logic [31:0] next_sequence = 32'd1;
+  logic [31:0] session = 32'd0;
+  logic [31:0] query_tag = 32'h7A000000;
+  int          sessions_opened = 0;
+
+  // STATISTICS
+  int unsigned errors = 0;
+  int unsigned frames_sent = 0;
+  int unsigned frames_received = 0;
+  int unsigned requests = 0;
+  int unsigned resends = 0;
+  int unsigned responses_lost = 0;
+  int unsigned late_copies = 0;
+  int unsigned session_losses = 0;
+  int unsigned arp_replies = 0;
+  real         longest_response_ns = 0.0;
+  real         last_frame_start = 0.0;          // first preamble nibble of the last frame sent
+  real         request_start = 0.0;             // same, for the first copy of the last request
+  int unsigned attempts = 0;                    // copies sent of the last request
+
+  task automatic report_error(input string text);
+    errors++;
+    if (errors <= MAX_MESSAGES) $display("%t host: ERROR %s", $realtime, text);
+  endtask
+
+  function automatic logic [31:0] crc32_step(input logic [31:0] crc_in, input logic [7:0] value);
+    logic [31:0] crc;
+    crc = crc_in ^ {24'd0, value};
+    for (int i = 0; i < 8; i++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+    return crc;
+  endfunction
+
+  function automatic logic [15:0] fold(input logic [31:0] sum_in);
+    logic [31:0] sum;
+    sum = sum_in;
+    while (sum[31:16] != 0) sum = {16'd0, sum[15:0]} + {16'd0, sum[31:16]};
+    return ~sum[15:0];
+  endfunction
+
+  // LINE TO THE DEVICE
+  // The PHY delays RXC by its internal delay, so each nibble is set that long before the
+  // clock edge that takes it.
+  logic [7:0] out_frame [FRAME_BYTES];
+  int         out_length = 0;
+  bit         line_busy = 1'b0;
+
+  initial begin
+    rx_ctl = 1'b0;
+    rxd = '0;
+  end
+
+  task automatic put8(input logic [7:0] value);
+    out_frame[out_length] = value;
+    out_length++;
+  endtask
+
+  task automatic put16(input logic [15:0] value);
+    put8(value[15:8]);
+    put8(value[7:0]);
+  endtask
+
+  task automatic put32(input logic [31:0] value);
+    put16(value[31:16]);
+    put16(value[15:0]);
+  endtask
+
+  task automatic put48(input logic [47:0] value);
+    put16(value[47:32]);
+    put32(value[31:0]);
+  endtask
+
+  function automatic logic [15:0] out_checksum(input int first);
+    logic [31:0] sum;
+    sum = 0;
+    for (int i = 0; i < 20; i += 2) sum += {16'd0, out_frame[first + i], out_frame[first + i + 1]};
+    return fold(sum);
+  endfunction
+
+  task automatic begin_frame(input logic [47:0] destination, input logic [15:0] ethertype);
+    while (line_busy) wait (!line_busy);
+    line_busy = 1'b1;
+    out_length = 0;
+    put48(destination);
+    put48(HOST_MAC);
+    put16(ethertype);
+  endtask
+
+  task automatic send_nibble(input logic [3:0] value, input logic control);
+    #(HALF_NS - RX_CLOCK_DELAY_NS);
+    rx_ctl = control;
+    rxd = value;
+  endtask
+
+  // Sends the frame built since begin_frame, with preamble, padding and FCS. A frame cut
+  // after cut_after bytes stops there, as a reset or a pulled cable would leave it.
+  task automatic send_frame(input bit bad_fcs = 1'b0, input int cut_after = -1);
+    logic [31:0] fcs;
+    logic [7:0]  value;
+    int          total;
+    while (out_length < 60) put8(8'h00);
+    fcs = '1;
+    for (int i = 0; i < out_length; i++) fcs = crc32_step(fcs, out_frame[i]);
+    fcs = ~fcs;
+    if (bad_fcs) fcs ^= 32'h00000100;
+    total = 8 + out_length + 4;
+    if (cut_after >= 0 && cut_after < total) total = cut_after;
+
+    @(posedge rxc);
+    for (int i = 0; i < total; i++) begin
+      if (i < 7) value = 8'h55;
+      else if (i == 7) value = 8'hD5;
+      else if (i < 8 + out_length) value = out_frame[i - 8];
+      else value = fcs[8 * (i - 8 - out_length) +: 8];
+      @(negedge rxc);
+      send_nibble(value[3:0], 1'b1);
+      if (i == 0) last_frame_start = $realtime;
+      @(posedge rxc);
+      send_nibble(value[7:4], 1'b1);
+    end
+    @(negedge rxc);
+    send_nibble(4'h0, 1'b0);
+    frames_sent++;
+
+    repeat (12) @(posedge rxc);
+    line_busy = 1'b0;
+  endtask
+
+  // LINE FROM THE DEVICE
+  // The PHY takes TXD on its own delayed copy of TXC, because the device sends clock and
+  // data edge-aligned.
+  logic txc_phy;
+  assign #(TX_SAMPLE_DELAY_NS) txc_phy = txc;
+
+  logic [7:0] in_bytes [FRAME_BYTES];
+  int         in_count = 0;
+  bit         in_frame = 1'b0;
+  int         gap = 100;
+  logic       rise_ctl = 1'b0;
+  logic [3:0] rise_nibble = '0;
+  real        in_start = 0.0;
+
+  always @(posedge txc_phy) begin
+    rise_ctl = tx_ctl;
+    rise_nibble = txd;
+    if (tx_ctl && !in_frame) in_start = $realtime;
+  end
+
+  always @(negedge txc_phy) begin
+    if (rise_ctl) begin
+      if (tx_ctl !== 1'b1) report_error("TX_CTL low on the falling edge inside a frame (transmit error)");
+      if (!in_frame) begin
+        if (gap < 12) report_error($sformatf("inter-frame gap of %0d bytes", gap));
+        in_frame = 1'b1;
+        in_count = 0;
+      end
+      if (in_count < FRAME_BYTES) in_bytes[in_count] = {txd, rise_nibble};
+      in_count++;
+    end else if (in_frame) begin
+      in_frame = 1'b0;
+      gap = 1;
+      take_frame(in_start, $realtime);
+    end else begin
+      gap++;
+    end
+  end
+
+  // RECEIVED DATAGRAMS
+  logic [7:0] ring_data [RING][FRAME_BYTES];
+  int         ring_head = 0;
+  int         ring_tail = 0;
+
+  real          event_start [$];
+  real          event_end [$];
+  logic [15:0]  event_device_count [$];
+  logic [31:0]  event_sequence [$];
+  logic [7:0]   event_type [$];
+  logic [7:0]   event_band [$];
+  logic [31:0]  event_window [$];
+  logic [127:0] event_body [$];
+  int           events_received = 0;
+
+  function automatic logic [15:0] in16(input int offset);
+    return {in_bytes[offset], in_bytes[offset + 1]};
+  endfunction
+
+  function automatic logic [31:0] in32(input int offset);
+    return {in16(offset), in16(offset + 2)};
+  endfunction
+
+  function automatic logic [47:0] in48(input int offset);
+    return {in16(offset), in32(offset + 2)};
+  endfunction
+
+  // Offsets below count from the first byte after the SFD.
+  task automatic take_frame(input real start_time, input real end_time);
+    logic [31:0] fcs;
+    logic [31:0] sum;
+    int          length;
+    int          payload;
+    int          body;
+    frames_received++;
+    length = in_count - 8;
+    if (in_count > FRAME_BYTES) begin
+      report_error($sformatf("frame of %0d bytes is too long", length));
+      return;
+    end
+    for (int i = 0; i < 7; i++)
+      if (in_bytes[i] != 8'h55) begin
+        report_error("bad preamble");
+        return;
+      end
+    if (in_bytes[7] != 8'hD5) begin
+      report_error("bad start-of-frame delimiter");
+      return;
+    end
+    if (length < 64) begin
+      report_error($sformatf("runt frame of %0d bytes", length));
+      return;
+    end
+    fcs = '1;
+    for (int i = 8; i < 8 + length - 4; i++) fcs = crc32_step(fcs, in_bytes[i]);
+    if (~fcs != {in_bytes[in_count - 1], in_bytes[in_count - 2], in_bytes[in_count - 3], in_bytes[in_count - 4]}) begin
+      report_error("bad FCS on a frame from the device");
+      return;
+    end
+    if (in48(8) != HOST_MAC) begin
+      report_error($sformatf("frame for %012h", in48(8)));
+      return;
+    end
+
+    // ARP reply
+    if (in16(20) == 16'h0806) begin
+      if (in16(22) != 16'h0001 || in16(24) != 16'h0800 || in16(28) != 16'd2 || in48(40) != HOST_MAC
+          || in32(46) != HOST_IP) begin
+        report_error("malformed ARP reply");
+        return;
+      end
+      if (in32(36) == device_ip) begin
+        device_mac = in48(30);
+        arp_replies++;
+      end
+      return;
+    end
+
+    // IPv4 and UDP
+    if (in16(20) != 16'h0800) begin
+      report_error($sformatf("frame with ethertype %04h", in16(20)));
+      return;
+    end
+    sum = 0;
+    for (int i = 22; i < 42; i += 2) sum += {16'd0, in16(i)};
+    if (in_bytes[22] != 8'h45 || in_bytes[31] != 8'd17 || fold(sum) != 16'h0000
+        || in32(34) != device_ip || in32(38) != HOST_IP || in48(14) != device_mac) begin
+      report_error("bad IPv4 header from the device");
+      return;
+    end
+    payload = int'(in16(46)) - 8;
+    if (int'(in16(24)) != payload + 28 || payload < 16 || 42 + payload + 4 > length) begin
+      report_error($sformatf("IP length %0d and UDP length %0d do not fit", in16(24), in16(46)));
+      return;
+    end
+    if (in16(42) != device_port || in16(44) != HOST_PORT || in16(50) != 16'h474D) begin
+      report_error($sformatf("datagram from port %0d to port %0d", in16(42), in16(44)));
+      return;
+    end
+
+    if (in_bytes[53] == OP_EVENT) begin
+      body = int'(in16(56));
+      if (payload != 20 + body || body != 16) begin
+        report_error($sformatf("event of %0d bytes with a body of %0d", payload, body));
+        return;
+      end
+      event_start.push_back(start_time);
+      event_end.push_back(end_time);
+      event_device_count.push_back(in16(54));
+      event_sequence.push_back(in32(58));
+      event_type.push_back(in_bytes[62]);
+      event_band.push_back(in_bytes[63]);
+      event_window.push_back(in32(66));
+      event_body.push_back({in32(70), in32(74), in32(78), in32(82)});
+      events_received++;
+      return;
+    end
+
+    if (payload != 24 + int'(in16(56))) begin
+      report_error($sformatf("response of %0d bytes with a body of %0d", payload, in16(56)));
+      return;
+    end
+    if (ring_tail - ring_head >= RING) begin
+      report_error("response ring full, response dropped");
+      return;
+    end
+    for (int i = 0; i < payload; i++) ring_data[ring_tail % RING][i] = in_bytes[50 + i];
+    ring_tail++;
+  endtask
+
+  // RESPONSES
+  // The body of the last response taken by a request stays here until the next one.
+  logic [7:0] body [FRAME_BYTES];
+  int         body_bytes = 0;
+
+  function automatic logic [15:0] ring16(input int slot, input int offset);
+    return {ring_data[slot][offset], ring_data[slot][offset + 1]};
+  endfunction
+
+  function automatic logic [31:0] ring32(input int slot, input int offset);
+    return {ring16(slot, offset), ring16(slot, offset + 2)};
+  endfunction
+
+  function automatic response_t ring_response(input int slot);
+    response_t response;
+    response.received = 1'b1;
+    response.version = ring_data[slot][2];
+    response.op = ring_data[slot][3];
+    response.request_count = ring16(slot, 4);
+    response.body_length = ring16(slot, 6);
+    response.sequence_number = ring32(slot, 8);
+    response.address = ring32(slot, 12);
+    response.device_count = ring16(slot, 16);
+    response.status = ring_data[slot][18];
+    response.replayed = ring_data[slot][19][0];
+    response.value = ring32(slot, 20);
+    return response;
+  endfunction
+
+  // Next datagram from the device in arrival order, without matching.
+  task automatic next_response(input real timeout_ns, output response_t response);
+    real deadline;
+    int  slot;
+    deadline = $realtime + timeout_ns;
+    response = '0;
+    response.status = STATUS_NONE;
+    while (ring_head == ring_tail && $realtime < deadline) #20;
+    if (ring_head == ring_tail) return;
+    slot = ring_head % RING;
+    ring_head++;
+    response = ring_response(slot);
+    body_bytes = int'(response.body_length);
+    for (int i = 0; i < body_bytes; i++) body[i] = ring_data[slot][24 + i];
+    if (response.version != 8'(version) && response.status != STATUS_MALFORMED)
+      report_error($sformatf("response of version %0d", response.version));
+    if (ring_data[slot][19][7:1] != 7'd0)
+      report_error("reserved flag bits set in a response");
+  endtask
+
+  function automatic logic [55:0] body_sum(input int item);
+    logic [55:0] value;
+    for (int b = 0; b < 7; b++) value[8 * (6 - b) +: 8] = body[7 * item + b];
+    return value;
+  endfunction
+
+  function automatic logic [39:0] body_word(input int item);
+    logic [39:0] value;
+    for (int b = 0; b < 5; b++) value[8 * (4 - b) +: 8] = body[5 * item + b];
+    return value;
+  endfunction
+
+  // REQUESTS
+  bit host_busy = 1'b0;
+
+  task automatic acquire();
+    while (host_busy) wait (!host_busy);
+    host_busy = 1'b1;
+  endtask
+
+  task automatic release_host();
+    host_busy = 1'b0;
+  endtask
+
+  // One request datagram, with every field free. A negative length gives the length of
+  // the version.
+  task automatic send_request(input logic [7:0] op, input logic [15:0] request_count,
+                              input logic [31:0] sequence_number, input logic [31:0] address,
+                              input logic [31:0] data, input logic [31:0] session_number,
+                              input int request_version = -1, input int payload_length = -1,
+                              input bit bad_fcs = 1'b0, input int cut_after = -1);
+    logic [15:0] checksum;
+    int          used_version;
+    int          payload;
+    used_version = request_version < 0 ? version : request_version;
+    payload = payload_length >= 0 ? payload_length : (used_version == 1 ? 20 : 24);
+    begin_frame(device_mac, 16'h0800);
+    put8(8'h45); put8(8'h00); put16(16'(28 + payload)); put16(16'(frames_sent)); put16(16'h4000);
+    put8(8'd64); put8(8'd17); put16(16'h0000); put32(HOST_IP); put32(device_ip);
+    checksum = out_checksum(14);
+    out_frame[24] = checksum[15:8];
+    out_frame[25] = checksum[7:0];
+    put16(HOST_PORT); put16(device_port); put16(16'(8 + payload)); put16(16'h0000);
+    put16(16'h474D); put8(8'(used_version)); put8(op); put16(request_count); put16(16'h0000);
+    put32(sequence_number); put32(address); put32(data); put32(session_number);
+    while (out_length < 42 + payload) put8(8'h00);
+    out_length = 42 + payload;
+    send_frame(bad_fcs, cut_after);
+  endtask
+
+  function automatic bit refused(input logic [7:0] status);
+    return status == STATUS_STALE || status == STATUS_SEQUENCE || status == STATUS_MALFORMED
+           || status == STATUS_NO_SESSION;
+  endfunction
+
+  function automatic real timeout_of(input logic [7:0] op);
+    return op == OP_BLOCK_READ ? block_timeout_ns : register_timeout_ns;
+  endfunction
+
+  // Waits for the response whose echo matches, discarding every other one as a late copy.
+  // An OPEN's response also echoes its session number in the value field.
+  task automatic wait_match(input logic [7:0] op, input logic [15:0] request_count,
+                            input logic [31:0] sequence_number, input logic [31:0] address,
+                            input logic [31:0] data, input real timeout_ns, output response_t response);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    forever begin
+      next_response(deadline - $realtime, response);
+      if (!response.received) return;
+      if (response.op == op && response.request_count == request_count
+          && response.sequence_number == sequence_number && response.address == address
+          && (op != OP_OPEN || !match_open_value || response.value == data)) begin
+        if (lose_every > 0 && op != OP_BLOCK_READ && (requests + resends) % lose_every == 0 && !response.replayed) begin
+          responses_lost++;
+          continue;
+        end
+        return;
+      end
+      late_copies++;
+    end
+  endtask
+
+  // REQUEST SERVER
+  // Every request runs in the one process below, so that Verilator builds the frame code
+  // once. Inlined at every call site it made the build take half an hour.
+  logic [7:0]  job_op;
+  logic [31:0] job_address, job_data;
+  bit          job_quiet;
+  response_t   job_response;
+  bit          job_pending = 1'b0;
+  bit          job_done = 1'b0;
+
+  task automatic request(input logic [7:0] op, input logic [31:0] address, input logic [31:0] data,
+                         output response_t response, input bit quiet = 1'b0);
+    acquire();
+    job_op = op;
+    job_address = address;
+    job_data = data;
+    job_quiet = quiet;
+    job_done = 1'b0;
+    job_pending = 1'b1;
+    wait (job_done);
+    response = job_response;
+    release_host();
+  endtask
+
+  initial forever begin
+    wait (job_pending);
+    job_pending = 1'b0;
+    serve(job_op, job_address, job_data, job_response, job_quiet);
+    job_done = 1'b1;
+  end
+
+  // Sends a request under the current count, sequence number and session, resending it
+  // until its response comes. Refusals leave the sequence number unused.
+  task automatic serve(input logic [7:0] op, input logic [31:0] address, input logic [31:0] data,
+                       output response_t response, input bit quiet);
+    logic [31:0] sequence_number;
+    logic [15:0] request_count;
+    real         sent;
+    requests++;
+    sequence_number = op == OP_QUERY ? query_tag : next_sequence;
+    if (op == OP_QUERY) query_tag++;
+    request_count = count;
+    response = '0;
+    response.status = STATUS_NONE;
+    attempts = 0;
+    for (int attempt = 0; attempt < max_attempts; attempt++) begin
+      if (attempt > 0) resends++;
+      attempts++;
+      send_request(op, request_count, sequence_number, address, data, session);
+      sent = last_frame_start;
+      if (attempt == 0) request_start = sent;
+      wait_match(op, request_count, sequence_number, address, data, timeout_of(op), response);
+      if (response.received) break;
+    end
+
+    if (!response.received) begin
+      if (!quiet) report_error($sformatf("no response to operation %0d at %08h after %0d attempts", op, address,
+                                         max_attempts));
+    end else begin
+      if ($realtime - sent > longest_response_ns) longest_response_ns = $realtime - sent;
+      if (trace)
+        $display("%t host: operation %0d at %08h data %08h: %s after %.1f us, %0d copies", $realtime, op, address,
+                 data, status_name(response.status), ($realtime - request_start) / 1000.0, attempts);
+      if (op != OP_QUERY && !refused(response.status))
+        next_sequence++;
+    end
+  endtask
+
+  task automatic query(output response_t response);
+    request(OP_QUERY, 32'd0, 32'd0, response);
+    if (response.received) begin
+      count = response.device_count;
+      next_sequence = response.value + 1;
+    end
+  endtask
+
+  // Learns the count and the last executed number, then opens a session with a number
+  // not used before, and again with another number after a stale refusal. The datagram
+  // lifetime then passes before the first request of the session. Version 1 has no session.
+  task automatic open_session(output response_t response);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      query(response);
+      if (!response.received || version == 1) return;
+      session = session_base + 32'(sessions_opened) + 32'd1;
+      sessions_opened++;
+      request(OP_OPEN, 32'd0, session, response);
+      if (!response.received || response.status != STATUS_STALE) break;
+    end
+    if (!response.received || response.status != STATUS_OK)
+      report_error($sformatf("session %08h not opened: %s", session, status_name(response.status)));
+    #(lifetime_ns);
+  endtask
+
+  // A request that reopens the session after a refusal that shows a device reset, waiting
+  // out the datagram lifetime first, and sends the request once more.
+  task automatic access(input logic [7:0] op, input logic [31:0] address, input logic [31:0] data,
+                        output response_t response);
+    response_t opened;
+    request(op, address, data, response);
+    if (response.received && (response.status == STATUS_NO_SESSION || response.status == STATUS_STALE)) begin
+      session_losses++;
+      $display("%t host: %s, session reopened", $realtime, status_name(response.status));
+      #(lifetime_ns);
+      open_session(opened);
+      request(op, address, data, response);
+    end
+  endtask
+
+  task automatic read(input logic [11:0] address, output logic [31:0] value, output logic [7:0] status);
+    response_t response;
+    access(OP_READ, 32'(address), 32'd0, response);
+    value = response.value;
+    status = response.status;
+  endtask
+
+  task automatic write(input logic [11:0] address, input logic [31:0] value, output logic [7:0] status);
+    response_t response;
+    access(OP_WRITE, 32'(address), value, response);
+    status = response.status;
+  endtask
+
+  task automatic block_read(input int region, input int select, input int first, input int items,
+                            output response_t response);
+    access(OP_BLOCK_READ, {8'(region), 4'(select), 20'(first)}, 32'(items), response);
+  endtask
+
+  // ADDRESS RESOLUTION
+  task automatic resolve(output bit found);
+    int replies_before;
+    real deadline;
+    found = 1'b0;
+    for (int attempt = 0; attempt < max_attempts && !found; attempt++) begin
+      replies_before = arp_replies;
+      begin_frame(48'hFFFFFFFFFFFF, 16'h0806);
+      put16(16'h0001); put16(16'h0800); put8(8'd6); put8(8'd4); put16(16'h0001);
+      put48(HOST_MAC); put32(HOST_IP); put48(48'h0); put32(device_ip);
+      send_frame();
+      deadline = $realtime + register_timeout_ns;
+      while (arp_replies == replies_before && $realtime < deadline) #20;
+      found = arp_replies != replies_before;
+    end
+    if (!found) report_error($sformatf("no ARP reply for %08h", device_ip));
+  endtask
+
+endmodule
