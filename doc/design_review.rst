@@ -21,7 +21,7 @@ First review
      - A 1-frame window closes valid and the receive link drops 1 µs after the closing marker. The swap tag rode on the first bin of the next frame, so the finished half is not drained until relock, 10 to 60 ms later, and the alarm misses its one-frame limit.
      - high
      - The close tag rides on the last bin of the frame's last segment. On link loss the segmenter flushes with zero segments counted at the FFT output and drops the partial segment.
-     - Top-level case rxdrop (window records). Alarm datagram time: not yet written.
+     - Top-level case rxdrop: window records, and the alarm datagram's arrival at the RGMII pins against the closing marker.
    * - R2
      - A flush of 1,024 zeros pushes out only the delay lines and leaves the last P − 1 bins in the pipeline registers. A flush of 1,023 + P needs 2,047 + P cycles against a gap of 2,083 cycles at −200 ppm, which fails for P of 36 or more.
      - medium
@@ -56,7 +56,7 @@ First review
      - Band A 1,850 to 1,910 MHz with T1 at 1,940 MHz, band B 1,710 to 1,755 MHz with T2 at 2,140 MHz. 2·T1 − T2 = 1,740 MHz falls in band B, which was given T2²·conj(T1) at 2,340 MHz, so its detector never fires.
      - high
      - A register per band selects T1²·conj(T2) or T2²·conj(T1).
-     - Model test test_band_detects_only_its_selected_product. Top-level case: not yet written (the stimulus sameproduct is defined in ``tests/cases/model_cases.toml`` but is not among the make tb-run cases).
+     - Model test test_band_detects_only_its_selected_product. Top-level case sameproduct, in make full (tb-run-release).
    * - R9
      - With the coherent power Σ\|Sxr\|²/Srr over 300 bins, a tone 30 dB above the bin noise adds about 0.88 of the noise per bin against 0.26 for noise alone, and a threshold halfway to the PIM level is exceeded in 22% of windows.
      - medium
@@ -66,7 +66,7 @@ First review
      - A 45 MHz band occupies bins 0 to 375 and 649 to 1,023. One low-to-high range selects half the band or adds 273 bins of skirt.
      - medium
      - Bin ranges are signed indices from −512 to 511.
-     - Model test test_interferer_in_negative_half_raises_noise_rise. Detector testbench, decisions compared with the model for ranges across bin 0 and random signed ranges (make det-test). Top-level case: not yet written.
+     - Model test test_interferer_in_negative_half_raises_noise_rise. Detector testbench, decisions compared with the model for ranges across bin 0 and random signed ranges (make det-test). Top-level case nrnegative, in make full (tb-run-release).
    * - R11
      - Sample 0 lies only in segment 0 at position 0, where the periodic Hann is zero, so an impulse there adds nothing.
      - medium
@@ -93,8 +93,8 @@ Second review
    * - S1
      - Two 40 MHz carriers give a third-order product 120 MHz wide, formed at 61.44 MS/s. Half of it folds onto the other band edge, where it matches no PIM in the receive branch and lowers the coherence of those bins.
      - medium
-     - None in this release. The specification states the fold and its effect (coherence and sensitivity fall by 1 − f in a bin with folded fraction f, false-alarm rate unchanged), and lists it as an open item. The reference's occupied range should exclude folded bins.
-     - Not yet written.
+     - Fixed by the amendment below (row A1): the product is formed at 122.88 MS/s and decimated.
+     - See row A1.
    * - S2
      - Settings load at a window start while the previous window's last segments are still in the FFT engines and its totals still in the detectors, so the end of that window would run on the new schedule and be decided with the new thresholds.
      - high
@@ -114,7 +114,7 @@ Second review
      - A second alarm during or after a snapshot capture restarts the capture and overwrites the frame that the first alarm caught, before the host has read it.
      - medium
      - One-shot snapshot, held until the host arms it again. Ignored triggers are counted and the captured frame number is reported.
-     - SRAM unit testbench, snapshot one-shot with a second trigger ignored (make sram-test). Top-level case with a detector trigger: not yet written.
+     - SRAM unit testbench, snapshot one-shot with a second trigger ignored (make sram-test). Top-level case snapshot (87,040-sample frames, trigger by a detector alarm, later triggers counted, re-arm), in make full (tb-run-release).
 
 Later findings
 --------------
@@ -156,10 +156,51 @@ Later findings
    * - N6
      - The SRAM turns its bus around between read and write bursts, which adds 3,584 idle cycles to a drain (60,945 cycles in all). With a snapshot running a drain then takes 0.688 ms, longer than the 0.667 ms of a 40,960-sample frame, so a snapshot capture at FRAME_LEN 40,960 to 41,984 makes a drain overrun. The minimum of 40,960 was chosen so that a drain always fits.
      - medium
-     - Open. Either raise the FRAME_LEN minimum to 42,496, which changes the CI frame length, or keep it and accept that a snapshot at the shortest lengths ends the overlapped window invalid with the overrun flag.
-     - Not yet written (top-level case with a snapshot at 40,960-sample frames).
+     - Arming is refused below FRAME_LEN 87,040 (row A2), so a snapshot is never armed at these lengths. A capture can still overlap a shorter length committed after the arm, which ends the window invalid with the overrun flag (specification, open items).
+     - Register test of the arming limit (make link-test).
    * - N7
      - The window record holds the settings bank of its window but not the settings, so after two commits in quick succession the host cannot tell which of them a window ran with.
      - low
      - Open. A commit number carried with the committed set and written to a spare record word would close it.
      - Not yet written.
+
+Review of the amendment
+-----------------------
+
+The fold of row S1 changed the plan: the carriers are interpolated to 122.88 MS/s, the reference is formed, shifted and decimated there, and the window moved into the segmenter to free the multipliers this needs. The amended plan was reviewed again against the requirements. The budgets recomputed and found to hold are the multipliers (150 of 156, filters built from adders), the row halves of the floorplan, the synthesizer's DSP cycles per frame, the half-band edges and the ±409 bin limit, the exactness of the window's second half, the three-multiplier forms on 17-bit operands, block RAM, the SRAM load and the readout rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Two 40 MHz carriers and a band centred 50 MHz above the product's centre. The product does not fold at 122.88 MS/s, but the −50 MHz shift moves it to −110 to +10 MHz, and the part below −61.44 MHz wraps to 12.88 to 61.44 MHz, so bins 215 to 409 hold the product's far edge where the unfolded product is zero.
+     - high
+     - The specification gives the rule for the bins that hold only the unfolded product (margin of 4 bins from the wrapped part), and REF_RANGE must lie inside them. A REF_RANGE outside −409 to 409 is refused.
+     - Model test test_pim_fold (make model-test), which also rejects the 61.44 MS/s synthesizer. Full-length detection and false-alarm runs in the 50 MHz case (make model-full, runs/model_full.md).
+   * - A2
+     - FRAME_LEN 40,960 with windows of two or more frames and the snapshot armed. The frame has 100,000 SRAM cycles and needs 40,960 snapshot writes, 57,344 drain accesses and the readout, so the drain is still running at the next swap and the alarm takes longer than the frame.
+     - high
+     - Arming is refused with an error status below FRAME_LEN 87,040, where 1.047 L + 57,344 accesses stay under 70% of 2.441 L cycles.
+     - Register test at 86,528 and 87,040 (make link-test). Top-level case snapshot at 87,040, in make full (tb-run-release).
+   * - A3
+     - The receive link drops k samples into frame f + 1, with k below the synthesizer's look-ahead. The aligner stops issuing, so the last samples of frame f stay in the synthesizer and the delay lines, and frame f closes with one segment short and no close tag.
+     - medium
+     - On a receive clock loss the aligner issues 16 zero vectors tagged invalid after the last word, which push the look-ahead of 13 samples out. The model adds the same vectors.
+     - DSP chain test, link dropped 5 samples after the last marker (make dsp-test, a mutant with 8 vectors fails). Top-level cases rxdrop8 and rxdrop12, in make full (tb-run-release). A drop 1 sample after a marker strands that marker in the receiver, so the previous frame closes invalid under the frame rule; the specification lists the conflict.
+   * - A4
+     - The receive FIFO's Gray pointer can show two new words in consecutive DSP cycles. The window multiplier and the synthesizer serve two cycles per sample, so the second word corrupts both products and the streams slip by one sample.
+     - medium
+     - The aligner issues at most one vector every two DSP cycles. The segmenter, the carrier interpolators and the band synthesizers assert the spacing.
+     - Segmenter and synthesizer benches with inputs in consecutive cycles, where the assertions must fire (make dsp-test-negative). Top-level case with consecutive FIFO words: not yet written.
+   * - A5
+     - The host reset count starts at the same value after every configuration, so a request delayed across a reconfiguration (count 1, sequence 17) is accepted as new, and the host does not notice that its settings are gone.
+     - medium
+     - Protocol version 2: the host opens a session with a number of its own, every reset and configuration clears it, other requests are refused while it is zero or does not match, the response to OPEN echoes the number, and the host waits the datagram lifetime after an OPEN.
+     - Host-protocol Murphi model with a reconfiguration event, and its mutant without sessions (make model, runs/murphi_host.md). Session bench tb_session with the model's counterexamples (make host-test).
+

@@ -107,13 +107,13 @@ All ports are on the top level ``gomera_top``. Link data is captured by IDDRX2F 
      - 0
      - LVCMOS25
      - eth_tx_clk
-     - PHY management, not driven in this release (MDC low, MDIO released)
+     - PHY management, clause 22, MDC is eth_tx_clk / 64 (see `PHY management`_)
    * - eth_rst_n
      - out
      - 0
      - LVCMOS25
      - eth_tx_clk
-     - PHY reset, low while the host domain is in reset
+     - PHY reset, low from one cycle after a host-domain reset starts until 10 ms after it ends (see `PHY reset`_)
    * - led[3:0]
      - out
      - 1
@@ -121,18 +121,26 @@ All ports are on the top level ``gomera_top``. Link data is captured by IDDRX2F 
      - none
      - [0] receive locked, [1] transmit locked, [2] transmit joined, [3] Ethernet receive activity
 
-The design never writes the PHY's management registers, so the board must set the PHY's internal RGMII delays and its 1000BASE-T full-duplex mode by its strap pins.
+The design writes no PHY register on its own. The host reaches the PHY's management registers through MDIO_COMMAND, but only over the Ethernet link, so the PHY's strap pins must give 1000BASE-T full duplex with the internal RGMII delays on both directions from its reset.
+
+PHY reset
+^^^^^^^^^
+
+eth_rst_n falls one eth_tx_clk cycle after a host-domain reset starts (rst_n low, PLL lock lost, or a reset of that domain alone) and rises 1,250,000 eth_tx_clk cycles (10 ms) after the reset ends, so a PHY reset after configuration lasts at least 10 ms. That figure is the PHY's minimum reset pulse, assumed here as a typical data-sheet value and to be checked against the board's PHY. A 21-bit counter on eth_tx_clk in ``gomera_top`` (PHY_RESET_CYCLES) makes the stretch. The release after configuration is not stretched, and eth_rst_n rises one cycle after that first reset ends, because the board holds the PHY in reset until configuration ends. The board must make that hold at least as long as the PHY's minimum pulse.
+
+During the stretch the host domain is out of reset, but the PHY keeps its link down. The host gets no response and no event, and every datagram it sends is lost. After the PHY leaves reset it brings the link up in its own time (autonegotiation, not set by the design), and the host's resends reach the device again. READ, WRITE and BLOCK_READ then answer NO_SESSION until the host opens a new session, and STATUS shows the stepped reset count.
 
 Register bus
 ------------
 
-The host port masters a 32-bit register bus on eth_tx_clk, one access at a time: ``req`` (one-cycle pulse), ``we``, ``addr[11:0]`` (byte address, word aligned), ``wdata[31:0]``. The top level registers the bus once in each direction between the host port and its two targets, the register file and the SRAM status block (0x200 to 0x2FF), because they sit far apart on the device. The register file passes an access through three register stages (request, check, write) and answers three cycles after it takes the request, so the host port sees ``ack`` (one-cycle pulse), ``rdata[31:0]`` and ``err`` five cycles after its ``req`` for addresses 0x000 to 0x1FF. The SRAM status block answers one cycle after it takes the request, three cycles after ``req``. A new request must not be issued before the previous ``ack``. In simulation (``GOMERA_SIM``) the host port also offers ``reg_write`` and ``reg_read`` tasks that drive the same bus, so a testbench can reach the registers without the UDP path.
+The host port masters a 32-bit register bus on eth_tx_clk, one access at a time: ``req`` (one-cycle pulse), ``we``, ``addr[11:0]`` (byte address, word aligned), ``wdata[31:0]``. The top level registers the bus once in each direction between the host port and its two targets, the register file and the SRAM status block (0x200 to 0x2FF), because they sit far apart on the device. The register file passes an access through three register stages (request, check, write) and answers three cycles after it takes the request, so the host port sees ``ack`` (one-cycle pulse), ``rdata[31:0]`` and ``err`` five cycles after its ``req`` for addresses 0x000 to 0x1FF. The SRAM status block answers one cycle after it takes the request, three cycles after ``req``. A new request must not be issued before the previous ``ack``.
 
 An access answers ``err = 1`` and changes nothing when:
 
 * the address is unmapped or reserved, or a read-only register is written,
 * a written value is illegal for its register,
 * a pending register is written, or a commit is asked for, while a commit is outstanding (busy),
+* CONTROL.arm is written while the committed FRAME_LEN is below 87,040 (see CONTROL),
 * the access needs logic that is in reset: a commit, snapshot arm or snapshot trigger while the DSP domain is in reset, a snapshot or set-lock command while the SRAM domain is in reset. The current register file refuses a snapshot arm or trigger only for an SRAM reset, so one written during a DSP reset alone is lost without an error.
 
 A register whose value comes from another clock domain is read through a two-flop synchronizer and may be up to three cycles of the slower clock old when the register file samples it, one cycle after it takes the request, and two eth_tx_clk cycles older at ``ack``.
@@ -163,12 +171,12 @@ General
      - CONTROL
      - W1
      - 0
-     - [0] commit the pending set, [1] arm the snapshot, [2] trigger the snapshot, [3] lock the newest valid window set, [4] unlock. Bits 0 to 2 act in the DSP domain and bits 3 and 4 in the SRAM domain, each a few cycles after the write.
+     - [0] commit the pending set, [1] arm the snapshot, [2] trigger the snapshot, [3] lock the newest valid window set, [4] unlock. Bits 0 to 2 act in the DSP domain and bits 3 and 4 in the SRAM domain, each a few cycles after the write. A write with [1] set answers err while the committed FRAME_LEN is below 87,040, so that the SRAM stays under 70 % busy during a capture. The committed FRAME_LEN is the value of the last accepted commit since configuration (614,400 before any), not the pending value and not the running window's. A host-domain reset does not change it. A commit in the same write does not count, and the write is then refused as a whole.
    * - 0x008
      - STATUS
      - RO
      - see fields
-     - [0] commit outstanding, [1] receive locked, [2] transmit locked, [3] receive clock present, [4] transmit clock present, [5] transmit joined, [6] PLL locked, [7] snapshot held, [31:16] host reset count (not reset by the host domain, 1 after power-up).
+     - [0] commit outstanding, [1] receive locked, [2] transmit locked, [3] receive clock present, [4] transmit clock present, [5] transmit joined, [6] PLL locked, [7] snapshot held, [8] a host session is open, [31:16] host reset count (not reset by the host domain, 1 after power-up).
    * - 0x00C
      - ERROR
      - RO, W1C
@@ -229,8 +237,56 @@ General
      - RW pending
      - 0
      - [2:0] 0 to 5: A0, A1, B0, B1, RA, RB. The stream is taken from the settings of the window in which the captured frame starts.
+   * - 0x044
+     - MDIO_COMMAND
+     - RW immediate
+     - 0
+     - [15:0] write data, [20:16] PHY register, [25:21] PHY address, [26] 1 read, 0 write. A write starts one management frame and reads back as written, with [31:27] as 0. A write while a frame runs answers err and changes nothing.
+   * - 0x048
+     - MDIO_STATUS
+     - RO
+     - 0
+     - [15:0] data of the last completed read, [16] busy. Busy is set from the cycle after an accepted MDIO_COMMAND write until its frame ends.
 
 Unlisted addresses from 0x000 to 0x0FF are unmapped.
+
+PHY management
+^^^^^^^^^^^^^^
+
+Each accepted MDIO_COMMAND write sends one clause 22 frame of 64 bits, most significant bit first in every field:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Bits
+     - Field
+     - Value
+   * - 0 to 31
+     - preamble
+     - 32 ones
+   * - 32, 33
+     - start
+     - 01
+   * - 34, 35
+     - operation
+     - 10 read, 01 write
+   * - 36 to 40
+     - PHY address
+     - MDIO_COMMAND[25:21]
+   * - 41 to 45
+     - register
+     - MDIO_COMMAND[20:16]
+   * - 46, 47
+     - turnaround
+     - write: 10 driven by the device. Read: released for both bits, the PHY drives 0 in the second.
+   * - 48 to 63
+     - data
+     - write: MDIO_COMMAND[15:0] driven by the device. Read: released, driven by the PHY.
+
+MDC runs at eth_tx_clk / 64 (1.953 MHz, 512 ns) only during a frame and is low between frames. Each bit takes 32 eth_tx_clk cycles with MDC low followed by 32 with MDC high. MDC, the MDIO output and its enable all leave registers clocked by eth_tx_clk, and the device changes MDIO in the same cycle as MDC falls, so the PHY sees 256 ns of setup and hold at its rising edge, less the few nanoseconds of skew between the two pins. The device samples MDIO at the eth_tx_clk edge that raises MDC, through a two-flop synchronizer, so it takes the value from before that edge has reached the PHY. A PHY that changes its output 0 to 300 ns after a rising edge leaves 212 ns of margin to the next one.
+
+A frame takes 4,096 eth_tx_clk cycles (32.8 µs) from the cycle after the MDIO_COMMAND write takes effect. MDIO_STATUS[15:0] changes only when a read frame ends and then holds its 16 data bits. Between frames and in the turnaround and data bits of a read the device releases MDIO, and the pull-up of the pin holds it high, so a read of an absent PHY returns 0xFFFF. A host-domain reset ends a frame at once, with MDC low, MDIO released and MDIO_STATUS cleared. The PHY sees a cut frame, which the preamble of the next frame ends.
 
 Detector settings and results
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -384,7 +440,7 @@ These registers are immediate and act on the host port only. A change of address
      - HOST_COUNTS
      - RO
      - 0
-     - [15:0] requests refused (stale, sequence, malformed), [31:16] responses replayed, each saturating
+     - [15:0] requests refused (no session, stale, sequence, malformed), [31:16] responses replayed, each saturating
 
 Unlisted addresses from 0x300 to 0xFFF are unmapped.
 
@@ -398,7 +454,7 @@ The host sends one sequenced request at a time and waits for its response, resen
 Request
 ^^^^^^^
 
-Every request is a 20-byte UDP payload.
+Every request is a 24-byte UDP payload of protocol version 2.
 
 .. list-table::
    :header-rows: 1
@@ -412,10 +468,10 @@ Every request is a 20-byte UDP payload.
      - magic 0x474D
    * - 2
      - 1
-     - version 1
+     - version 2
    * - 3
      - 1
-     - operation: 0 QUERY, 1 READ, 2 WRITE, 3 BLOCK_READ
+     - operation: 0 QUERY, 1 READ, 2 WRITE, 3 BLOCK_READ, 4 OPEN
    * - 4
      - 2
      - host reset count as last learned by the host
@@ -427,12 +483,15 @@ Every request is a 20-byte UDP payload.
      - sequence number (for QUERY a tag that the response echoes)
    * - 12
      - 4
-     - address: register byte address for READ and WRITE, region and first item for BLOCK_READ, zero for QUERY
+     - address: register byte address for READ and WRITE, region and first item for BLOCK_READ, zero for QUERY and OPEN
    * - 16
      - 4
-     - data: value for WRITE, item count for BLOCK_READ, zero otherwise
+     - data: value for WRITE, item count for BLOCK_READ, the new session number for OPEN, zero for QUERY and READ
+   * - 20
+     - 4
+     - session number for READ, WRITE and BLOCK_READ. QUERY and OPEN do not check it.
 
-A payload shorter than 20 bytes or without the magic is dropped. A request with the magic and a wrong version, length or operation is refused as malformed.
+A payload shorter than 20 bytes or without the magic is dropped. A request with the magic is refused as malformed when its version is not 2, its payload is not 24 bytes, its operation is above 4, or it is an OPEN of session number 0. A version 1 request therefore answers MALFORMED.
 
 Response
 ^^^^^^^^
@@ -451,7 +510,7 @@ A response has a 24-byte header and, for BLOCK_READ, a body of at most 1,448 byt
      - magic 0x474D
    * - 2
      - 1
-     - version 1
+     - version 2
    * - 3
      - 1
      - operation, echoed
@@ -478,7 +537,7 @@ A response has a 24-byte header and, for BLOCK_READ, a body of at most 1,448 byt
      - [0] replayed, other bits zero
    * - 20
      - 4
-     - READ: register value. QUERY: last executed sequence number. BLOCK_READ: items returned. WRITE: zero.
+     - READ: register value. QUERY: last executed sequence number. BLOCK_READ: items returned. OPEN: the data field of the request (the session number), in every response to an OPEN. WRITE and refusals of the other operations: zero.
 
 .. list-table::
    :header-rows: 1
@@ -501,7 +560,7 @@ A response has a 24-byte header and, for BLOCK_READ, a body of at most 1,448 byt
      - refused: the sequence number is neither the next one nor a replay of the last one
    * - 4
      - MALFORMED
-     - refused: wrong version, length or operation
+     - refused: wrong version, length or operation, or OPEN of session 0
    * - 5
      - RANGE
      - executed: block read outside its region, or item count 0 or above the maximum
@@ -514,21 +573,37 @@ A response has a 24-byte header and, for BLOCK_READ, a body of at most 1,448 byt
    * - 8
      - RESET
      - executed: the SRAM domain was in reset or was reset during the read
+   * - 9
+     - NO_SESSION
+     - refused: READ, WRITE or BLOCK_READ while no session is open, or with another session number
 
-Sequence and reset count
-^^^^^^^^^^^^^^^^^^^^^^^^
+Sessions, sequence and reset count
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The device keeps the last executed sequence number (0 after a host-domain reset) and the response to it.
+The reset count alone cannot tell one configuration from the next, because it starts again at 1 after every configuration. The host therefore works in a session whose number it chooses. The device keeps the session number, the last executed sequence number and the response to the last executed request. Every host-domain reset and every configuration set the session and the last executed number to 0 and empty the stored response. STATUS[8] reads 1 while the session is not 0.
 
-#. QUERY is answered at once with the device's count and the last executed sequence number. It has no count or sequence check and changes nothing, not even the stored response.
+The device checks a request in this order, and the first rule that applies decides:
+
+#. A malformed request is refused as MALFORMED.
+#. QUERY is answered at once with the device's count and the last executed sequence number. It has no other check and changes nothing, not even the stored response.
+#. A READ, WRITE or BLOCK_READ is refused as NO_SESSION while the device's session is 0 or differs from the request's session number. OPEN skips this rule.
 #. A request whose reset count differs from the device's is refused as STALE.
-#. A request whose sequence number is one more than the last executed one (modulo 2³²) is executed. Its sequence number becomes the last executed one and its response is stored, whatever its status.
 #. A request whose sequence number, operation, address, data and source equal those of the last executed request gets the stored response again with the replayed flag set. It is not executed again.
-#. Every other request is refused as SEQUENCE.
+#. An OPEN whose session number differs from the device's session is executed, whatever its sequence number. Its number becomes the device's session, its sequence number becomes the last executed one, and its response (OK) is stored.
+#. A READ, WRITE or BLOCK_READ whose sequence number is one more than the last executed one (modulo 2³²) is executed. Its sequence number becomes the last executed one and its response is stored, whatever its status.
+#. Every other request is refused as SEQUENCE. This includes an OPEN of the device's own session that is not a replay.
 
-Refusals (STALE, SEQUENCE, MALFORMED) change nothing and are not stored, so a later duplicate of the executed request still gets its replay. The host matches a response to its outstanding request on the echoed count, sequence number, operation and address, and discards every other response as a late copy. A STALE response proves that the request can never execute, but not whether it did before the reset. After one, the host takes the device's count from the response (or a QUERY), restarts at sequence number 1, and writes its settings again, because the registers are back at their defaults.
+Refusals (NO_SESSION, STALE, SEQUENCE, MALFORMED) change nothing and are not stored, so a later duplicate of the executed request still gets its replay. Because a reset clears the session, a READ, WRITE or BLOCK_READ sent before a host-domain reset is refused as NO_SESSION before its count is looked at, and STALE in practice answers an OPEN under an old count.
 
-A host that restarts its own software must learn the count and last number with QUERY and continue from there, and must wait 2 s (the assumed datagram lifetime of its network) before its first request if requests of its previous run may still be in flight. Two hosts sharing the device refuse each other's requests (SEQUENCE) and get no wrong replay, because the replay also compares the source.
+The host must follow these rules:
+
+* It keeps one sequenced request (READ, WRITE, BLOCK_READ or OPEN) outstanding and resends it unchanged until a response matches it. A response matches on the echoed count, sequence number, operation and address, and for an OPEN also on the session number in the value field. Every other response is a late copy and is discarded.
+* To start, it learns the count with QUERY and sends an OPEN under that count, with any sequence number and a session number it has never used, also counting earlier runs of its software (a number from a real-time clock or a random source serves). Its next request carries the sequence number of the OPEN plus one.
+* After the OK of an OPEN it waits the datagram lifetime of its network (2 s assumed for a local segment) before the first request of the session, and then writes its settings, because the session may follow a reset. Without the wait, a copy of the OPEN still in flight can open the same session again after a configuration, and the host's next request then executes on registers at their defaults without the host knowing.
+* After NO_SESSION it waits the datagram lifetime, takes the count from the response or from a QUERY, opens a session with a new number and writes its settings again. The device has been reset or configured (its registers are at their defaults) or another host has opened a session. The refused request can never execute, because its session is never opened again, but it may have executed before the reset.
+* After STALE of an OPEN it takes the count from the response or from a QUERY and opens a session with a new number. It never uses the refused number again, because a configuration brings the count back to 1 and a copy of the refused OPEN can then still execute.
+
+Two hosts sharing the device end each other's sessions, so the device serves one host at a time. No host gets another's response as a replay, because the replay also compares the source.
 
 Block read
 ^^^^^^^^^^
@@ -558,7 +633,7 @@ The address of a BLOCK_READ holds the region in [31:24], the set or band in [23:
      - 5
      - 16
    * - 3
-     - noise-rise history (answers RANGE in this release)
+     - noise-rise history
      - band 0 or 1
      - 1,024
      - 5
@@ -574,16 +649,18 @@ Item formats:
 
 * Window sum: item ``i = k·14 + v`` for natural bin k and value v in drain order (A0.P, A0.Cr, A0.Ci, A1.P, A1.Cr, A1.Ci, B0.P, B0.Cr, B0.Ci, B1.P, B1.Cr, B1.Ci, RA.Q, RB.Q). Seven bytes, the 56-bit sum big-endian, unsigned for P and Q and two's complement for C.
 * Window record and snapshot: one 36-bit SRAM word as five bytes, ``{4'b0, word[35:32]}`` then word[31:0]. A snapshot word is ``{tag[3:0], I[15:0], Q[15:0]}`` with tag[0] frame start, tag[1] rx_ok, tag[2] tx_ok and tag[3] on the last word of the capture. The record layout is in the SRAM controller note.
-* History entry (defined, not yet readable): the entry for window sequence n is item n mod 1,024. Five bytes, ``{4'b0, flags[3:0]}`` then the noise-rise ratio (Q16). Flags: [0] decided and rx-valid, [1] ref-valid, [2] noise-rise alarm, [3] PIM alarm.
+* History entry: the entry for window sequence n is item n mod 1,024. Five bytes, ``{4'b0, flags[3:0]}`` then the noise-rise ratio (Q16). Flags: [0] decided and rx-valid, [1] ref-valid, [2] noise-rise alarm, [3] PIM alarm.
 
-The host port checks the region, set, first item and count, and answers RANGE without any SRAM access when they do not fit. The detector history is held in the detectors, but its read port is not connected to the host port in this release, so every region 3 request answers RANGE. The block reader then checks the lock or the held snapshot once, at the start of the request, and turns the request into single-word SRAM reads (two per sum, one per record or snapshot word). Each read passes one register stage each way between the block reader and the SRAM controller.
+The host port checks the region, set, first item and count, and answers RANGE without any SRAM access when they do not fit. The block reader then checks the lock or the held snapshot once, at the start of the request, and turns the request into single-word SRAM reads (two per sum, one per record or snapshot word). Each read passes one register stage each way between the block reader and the SRAM controller.
+
+A history read (region 3) does not use the SRAM. The block reader reads one entry a cycle from the detectors' read port, so 289 entries take about 300 eth_tx_clk cycles. An entry that has not been decided since the last DSP reset reads as zero. A history read answers RESET when the detectors are in a DSP reset or still clearing the history after one (1,024 dsp_clk cycles after the reset ends), at the request or at any time until four cycles after its last entry. Its entries are then not sent.
 
 A sums read needs the set locked by the host (CONTROL[3]), because summing never touches a locked set. A record read is allowed on any set. A snapshot read needs the snapshot held. Each SRAM read waits at most one write burst, so 206 sums take about 79 µs (an estimate from the handshake, latency and register-stage cycles, not a measurement). A block read that has not finished within 2¹⁸ eth_tx_clk cycles (2.1 ms) answers RESET, and so does a read that the SRAM controller refuses because its domain is in reset.
 
 Events
 ^^^^^^
 
-With EVENT_CONTROL enabled, the device sends unsolicited datagrams to the event destination. Events are not acknowledged or resent. The host finds a lost event from a gap in the event sequence and reads the result registers and window records instead, because the history cannot be read in this release.
+With EVENT_CONTROL enabled, the device sends unsolicited datagrams to the event destination. Events are not acknowledged or resent. The host finds a lost event from a gap in the event sequence and reads the history (block read region 3), the result registers and the window records instead.
 
 .. list-table::
    :header-rows: 1
@@ -597,7 +674,7 @@ With EVENT_CONTROL enabled, the device sends unsolicited datagrams to the event 
      - magic 0x474D
    * - 2
      - 1
-     - version 1
+     - version 2
    * - 3
      - 1
      - operation 0x80 (event)
@@ -649,28 +726,46 @@ Where requests meet
    * - Snapshot write, drain and host read on the SRAM
      - One access per cycle, grouped by direction: writes go snapshot, record, drain, and reads go host, drain, with one idle cycle at each change of direction. Their address ranges are disjoint. A host read waits at most one write burst. A snapshot read while no snapshot is held answers NOT_HELD. See the SRAM controller note for cycle-level outcomes.
    * - Snapshot arm and trigger in one CONTROL write, or an alarm trigger and an arm in the same cycle
-     - Order free. The trigger either starts the capture (arm first) or is ignored and counted. Write arm and trigger separately.
+     - Order free, because the two pulses cross separately. A trigger that reaches the capture before the arm is ignored and counted, unless the capture was armed already, in which case it starts the capture and the arm is then ignored. A trigger after the arm starts the capture. If both reach the capture in the same dsp_clk cycle, the arm wins: the capture is armed, and the trigger is lost, counted only if the capture was not armed before. Write arm and trigger separately.
+   * - Snapshot arm against a FRAME_LEN commit
+     - An arm is checked against the last accepted commit when the register file takes the arm. The window in progress may still run the previous length until the next window start, and a commit of a shorter length after the arm is accepted, so in both cases a capture can overlap a drain at a length below 87,040 and make it overrun (ERROR[2], window invalid). Arm only after a window of the committed length has started, at most one frame of the previous length after STATUS[0] clears, and commit no length below 87,040 while a snapshot is armed or waiting.
+   * - Snapshot arm against a capture in progress or a held snapshot
+     - An arm while the capture waits for its marker or runs is ignored without an error, and the capture goes on. An arm while a snapshot is held arms the capture again and releases the snapshot once the arm reaches the SRAM domain: SNAPSHOT_STATE[4] clears and snapshot reads answer NOT_HELD, although the words stay in the SRAM until the next capture writes over them. If the arm reaches the SRAM domain before the last word of the finished capture is written, the snapshot still ends held, and the next capture's first word releases it.
+   * - Snapshot block read against a new capture
+     - A capture needs an arm, which is a request of its own and releases the held snapshot, and the block reader checks the held snapshot only at the start of a read. The two meet only after the late arm of the row above: a read that starts while that snapshot shows held can return words of the next capture if a trigger starts one during the read. Read the snapshot before arming again.
    * - Set lock and unlock in one CONTROL write
      - Order free, because the two pulses cross separately. If they reach the SRAM domain in one cycle, unlock acts first and the newest valid set ends locked. SET_STATE says which.
    * - Pending write against a window load
      - A commit moves the whole pending set. It loads at the first window start after the DSP domain has copied it, and a later commit copied before that start replaces it. Writes while the commit is outstanding answer err (busy) and change nothing. A window never runs on parts of two sets.
+   * - CONTROL write that combines a commit with other bits, against an outstanding commit or a reset
+     - The write is checked as a whole. A commit while a commit is outstanding, or while the DSP domain is in reset, answers err, and then no bit of the write acts. Bits 1 to 4 while the SRAM domain is in reset answer err in the same way, a commit in the same write included. An accepted write acts on each bit in its own domain, in no fixed order between domains. Immediate registers (MDIO_COMMAND and the host port registers) are not held back by an outstanding commit.
    * - Commit against a DSP reset
      - A commit during the DSP reset answers err. A commit accepted just before the reset completes its copy after the reset ends, and STATUS[0] stays set until then.
    * - Commit against a host reset
      - The transfer register and its toggle have no reset, so an accepted commit still reaches the DSP domain. The pending set returns to its defaults.
+   * - Host-domain reset against a request being handled
+     - The request ends without a response, and its resend is refused as NO_SESSION, so the host cannot tell whether it executed. A register write whose write stage came before the reset took effect, but the register file returns to its defaults at once, so of its effects only a commit, arm, trigger, lock or unlock already sent across remains. A block read is abandoned, and an SRAM word read already requested completes in the SRAM domain, which withdraws its answer before it takes the next request. A response or event being sent is cut short on the wire, and the PHY is held in reset until 10 ms after the domain (`PHY reset`_). An MDIO frame is cut.
    * - ERROR W1C against a new error in the same cycle
-     - The new error wins and the bit stays set.
+     - The new error wins and the bit stays set. A drain overrun that comes within 104 ns of the one before it is merged with that one (clock and reset note, drain overrun handshake), so a W1C of ERROR[2] that lands between the two leaves the bit clear.
    * - History read against the detector's write of the same entry
-     - Cannot happen in this release, because the history is not readable. Once it is, a read of the entry being written returns undefined data for that entry. Entries up to RESULT_WINDOW are complete, and the host reads only those.
+     - A read of the entry being written returns undefined data for that entry. Entries up to RESULT_WINDOW are complete, and the host reads only those. An entry is written before RESULT_WINDOW changes to its window.
    * - Result registers against a new decision
      - Each register is consistent with itself. A host that reads several result registers compares RESULT_WINDOW before and after.
    * - QUERY against sequenced requests
      - Order free. The query changes nothing.
    * - Duplicate request against the next request
-     - Resolved by the sequence rules above: a duplicate of the last executed request replays, an older one is refused, and nothing executes twice.
+     - Resolved by the sequence rules above: a duplicate of the last executed request replays, an older one is refused, and nothing executes twice. A copy from an earlier session is refused as NO_SESSION.
+   * - Request of a session against a host-domain reset or a configuration
+     - The session is cleared, so the request and every later copy of it are refused as NO_SESSION, and the host opens a session with a new number. A copy of an OPEN still in flight can open its session again after a configuration. Because the host waits the datagram lifetime after the OPEN, that can only happen before the first request of the session, and the host writes its settings after the wait in any case.
+   * - OPEN against an open session
+     - An OPEN with another number takes over: the old session ends and its requests are refused as NO_SESSION. A repeated OPEN of the open session replays while it is the last executed request, and is refused as SEQUENCE once a request of the session has executed.
+   * - Requests of two hosts
+     - The device serves one session. An OPEN from one host ends the other's session, whose READ, WRITE and BLOCK_READ are then refused as NO_SESSION, and every OPEN of either host ends the other's again. A request that arrives while another is being handled is dropped, whichever host sent it. A replay goes only to the source of the executed request, and QUERY is answered for either host. Events go to the destination recorded by the last EVENT_CONTROL write.
+   * - MDIO_COMMAND write against a running frame
+     - The write answers err (BUS_ERROR through the protocol) and changes nothing. The running frame completes, and MDIO_STATUS keeps the data of the last completed read until a running read ends.
    * - Response against event on the transmit side
      - Datagrams leave in the order they are ready. Either may wait for one datagram already in transmission (at most 12.3 µs).
    * - Any access during a reset of the logic behind it
-     - Register bus: err, nothing changes. Host port in reset: the request is dropped without response. Block read during an SRAM reset: RESET status.
+     - Register bus: err, nothing changes. Host port in reset: the request is dropped without response. Block read during an SRAM reset: RESET status. History block read during a DSP reset or the history clear after it: RESET status. MDIO frame during a host-domain reset: cut at once (see `PHY management`_).
    * - First access after a reset ends
-     - Served normally, with two exceptions. After an SRAM reset, host reads and the registers at 0x200 answer err until two eth_tx_clk cycles after the release, and block reads then wait for the read latency measurement. After a host-domain reset the first sequenced request must carry the new count and sequence number 1.
+     - Served normally, with three exceptions. After an SRAM reset, host reads and the registers at 0x200 answer err until two eth_tx_clk cycles after the release, and block reads then wait for the read latency measurement. After a DSP reset, history block reads answer RESET until the history is cleared. After a host-domain reset or a configuration every READ, WRITE and BLOCK_READ answers NO_SESSION until the host opens a session under the new count.

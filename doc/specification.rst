@@ -3,7 +3,7 @@ Receive monitor specification
 
 The monitor takes the four receive branches (A0, A1, B0, B1) and the two transmit carriers (T1, T2) of a two-band FDD radio unit, turns every 10 ms radio frame into averaged power and cross spectra, and reports noise rise and passive intermodulation (PIM) for each band to a host over Ethernet. Every sample of a valid frame lies in one or two analysed segments, so there is no dead time. The device is an LFE5U-85F, speed grade 8, caBGA756.
 
-This note fixes the behaviour of every unit, the formats between them, the budgets and the clock and reset rules. What is seen at the pins and registers, and the host protocol, are in the interface note (``doc/interface.rst``). The SRAM record layout and the SRAM collision rules are in the SRAM controller note (``doc/sram_controller.rst``), and the fixed-point detector arithmetic in the detector note (``doc/model_detectors.rst``). Faults found in the plan and their fixes are in ``doc/design_review.rst``.
+This note fixes the behaviour of every unit, the formats between them, the budgets and the clock and reset rules. What is seen at the pins and registers, and the host protocol, are in the interface note (``doc/interface.rst``). The SRAM record layout and the SRAM collision rules are in the SRAM controller note (``doc/sram_controller.rst``), and the fixed-point detector arithmetic in the detector note (``doc/model_detectors.rst``). The clocks, resets and clock crossings, with what a reset of each domain alone does, are in the clock and reset note (``doc/clocks_resets.rst``), and the placement of the multipliers in the floorplan note (``doc/floorplan.rst``). Faults found in the plan and their fixes are in ``doc/design_review.rst``.
 
 Data path
 ---------
@@ -34,10 +34,10 @@ Six streams run through the design at 61.44 MS/s each. The four receive branches
      - Form the selected third-order product of the carriers for each band, shift it to the band centre and delay it.
    * - Segmenter
      - dsp_clk
-     - Cuts the six streams into half-overlapped 1,024-sample segments and tags them. Emits zero segments to flush a frame out of the FFT engines.
+     - Windows every sample once, cuts the six streams into half-overlapped 1,024-sample segments and tags them. Emits zero segments to flush a frame out of the FFT engines.
    * - FFT engines (6)
      - dsp_clk
-     - Window, then a 1,024-point radix-2² single-path delay-feedback transform, one sample per valid cycle, output in bit-reversed order.
+     - 1,024-point radix-2² single-path delay-feedback transform of windowed samples, one sample per valid cycle, output in bit-reversed order.
    * - Welch accumulators (6)
      - dsp_clk
      - Per-bin exact sums of power and cross products over the segments of one frame, in two halves that swap at the frame's close.
@@ -83,28 +83,164 @@ The transmit stream is joined as follows.
 
 A stopped transmit link therefore never stalls the receive path, and receive spectra and noise rise stay valid through a transmit outage.
 
+The transmit zeros of an unjoined link are real samples for the synthesizers, and they enter the filters like any other (see `PIM reference synthesizer`_).
+
+When rx_link_up falls in the DSP domain, because the receive clock monitor has declared the receive clock lost, the aligner issues FLUSH_VECTORS = 16 zero vectors after the last word it popped from the receive FIFO. Each has every receive and transmit sample zero, rx_ok = 0, tx_ok = 0 and no frame start, and they keep the spacing of at least two DSP cycles. They pass through the synthesizers and the lockstep delay lines like any vector, and the NCO phase advances over them. A loss of lock by wrong frame words does not stop the words, so it issues no zero vectors. The model appends the same 16 vectors after the last word delivered before a receive clock stop that reaches the loss time (2 µs).
+
 PIM reference synthesizer
 -------------------------
 
-Each band has a synthesizer that runs at two DSP cycles per sample. Its product select register picks which third-order product falls in the band, because that depends on the band plan. With product 0 the pair (u, v) is (T1, T2), and with product 1 it is (T2, T1). Both bands may select the same product.
+The reference of each band is the third-order product u²·conj(v) of the two carriers, shifted by an NCO so that the band centre lands at 0 Hz. The product of two carriers of occupied width B is 3B wide. Formed at the link rate of 61.44 MS/s it would fold onto itself for any B above 20.48 MHz, so we form it at 122.88 MS/s, where it stays unfolded up to B = 40.96 MHz, and decimate it back to the link rate.
 
-The synthesizer computes, with rhe and sat as defined under `Rounding`_:
+The carriers T1 and T2 pass through shared interpolators and squares (module pim_carriers), and each band has its own synthesizer (module pim_synth) that selects its product, shifts it, decimates it and delays it. Both handle one 122.88 MS/s sample per DSP cycle and stall with valid, which the aligner's spacing of at least two DSP cycles per vector allows. With product 0 the pair (u, v) is (T1, T2), and with product 1 it is (T2, T1). Which product falls in which uplink depends on the band plan, so each band has its own select, and both bands may select the same product.
 
-#. Square: ``sr = ua² − ub²``, ``si = 2·ua·ub``, each reduced to ``sat(rhe(s, 15), 18)``.
-#. Multiply by conj(v): ``pr = sr·va + si·vb``, ``pi = si·va − sr·vb``, each reduced to ``sat(rhe(p, 16), 18)``.
-#. Shift by the NCO. The phase φ starts at 0 on the first sample of the window and adds BAND_x_NCO every sample, modulo 2³². The table index is ``φ >> 22``, and the table holds ``c = clip(round(2¹⁷ cos(2π·idx/1024)))`` and ``s = clip(round(2¹⁷ sin(2π·idx/1024)))``, clipped to ±(2¹⁷ − 1). Then ``rr = pr·c − pi·s`` and ``ri = pr·s + pi·c``, each reduced to ``sat(rhe(r, 19), 16)``.
-#. Delay by BAND_x_REF_DELAY samples (0 to 511). The delay line runs on the continuous sample stream and is not cleared at window starts.
+Arithmetic
+^^^^^^^^^^
 
-The NCO frequency is BAND_x_NCO × 61.44 MHz / 2³². The receive streams are delayed by the synthesizer's fixed latency, so A0, A1, B0, B1, RA and RB leave in lockstep. Saturations of steps 1 to 3 are counted per frame and reported in the drain trailer.
+Here x[n] is one 16-bit component of a carrier at aligned sample n, and m = 2n + p (p = 0 or 1) counts the 122.88 MS/s samples. rhe and sat are defined under `Rounding`_.
 
-The product is formed at the link rate. Its occupied width is about 2·B(u) + B(v) for carrier bandwidths B, and the part of it that lies outside ±30.72 MHz after the NCO shift folds to the other edge of the 61.44 MHz span. Two 40 MHz carriers give a 120 MHz wide product, of which half folds. In a bin that receives a fraction f of its reference power by folding, the expected coherence with a true PIM component drops by the factor 1 − f, and the PIM level needed for detection rises by the same factor. The false-alarm rate does not change, because the coherence of independent signals does not depend on the reference's spectrum. This release does not correct the fold. The reference's occupied range should exclude bins that receive folded power, and the fold is listed under `Open items`_.
+#. Interpolation by two, per carrier and component: ``z[2n] = x[n]`` and ``z[2n+1] = rhe(Σ I_k·(x[n+1−k] + x[n+k]), 16)`` over k = 1 to 5, with I = (40800, −11344, 4640, −1752, 488).
+#. Squares, per carrier, on z[m] = (a, b): ``S = (sat(rhe((a+b)·(a−b), 16), 17), sat(rhe(2ab, 16), 17))``.
+#. Product select, per band and m, from the settings bank of the window that holds sample ⌊m/2⌋. Product 0 takes S = T1² and V = z of T2, product 1 takes S = T2² and V = z of T1.
+#. NCO. The 32-bit phase φ[m] is 0 at m = 2·n0, where n0 is the first sample of the window that holds sample ⌊m/2⌋, and adds BAND_x_NCO at every later m, modulo 2³². The NCO frequency is therefore BAND_x_NCO × 122.88 MHz / 2³², with the register read as signed for a negative shift. The table index is ``φ >> 22``, and the table holds ``c = clip(round(2¹⁶ cos(2π·i/1024)))`` and ``s = clip(round(2¹⁶ sin(2π·i/1024)))``, clipped to ±(2¹⁶ − 1). Then ``W = conj(V)·(c + js)``, that is ``Wr = sat(rhe(Vr·c + Vi·s, 16), 17)`` and ``Wi = sat(rhe(Vr·s − Vi·c, 16), 17)``.
+#. Cross product: ``Y = S·W`` exactly, and ``Y1 = rhe(Y, 11)`` per component.
+#. Decimation by two, keeping the even phase: ``r[n] = sat(rhe(2¹⁷·Y1[2n] + Σ D_k·(Y1[2n+1−2k] + Y1[2n−1+2k]), 22), 16)`` over k = 1 to 9, with D = (82816, −25984, 13792, −8152, 4872, −2816, 1512, −720, 304).
+#. Delay by BAND_x_REF_DELAY samples (0 to 511). The receive streams and every per-sample control bit are delayed so that r[n − delay], the receive samples of n and the controls of n leave together.
+
+Every vector that the aligner issues is a sample here, the transmit zeros of an unjoined link and the zero vectors after a receive link loss included. Before the first window start after a DSP reset, n0 is the first sample after the reset, and every value before that sample counts as zero.
+
+The overall scale is ``r = u²·conj(v)·e^(jφ)·2⁻³¹`` within the filters' ripple. The interpolator keeps the carrier's scale, S is z²·2⁻¹⁶, W is conj(V)·e^(jφ) because \|c + js\| is about 2¹⁶, Y1 is S·W·2⁻¹¹ and the decimator's gain is 2⁻⁴.
+
+The NCO table (``rtl/gen/nco.hex``, written by ``model/gen_tables.py``) has 1,024 words of 36 bits, ``{c[17:0], s[17:0]}``, each 17-bit value sign-extended to 18 bits.
+
+Filters
+^^^^^^^
+
+Both filters are half-bands, so apart from the centre tap every other tap is zero, and their constant coefficients are built from adders. The ripple below is the largest deviation from the passband gain, and by the half-band symmetry it is also the largest stopband gain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 18 16 20
+
+   * - Filter
+     - Taps (normalized to a passband gain of 1)
+     - Passband
+     - Stopband
+     - Ripple and rejection
+   * - Interpolator
+     - 1/2 at 0, I_k/2¹⁷ at ±(2k − 1), on the zero-stuffed 122.88 MS/s stream
+     - ±20.48 MHz (f/fs ≤ 1/6)
+     - from 40.96 MHz
+     - 1.103·10⁻³ (−59.1 dB)
+   * - Decimator
+     - 1/2 at 0, D_k/2¹⁸ at ±(2k − 1)
+     - ±24.576 MHz (f/fs ≤ 0.2)
+     - from 36.864 MHz
+     - 7.13·10⁻⁴ (−62.9 dB)
+
+We found the coefficients as minimax half-bands. The response ``1/2 + Σ a_k cos(2π(2k − 1)f)`` was fitted to 1 over the passband by iteratively reweighted least squares, which gives equal ripple in the mirrored stopband, and the taps were then put on a grid of 8 LSB (a_k in steps of 2⁻¹³ for the interpolator and 2⁻¹⁴ for the decimator). For the decimator, rounding the minimax taps gives D, with a peak error of 7.13·10⁻⁴ against 6.77·10⁻⁴ unquantized. For the interpolator, rounding gives 1.147·10⁻³, and I is the best of the taps within one step of the rounded ones, 1.103·10⁻³ against 1.059·10⁻³ unquantized. ``python3 -m model.synth_design`` repeats the design and prints these figures (run on the working tree), and with ``--search`` also the neighbour search. That search finds a decimator 0.1 dB better than D, which is not worth a change.
+
+The interpolator passes a carrier that lies inside ±20.48 MHz of the transmit link's centre and puts its image at 40.96 MHz or beyond, at least 59.1 dB down. A carrier edge beyond 20.48 MHz would leave an image in the transition band. The decimator's passband covers the signed bins −409 to 409 (±24.54 MHz). Its transition band, 24.576 to 36.864 MHz, aliases to −36.864 to −24.576 MHz, outside those bins, and everything from 36.864 MHz on aliases into the band at least 62.9 dB down. A REF_RANGE outside −409 to 409 is therefore refused with an error status, by the register file and by the model's settings.
+
+Word widths
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 30 38
+
+   * - Value
+     - Bits
+     - Largest magnitude
+     - Clips
+   * - x, carrier input
+     - 16
+     - 32,768
+     - (input)
+   * - z
+     - 17
+     - 59,024 = 2·32,768·Σ\|I_k\| / 2¹⁶
+     - never
+   * - S, real part
+     - 17
+     - 53,159 = 59,024² / 2¹⁶
+     - never
+   * - S, imaginary part
+     - 17
+     - 106,318 before sat
+     - when \|a·b\| reaches about 2³¹, that is both components of z beyond 46,340, which only the interpolator's overshoot can reach
+   * - W
+     - 17
+     - 83,473 before sat
+     - when \|V\| exceeds about 65,535, again only after overshoot
+   * - Y
+     - 35
+     - 2·65,535² = 8.6·10⁹
+     - never (exact)
+   * - Y1
+     - 24
+     - 4.2·10⁶
+     - never
+   * - decimator sum
+     - 42
+     - 4.2·10⁶ · (2¹⁷ + 2·Σ\|D_k\|) = 1.73·10¹²
+     - never
+   * - r
+     - 16
+     - 32,767 after sat
+     - when \|u\|²·\|v\| exceeds about 2⁴⁶, for example two carriers of magnitude 41,300 at once, 2 dB above a full-scale sine
+
+The squares, the NCO and the cross product take 4 multipliers shared by both bands and 6 per band, each 18 × 18 and used for one product per DSP cycle. Their operands are 17-bit values and sums or differences of two of them, which fit 18 bits:
+
+* Square of (a, b): ``(a + b)·(a − b)`` and ``a·b``, two multipliers per carrier. \|a ± b\| ≤ 118,048 < 2¹⁷.
+* NCO: ``k1 = c·(Vr − Vi)``, ``k2 = Vr·(s − c)``, ``k3 = Vi·(c + s)``, then ``Vr·c + Vi·s = k1 + k3`` and ``Vr·s − Vi·c = k1 + k2``. \|Vr − Vi\| ≤ 118,048, and \|s − c\| and \|c + s\| reach 92,682 for this table. With 17 fractional bits they would reach 185,364 and no longer fit, which is why the table has 16.
+* Cross product: ``k1 = Wr·(Sr + Si)``, ``k2 = Sr·(Wi − Wr)``, ``k3 = Si·(Wr + Wi)``, then ``Yr = k1 − k3`` and ``Yi = k1 + k2``. Each sum is at most 131,070.
+
+The products are exact, so any other three-multiplier form gives the same Y, W and S. The decimator runs at the output rate and needs no multiplier.
+
+Saturation events
+^^^^^^^^^^^^^^^^^
+
+Each band counts, per frame, the clips of its selected S (0 to 2 per m), of W (0 to 2 per m) and of r (0 to 2 per n). The events of m = 2n + p and of r[n] count in the frame that holds receive sample n, that is the frame from its marker up to but not including the sample that ends it, and events of samples outside any frame are dropped. The drain trailer carries the sum of both bands as a saturating 16-bit count. The sample n is the synthesizer's, before BAND_x_REF_DELAY.
+
+Latency, look-ahead and transients
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+r[n] reads Y1 from m = 2n − 17 to 2n + 17, and z[2n ± 17] reads x from n − 13 to n + 13. The reference of sample n therefore needs 13 samples of look-ahead, and the synthesizer cannot emit the reference, the receive samples and the controls of sample n before input n + 13 has arrived. In normal running the following samples push them out. After a receive link loss the aligner's zero vectors do (see `Close and flush`_).
+
+Filter and delay contents advance only on valid vectors, hold through window starts, and are cleared to zero by a DSP reset. The model starts every run with this zero history, so the following transients are the same in the model and the RTL.
+
+* Join at sample n_j. The transmit zeros fed while unjoined enter the filters like any sample, so r[n] for n_j − 13 ≤ n < n_j + 13 mixes zeros and carrier samples. The 13 samples before n_j have no tx_ok and count in no reference sum. The 13 from n_j on count in the joined frame's sums with this transient.
+* Unjoin at sample n_u. r[n_u − 13] to r[n_u + 12] see the zeros that follow. The first 13 still have tx_ok, so a ref_ok segment that ends among them is counted with the transient.
+* Window start n0. The NCO restarts and the product select may change while the filters keep their contents, so r[n0 − 8] to r[n0 + 8] mix the settings of both windows. The last 8 samples of a window's last frame thus carry a reference made partly with the next window's phase and product.
+* DSP reset. The filters and the delay line restart from zeros, and so does the NCO phase.
+
+Unfolded bins
+^^^^^^^^^^^^^
+
+After the shift the product spans Δ − 1.5B to Δ + 1.5B MHz, where B is the carriers' occupied width and Δ the product's centre after the NCO shift, taken modulo 122.88 MHz into −61.44 to 61.44 (with both carriers centred on the link, Δ is the NCO frequency). The part beyond ±61.44 MHz wraps by 122.88 MHz at the synthesizer's rate, so the wrapped content lies
+
+* at or below Δ + 1.5B − 122.88 MHz when Δ + 1.5B > 61.44, and
+* at or above Δ − 1.5B + 122.88 MHz when Δ − 1.5B < −61.44.
+
+A signed bin b (b × 60 kHz) holds only the unfolded product when \|b\| ≤ 409 and b lies at least M = 4 bins from both wrapped intervals. The PIM reference range (REF_RANGE) of a band must lie inside those bins. ``model/synth.py`` lists them (``unfolded_bins``). The rule assumes B ≤ 40.96 MHz with each carrier inside ±20.48 MHz of the link's centre, so that the product does not fold onto itself and the interpolator leaves no image in its transition band.
+
+M comes from the window's leakage. We take the worst case in which the wrapped part holds the product's peak bin power right up to its edge, although the product of flat carriers falls to zero there. The Hann window then leaks into a bin whose centre lies M bins from the edge a share of −35.9, −45.2 and −51.6 dB of that power for M = 2, 3 and 4 (``python3 -m model.synth_design``). The rest of the reference error lies between −47 and −50 dB for carriers at −12 dBFS. Most of it comes from the NCO's truncated phase, which lags the exact phase by half a table step on average (π/1024 rad, −50.3 dB of each bin's own power) and leaves spurs where the phase steps repeat, with the interpolator's images at −59.1 dB, the decimator's aliases at −62.9 dB and the rounding below them. M = 4 keeps the leakage under that error. The filters' transition bands need no extra margin, because no carrier reaches the interpolator's and the decimator's aliases outside −409 to 409, as shown under `Filters`_.
+
+Example, the case of review A1: B = 40 MHz and a band centred 50 MHz above the product's centre, so BAND_NCO = 0x97D55555 (Δ = −50.000 MHz). The product spans −110 to +10 MHz. Its part below −61.44 MHz wraps to 12.88 to 61.44 MHz, and 12.88 MHz is bin 214.67, so the unfolded bins are −409 to 210 (620 bins). The product occupies bins up to 166 (10 MHz), so we set REF_RANGE to −409 to 166, which holds only unfolded product.
+
+The rule is measured as follows. The error in bin b is the Welch mean over the frame's segments (the Hann window, 1,024 points, 50% overlap, floating point) of the squared bin value of r minus the unfolded product. The unfolded product is formed from the same quantized carriers without folding, by their band-limited interpolation to 245.76 MS/s, shifted with the NCO's exact phase (2π·φ/2³², without the table's truncation), cut to ±30.72 MHz, decimated to 61.44 MS/s and scaled by 2⁻³¹ (``air_product`` in ``model/stimulus.py``). The product's peak bin power is the largest Welch bin power of the whole unfolded product in the same 60 kHz bins. For carriers centred on the link, the unshifted product at 61.44 MS/s holds it. The target asks for an error at least 40 dB below that peak in every bin of the rule.
+
+The fold part of ``make model-full`` (part pim_fold in ``runs/model_full.md``, working tree, base seed 20260) makes this comparison on full frames for carriers of 4.9 to 40.96 MHz at −12 dBFS and 26 shifts (−61.44 to +56.32 MHz in steps of 5.12 MHz, and ±50 MHz). The worst error in the rule's bins is −46.7 dB against the peak bin, 6.7 dB inside the bar. Over all bins from −409 to 409 it reaches −6.4 dB, where a wrapped edge lands, and in the example above it is −12.6 dB over all bins and −49.7 dB in the rule's bins.
+
+The bound depends on the carrier level, because the final rounding of r stays at 1/6 LSB² per sample while the product falls 3 dB for every dB that the carriers fall. With two 40 MHz carriers the worst error in the rule's bins is −41.2 dB at −18 dBFS and −35.4 dB at −20 dBFS (part pim_level, same record), so the 40 dB bar holds for carriers of −18 dBFS or stronger. Weaker carriers would need a larger reference scale, which this design does not have (see `Open items`_).
 
 Segments and window
 -------------------
 
 A frame of L samples (L = FRAME_LEN) starts at a receive marker. Segment k covers frame samples 512k to 512k + 1023, for k = 0 to (L − 1024)/512, which is 1,199 segments at L = 614,400 and 79 at L = 40,960. No segment crosses a frame edge, and every sample lies in one or two segments.
 
-The segmenter keeps a 1,024-sample ring per stream and emits a segment once its last sample has arrived, as 1,024 consecutive valid cycles of raw 32-bit samples of all six streams. Each engine receives its own copy of four tag bits with each sample.
+The segmenter windows each sample as it arrives and keeps the windowed values of every stream in rings. It emits a segment once its last sample has arrived, as 1,024 consecutive valid cycles of windowed 36-bit samples ``{re[17:0], im[17:0]}`` of all six streams. Each engine receives its own copy of four tag bits with each sample.
 
 .. list-table::
    :header-rows: 1
@@ -126,12 +262,22 @@ The segmenter keeps a 1,024-sample ring per stream and emits a segment once its 
      - bank
      - Settings bank of the window that the segment belongs to.
 
-The window is the half-sample-shifted Hann, ``w[n] = sin²(π(n + ½)/1024)``. The exact shape has no zero and ``w[n] + w[n + 512] = 1``. The engines use ``wq[n] = max(1, min(round(2¹⁷ w[n]), 2¹⁷ − 1))`` and ``x18 = rhe(x16 · wq[n], 15)`` per component, which cannot overflow. The floor of one LSB matters only at the two end points, where ``2¹⁷ w[0] = 0.31`` would round to zero and leave the first and last samples of every frame without weight. Note that a full-scale impulse there still rounds to zero in every bin under the default schedule, because its windowed value of one LSB meets six halving stages.
+The window is the half-sample-shifted Hann, ``w[n] = sin²(π(n + ½)/1024)``. The exact shape has no zero and ``w[n] + w[n + 512] = 1``. The quantized table is ``wq[n] = max(1, min(round(2¹⁷ w[n]), 2¹⁷ − 1))``, and a 16-bit component x16 at segment position n becomes ``x18 = rhe(x16 · wq[n], 15)``, which cannot overflow. The floor of one LSB matters only at the two end points, where ``2¹⁷ w[0] = 0.31`` would round to zero and leave the first and last samples of every frame without weight. Note that a full-scale impulse there still rounds to zero in every bin under the default schedule, because its windowed value of one LSB meets six halving stages.
+
+A sample at frame position 512k + p (p < 512) is position p of segment k and position p + 512 of segment k − 1. The segmenter multiplies each component once, ``y = rhe(x · wq[p], 15)``, uses y in segment k and ``4x − y`` in segment k − 1. The second value equals ``rhe(x · wq[p + 512], 15)`` exactly, so the numbers are those of the formula above:
+
+* ``wq[p] + wq[p + 512] = 2¹⁷`` for every p, because the exact halves sum to one and the floor of 1 at p = 0 faces the cap of 2¹⁷ − 1 at p = 512. Hence ``x · wq[p + 512] = 4x · 2¹⁵ − x · wq[p]``.
+* 4x · 2¹⁵ is a multiple of 2¹⁶, so adding it to a value adds exactly 4x to its rhe, ties included, because the parity of the quotient does not change.
+* rhe with ties to even is odd-symmetric, ``rhe(−v, 15) = −rhe(v, 15)``.
+
+Both values lie between −131,071 and 131,067 and fit 18 bits. One MULT18X18D per stream (``g_stream[e].u_window`` in the segmenter) takes I in one cycle and Q in the next, so the samples must be at least two DSP cycles apart, as the aligner issues them. The segmenter asserts it. y goes to a first-half ring and 4x − y to a second-half ring, both addressed by the frame position modulo 1,024. Segment k reads the first-half ring at half segment k and then the second-half ring at half segment k + 1. The second-half values of a frame's first 512 samples belong to no segment and are not written. A segment starts as soon as its last sample arrives, because the last value it needs, the second-half value of that sample, is written eight cycles after the sample arrives and read 1,024 cycles after.
+
+Each ring holds 1,024 × 36 bits in two DP16KD, four per stream. While a segment is emitted, its two halves and the first half of the next segment are live, and the next half segment writes both of its values, so three blocks per stream would suffice only with an address map that moves from segment to segment. One Hann ROM of 512 × 17 bits (one DP16KD) serves all six streams, whose positions are always equal.
 
 FFT engine
 ----------
 
-Each engine transforms one stream. It is a radix-2² decimation-in-frequency pipeline of ten butterfly stages (five pairs), with one complex sample per valid cycle and a stall whenever the input is not valid. The arithmetic is defined on an array ``x[0..1023]`` of windowed samples. For pair p = 0 to 4, with ``L = 1024 >> 2p`` and ``Q = L/4``, every block b (step L) and every m = 0 to Q − 1, with ``i0 = b + m``, ``i1 = i0 + Q``, ``i2 = i0 + 2Q`` and ``i3 = i0 + 3Q``:
+Each engine transforms one stream. It is a radix-2² decimation-in-frequency pipeline of ten butterfly stages (five pairs), with one complex sample per valid cycle and a stall whenever the input is not valid. The arithmetic is defined on an array ``x[0..1023]`` of windowed samples, which the engine takes from the segmenter as 36-bit words ``{re[17:0], im[17:0]}``. For pair p = 0 to 4, with ``L = 1024 >> 2p`` and ``Q = L/4``, every block b (step L) and every m = 0 to Q − 1, with ``i0 = b + m``, ``i1 = i0 + Q``, ``i2 = i0 + 2Q`` and ``i3 = i0 + 3Q``:
 
 * BF2I, scale bit S[2p]: ``u0 = B(x[i0] + x[i2])``, ``u2 = B(x[i0] − x[i2])``, ``u1 = B(x[i1] + x[i3])``, ``u3 = B(x[i1] − x[i3])``, then ``u3 = −j·u3`` exactly, (re, im) → (im, −re).
 * BF2II, scale bit S[2p+1]: ``v0 = B(u0 + u1)``, ``v1 = B(u0 − u1)``, ``v2 = B(u2 + u3)``, ``v3 = B(u2 − u3)``.
@@ -139,7 +285,7 @@ Each engine transforms one stream. It is a radix-2² decimation-in-frequency pip
 
 ``B(z)`` takes the 19-bit sum, applies ``rhe(z, 1)`` if the stage's scale bit is set, and then ``sat(·, 18)``. The twiddle ``W_L^k = (c, d)`` has ``c = clip(round(2¹⁷ cos(2πk/L)))`` and ``d = clip(round(−2¹⁷ sin(2πk/L)))``, clipped to ±(2¹⁷ − 1), and k = 0 is multiplied like any other. ``T(z, W) = (sat(rhe(zr·c − zi·d, 17), 18), sat(rhe(zr·d + zi·c, 17), 18))``.
 
-Output position n holds bin ``bitrev10(n)``. Output n of a segment leaves when input n + D of the stream enters, for a fixed valid-count latency D that is the same in all six engines (1,090 in the current RTL). The tag given with input n leaves with output n. The number of values clipped by sat in B and T over one segment is reported with that segment's last output.
+Output position n holds bin ``bitrev10(n)``. Output n of a segment leaves when input n + D of the stream enters, for a fixed valid-count latency D that is the same in all six engines (1,086 in the current RTL, from ``make fft-test``). The tag given with input n leaves with output n. The number of values clipped by sat in B and T over one segment is reported with that segment's last output.
 
 Scaling schedule
 ^^^^^^^^^^^^^^^^
@@ -184,7 +330,9 @@ A frame starts at a good receive marker (frame start with rx_ok while the link i
 * A frame is rx-valid when every sample had rx_ok and the sample after its last is a good marker, so the marker spacing equals FRAME_LEN exactly.
 * A frame is ref-valid when it is rx-valid and every sample also had tx_ok.
 * A frame ends abnormally when a sample inside it is bad, a marker comes early, or the link goes down. It is invalid.
-* A frame whose samples are all in but whose next sample is not a good marker is also invalid (late marker).
+* A frame whose samples are all in but whose next sample is not a good marker is also invalid (late marker). A receive link loss before that sample counts the same way, because the spacing was never seen.
+
+The closing marker decides for every frame, the last frame of a window included, so a window closes only at the marker after its last frame. Frame timing holds a complete frame until the next vector and the model does the same. Note that a receive clock stop within a few samples after a marker can keep that marker inside the receiver (see `Close and flush`_), and the frame before it then closes invalid.
 
 Windows
 ^^^^^^^
@@ -195,20 +343,28 @@ A window is WINDOW_LEN consecutive frames (1 to 1,000). Windows are numbered by 
 * A ref-invalid frame adds P, and also the C and Q of each of its segments that had tx_ok throughout (ref_ok). These values are drained ahead of the trailer that marks the frame, so the SRAM cannot leave them out. The window's reference validity is cleared, so its C and Q sums are never used for a decision.
 * Power sums and reference and cross sums keep separate counts. ``frames`` and ``segs`` count the rx-valid frames and their segments. ``ref_frames`` counts the ref-valid frames, and ``ref_segs`` the ref_ok segments of the rx-valid frames, those of a ref-invalid frame included. A valid window of n frames has ``segs = n·(L − 1024)/512 + n``.
 * A change of FRAME_LEN in the committed settings ends the current window as invalid at the end of its current frame.
-* After an abandoned frame the frame timing ignores markers for 4,096 DSP cycles (about 2,000 samples) while the flush segments leave the segmenter.
+* After an abandoned frame, early or late, the frame timing ignores markers in the next 2,048 vectors (at least 4,096 DSP cycles) while the flush segments leave the segmenter. The marker that abandons a frame by coming early starts nothing either.
 * A window whose drain or decision is in flight when the DSP domain resets ends as invalid.
 
 Close and flush
 ^^^^^^^^^^^^^^^
 
-In normal running the next frame's segments push the last segment of a frame out of the FFT engines, and the close tag rides on the last sample of that segment. A frame therefore closes without waiting for anything but the next frame's data, about 25 µs after the next marker (the next frame's second segment is complete 1,536 samples after its marker, and D = 1,090 inputs push the last bin out).
+In normal running the next frame's segments push the last segment of a frame out of the FFT engines, and the close tag rides on the last sample of that segment. A frame therefore closes without waiting for anything but the next frame's data, about 25 µs after the next marker (the next frame's second segment is complete 1,536 samples after its marker, and D = 1,086 inputs push the last bin out).
 
-When a frame ends abnormally the segmenter emits a flush segment of 1,024 zero samples with seg_ok = 0, ref_ok = 0 and close on its last sample, followed by ⌈D/1024⌉ zero segments without close (two for D = 1,090) that push it out of the FFT engines. When a frame's samples are all in but the marker is late, only the push segments are emitted, because the frame's own last segment already carries close. The segmenter then waits for the next good marker. Zero segments carry seg_ok = 0 and add nothing.
+The synthesizers hold the last 13 samples of the stream as look-ahead until later vectors arrive, and the receive streams and controls wait with them. In normal running the next samples push them out, which adds 13 samples to the time above. When the receive link goes down, the aligner's 16 zero vectors push them out, so a frame whose closing marker was delivered before the loss reaches the segmenter whole and closes valid with all its segments (review case A3). The zero vectors carry rx_ok = 0, so they end any frame in progress and add nothing. They cover the look-ahead of 13 samples with 3 to spare, so a synthesizer may hold at most 16 samples that only a later vector moves on.
+
+A clock stop leaves the words that the receiver has captured but not yet written to its FIFO inside it, and they are never delivered. The last bit of a word passes the IDDRX2F transfer register, the bit history, the word register and the FIFO word register before the FIFO write, so with the cell models used in simulation the last three words stay behind at every bit offset (a probe of tb_link on the working tree with ±100 ppm and all eight offsets, not a make target). The model takes the last four words before a stop as undecided, and so where the zero vectors start. It refuses a case instead of guessing where a counted reference depends on a non-zero transmit sample among those words or where a closing marker is among them. For a drop k samples after a marker this gives:
+
+* k of 17 or more: decided, joined or not.
+* k from 5 to 16: decided only with the transmit link unjoined at the drop, because the reference of the frame's last 13 samples reads the undecided words (cases rxdrop8 and rxdrop12).
+* k of 4 or less: no expected result. The marker itself may stay in the receiver, and in simulation it does, so the frame before it closes invalid by the late-marker rule.
+
+When a frame ends abnormally the segmenter emits a flush segment of 1,024 zero samples with seg_ok = 0, ref_ok = 0 and close on its last sample, followed by ⌈D/1024⌉ zero segments without close (two for D = 1,086) that push it out of the FFT engines. When a frame's samples are all in but the marker is late, only the push segments are emitted, because the frame's own last segment already carries close. The segmenter then waits for the next good marker. Zero segments carry seg_ok = 0 and add nothing.
 
 Drain stream
 ^^^^^^^^^^^^
 
-After each close the drain sequencer sends one frame to the SRAM controller through a 68-bit asynchronous FIFO, each entry ``{kind[3:0], payload[63:0]}``:
+After each close the drain sequencer sends one frame to the SRAM controller through a register slice and a 68-bit asynchronous FIFO, each entry ``{kind[3:0], payload[63:0]}``:
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +388,7 @@ The settings that shape a window are double-buffered: FRAME_LEN, WINDOW_LEN, FFT
 
 * The commit copies the whole pending set into a transfer register and flips a request toggle. The DSP domain takes the transfer register into its committed copy when the synchronized toggle differs from its acknowledge, and returns the acknowledge. The commit is outstanding until the acknowledge is back in the host domain (a few cycles of each clock).
 * While a commit is outstanding, a write to a pending register or another commit answers with a busy error and changes nothing. A commit while the DSP domain is in reset answers with an error.
-* At the first receive marker that starts a window after the copy, frame timing loads the committed copy into the settings bank of that window, which is the window parity. The bank bit travels with every sample, segment and drain of the window, so the FFT engines pick their schedule and the detectors their settings from the closing window's own bank while the next window already runs on the other.
+* At the first receive marker that starts a window after the copy, frame timing loads the committed copy into the settings bank of that window, which is the window parity. The bank's registers sit beside their users all over the device, so frame timing decides the start on the marker and loads the bank one cycle later from a registered strobe, with the copy of the decision cycle. Its outputs leave two cycles after its input, and the marker's sample reaches the synthesizers with its bank already loaded. The bank bit travels with every sample, segment and drain of the window, so the FFT engines pick their schedule and the detectors their settings from the closing window's own bank while the next window already runs on the other.
 * A commit reaches either the window start that its copy precedes or, if it arrives later, the next window start. The host cannot tell which in advance. The window record holds only the window's settings bank, so the host cannot yet read back which commit a window ran with (see `Open items`_).
 * A newer commit that reaches the DSP copy before the older one has loaded replaces it. A window never mixes two commits, because a commit moves the whole set.
 * The committed copy in the DSP domain keeps its value through a DSP reset and a host reset, and starts from the defaults at configuration. A host reset returns only the pending set to its defaults.
@@ -242,7 +398,7 @@ The DSP domain keeps the settings of the two windows in flight in the two banks,
 Detectors
 ---------
 
-Each band has a noise-rise tracker and a PIM detector, fed with the final totals of a closing window as the SRAM controller writes them, and deciding with the settings of that window's bank. Only the bin ranges are copied when the window's totals begin. The other settings are read from the bank until the decision, which is safe because the bank is loaded again only when the window after next begins, at least one frame after the last total, and the decision takes at most about 1,340 dsp_clk cycles. The exact fixed-point arithmetic is in the detector note. That note and the model cover one noise-rise range and the programmed floor. The second range, the range enables and the tracked floor are specified here and are not yet in the model.
+Each band has a noise-rise tracker and a PIM detector, fed with the final totals of a closing window as the SRAM controller writes them, and deciding with the settings of that window's bank. Only the bin ranges are copied when the window's totals begin. The other settings are read from the bank until the decision, which is safe because the bank is loaded again only when the window after next begins, at least one frame after the last total, and the decision takes at most about 1,340 dsp_clk cycles. The exact fixed-point arithmetic, both noise-rise ranges with their enables and the tracked floor included, is in the detector note, and the model follows it.
 
 Bin ranges
 ^^^^^^^^^^
@@ -256,6 +412,8 @@ The tracker sums the receive power P of both branches of the band over the union
 
 * Floor mode 0 (default) uses the programmed FLOOR, band power per segment and branch with 8 fractional bits. A floor of 0 disables the alarm.
 * Floor mode 1 tracks the floor as the smallest band power per segment and branch over the last FLOOR_TRACK valid windows of the band (1 to 1,024, default 64). Until one valid window has been seen there is no floor and no alarm.
+
+A valid window here is an rx-valid window with at least one segment. Every such window enters the tracked list after its own decision, whatever its floor mode, so the window being decided never takes part in its own floor. The list holds the last 1,024 entries and is emptied by a DSP reset. Invalid windows are decided on the list as it stands and do not enter it.
 
 The ratio and the alarm bits of every window go into the band's history of 1,024 windows.
 
@@ -291,231 +449,222 @@ The SRAM is a 1M × 36 pipelined NoBL SRAM clocked at 150 MHz, with its clock fo
 
 One sequencer issues every access, one per cycle, and groups them by direction. Writes go snapshot, window record, drain. Reads go host, drain. The direction changes only when the current one has no request, with one idle cycle between, because a read followed at once by a write would drive the data bus from both ends. The snapshot waits in its FIFO, the drain waits through its ready signal, and a host read waits at most one write burst. A host read is one word per handshake between eth_tx_clk and sram_clk.
 
-The snapshot is one-shot and its capture logic runs in the DSP domain. CONTROL.arm arms it. The first trigger after arming (a detector alarm of either band, or CONTROL.trigger) starts the capture at the next receive marker, and the frame of the stream selected by SNAPSHOT_STREAM (A0, A1, B0, B1, RA, RB) is written up to the next marker or 614,400 words, each word ``{tag[3:0], I, Q}`` with tag[0] frame start, tag[1] rx_ok, tag[2] tx_ok and tag[3] on the last word. The snapshot is then held until the host arms it again. An arm while the capture waits for its marker or runs is ignored. Triggers that arrive while the snapshot is waiting, capturing, held or not armed are ignored and counted, and the captured frame is reported by its number, counted in receive markers since the DSP reset. Because there is no frame buffer, an alarm captures the frame after the one that raised it.
+The snapshot is one-shot and its capture logic runs in the DSP domain. CONTROL.arm arms it. The first trigger after arming (a detector alarm of either band, or CONTROL.trigger) starts the capture at the next frame start, that is a marker that frame timing accepts, and the frame of the stream selected by SNAPSHOT_STREAM (A0, A1, B0, B1, RA, RB) is written up to the next frame start or 614,400 words, each word ``{tag[3:0], I, Q}`` with tag[0] frame start, tag[1] rx_ok, tag[2] tx_ok and tag[3] on the last word. The snapshot is then held until the host arms it again. An arm while the capture waits for its frame start or runs is ignored. Triggers that arrive while the snapshot is waiting, capturing, held or not armed are ignored and counted, and the captured frame is reported by its number, the count of frame starts since the DSP reset with the first frame as 0. Because there is no frame buffer, an alarm captures the frame after the one that raised it, so the alarm must arrive before the next frame start. It does at every length that may be armed, as shown below.
+
+Arming is refused while the FRAME_LEN of the last accepted commit is below 87,040 samples. A frame of L samples lasts 2.441·L SRAM cycles. With a snapshot it brings L snapshot writes, 0.047·L reads for a host that reads every sum once per 10 ms, and a drain of 57,344 accesses, and
+
+(1.047·L + 57,344) / 2.441·L ≤ 70 %
+
+holds from L = 86,662 on, so from 87,040 among the legal lengths (69.9 %, where 86,528 gives 70.04 %). An arm below it answers err, and then no bit of that CONTROL write acts. The register file checks the committed length because the host knows it exactly. A pending length may never run, and the length of the running window changes at a window start that the host cannot time. The committed length survives a host reset, as the DSP domain's copy does. A window that still runs an older, shorter length when the arm arrives, or a shorter length committed after the arm, is not refused, and a capture in it can make the drain overrun (review case R5, `Open items`_). The host therefore arms only once a window of the committed length has started, at most one frame of the old length after STATUS[0] clears.
+
+While a snapshot runs, the drain gets the 1.394·L cycles per frame that the snapshot and the readout leave, which is 85.7 M cycles per second whatever L is. A drain of D cycles then takes D / 85.7 M/s, 0.71 ms for the 60,945 cycles of the budget and 0.75 ms for the SRAM controller note's worst case of 64,529, provided that D ≤ 1.394·L, that is L ≥ 46,266. The alarm of a window reaches the host after its closing marker at
+
+t(L) = 25 µs (close) + D / 85.7 M/s + 20 µs (decision) + 13.3 µs (event behind one queued datagram) = 0.77 to 0.81 ms,
+
+which is 47,300 to 49,900 samples, 54 to 57 % of an 87,040-sample frame and 8 % of a default frame. The trigger reaches the capture 13.3 µs earlier. Without a snapshot the bound is 0.58 ms (`Budgets`_). For L below D / 1.394 the drains would fall behind by D − 1.394·L cycles every frame and the latency would grow by that much per frame until a drain overran.
 
 Host port
 ---------
 
-The host port runs RGMII at 1000 Mb/s full duplex with the PHY's internal delays on both directions, answers ARP for its address, and carries a request and response protocol over UDP onto the register bus. It also serves block reads of window sums, window records and the snapshot, and sends event datagrams for alarms and completed windows. The formats are in the interface note. The history block read is defined there but not built, because the detectors' history read port is not connected, so it answers RANGE.
+The host port runs RGMII at 1000 Mb/s full duplex with the PHY's internal delays on both directions, answers ARP for its address, and carries a request and response protocol (version 2, with sessions) over UDP onto the register bus. It also serves block reads of window sums, window records, the snapshot and the detector history, sends event datagrams for alarms and completed windows, and drives the PHY's management interface. The formats, the register map and the protocol's rules are in the interface note. The history block read (region 3) is served from the detectors' read port without an SRAM access, across the crossing described in the clock and reset note.
 
-The host port sits at the top edge of the device, and the register file and the SRAM controller's status block lie far from it, so the top level registers the register bus once in each direction. A register file access then takes five eth_tx_clk cycles from request to acknowledge, because the register file also passes it through request, check and write stages before any settings register is touched, and an SRAM status access takes three. A block read goes to the block reader, which checks the set lock (or the held snapshot) once at the start and turns the request into single-word SRAM host reads, with one register stage each way between it and the SRAM controller. The receive side (eth_rx_clk) only captures frames and checks the FCS, and all parsing runs on eth_tx_clk. The port holds one request at a time, and a request that arrives while the previous one is still being handled is dropped, which the host's resend covers like any loss.
+The host port sits at the top edge of the device, and the register file and the SRAM controller's status block lie far from it, so the top level registers the register bus once in each direction. A register file access then takes five eth_tx_clk cycles from request to acknowledge, because the register file also passes it through request, check and write stages before any settings register is touched, and an SRAM status access takes three. A block read goes to the block reader, which checks the set lock, the held snapshot or the history's ready level once at the start. It turns a sums, record or snapshot request into single-word SRAM host reads, with one register stage each way between it and the SRAM controller, and reads a history request one entry a cycle from the detectors. The receive side (eth_rx_clk) only captures frames and checks the FCS, and all parsing runs on eth_tx_clk. The port holds one request at a time, and a request that arrives while the previous one is still being handled is dropped, which the host's resend covers like any loss.
 
-The protocol was model-checked before any of its RTL (``murphi/host_protocol.m``, ``make docs-model``, record in ``runs/murphi_host.md``). The model has a host, the device's request handler and replay buffer, a network that loses, duplicates and reorders datagrams in both directions, and host-domain resets at any point between requests. It checks that no request executes twice, that no request from before a reset and no delayed duplicate ever executes, that every response the host accepts answers its own request, that the host's count never runs ahead of the device, and that the host can always finish. The rules it settled are these:
+Each accepted MDIO_COMMAND write sends one clause 22 frame on MDC and MDIO, with MDC at eth_tx_clk / 64 (1.953 MHz) only while the frame runs. The design sends no management frame of its own, and the host reaches the PHY only over a working Ethernet link, so the PHY's straps must give 1000BASE-T full duplex with its internal RGMII delays from reset. A host-domain reset cuts a running frame, and it also resets the PHY through eth_rst_n.
 
-* A request executes only if its reset count equals the device's and its sequence number is one more than the last executed one. A request that repeats the last executed one (number, operation, address, data and source) gets the stored response again, marked as a replay, and is not executed again. Every other request is refused (stale count, or sequence) without any effect, and a refusal is not stored.
-* A host-domain reset clears the last executed number to 0 and empties the replay buffer, so the first request after a reset carries sequence number 1.
-* Every response echoes the request's reset count, sequence number, operation and address, and carries the device's current reset count. The host accepts a response only when the echo matches its outstanding request. Without the echoed count, a late copy of a stale-count refusal can close a newer request with the same sequence number while that request can still execute (the model shows the case when the echo is removed, see the run record).
-* A refusal for a stale count proves that the request can never execute. Its outcome is unknown to the host, which takes the new count from the refusal or from a count query and restarts at sequence number 1. Registers are at their defaults after the reset, so the host writes its settings again.
-* The count query has no count or sequence check and changes nothing, so a host that starts, or has lost its place, learns the count and the last executed number without side effects.
-* The host keeps at most one sequenced request outstanding.
+The protocol is model-checked with rumur (``murphi/host_protocol.m``, ``make docs-model`` and ``make docs-model-large``, record in ``runs/murphi_host.md``). Version 1 was checked before any of its RTL was written, and the model now covers version 2. It has one host, the device's request handler with its session, last executed number and stored response, a network that loses, duplicates and reorders datagrams in both directions, host-domain resets between requests, and configurations, which bring the reset count back to 1 and the session, the registers and the replay state to their defaults. It checks that no request executes twice, that no request sent before a reset or a configuration executes after it, that a request executes only while it is the host's outstanding one, that none executes on registers that have returned to their defaults since the host wrote them, that every response the host accepts answers its own request or its own OPEN, and that the host can always finish. The rules it settled, which the interface note states with their check order, are these:
 
-The model does not cover a host that restarts and reuses sequence numbers while requests of its previous run are still in the network. Such a host must wait one datagram lifetime of its network (2 s assumed for a local segment) before its first request.
+* Every host-domain reset and every configuration clear the session, the last executed number and the stored response. A READ, WRITE or BLOCK_READ executes only in the open session, so one sent before a reset or a configuration is refused as NO_SESSION whatever its count and sequence number. The reset count alone cannot do this, because it starts again at 1 after every configuration (review case A5).
+* A READ, WRITE or BLOCK_READ executes only if its session and reset count are the device's and its sequence number is one more than the last executed one. An OPEN with a session number other than the device's executes whatever its sequence number. A request that repeats the last executed one (number, operation, address, data and source) gets the stored response again, marked as a replay, and is not executed again. Every other request is refused without any effect, and a refusal is not stored.
+* Every response echoes the request's reset count, sequence number, operation and address, and every response to an OPEN carries its session number. The host accepts only a response that matches its outstanding request. Without the session number, a late copy of the refusal of an older OPEN can answer a newer one (run record, counterexample 3).
+* After the OK of an OPEN, and after NO_SESSION, the host waits one datagram lifetime of its network (2 s assumed for a local segment) before its next sequenced request. Without the wait, a copy of an OPEN still in flight can reopen its session after a configuration, and the host's next request then executes on registers at their defaults (counterexample 2).
+* A STALE refusal of an OPEN is not final, because a configuration can bring the count back and let a copy of that OPEN execute. The host therefore never uses a refused session number again (counterexample 1).
+* QUERY has no check and changes nothing, so a host that starts, or has lost its place, learns the count and the last executed number without side effects.
+* The host keeps at most one sequenced request outstanding, OPEN included.
+
+The model leaves out a reset in the middle of one request, block-read data, events, MDIO, two hosts, and three copies of one datagram in flight in one direction. A host that restarts its own software must keep the session numbers it has used, as the interface note asks.
 
 Clocks
 ------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 12 40 30
-
-   * - Clock
-     - MHz
-     - Source
-     - Use
-   * - rx_eclk, tx_eclk
-     - 245.76
-     - forwarded link clock on a PCLK pin, ECLKSYNCB
-     - IDDRX2F only
-   * - rx_sclk, tx_sclk
-     - 122.88
-     - CLKDIVF (divide by 2) of the edge clock
-     - link receiver, FIFO write
-   * - dsp_clk
-     - 125
-     - EHXPLLL CLKOP from ref_clk (VCO 750 MHz, CLKOP divide 6, feedback divide 5)
-     - aligner to detectors
-   * - sram_clk
-     - 150
-     - same PLL, CLKOS divide 5 (net sram_pll_clk)
-     - SRAM controller, forwarded to the SRAM
-   * - sram_fb_clk
-     - 150
-     - board return of the SRAM clock on PCLKT6_0
-     - SRAM read data capture
-   * - eth_rx_clk
-     - 125
-     - PHY RXC on a PCLK pin of bank 0
-     - RGMII receive, FIFO write
-   * - eth_tx_clk
-     - 125
-     - same PLL, CLKOS2 divide 6
-     - host port, register file, RGMII transmit
-   * - ref_clk
-     - 25
-     - oscillator on ULC_GPLL1T_IN
-     - PLL input, clock monitors
-
-Clock crossings
-^^^^^^^^^^^^^^^
-
-Every crossing is an asynchronous FIFO with Gray-coded pointers, a two-flop synchronizer on a level, a toggle handshake, or a dual-clock block RAM whose read and write never meet on one address by rule. The bound is the largest routed delay allowed from the launching register to the first synchronizer flop (or to the capturing register for held data). For Gray pointers and toggles it keeps one code step inside one period of the faster clock. Synthesis cannot time these paths, so the flow must read the routed delays of every crossing and compare them with the bounds. That check is not written yet.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 30 30 16
-
-   * - From → to
-     - Signals
-     - Synchronizer
-     - Routed bound
-   * - rx_sclk → dsp_clk
-     - receive samples and tags, 132 bits
-     - async FIFO 512 deep, Gray pointers, two flops each way, open flags two flops
-     - 8.0 ns
-   * - tx_sclk → dsp_clk
-     - transmit samples and tags, 68 bits
-     - async FIFO 512 deep, as above
-     - 8.0 ns
-   * - rx_sclk, tx_sclk → dsp_clk
-     - locked
-     - two flops
-     - 8.0 ns
-   * - rx_sclk, tx_sclk → ref_clk
-     - link clock divided by 16
-     - two flops, edge counted
-     - 8.0 ns
-   * - ref_clk → rx_sclk, tx_sclk
-     - clock lost, as link reset
-     - reset synchronizer, asynchronous assert, two-flop release
-     - release 8.0 ns
-   * - eth_tx_clk → dsp_clk
-     - committed settings (settings_t and detector settings)
-     - request toggle through two flops, data held stable from the toggle until the acknowledge returns
-     - toggle 8.0 ns, data 8.0 ns
-   * - dsp_clk → eth_tx_clk
-     - commit acknowledge
-     - two flops
-     - 8.0 ns
-   * - several → eth_tx_clk
-     - status levels (locked, clock ok, joined, PLL lock, snapshot held, overflows, drain overrun, DSP and SRAM reset), each held at least two eth_tx_clk cycles
-     - two flops per bit
-     - 8.0 ns
-   * - eth_tx_clk → dsp_clk
-     - snapshot arm and manual trigger
-     - toggle handshake (pulses at least three destination cycles apart)
-     - 8.0 ns
-   * - eth_tx_clk → sram_clk
-     - set lock and unlock
-     - toggle handshake
-     - 6.67 ns
-   * - dsp_clk → sram_clk
-     - drain stream, 68 bits
-     - async FIFO, Gray pointers
-     - 6.67 ns
-   * - dsp_clk → sram_clk
-     - snapshot samples, 36 bits
-     - async FIFO, Gray pointers
-     - 6.67 ns
-   * - sram_fb_clk → sram_clk
-     - SRAM read data, 36 bits
-     - eight-entry ring written on sram_fb_clk, read on sram_clk at a fixed distance from the free-running write pointer, latency measured after each reset
-     - 6.67 ns
-   * - sram_clk → dsp_clk
-     - final window totals to the detectors
-     - async FIFO, Gray pointers
-     - 6.67 ns
-   * - eth_tx_clk ↔ sram_clk
-     - host read of one SRAM word: address and data
-     - four-phase handshake, address and data held stable while the request and done levels cross on two flops
-     - 6.67 ns
-   * - sram_clk, dsp_clk → eth_tx_clk
-     - set and snapshot status words
-     - toggle handshake with the word held stable until acknowledged
-     - 8.0 ns
-   * - dsp_clk → eth_tx_clk
-     - detector results, one word per band
-     - toggle handshake, word held stable until the band's next decision (at least 64 DSP cycles later, testbench assertion)
-     - 8.0 ns
-   * - dsp_clk → eth_tx_clk
-     - window record for the window-complete event
-     - toggle handshake, record held stable until the next window end (at least 16 DSP cycles later, testbench assertion)
-     - 8.0 ns
-   * - dsp_clk → eth_tx_clk
-     - noise-rise history
-     - dual-clock block RAM, write on dsp_clk, read port on eth_tx_clk but not connected in this release
-     - 8.0 ns
-   * - eth_rx_clk → eth_tx_clk
-     - received frames with end marks
-     - async FIFO, Gray pointers, open flags
-     - 8.0 ns
-   * - rst_n, PLL lock → every domain
-     - domain resets
-     - reset synchronizer per domain, asynchronous assert, two-flop release
-     - release 1 period of the domain
+The ten clocks with their sources, networks and users, the reset of each domain, and every clock crossing with its bound and its routed check are in the clock and reset note (``doc/clocks_resets.rst``). The subsections below give the timing of the external interfaces and two limits of the timing tool.
 
 Interface timing
 ^^^^^^^^^^^^^^^^
 
-Each external interface has a budget at the FPGA pins. Figures marked (a) are assumed: they stand for the datasheets of the parts and the board, which are not part of this work, and must be replaced by the board's figures. The SRAM figures are the ones the testbench's SRAM and board models use. None of these budgets is checked against routed delays yet.
+Each external interface has a budget at the FPGA pins. A figure marked (a) is assumed. It stands for a data sheet of the FPGA, the SRAM, the PHY or the board, none of which is part of this work, and must be replaced by the real figure. The SRAM figures are those of the testbench's SRAM and board models. A figure marked (n) is read from nextpnr's post-route reports of run 8 (``runs/pnr_full_size.md``, commit 365c468, ``make full-pnr``, the log and ``report.json`` of seeds 1 to 4).
+
+nextpnr 0.11 reports only the fabric part of a path to or from a pin (clock-to-q and routing), and only the worst such path of each clock. It has no model of the I/O buffers or of the insertion delay of a clock network, it reports no shortest path, and the LPF carries no input or output timing constraint. No margin below is checked by the flow, and each budget says which of its figures the flow cannot see. Figures and margins are in nanoseconds.
+
+Sample links. Both links are captured by IDDRX2F in the pins' IOLOGIC on the link's own edge clock, with the clock centred in each bit at 491.52 Mb/s.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 46 20
+   :widths: 56 14 30
 
-   * - Interface
-     - Window
-     - Taken by
-     - Margin
-   * - Link data capture, per bit
-     - 2.035 ns (1 UI)
-     - transmitter skew ±0.15 ns (a), lane-to-clock skew 0.25 UI = 0.51 ns (board), jitter 0.1 ns (a), IDDRX2F capture window at the pins 0.6 ns (a)
-     - 0.53 ns, 0.26 ns each side
-   * - SRAM address, control and write data
-     - 6.67 ns
-     - clock forwarded half a period late (ODDRX1F, D0 = 0, D1 = 1), traces 0.8 ns and 1.3 ns for bank 4 (a), output skew ±0.3 ns (a), SRAM setup 1.5 ns and hold 0.5 ns (a)
-     - setup 1.03 ns, hold 2.53 ns
-   * - SRAM read data on sram_fb_clk
-     - 6.67 ns
-     - feedback trace matched to the data traces, clock to output 3.4 ns and output hold 1.5 ns (a), skew 0.3 ns (a), input window at the pins 0.5 ns setup and 0.5 ns hold (a)
-     - setup 2.47 ns, hold 0.7 ns
-   * - RGMII receive, per edge
-     - 4.0 ns
-     - PHY clock delay 1.5 to 2.5 ns and skew ±0.5 ns (a), IDDRX1F window 0.5 ns setup and 0.5 ns hold at the pins (a)
-     - 0.5 ns each side
-   * - RGMII transmit, per edge
-     - 4.0 ns
-     - clock and data from ODDRX1F cells of one bank, skew ±0.3 ns (a), PHY adds its own delay, limit ±0.5 ns at the transmitter
-     - 0.2 ns
+   * - Figure
+     - Value
+     - Source
+   * - half a unit interval on each side of the clock edge
+     - 1.017
+     - link format
+   * - transmitter skew, data against clock
+     - ±0.15
+     - (a)
+   * - board skew of any lane against its clock at the pins, which keeps the lanes of a link within 0.25 UI
+     - ±0.255
+     - (a), board budget
+   * - jitter of data against clock
+     - ±0.05
+     - (a)
+   * - IDDRX2F setup and hold at the pins
+     - 0.32, 0.32
+     - (a)
 
-A forwarded SRAM clock in phase with the data would leave a hold margin of −0.8 ns at the SRAM with these figures, so the clock leaves half a period after the address and data. The SRAM controller note fixes the phase that the RTL uses.
+Setup and hold margins are each 1.017 − 0.15 − 0.255 − 0.05 − 0.32 = 0.24. The 0.32 ns is the vendor's figure for its centred X2 receive interface at 400 MHz (ECP5 and ECP5-5G High-Speed I/O Interface technical note, timing analysis of receive interfaces), whose clock and data paths inside the device are balanced. The RTL places no delay cell on the data inputs, and nextpnr reports neither the path from a data pin into its IDDRX2F nor the insertion delay of the edge clock from its PCLK pin through ECLKSYNCB, so the flow cannot see where the sampling point lands in the bit. The fabric behind the capture meets its clock on every seed of run 8, rx_sclk at 162.28 to 196.31 MHz and tx_sclk at 200.16 to 212.99 MHz (n), against 122.88 MHz.
+
+SRAM address, control and write data. Every address, byte-write, control, write-data and output-enable register of ``rtl/sram/sram_phy.sv`` is placed in the IOLOGIC of its own pin, 99 registers in 63 cells: 20 address, 4 byte-write, sram_we_n, sram_ce_n and sram_oe_n, and an output and a tristate register for each of the 36 data pins (``make pack``, working tree after 365c468). sram_bw_n and sram_we_n are separate registers. sram_adv_n and sram_cke_n are held low and have no register. The SRAM clock leaves an ODDRX1F in the IOLOGIC of its pin with D0 = 0 and D1 = 1, so its rising edge reaches the pin half a period (3.333 ns) after the edge that launched the address and data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - Figure
+     - Value
+     - Source
+   * - launching edge to an output pin through its IOLOGIC register (output or tristate), and to the sram_clk pin through ODDRX1F, the same for every SRAM output
+     - t_co
+     - (a), not reported
+   * - skew of the launching edge between the IOLOGIC cells, with the difference between output buffers
+     - ±0.3
+     - (a)
+   * - traces, data minus clock: bank 6 0.8 − 0.8, bank 4 1.3 − 0.8
+     - 0, +0.5
+     - (a)
+   * - SRAM setup and hold
+     - 1.5, 0.5
+     - (a)
+
+Data and clock leave through the same kind of cell on the same global clock, so t_co drops out. The setup margin is 3.333 − 0.3 − 0.5 − 1.5 = 1.03 at a bank 4 pin (1.53 in bank 6), and the hold margin 3.333 − 0.3 − 0.5 = 2.53 in bank 6 (3.03 in bank 4). The flow cannot check t_co, because nextpnr 0.11 reports no path out of an IOLOGIC cell. In its report of the routed ``io_top`` (``make pins-pack``, working tree, seed 1), whose SRAM outputs all leave IOLOGIC registers, sram_pll_clk has no path to a pin at all, while the path into the IOLOGIC of sram_a[0] is timed with a setup of 0.10 ns. A trial route of the whole design (``make pnr``, working tree, seed 1) likewise reports no path from sram_pll_clk to a pin. The delay from the SRAM engine to a pin, which reached 4.79 ns (n) from a fabric register in run 8 and missed setup by 3.36 ns, now lies before the pin register, where nextpnr times it against sram_clk. A forwarded clock in phase with the data would leave a hold margin of −0.8 with these figures, which is why the clock leaves half a period late. The SRAM controller note fixes that phase.
+
+SRAM read data. The SRAM returns its clock on sram_fb_clk over a trace matched to the data traces, and the read data is captured on that clock in fabric flip-flops, because an IOLOGIC has one clock (pin plan, Cells at the pins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - Figure
+     - Value
+     - Source
+   * - SRAM clock to data valid, longest
+     - 3.4
+     - (a)
+   * - SRAM data hold after its clock, shortest
+     - 1.5
+     - (a)
+   * - residual skew of the feedback trace against the data traces
+     - ±0.3
+     - (a)
+   * - data pin to capture flip-flop, routing, longest
+     - 3.25
+     - (n), seed 3 (3.05, 3.04 and 2.82 on seeds 1, 2 and 4)
+   * - data pin to capture flip-flop, shortest
+     - 0
+     - (a), not reported
+   * - capture flip-flop setup and hold
+     - 0.2, 0.2
+     - (a)
+   * - insertion delay t_g of sram_fb_clk from its pin through the global network to the capture flip-flops, less a data pin's input delay
+     - t_g
+     - not reported
+
+At the pins the word of one SRAM edge is valid from 3.4 + 0.3 after a feedback edge until 1.5 − 0.3 after the next one, which leaves 2.97 before and 1.20 after the capturing edge. The setup margin is 2.97 − 3.25 − 0.2 + t_g = t_g − 0.48 and the hold margin 1.20 + 0 − 0.2 − t_g = 1.00 − t_g. Both are positive only while t_g lies between 0.48 and 1.00, and nextpnr reports neither t_g nor the shortest data path, so the read path is unchecked. The latency calibration after each SRAM reset finds the read latency in whole cycles and cannot correct a skew between bits. The capture domain meets its clock on every seed of run 8 (258.80 to 274.73 MHz (n), against 150 MHz).
+
+RGMII receive. The PHY delays RXC internally, and the receive pins are captured by IDDRX1F in their IOLOGIC on eth_rxc, which reaches them through a global network.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - Figure
+     - Value
+     - Source
+   * - PHY setup and hold at the FPGA pins, with its internal receive delay
+     - 1.0, 1.0
+     - (a), the RGMII 2.0 figures for a PHY with internal delay
+   * - IDDRX1F setup and hold at the pins, eth_rxc on a global network
+     - 0.5, 0.5
+     - (a)
+
+The setup and hold margins are 1.0 − 0.5 = 0.5 each. The 0.5 ns figures stand for the cell's own setup and hold together with the insertion delay of eth_rxc from PCLKT0_0 to the IOLOGIC less the data inputs' delay, which nextpnr does not report and no delay cell compensates. The hold margin is 1.0 less the cell's hold less that insertion difference, so it is gone once the difference reaches about 1 ns, and the flow cannot check it. The fabric behind the capture meets eth_rxc on every seed of run 8 (193.35 to 200.68 MHz (n), against 125 MHz).
+
+RGMII transmit. TXC and the data leave ODDRX1F cells in the IOLOGIC of bank 0 pins, edge-aligned (TXC rises with the first nibble of each byte), and the PHY adds its internal transmit delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - Figure
+     - Value
+     - Source
+   * - skew of any data pin against eth_txc at the FPGA pins, from the global clock's skew to the six cells and the output buffers
+     - ±0.3
+     - (a)
+   * - limit at the transmitter when the PHY adds the delay (TskewT)
+     - ±0.5
+     - (a), RGMII 2.0
+
+The margin is 0.5 − 0.3 = 0.2 with data early (setup side) and late (hold side). nextpnr reports no path through these cells. The registers that feed them are timed on eth_tx_clk, which missed 125 MHz on seeds 1 and 3 of run 8 (106.32 and 123.89 MHz (n)) on paths inside the host domain.
+
+MDC and MDIO. MDC is eth_tx_clk / 64, 256 ns low and 256 ns high. The device changes MDIO in the eth_tx_clk cycle in which MDC falls, and samples it through two flops at the eth_tx_clk edge that raises MDC. Run 8 predates the MDIO master, so none of these paths has been routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - Figure
+     - Value
+     - Source
+   * - register to pin, MDC and MDIO, fabric
+     - up to 4
+     - (a), against 3.19 for the worst eth_tx_clk output path of run 8 (n, seed 4)
+   * - MDIO pin to the first synchronizer flop
+     - up to 8
+     - (a), against 6.99 for the worst input path into eth_tx_clk of run 8 (n, seed 4)
+   * - output buffers, difference between pins
+     - ±0.3
+     - (a)
+   * - board trace, each way
+     - up to 1
+     - (a)
+   * - PHY setup and hold of MDIO at the MDC rising edge
+     - 10, 10
+     - (a), IEEE 802.3 clause 22
+   * - PHY output delay after the MDC rising edge
+     - 0 to 300
+     - (a), IEEE 802.3 clause 22
+   * - synchronizer flop setup and hold
+     - 0.2, 0.2
+     - (a)
+
+Writing, MDC and MDIO reach the PHY within 4 + 0.3 + 1 = 5.3 of each other, so setup and hold margins are each 256 − 5.3 − 10 = 240.7. Reading, the PHY's data for a bit reaches the first flop at most 4 + 0.3 + 1 + 300 + 1 + 8 = 314.3 after the MDC edge that asked for it leaves its register, and the flop samples 512 later, a setup margin of 512 − 314.3 − 0.2 = 197.5. The hold margin rests on order rather than delay: the flop samples on the same edge that raises MDC, so the PHY's next value cannot arrive before MDC's clock-to-q (0.40 in nextpnr's model) and the margin is at least 0.40 − 0.2 = 0.2. The flow reports no shortest path, so this lower bound is the only figure for it.
+
+Hold
+^^^^
+
+nextpnr-ecp5 0.11 times a clock on a global network without any clock network delay, so for such a clock its hold check only compares the shortest register-to-register delay with the flip-flop hold time. It also applies the delay between two clocks related through fabric logic with the wrong sign, and counts only the cells of that path (``runs/hold_check.md``, ``make hold-probe``). We therefore derive no clock in fabric logic. ``scripts/flow/timing_summary.py`` reads a seed's hold result as clean only from a complete post-route report with no hold section, no pair of related clocks and only global clocks, and reports anything else as missed or not read. Whether the skew of the global network stays below the shortest register-to-register delay is not checked by any tool of the flow (see `Open items`_).
+
+Multiplier registers
+^^^^^^^^^^^^^^^^^^^^
+
+Every multiplier runs on dsp_clk with its input and output registers inside the MULT18X18D. In the present RTL the FFT rotators and the Welch accumulators also use its pipeline register, so the product takes two cycles inside the block. The other multipliers have no pipeline register, and the whole 18 × 18 product must form between the input and output registers within one 8 ns cycle. nextpnr 0.11 times the paths into the input registers and out of the output register from its figures for the block. The paths between the block's own registers are not in the netlist, and it does not time them. For those we rely on the vendor's rated sysDSP performance at speed grade 8 for these register modes being at least 125 MHz, as the ECP5 family data sheet gives it. That figure is not yet recorded here (see `Open items`_).
 
 Resets
 ------
 
-Each domain has its own reset synchronizer, asserted asynchronously from rst_n and, for the PLL domains, from PLL lock (for the link domains, from the clock monitor), and released on two flops of its own clock. No port accepts a transfer while the logic behind it is in reset: a FIFO refuses writes while its other side is in reset, and the register bus answers an access whose target logic is in reset with an error and changes nothing. Each reset alone does the following.
+Each clock domain has its own reset synchronizer, asserted asynchronously from rst_n and, for the PLL domains, from PLL lock (for the link domains, from their clock monitor), and released on two edges of its own clock. The clock and reset note (``doc/clocks_resets.rst``) lists every reset with its source, gives the order in which the domains leave reset after configuration, and states what a reset of each domain alone does. No port accepts a transfer while the logic behind it is in reset: a FIFO takes no word while its other side is closed, the register bus answers an access whose target logic is in reset with an error and changes nothing, the host port drops requests, and a block read answers RESET.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Domain
-     - Reset alone
-   * - ref_clk
-     - The clock monitors restart and declare both link clocks lost, so both link domains are held in reset until their clocks are seen again (16 divided edges, about 2 µs).
-   * - rx_sclk
-     - The receive FIFO is flushed and the link reports unlocked. The DSP side sees the link down, abandons the frame in progress with a flush and ends the window as invalid. After release the receiver retrains, locks and waits for a marker, and valid frames resume within two frames of the clock's return.
-   * - tx_sclk
-     - The transmit FIFO is flushed and the aligner unjoins. Frames lose reference validity and receive spectra stay valid. The link rejoins at the first receive frame start after relock.
-   * - dsp_clk
-     - Every window in progress, in drain or in decision ends as invalid. A drain cut short has no trailer, so the SRAM controller marks its set invalid. The window sequence restarts at 0 and windows restart at the next good marker. Registers, the committed copy and the host count keep their values. The detector history is cleared and the snapshot capture loses its arm.
-   * - sram_clk
-     - All three window sets are marked invalid, complete ones included, because the engine cannot tell a reset from power-up, and the lock is released. Drain and snapshot words that arrive during the reset are discarded, so the window in drain ends invalid and a capture in progress sets its overrun bit. Host reads and the registers at 0x200 answer err until two eth_tx_clk cycles after the release, and the engine measures its read latency again (about 110 cycles) before it takes a drain entry or a host read. The SRAM controller note has the details.
-   * - eth_rx_clk
-     - Frames in flight on the receive side are dropped.
-   * - eth_tx_clk
-     - Registers return to their defaults (the pending set, error bits, event destination, host addresses), the replay buffer is emptied, the last executed sequence number becomes 0, and the host reset count steps when the reset ends. Requests arriving during the reset are dropped and events produced meanwhile are lost. The committed copy in the DSP domain and the windows in progress are not touched.
-
-The host reset count has no reset. It takes its zero from the configuration and steps on every release of the host-domain reset, the power-up release included, so the first count the host sees is 1.
+The host reset count has no reset. It takes its zero from the configuration and steps on every release of the host-domain reset, the power-up release included, so the first count the host sees is 1. Every host-domain reset and every configuration also clear the session, the last executed sequence number and the stored response. STATUS[8] then reads 0, and every READ, WRITE and BLOCK_READ is refused as NO_SESSION until the host opens a new session with OPEN. A request sent before the reset, or a copy of it, therefore never executes after it, even when a configuration has brought the count back to 1 (review case A5). A host-domain reset also cuts a running MDIO frame and holds the PHY in reset through eth_rst_n for as long as it lasts.
 
 Budgets
 -------
@@ -558,6 +707,10 @@ Every figure below is arithmetic from the rates and formats above. The measured 
      - 1.441·L SRAM cycles left per frame of L samples ≥ 60,945
      - 42,496 samples
      - FRAME_LEN minimum 40,960
+   * - Shortest frame that may be armed for a snapshot
+     - (1.047·L + 57,344) / 2.441·L with snapshot, readout per 10 ms and drain (`SRAM use`_)
+     - 87,040 samples, 69.9 %
+     - 70 %, CONTROL.arm refused below
    * - Host readout, every spectrum every frame
      - 70 datagrams of up to 206 sums: 14,336 × 7 B + 70 × 90 B overhead, per 10 ms
      - 85.3 Mb/s
@@ -577,9 +730,9 @@ Every figure below is arithmetic from the rates and formats above. The measured 
 
 Notes on the budgets:
 
-* The drain of a frame that is not the first of its window reads, adds and writes both words of all 14,336 values, and the bus turnarounds between its read and write bursts add 3,584 idle cycles (SRAM controller note). Without a snapshot it takes 0.41 ms, 61% of the shortest frame. With a snapshot running it takes 0.688 ms, which does not fit the 0.667 ms of a 40,960-sample frame. A drain and a snapshot together fit only frames of 42,496 samples or more, and a drain, a snapshot and a readout of every sum every frame only frames of 102,400 or more. FRAME_LEN still accepts 40,960, so at lengths from 40,960 to 41,984 a snapshot capture makes the drain of the frame it overlaps overrun. The overrun is detected, flagged in the trailer and ERROR.drain_overrun, and ends the window invalid. This contradicts the reason given for the minimum and is listed under `Open items`_.
+* The drain of a frame that is not the first of its window reads, adds and writes both words of all 14,336 values, and the bus turnarounds between its read and write bursts add 3,584 idle cycles (SRAM controller note). Without a snapshot it takes 0.41 ms, 61% of the shortest frame. With a snapshot running it takes 0.688 ms, which does not fit the 0.667 ms of a 40,960-sample frame. A drain and a snapshot together fit only frames of 42,496 samples or more, and a drain, a snapshot and a readout of every sum every frame only frames of 102,400 or more. Arming is refused below 87,040 samples (`SRAM use`_), so a snapshot overlaps such a drain only when a shorter length is committed after the arm. The overrun is then detected, flagged in the trailer and ERROR.drain_overrun, and ends the window invalid.
 * A host read waits at most one write burst and takes two turnarounds in the worst case, so the host's reads slow the drain at short frames. At the default length they take 5.7% of the SRAM and leave a wide margin.
-* The 70% SRAM target applies at the default frame length. At the shortest frame with a snapshot the SRAM is 98% busy and host reads wait, which the priority rule allows.
+* The 70% SRAM target applies at the default frame length and, through the arming limit, at every length that may take a snapshot. At the shortest frame without a snapshot the drain and a readout every 10 ms keep the SRAM 67% busy (60,945 + 1,911 + 3,823 of 100,000 cycles).
 * Requests are stop-and-wait, so 70 block reads must fit in a 10 ms frame. A sums block read is 412 single-word SRAM reads, each a four-phase handshake between eth_tx_clk and sram_clk plus the 11-cycle read latency. We estimate that at 175 ns from the synchronizer and latency cycles, and the register stage each way between the block reader and the SRAM controller adds two eth_tx_clk cycles, so a read takes about 191 ns and a request 79 µs. With 12.3 µs of wire time each, the 70 requests take 6.4 ms, and the host must turn each response around within about 52 µs to read every spectrum every frame. The full-length run that measures this is not written.
 * P never saturates in 56 bits. C saturates only when both of its FFT outputs stay above about 93% of their 18-bit range, coherent, for a whole 1,000-frame window. With schedule 0x3F0 that takes inputs near −18 dBFS. Every saturation is counted and reported with its window.
 * The decision allowance follows from the detector note's serial divider, about 17,000 cycles per band and window (136 µs). With a snapshot running the drain delivers a bin every 84 DSP cycles, and the divider needs 70 for both branches, so it keeps pace and finishes within 20 µs of the last value. Without a snapshot the drain is faster (0.41 ms) and the divider may trail by up to 136 µs, which still ends within 0.58 ms of the marker.
@@ -655,12 +808,12 @@ Counted in DP16KD blocks (1K × 18 or 512 × 36).
      - 6
      - 6
    * - Segmenter
-     - 1,024 × 32 ring per stream, 2 each
-     - 12
+     - first-half and second-half rings of windowed samples, 1,024 × 36 each, per stream (4), Hann ROM 512 × 17 shared by the six streams (1)
+     - 25
      - (in FFT)
    * - FFT engines
-     - per engine: Hann ROM 1, delay lines of 512, 256, 128 and 64 words × 36 bits 4, twiddle ROMs for L = 1,024, 256 and 64 4, tag delay of D = 1,090 × 4 bits 1
-     - 60
+     - per engine: delay lines of 512, 256, 128 and 64 words × 36 bits 4, twiddle ROMs for L = 1,024, 256 and 64 4, tag delay of D = 1,086 × 4 bits 1
+     - 54
      - 60
    * - Welch accumulators
      - 54-bit sums, 1,024 bins, two halves: receive P, Cr, Ci (18 each), reference Q (6 each)
@@ -684,10 +837,10 @@ Counted in DP16KD blocks (1K × 18 or 512 × 36).
      - 6
    * - Total
      -
-     - 182
+     - 189
      - 172 of 208
 
-The plan's 60 blocks for the FFT engines included the segment buffers, which now sit in the segmenter. The synthesis of the whole design at bc92198 places 178 blocks: the detector history memories are removed there, because their read port is not connected (see `Open items`_), which leaves 4 of the 8 in the detector row. 182 of 208 leaves 26 spare.
+The plan's 60 blocks for the FFT engines included the segment buffers and the Hann ROM, which now sit in the segmenter. The out-of-context synthesis of the working tree gives 25 blocks for the segmenter (``make dsp-ooc``) and 9 per FFT engine (``make fft-ooc``). The synthesis of the whole design at bc92198, before the window moved, places 178 blocks: the detector history memories are removed there, because their read port was not connected at that commit, which leaves 4 of the 8 in the detector row. 189 of 208 leaves 19 spare.
 
 Multipliers
 ^^^^^^^^^^^
@@ -703,15 +856,23 @@ Counted in 18 × 18 multipliers from the arithmetic above, without sharing excep
      - Count
      - Plan
    * - FFT engines, 6
-     - window 2 (I and Q by wq) + four twiddle points × 4 real products, 18 per engine
-     - 108
+     - four twiddle points × 4 real products, 16 per engine
+     - 96
      - 72
+   * - Window, in the segmenter
+     - x·wq, I then Q over the two DSP cycles of a sample, one per stream
+     - 6
+     - (in FFT)
    * - Welch accumulators, 6
      - receive xr², xi², xr·rr, xi·ri, xi·rr and xr·ri (6 each), reference rr² and ri² (2 each)
      - 28
      - 28
+   * - Carrier squares, shared
+     - (a + b)·(a − b) and a·b per carrier, one product each per DSP cycle
+     - 4
+     - (in synthesizers)
    * - PIM synthesizers, 2
-     - 3 (square) + 4 (times conj(v)) + 4 (NCO) = 11 products per sample, two cycles per sample, 6 each
+     - NCO 3 and cross product 3 per band, one product each per DSP cycle
      - 12
      - 12
    * - Detectors, 2
@@ -720,12 +881,12 @@ Counted in 18 × 18 multipliers from the arithmetic above, without sharing excep
      - 4
    * - Total
      -
-     - 152
+     - 150
      - 116 of 156
 
-The plan counted 12 multipliers per FFT engine. The twiddle arithmetic above rounds the exact sum of four products, and a three-multiplier form would need 19-bit operands that an 18 × 18 multiplier does not take, so each engine needs 18. That leaves 4 of the device's 156 spare. The unit synthesis runs of ``make fft-ooc`` and ``make dsp-ooc`` (``runs/fft_ooc.md``, ``runs/dsp_ooc.md``) gave 18 multipliers per FFT engine, 6 per receive accumulator and 6 per synthesizer, as counted here.
+The plan counted 12 multipliers per FFT engine. The twiddle arithmetic above rounds the exact sum of four products, and a three-multiplier form would need 19-bit operands that an 18 × 18 multiplier does not take, so each engine needs 16, and the window's multiplier per stream sits in the segmenter. That leaves 6 of the device's 156 spare. The unit synthesis runs of ``make fft-ooc`` and ``make dsp-ooc`` (``runs/fft_ooc.md``, ``runs/dsp_ooc.md``) gave 18 multipliers per FFT engine, 6 per receive accumulator and 6 per synthesizer. They were made before the window moved to the segmenter and before the synthesizer ran at 122.88 MS/s with shared squares.
 
-The device has 13 multiplier blocks per multiplier row (tile rows 10, 34 and 58), 52 multipliers, of which 28 lie left of the centre (columns 4 to 58) and 24 right of it (columns 69 to 114). One receive engine with its accumulator needs 24, the reference engine with its accumulator 20, and a synthesizer 6. Band B's reference row then needs 26 on a 24-multiplier half, so the floorplan must place synthesizer B and both detectors in the left half (10 needed, 10 spare there). These placement regions are not built yet (see `Open items`_). Address arithmetic with constant factors (k × 14 + v in the SRAM controller, for example) must be written with shifts and adds, because a multiplier inferred for it has nowhere to go.
+The device has 13 multiplier blocks per multiplier row (tile rows 10, 34 and 58), 52 multipliers, of which 28 lie left of the centre (columns 4 to 58) and 24 right of it (columns 69 to 114). One receive engine with its window multiplier and accumulator needs 23, the reference engine with its window multiplier and accumulator 19, and a synthesizer 6. Band B's half then holds 65 for its engines and 6 for its synthesizer, 71 of 72, so the shared carrier squares and both detectors go in the left half, which holds 79 of 84. ``scripts/flow/floorplan.py`` gives nextpnr one region per half row and one per side. Each engine's rotators, window multiplier and accumulator go to its half row, each synthesizer to its band's side, the carrier squares to the left side and the detectors to the lower-left row beside the SRAM controller. The script stops with an error on a region that gets no multiplier or more than its sites, and on a multiplier that matches no group, so a renamed instance cannot go unplaced. On the netlist of the working tree with the window in the segmenter and the shared carrier squares (``make pack``), it bound 71 multipliers to the 72 sites of the right side and 79 to the 84 of the left, as counted above. Address arithmetic with constant factors (k × 14 + v in the SRAM controller, for example) must be written with shifts and adds, because a multiplier inferred for it has nowhere to go.
 
 Pins and banks
 ^^^^^^^^^^^^^^
@@ -758,23 +919,25 @@ This is the state of the RTL when this note was last checked against the work tr
    * - SRAM controller
      - written and in the top level (``rtl/sram``), summing pipeline model-checked (``murphi/sram_pipeline.m``)
    * - Host port
-     - written and in the top level (``rtl/host``), unit testbench ``tests/host/tb_host.sv`` (make host-test), protocol model-checked (``murphi/host_protocol.m``). The history block read (region 3) answers RANGE, and MDC and MDIO are not driven.
+     - written and in the top level (``rtl/host``), unit testbench ``tests/host/tb_host.sv`` (make host-test), protocol model-checked (``murphi/host_protocol.m``). The history block read (region 3) is served by ``rtl/host/block_reader.sv`` (unit testbench ``tests/host/tb_block_reader.sv``, make host-block-test), and MDC and MDIO are not driven.
    * - Detectors
-     - written (``rtl/det``) and in the top level, fed by the SRAM controller's totals stream, with their registers in ``rtl/regs/register_file.sv`` and their events in ``rtl/det/detector_events.sv`` (make det-test). The history read port is not connected.
+     - written (``rtl/det``) and in the top level, fed by the SRAM controller's totals stream, with their registers in ``rtl/regs/register_file.sv`` and their events in ``rtl/det/detector_events.sv`` (make det-test). The host reads the history through block read region 3, and make det-test reads it through the block reader.
    * - Floorplan
-     - not built. The constraints hold no placement regions.
+     - ``scripts/flow/floorplan.py`` binds every multiplier to its half row or side of the device and runs in ``make pack`` and the place-and-route runs. Fabric logic is not placed by region.
 
 Open items
 ----------
 
-* The PIM product folds when its width exceeds 61.44 MHz. Not fixed in this release, with its effect stated under `PIM reference synthesizer`_.
-* A snapshot at FRAME_LEN 40,960 to 41,984 makes the drain overrun, because of the SRAM bus turnarounds. The register range stays as specified, and a window whose drain overruns closes invalid with its overrun flag set.
+* The PIM reference meets the 40 dB fold bar only for carriers of about −18 dBFS or stronger (two 40 MHz carriers), because its scale of 2⁻³¹ is fixed and its final rounding is not. Weaker carriers would need a register-set reference scale.
+* The snapshot arming limit of 87,040 samples counts no bus turnarounds. With the budget's 60,945 drain cycles the SRAM is 71.6% busy at 87,040 samples with a snapshot and a readout every 10 ms, and with the SRAM controller note's worst case of 64,529 it is 73.2%. The drain still fits its frame with half of the remaining cycles to spare. We keep the plan's limit.
+* Arming is checked against the last accepted commit, not the window in progress, so a capture in a window of an older shorter length, or after a shorter length is committed, can make the drain overrun. It is flagged (review case R5) but not prevented, and the interface note gives the host rule.
 * The window record holds the settings bank but not the settings, so the host cannot read back which commit a window ran with.
-* The FFT needs 108 multipliers where the plan had 72, leaving 4 spare on the device.
-* The detectors take 8,309 LUTs against their estimate of 4,000 (synthesis at bc92198).
-* The routed-delay check of the clock crossings is not written, and the interface timing budgets rest on assumed figures.
-* The detector history cannot be read by the host. Its read port is unconnected, and block read region 3 answers RANGE.
-* The PHY management interface is not driven (MDC low, MDIO released), so the PHY must be configured by its straps.
-* The floorplan binds only the multipliers of each FFT engine and its accumulator to one half of a multiplier row (``scripts/flow/floorplan.py``). Regions holding every cell of an engine were tried and dropped, because the placers could not legalise them (``runs/pnr_full_size.md``, run 5). Synthesizer B and the detectors are not placed by region.
-* The detector note and the model cover one noise-rise range and the programmed floor. The second range, the range enables and the tracked floor are in the interface note and the detector RTL only.
-* The model closes a frame whose last sample has arrived as valid, where the frame timing also needs the next marker on time. The test cases avoid the difference.
+* The detectors take 8,344 LUTs (5,552 LUT4 and 1,396 CCU2C, the two bands synthesized alone on the working tree after 365c468, ``runs/det_ooc.md``) against their estimate of 4,000. The whole-design synthesis at bc92198 counted 8,309 without the history read path.
+* The SRAM pin registers now sit in their pins' IOLOGIC, and the SRAM output budget rests on an assumed clock-to-out that is equal for every IOLOGIC register (`Interface timing`_). The paths from the SRAM engine into those registers now carry the routing to the pins inside sram_clk. Only one trial route has placed them (``make pnr``, working tree, seed 1), in which sram_clk reached 139.57 MHz against 150 MHz on a path inside the engine (170.50 MHz on seed 1 of run 8). Its report names only the worst path, so the pin paths are known only to be shorter than that one, and a full-size run of four seeds must show them.
+* The link inputs, the RGMII receive pins and the SRAM read capture depend on the insertion delay of their clock from its pin, which nextpnr 0.11 does not report and no delay cell compensates. The SRAM read path closes only if that delay of sram_fb_clk, less a data pin's input delay, lies between 0.48 and 1.00 ns with the assumed figures (`Interface timing`_).
+* Every interface budget rests on assumed FPGA, board, SRAM and PHY figures, and the flow checks none of them at the pins. The MDC and MDIO paths have not been routed yet.
+* The floorplan binds only multipliers (``scripts/flow/floorplan.py``, floorplan note). Regions holding every cell of an engine were tried and dropped, because the placers could not legalise them (``runs/pnr_full_size.md``, run 5). The multipliers of the present RTL were bound at pack only, and no place-and-route run has used the full binding yet.
+* nextpnr does not time hold against the skew of the global clock network, and the flow has no other timer for it (`Hold`_).
+* The sysDSP rating that the paths inside each MULT18X18D rely on is not recorded from the data sheet (`Multiplier registers`_).
+* Review case A3 asks for a drop 1 sample after a marker with the frame before it closing valid. Under the frame rule that frame closes invalid whenever its closing marker stays in the receiver, which the simulation's receiver does for drops within 3 samples, and the model gives no expected result within 4 (`Close and flush`_). The top-level cases cover drops at 8 and 12 samples.
+* The PHY's minimum reset pulse of 10 ms, which sets the stretch of eth_rst_n, is assumed. The release of eth_rst_n after configuration is not stretched, so the board must hold the PHY in reset until configuration ends, for at least that time (interface note, PHY reset).

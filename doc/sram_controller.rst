@@ -99,6 +99,9 @@ Ports
 The forwarded SRAM clock must be the inverse of sram_clk (ODDRX1F with D0 = 0 and
 D1 = 1), so that the SRAM samples the pin registers in the middle of their cycle.
 The unit testbench models it this way.
+Every pin register of ``sram_phy`` is placed in its pin's IOLOGIC. The output
+enable is registered inverted there, as the pad's tristate input takes it, so
+``sram_dq_oe`` is the inverse of a register (specification, Interface timing).
 
 SRAM layout and window record
 -----------------------------

@@ -332,3 +332,60 @@ The FFT change of c13447d did not move the limit, because the settings-bank
 load now limits every seed. Fix taken next: the bank is loaded from a
 registered strobe with frame timing's outputs delayed one cycle, and the host
 transmitter's reset copy is registered near its user.
+
+## Run 9: the PIM reference at 122.88 MS/s, the window in the segmenter, every multiplier bound
+
+Working tree of 02:25 UTC, `make full-pnr SEEDS="1 2 3 4"` with the options
+of run 8 and the rewritten floorplan script, which binds all 150
+multipliers to their row halves. Its RTL differs from commit 5dda4e2 only in
+the register file's snapshot arming check, the PHY reset counter's load
+value and comments. Synthesis gave 30,152 LUT4, 12,132 CCU2C, 62,615 FF,
+189 DP16KD and 150 MULT18X18D; after packing 62,023 TRELLIS_COMB (74%),
+62,516 TRELLIS_FF (74%) and 101 I/O logic cells. The machine was loaded by
+unit runs throughout. Placement legalised with every multiplier bound, on
+all four seeds. Seed 1 routed in 5,366 s of router1. Seeds 2 to 4 were
+still routing after 6,600 s with 7,000 to 28,500 arcs left when this
+record was written.
+
+| clock | seed 1 | target |
+|---|---|---|
+| dsp_clk | 99.47 | 125 |
+| eth_tx_clk | 135.37 | 125 |
+| sram_pll_clk | 139.57 | 150 |
+| eth_rxc | 225.38 | 125 |
+| rx_sclk | 196.23 | 122.88 |
+| tx_sclk | 190.26 | 122.88 |
+| sram_fb_clk | 260.48 | 150 |
+| ref_clk | 306.94 | 25 |
+
+Every routed crossing is inside its bound (worst sram_pll_clk to dsp_clk,
+5.09 ns against 6.67 ns). The timing summary reads "hold: no violation
+reported (8 clocks, all on global networks and timed without clock skew)",
+which is not a hold check of the clock network (runs/hold_check.md).
+
+The settings-bank load no longer appears. The worst dsp_clk path now runs
+from the segmenter's reset copy through one stream's first-write flag into
+the next stream's copy, which yosys merged with it:
+
+    routing 3.29 u_segmenter.rst [22, 17] -> g_stream[0].write_first_re ... LUT4.C [94, 17]
+    routing 6.19 g_stream[0].write_first_re ... LUT4.F [94, 17] -> g_stream[1].write_first_re.M [22, 83]
+
+The window multipliers are now bound beside their engines on both sides of
+the device, so every control signal that the segmenter shares between
+streams crosses it. The worst sram_pll_clk path ends on one register of the
+SRAM engine (operand_old) that was placed at (61,38), far from the rest of
+the engine at the bottom left, through its LSR input (3.56 ns of 7.17 ns).
+eth_tx_clk now passes with 8% to spare.
+
+![placement, run 9 seed 1](img/pnr_run9_seed1.png)
+
+The engines sit in their row halves (blue, yellow and green on the left for
+band A, orange, red and purple on the right for band B). The band
+synthesizers (lavender and teal), the detectors (magenta and cyan) and the
+SRAM engine (pink) fill the space between them.
+
+Next steps, not taken: give each segmenter stream its own registered copy of
+the segment controls, kept apart from the other streams, so that only
+pipeline registers cross the device; find why the SRAM engine's operand
+register leaves its unit (its reset-like clear drives an LSR) and write that
+clear as data logic.
