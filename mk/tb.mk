@@ -231,8 +231,9 @@ tb-gate-multiplier:
 # Every multiplier configuration of the netlist must be in the model check. A check netlist
 # without multipliers is the bad input.
 tb-gate: tb-gate-multiplier $(TB_GATE_BUILD)/verilator/Vtb_top $(TB_CASES_DIR)/basic1/expected.txt
-	$(PYTHON) $(TB_DIR)/netlist_cells.py $(TB_GATE_BUILD)/netlist.v \
-	  --multiplier-check $(TB_GATE_BUILD)/multiplier/netlist.v | tee $(TB_GATE_BUILD)/cells.txt
+	$(PYTHON) $(TB_DIR)/netlist_cells.py $(TB_GATE_BUILD)/netlist.v --multiplier-check \
+	  $(TB_GATE_BUILD)/multiplier/netlist.v > $(TB_GATE_BUILD)/cells.txt; code=$$?; cat $(TB_GATE_BUILD)/cells.txt; \
+	  [ $$code -eq 0 ]
 	@if $(PYTHON) $(TB_DIR)/netlist_cells.py $(TB_GATE_BUILD)/netlist.v --multiplier-check $(TB_ECP5_SHARE)/ccu2c_sim.vh \
 	  > $(TB_GATE_BUILD)/cells_fault.txt; then echo "MISSED unchecked multipliers"; exit 1; \
 	  else echo "CAUGHT unchecked multipliers: $$(grep -c 'NOT CHECKED' $(TB_GATE_BUILD)/cells_fault.txt) configurations"; fi
@@ -265,7 +266,9 @@ $(TB_XCHECK_BUILD)/xcheck.vvp: $(TB_XCHECK_BUILD)/rtl_netlist.v $(TB_XCHECK_CELL
 
 # The bad input is an unknown level on the board reset pin in place of the second reset. It
 # must leave unknown an output group that the plain run finds known. Both runs are made
-# before the verdict, so a failing plain run still shows whether the check can fail.
+# before the verdict, so a failing plain run still shows whether the check can fail. The
+# bad run ends 10 us after the second reset, because Icarus crawls once the whole design
+# is unknown.
 TB_XCHECK_RESULT := grep -E "^ +(ok|MISS) |^(PASS|FAIL) |reset released"
 TB_XCHECK_MISSED := sed -n 's/^ *MISS \(no unknown .* after reset\).*/\1/p'
 
@@ -273,7 +276,7 @@ tb-xcheck: $(TB_XCHECK_BUILD)/xcheck.vvp $(TB_CASES_DIR)/basic1/expected.txt
 	for fault in none reset; do log=$(TB_XCHECK_BUILD)/xcheck_$$fault.log; \
 	  /usr/bin/time -f "%e s" -o $(TB_XCHECK_BUILD)/xcheck_$$fault.time timeout $(TB_TIME_LIMIT) \
 	    $(TB_VVP) -n $(TB_XCHECK_BUILD)/xcheck.vvp +cases=$(TB_CASES_DIR) +case=basic1 $(TB_XCHECK_ARGS) \
-	    $$([ $$fault = none ] || echo +fault=$$fault) > $$log 2>&1; \
+	    $$([ $$fault = none ] || echo +fault=$$fault +run_us=120) > $$log 2>&1; \
 	  echo "== fault $$fault, $$(cat $(TB_XCHECK_BUILD)/xcheck_$$fault.time)"; $(TB_XCHECK_RESULT) $$log; \
 	  $(TB_XCHECK_MISSED) $$log | sort > $(TB_XCHECK_BUILD)/missed_$$fault.txt; \
 	done

@@ -1691,6 +1691,7 @@ module tb_top;
     void'($value$plusargs("fault=%s", fault));
     stimulus_name = case_name;
     case_name = "xcheck";
+    if (run_us < second_reset_us + 2.0) fail_to_run("the run ends before the second reset does");
     for (int g = 0; g < GROUPS; g++) begin
       released[g] = -1.0;
       last_unknown[g] = -1.0;

@@ -48,9 +48,11 @@ Other targets:
 | target | what it does |
 |---|---|
 | make lint | Verilator -Wall and read_slang on the whole design |
-| make synth, make pack | synth_ecp5 of the whole design, nextpnr-ecp5 --pack-only |
+| make synth, make pack | synth_ecp5 of the whole design, nextpnr-ecp5 --pack-only with the multiplier floorplan's check |
+| make hold-probe | the planted hold violation of runs/hold_check.md through nextpnr and the timing summary (run by make flow-test) |
 | make pnr SEED=n | place and route on one seed with the static placer and the multiplier floorplan (`PLACER=heap`, `FLOORPLAN=` change them), with the timing summary |
 | make full | the release runs: four seeds side by side, bitstream, Murphi models, full-length model runs, gate-level and four-state runs, coverage |
+| make tb-gate, make tb-xcheck | basic1 on the synthesized netlist under Verilator, and the four-state reset run under Icarus (runs/signoff_sim.md) |
 | make model | the Murphi models (rumur from Debian) |
 | make model-full | the full-length model runs on 614,400-sample frames |
 | make <unit>-ooc | out-of-context place and route of one unit (fft, dsp, link, sram, host, det) |
@@ -59,82 +61,94 @@ Other targets:
 
 The figures below come from the records in `runs/`, each of which gives its
 command, commit or working tree, and seed. The CI suite (`.ci/run`, `make test`)
-passed from a clean clone of commit 1db839f with an empty HOME: 15 groups
-passed, 0 failed, in 18.3 minutes, and every planted fault was caught.
-Later commits change only this README.
+passed from a clean clone of commit 2dc7cc5 with an empty HOME: 15 groups
+passed, 0 failed, all 12 top-level runs and every planted fault caught, in
+24.5 minutes against the 20-minute aim, with two place-and-route processes
+of run 9 running beside it (tb-run 1,397 s was the longest group). Later
+commits change only this README, run records and the release-only
+gate-level and four-state targets.
 
 | item | state | figure, record |
 |---|---|---|
-| Pin and clock table, LPF, pin plan | frozen, checked in CI | 116 ports, every I/O cell placed and routed (runs: make pins-pack) |
-| Bit-exact model, stimulus, cases | built | 46 model tests pass |
-| Full-length model targets | met | variance, coverage, linearity 0.015%, PIM 300/300 and 0/300, noise rise 0.016 dB (runs/model_full.md) |
-| Murphi, host protocol | no error | 38,926 states (runs/murphi_host.md) |
+| Pin and clock table, LPF, pin plan | frozen, checked in CI | 116 ports; every SRAM output and data-enable register in its pin's IOLOGIC, 101 I/O logic cells after packing (make pack, f6e1345) |
+| Bit-exact model, stimulus, cases | built | 165 model tests pass, the fold test among them (make model-test, CI run of 2dc7cc5) |
+| Full-length model targets | met | variance, coverage, linearity 0.015%, noise rise 0.016 dB, PIM 300/300 and 0/300 for 4.9 MHz and for 40 MHz carriers with the band 50 MHz from the product, fold error -46.7 dB in the unfolded bins, tracked floor (runs/model_full.md, working tree after 365c468) |
+| Murphi, host protocol with sessions and reconfiguration | no error | 163,729 states at the committed size; the mutant without sessions fails (runs/murphi_host.md) |
 | Murphi, SRAM summing pipeline | no error | 4,545,979 states (runs/murphi_sram.md) |
 | Link receivers, aligner, registers | built, unit-tested | OOC above target (runs/link_ooc.md) |
-| FFT engines | built, bit-exact with the model | OOC 190.8, 185.4 and 182.1 MHz against 167 on seeds 1-3 (runs/fft_ooc.md, RTL of c13447d) |
-| PIM synthesizers, segmenter, accumulators, drain | built, bit-exact | OOC 176.3-198.5 MHz against 167 (runs/dsp_ooc.md, working tree before 061534b) |
+| FFT engines | built, bit-exact with the model | OOC 184.98 and 184.40 MHz against 167 on seeds 1-2 with the window moved out (working tree before a3fddb6); 190.8, 185.4, 182.1 MHz for c13447d (runs/fft_ooc.md) |
+| PIM synthesizers at 122.88 MS/s, segmenter with window | built, bit-exact with the model | pim_carriers 203.3 and 209.9 MHz, pim_synth 192.8 and 191.8 MHz, segmenter 194.1 and 194.1 MHz against 167 on seeds 1-2 (make dsp-ooc, working tree before a3fddb6; runs/pim_unit_tests.md for the unit benches) |
 | SRAM controller | built, unit-tested | OOC sram_clk 200.7, 186.1, 202.3 and 200.9 MHz on seeds 1-4, target 200 missed on seed 2 (runs/sram_ooc.md, working tree before c76d89d) |
-| Host port (RGMII, ARP, IPv4, UDP, protocol) | built, unit-tested | OOC 167.8-182.6 MHz against 167 on three seeds (runs/host_ooc.md, working tree before bc92198) |
-| Detectors | built, bit-exact with the model | OOC 158.4 and 162.8 MHz against 167, not met (runs/det_ooc.md, working tree before 061534b) |
-| Top-level testbench | 12 runs match the model bit for bit | basic1, basic3, rxdrop (R1), txdrop (R3), regwrite and a reset of each of seven domains (make test, c76d89d) |
-| Planted faults | 5 of 5 caught | faults/table.csv, make faults (c76d89d) |
-| Whole-design synthesis | 60% of the LUTs, 67% of the flip-flops | 29,892 LUT4, 10,344 CCU2C, 55,694 FF, 178 DP16KD, 152 of 156 MULT18X18D (make synth, c76d89d) |
-| Full-size place and route | placed and routed, timing not closed | c76d89d, seeds 1-3: dsp_clk 103.5-107.4 MHz against 125 (missed), eth_tx_clk 126.7, 128.8 and 119.9 against 125, sram_pll_clk 181.2-184.8 against 150 (met); 69% of the LUT cells, 67% of the flip-flops (make full-pnr; runs/pnr_full_size.md, run 7; run 6 for bc92198 on four seeds) |
+| Host port (RGMII, ARP, IPv4, UDP, protocol version 2, MDIO) | built, unit-tested | OOC 174.8, 182.4 and 178.7 MHz against 167 on seeds 1-3 (runs/host_ooc.md, working tree before 08ab285) |
+| Detectors, history read by the host | built, bit-exact with the model | OOC 173.9, 178.4, 181.1 and 176.2 MHz against 167 on seeds 1-4 (runs/det_ooc.md, working tree before 08ab285) |
+| Top-level testbench | 12 runs in CI match the model bit for bit, every register access over the RGMII pins | basic1, basic3, rxdrop (R1), txdrop (R3), regwrite and a reset of each of seven domains (make test); sameproduct, nrnegative, badmarker, latemarker, rxdrop8, rxdrop12 and snapshot in make full (tb-run-release), not yet run from that target |
+| Planted faults | 5 of 5 caught (row 3's line is gone) | faults/table.csv, make faults (CI run of 2dc7cc5) |
+| Whole-design synthesis | 74% of the LUT cells and of the flip-flops | 30,152 LUT4, 12,132 CCU2C, 62,615 FF, 189 DP16KD, 150 of 156 MULT18X18D; after packing 62,023 TRELLIS_COMB and 62,516 TRELLIS_FF (make full-pnr, run 9, working tree of 02:25 UTC whose RTL differs from 5dda4e2 only in the arming check, the PHY reset count and comments) |
+| Full-size place and route | placed and routed, timing not closed | run 9 (same tree), seeds 1 and 2: dsp_clk 99.47 and 96.12 MHz against 125, sram_pll_clk 139.57 and 150.26 against 150, eth_tx_clk 135.37 and 121.88 against 125 (runs/pnr_full_size.md); run 8 (365c468) on four seeds: dsp_clk 100.7-118.2, eth_tx_clk 106.3-133.2, sram_pll_clk 170.5-187.2 |
 
 ## Known issues
 
-* Timing is not closed at full size (run 7 of runs/pnr_full_size.md, commit
-  c76d89d). dsp_clk reaches 103.5 to 107.4 MHz against 125 on seeds 1 to 3,
-  limited by a detector multiplier placed on a far free site, the SRAM drain
-  FIFO's full flag into the drain sequencer, and the window start loading a
-  settings bank spread over the device. eth_tx_clk misses 125 MHz on seed 3
-  (119.9 MHz, the host reset into the transmitter's frame pick). The fourth
-  seed's router had not finished its last 12 arcs after 40 minutes. Later
-  commits change the FFT only and have not been placed. nextpnr gives no
-  hold figures for this device, so hold is not reported.
-* The floorplan binds only each engine's and accumulator's multipliers to a
-  half multiplier row. Regions holding every cell of an engine could not be
-  legalised by either placer (run 5).
-* Out-of-context targets not met: the SRAM controller misses 200 MHz on one
-  of four seeds (186.1 MHz on seed 2, after thirteen recorded attempts; the
-  totals FIFO's full flag and the state machine's control load) and the
-  detectors reach 158.4 and 162.8 MHz against 167 (one 114-bit divider step
-  per cycle). The host port meets 167 MHz on three seeds with 0.5% to spare
-  on seed 1.
-* Units above their estimates (synthesis at bc92198): detectors 8,309 LUTs
-  against 4,000 and host port 3,326 against 3,000 (doc/specification.rst).
+* Timing is not closed at full size. Run 9 (the present RTL) misses
+  dsp_clk at 99.47 and 96.12 MHz on seeds 1 and 2: on seed 1 the segmenter
+  shares one control register between streams whose window multipliers now
+  sit beside their engines on both sides of the device (6.19 ns of routing),
+  on seed 2 the aligner's pop decision reaches the transmit slice across the
+  device (3.42 ns in one net). sram_pll_clk falls to 139.57 MHz on seed 1,
+  on a register of the SRAM engine placed far from the rest (3.56 ns into
+  its LSR), and eth_tx_clk misses on seed 2 (121.88 MHz). Seeds 3 and 4 had
+  not finished routing when this was landed. Run 8 (365c468) missed
+  dsp_clk on all four seeds on the settings-bank load, which is fixed since.
+* Hold: nextpnr times global clocks without clock network delay and applies
+  the delay between clocks related through fabric logic with the wrong sign
+  (runs/hold_check.md, make hold-probe). Its hold check therefore covers
+  only data paths against the flip-flop hold time, and the skew of the
+  global clock network is not checked by any tool of the flow.
+* The floorplan binds only multipliers (all 150, by row half). Regions
+  holding every cell of an engine could not be legalised by either placer
+  (run 5).
+* The SRAM controller misses 200 MHz out of context on one of four seeds
+  (186.1 MHz on seed 2, after thirteen recorded attempts).
+* Units above their estimates: detectors 8,344 LUTs against 4,000
+  (runs/det_ooc.md) and host port 3,675 against 3,000 (runs/host_ooc.md).
 * nextpnr does not time the paths inside a MULT18X18D between its input,
-  pipeline and output registers, and those registers have no reset. The
-  FFT's carry chains use CCU2C functions other than yosys's adders; they are
-  proved equal to their ripple models against yosys's CCU2C model, and no
-  gate-level simulation covers them. The gate-level model of MULT18X18D in
-  tests/tb covers the unregistered configuration only.
-* Top-level testbench line coverage is 78.3% against the 90% release target
-  (make tb-coverage on the working tree before a6c658b, seed 1).
-  The testbench sends no Ethernet traffic (the host port has its own unit
-  bench), and snapshot, SRAM host reads and register error paths are thin.
-* The gate-level smoke test and the four-state reset run were not run on the
-  full netlist: Icarus had not finished elaborating it after 30 minutes.
-  Icarus also cannot elaborate the FFT's string parameters at RTL.
-* The full-length Verilator runs (SRAM busy fraction, host readout rate,
-  alarm time at the RGMII pins) are not built, and `make full` does not yet
-  contain them. The busy fraction is 54.8%
-  by arithmetic (doc/sram_controller.rst).
-* The PIM product is formed at 61.44 MS/s and folds when the product is wider
-  than that. Not fixed in this release; the effect is stated in the
-  specification.
-* The detector history is not yet readable by the host: its read port is not
-  connected, so synthesis removes the history memories.
-* The host port does not drive MDC and MDIO; the PHY runs on its strap
-  settings.
-* A snapshot at frame lengths of 40,960 to 41,984 samples overruns the drain,
-  and the window closes invalid with its overrun flag.
-* The IDDRX2F input timing at 491.52 Mb/s and the SRAM and RGMII interface
-  budgets rest on assumed board figures, marked as such in the
-  specification. Lane skew within a link is assumed below 0.25 UI.
+  pipeline and output registers, nor the paths out of an I/O logic cell.
+  The design relies on the data sheet's sysDSP rating and on an assumed
+  clock-to-out of the I/O registers, neither yet recorded with a figure
+  (specification, Multiplier registers and Interface timing).
+* The PIM reference meets the 40 dB fold bar for carriers of -18 dBFS or
+  stronger; at -20 dBFS the error in the unfolded bins is -35.4 dB, because
+  the reference scale is fixed (runs/model_full.md, part pim_level).
+* A receive link lost 1 sample after a marker strands that marker in the
+  receiver, so the previous frame closes invalid under the frame rule, where
+  review row A3 expects it valid. The drops at 8 and 12 samples close it
+  valid (cases rxdrop8 and rxdrop12).
+* Not yet written: the top-level case of review A4 (receive FIFO words in
+  consecutive cycles), a top-level drain-overrun case (R5; the model has no
+  SRAM timing), and the full-length Verilator run (SRAM busy fraction, host
+  readout rate, alarm time at the pins); the busy fraction is 54.8% by
+  arithmetic (doc/sram_controller.rst).
+* Top-level line coverage was last measured at 78.3% against 90% (make
+  tb-coverage, working tree before a6c658b) and has not been measured on
+  the present RTL.
+* The gate-level smoke test (make tb-gate, Verilator on the yosys netlist)
+  passed basic1 on the working tree of 02:37 UTC, whose RTL is close to but
+  not the committed one, and has not been rerun on the committed RTL. The
+  four-state run (make tb-xcheck, Icarus on the elaborated RTL) fails: the
+  SRAM latency calibration tests its read match while the data bus still
+  floats, and the host transmitter's first frame compares against a length
+  register without a reset (runs/signoff_sim.md).
+* The top-level bench's PHY ignores eth_rst_n, which the design now holds
+  low for 10 ms after a host-domain reset; a real PHY passes no frame then.
+* A block read that meets a drain waits behind the drain's writes: a
+  10-word record read took 158 to 190 us in the top-level bench, so a sums
+  block during a drain takes far longer than the 79 us estimate.
+* The IDDRX2F input timing at 491.52 Mb/s, the RGMII receive capture and the
+  SRAM read capture depend on clock insertion delays that nextpnr does not
+  report; the budgets mark every assumed figure (specification, Interface
+  timing). Lane skew within a link is assumed below 0.25 UI.
+* With SRAM bus turnarounds counted the SRAM is 71.6% to 73.2% busy with a
+  snapshot at 87,040-sample frames, above the 70% of the plan's arithmetic.
 * If the frame lane carries a rotation of the sync word for 32 words, the
   receiver locks at the wrong offset until four bad words unlock it.
-* The host-protocol Murphi model was cut to two datagrams in flight each way;
-  the three-datagram size did not finish in 20 minutes.
 * An SRAM reset invalidates all three window sets and releases the lock,
   which is stricter than a reset of the set being summed.

@@ -343,23 +343,23 @@ value and comments. Synthesis gave 30,152 LUT4, 12,132 CCU2C, 62,615 FF,
 189 DP16KD and 150 MULT18X18D; after packing 62,023 TRELLIS_COMB (74%),
 62,516 TRELLIS_FF (74%) and 101 I/O logic cells. The machine was loaded by
 unit runs throughout. Placement legalised with every multiplier bound, on
-all four seeds. Seed 1 routed in 5,366 s of router1. Seeds 2 to 4 were
-still routing after 6,600 s with 7,000 to 28,500 arcs left when this
-record was written.
+all four seeds. Seeds 1 and 2 routed in 5,366 s and 8,047 s of router1.
+Seeds 3 and 4 were still routing after 8,100 s with about 20,000 arcs left
+when this record was written.
 
-| clock | seed 1 | target |
-|---|---|---|
-| dsp_clk | 99.47 | 125 |
-| eth_tx_clk | 135.37 | 125 |
-| sram_pll_clk | 139.57 | 150 |
-| eth_rxc | 225.38 | 125 |
-| rx_sclk | 196.23 | 122.88 |
-| tx_sclk | 190.26 | 122.88 |
-| sram_fb_clk | 260.48 | 150 |
-| ref_clk | 306.94 | 25 |
+| clock | seed 1 | seed 2 | target |
+|---|---|---|---|
+| dsp_clk | 99.47 | 96.12 | 125 |
+| eth_tx_clk | 135.37 | 121.88 | 125 |
+| sram_pll_clk | 139.57 | 150.26 | 150 |
+| eth_rxc | 225.38 | 189.54 | 125 |
+| rx_sclk | 196.23 | 217.91 | 122.88 |
+| tx_sclk | 190.26 | 190.08 | 122.88 |
+| sram_fb_clk | 260.48 | 268.02 | 150 |
+| ref_clk | 306.94 | 301.84 | 25 |
 
 Every routed crossing is inside its bound (worst sram_pll_clk to dsp_clk,
-5.09 ns against 6.67 ns). The timing summary reads "hold: no violation
+5.09 ns against 6.67 ns on seed 1). The timing summary reads "hold: no violation
 reported (8 clocks, all on global networks and timed without clock skew)",
 which is not a hold check of the clock network (runs/hold_check.md).
 
@@ -375,7 +375,11 @@ the device, so every control signal that the segmenter shares between
 streams crosses it. The worst sram_pll_clk path ends on one register of the
 SRAM engine (operand_old) that was placed at (61,38), far from the rest of
 the engine at the bottom left, through its LSR input (3.56 ns of 7.17 ns).
-eth_tx_clk now passes with 8% to spare.
+On seed 2 the worst dsp_clk path is new: the aligner's zero-feed count
+(flush_left) decides the pop, which reaches the transmit link's register
+slice on the far side of the device through its ready (3.42 ns in one net,
+10.40 ns in all). eth_tx_clk passes on seed 1 with 8% to spare and misses
+on seed 2 (121.88 MHz) in the host transmitter's item count.
 
 ![placement, run 9 seed 1](img/pnr_run9_seed1.png)
 
@@ -384,7 +388,9 @@ band A, orange, red and purple on the right for band B). The band
 synthesizers (lavender and teal), the detectors (magenta and cyan) and the
 SRAM engine (pink) fill the space between them.
 
-Next steps, not taken: give each segmenter stream its own registered copy of
+Next steps, not taken: register the aligner's pop decision before it
+reaches the transmit slice (the ready path of review A4's spacing and the
+zero feed); give each segmenter stream its own registered copy of
 the segment controls, kept apart from the other streams, so that only
 pipeline registers cross the device; find why the SRAM engine's operand
 register leaves its unit (its reset-like clear drives an LSR) and write that

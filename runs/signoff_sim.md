@@ -1,0 +1,212 @@
+# Gate-level smoke test and four-state run
+
+The release asks for the top-level smoke test to pass on the synthesized
+netlist and for a short four-state run to show no unknown control output
+after reset. Both are targets of `make full`, as `make tb-gate` and
+`make tb-xcheck`, and neither is in CI: the gate-level build alone takes
+27 minutes and the four-state run 14.
+
+## Gate-level smoke test
+
+`make tb-gate` writes the netlist from the JSON that place and route reads
+(`$(BUILD)/flow/gomera.json` of `make synth`), so the simulated netlist is
+the placed one. Verilator 5.046 compiles it with the ECP5 cell library of
+yosys 0.69 and our models of the cells that the library lacks or that
+Verilator cannot take. The bench is tb_top with `TB_GATE`, which is the whole
+basic1 case of the RTL runs: bit-level links with drifting clocks, register
+writes, readout and events through the RGMII pins, and every window record
+and sum compared with the model.
+
+| cell | count | model |
+|---|---|---|
+| TRELLIS_FF | 62,615 | yosys common_sim.vh |
+| LUT4 | 30,152 | yosys common_sim.vh |
+| CCU2C | 12,132, of which 5,762 from fft_carry_chain with 11 INIT1 values | yosys ccu2c_sim.vh |
+| TRELLIS_DPR16X4 | 453 | yosys common_sim.vh |
+| DP16KD | 189 (x18, x36 and x4; 2 with the output register) | tests/tb/DP16KD.v |
+| MULT18X18D | 150 (124 with input, pipeline and output registers, 26 without the pipeline register) | rtl/sim/MULT18X18D.sv |
+| TRELLIS_IO | 36 (SRAM data pads) | tests/tb/TRELLIS_IO.v |
+| IDDRX2F, IDDRX1F, ODDRX1F, CLKDIVF, ECLKSYNCB, EHXPLLL | 26, 5, 7, 2, 2, 1 | rtl/sim |
+| $_TBUF_ | 1 (eth_mdio) | yosys simcells.v |
+
+The target fails unless ccu2c_sim.vh is the only source that defines CCU2C,
+so the carry chains run on the yosys model and on no RTL description of
+their own; Verilator would otherwise pick one of two definitions with a
+warning. The netlist check (`tests/tb/netlist_cells.py`) lists every
+MULT18X18D configuration of the netlist and fails if one is missing from
+the multiplier model check.
+
+### Runs
+
+| | run 1 | run 2 |
+|---|---|---|
+| command | the steps of `make tb-gate BUILD=build/signoff`, by hand | `make tb-gate BUILD=build/signoff` |
+| tree | working tree of 02:37 UTC on 365c468 (PIM synthesizer, segmenter window and host sessions not yet committed, SRAM data pads), RTL files sha256 96a23de6 | 08ab285 with the uncommitted SRAM data pads (gomera_top.sv, register_file.sv, sram_phy.sv) |
+| synthesis | 8 min 40 s | not finished when this record was written |
+| Verilator build (-j 4) | 26 min 49 s, 5.5 GB | not finished when this record was written |
+| basic1, seed 1 | PASS, 18 checks, 0 missed | not finished when this record was written |
+| simulated, wall time | 3.32 ms in 1,512 s (2.2 µs/s, 38 MB) | not finished when this record was written |
+
+The same case at RTL took 397 s on the same machine and load (8.0 µs/s), so
+the netlist costs a factor of four. The whole case fits the release run,
+and no shorter form was needed.
+
+    window seq=3 set=0 valid=1 ref_valid=1 frames=1 ref_frames=1 segs=79 ref_segs=79 status=0e
+        14336 sums equal
+    sram: errors 0 (setup 0, hold 0, contention 0, protocol 0, clock 0, unknown 0)
+    host: 140 requests, 7 copies resent, 7 responses lost, 0 late copies, 1 sessions, longest response 158.3 us
+      ok   window sums read over Ethernet (8 blocks of 206, 0 failures)
+      ok   alarm events match the model within 0.75 ms of the closing marker (8 of 8, 0 failures, 0 unmatched, longest 220.4 us)
+    PASS basic1 (18 checks passed, 0 missed)
+
+### What it took
+
+- Icarus had not elaborated the mapped netlist after 41 minutes (1.4M lines,
+  2.2 GB), so the gate-level run uses Verilator. Stack samples were all in
+  its elaboration of generate blocks, which TRELLIS_FF has three of.
+- The first Verilator build spent 28 minutes on one of its four C++ units
+  and was stopped after 60 minutes with a second unit still in gcc. The
+  netlist gives functions of 13,000 register updates, which gcc -Os takes
+  minutes each for. With `--output-split-cfuncs 500` the whole build takes
+  27 minutes.
+
+  | build | C++ of the largest unit | whole build |
+  |---|---|---|
+  | default splitting | 28 min, next unit over 44 min | stopped at 60 min |
+  | `--output-split-cfuncs 500` | within the total | 26 min 49 s |
+
+- Verilator rejects the yosys TRELLIS_IO ("Unsupported: tristate in
+  top-level IO: 'T'"), because its test for an undriven T makes T a tristate
+  port. The target removes that one module from a copy of common_sim.vh and
+  uses tests/tb/TRELLIS_IO.v, which drives the pad from T and I alone.
+- The netlist keeps no `sram_dq_oe`, which the bench's SRAM contention check
+  needs under a two-state simulator. The gate build takes the inverted T of
+  the first data pad for all 36, as the RTL takes one enable for all.
+- The library's DP16KD is a black box. tests/tb/DP16KD.v follows the port
+  use of yosys's block RAM mapping (x18 byte enables on AD[1:0], x36 writes
+  on port A with DIA low and DIB high, reads on port B), the INITVAL layout
+  of 18 bits in every 20, zeroed output latches, the write modes and the
+  output register. It refuses mixed widths, chip-select decoding, clock
+  inversion and initial contents of a x1, x2 or x4 memory.
+
+### Multiplier model check
+
+`make tb-gate-multiplier` synthesizes `tests/tb/mult18_pair.sv`, which holds
+both mult18_reg configurations of the design and two inferred products, and
+compares the netlist with rtl/sim/MULT18X18D.sv against the product and a
+reference pipeline in the testbench, with a random clock enable. It runs in
+Icarus and in Verilator, and each run is repeated with two bad inputs.
+
+| run | Icarus | Verilator |
+|---|---|---|
+| plain | PASS, 2000 products, 1997 registered and pipelined | PASS, same |
+| operand bit flipped on one cycle | caught: 1 unregistered, 1 registered, 1 pipelined wrong | caught, same |
+| registered products expected one clock enable late | caught: 1997 registered, 1997 pipelined wrong | caught, same |
+
+The earlier gate-level model in tests/tb covered the unregistered
+configuration only and is removed, so RTL and netlist runs share one model.
+The netlist check found both configurations of the netlist in the model
+check, and with a check netlist holding no multiplier it fails with both
+reported as not checked. The CCU2C definition check was seen to fail once
+by hand, with rtl/fft/fft_carry_chain.sv added to the sources.
+
+### Not checked
+
+- The reset tests force the reset synchronizers by their RTL names, which
+  the netlist does not keep. Under `TB_GATE` they stop with "cannot run", and
+  only basic1 is run on the netlist.
+- The run has no delays. Timing is left to nextpnr.
+- The DP16KD, MULT18X18D and I/O models follow yosys's mapping and our
+  reading of the cells, not silicon.
+
+## Four-state run
+
+`make tb-xcheck` runs Icarus 13 on the RTL as the synthesis front end
+elaborates it (read_slang, proc, flatten, memory_collect, opt_clean, before
+any mapping), with yosys's simlib.v and the same cell models as above. A
+flip-flop without a reset or an initial value starts unknown, as none does on
+the device after configuration, and a mux with an unknown select gives an
+unknown wherever its inputs differ. Icarus cannot read the RTL itself. Before
+the FFT's string parameters it stops on a packed array parameter (csd_sum),
+named assignment patterns (drain_sequencer, pim_synth) and `inside`
+(sram_engine), and mult18_reg and block_reader need changes as well. The
+front end reads all of it, so no RTL file was changed for Icarus.
+
+The bench is tb_top with `TB_XCHECK`. Both links play basic1, the host
+resolves the device, opens a session, reads ID and STATUS and starts an MDIO
+read, and the board reset is applied again at 110 µs for 2 µs, after which
+the host repeats its requests. The run ends at 200 µs. Each group of outputs
+is checked from the first release of its domain's reset, plus a settling
+time of two cycles of that domain's clock, to the end, through the second
+reset. The check samples every 1 ns and at every output change, and counts
+an unknown only if it is still there 1 ps later.
+
+| group | outputs | reset, clock | left out |
+|---|---|---|---|
+| SRAM | sram_clk, sram_we_n, sram_ce_n, sram_oe_n, sram_adv_n, sram_cke_n, sram_a, sram_bw_n, sram_dq | sram_rst, sram_pll_clk | sram_dq bits that the device does not drive |
+| Ethernet transmit and MDIO | eth_txc, eth_tx_ctl, eth_txd, eth_mdc, eth_mdio, eth_rst_n | eth_tx_rst, eth_tx_clk | eth_txd while eth_tx_ctl is low |
+| DSP status | led[2:0] | dsp_rst, dsp_clk | none |
+| Ethernet receive | led[3] | eth_rx_rst, eth_rxc | none |
+
+### Result
+
+`make tb-xcheck BUILD=build/signoff` on the working tree of 04:22 UTC
+(08ab285 with the uncommitted SRAM data pads): FAIL, 862 s for 200 µs.
+
+| group | unknown samples |
+|---|---|
+| SRAM | 290,305, from 4.41 µs |
+| Ethernet transmit and MDIO | 274,581, from 4.71 µs |
+| DSP status | 0 |
+| Ethernet receive | 0 |
+
+Every group was known at the release of its reset. The device answered the
+host's ARP requests with frames of unknown length and no request got a
+response, and the SRAM model counted 28,976 unknown pin levels after the
+SRAM reset.
+
+A dump of the netlist from 4.3 to 4.8 µs traces two causes:
+
+    4349839 \u_sram.u_engine.state 100
+    4356506 \u_sram.u_engine.state 101
+    4369840 \u_sram.u_engine.cal_count 1
+    4369840 \u_sram.u_engine.state x          (rd_match unknown, rd_data floating)
+    4407175 \u_detector_events.totals_end 0 -> x
+    4687186 \u_host.u_tx.busy 1 -> x
+
+- The SRAM latency calibration (state S_CAL_MATCH) tests `rd_match` every
+  cycle after its read, also in the cycles before the SRAM drives the bus.
+  The data pins have PULLMODE=NONE, so the bus floats there and the match is
+  unknown. The calibration state, then the pins, the totals path and the
+  window-complete event become unknown. On the device the match depends on
+  what a floating 36-bit bus reads as.
+- With the bus held low by a pull-down in the bench, the SRAM group stays
+  known, but the host transmitter's first frame still goes unknown. In the
+  first busy cycle it compares `position` with `end_position`, which is
+  registered from `data_length` a cycle late, and `data_length` has no reset.
+  On the device it starts at zero after configuration, so end_position is 23
+  and the compare is false.
+
+| diagnostic run (by hand, bench files not kept) | SRAM | Ethernet transmit | others |
+|---|---|---|---|
+| bench as committed, 12 µs | unknown from 4.41 µs | unknown from 4.71 µs | known |
+| data bus held low, 40 µs | known | unknown from 4.71 µs | known |
+| data bus held low and every flip-flop started at zero (yosys `setundef -zero -init`), 60 µs | known | known | known |
+
+The bad input drives rst_n to an unknown level in place of the second
+reset, and must make unknown a group that the plain run finds known.
+The bad-input run of the last `make tb-xcheck` had not finished when this
+record was written, so the check has not yet been seen to fail on it.
+
+Two faults of the bench were found and fixed on the way: Icarus 13 reports
+`$isunknown` of a function result of more than 64 bits as unknown when it
+is not, so the value is copied to a variable first, and the SRAM model's own
+unknown-pin count started before the SRAM reset had released.
+
+### Not checked
+
+- A reset of one domain alone, in four-state. The board reset releases every
+  domain twice.
+- The mapped netlist in four-state, for the Icarus reason above.
+- Memories start unknown in the elaborated RTL, while the block RAMs start at
+  their INITVAL on the device. No unknown output in the runs came from one.
