@@ -332,7 +332,8 @@ module dsp_core
   logic drain_half;
   logic [9:0] drain_address;
   logic [ENGINES-1:0][2:0][53:0] drain_sum;
-  logic [ENGINES-1:0] swap, finished_half;
+  logic [ENGINES-1:0] swap, finished_half, kept;
+  logic [ENGINES-1:0] keep_half;
   logic [ENGINES-1:0][1:0][10:0] half_segments, half_ref_segments;
   logic [ENGINES-1:0][1:0][15:0] half_fft_saturations;
   logic [ENGINES-1:0][1:0] write_conflict;
@@ -356,8 +357,9 @@ module dsp_core
       .x_tag(fft_tag[e]), .x_sat_count(fft_sat_count[e]),
       .r_valid(fft_valid[REF]), .r_re(fft_re[REF]), .r_im(fft_im[REF]), .r_index(fft_index[REF]),
       .r_tag(fft_tag[REF]),
+      .keep_half(keep_half[e]),
       .drain_owed(drain_owed[e]), .drain_half(drain_half_q), .drain_address(drain_address_q),
-      .drain_sum(drain_sum[e]), .swap(swap[e]), .finished_half(finished_half[e]),
+      .drain_sum(drain_sum[e]), .swap(swap[e]), .finished_half(finished_half[e]), .kept(kept[e]),
       .half_segments(half_segments[e]), .half_ref_segments(half_ref_segments[e]),
       .half_fft_saturations(half_fft_saturations[e]), .write_conflict(write_conflict[e])
     );
@@ -374,10 +376,10 @@ module dsp_core
     .record_first(record_first), .record_last(record_last), .record_bank(record_bank),
     .record_rx_valid(record_rx_valid), .record_ref_valid(record_ref_valid),
     .synth_valid(synth_saturation_valid[0]), .synth_saturations(synth_saturations),
-    .swap(swap[0]), .finished_half(finished_half[0]),
+    .swap(swap[0]), .finished_half(finished_half[0]), .kept(kept[0]),
     .half_segments(half_segments[0]), .half_ref_segments(half_ref_segments[0]),
     .half_fft_saturations(half_fft_saturations), .write_conflict(write_conflict),
-    .drain_owed(drain_owed), .drain_half(drain_half), .drain_address(drain_address),
+    .keep_half(keep_half), .drain_owed(drain_owed), .drain_half(drain_half), .drain_address(drain_address),
     .drain_sum(drain_sum),
     .fifo_valid(sequence_valid), .fifo_data(sequence_data), .fifo_ready(sequence_ready),
     .overrun(overrun)
@@ -414,6 +416,9 @@ module dsp_core
     if (!rst) begin
       assert (swap == {ENGINES{swap[0]}})
         else $error("dsp_core: accumulators did not swap in the same cycle (%b)", swap);
+      if (swap[0])
+        assert (kept == {ENGINES{kept[0]}} && finished_half == {ENGINES{finished_half[0]}})
+          else $error("dsp_core: accumulators closed on different halves (kept %b, half %b)", kept, finished_half);
       assert (fft_valid == {ENGINES{fft_valid[0]}})
         else $error("dsp_core: FFT engines out of lockstep (%b)", fft_valid);
       assert (synth_valid[1] == synth_valid[0])
@@ -425,7 +430,7 @@ module dsp_core
 
   logic unused;
   assign unused = ^{settings_update, synth_control[1], synth_saturation_valid[1],
-                    finished_half[ENGINES-1:1], half_segments[ENGINES-1:1], half_ref_segments[ENGINES-1:1],
+                    finished_half[ENGINES-1:1], kept[ENGINES-1:1], half_segments[ENGINES-1:1], half_ref_segments[ENGINES-1:1],
                     control_out[3], record_first,
                     in_frame[TIMING_CARRIERS], frame_first[TIMING_CARRIERS], frame_last[TIMING_CARRIERS],
                     window_first[TIMING_CARRIERS], framed_tx_ok[TIMING_CARRIERS], bank[TIMING_CARRIERS],

@@ -25,10 +25,12 @@ module drain_sequencer
   // accumulators A0, A1, B0, B1, RA, RB
   input  logic                          swap,
   input  logic                          finished_half,
+  input  logic                          kept,             // with swap: the frame stayed in its half
   input  logic [1:0][10:0]              half_segments,
   input  logic [1:0][10:0]              half_ref_segments,
   input  logic [ENGINES-1:0][1:0][15:0] half_fft_saturations,
   input  logic [ENGINES-1:0][1:0]       write_conflict,
+  output logic [OWED_COPIES-1:0]        keep_half,        // the next close ends an rx-invalid frame
   output logic [OWED_COPIES-1:0][1:0]   drain_owed,
   output logic                          drain_half,
   output logic [9:0]                    drain_address,
@@ -80,6 +82,15 @@ module drain_sequencer
     end
   end
 
+  // HALF KEPT AT THE NEXT CLOSE
+  // The oldest record belongs to the next close. Records are issued at least a
+  // segment ahead of their close, and the close takes its record only at
+  // swap_2, so every accumulator sees this flag settled long before it decides.
+  for (genvar c = 0; c < OWED_COPIES; c++) begin : g_keep
+    (* keep *) always_ff @(posedge clk)
+      keep_half[c] <= !rst && record_write != record_read && !record_memory[record_read[1:0]].rx_valid;
+  end
+
   // ACCUMULATOR INPUT STAGES
   // The accumulators are placed far from the sequencer, so everything they send
   // is registered here before any logic. The close, its counts and the write
@@ -87,8 +98,9 @@ module drain_sequencer
   // close of the same half. The second stage also selects the finished half and
   // adds the FFT saturations in pairs.
   logic                          swap_1, swap_2;
-  logic [1:0]                    swap_half_2;     // swap_2 for each finished half
+  logic [1:0]                    swap_half_2;     // swap_2 for each finished half that is owed
   logic                          finished_1, finished_2;
+  logic                          kept_1, kept_2;
   logic [1:0][10:0]              segments_1, ref_segments_1;
   logic [10:0]                   segments_2, ref_segments_2;
   logic [ENGINES-1:0][1:0][15:0] fft_saturations_1;
@@ -99,6 +111,7 @@ module drain_sequencer
   always_ff @(posedge clk) begin
     swap_1 <= swap && !rst;
     finished_1 <= finished_half;
+    kept_1 <= kept;
     segments_1 <= half_segments;
     ref_segments_1 <= half_ref_segments;
     fft_saturations_1 <= half_fft_saturations;
@@ -112,8 +125,9 @@ module drain_sequencer
 
   always_ff @(posedge clk) begin
     swap_2 <= swap_1 && !rst;
-    swap_half_2 <= {swap_1 && finished_1, swap_1 && !finished_1} & {2{!rst}};
+    swap_half_2 <= {swap_1 && finished_1, swap_1 && !finished_1} & {2{!rst && !kept_1}};
     finished_2 <= finished_1;
+    kept_2 <= kept_1;
     segments_2 <= segments_1[finished_1];
     ref_segments_2 <= ref_segments_1[finished_1];
     for (int p = 0; p < ENGINES / 2; p++)
@@ -133,6 +147,7 @@ module drain_sequencer
     logic [18:0] fft_total;
     logic [15:0] synth_saturations;
     logic        lost;                        // an earlier frame was dropped on a full queue
+    logic        blank;                       // rx-invalid frame in a kept half: zero sums
   } entry_t;
 
   entry_t      queue_memory [16];
@@ -171,7 +186,8 @@ module drain_sequencer
           ref_segments: ref_segments_2,
           fft_total: fft_total,
           synth_saturations: synth_memory[synth_read[1:0]],
-          lost: lost_pending};
+          lost: lost_pending,
+          blank: kept_2};
         queue_write <= queue_write + 5'd1;
         serial <= serial + 8'd1;
         lost_pending <= 1'b0;
@@ -242,12 +258,12 @@ module drain_sequencer
         owed_zero[h] <= owed_count_next[h] == 4'd0;
         owed_one[h] <= owed_count_next[h] == 4'd1;
         owed_full[h] <= owed_count_next[h] == 4'd15;
-        if (push_entry && finished_2 == h[0])
+        if (push_entry && swap_half_2[h])
           newest_serial[h] <= serial;
         if (conflict[h] && !owed_zero[h]) begin
           spoiled[h] <= 1'b1;
           spoiled_serial[h] <= newest_serial[h];
-        end else if (finish_entry && current.half == h[0] &&
+        end else if (finish_entry && !current.blank && current.half == h[0] &&
                      (owed_count[h] == 4'd1 || current.serial == spoiled_serial[h]))
           spoiled[h] <= 1'b0;
       end
@@ -272,7 +288,7 @@ module drain_sequencer
   endfunction
 
   always_ff @(posedge clk)
-    entry_spoiled <= spoiled[current.half] &&
+    entry_spoiled <= !current.blank && spoiled[current.half] &&
                      8'(spoiled_serial[current.half] - current.serial) < 8'd128;
   assign send = !fifo_valid || fifo_ready;
   assign queue_pop = state == IDLE && !queue_empty;
@@ -283,7 +299,7 @@ module drain_sequencer
     if (rst)
       trailer_half <= '0;
     else if (state == VALUES && send && value == 4'd13 && bin == 10'd1023)
-      trailer_half <= {current.half, !current.half};
+      trailer_half <= {current.half, !current.half} & {2{!current.blank}};
     else
       trailer_half <= trailer_half & ~{2{send}};
 
@@ -375,12 +391,12 @@ module drain_sequencer
   for (genvar e = 0; e < ENGINES; e++) begin : g_sums
     (* keep *) always_ff @(posedge clk) begin
       sums_load[e] <= load_next;
-      cross_clear[e] <= load_next && current.ref_segments == '0;
+      cross_clear[e] <= load_next && (current.ref_segments == '0 || current.blank);
     end
 
     if (e < ENGINES - 2) begin : g_receive
       (* keep *) always_ff @(posedge clk)
-        power_clear[e] <= load_next && current.segments == '0;
+        power_clear[e] <= load_next && (current.segments == '0 || current.blank);
 
       always_ff @(posedge clk) begin
         if (power_clear[e]) bin_sums[3 * e] <= '0;
@@ -441,7 +457,7 @@ module drain_sequencer
       if (state == VALUES)
         assert (value_now == bin_sums[value] && (value == 4'd13 || value_following == bin_sums[value + 4'd1]))
           else $error("drain_sequencer: value look-ahead out of step");
-      assert (trailer_half == (state == TRAILER ? {current.half, !current.half} : 2'b00))
+      assert (trailer_half == (state == TRAILER && !current.blank ? {current.half, !current.half} : 2'b00))
         else $error("drain_sequencer: trailer flags out of step with the state");
       assert (owed_zero == {owed_count[1] == '0, owed_count[0] == '0} &&
               owed_one == {owed_count[1] == 4'd1, owed_count[0] == 4'd1} &&
@@ -455,6 +471,9 @@ module drain_sequencer
         else $error("drain_sequencer: close without a frame record");
       assert (synth_write != synth_read)
         else $error("drain_sequencer: close without a synthesizer count");
+      assert (kept_2 == !record_memory[record_read[1:0]].rx_valid)
+        else $error("drain_sequencer: half %s for a frame whose record has rx_valid %0d",
+                    kept_2 ? "kept" : "swapped", record_memory[record_read[1:0]].rx_valid);
     end
 `endif
 

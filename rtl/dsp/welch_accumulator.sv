@@ -26,12 +26,14 @@ module welch_accumulator
   input  logic [TAG_WIDTH-1:0]     r_tag,
 
   // drain side
+  input  logic                     keep_half,      // the next close ends an rx-invalid frame
   input  logic [1:0]               drain_owed,     // per half: a drain is queued or running
   input  logic                     drain_half,
   input  logic [9:0]               drain_address,
   output logic [2:0][53:0]         drain_sum,      // four cycles after drain_address
   output logic                     swap,
   output logic                     finished_half,
+  output logic                     kept,           // with swap: the frame stayed in its half
   output logic [1:0][10:0]         half_segments,
   output logic [1:0][10:0]         half_ref_segments,
   output logic [1:0][15:0]         half_fft_saturations,
@@ -107,7 +109,14 @@ module welch_accumulator
   end
 
   // SEGMENT AND HALF CONTROL
+  // The close of an rx-invalid frame keeps the active half, and the next frame
+  // overwrites it. Taking the other half there would reach a half whose drain
+  // can still be owed, because such a close can follow the last one by far less
+  // than a drain. The kept half's counts stay for the drain to take and
+  // restart with the next segment.
   logic       active;
+  logic       restart;
+  logic       close_kept_0;
   logic       started_power, started_cross;
   logic       last_bin_0;
   logic       add_power_0, add_cross_0;
@@ -116,32 +125,43 @@ module welch_accumulator
   assign add_power_0 = valid_0 && tag_0[TAG_SEG_OK] && !REFERENCE;
   assign add_cross_0 = valid_0 && tag_0[TAG_REF_OK];
 
+  logic [10:0] segments_base, ref_segments_base;
+  logic [15:0] saturations_base;
   logic [16:0] saturations_next;
-  assign saturations_next = {1'b0, half_fft_saturations[active]} + {6'd0, sat_0};
+
+  assign segments_base = restart ? '0 : half_segments[active];
+  assign ref_segments_base = restart ? '0 : half_ref_segments[active];
+  assign saturations_base = restart ? '0 : half_fft_saturations[active];
+  assign saturations_next = {1'b0, saturations_base} + {6'd0, sat_0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
+      restart <= 1'b0;
+      close_kept_0 <= 1'b0;
       started_power <= 1'b0;
       started_cross <= 1'b0;
       half_segments <= '0;
       half_ref_segments <= '0;
       half_fft_saturations <= '0;
     end else if (last_bin_0) begin
-      if (valid_0 && tag_0[TAG_SEG_OK])
-        half_segments[active] <= half_segments[active] + 11'd1;
-      if (add_cross_0)
-        half_ref_segments[active] <= half_ref_segments[active] + 11'd1;
+      half_segments[active] <= segments_base + 11'(tag_0[TAG_SEG_OK]);
+      half_ref_segments[active] <= ref_segments_base + 11'(add_cross_0);
       half_fft_saturations[active] <= saturations_next[16] ? 16'hFFFF : saturations_next[15:0];
 
       if (tag_0[TAG_CLOSE]) begin
-        active <= ~active;
         started_power <= 1'b0;
         started_cross <= 1'b0;
-        half_segments[~active] <= '0;
-        half_ref_segments[~active] <= '0;
-        half_fft_saturations[~active] <= '0;
+        restart <= keep_half;
+        close_kept_0 <= keep_half;
+        if (!keep_half) begin
+          active <= ~active;
+          half_segments[~active] <= '0;
+          half_ref_segments[~active] <= '0;
+          half_fft_saturations[~active] <= '0;
+        end
       end else begin
+        restart <= 1'b0;
         if (add_power_0) started_power <= 1'b1;
         if (add_cross_0) started_cross <= 1'b1;
       end
@@ -331,6 +351,7 @@ module welch_accumulator
   always_ff @(posedge clk) begin
     swap <= valid_5 && close_5 && index_5 == 10'd1023 && !rst;
     finished_half <= half_5;
+    kept <= close_kept_0;
     write_conflict <= rst ? 2'b00 : writes_5 & drain_owed;
   end
 
@@ -368,14 +389,14 @@ module welch_accumulator
     end
 
     // the drain sequencer owes a finished half only from the third cycle after its close
-    if (!rst && swap)
+    if (!rst && swap && !kept)
       assert (!writes_5[finished_half])
         else $error("welch_accumulator: half %0d written in its swap cycle", finished_half);
     for (int k = 0; k < 3; k++)
       if (!rst && swapped[k])
         assert (!writes_5[swapped_half[k]])
           else $error("welch_accumulator: half %0d written %0d cycles after its swap", swapped_half[k], k + 1);
-    swapped <= rst ? '0 : {swapped[1:0], swap};
+    swapped <= rst ? '0 : {swapped[1:0], swap && !kept};
     swapped_half <= {swapped_half[1:0], finished_half};
 
     // read of a bin must never overtake the write-back of the same bin

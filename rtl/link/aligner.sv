@@ -76,12 +76,19 @@ module aligner
   assign rx_pop = rx_valid && rx_ready;
 
   // JOIN CONTROL
+  // HOLD and JOIN advance on receive pops alone, so once the receive words
+  // have stopped at a link loss they leave for DISCARD. DISCARD pops the
+  // transmit FIFO, which would otherwise overflow during the outage and lose
+  // the transmit start that joins the first frame after the return.
+  logic                  rx_stopped;
   state_t                state;
   logic [8:0]            hold_count;            // receive words popped since the hold
   logic [TX_WIDTH-1:0]   held;
   logic                  pair_valid;
   logic [TX_WIDTH-1:0]   pair_word;
   state_t                state_next;
+
+  assign rx_stopped = !rx_link_up && idle_count == 3'(FLUSH_IDLE - 1);
 
   always_comb begin
     state_next = state;
@@ -103,7 +110,9 @@ module aligner
       end
 
       HOLD: begin
-        if (rx_pop) begin
+        if (rx_stopped) begin
+          state_next = DISCARD;
+        end else if (rx_pop) begin
           if (rx_start && hold_count <= skew_window) begin
             state_next = JOIN;
             pair_valid = 1'b1;
@@ -115,7 +124,9 @@ module aligner
       end
 
       default: begin
-        if (rx_pop) begin
+        if (rx_stopped) begin
+          state_next = DISCARD;
+        end else if (rx_pop) begin
           tx_ready = 1'b1;
           if (!tx_valid || !tx_locked || (rx_start && !tx_start)) state_next = DISCARD;
           else pair_valid = 1'b1;

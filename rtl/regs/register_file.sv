@@ -434,6 +434,7 @@ module register_file
   logic write_pending;
   logic commit_request;
   logic snapshot_request;
+  logic capture_request;                      // arm or trigger, which act in both domains
   logic arm_request;
   logic busy;
   logic illegal;
@@ -442,6 +443,7 @@ module register_file
   assign write_pending = take_we && take_setting;
   assign commit_request = take_we && take_control && take_wdata[0];
   assign snapshot_request = take_we && take_control && |take_wdata[4:1];
+  assign capture_request = take_we && take_control && |take_wdata[2:1];
   assign arm_request = take_we && take_control && take_wdata[1];
   assign busy = (write_pending || commit_request) && commit_pending;
   assign illegal = write_pending && !(|(take_field & take_legal));
@@ -452,7 +454,7 @@ module register_file
       if (!(write_pending || take_control || take_error || take_mdio)) access_error = 1'b1;
       if (busy || illegal) access_error = 1'b1;
       if (take_mdio && mdio_busy) access_error = 1'b1;
-      if (commit_request && dsp_in_reset) access_error = 1'b1;
+      if ((commit_request || capture_request) && dsp_in_reset) access_error = 1'b1;
       if (snapshot_request && sram_in_reset) access_error = 1'b1;
       if (arm_request && snapshot_short) access_error = 1'b1;
     end else if (!take_readable) begin

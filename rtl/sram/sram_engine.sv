@@ -282,6 +282,8 @@ module sram_engine
   logic [1:0]  locked_next;
   logic [1:0]  rotate_to;
   logic [1:0]  rotate_ahead;                     // rotate_to of the cycle before
+  logic [1:0]  rotate_first, rotate_second;
+  logic        idle_before;                      // state was S_IDLE in the cycle before
   logic        opening;                          // a window opens in S_IDLE
 
   always_ff @(posedge clk) begin
@@ -299,21 +301,34 @@ module sram_engine
     if (unlock_registered) locked_next = NONE;
     if (lock_registered && newest_set != NONE) locked_next = newest_set;
 
-    rotate_to = (current_set == 2'd2) ? 2'd0 : current_set + 2'd1;
-    if (rotate_to == locked_next) rotate_to = (rotate_to == 2'd2) ? 2'd0 : rotate_to + 2'd1;
+    // next sets in rotation order, then the current set itself, skipping the
+    // locked set and the newest valid set
+    rotate_first = (current_set == 2'd2) ? 2'd0 : current_set + 2'd1;
+    rotate_second = (rotate_first == 2'd2) ? 2'd0 : rotate_first + 2'd1;
+    rotate_to = current_set;
+    if (rotate_second != locked_next && rotate_second != newest_set) rotate_to = rotate_second;
+    if (rotate_first != locked_next && rotate_first != newest_set) rotate_to = rotate_first;
   end
 
-  // A window opens only in a cycle without a lock or unlock pulse. current_set
-  // is still in S_IDLE and locked_set then equals locked_next, so the rotation
-  // can be taken from a register loaded in the cycle before.
-  assign opening = entry_opens && !lock_registered && !unlock_registered;
+  // A window opens only in a cycle without a lock or unlock pulse and not in
+  // the first cycle of S_IDLE, where newest_set has just been written. current_set
+  // and newest_set have then held for a cycle, and locked_set equals locked_next,
+  // so the rotation can be taken from a register loaded in the cycle before.
+  assign opening = entry_opens && !lock_registered && !unlock_registered && idle_before;
 
-  always_ff @(posedge clk) rotate_ahead <= rotate_to;
+  always_ff @(posedge clk) begin
+    rotate_ahead <= rotate_to;
+    idle_before <= state == S_IDLE && !rst;
+  end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (checking && !rst && state == S_IDLE && opening && rotate_ahead != rotate_to)
-      $error("sram_engine: rotation taken ahead disagrees");
+    if (checking && !rst && state == S_IDLE && opening) begin
+      if (rotate_ahead != rotate_to)
+        $error("sram_engine: rotation taken ahead disagrees");
+      if (rotate_ahead == locked_set || rotate_ahead == newest_set)
+        $error("sram_engine: window opened in set %0d, locked %0d, newest %0d", rotate_ahead, locked_set, newest_set);
+    end
 `endif
 
   // CONTROL WRITES (calibration and records)
@@ -1255,7 +1270,6 @@ module sram_engine
             open_set <= rotate_ahead;
             current_set <= rotate_ahead;
             set_valid[rotate_ahead] <= 1'b0;
-            if (newest_set == rotate_ahead) newest_set <= NONE;
             win_seq <= header_seq;
             win_bank <= header_bank;
             open_first <= 1'b1;

@@ -70,6 +70,13 @@ def build():
     plan.frames[-1]["dropped"] = True                           # the queue holds 16 behind the head
     plan.frame(560000, 0, 200, 0, 1, 1, 1, 1, 3, 3, 3)
     plan.frames[-1]["lost"] = True
+    # rx-invalid frames keep the half that the next frame writes, so that half is never owed
+    plan.add(1200000, "STALL", 30000)
+    plan.frame(1201000, 1, 300, 0, 1, 1, 1, 1, 30, 30, 7)
+    plan.frame(1203000, 0, 301, 0, 1, 1, 0, 0, 3, 2, 8)
+    plan.add(1203010, "CONFLICT", 1, 0)
+    plan.frame(1205000, 0, 302, 0, 1, 1, 0, 1, 1, 1, 9)
+    plan.add(1205010, "CONFLICT", 2, 0)
     plan.events.sort(key=lambda e: e[0])
     return plan
 
@@ -86,8 +93,9 @@ def expected_stream(frames):
             | (f["bank"] << 19)
         words.append((HEADER << 64) | header)
         # a lane that no segment of the frame reached drains as zero
-        power_added = f["segments"] > 0
-        cross_added = f["ref_segments"] > 0
+        # and an rx-invalid frame drains as zero throughout
+        power_added = f["segments"] > 0 and f["rx_valid"]
+        cross_added = f["ref_segments"] > 0 and f["rx_valid"]
         for k in range(1024):
             address = bitrev10(k)
             for engine in range(4):

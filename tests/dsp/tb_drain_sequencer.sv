@@ -13,7 +13,8 @@ module tb_drain_sequencer;
   logic                          record_rx_valid, record_ref_valid;
   logic                          synth_valid;
   logic [1:0][15:0]              synth_saturations;
-  logic                          swap, finished_half;
+  logic                          swap, finished_half, kept;
+  logic                          keep_half;
   logic [1:0][10:0]              half_segments, half_ref_segments;
   logic [ENGINES-1:0][1:0][15:0] half_fft_saturations;
   logic [ENGINES-1:0][1:0]       write_conflict;
@@ -110,6 +111,7 @@ module tb_drain_sequencer;
           "SWAP": begin
             swap <= 1'b1;
             finished_half <= ev.args[0][0];
+            kept <= keep_half;
             half_segments[ev.args[0]] <= 11'(ev.args[1]);
             half_ref_segments[ev.args[0]] <= 11'(ev.args[2]);
             for (int e = 0; e < ENGINES; e++)
