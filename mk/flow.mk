@@ -65,9 +65,18 @@ bitstream: pnr
 # Four seeds side by side (nextpnr uses one core each), the bitstream of the
 # committed seed, then the long simulations and model runs.
 .PHONY: full full-pnr model release-check
+
+# Each seed's summary keeps its exit status beside it for release_check.py,
+# because --record exits 0 when a clock or hold misses but 1 when the hold
+# result cannot be read.
 full-pnr: $(FLOW)/gomera.json $(LPF)
 	$(foreach s,$(SEEDS),$(MAKE) --no-print-directory SEED=$(s) $(FLOW)/seed$(s)/routed.json &) wait
-	for s in $(SEEDS); do echo "== seed $$s"; $(PYTHON) scripts/flow/timing_summary.py --record $(FLOW)/seed$$s; done | tee $(FLOW)/seeds.txt
+	for s in $(SEEDS); do mkdir -p $(FLOW)/seed$$s; \
+	  $(PYTHON) scripts/flow/timing_summary.py --record $(FLOW)/seed$$s > $(FLOW)/seed$$s/summary.txt 2>&1; \
+	  echo $$? > $(FLOW)/seed$$s/summary.status; \
+	  echo "== seed $$s, summary exit $$(cat $(FLOW)/seed$$s/summary.status)"; cat $(FLOW)/seed$$s/summary.txt; \
+	done > $(FLOW)/seeds.txt
+	cat $(FLOW)/seeds.txt
 	for s in $(SEEDS); do echo "== seed $$s"; $(PYTHON) scripts/flow/failing_endpoints.py $(FLOW)/seed$$s/report.json \
 	  || exit 1; done > $(FLOW)/endpoints.txt
 	for s in $(SEEDS); do echo "== seed $$s crossings"; $(PYTHON) scripts/flow/cdc_check.py $(FLOW)/seed$$s/pnr.log 2>&1 \
