@@ -71,13 +71,13 @@ All ports are on the top level ``gomera_top``. Link data is captured by IDDRX2F 
      - 4
      - LVCMOS33
      - sram_clk
-     - word address, byte-write enables (active low)
+     - word address, byte-write enables (active low, all four low on every write)
    * - sram_dq[35:0]
      - inout
      - 6
      - LVCMOS33
      - sram_clk out, sram_fb_clk in
-     - data
+     - data, written two sram_clk rises after its write command, as on a pipelined NoBL part
    * - sram_ce_n, sram_we_n, sram_oe_n, sram_adv_n, sram_cke_n
      - out
      - 6
@@ -138,10 +138,10 @@ The host port masters a 32-bit register bus on eth_tx_clk, one access at a time:
 An access answers ``err = 1`` and changes nothing when:
 
 * the address is unmapped or reserved, or a read-only register is written,
-* a written value is illegal for its register,
+* a written value is illegal for its register, which for a pending register includes any bit set outside its fields (other registers ignore such bits),
 * a pending register is written, or a commit is asked for, while a commit is outstanding (busy),
 * CONTROL.arm is written while the committed FRAME_LEN is below 87,040 (see CONTROL),
-* the access needs logic that is in reset: a commit, snapshot arm or snapshot trigger while the DSP domain is in reset, a snapshot or set-lock command while the SRAM domain is in reset. The current register file refuses a snapshot arm or trigger only for an SRAM reset, so one written during a DSP reset alone is lost without an error.
+* the access needs logic that is in reset: a commit, snapshot arm or snapshot trigger while the DSP domain is in reset, a snapshot or set-lock command while the SRAM domain is in reset. A held snapshot then stays held and readable.
 
 A register whose value comes from another clock domain is read through a two-flop synchronizer and may be up to three cycles of the slower clock old when the register file samples it, one cycle after it takes the request, and two eth_tx_clk cycles older at ``ack``.
 
@@ -373,7 +373,7 @@ A signed range register holds ``low`` in [9:0] and ``high`` in [25:16], both 10-
      - ALARM_COUNT
      - RO
      - 0
-     - [15:0] noise-rise alarms, [31:16] PIM alarms since the last DSP or host-domain reset, each saturating.
+     - [15:0] noise-rise alarms, [31:16] windows whose PIM alarm is raised on either branch, since the last DSP or host-domain reset, each saturating.
 
 Offsets 0x1C and 0x3C of each block and addresses 0x180 to 0x1BF are reserved and answer err. Addresses 0x1C0 to 0x1FF are reserved for the per-bin masks of the later release (MASK_A_INDEX 0x1C0, MASK_A_DATA 0x1C4, MASK_B_INDEX 0x1C8, MASK_B_DATA 0x1CC, one bit per bin and decision, 32 bins per data word). In this release every access to them answers err, so a host can tell that masks are absent.
 
@@ -447,7 +447,7 @@ Unlisted addresses from 0x300 to 0xFFF are unmapped.
 Host protocol
 -------------
 
-The host port answers ARP requests for HOST_IP and carries UDP datagrams to HOST_PORT. It runs 1000BASE-T full duplex only, drops frames with a bad FCS, IPv4 packets with options or fragments, and datagrams for other addresses or ports, and does not answer ICMP. UDP checksums are sent as zero and not checked, because the Ethernet FCS covers the link. Every multi-byte field is big-endian.
+The host port answers ARP requests for HOST_IP and carries UDP datagrams to HOST_PORT. It runs 1000BASE-T full duplex only, drops frames with a bad FCS, IPv4 packets with options, fragments or a bad header checksum, UDP datagrams whose length does not match the IPv4 packet, and datagrams for other addresses or ports, and does not answer ICMP. UDP checksums are sent as zero and not checked, because the Ethernet FCS covers the link. Every multi-byte field is big-endian.
 
 The host sends one sequenced request at a time and waits for its response, resending the same request if none comes. The device executes requests in arrival order and answers every request it does not drop, from HOST_PORT to the source MAC, address and port of the request. It holds one request at a time and drops a request that arrives while the previous one is still being handled.
 
@@ -655,7 +655,7 @@ The host port checks the region, set, first item and count, and answers RANGE wi
 
 A history read (region 3) does not use the SRAM. The block reader reads one entry a cycle from the detectors' read port, so 289 entries take about 300 eth_tx_clk cycles. An entry that has not been decided since the last DSP reset reads as zero. A history read answers RESET when the detectors are in a DSP reset or still clearing the history after one (1,024 dsp_clk cycles after the reset ends), at the request or at any time until four cycles after its last entry. Its entries are then not sent.
 
-A sums read needs the set locked by the host (CONTROL[3]), because summing never touches a locked set. A record read is allowed on any set. A snapshot read needs the snapshot held. Each SRAM read waits at most one write burst, so 206 sums take about 79 µs (an estimate from the handshake, latency and register-stage cycles, not a measurement). A block read that has not finished within 2¹⁸ eth_tx_clk cycles (2.1 ms) answers RESET, and so does a read that the SRAM controller refuses because its domain is in reset.
+A sums read needs the set locked by the host (CONTROL[3]), because summing never touches a locked set. A record read is allowed on any set. A snapshot read needs the snapshot held. Each SRAM read waits at most one write burst, except behind the drain of a window's first frame, which only writes. There it waits until that drain's writes end, about 0.2 ms without a capture. A block of 206 sums therefore takes about 79 µs, plus up to 0.2 ms when the read meets a first-frame drain (an estimate from the handshake, latency and register-stage cycles and the drain's 28,672 writes, not a measurement). A block read that has not finished within 2¹⁸ eth_tx_clk cycles (2.1 ms) answers RESET, and so does a read that the SRAM controller refuses because its domain is in reset.
 
 Events
 ^^^^^^
@@ -704,7 +704,7 @@ The alarm body (16 bytes) holds RESULT_FLAGS, RESULT_RATIO, RESULT_COHERENCE0 an
 
 The counts in a window record and a window-complete event cover the rx-valid frames of the window only. Reference segments also include the ref_ok segments of a ref-invalid frame, whose C and Q are in the window sums. Such a window is not ref-valid, and its C and Q sums must not be used.
 
-A band whose decision raises an alarm sends one alarm event. The window-complete event of a window is sent after both bands have decided, so a window's alarms come before its completion. The first alarm event leaves the RGMII pins within 0.75 ms of the window's closing marker, whatever the host does, because events queue only behind the datagram already in transmission.
+A band whose decision raises an alarm sends one alarm event. The window-complete event of a window is sent after both bands have decided, so a window's alarms come before its completion. The first alarm event leaves the RGMII pins within 0.81 ms of the window's closing marker, whatever the host does, because events queue only behind the datagram already in transmission.
 
 Where requests meet
 -------------------
@@ -720,11 +720,11 @@ Where requests meet
    * - Host read of a record against the record's rewrite
      - Allowed on any set. Word 1 (set status) is written first as summing and last as valid or invalid, so a record whose word 1 reads valid before and after the other words is complete.
    * - Lock against rotation
-     - In one SRAM cycle unlock acts first, then lock, then rotation. The lock takes the set that is newest valid in the cycle it reaches the SRAM domain, and a set becomes newest only after its record is complete, so a lock never takes a set still being written. Which set that is depends on when the lock arrives against a closing window (order free), and SET_STATE says which. A lock with no valid set keeps the previous lock and sets SET_STATE[4]. With one set locked, two remain for summing and for the newest result.
+     - In one SRAM cycle unlock acts first, then lock, then rotation. The lock takes the set that is newest valid in the cycle it reaches the SRAM domain, and a set becomes newest only after its record is complete, so a lock never takes a set still being written. Which set that is depends on when the lock arrives against a closing window (order free), and SET_STATE says which. A lock with no valid set keeps the previous lock and sets SET_STATE[4]. A new window sums into the first set, of those after the current one in rotation order and then the current set itself, that is neither locked nor the newest valid set. With one set locked, two remain for summing and for the newest result, so the newest valid set keeps that role until a newer window closes valid.
    * - Unlock against a block read of that set
      - Cannot meet through the host port, which executes one request at a time, so the read has its response before the unlock executes.
    * - Snapshot write, drain and host read on the SRAM
-     - One access per cycle, grouped by direction: writes go snapshot, record, drain, and reads go host, drain, with one idle cycle at each change of direction. Their address ranges are disjoint. A host read waits at most one write burst. A snapshot read while no snapshot is held answers NOT_HELD. See the SRAM controller note for cycle-level outcomes.
+     - One access per cycle, grouped by direction: writes go snapshot, record, drain, and reads go host, drain, with one idle cycle at each change of direction. Their address ranges are disjoint. A host read waits at most one write burst, except behind the drain of a window's first frame, which only writes. There it waits until that drain's writes end, about 0.2 ms without a capture. A snapshot read while no snapshot is held answers NOT_HELD. See the SRAM controller note for cycle-level outcomes.
    * - Snapshot arm and trigger in one CONTROL write, or an alarm trigger and an arm in the same cycle
      - Order free, because the two pulses cross separately. A trigger that reaches the capture before the arm is ignored and counted, unless the capture was armed already, in which case it starts the capture and the arm is then ignored. A trigger after the arm starts the capture. If both reach the capture in the same dsp_clk cycle, the arm wins: the capture is armed, and the trigger is lost, counted only if the capture was not armed before. Write arm and trigger separately.
    * - Snapshot arm against a FRAME_LEN commit
@@ -738,7 +738,7 @@ Where requests meet
    * - Pending write against a window load
      - A commit moves the whole pending set. It loads at the first window start after the DSP domain has copied it, and a later commit copied before that start replaces it. Writes while the commit is outstanding answer err (busy) and change nothing. A window never runs on parts of two sets.
    * - CONTROL write that combines a commit with other bits, against an outstanding commit or a reset
-     - The write is checked as a whole. A commit while a commit is outstanding, or while the DSP domain is in reset, answers err, and then no bit of the write acts. Bits 1 to 4 while the SRAM domain is in reset answer err in the same way, a commit in the same write included. An accepted write acts on each bit in its own domain, in no fixed order between domains. Immediate registers (MDIO_COMMAND and the host port registers) are not held back by an outstanding commit.
+     - The write is checked as a whole. A commit while a commit is outstanding, or while the DSP domain is in reset, answers err, and then no bit of the write acts. Bits 1 and 2 while the DSP domain is in reset, and bits 1 to 4 while the SRAM domain is in reset, answer err in the same way, a commit in the same write included. An accepted write acts on each bit in its own domain, in no fixed order between domains. Immediate registers (MDIO_COMMAND and the host port registers) are not held back by an outstanding commit.
    * - Commit against a DSP reset
      - A commit during the DSP reset answers err. A commit accepted just before the reset completes its copy after the reset ends, and STATUS[0] stays set until then.
    * - Commit against a host reset

@@ -243,11 +243,6 @@ decisions with the rule under test changed.
 Known issues
 ------------
 
-* The stored window rounds w[0] and w[1023] to 0, so sample 0 and the last
-  sample of every frame carry no weight. The model tests for non-zero weight
-  and for an impulse at sample 0 fail for this reason. A window clamped to at
-  least 1 would give those samples weight, although a full-scale impulse there
-  still rounds away under the default schedule.
 * The noise-rise comparison with floating point uses a floor calibrated from
   the same chain. It shows the effect of the fixed-point path and not the
   accuracy of a programmed floor.

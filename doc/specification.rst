@@ -40,7 +40,7 @@ Six streams run through the design at 61.44 MS/s each. The four receive branches
      - 1,024-point radix-2² single-path delay-feedback transform of windowed samples, one sample per valid cycle, output in bit-reversed order.
    * - Welch accumulators (6)
      - dsp_clk
-     - Per-bin exact sums of power and cross products over the segments of one frame, in two halves that swap at the frame's close.
+     - Per-bin exact sums of power and cross products over the segments of one frame, in two halves that swap at the close of an rx-valid frame.
    * - Drain sequencer
      - dsp_clk
      - Reads the finished halves of all six accumulators and sends one frame drain (header, 14,336 values, trailer) to the SRAM controller.
@@ -84,10 +84,12 @@ A reset of the DSP domain empties the slices and the transmit buffer. The transm
 
 The transmit stream is joined as follows.
 
-* Unjoined, the aligner pops and discards transmit words until it pops a transmit frame start, and then holds it. If a receive frame start arrives within SKEW_WINDOW receive samples (0 to SKEW_WINDOW inclusive, default 64, at most 256), the held start pairs with it, and from then on one transmit word is popped per receive word. Otherwise the hold is released and discarding goes on. The transmit link must therefore lead the receive link by 0 to SKEW_WINDOW samples.
+* Unjoined, the aligner pops and discards transmit words until it pops a transmit frame start, and then holds it. If a receive frame start arrives within SKEW_WINDOW receive samples (0 to SKEW_WINDOW inclusive, default 64, at most 256), the held start pairs with it, and from then on one transmit word is popped per receive word. Otherwise the hold is released and discarding goes on. The transmit link must therefore lead the receive link by 0 to SKEW_WINDOW samples. Whether a lead within one sample of 0 or of SKEW_WINDOW joins is free, so SKEW_WINDOW = 0 joins only by chance.
 * Joined, every receive frame start must pair with a transmit frame start, and every paired word must be locked. An empty transmit FIFO, an unlocked word or a missing start unjoins. The transmit samples are then fed as zeros and the frame's reference validity is cleared. An unjoin at a receive frame start tries the unjoined rule again at once.
 
 A stopped transmit link therefore never stalls the receive path, and receive spectra and noise rise stay valid through a transmit outage.
+
+While the receive link is down and its words have stopped, that is from the start of its zero vectors below, the aligner is unjoined. A loss of lock by wrong frame words, whose words go on, unjoins by the rules above instead. The aligner leaves a hold or a join, and pops and discards transmit words so that the transmit FIFO cannot fill during a receive outage. STATUS[5] (transmit joined) reads 0. After the return it joins at the first receive frame start whose transmit frame start lies inside the skew window, so with the transmit link up the first window after the return is ref-valid.
 
 The transmit zeros of an unjoined link are real samples for the synthesizers, and they enter the filters like any other (see `PIM reference synthesizer`_).
 
@@ -113,7 +115,7 @@ Here x[n] is one 16-bit component of a carrier at aligned sample n, and m = 2n +
 #. Decimation by two, keeping the even phase: ``r[n] = sat(rhe(2¹⁷·Y1[2n] + Σ D_k·(Y1[2n+1−2k] + Y1[2n−1+2k]), 22), 16)`` over k = 1 to 9, with D = (82816, −25984, 13792, −8152, 4872, −2816, 1512, −720, 304).
 #. Delay by BAND_x_REF_DELAY samples (0 to 511). The receive streams and every per-sample control bit are delayed so that r[n − delay], the receive samples of n and the controls of n leave together.
 
-Every vector that the aligner issues is a sample here, the transmit zeros of an unjoined link and the zero vectors after a receive link loss included. Before the first window start after a DSP reset, n0 is the first sample after the reset, and every value before that sample counts as zero.
+Every vector that the aligner issues is a sample here, the transmit zeros of an unjoined link and the zero vectors after a receive link loss included. Before the first window start after a DSP reset, n0 is the first sample after the reset, and every value before that sample counts as zero. Until that window start the synthesizers use the reset values of the band settings, and every receive word, locked or not, is a sample.
 
 The overall scale is ``r = u²·conj(v)·e^(jφ)·2⁻³¹`` within the filters' ripple. The interpolator keeps the carrier's scale, S is z²·2⁻¹⁶, W is conj(V)·e^(jφ) because \|c + js\| is about 2¹⁶, Y1 is S·W·2⁻¹¹ and the decimator's gain is 2⁻⁴.
 
@@ -322,7 +324,7 @@ Each receive engine's accumulator forms, per bin and frame, ``P = Σ|X|²`` and 
 * P is added only from segments with seg_ok. C and Q are added only from segments with ref_ok.
 * The first added segment of a frame writes, and later segments read, add and write. Bins are addressed in bit-reversed order, so no reorder buffer is needed.
 * A lane that no segment of the frame was added to still holds the sums of an older frame. The drain sequencer sends such a lane as zero, as the frame's segment counts show.
-* Each accumulator has two halves, each its own set of RAMs. The halves swap after the bin that carries close, and the finished half drains while the active half keeps its read and write ports.
+* Each accumulator has two halves, each its own set of RAMs. The halves swap after the bin that carries the close of an rx-valid frame, and the finished half drains while the active half keeps its read and write ports. An rx-invalid frame keeps the half it was summed in, and the next frame overwrites it, so a close that follows another by less than a drain never writes into a half whose drain is owed.
 * All six accumulators see close in the same cycle, because the six datapaths are in lockstep with equal latency. An assertion in the DSP core checks it, and checks that the receive and reference tags agree at every cross multiply.
 
 Frames and windows
@@ -347,10 +349,10 @@ Windows
 
 A window is WINDOW_LEN consecutive frames (1 to 1,000). Windows are numbered by a 32-bit sequence that restarts at 0 after a DSP reset.
 
-* An rx-invalid frame ends its window as invalid, and its header is marked as the window's last frame. The next window starts at the next good marker. Its sums reach the SRAM before its trailer does, so they are added to the set, but the set is never marked valid and its sums are never used. The frame is left out of the window's counts.
+* An rx-invalid frame ends its window as invalid, and its header is marked as the window's last frame. The next window starts at the next good marker. The frame's drain still sends the header, every value and the trailer in the usual time, but every value is zero, and the trailer carries the frame's counts and flags as usual. The set is never marked valid. The frame is left out of the window's counts.
 * A ref-invalid frame adds P, and also the C and Q of each of its segments that had tx_ok throughout (ref_ok). These values are drained ahead of the trailer that marks the frame, so the SRAM cannot leave them out. The window's reference validity is cleared, so its C and Q sums are never used for a decision.
 * Power sums and reference and cross sums keep separate counts. ``frames`` and ``segs`` count the rx-valid frames and their segments. ``ref_frames`` counts the ref-valid frames, and ``ref_segs`` the ref_ok segments of the rx-valid frames, those of a ref-invalid frame included. A valid window of n frames has ``segs = n·(L − 1024)/512 + n``.
-* A change of FRAME_LEN in the committed settings ends the current window as invalid at the end of its current frame.
+* A change of FRAME_LEN in the committed settings ends the current window as invalid at the end of its current frame. That frame counts as an invalid frame (record word 1 bit 4), and the marker that ends it starts the next window with the new length.
 * After an abandoned frame, early or late, the frame timing ignores markers in the next 2,048 vectors (at least 4,096 DSP cycles) while the flush segments leave the segmenter. The same hold follows a window closed valid at a link loss. The marker that abandons a frame by coming early starts nothing either.
 * A window whose drain or decision is in flight when the DSP domain resets ends as invalid.
 
@@ -387,7 +389,7 @@ After each close the drain sequencer sends one frame to the SRAM controller thro
    * - 3 trailer
      - [0] rx-valid, [1] ref-valid, [12:2] receive segments added, [23:13] reference segments added, [39:24] FFT saturations (sum of six engines, saturating 16-bit), [55:40] synthesizer saturations (saturating 16-bit), [56] drain overrun seen, [63:57] zero.
 
-Window sums in SRAM are 56 bits and saturating (P unsigned, C and Q as signed values). The first frame of a window writes, later frames read, add and write. A window set becomes valid only when the trailer of its last frame arrives complete. A reset on either side, a missing trailer or an invalid frame marks it invalid. Three sets rotate, skipping a set that the host has locked. The layout, the window record and the collision rules are in the SRAM controller note. The controller streams the final totals of a closing window to the detectors as it writes them.
+Window sums in SRAM are 56 bits and saturating (P unsigned, C and Q as signed values). The first frame of a window writes, later frames read, add and write. A window set becomes valid only when the trailer of its last frame arrives complete. A reset on either side, a missing trailer or an invalid frame marks it invalid. Three sets rotate, and a window never sums into the locked set or the newest valid one. The layout, the window record and the collision rules are in the SRAM controller note. The controller streams the final totals of a closing window to the detectors as it writes them.
 
 Settings and commit
 -------------------
@@ -457,9 +459,9 @@ SRAM use
 
 The SRAM is a 1M × 36 pipelined NoBL SRAM clocked at 150 MHz, with its clock forwarded inverted by ODDRX1F. It holds the snapshot (words 0 to 614,399) and three window sets of 28,672 words from word 614,400, each sum in two words, and the window records after them. The SRAM controller note defines the layout, the record and the outcomes where accesses meet.
 
-One sequencer issues every access, one per cycle, and groups them by direction. Writes go snapshot, window record, drain. Reads go host, drain. The direction changes only when the current one has no request, with one idle cycle between, because a read followed at once by a write would drive the data bus from both ends. The snapshot waits in its FIFO, the drain waits through its ready signal, and a host read waits at most one write burst. A host read is one word per handshake between eth_tx_clk and sram_clk.
+One sequencer issues every access, one per cycle, and groups them by direction. Writes go snapshot, window record, drain. Reads go host, drain. The direction changes only when the current one has no request, with one idle cycle between, because a read followed at once by a write would drive the data bus from both ends. The snapshot waits in its FIFO, the drain waits through its ready signal, and a host read waits at most one write burst, except behind the drain of a window's first frame, which only writes. There it waits until that drain's writes end, about 0.2 ms without a capture (28,672 writes at 150 MHz). A host read is one word per handshake between eth_tx_clk and sram_clk.
 
-The snapshot is one-shot and its capture logic runs in the DSP domain. CONTROL.arm arms it. The first trigger after arming (a detector alarm of either band, or CONTROL.trigger) starts the capture at the next frame start, that is a marker that frame timing accepts, and the frame of the stream selected by SNAPSHOT_STREAM (A0, A1, B0, B1, RA, RB) is written up to the next frame start or 614,400 words, each word ``{tag[3:0], I, Q}`` with tag[0] frame start, tag[1] rx_ok, tag[2] tx_ok and tag[3] on the last word. The snapshot is then held until the host arms it again. An arm while the capture waits for its frame start or runs is ignored. Triggers that arrive while the snapshot is waiting, capturing, held or not armed are ignored and counted, and the captured frame is reported by its number, the count of frame starts since the DSP reset with the first frame as 0. Because there is no frame buffer, an alarm captures the frame after the one that raised it, so the alarm must arrive before the next frame start. It does at every length that may be armed, as shown below.
+The snapshot is one-shot and its capture logic runs in the DSP domain. CONTROL.arm arms it. The first trigger after arming (a detector alarm of either band, or CONTROL.trigger) starts the capture at the next frame start, that is a marker that frame timing accepts, and the frame of the stream selected by SNAPSHOT_STREAM (A0, A1, B0, B1, RA, RB) is written up to the next frame start or 614,400 words, each word ``{tag[3:0], I, Q}`` with tag[0] frame start, tag[1] rx_ok, tag[2] tx_ok and tag[3] on the last word. The snapshot is then held until the host arms it again. An arm while the capture waits for its frame start or runs is ignored. Triggers that arrive while the snapshot is waiting, capturing, held or not armed are ignored and counted. When both bands alarm on one window, one capture starts, and whether the second alarm counts as an ignored trigger is free. The captured frame is reported by its number, the count of frame starts since the DSP reset with the first frame as 0. Because there is no frame buffer, an alarm captures the frame after the one that raised it, so the alarm must arrive before the next frame start. It does at every length that may be armed, as shown below.
 
 Arming is refused while the FRAME_LEN of the last accepted commit is below 87,040 samples. A frame of L samples lasts 2.441·L SRAM cycles. With a snapshot it brings L snapshot writes, 0.047·L reads for a host that reads every sum once per 10 ms, and a drain of 57,344 accesses, and
 
@@ -833,8 +835,8 @@ Every figure below is arithmetic from the rates and formats above. The measured 
      - 85.3 Mb/s
      - 100 Mb/s
    * - Alarm latency
-     - close 25 µs + drain 688 µs + decision allowance 20 µs + one queued datagram 12.3 µs + event 1 µs
-     - 0.75 ms
+     - close 25 µs + drain beside a capture 753 µs (64,529 cycles at 85.7 M/s, `SRAM use`_) + decision allowance 20 µs + one queued datagram 12.3 µs + event 1 µs
+     - 0.81 ms
      - one radio frame, 10 ms
    * - Per-frame sum
      - exact product below 2·131,071² < 2³⁵, × 1,199 segments
@@ -849,12 +851,12 @@ Notes on the budgets:
 
 * The drain of a frame that is not the first of its window reads, adds and writes both words of all 14,336 values, and the bus turnarounds between its read and write bursts add 3,584 idle cycles (SRAM controller note). Without a snapshot it takes 0.41 ms, 61% of the shortest frame. With a snapshot running it takes 0.688 ms, which does not fit the 0.667 ms of a 40,960-sample frame. A drain and a snapshot together fit only frames of 42,496 samples or more, and a drain, a snapshot and a readout of every sum every frame only frames of 102,400 or more. Arming is refused below 87,040 samples (`SRAM use`_), so a snapshot overlaps such a drain only when a shorter length is committed after the arm. The overrun is then detected, flagged in the trailer and ERROR.drain_overrun, and ends the window invalid.
 * Only the frame whose drain was overtaken is spoiled. Its trailer clears rx-valid and ref-valid and sets the overrun bit, so the SRAM controller closes the window at that trailer with record status bits 4 and 7, counting only the frames before it. The frame whose segments wrote into the undrained half keeps exact sums, because the accumulator's own reads take the RAM port ahead of the drain and the drain never writes. Frame timing does not see the overrun, so the window keeps its planned frames and the next window starts at its planned marker. The SRAM controller sums nothing until a first-frame header opens that next window, so the remaining frames of the overrun window are drained but dropped. A later window, even one that starts with that frame, is summed as usual and is valid unless it fails on its own.
-* A host read waits at most one write burst and takes two turnarounds in the worst case, so the host's reads slow the drain at short frames. At the default length they take 5.7% of the SRAM and leave a wide margin.
+* A host read waits at most one write burst, except behind the drain of a window's first frame, which only writes. There it waits until that drain's writes end, about 0.2 ms without a capture. A host read takes two turnarounds in the worst case, so the host's reads slow the drain at short frames. At the default length they take 5.7% of the SRAM and leave a wide margin.
 * The 70% SRAM target applies at the default frame length and, through the arming limit, at every length that may take a snapshot. At the shortest frame without a snapshot the drain and a readout every 10 ms keep the SRAM 67% busy (60,945 + 1,911 + 3,823 of 100,000 cycles).
-* Requests are stop-and-wait, so 70 block reads must fit in a 10 ms frame. A sums block read is 412 single-word SRAM reads, each a four-phase handshake between eth_tx_clk and sram_clk plus the 11-cycle read latency. We estimate that at 175 ns from the synchronizer and latency cycles, and the register stage each way between the block reader and the SRAM controller adds two eth_tx_clk cycles, so a read takes about 191 ns and a request 79 µs. With 12.3 µs of wire time each, the 70 requests take 6.4 ms, and the host must turn each response around within about 52 µs to read every spectrum every frame. The full-length top-level run measured 5.5 ms for the 70 requests of a window, and 6.1 ms beside a snapshot.
+* Requests are stop-and-wait, so 70 block reads must fit in a 10 ms frame. A sums block read is 412 single-word SRAM reads, each a four-phase handshake between eth_tx_clk and sram_clk plus the 11-cycle read latency. We estimate that at 175 ns from the synchronizer and latency cycles, and the register stage each way between the block reader and the SRAM controller adds two eth_tx_clk cycles, so a read takes about 191 ns and a request 79 µs. With 12.3 µs of wire time each, the 70 requests take 6.4 ms, or 6.6 ms when one of them meets the drain of a window's first frame, and the host must turn each response around within about 48 µs to read every spectrum every frame. The full-length top-level run measured 5.5 ms for the 70 requests of a window, and 6.1 ms beside a snapshot.
 * P never saturates in 56 bits. C saturates only when both of its FFT outputs stay above about 93% of their 18-bit range, coherent, for a whole 1,000-frame window. With schedule 0x3F0 that takes inputs near −18 dBFS. Every saturation is counted and reported with its window.
 * The decision allowance follows from the detector note's serial divider, about 17,000 cycles per band and window (136 µs). With a snapshot running the drain delivers a bin every 84 DSP cycles, and the divider needs 70 for both branches, so it keeps pace and finishes within 20 µs of the last value. Without a snapshot the drain is faster (0.41 ms) and the divider may trail by up to 136 µs, which still ends within 0.58 ms of the marker.
-* The alarm bound of 0.75 ms holds at every frame length. At frames shorter than about 46,000 samples it exceeds one frame length, which the requirement does not ask for, because it measures against the 10 ms radio frame.
+* The alarm bound of 0.81 ms holds at every frame length. At frames shorter than about 50,000 samples it exceeds one frame length, which the requirement does not ask for, because it measures against the 10 ms radio frame.
 
 Logic
 ^^^^^

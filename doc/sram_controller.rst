@@ -137,11 +137,13 @@ The record of set s is 16 words at 700,416 + 16 s.
    * - 4, 5
      - receive and reference segments, summed from the trailers of rx-valid frames
    * - 6, 7
-     - FFT and PIM synthesizer saturation events, saturating 32-bit sums
+     - FFT and PIM synthesizer saturation events from every trailer of the
+       window, the rx-invalid last frame included, as saturating 32-bit sums
    * - 8
      - window sums clipped at 56 bits
    * - 9
-     - completion number, counted since the last SRAM reset
+     - completion number, the windows closed valid since the last SRAM reset.
+       An invalid record repeats the last number
    * - 10-15
      - 0
 
@@ -175,11 +177,12 @@ header carries the window's sequence number, bank and the next frame index, and
 that the trailer reports a valid frame. Any failure closes the window as invalid.
 
 The values of a frame are summed before its trailer arrives. An rx-invalid
-frame has therefore already added its values when the trailer closes the window
-as invalid, and its counts are not added to the record. A ref-invalid frame
-keeps its C and Q, which the DSP core formed from the ref_ok segments only, and
-its reference segments count in word 5. Only word 1 bit 2 (reference valid)
-tells whether C and Q may be used.
+frame has therefore already added its values, which the DSP core sends as zero,
+when the trailer closes the window as invalid, and its frame and segment counts
+are not added to the record. A ref-invalid frame keeps its C and Q, which the
+DSP core formed from the ref_ok segments only, and its reference segments count
+in word 5. Only word 1 bit 2 (reference valid) tells whether C and Q may be
+used.
 
 The read latency depends on the board. After every SRAM reset the engine writes a
 pattern to 1,048,575 and its complement to 1,048,574 and waits 32 cycles. It then
@@ -273,14 +276,17 @@ read whose domain is in reset answers err.
      - [1:0] newest valid set (3 none), [3:2] locked set (3 none), [4] last lock
        request found no valid set, [7:5] set valid, [9:8] set being summed
        (3 none), [10] calibrated, [14:11] read latency, [15] totals dropped,
-       [31:16] SRAM resets seen
+       [31:16] SRAM resets seen since the last host-domain reset (1 after
+       configuration or rst_n)
    * - 0x204
      - WINDOW_COUNT
      - [15:0] windows closed valid, [31:16] windows closed invalid
    * - 0x208
      - SNAPSHOT_STATE
      - [0] armed, [1] waiting for the frame start, [2] capturing, [3] capture
-       done, [4] held in the SRAM, [5] overrun, [31:16] ignored triggers
+       done, [4] held in the SRAM, [5] overrun, [31:16] ignored triggers.
+       Bits 0 to 3 are exclusive states. None is set before the first arm,
+       and [3] stays set until the next arm
    * - 0x20C
      - SNAPSHOT_FRAME
      - frame number of the held capture
@@ -308,11 +314,16 @@ Collisions
      - One access per cycle. Writes go snapshot, record, drain; reads go host,
        drain. The direction changes only when the current one has nothing to do.
        The drain waits through ``drain_ready``, the snapshot waits in its FIFO,
-       and a host read waits at most one write burst.
+       and a host read waits at most one write burst, except behind the drain
+       of a window's first frame, which only writes. There it waits until that
+       drain's writes end, about 0.2 ms without a capture.
    * - lock and rotation in one cycle
-     - Unlock, then lock, then rotation. The opened set is never the locked
-       one. A lock request with no valid set keeps the previous lock and sets
-       SET_STATE bit 4. The newest set loses that role when it is reopened.
+     - Unlock, then lock, then rotation. A new window sums into the first
+       set, of those after the current one in rotation order and then the
+       current set itself, that is neither locked nor the newest valid set, so
+       the newest valid set keeps that role until a newer window closes valid. A lock
+       request with no valid set keeps the previous lock and sets SET_STATE
+       bit 4.
    * - lock and a set that is closing
      - A set becomes valid and newest only after its status word has been
        issued, so a lock can never take a set whose record is still being
@@ -358,23 +369,28 @@ one-entry FIFO, a queue of 2 values and a read latency of 2. The properties are:
   saturated as the RTL does it (data);
 - a set reported valid is not being summed, a locked set is never written and is
   valid, and a set being summed has a summing record (ownership);
+- the open set is neither the locked set nor the newest valid set, and while a
+  set is locked the newest valid set is the last one closed valid (rotation);
 - a window closes valid only if the DSP drained every frame of it completely and
   in order (order);
 - from every state the drain can return to idle, a host read is answered and a
   set can close valid (deadlock, as rumur liveness).
 
-The design passes with 4,545,979 states in 140 s on two threads (``make
-sram-model``, exhaustive, so no seed; recorded in ``runs/murphi_sram.md``). Three planted faults each give a
-counterexample: a valid status written before the last sums, a rotation that
-ignores the lock, and a trailer taken while the queue holds values, with a queue
-deeper than a frame. The last one cannot happen in the RTL, whose queue of 8
-values is shorter than a frame of 14,336 values, and the stall is kept because it
-also orders the record writes.
+The design passes with 3,742,969 states in 85 s on two threads (``make
+model``, exhaustive, so no seed, on the RTL of 7e99afc; recorded in
+``runs/murphi_sram.md``). The model follows the RTL's rotation, which is
+registered a cycle ahead and opens a window only from the second idle cycle.
+Five planted faults each give a counterexample: a valid status written before
+the last sums, a rotation that ignores the lock, a trailer taken while the queue
+holds values, with a queue deeper than a frame, a rotation that skips only the
+locked set, and a window opened in the first idle cycle. The third cannot happen
+in the RTL, whose queue of 8 values is shorter than a frame of 14,336 values,
+and the stall is kept because it also orders the record writes.
 
 The one-cycle-ahead requests of the arbiter give the same grants in the same
 cycles as the combinational requests that the model was checked against, and
 the stages, stalls and the first-frame bypass of the pipeline are unchanged, so
-the model was not changed or rerun for them. The later push of a totals value
+the model needs no change for them. The later push of a totals value
 beat lies outside the model, which leaves out the totals stream.
 
 The following were decided while the model was written:

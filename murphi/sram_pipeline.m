@@ -10,7 +10,9 @@ const
 
   -- Fault to plant for the failing runs: 0 is the design.
   -- 1 record written before the pipeline is empty, 2 rotation ignores the lock,
-  -- 3 trailer taken before the pipeline is empty
+  -- 3 trailer taken before the pipeline is empty, 4 previous rotation (current + 1
+  -- skipping only the locked set, the newest set cleared when reopened),
+  -- 5 window opened in the first idle cycle with the rotation of the cycle before
   BROKEN: 0;
 
 type
@@ -86,6 +88,8 @@ var
   set_valid: array[SetId] of boolean;
   newest: SetRef;
   locked: SetRef;
+  rotate_ahead: SetId;     -- rotation of the cycle before, defined in idle only
+  idle_before: boolean;    -- idle at the start of the cycle before
   lock_request: boolean;
   unlock_request: boolean;
   queue: array[0..QUEUE_DEPTH-1] of QueueEntry;
@@ -112,6 +116,7 @@ var
 
   -- expected sums per set
   ghost: array[SetId] of array[ValueId] of Code;
+  newest_closed: SetRef;   -- set of the last window closed valid since the SRAM reset
 
 -- ARITHMETIC
 function is_signed(v: ValueId): boolean;
@@ -177,12 +182,25 @@ begin
   return mem[s][v][1] * 2 + mem[s][v][0];
 end;
 
-function next_set(c: SetId): SetId;
-var a: SetId;
+-- rotation: current + 1, current + 2, then current, skipping the locked and the newest set
+function usable(s: SetId): boolean;
 begin
-  a := (c + 1) % SETS;
-  if BROKEN != 2 & locked = a then a := (c + 2) % SETS; endif;
-  return a;
+  return (BROKEN = 2 | locked != s) & newest != s;
+end;
+
+function next_set(c: SetId): SetId;
+var first: SetId;
+var second: SetId;
+begin
+  first := (c + 1) % SETS;
+  second := (c + 2) % SETS;
+  if BROKEN = 4 then
+    if locked = first then return second; endif;
+    return first;
+  endif;
+  if usable(first) then return first; endif;
+  if usable(second) then return second; endif;
+  return c;
 end;
 
 -- FIFO
@@ -241,12 +259,12 @@ begin
   endif;
 end;
 
-procedure open_window(e: Entry);
+procedure open_window(e: Entry; s: SetId);
 begin
-  open_set := next_set(current);
+  open_set := s;
   current := open_set;
   set_valid[open_set] := false;
-  if newest = open_set then newest := SETS; endif;
+  if BROKEN = 4 & newest = open_set then newest := SETS; endif;
   open_frame := 0;
   open_first := true;
   open_last := e.last;
@@ -274,7 +292,13 @@ var issued: boolean;
 var e: Entry;
 var t: ReadTag;
 var found: boolean;
+var idle_now: boolean;
+var may_open: boolean;
+var rotation: SetId;
 begin
+  idle_now := dstate = D_IDLE;
+  may_open := idle_now & (idle_before | BROKEN = 5) & !lock_request & !unlock_request;
+
   -- read return
   t := line[READ_LATENCY - 1];
   for i := READ_LATENCY - 1 to 1 by -1 do line[i] := line[i - 1]; endfor;
@@ -321,6 +345,11 @@ begin
     if newest != SETS then locked := newest; endif;
     lock_request := false;
   endif;
+
+  -- The rotation is registered one cycle ahead, as in sram_engine. A window
+  -- opens only from the second idle cycle and not in a cycle with a lock or
+  -- unlock, so that the register has seen the newest set of a valid close.
+  rotation := next_set(current);
 
   -- arbitration: snapshot, host, record, drain write, drain read
   issued := snapshot;
@@ -369,6 +398,7 @@ begin
           endfor;
           set_valid[open_set] := true;
           newest := open_set;
+          newest_closed := open_set;
         else
           for v: ValueId do undefine ghost[open_set][v]; endfor;
         endif;
@@ -436,8 +466,14 @@ begin
     e := fifo[0];
     switch dstate
     case D_IDLE:
-      fifo_pop();
-      if e.kind = HEADER & e.first then open_window(e); endif;
+      if e.kind = HEADER & e.first then
+        if may_open then
+          fifo_pop();
+          open_window(e, rotate_ahead);
+        endif;
+      else
+        fifo_pop();
+      endif;
 
     case D_VALUES:
       if e.kind = VALUE then
@@ -503,6 +539,15 @@ begin
     else
     endswitch;
   endif;
+
+  -- rotation register
+  if dstate = D_IDLE then
+    rotate_ahead := rotation;
+    idle_before := idle_now;
+  else
+    undefine rotate_ahead;
+    idle_before := false;
+  endif;
 end;
 
 -- RESET
@@ -518,7 +563,10 @@ begin
   current := SETS - 1;
   for s: SetId do set_valid[s] := false; endfor;
   newest := SETS;
+  newest_closed := SETS;
   locked := SETS;
+  undefine rotate_ahead;
+  idle_before := false;
   lock_request := false;
   unlock_request := false;
   for i := 0 to QUEUE_DEPTH - 1 do undefine queue[i]; endfor;
@@ -718,8 +766,14 @@ invariant "reported valid set is not being summed"
 invariant "locked set is valid"
   locked != SETS -> (set_valid[locked] & rec[locked] = R_VALID);
 
-invariant "open set is not locked"
-  (dstate = D_OPEN | dstate = D_VALUES | dstate = D_NEXT) -> locked != open_set;
+invariant "open set is neither locked nor the newest valid set"
+  (dstate = D_OPEN | dstate = D_VALUES | dstate = D_NEXT | dstate = D_CLOSE) ->
+    (locked != open_set & newest != open_set);
+
+-- With one set locked, two remain for summing and for the newest result.
+invariant "lock keeps the newest valid result"
+  locked != SETS ->
+    (newest = newest_closed & newest != SETS & set_valid[newest] & rec[newest] = R_VALID);
 
 invariant "summing record not valid"
   (dstate = D_VALUES | dstate = D_NEXT) -> rec[open_set] = R_SUMMING;

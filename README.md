@@ -168,9 +168,9 @@ README and run records.
   the gate-level run covers basic1 only (runs/signoff_sim.md).
 * The top-level bench's PHY ignores eth_rst_n, which the design now holds
   low for 10 ms after a host-domain reset; a real PHY passes no frame then.
-* A block read that meets a drain waits behind the drain's writes: a
-  10-word record read took 158 to 190 us in the top-level bench, so a sums
-  block during a drain takes far longer than the 79 us estimate.
+* A host read that meets the drain of a window's first frame waits until
+  that drain's writes end, about 0.2 ms, as the interface note's Block read
+  paragraph states. The figure is derived, and no run record measures it.
 * The IDDRX2F input timing at 491.52 Mb/s, the RGMII receive capture and the
   SRAM read capture depend on clock insertion delays that nextpnr does not
   report; the budgets mark every assumed figure (specification, Interface

@@ -74,6 +74,96 @@ test: "sum3" drains three frames back to back through the stall.
 - A DSP reset flushes the drain FIFO and closes the open window invalid, but a
   window whose last trailer has been taken still closes valid.
 
+## Set rotation that keeps the newest set
+
+The rotation of `sram_engine` changed in 7e99afc, and runs 15 to 21 follow the RTL
+of that commit. A new window now sums into the first of current + 1, current + 2
+and current that is neither the locked set nor the newest valid set, and the
+newest set keeps that role until a newer window closes valid. The rotation is
+registered one cycle ahead, so a window opens only from the second cycle of
+S_IDLE and not in a cycle with a lock or unlock pulse. The model follows both.
+Its close cycle, in which the valid status word is issued and the set becomes
+newest, stands for S_FINISH, and the registered rotation (`rotate_ahead`,
+`idle_before`) is defined only while the sequencer is idle. Two properties were
+added:
+
+- "open set is neither locked nor the newest valid set" replaces "open set is not
+  locked" and now also covers the close;
+- "lock keeps the newest valid result" states the interface rule that with one
+  set locked, two remain for summing and for the newest result. While a set is
+  locked, the newest set must be the set of the last window closed valid since
+  the SRAM reset (the ghost field `newest_closed`), and that set must be valid.
+
+Without a lock, the first property keeps the newest set from being reopened, and
+the model writes `newest` only at a valid close and at an SRAM reset. The second
+property is stated with a lock because the previous rotation also reopened the
+newest set after two invalid windows without one, which was allowed then.
+
+Two faults were added to `BROKEN`: 4 is the previous rotation (current + 1,
+skipping only the locked set, the newest set cleared when it is reopened), and 5
+opens a window in the first idle cycle with the rotation registered in the close
+cycle. Both keep everything else of the model. The runs used `make sram-model`
+with `BUILD=/var/cache/gomera-murphi`, the failing ones with
+`SRAM_MODEL=<copy with BROKEN set>`. Run 16 is the sram-model part of
+`make model`, whose docs-model part also passed (163,729 states, 3 s); the whole
+target took 95 s including both compiles.
+
+| Run | Configuration | States | Rules fired | Time | Result |
+|---|---|---|---|---|---|
+| 15 | model before this change (previous rotation), on the machine of runs 16 to 21 | 4,545,979 | 25,859,659 | 102 s | no error |
+| 16 | new rotation and idle delay, `make model` | 3,742,969 | 21,298,390 | 85 s | no error |
+| 17 | run 16 with fault 4 | 1,336,731 | 7,199,948 | 14 s | "lock keeps the newest valid result" failed, make exit 2 |
+| 18 | run 16 with fault 5 | 2,367,423 | 13,183,435 | 31 s | "open set is neither locked nor the newest valid set" failed, make exit 2 |
+| 19 | run 16 with fault 2 (rotation ignores the lock) | 1,326,617 | 7,232,625 | 15 s | "locked set is valid" failed, make exit 2 |
+| 20 | run 16 with fault 1 | 41,540 | 194,641 | 0 s | "valid record holds the sum of its frames" failed, make exit 2 |
+| 21 | run 16 with an assertion that no window opens in the current set | 1,331,405 | 7,264,168 | 15 s | assertion failed, so the third choice of the rotation is reached |
+
+| | Previous rotation (run 15) | New rotation (run 16) |
+|---|---|---|
+| States | 4,545,979 | 3,742,969 |
+| Rules fired | 25,859,659 | 21,298,390 |
+| Verifier time | 102 s | 85 s |
+
+The state count fell although two fields were added. We did not trace the cause.
+Fault 3 and the time-out check (runs 13 and 14) were not repeated, because the
+pipeline and the recipe did not change.
+
+Run 17 is the case that led to the RTL change. The trace is 126 steps, 84 of them
+cycles. Window 0 closes valid in set 0. A lock acts in the cycle in which window
+1 issues its valid status word, before it, and takes set 0, so set 1 becomes
+newest with set 0 locked. Window 2 opens in set 2 and a DSP reset closes it
+invalid. Window 3 then takes current + 1 = 0, finds it locked and opens set 1,
+the newest valid set:
+
+```
+	invariant "lock keeps the newest valid result" failed
+...
+Rule "cycle", snapshot: false fired.
+dstate:D_OPEN
+open_set:1
+current:1
+set_valid[1]:false
+newest:3
+```
+
+Directed test: the top-level bench case `lockrotation` (`tests/cases/lockrotation`)
+plays the same sequence, with a wrong frame-lane word closing window 2 invalid, and
+checks that window 3 sums into window 2's set while window 1's set stays newest.
+It was not run for this record.
+
+Run 18 shows why the window waits for the second idle cycle. The trace is 160
+steps, 107 of them cycles. Set 0 is locked and set 1 is newest as in run 17, and
+window 2 closes valid in set 2. In its close cycle the rotation register still
+sees set 1 as newest, skips set 0 (locked) and set 1 (newest) and keeps current,
+set 2. A window opened in the next cycle from that register reopens set 2, the
+newest valid set. One cycle later the register holds set 1. Directed test: the
+`lockrotation` case opens a window after window 3 closes valid, which is this
+situation, and the simulation assertions of `sram_engine` on the registered
+rotation and the opened set apply there. It was not run for this record.
+
+Run 21 is a reachability probe. Its trace ends with a set locked, another newest,
+the third closed invalid and the next window opening in that third set again.
+
 ## Left out
 
 Sequence numbers (the model keeps the first flag and the frame index), FIFOs
@@ -82,3 +172,7 @@ variety (fixed per-frame values that differ between frames, 3-bit sums), the
 RTL's bus direction grouping and turnaround cycles, the latency calibration, the
 clock crossings (requests are atomic events), resets as intervals, the snapshot
 capture state machine (only its slot use is modelled) and the totals stream.
+The record words other than the status word are not written, so a close takes
+one control write where the RTL passes through S_CLOSE, S_RECORD and S_FINISH.
+The register stage of the lock and unlock pulses is the model's request flag,
+which acts in the next cycle.
