@@ -60,16 +60,20 @@ def base_scenario(**changes):
 def _case(entry, defaults):
     merged = dict(defaults)
     merged.update(entry)
-    frame_len, pre = merged["frame_len"], merged["pre"]
-
-    def slot(position):
-        return pre + position["frame"] * frame_len + position["offset"]
-
+    frame_len = merged["frame_len"]
     scenario = Scenario(
-        frame_len=frame_len, frames=merged["frames"], pre=pre, tail=merged["tail"], lead=merged["lead"],
+        frame_len=frame_len, frames=merged["frames"], pre=merged["pre"], tail=merged["tail"], lead=merged["lead"],
         seed=merged["seed"], carrier_bandwidth=merged.get("carrier_width_mhz", 4.9152) / synth.SAMPLE_RATE_MHZ,
         pims=tuple(Pim(**p) for p in merged["pims"]),
         tones=tuple(Tone(**t) for t in merged["tones"]),
+        short_frames=tuple((f["frame"], f["samples"]) for f in merged.get("short_frames", [])))
+    markers = scenario.marker_slots()
+
+    def slot(position):
+        return int(markers[position["frame"]]) + position["offset"]
+
+    scenario = dataclasses.replace(
+        scenario,
         rx_stops=tuple((slot(s), s["slots"]) for s in merged.get("rx_stops", [])),
         tx_stops=tuple((slot(s), s["slots"]) for s in merged.get("tx_stops", [])),
         rx_glitches=tuple((slot(g), g["byte"]) for g in merged.get("rx_glitches", [])),

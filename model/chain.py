@@ -88,6 +88,7 @@ class Aligner:
         self.tx_flags = tx_stream.flags
         self.state = "unjoined"
         self.offset = 0
+        self.popped = -1                       # last transmit slot popped while joined
         self.tx_down_run = np.zeros(len(tx_stream), dtype=np.int64)
         run = 0
         for s, flag in enumerate(self.tx_flags):
@@ -103,7 +104,7 @@ class Aligner:
     def _join(self, s, skew):
         low = s - skew - JOIN_GUARD
         high = s + JOIN_GUARD
-        starts = [t for t in range(max(0, low), min(high + 1, len(self.tx_start)))
+        starts = [t for t in range(max(self.popped + 1, low, 0), min(high + 1, len(self.tx_start)))
                   if self.tx_delivered[t] and self.tx_start[t]]
         first = max(0, s - skew - JOIN_CLEAN)
         clean = (first == s - skew - JOIN_CLEAN
@@ -126,9 +127,13 @@ class Aligner:
                     for t in range(max(0, low), min(high + 1, len(self.tx_start))))
         self.state = "unjoined" if quiet else "uncertain"
 
+    # A gap in the receive words is a clock stop that took the receive link down, and the aligner
+    # stays unjoined and discards transmit words while the link is down.
     def step(self, s, gap, skew):
         rx_marker = bool(self.rx_start[s])
-        if (gap or self.rx_uncertain[s]) and self.state == "joined":
+        if gap:
+            self.state = "unjoined"
+        elif self.rx_uncertain[s] and self.state == "joined":
             self.state = "uncertain"
         if self.state == "uncertain" and s < len(self.tx_down_run) and self.tx_down_run[s] >= TX_FLUSHED:
             self.state = "unjoined"
@@ -138,6 +143,7 @@ class Aligner:
             if self._tx(p, "tx_uncertain"):
                 self.state = "uncertain"
             elif rx_marker and not (self._tx(p, "tx_delivered") and self._tx(p, "tx_start")):
+                self.popped = p
                 self.state = "unjoined"
                 self._join(s, skew)
             elif not self._tx(p, "tx_delivered") or not self._tx(p, "tx_locked"):
@@ -150,6 +156,7 @@ class Aligner:
             if self._tx(p, "tx_uncertain"):
                 self.state = "uncertain"
             elif self._tx(p, "tx_delivered") and self._tx(p, "tx_locked"):
+                self.popped = p
                 return self.tx_words[p], 0 if self.tx_error[p] else 1
             else:
                 self.state = "unjoined"

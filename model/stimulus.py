@@ -49,6 +49,15 @@ class Scenario:
     tx_stops: tuple = ()
     rx_glitches: tuple = ()                    # (slot, frame byte)
     tx_glitches: tuple = ()
+    short_frames: tuple = ()                   # (frame, samples) to the next marker of both links
+
+    def marker_slots(self):
+        lengths = np.full(self.frames, self.frame_len, dtype=np.int64)
+        for frame, samples in self.short_frames:
+            if not 0 <= frame < self.frames or not 0 < samples < self.frame_len:
+                raise ValueError(f"short frame {frame} of {samples} samples")
+            lengths[frame] = samples
+        return self.pre + np.concatenate([[0], np.cumsum(lengths)])
 
 
 def band_limited(rng, count, bandwidth, offset, power):
@@ -141,7 +150,8 @@ def generate_samples(scenario, count, rng=None):
 
 def build_links(scenario):
     rng = np.random.default_rng(scenario.seed)
-    slots = scenario.pre + scenario.frames * scenario.frame_len + scenario.tail
+    markers = scenario.marker_slots()
+    slots = int(markers[-1]) + scenario.tail
     rx, tx = generate_samples(scenario, slots + scenario.lead, rng)
 
     rx_words = np.stack([pack_iq(re[:slots], im[:slots]) for re, im in rx], axis=1)
@@ -151,7 +161,6 @@ def build_links(scenario):
 
     rx_bytes = np.full(slots, SYNC, dtype=np.int64)
     tx_bytes = np.full(slots, SYNC, dtype=np.int64)
-    markers = scenario.pre + scenario.frame_len * np.arange(scenario.frames + 1)
     rx_bytes[markers[markers < slots]] = START
     tx_markers = markers - scenario.lead
     tx_bytes[tx_markers[(tx_markers >= 0) & (tx_markers < slots)]] = START
