@@ -8,8 +8,9 @@ TB_JOBS ?= 2
 TB_SEED ?= 1
 TB_TIME_LIMIT ?= 3600
 TB_CASES_DIR ?= $(BUILD)/model/cases
-TB_CASES ?= basic1 basic3 rxdrop txdrop regwrite
-TB_RESETS ?= ref rx tx dsp sram eth_tx eth_rx
+TB_CASES ?= basic1 basic3 rxdrop txdrop regwrite lockrotation rxrejoin quickabandon
+# dspsnap is the DSP reset with a snapshot held, played on the snapshot stimulus.
+TB_RESETS ?= ref rx tx dsp sram eth_tx eth_rx dspsnap
 TB_COVERAGE_TARGET ?= 90
 
 # SOURCES
@@ -99,7 +100,8 @@ endef
 
 TB_RUN_DIR ?= $(TB_BUILD)/runs
 
-tb-run: $(TB_BUILD)/verilator/Vtb_top $(foreach c,$(TB_CASES) basic1,$(TB_CASES_DIR)/$(c)/expected.txt)
+tb-run: $(TB_BUILD)/verilator/Vtb_top $(foreach c,$(TB_CASES) basic1,$(TB_CASES_DIR)/$(c)/expected.txt) \
+  $(if $(filter dspsnap,$(TB_RESETS)),$(TB_CASES_DIR)/snapshot/expected.txt)
 	$(call TB_RUN_ALL,$(TB_BUILD)/verilator/Vtb_top,$(TB_RUN_DIR))
 	@grep -q " 0 failed" $(TB_RUN_DIR)/summary.txt
 
@@ -114,7 +116,7 @@ tb-run-release:
 # BENCH CASES
 # A folder of tests/cases with a bench.txt holds either its own model case (model.toml) or the
 # name of a model case whose stimulus it plays with changes made by the bench.
-TB_BENCH_CASES := fifoburst drainoverrun rxdrop1 fulllength
+TB_BENCH_CASES := fifoburst drainoverrun rxdrop1 fulllength lockrotation
 
 # The copied bench.txt marks a generated case, because expected.txt can be a link to an older file.
 $(TB_BENCH_CASES:%=$(TB_CASES_DIR)/%/bench.txt): $(TB_CASES_DIR)/%/bench.txt: tests/cases/%/bench.txt \

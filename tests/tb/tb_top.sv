@@ -345,6 +345,12 @@ module tb_top;
   int  back_to_back_minimum = 0;
   bit  full_readout = 1'b0;
   bit  measure = 1'b0;
+  int  word_error_marker = -1;                // one wrong receive frame-lane word
+  int  word_error_offset = 0;
+  int  word_error_slot = -1;
+  bit  word_error_sent = 1'b0;
+  bit  lock_rotation = 1'b0;
+  bit  bench_done = 1'b0;                     // a bench test has finished, the case may end
 
   task automatic read_bench();
     int    file;
@@ -375,6 +381,8 @@ module tb_top;
         "back_to_back":   fields = $sscanf(line, "%s %d", key, back_to_back_minimum);
         "full_readout":   full_readout = 1'b1;
         "measure":        measure = 1'b1;
+        "rx_word_error":  fields = $sscanf(line, "%s %d %d", key, word_error_marker, word_error_offset) - 1;
+        "lock_rotation":  lock_rotation = 1'b1;
         default:          fail_to_run({"unknown bench.txt line: ", line});
       endcase
       if (fields != 2) fail_to_run({"unparsed bench.txt line: ", line});
@@ -400,6 +408,29 @@ module tb_top;
       if (!listed) fail_to_run("bench.txt: the overrun window is not a valid window of the model");
     end
     if (load_marker >= 0 && load_marker + 1 >= rx_marker_slots.size()) fail_to_run("bench.txt: host_load after the last frame");
+    if (word_error_marker >= 0) begin
+      if (word_error_marker + 1 >= rx_marker_slots.size() || word_error_offset <= 0
+          || rx_marker_slots[word_error_marker] + word_error_offset >= rx_marker_slots[word_error_marker + 1])
+        fail_to_run("bench.txt: rx_word_error outside a frame");
+      word_error_slot = rx_marker_slots[word_error_marker] + word_error_offset;
+    end
+    if (lock_rotation && (word_error_marker != 2 || rx_marker_slots.size() < 5))
+      fail_to_run("bench.txt: lock_rotation needs the wrong word in frame 2 and four whole frames");
+  endtask
+
+  // The frame lane is held low for the eight bits of one slot, so the receiver takes 0x00, which
+  // is neither SYNC nor START. It is let go after the last bit's sampling edge, because the
+  // driver sets the pin again only at the next slot.
+  task automatic send_word_error();
+    real ui;
+    wait (u_rx.slots_sent >= word_error_slot);
+    if (u_rx.next_edge > $realtime) #(u_rx.next_edge - $realtime);
+    ui = 1000.0 / 491.52 / (1.0 + radio_ppm * 1.0e-6);
+    force u_rx.frame_raw = 1'b0;
+    #(7.75 * ui);
+    release u_rx.frame_raw;
+    word_error_sent = 1'b1;
+    $display("%t wrong frame-lane word sent in receive slot %0d", $realtime, word_error_slot);
   endtask
 
   task automatic run_bursts();
@@ -608,6 +639,11 @@ module tb_top;
   int    record_words [SETS];                 // words 0, 2..15 written since the set opened
   int    abandoned = 0;
   bit    match_by_content = 1'b0;             // reset tests: windows are matched by their sums
+  int    opened_set [$];                      // every summing status write, in order
+  real   opened_time [$];
+  int    history_address [$];                 // every record word write, in order
+  logic [35:0] history_value [$];
+  real   history_time [$];
 
   // DRAIN OVERRUN
   // The window of an overrun closes invalid with record status bit 7, and ERROR[2] is set. Its
@@ -697,6 +733,8 @@ module tb_top;
     if (state == RECORD_SUMMING) begin
       record_open[set] = 1'b1;
       record_words[set] = 0;
+      opened_set.push_back(set);
+      opened_time.push_back($realtime);
     end else if (record_open[set] && record_words[set] == 32'hFFFD) begin
       record_open[set] = 1'b0;
       handle_record(set);
@@ -715,11 +753,30 @@ module tb_top;
     forever begin
       @(u_board.u_sram.word_written);
       if (u_board.u_sram.written_address >= 20'(RECORD_BASE)
-          && u_board.u_sram.written_address < 20'(RECORD_BASE + SETS * RECORD_WORDS))
+          && u_board.u_sram.written_address < 20'(RECORD_BASE + SETS * RECORD_WORDS)) begin
+        history_address.push_back(int'(u_board.u_sram.written_address));
+        history_value.push_back(u_board.u_sram.peek(u_board.u_sram.written_address));
+        history_time.push_back($realtime);
         record_written((int'(u_board.u_sram.written_address) - RECORD_BASE) / RECORD_WORDS,
                        (int'(u_board.u_sram.written_address) - RECORD_BASE) % RECORD_WORDS);
+      end
     end
   end
+
+  // Whether a record word held the value at some time from first to last
+  function automatic bit record_word_held(input int set, input int word, input logic [35:0] value, input real first,
+                                          input real last);
+    int  address;
+    bit  held;
+    address = RECORD_BASE + RECORD_WORDS * set + word;
+    held = 1'b0;
+    foreach (history_address[h]) begin
+      if (history_address[h] != address || history_time[h] > last) continue;
+      if (history_time[h] <= first) held = history_value[h] === value;
+      else if (history_value[h] === value) return 1'b1;
+    end
+    return held;
+  endfunction
 
   // RESET TESTS
   // One domain's reset is forced in mid-traffic. A register read reaches the device while
@@ -816,6 +873,77 @@ module tb_top;
   real         domain_period = 0.0;
   real         parse_to_bus = 0.0;
 
+  // SNAPSHOT HELD THROUGH A DSP RESET
+  // Run reset_dspsnap plays the snapshot stimulus. A manual trigger after the case's own arm
+  // captures frame 1, and the DSP domain alone is reset while that capture is held. An arm and
+  // a trigger written during the reset must answer err, and the capture must stay held and
+  // readable. The case's later alarm triggers and re-arm are not reached, because the run ends
+  // once the checks after the reset are done.
+  localparam logic [11:0] ADDR_SNAPSHOT_STATE = 12'h208;
+  localparam logic [11:0] ADDR_SNAPSHOT_FRAME = 12'h20C;
+  localparam logic [11:0] ADDR_SNAPSHOT_WORDS = 12'h210;
+  localparam int SNAPSHOT_ITEMS = 289;
+
+  bit          snapshot_reset = 1'b0;
+  int          trigger_failures = 0;
+  logic [31:0] snapshot_state_before;
+  logic [31:0] snapshot_state_after;
+  logic [31:0] snapshot_frame_before;
+  logic [31:0] snapshot_frame_after;
+  logic [31:0] snapshot_words;
+  logic [31:0] status_during;
+  logic [7:0]  snapshot_before_status;
+  logic [7:0]  snapshot_after_status;
+  logic [7:0]  arm_status;
+  logic [7:0]  trigger_status;
+  logic [7:0]  during_read_status;
+  logic [7:0]  first_block_status;
+  logic [7:0]  last_block_status;
+  int          block_differences = 0;
+  bit          last_word_flagged = 1'b0;
+
+  task automatic snapshot_trigger();
+    logic [31:0] state;
+    logic [7:0]  status;
+    int          arm_slot;
+    arm_slot = -1;
+    foreach (write_slot[i])
+      if (arm_slot < 0 && write_address[i] == ADDR_CONTROL && write_data[i][1]) arm_slot = write_slot[i];
+    if (arm_slot < 0 || arm_slot >= rx_marker_slots[1]) fail_to_run("reset_dspsnap: the stimulus arms no snapshot in frame 0");
+    wait (u_rx.slots_sent > arm_slot);
+    state = '0;
+    for (int poll = 0; poll < 20 && !state[0]; poll++) begin
+      #2000;
+      take_host();
+      register_read(ADDR_SNAPSHOT_STATE, state, status);
+      give_host();
+    end
+    take_host();
+    register_write(ADDR_CONTROL, 32'h4);
+    for (int poll = 0; poll < 10 && !(status == STATUS_OK && state[1]); poll++)
+      register_read(ADDR_SNAPSHOT_STATE, state, status);
+    give_host();
+    $display("%t snapshot trigger written, SNAPSHOT_STATE %08h", $realtime, state);
+    if (status != STATUS_OK || state[2:0] != 3'b010 || u_rx.slots_sent >= rx_marker_slots[1]) trigger_failures++;
+  endtask
+
+  // Snapshot block read, each word compared with the SRAM
+  task automatic snapshot_block(input int first, output logic [7:0] status);
+    response_t   response;
+    logic [39:0] item;
+    host.block_read(REGION_SNAPSHOT, 0, first, SNAPSHOT_ITEMS, response);
+    after_access();
+    status = response.status;
+    if (status != STATUS_OK) return;
+    if (response.value != SNAPSHOT_ITEMS || response.body_length != 16'(5 * SNAPSHOT_ITEMS)) block_differences++;
+    for (int k = 0; k < SNAPSHOT_ITEMS; k++) begin
+      item = host.body_word(k);
+      if (item !== {4'd0, u_board.u_sram.peek(first + k)}) block_differences++;
+      if (first + k == 0 && !item[32]) block_differences++;
+      if (first + k == int'(snapshot_words) - 1 && item[35]) last_word_flagged = 1'b1;
+    end
+  endtask
+
   task automatic run_reset_test();
     response_t   response;
     logic [31:0] value;
@@ -831,6 +959,13 @@ module tb_top;
     host.lose_every = 0;
     register_read(ADDR_STATUS, status_before, status);
     losses_before = host.session_losses;
+    if (snapshot_reset) begin
+      register_read(ADDR_SNAPSHOT_STATE, snapshot_state_before, snapshot_before_status);
+      register_read(ADDR_SNAPSHOT_FRAME, snapshot_frame_before, status);
+      register_read(ADDR_SNAPSHOT_WORDS, snapshot_words, status);
+      $display("%t before the reset: STATUS %08h, SNAPSHOT_STATE %08h, SNAPSHOT_FRAME %0d, SNAPSHOT_WORDS %0d",
+               $realtime, status_before, snapshot_state_before, snapshot_frame_before, snapshot_words);
+    end
 
     // Latency from the parser's first byte to the register bus
     watch();
@@ -849,6 +984,18 @@ module tb_top;
     during_answered = response.received;
     during_status = response.status;
     id_during = response.value;
+
+    // Snapshot arm and trigger while the DSP domain is in reset
+    if (snapshot_reset) begin
+      host.write(ADDR_CONTROL, 32'h2, arm_status);
+      after_access();
+      host.write(ADDR_CONTROL, 32'h4, trigger_status);
+      after_access();
+      #2000;
+      register_read(ADDR_STATUS, status_during, during_read_status);
+      $display("%t during the reset: arm %s, trigger %s, STATUS %08h", $realtime, status_name(arm_status),
+               status_name(trigger_status), status_during);
+    end
 
     domain_edge();
     edge_time = $realtime;
@@ -893,8 +1040,18 @@ module tb_top;
 
     register_read(ADDR_STATUS, status_after, status);
     register_read(ADDR_FRAME_LEN, frame_len_after, frame_len_status);
+    if (snapshot_reset) begin
+      register_read(ADDR_SNAPSHOT_STATE, snapshot_state_after, snapshot_after_status);
+      register_read(ADDR_SNAPSHOT_FRAME, snapshot_frame_after, status);
+      snapshot_block(0, first_block_status);
+      snapshot_block(snapshot_words > SNAPSHOT_ITEMS ? int'(snapshot_words) - SNAPSHOT_ITEMS : 0, last_block_status);
+      $display("%t after the reset: STATUS %08h, SNAPSHOT_STATE %08h (%s), SNAPSHOT_FRAME %0d, snapshot reads %s and %s",
+               $realtime, status_after, snapshot_state_after, status_name(snapshot_after_status), snapshot_frame_after,
+               status_name(first_block_status), status_name(last_block_status));
+    end
     host.lose_every = lose_every;
     give_host();
+    if (snapshot_reset) bench_done = 1'b1;
   endtask
 
   // READOUT OVER ETHERNET
@@ -905,7 +1062,7 @@ module tb_top;
   localparam int SUM_BLOCK = 206;
   localparam int FULL_BLOCKS = (SET_VALUES + SUM_BLOCK - 1) / SUM_BLOCK;
   localparam int RECORD_ITEMS = 10;
-  localparam real ALARM_LIMIT_NS = 750000.0;
+  localparam real ALARM_LIMIT_NS = 810000.0;    // the interface note's alarm bound
 
   int  events_taken = 0;
   bit  event_taken [$];
@@ -917,6 +1074,7 @@ module tb_top;
   int  event_gaps = 0;
   int  record_failures = 0;
   int  records_compared = 0;
+  int  records_replaced = 0;
   int  lock_failures = 0;
   int  sum_failures = 0;
   int  sum_blocks_compared = 0;
@@ -1035,30 +1193,74 @@ module tb_top;
     end
   endtask
 
+  // Status word 1 of a set with the value, written from a window's summing status write to the
+  // end of a read, as its index in the record history, or -1
+  function automatic int later_status(input int set, input logic [35:0] value, input real opened, input real last);
+    int address;
+    address = RECORD_BASE + RECORD_WORDS * set + 1;
+    foreach (history_address[h])
+      if (history_address[h] == address && history_time[h] >= opened && history_time[h] <= last
+          && history_value[h] === value)
+        return h;
+    return -1;
+  endfunction
+
+  // A later window may open the set again before the host has read the record, because a record
+  // read is allowed on any set. When the SRAM monitor saw such a reopening between the closing
+  // status write and the end of the read, every word read must be a value that the word held
+  // during the read, and the status must be the window's own or one written by a later window.
   task automatic compare_record(input int window, input int set, input bit valid, input bit ref_valid,
                                 input int frames, input int ref_frames, input int segs, input int ref_segs);
     response_t   response;
     logic [35:0] word [RECORD_ITEMS];
     logic [39:0] item;
     bit          ok;
+    bit          own;
+    bit          reopened;
+    real         reopened_time;
+    int          closing;
+    int          later;
+    real         closed_time;
+    real         read_start;
+    real         read_end;
     take_host();
+    read_start = $realtime;
     host.block_read(REGION_RECORD, set, 0, RECORD_ITEMS, response);
+    read_end = $realtime;
+    closing = seen_index(window, set);
+    closed_time = closing < 0 ? read_end : seen_time[closing];
+    reopened = 1'b0;
+    reopened_time = read_end;
+    foreach (opened_set[k])
+      if (!reopened && opened_set[k] == set && opened_time[k] > closed_time && opened_time[k] <= read_end) begin
+        reopened = 1'b1;
+        reopened_time = opened_time[k];
+      end
     ok = response.status == STATUS_OK && response.value == RECORD_ITEMS && response.body_length == 16'(5 * RECORD_ITEMS);
     for (int k = 0; k < RECORD_ITEMS; k++) begin
       item = host.body_word(k);
       word[k] = item[35:0];
-      if (item[39:36] != 4'd0 || word[k] !== u_board.u_sram.peek(RECORD_BASE + RECORD_WORDS * set + k)) ok = 1'b0;
+      if (item[39:36] != 4'd0) ok = 1'b0;
+      if (reopened ? !record_word_held(set, k, word[k], read_start, read_end)
+                   : word[k] !== u_board.u_sram.peek(RECORD_BASE + RECORD_WORDS * set + k))
+        ok = 1'b0;
     end
     after_access();
     give_host();
-    ok = ok && word[0][31:0] == 32'(window) && word[1][1:0] == (valid ? RECORD_VALID : RECORD_INVALID)
-         && (!valid || word[1][2] == ref_valid) && word[2][9:0] == 10'(frames) && word[3][9:0] == 10'(ref_frames)
-         && word[4][20:0] == 21'(segs) && word[5][20:0] == 21'(ref_segs);
+    own = word[0][31:0] == 32'(window) && word[1][1:0] == (valid ? RECORD_VALID : RECORD_INVALID)
+          && (!valid || word[1][2] == ref_valid) && word[2][9:0] == 10'(frames) && word[3][9:0] == 10'(ref_frames)
+          && word[4][20:0] == 21'(segs) && word[5][20:0] == 21'(ref_segs);
+    later = reopened && !own ? later_status(set, word[1], reopened_time, read_end) : -1;
     records_compared++;
-    if (!ok) begin
+    if (ok && !own && later >= 0) begin
+      records_replaced++;
+      $display("    record of window %0d in set %0d rewritten by a later window before it was read: %09h %09h %09h %09h %09h %09h, status written at %t",
+               window, set, word[0], word[1], word[2], word[3], word[4], word[5], history_time[later]);
+    end else if (!(ok && own)) begin
       record_failures++;
-      $display("    record of set %0d read as %s: %09h %09h %09h %09h %09h %09h", set, status_name(response.status),
-               word[0], word[1], word[2], word[3], word[4], word[5]);
+      $display("    record of set %0d read as %s: %09h %09h %09h %09h %09h %09h%s", set, status_name(response.status),
+               word[0], word[1], word[2], word[3], word[4], word[5],
+               reopened ? ", set opened again before the read ended" : "");
     end
   endtask
 
@@ -1241,7 +1443,8 @@ module tb_top;
     compare_results(window, set, e, valid, rx_only);
     compare_record(window, set, valid, ref_valid, frames, ref_frames, segs, ref_segs);
     compare_history(window, e, valid, rx_only);
-    if (valid && (match_by_content || e != expected.size() - 1)) begin
+    // The lock-rotation test locks one set only, so its readout takes no lock.
+    if (valid && !lock_rotation && (match_by_content || e != expected.size() - 1)) begin
       compare_sum_blocks(set, e, match_by_content && !ref_valid);
       if (full_readout) full_readout_done(host.event_start[i]);
     end
@@ -1277,6 +1480,109 @@ module tb_top;
       events_taken++;
       readout_idle = host.events_received == events_taken;
     end
+  endtask
+
+  // LOCK AGAINST ROTATION
+  // The host locks the set of window 0. Window 1 then closes valid and window 2 invalid, so
+  // window 3 must sum into the set that is neither locked nor newest valid, which is window 2's,
+  // and window 1's set stays newest until window 3 closes valid. Sets are named from the records
+  // at the SRAM, and SET_STATE is read over Ethernet while window 3 sums and after it closes.
+  // Window 1's set may be opened again once window 3 has closed valid, by the window that the
+  // end of the stimulus cuts, so it is compared in the cycles in which window 3 opens and closes.
+  int          rotation_failures = 0;
+  int          rotation_steps = 0;
+  logic [31:0] rotation_state_summing;
+  logic [31:0] rotation_state_closed;
+
+  task automatic rotation_check(input bit ok, input string text);
+    rotation_steps++;
+    if (!ok) rotation_failures++;
+    $display("%t lock rotation: %s %s", $realtime, ok ? "ok  " : "MISS", text);
+  endtask
+
+  // SET_STATE: [1:0] newest valid set, [3:2] locked set, [7:5] set valid, [9:8] set being summed
+  function automatic logic [9:0] set_state_fields(input int newest, input int locked, input logic [2:0] valid,
+                                                  input int summing);
+    return {2'(summing), valid, 1'b0, 2'(locked), 2'(newest)};
+  endfunction
+
+  task automatic lock_rotation_test();
+    int          locked;
+    int          newest;
+    int          invalid;
+    int          opened;
+    int          first_open;
+    int          window1;
+    logic [7:0]  status;
+    logic [9:0]  wanted;
+    record_t     r;
+
+    // Window 0 closed valid: lock its set before window 1 closes
+    wait (seen.size() >= 1);
+    locked = seen[0].set;
+    rotation_check(seen[0].record.seq == 0 && seen[0].record.valid != 0 && seen[0].content_match >= 0,
+                   $sformatf("window %0d closed valid=%0d in set %0d", seen[0].record.seq, seen[0].record.valid, locked));
+    if (seen[0].content_match >= 0) compare_sum_blocks(locked, seen[0].content_match, 1'b0);
+    rotation_check(seen.size() == 1, $sformatf("set %0d locked before window 1 closed", locked));
+
+    // Window 1 valid, window 2 invalid by its wrong frame-lane word
+    wait (seen.size() >= 3);
+    newest = seen[1].set;
+    invalid = seen[2].set;
+    window1 = seen[1].content_match;
+    rotation_check(seen[1].record.seq == 1 && seen[1].record.valid != 0 && window1 >= 0 && newest != locked,
+                   $sformatf("window %0d closed valid=%0d in set %0d", seen[1].record.seq, seen[1].record.valid, newest));
+    rotation_check(seen[2].record.seq == 2 && seen[2].record.valid == 0 && seen[2].record.status[4]
+                   && invalid != locked && invalid != newest,
+                   $sformatf("window %0d closed invalid in set %0d, record status %02h", seen[2].record.seq, invalid,
+                             seen[2].record.status));
+
+    // Window 3 opens a set: SET_STATE is read at once, while it sums
+    first_open = opened_set.size();
+    wait (opened_set.size() > first_open);
+    opened = opened_set[first_open];
+    r = read_record(newest);
+    rotation_check(r.seq == 1 && r.valid != 0 && window1 >= 0
+                   && compare_sums(newest, expected[window1].first_sum, 1'b1) == 0,
+                   $sformatf("set %0d holds window %0d, valid=%0d, as window 3 opens", newest, r.seq, r.valid));
+    take_host();
+    host.lose_every = 0;
+    register_read(ADDR_SET_STATE, rotation_state_summing, status);
+    host.lose_every = lose_every;
+    give_host();
+    wanted = set_state_fields(newest, locked, 3'((1 << locked) | (1 << newest)), invalid);
+    rotation_check(opened == invalid, $sformatf("window 3 opened set %0d, the set neither locked nor newest is %0d",
+                                                opened, invalid));
+    rotation_check(status == STATUS_OK && rotation_state_summing[9:0] == wanted,
+                   $sformatf("SET_STATE %08h (%s) while window 3 sums, wanted %03h in bits 9 to 0", rotation_state_summing,
+                             status_name(status), wanted));
+
+    // Window 3 closes valid in that set, and the sets of windows 0 and 1 are untouched
+    wait (seen.size() >= 4);
+    rotation_check(seen[3].record.seq == 3 && seen[3].record.valid != 0 && seen[3].set == opened
+                   && seen[3].content_match >= 0,
+                   $sformatf("window %0d closed valid=%0d in set %0d", seen[3].record.seq, seen[3].record.valid,
+                             seen[3].set));
+    r = read_record(locked);
+    rotation_check(r.seq == 0 && r.valid != 0 && seen[0].content_match >= 0
+                   && compare_sums(locked, expected[seen[0].content_match].first_sum, 1'b1) == 0,
+                   $sformatf("locked set %0d still holds window %0d, valid=%0d", locked, r.seq, r.valid));
+    r = read_record(newest);
+    rotation_check(r.seq == 1 && r.valid != 0 && window1 >= 0
+                   && compare_sums(newest, expected[window1].first_sum, 1'b1) == 0,
+                   $sformatf("set %0d holds window %0d, valid=%0d, as window 3 closes", newest, r.seq, r.valid));
+    take_host();
+    register_read(ADDR_SET_STATE, rotation_state_closed, status);
+    give_host();
+    wanted = set_state_fields(invalid, locked, 3'((1 << locked) | (1 << invalid)), 0);
+    rotation_check(status == STATUS_OK && rotation_state_closed[3:0] == wanted[3:0]
+                   && (rotation_state_closed[7:5] & wanted[7:5]) == wanted[7:5],
+                   $sformatf("SET_STATE %08h (%s) after window 3, wanted newest %0d, locked %0d, both valid",
+                             rotation_state_closed, status_name(status), invalid, locked));
+
+    // The readout of window 3 ends the test
+    for (int waited = 0; waited < 1000 && !(completed(3) && readout_idle); waited++) #1000;
+    bench_done = 1'b1;
   endtask
 
   // PHY MANAGEMENT AND BLOCK READ LIMITS
@@ -1582,7 +1888,9 @@ module tb_top;
 
     check("SRAM pins: setup, hold, contention, protocol, clock and unknown", u_board.u_sram.errors == 0,
           $sformatf("(%0d errors)", u_board.u_sram.errors));
-    check("link files played", u_rx.errors == 0 && u_tx.errors == 0 && u_rx.finished && u_tx.finished);
+    check("link files played", u_rx.errors == 0 && u_tx.errors == 0 && u_rx.slots_sent > 0
+          && ((u_rx.finished && u_tx.finished) || bench_done),
+          (u_rx.finished && u_tx.finished) ? "" : $sformatf("(ended after the bench test, %0d receive slots)", u_rx.slots_sent));
     check("host: ARP, framing, FCS, headers and responses", host.errors == 0 && device_found
           && host.device_mac == DEVICE_MAC, $sformatf("(%0d errors, MAC %012h)", host.errors, host.device_mac));
     check("register writes accepted", register_errors == 0, $sformatf("(%0d refused)", register_errors));
@@ -1592,7 +1900,8 @@ module tb_top;
           $sformatf("(%0d events, %0d failures)", complete_events, event_failures));
     check("event sequence without gaps", event_gaps == 0, $sformatf("(%0d gaps)", event_gaps));
     check("window records read over Ethernet", record_failures == 0 && records_compared > 0,
-          $sformatf("(%0d read, %0d failures)", records_compared, record_failures));
+          $sformatf("(%0d read, %0d rewritten by a later window, %0d failures)", records_compared, records_replaced,
+                    record_failures));
     check("lock takes the set of the closed window", lock_failures == 0, $sformatf("(%0d failures)", lock_failures));
     check("window sums read over Ethernet", sum_failures == 0 && sum_blocks_compared > 0,
           $sformatf("(%0d blocks of %0d, %0d failures)", sum_blocks_compared, SUM_BLOCK, sum_failures));
@@ -1620,6 +1929,12 @@ module tb_top;
             overrun_records == 1 && overrun_events == 1 && overrun_failures == 0,
             $sformatf("(window %0d, %0d records, %0d events, %0d failures)", overrun_window, overrun_records,
                       overrun_events, overrun_failures));
+    if (word_error_marker >= 0)
+      check("wrong frame-lane word sent", word_error_sent, $sformatf("(receive slot %0d)", word_error_slot));
+    if (lock_rotation)
+      check("lock against rotation: the next window sums into the set neither locked nor newest valid",
+            rotation_failures == 0 && rotation_steps == 11,
+            $sformatf("(%0d of 11 steps reached, %0d failures)", rotation_steps, rotation_failures));
     if (load_marker >= 0)
       check("host load ran through the frame", load_blocks > 0 && load_failures == 0,
             $sformatf("(%0d sums blocks, %0d failures)", load_blocks, load_failures));
@@ -1762,9 +2077,32 @@ module tb_top;
                 $sformatf("(bus request %.1f ns after the release, clock period %.2f ns, %0d copies, %s, data %08h)",
                           first_access_delay, domain_period, first_attempts, status_name(first_status), first_data));
       endcase
-      check("valid windows resume within two frames", first_valid_after >= 0
-            && first_valid_after <= affected_window + 2,
-            $sformatf("(window %0d cut, first valid window after the reset %0d)", affected_window, first_valid_after));
+      // The snapshot run ends before windows resume, which reset_dsp checks.
+      if (!snapshot_reset)
+        check("valid windows resume within two frames", first_valid_after >= 0
+              && first_valid_after <= affected_window + 2,
+              $sformatf("(window %0d cut, first valid window after the reset %0d)", affected_window, first_valid_after));
+      if (snapshot_reset) begin
+        check("snapshot triggered after the case's arm, before frame 1", trigger_failures == 0);
+        check("snapshot held before the DSP reset", snapshot_before_status == STATUS_OK && snapshot_state_before[4]
+              && status_before[7] && snapshot_words > SNAPSHOT_ITEMS,
+              $sformatf("(SNAPSHOT_STATE %08h, STATUS %08h, %0d words)", snapshot_state_before, status_before,
+                        snapshot_words));
+        check("snapshot arm during the DSP reset answers err", arm_status == STATUS_BUS_ERROR,
+              $sformatf("(%s)", status_name(arm_status)));
+        check("snapshot trigger during the DSP reset answers err", trigger_status == STATUS_BUS_ERROR,
+              $sformatf("(%s)", status_name(trigger_status)));
+        check("snapshot still held during and after the DSP reset", during_read_status == STATUS_OK
+              && status_during[7] && status_after[7] && snapshot_after_status == STATUS_OK && snapshot_state_after[4]
+              && snapshot_state_after[2:0] == 3'b000,
+              $sformatf("(STATUS %08h during, %08h after, SNAPSHOT_STATE %08h)", status_during, status_after,
+                        snapshot_state_after));
+        check("held snapshot read over Ethernet after the DSP reset", first_block_status == STATUS_OK
+              && last_block_status == STATUS_OK && block_differences == 0 && last_word_flagged,
+              $sformatf("(first and last %0d words: %s and %s, %0d differences from the SRAM, last word flagged %0d)",
+                        SNAPSHOT_ITEMS, status_name(first_block_status), status_name(last_block_status),
+                        block_differences, last_word_flagged));
+      end
       case (reset_domain)
         "eth_tx": begin
           check("host reset count steps by one", status_after[31:16] == status_before[31:16] + 16'd1,
@@ -1806,8 +2144,13 @@ module tb_top;
     stimulus_name = case_name;
     if ($value$plusargs("reset=%s", reset_domain)) begin
       stimulus_name = "basic1";
-      match_by_content = !(reset_domain == "eth_tx" || reset_domain == "eth_rx");
       case_name = {"reset_", reset_domain};
+      if (reset_domain == "dspsnap") begin
+        stimulus_name = "snapshot";
+        reset_domain = "dsp";
+        snapshot_reset = 1'b1;
+      end
+      match_by_content = !(reset_domain == "eth_tx" || reset_domain == "eth_rx");
     end
     void'($value$plusargs("stimulus=%s", stimulus_name));
 
@@ -1834,6 +2177,7 @@ module tb_top;
     scan_link("rx.txt", 1'b1);
     scan_link("tx.txt", 1'b0);
     read_bench();
+    if (lock_rotation) match_by_content = 1'b1;
     if ($value$plusargs("fault=%s", fault)) begin
       $display("fault %s", fault);
       case (fault)
@@ -1851,8 +2195,9 @@ module tb_top;
              write_slot.size(), rx_marker_slots.size());
     if (reset_domain != "") begin
       if (rx_marker_slots.size() < 4) fail_to_run("reset stimulus has fewer than four markers");
-      // The SRAM reset is placed inside the drain of the window that closed at the third marker.
-      reset_slot = rx_marker_slots[2] + (reset_domain == "sram" ? 6144 : frame_len / 2);
+      // The SRAM reset is placed inside the drain of the window that closed at the third marker,
+      // and the snapshot's DSP reset 16,384 samples after the end of the captured frame 1.
+      reset_slot = rx_marker_slots[2] + (reset_domain == "sram" ? 6144 : snapshot_reset ? 16384 : frame_len / 2);
       void'($value$plusargs("reset_slot=%d", reset_slot));
     end
 
@@ -1882,12 +2227,23 @@ module tb_top;
     if (reset_domain != "") fork
       run_reset_test();
     join_none
+    if (snapshot_reset) fork
+      snapshot_trigger();
+    join_none
+    if (word_error_slot >= 0) fork
+      send_word_error();
+    join_none
+    if (lock_rotation) fork
+      lock_rotation_test();
+    join_none
 
     // The last windows drain after the links stop, so the wait allows three short frames.
-    // The readout of the last window then finishes.
-    wait (u_rx.finished && u_tx.finished);
+    // The readout of the last window then finishes. A bench test that has finished ends the
+    // case at once, even before the links have played their files.
+    wait ((u_rx.finished && u_tx.finished) || bench_done);
     end_time = $realtime;
-    while ((match_by_content || next_expected < expected.size() || !completed(expected[expected.size() - 1].seq))
+    while (!bench_done
+           && (match_by_content || next_expected < expected.size() || !completed(expected[expected.size() - 1].seq))
            && $realtime - end_time < 3.0 * SLOT_NS * real'(frame_len))
       #1000;
     #20000;
