@@ -173,6 +173,28 @@ rxdrop1 fails as the known issue says: window 1 closes invalid (status 18)
 and its alarm is missing, because the closing marker is the last sample
 sent and stays in the receiver.
 
+## Rerun on 8de8d75
+
+The same target on a clean clone of 8de8d75, whose RTL is that of 7e99afc
+(the aligner's unjoin during a receive outage, the kept accumulator half of
+an rx-invalid frame, the rotation that skips the newest valid set and the
+refused arm during a DSP reset), seed 1, `make tb-run-full-length`, 22
+December, 3,481 s of wall time beside four place-and-route processes and the
+model runs. It passed all 21 checks:
+
+    2  9999.4  1499858  51.41  107702  93  87.1
+      ok   SRAM busy below the limit in every frame (4 frames, busiest 51.41%, limit 70%)
+      ok   host readout at the RGMII pins below the limit in every frame (4 frames, highest 87.1 Mb/s, limit 100 Mb/s)
+      ok   alarm at the RGMII pins within the limit after its closing marker (8 alarms, longest 353.0 us, limit 1.00 frames of 9999.4 us)
+      ok   every sum of every window but the last read over Ethernet within one frame of its event (3 of 3 windows, longest 6231.7 us)
+    PASS fulllength (21 checks passed, 0 missed)
+
+The bench of that commit still checked each alarm against 0.75 ms, and a8f2724
+moved that check to the interface note's 0.81 ms; every alarm of this run is
+below both. The four windows used sets 0, 1, 2 and 0, as under the earlier
+rotation, and window 4, cut by the end of the stimulus, closed invalid in
+set 1 as before.
+
 ## Release cases on 6b1771e
 
 `make tb-run-release TB_JOBS=10` on a clean clone of 6b1771e, seed 1, 21
@@ -183,6 +205,14 @@ receive clock stopped 1 sample after marker 2 for 2,007 slots, and passes
 nine pass as before (sameproduct, nrnegative, badmarker 17 checks,
 latemarker 17, rxdrop8, rxdrop12, snapshot, fifoburst 18 and drainoverrun
 19). The full-length run was not repeated on this RTL.
+
+## Release cases on a8f2724
+
+`make tb-run-release TB_JOBS=5` on a clean clone of a8f2724 (RTL of
+7e99afc), seed 1, 22 December, 828 s beside the gate-level build and a
+model run: 10 passed, 0 failed (nrnegative, sameproduct, rxdrop8,
+latemarker, rxdrop12, badmarker, fifoburst, rxdrop1, snapshot and
+drainoverrun).
 
 ## What the run leaves out
 

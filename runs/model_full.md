@@ -1,8 +1,8 @@
 # Full-length model runs
 
-Command: `make model-full MODEL_JOBS=4` (model/full_runs.py), run on a clean checkout of 049ccd7 from 2026-12-21 08:49 to 09:26 UTC. Base seed 20260, frames of 614400 samples (1199 segments), schedule 0x3F0, floor -70 dBFS complex sample power relative to a full-scale sine.
+Command: `make model-full MODEL_JOBS=4` (model/full_runs.py), run on a clean clone of 3a7003d from 2026-12-22 17:50 to 18:04 UTC. Base seed 20260, frames of 614400 samples (1199 segments), schedule 0x3F0, floor -70 dBFS complex sample power relative to a full-scale sine.
 
-Parts run: variance1 (35 s), variance10 (118 s), linearity (13 s), pim_detect (379 s), pim_false (303 s), pim_detect_wide (360 s), pim_false_wide (249 s), pim_fold (161 s), pim_level (21 s), nr_floor (7 s), nr_level (21 s), nr_high (175 s), nr_low (181 s), nr_track (185 s).
+Parts run: variance1 (14 s), variance10 (41 s), linearity (4 s), pim_detect (149 s), pim_false (102 s), pim_detect_wide (163 s), pim_false_wide (111 s), pim_fold (68 s), pim_level (8 s), nr_floor (2 s), nr_level (8 s), nr_high (61 s), nr_low (58 s), nr_track (64 s).
 
 | run | target | result | figure |
 |---|---|---|---|
@@ -174,7 +174,11 @@ These are model runs. No RTL or Verilator run is part of this record. The noise-
 
 ## Earlier records
 
-This run follows the model change of 9ece50c, which drops exactly the last receive word before a clock stop instead of leaving four words undecided. No full-length part stops a link, and every figure equals that of the run of 00:21 UTC on 365c468 to the digits shown. That run was the first with the synthesizer at 122.88 MS/s.
+This run follows the model change of 3a7003d, which unjoins the aligner at a receive clock stop and drains an rx-invalid frame as zeros. No full-length part stops a link or abandons a frame, and every figure equals that of the run of 08:49 UTC on 21 December (clean checkout of 049ccd7, 37 minutes) to the digits shown. This run took 14 minutes.
+
+### 049ccd7
+
+That run follows the model change of 9ece50c, which drops exactly the last receive word before a clock stop instead of leaving four words undecided. No full-length part stops a link, and every figure equals that of the run of 00:21 UTC on 365c468 to the digits shown. That run was the first with the synthesizer at 122.88 MS/s.
 
 ### 365c468 against de5130e
 

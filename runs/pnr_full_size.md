@@ -607,3 +607,89 @@ Next steps, not taken in this run: register the aligner's pop and join
 decisions one cycle ahead of the output word, so that the output register
 takes a word from flip-flops only; place the aligner's output register by
 the receive FIFO with the rest of the aligner.
+
+## Run 13: receive outage join, kept accumulator half, set rotation and arm during a DSP reset
+
+A clean clone of 8de8d75, `make full-pnr` (seeds 1 to 4, the options of run
+10), started at 16:52 UTC on 22 December. The RTL is that of 7e99afc: the
+aligner leaves HOLD and JOIN once the receive link is down and its words have
+stopped, an rx-invalid frame keeps its accumulator half and drains zeros, the
+SRAM engine's rotation skips the locked and the newest valid set, and the
+register file refuses a snapshot arm or trigger during a DSP reset. It also
+holds every commit after run 12's 1f6f2ed that had not been placed (frame
+timing's close at a link loss, the SRAM grant, the link FIFOs' block RAM
+output register, the FFT delay lines in one 512 × 36 block each). Synthesis
+gave 31,118 LUT4, 12,063 CCU2C, 62,998 FF, 189 DP16KD and 150 MULT18X18D;
+after packing 64,127 TRELLIS_COMB and 62,899 TRELLIS_FF. The machine also ran
+the full-length top-level run, the model runs and simulations.
+
+All four seeds routed this time, where run 12's seeds 3 and 4 were stopped in
+router1. The whole target took 7,511 s; placement 413 to 564 s, router1
+3,738 s (seed 1), 5,874 s (seed 2), 5,219 s (seed 3) and 6,427 s (seed 4).
+
+| clock | seed 1 | seed 2 | seed 3 | seed 4 | target | run 12, seed 2 |
+|---|---|---|---|---|---|---|
+| dsp_clk | 106.29 | 117.01 | 100.78 | 104.76 | 125 | 117.98 |
+| eth_tx_clk | 97.58 | 145.90 | 146.89 | 140.94 | 125 | 146.22 |
+| sram_pll_clk | 156.45 | 178.35 | 144.49 | 146.48 | 150 | 157.73 |
+| eth_rxc | 204.58 | 200.44 | 212.18 | 212.77 | 125 | 197.71 |
+| rx_sclk | 151.65 | 144.26 | 152.25 | 152.00 | 122.88 | 152.23 |
+| tx_sclk | 154.97 | 141.06 | 158.70 | 170.21 | 122.88 | 167.36 |
+| sram_fb_clk | 273.82 | 271.00 | 246.55 | 229.52 | 150 | 253.55 |
+| ref_clk | 328.95 | 300.66 | 280.66 | 286.53 | 25 | 266.52 |
+
+dsp_clk misses on every seed. eth_tx_clk misses on seed 1 and sram_pll_clk on
+seeds 3 and 4. Every routed crossing of the four seeds is inside its bound
+(80 of 80 rows ok, `scripts/flow/cdc_check.py`), and each summary reads
+"hold: no violation reported (8 clocks, all on global networks and timed
+without clock skew)", which does not cover the clock network
+(runs/hold_check.md). The release check of 8de8d75 reads every summary and
+fails, as it must:
+
+    seed 1 (committed): NOT MET, missed $glbnet$dsp_clk, $glbnet$eth_tx_clk; 2 ERROR lines
+    seed 2 (other): NOT MET, missed $glbnet$dsp_clk; 1 ERROR lines
+    seed 3 (other): NOT MET, missed $glbnet$dsp_clk, $glbnet$sram_pll_clk; 2 ERROR lines
+    seed 4 (other): NOT MET, missed $glbnet$dsp_clk, $glbnet$sram_pll_clk; 2 ERROR lines
+    release_check: the committed seed and at least one other must meet every clock and hold
+
+The late endpoints (`scripts/flow/failing_endpoints.py`, over 7.70 ns for
+dsp_clk):
+
+| unit | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| u_dsp.u_aligner and tx_joined | 66, 9.41 ns | 66, 8.55 | 68, 9.92 | 66, 9.55 |
+| detector bands | 48, 8.29 | 52, 8.55 | 56, 8.62 | 5, 8.06 |
+| FFT engine 0 | | | | 21, 8.12 |
+| rest of the DSP core (top, accumulator 0, drain, segmenter, totals FIFO) | 7, 8.81 | 7, 7.96 | 7, 7.97 | 2, 7.72 |
+| all dsp_clk | 121 | 125 | 131 | 94 |
+
+The aligner is the limiter on every seed, through the same path as run 12,
+from `flush_left` beside the receive FIFO through the receive slice's advance
+to the join decision at the right edge (seed 1):
+
+    clk-to-q 0.40 u_aligner.flush_left[3]                       (9,47)
+    routing  1.01 g_slice[2].u_rx.advance ...                   (21,47)
+    routing  2.10 tx_joined_LUT4_A_Z_LUT4_Z_D_LUT4_Z_1          (65,45)
+    routing  2.32 tx_joined_LUT4_A_Z_LUT4_Z_D_LUT4_D            (111,44)
+    routing  1.69 tx_joined_TRELLIS_FF_Q_DI_LUT4_Z_2            (74,44)
+    setup    9.41 ns at tx_joined_TRELLIS_FF_Q
+
+The aligner change of 7e99afc adds one term (`rx_stopped`, from two
+registers) to the state decision and did not move this path. The seed 1
+eth_tx_clk miss is one control bit of the host transmitter placed 51 columns
+from its load logic (`u_host.u_tx.next_valid` at (87,39), its LUTs at
+(36,84), 4.39 and 4.45 ns of routing each way), where seeds 2 to 4 and both
+seeds of run 12 meet. The sram_pll_clk misses of seeds 3 and 4 are the SRAM
+engine's write-stage decode into the byte-write command flip-flops placed by
+their pins (4.33 ns of routing from (15,79) to (97,93) on seed 4); seeds 1
+and 2 meet.
+
+The bitstream of seed 1 packs: `ecppack --compress` on its configuration,
+2.75 s, 1,877,455 bytes. `make bitstream SEED=1` itself stops at its timing
+summary, which exits 1 on a missed clock.
+
+![placement, run 13 seed 2](img/pnr_run13_seed2.png)
+
+No fix was made to the timing in this run: the aligner's pop and join are
+still decided in the cycle that selects the output word, and the host
+transmitter and the SRAM byte-write commands have no placement constraint.

@@ -338,3 +338,17 @@ reset`.
 `make tb-gate BUILD=build/gate` on the same clone: basic1 passes on the
 synthesized netlist, 18 checks, 0 missed, 1,827.55 s of simulation after a
 build that ended at about 28 minutes.
+
+## Gate-level run on a8f2724
+
+`make tb-gate` on a clean clone of a8f2724, whose RTL is that of 7e99afc,
+22 December, beside the release cases and the coverage build: basic1 passes
+on the synthesized netlist, 18 checks, 0 missed, 842.57 s of simulation,
+1,857 s for the whole target.
+
+`make tb-xcheck` on the same clone, after the gate-level run, 699 s for the
+target: the plain run passes 8 checks, every output group known from its
+reset release on (SRAM from 3,996.5 ns, Ethernet transmit and MDIO and the
+DSP status from 3,999.2 ns, Ethernet receive from 1,013.7 ns), and the
+planted bad input (`+fault=rx_ctl`) fails 3 of 8 checks: `CAUGHT rx_ctl: no
+unknown Ethernet receive (led[3]) output after reset`.
