@@ -62,60 +62,67 @@ Other targets:
 ## Status
 
 The figures below come from the records in `runs/`, each of which gives its
-command, commit or working tree, and seed. The last full-size run (run 12)
-placed the RTL of 1f6f2ed, with the detector, FFT, register file, DSP core,
-link FIFO and SRAM changes that followed run 10. Commits after it (frame
-timing's close at a link loss, 1dc22cf; the SRAM engine's grant, f9bd910;
-the link FIFOs' block RAM output register, 06ca8b4; the FFT delay lines in
-one 512 × 36 block each, 5d5610c) were timed out of
-context and tested, but not placed at full size. The four-state and
-gate-level runs and the release cases were repeated on 6b1771e, whose RTL
-is that of the last commit; the coverage and full-length top-level runs are
-still those of 9ece50c's RTL.
-The CI suite (`.ci/run`, `make test`) passed from a clean clone of 1034f37
-with an empty HOME: 19 groups passed, 0 failed, all 12 top-level runs and
-every planted fault caught, in 21.6 minutes against the 20-minute aim, with
-three seeds of run 12 routing beside it (tb-run 1,289 s, faults 916 s and
-dsp-suite 785 s were the longest groups). Later commits change only this
-README and run records.
+command, commit or working tree, and seed. The RTL has not changed since
+7e99afc. The last full-size run (run 13) placed and routed that RTL on all
+four seeds from a clean clone of 8de8d75, and the full-length top-level
+run, the release cases, the gate-level and four-state runs, the line
+coverage, the Murphi models and the full-length model runs were all made on
+that RTL. The CI suite (`.ci/run`, `make test`) passed from a clean clone
+of a8f2724 with an empty HOME: 19 groups passed, 0 failed, all 16 top-level
+runs and every planted fault caught, in 709 s (tb-run 705 s, dsp-suite
+374 s and faults 368 s were the longest groups). Later commits change only
+this README and run records.
 
 | item | state | figure, record |
 |---|---|---|
 | Pin and clock table, LPF, pin plan | frozen, checked in CI | 116 ports; every SRAM output and data-enable register in its pin's IOLOGIC, 101 I/O logic cells after packing (make pack, f6e1345) |
-| Bit-exact model, stimulus, cases | built | 165 model tests pass, the fold test among them (make model-test, CI run of 1034f37) |
-| Full-length model targets | met | variance, coverage, linearity 0.015%, noise rise 0.016 dB, PIM 300/300 and 0/300 for 4.9 MHz and for 40 MHz carriers with the band 50 MHz from the product, fold error -46.7 dB in the unfolded bins, tracked floor (make model-full, clean checkout of 049ccd7, runs/model_full.md) |
-| Murphi, host protocol with sessions and reconfiguration | no error | 163,729 states at the committed size; the mutant without sessions fails (make model, working tree on 9ece50c; runs/murphi_host.md) |
-| Murphi, SRAM summing pipeline | no error | 4,545,979 states (make model, working tree on 9ece50c; runs/murphi_sram.md) |
+| Bit-exact model, stimulus, cases | built | 165 model tests pass, the fold test among them (make model-test, CI run of a8f2724) |
+| Full-length model targets | met | variance, coverage, linearity 0.015%, noise rise 0.016 dB, PIM 300/300 and 0/300 for 4.9 MHz and for 40 MHz carriers with the band 50 MHz from the product, fold error -46.7 dB in the unfolded bins, tracked floor (make model-full, clean clone of 3a7003d, runs/model_full.md) |
+| Murphi, host protocol with sessions and reconfiguration | no error | 163,729 states at the committed size; the mutant without sessions fails (runs/murphi_host.md, working tree on 9ece50c); the same 163,729 states with no error in make model on the working tree committed as b8ae840 |
+| Murphi, SRAM summing pipeline | no error | 3,742,969 states with the rotation that skips the locked and the newest valid set; the old rotation and a first-cycle opening each fail (make model, model of b8ae840 on the RTL of 7e99afc; runs/murphi_sram.md) |
 | Link receivers, aligner, registers | built, unit-tested | receiver (4 streams) dsp_clk 200.32, 206.95 and 202.72 MHz against 167 and sclk 186.32, 203.33 and 202.10 against 164 on seeds 1-3, aligner 223.61, 215.56 and 209.16 against 167 (make link-ooc, working tree committed as 06ca8b4; runs/link_ooc.md) |
 | FFT engines | built, bit-exact with the model | OOC 195.50 and 195.05 MHz against 167 on seeds 1-2, 8 DP16KD per engine (make fft-ooc, working tree committed as 5d5610c; runs/fft_ooc.md) |
 | PIM synthesizers at 122.88 MS/s, segmenter with window, drain | built, bit-exact with the model | pim_carriers 203.33 and 199.72 MHz, pim_synth 192.79 and 191.61, segmenter 187.72 and 194.10, drain_sequencer 205.21 and 194.70, frame_timing 236.13 and 236.13 against 167 on seeds 1-2 (make dsp-ooc, working tree committed as 19f49f4; runs/dsp_ooc.md, runs/pim_unit_tests.md for the unit benches) |
 | SRAM controller | built, unit-tested | OOC sram_clk 210.88, 219.83, 202.84 and 219.97 MHz against 200 on seeds 1-4 (make sram-ooc, working tree committed as f9bd910; runs/sram_ooc.md, attempt 17) |
 | Host port (RGMII, ARP, IPv4, UDP, protocol version 2, MDIO) | built, unit-tested | OOC eth_tx_clk 193.46 and 185.60 MHz, eth_rx_clk 222.87 and 228.83 against 167 on seeds 1-2 (make host-ooc, working tree committed as bf56c03; runs/host_ooc.md, fifth pass) |
 | Detectors, history read by the host | built, bit-exact with the model | OOC 194.10 and 197.63 MHz against 167 on seeds 1-2 (make det-ooc, working tree committed as 7685445; runs/det_ooc.md) |
-| Top-level testbench | 12 runs in CI and all 10 release runs pass, bit-exact with the model, every register access over the RGMII pins | CI: basic1, basic3, rxdrop (R1), txdrop (R3), regwrite and a reset of each of seven domains (make test, CI run of 1034f37). Release: sameproduct, nrnegative, badmarker, latemarker, rxdrop8, rxdrop12, rxdrop1 (A3), snapshot, fifoburst (A4) and drainoverrun (R5) (make tb-run-release, clean clone of 6b1771e, seed 1; runs/full_length_sim.md) |
-| Full-length top-level run | met | four 614,400-sample frames with every sum read over the pins: SRAM 51.80% busy at most against 70%, readout 87.1 Mb/s against 100, alarms within 353 us against one frame (make tb-run-full-length, RTL of 9ece50c, seed 1; runs/full_length_sim.md) |
-| Line coverage at the top level | met | 93.2% (3,351 of 3,596 lines) against 90%, without the release cases (make tb-coverage, RTL of 4f20ea9, equal to 9ece50c's; runs/coverage.md) |
-| Gate-level and four-state runs | pass | four-state: PASS, every output group known after reset and the bad input caught (make tb-xcheck); gate-level: basic1 passes on the synthesized netlist, 18 checks (make tb-gate); both on a clean clone of 6b1771e (runs/signoff_sim.md) |
-| Planted faults | 5 of 5 caught (row 3's line is gone) | faults/table.csv, make faults (CI run of 1034f37) |
-| Whole-design synthesis | 77% of the LUT cells, 75% of the flip-flops | 31,201 LUT4, 12,069 CCU2C, 63,128 FF, 201 DP16KD, 150 of 156 MULT18X18D; after packing 64,228 TRELLIS_COMB and 63,029 TRELLIS_FF (make full-pnr, run 12, 1f6f2ed). The link FIFOs' RAM instances of 06ca8b4 take 6 more blocks and the FFT delay lines of 5d5610c 18 fewer: 189 of 208 (make synth of the working tree committed as 5d5610c) |
-| Full-size place and route | placed and routed, timing not closed | run 12 (1f6f2ed), seeds 1 and 2: dsp_clk 104.72 and 117.98 MHz against 125, eth_tx_clk 134.90 and 146.22, sram_pll_clk 159.29 and 157.73, every other clock met; seeds 3 and 4 were stopped in router1 (runs/pnr_full_size.md). Run 10 (9ece50c), seeds 1-4: dsp_clk 114.25, 105.44, 110.88 and 113.88. The bitstream of run 10 seed 1 packs (ecppack) |
+| Top-level testbench | 16 runs in CI and all 10 release runs pass, bit-exact with the model, every register access over the RGMII pins | CI: basic1, basic3, rxdrop (R1), txdrop (R3), regwrite, rxrejoin (receive outage with the transmit link running), quickabandon (frames abandoned soon after their markers), lockrotation (rotation beside a locked set), a reset of each of seven domains and reset_dspsnap (arm and trigger during a DSP reset with a snapshot held) (make test, CI run of a8f2724). The four new runs fail on c2536b4's RTL. Release: sameproduct, nrnegative, badmarker, latemarker, rxdrop8, rxdrop12, rxdrop1 (A3), snapshot, fifoburst (A4) and drainoverrun (R5) (make tb-run-release, clean clone of a8f2724, seed 1; runs/full_length_sim.md) |
+| Full-length top-level run | met | four 614,400-sample frames with every sum read over the pins: SRAM 51.41% busy at most against 70%, readout 87.1 Mb/s against 100, alarms within 353 us against one frame (make tb-run-full-length, clean clone of 8de8d75, seed 1; runs/full_length_sim.md) |
+| Line coverage at the top level | met | 94.1% (3,610 of 3,835 lines) against 90%, every CI and release case included (make tb-coverage, clean clone of a8f2724; runs/coverage.md) |
+| Gate-level and four-state runs | pass | four-state: PASS, every output group known after reset and the bad input caught (make tb-xcheck); gate-level: basic1 passes on the synthesized netlist, 18 checks (make tb-gate); both on a clean clone of a8f2724 (runs/signoff_sim.md) |
+| Planted faults | 5 of 5 caught (row 3's line is gone) | faults/table.csv, make faults (CI run of a8f2724) |
+| Whole-design synthesis | 77% of the LUT cells, 75% of the flip-flops | 31,118 LUT4, 12,063 CCU2C, 62,998 FF, 189 of 208 DP16KD, 150 of 156 MULT18X18D; after packing 64,127 TRELLIS_COMB and 62,899 TRELLIS_FF (make full-pnr, run 13, 8de8d75) |
+| Full-size place and route | placed and routed on all four seeds, timing not closed | run 13 (8de8d75), seeds 1-4: dsp_clk 106.29, 117.01, 100.78 and 104.76 MHz against 125; eth_tx_clk 97.58 on seed 1 and sram_pll_clk 144.49 and 146.48 on seeds 3 and 4 miss, and every other clock meets on every seed; every routed crossing inside its bound; scripts/flow/release_check.py fails the run as it must (runs/pnr_full_size.md). The bitstream of seed 1 packs (ecppack, 1,877,455 bytes) |
 
 ## Known issues
 
-* Timing is not closed at full size. In run 12 (1f6f2ed) dsp_clk reaches
-  104.72 and 117.98 MHz against 125 on seeds 1 and 2, and every other clock
-  meets on both. The aligner's output register holds 76 and 75 of the late
-  dsp_clk endpoints (9.55 and 8.48 ns against 8): the pop decision starts
-  beside the receive FIFO at the left edge and reaches the output register,
-  placed beside the transmit link and the join decision at the right edge,
-  through the receive slice's advance and the join logic. The rest are in
-  the detectors (up to 8.87 ns), one FFT engine, two accumulators, the drain
-  and a segmenter stream. The next fix, not written, decides the pop and the
-  join a cycle ahead of the output word. No seed meets every clock, so
-  release 1.0 is not stated.
-* Run 12 covers two seeds of four. Seeds 3 and 4 were stopped in router1
-  after 3.4 hours with 74,853 and 68,789 overused wires, and the routing
-  congestion that slows them was not analysed.
+* Timing is not closed at full size, so release 1.0 is not stated. In run
+  13 (8de8d75) dsp_clk reaches 106.29, 117.01, 100.78 and 104.76 MHz against
+  125 on seeds 1 to 4. The aligner holds 65 to 68 of the late dsp_clk
+  endpoints on every seed (up to 9.92 ns against 8): the pop decision starts
+  beside the receive FIFO at the left edge and reaches the join decision and
+  the output register at the right edge through the receive slice's advance.
+  The rest are in the detectors (up to 8.62 ns), FFT engine 0 on seed 4, the
+  drain and the segmenter. The fix, not written, decides the pop and the join
+  a cycle ahead of the output word. Seed 1 also misses eth_tx_clk (97.58 MHz,
+  one host transmitter control bit placed 51 columns from its logic) and
+  seeds 3 and 4 miss sram_pll_clk (144.49 and 146.48 MHz, the write-stage
+  decode into the byte-write command flip-flops by their pins); these
+  clocks meet on the other seeds and have no placement constraint.
+* After a reset of the DSP domain alone with a snapshot held, the snapshot
+  stays held and readable, but SNAPSHOT_FRAME reads 0 and SNAPSHOT_STATE
+  bit 3 and its ignored-trigger count clear, against the SRAM controller
+  note's rule that SNAPSHOT_FRAME gives the held capture's frame and bit 3
+  stays until the next arm (seen in reset_dspsnap's log; no check reads
+  these fields after the reset).
+* STATUS[5] (transmit joined) during a receive outage is stated in the
+  specification but read by no bench check; rxrejoin checks the join at the
+  first marker after the return, ERROR[4] clear and the window's reference
+  validity.
+* A record read over the pins while a later window reopens the set passes
+  when every word read is a value the monitor saw in that record during the
+  read, so a read torn between the two windows' words is accepted without a
+  check that its words belong together; no case makes such a read.
 * Nothing places the transmit buffer of 5e43402 beside the aligner, and it
   has no unit bench. The top-level cases and its overflow assertion are its
   only tests.
@@ -160,9 +167,9 @@ README and run records.
   link loss.
 * The full-length top-level run measures only drains of one-frame windows,
   which write without reading, on one seed (runs/full_length_sim.md).
-* Top-level line coverage was measured without the release cases, and 47
-  of the 245 uncovered lines are reachable by cases not yet written
-  (runs/coverage.md). The CI runs alone reach 89.8%.
+* The list of uncovered lines and the CI-only figure (89.8%) in
+  runs/coverage.md are those of an earlier RTL and were not redone for the
+  run of a8f2724, which gives the total only.
 * The four-state run's second host sequence talks to the device while it
   still holds eth_rst_n low, as every top-level case's PHY model allows, and
   the gate-level run covers basic1 only (runs/signoff_sim.md).
@@ -195,8 +202,8 @@ README and run records.
 * The detector out-of-context check compares decisions, not cycles; the
   cycle-exact comparison of the new detector against dda0442's was a bench
   that is not kept (runs/det_ooc.md).
-* CI took 21.6 minutes for 1034f37 beside three place-and-route runs, and
-  the CI runs of the last two landings took 1,167 s and 1,319 s, against the
-  20-minute aim. The top-level bench's build (about 7 minutes) and its
-  twelve 40,960-sample cases (13 to 18 minutes each, side by side) are the
-  critical path.
+* The CI dry run of a8f2724 took 709 s on an otherwise idle machine; the
+  last landings' CI runs took 1,156 to 1,319 s with twelve top-level runs,
+  and CI now starts sixteen, so the 20-minute aim depends on the machine's
+  load. The top-level bench's build and its longest 40,960-sample case are
+  the critical path.

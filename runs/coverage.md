@@ -144,6 +144,19 @@ The RTL changed between the runs, so the line totals differ. On run 2's build
 the 12 CI runs alone cover 3,231 of 3,596 lines (89.8%), so the three new cases
 add 120 lines and carry the figure over the target.
 
+## Run on a8f2724
+
+`make tb-coverage TB_JOBS=6` on a clean clone of a8f2724, whose RTL is that
+of 7e99afc, 22 December, 1,739 s beside the four-state run. Every case ran,
+the release cases included: the 16 CI runs, the 10 release cases,
+trackedfloor, hostprotocol, snapshotread and both spoiled scripts, 31 of 31
+runs as required and both spoiled scripts caught.
+
+    PASS coverage: 3610 of 3835 RTL lines covered, 94.1% (release target 90%)
+
+The per-file figures below and the list of uncovered lines are those of run
+2 and were not redone for this run.
+
 ## What stays uncovered
 
 Run 2 leaves 245 lines uncovered, and `uncovered.txt` of the run lists each
