@@ -85,7 +85,7 @@ A reset of the DSP domain empties the slices and the transmit buffer. The transm
 The transmit stream is joined as follows.
 
 * Unjoined, the aligner pops and discards transmit words until it pops a transmit frame start, and then holds it. If a receive frame start arrives within SKEW_WINDOW receive samples (0 to SKEW_WINDOW inclusive, default 64, at most 256), the held start pairs with it, and from then on one transmit word is popped per receive word. Otherwise the hold is released and discarding goes on. The transmit link must therefore lead the receive link by 0 to SKEW_WINDOW samples. Whether a lead within one sample of 0 or of SKEW_WINDOW joins is free, so SKEW_WINDOW = 0 joins only by chance.
-* Joined, every receive frame start must pair with a transmit frame start, and every paired word must be locked. An empty transmit FIFO, an unlocked word or a missing start unjoins. The transmit samples are then fed as zeros and the frame's reference validity is cleared. An unjoin at a receive frame start tries the unjoined rule again at once.
+* Joined, every receive frame start must pair with a transmit frame start, and every paired word must be locked. An empty transmit FIFO, an unlocked word or a missing start unjoins. The transmit samples are then fed as zeros and the frame's reference validity is cleared. An unjoin at a receive frame start starts the unjoined rule at once, so the link joins again at a later receive frame start, never at that one.
 
 A stopped transmit link therefore never stalls the receive path, and receive spectra and noise rise stay valid through a transmit outage.
 

@@ -286,7 +286,7 @@ read whose domain is in reset answers err.
      - [0] armed, [1] waiting for the frame start, [2] capturing, [3] capture
        done, [4] held in the SRAM, [5] overrun, [31:16] ignored triggers.
        Bits 0 to 3 are exclusive states. None is set before the first arm,
-       and [3] stays set until the next arm
+       and [3] stays set until the next arm or DSP reset
    * - 0x20C
      - SNAPSHOT_FRAME
      - frame number of the held capture
