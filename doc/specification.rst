@@ -43,7 +43,7 @@ Six streams run through the design at 61.44 MS/s each. The four receive branches
      - Per-bin exact sums of power and cross products over the segments of one frame, in two halves that swap at the close of an rx-valid frame.
    * - Drain sequencer
      - dsp_clk
-     - Reads the finished halves of all six accumulators and sends one frame drain (header, 14,336 values, trailer) to the SRAM controller.
+     - Reads the finished halves of all six accumulators and sends one frame drain (header, 14,336 values, trailer) to the SRAM controller. An rx-invalid frame sends its header and trailer alone.
    * - SRAM controller
      - sram_clk
      - Adds each frame drain into the window sums held in SRAM, writes the IQ snapshot, serves host block reads, and streams the final totals of a closing window to the detectors.
@@ -349,7 +349,7 @@ Windows
 
 A window is WINDOW_LEN consecutive frames (1 to 1,000). Windows are numbered by a 32-bit sequence that restarts at 0 after a DSP reset.
 
-* An rx-invalid frame ends its window as invalid, and its header is marked as the window's last frame. The next window starts at the next good marker. The frame's drain still sends the header, every value and the trailer in the usual time, but every value is zero, and the trailer carries the frame's counts and flags as usual. The set is never marked valid. The frame is left out of the window's counts.
+* An rx-invalid frame ends its window as invalid, and its header is marked as the window's last frame. The next window starts at the next good marker. The frame's drain is its header and its trailer alone, with the frame's counts and flags as usual, so it takes a few cycles and never holds up the drain of a later frame. The set is never marked valid, so its sums are never read. The frame is left out of the window's counts.
 * A ref-invalid frame adds P, and also the C and Q of each of its segments that had tx_ok throughout (ref_ok). These values are drained ahead of the trailer that marks the frame, so the SRAM cannot leave them out. The window's reference validity is cleared, so its C and Q sums are never used for a decision.
 * Power sums and reference and cross sums keep separate counts. ``frames`` and ``segs`` count the rx-valid frames and their segments. ``ref_frames`` counts the ref-valid frames, and ``ref_segs`` the ref_ok segments of the rx-valid frames, those of a ref-invalid frame included. A valid window of n frames has ``segs = n·(L − 1024)/512 + n``.
 * A change of FRAME_LEN in the committed settings ends the current window as invalid at the end of its current frame. That frame counts as an invalid frame (record word 1 bit 4), and the marker that ends it starts the next window with the new length.
@@ -384,7 +384,7 @@ After each close the drain sequencer sends one frame to the SRAM controller thro
      - Payload
    * - 1 header
      - [63:32] window sequence number, [31:22] frame index in the window, [21] first frame of window, [20] last frame of window, [19] bank, [18:0] zero.
-   * - 2 value (× 14,336)
+   * - 2 value (× 14,336, none for an rx-invalid frame)
      - One 54-bit sum, sign-extended to 64 bits. Natural bin k = 0 to 1,023 (RAM address bitrev10(k)), and per bin v = 0 to 13 in the order A0.P, A0.Cr, A0.Ci, A1.P, A1.Cr, A1.Ci, B0.P, B0.Cr, B0.Ci, B1.P, B1.Cr, B1.Ci, RA.Q, RB.Q.
    * - 3 trailer
      - [0] rx-valid, [1] ref-valid, [12:2] receive segments added, [23:13] reference segments added, [39:24] FFT saturations (sum of six engines, saturating 16-bit), [55:40] synthesizer saturations (saturating 16-bit), [56] drain overrun seen, [63:57] zero.
@@ -850,6 +850,7 @@ Every figure below is arithmetic from the rates and formats above. The measured 
 Notes on the budgets:
 
 * The drain of a frame that is not the first of its window reads, adds and writes both words of all 14,336 values, and the bus turnarounds between its read and write bursts add 3,584 idle cycles (SRAM controller note). Without a snapshot it takes 0.41 ms, 61% of the shortest frame. With a snapshot running it takes 0.688 ms, which does not fit the 0.667 ms of a 40,960-sample frame. A drain and a snapshot together fit only frames of 42,496 samples or more, and a drain, a snapshot and a readout of every sum every frame only frames of 102,400 or more. Arming is refused below 87,040 samples (`SRAM use`_), so a snapshot overlaps such a drain only when a shorter length is committed after the arm. The overrun is then detected, flagged in the trailer and ERROR.drain_overrun, and ends the window invalid.
+* The drain of an rx-invalid frame is two drain words, and in the SRAM one status write and 17 record writes. Such frames close at least 2,048 vectors apart (`Windows`_), so however many close in a row, the drain of the next valid frame waits for at most one of them, well under a microsecond, and the budgets above hold after any burst of abandoned frames or link losses.
 * Only the frame whose drain was overtaken is spoiled. Its trailer clears rx-valid and ref-valid and sets the overrun bit, so the SRAM controller closes the window at that trailer with record status bits 4 and 7, counting only the frames before it. The frame whose segments wrote into the undrained half keeps exact sums, because the accumulator's own reads take the RAM port ahead of the drain and the drain never writes. Frame timing does not see the overrun, so the window keeps its planned frames and the next window starts at its planned marker. The SRAM controller sums nothing until a first-frame header opens that next window, so the remaining frames of the overrun window are drained but dropped. A later window, even one that starts with that frame, is summed as usual and is valid unless it fails on its own.
 * A host read waits at most one write burst, except behind the drain of a window's first frame, which only writes. There it waits until that drain's writes end, about 0.2 ms without a capture. A host read takes two turnarounds in the worst case, so the host's reads slow the drain at short frames. At the default length they take 5.7% of the SRAM and leave a wide margin.
 * The 70% SRAM target applies at the default frame length and, through the arming limit, at every length that may take a snapshot. At the shortest frame without a snapshot the drain and a readout every 10 ms keep the SRAM 67% busy (60,945 + 1,911 + 3,823 of 100,000 cycles).

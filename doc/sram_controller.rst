@@ -172,14 +172,17 @@ tail slot of the queue is written whenever the queue has room, and a slot that
 is not taken is simply written again.
 
 A trailer, a header or a DSP reset is acted on only when the queue is empty. The
-sequencer checks that every frame brings exactly 14,336 values, that a later
-header carries the window's sequence number, bank and the next frame index, and
-that the trailer reports a valid frame. Any failure closes the window as invalid.
+sequencer checks that every frame brings exactly 14,336 values, or none when its
+trailer says rx-invalid, that a later header carries the window's sequence
+number, bank and the next frame index, and that the trailer reports a valid
+frame. Any failure closes the window as invalid.
 
 The values of a frame are summed before its trailer arrives. An rx-invalid
-frame has therefore already added its values, which the DSP core sends as zero,
-when the trailer closes the window as invalid, and its frame and segment counts
-are not added to the record. A ref-invalid frame keeps its C and Q, which the
+frame brings no values, so its trailer closes the window as invalid (word 1 bit
+4) without a write to the sums, and its frame and segment counts are not added
+to the record. The set's sums then hold whatever the window or an older one
+left there, and are never read, because only a valid set can be locked. A
+ref-invalid frame keeps its C and Q, which the
 DSP core formed from the ref_ok segments only, and its reference segments count
 in word 5. Only word 1 bit 2 (reference valid) tells whether C and Q may be
 used.

@@ -147,7 +147,7 @@ module drain_sequencer
     logic [18:0] fft_total;
     logic [15:0] synth_saturations;
     logic        lost;                        // an earlier frame was dropped on a full queue
-    logic        blank;                       // rx-invalid frame in a kept half: zero sums
+    logic        blank;                       // rx-invalid frame in a kept half: no values
   } entry_t;
 
   entry_t      queue_memory [16];
@@ -334,7 +334,7 @@ module drain_sequencer
                           current.record.first, current.record.last, current.record.bank, 19'd0};
             drain_half <= current.half;
             bin <= '0;
-            state <= READ;
+            state <= current.blank ? TRAILER : READ;
             wait_count <= 3'(READ_LATENCY);
             drain_address <= 10'd0;
           end
@@ -391,12 +391,12 @@ module drain_sequencer
   for (genvar e = 0; e < ENGINES; e++) begin : g_sums
     (* keep *) always_ff @(posedge clk) begin
       sums_load[e] <= load_next;
-      cross_clear[e] <= load_next && (current.ref_segments == '0 || current.blank);
+      cross_clear[e] <= load_next && current.ref_segments == '0;
     end
 
     if (e < ENGINES - 2) begin : g_receive
       (* keep *) always_ff @(posedge clk)
-        power_clear[e] <= load_next && (current.segments == '0 || current.blank);
+        power_clear[e] <= load_next && current.segments == '0;
 
       always_ff @(posedge clk) begin
         if (power_clear[e]) bin_sums[3 * e] <= '0;

@@ -116,6 +116,7 @@ module sram_engine
   logic        close_valid;
   logic [13:0] value_count;
   logic        frame_full;                       // value_count reached the frame's values
+  logic        frame_empty;                      // value_count is 0
   logic        value_bin_end;                    // value_index is the last value of a bin
   logic [19:0] value_addr;
   logic [9:0]  value_bin;
@@ -1107,9 +1108,12 @@ module sram_engine
   // set became an LSR decoded from the reset, the lock pulses and the state.
   logic order_fault;
 
+  // An rx-invalid frame sends no values, so a trailer that says rx-invalid may
+  // follow its header at once.
   assign order_fault = !dsp_reset_seen
                        && ((state == S_VALUES && ((entry_is_value && frame_full) || entry_is_other
-                                                  || (entry_is_trailer && pipeline_empty && !frame_full)
+                                                  || (entry_is_trailer && pipeline_empty && !frame_full
+                                                      && !(frame_empty && !entry_data[0]))
                                                   || (entry_is_header && pipeline_empty)))
                            || (state == S_NEXT && entry_seen && !entry_follows));
 
@@ -1134,7 +1138,7 @@ module sram_engine
       if (state == S_VALUES && !dsp_reset_seen) begin
         if (entry_is_value && frame_full) order_reference <= 1'b1;
         else if (entry_is_trailer && pipeline_empty) begin
-          if (!frame_full) order_reference <= 1'b1;
+          if (!frame_full && !(value_count == '0 && !entry_data[0])) order_reference <= 1'b1;
         end else if (entry_is_header && pipeline_empty) order_reference <= 1'b1;
         else if (entry_is_other) order_reference <= 1'b1;
       end
@@ -1394,6 +1398,7 @@ module sram_engine
     if (values_closed) begin
       value_count <= '0;
       frame_full <= 1'b0;
+      frame_empty <= 1'b1;
       value_addr <= set_base(open_set);
       value_bin <= '0;
       value_index <= '0;
@@ -1401,6 +1406,7 @@ module sram_engine
     end else if (value_step) begin
       value_count <= value_count + 14'd1;
       frame_full <= value_count == 14'(FRAME_VALUES - 1);
+      frame_empty <= 1'b0;
       value_addr <= value_addr + 20'd2;
       if (value_bin_end) begin
         value_index <= '0;
