@@ -275,7 +275,6 @@ module host_tx (
       buffer_address <= '0;
       items_fetched <= '0;
       fetch_step <= '0;
-      next_valid <= 1'b0;
     end else begin
       case (fetch_step)
         2'd0: if (fetch_start) begin
@@ -293,15 +292,17 @@ module host_tx (
         end
         default: begin
           if (response_sums) next_item[55:36] <= buffer_data[19:0];
-          next_valid <= 1'b1;
           items_fetched <= items_fetched + 1'b1;
           fetch_step <= 2'd0;
         end
       endcase
-
-      if (item_load) next_valid <= 1'b0;
     end
   end
+
+  // The clears are data terms. As a reset of its own they would give the flop
+  // a slice alone, which the placer can put far from its logic.
+  always_ff @(posedge clk)
+    next_valid <= !idle && !item_load && (next_valid || fetch_step == 2'd3);
 
   // FRAME CONTENT
   // Every header byte sits at a constant place in a packed array, one for

@@ -71,8 +71,15 @@ module aligner
 
   // The receive FIFO is popped whenever it has a word and the rate allows,
   // whatever the transmit side does, so a transmit outage can never back up
-  // the receive link.
-  assign rx_ready = !rst && !out_valid && flush_left == '0;
+  // the receive link. The rate and flush terms are registered a cycle ahead,
+  // so the pop and the join decision start from flip-flops beside the receive
+  // slice.
+  logic pop_allowed;                             // no vector and no flush in the next cycle
+
+  always_ff @(posedge clk)
+    pop_allowed <= rst || (!rx_pop && !flush_start && flush_left == '0);
+
+  assign rx_ready = !rst && pop_allowed;
   assign rx_pop = rx_valid && rx_ready;
 
   // JOIN CONTROL
@@ -175,14 +182,22 @@ module aligner
 
 `ifndef SYNTHESIS
   // CHECKS
+  // The registered ready follows its expression only from the first reset on.
   logic out_valid_previous;
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) if (rst) reset_seen <= 1'b1;
 
   always_ff @(posedge clk)
     out_valid_previous <= out_valid && !rst;
 
   always_ff @(posedge clk)
-    if (!rst)
+    if (!rst) begin
       assert (!(out_valid && out_valid_previous)) else $error("aligner: vectors in consecutive cycles");
+      if (reset_seen)
+        assert (rx_ready == (!out_valid && flush_left == '0)) else $error("aligner: registered ready disagrees");
+    end
 `endif
 
 endmodule

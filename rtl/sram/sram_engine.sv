@@ -697,6 +697,7 @@ module sram_engine
   logic [18:0] head_addr;
   logic [18:0] read_addr;
   logic        stage_snap, stage_host, stage_ctl, stage_write, stage_read;
+  logic        stage_any, stage_writes;          // some stage, some write stage
   logic        stage_ctl_write;
   logic [19:0] stage_snap_addr, stage_host_addr, stage_ctl_addr, stage_write_addr, stage_read_addr;
   logic [35:0] stage_snap_data, stage_ctl_data, stage_write_data;
@@ -729,6 +730,8 @@ module sram_engine
       stage_ctl <= 1'b0;
       stage_write <= 1'b0;
       stage_read <= 1'b0;
+      stage_any <= 1'b0;
+      stage_writes <= 1'b0;
       cmd_write <= 1'b0;
       cmd_addr <= '0;
     end else begin
@@ -737,7 +740,9 @@ module sram_engine
       stage_ctl <= grant_ctl;
       stage_write <= grant_write;
       stage_read <= grant_read;
-      cmd_write <= stage_snap || (stage_ctl && stage_ctl_write) || stage_write;
+      stage_any <= grant_snap || grant_host || grant_ctl || grant_write || grant_read;
+      stage_writes <= grant_snap || (grant_ctl && ctl_write) || grant_write;
+      cmd_write <= stage_writes;
       cmd_addr <= stage_snap ? stage_snap_addr :
                   stage_host ? stage_host_addr :
                   stage_ctl ? stage_ctl_addr :
@@ -757,10 +762,14 @@ module sram_engine
   end
 
   // PIN STROBES
-  logic stage_any, stage_writes;
-
-  assign stage_any = stage_snap || stage_host || stage_ctl || stage_write || stage_read;
-  assign stage_writes = stage_snap || (stage_ctl && stage_ctl_write) || stage_write;
+  // The strobe registers sit by their pins, far from the engine, so each takes
+  // one flop of the stage and no logic.
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (checking && !rst && (stage_any != (stage_snap || stage_host || stage_ctl || stage_write || stage_read)
+                 || stage_writes != (stage_snap || (stage_ctl && stage_ctl_write) || stage_write)))
+      $error("sram_engine: strobe stage flags disagree with the stages");
+`endif
 
   (* keep *) always_ff @(posedge clk) begin
     if (rst) begin
