@@ -349,7 +349,7 @@ Windows
 
 A window is WINDOW_LEN consecutive frames (1 to 1,000). Windows are numbered by a 32-bit sequence that restarts at 0 after a DSP reset.
 
-* An rx-invalid frame ends its window as invalid, and its header is marked as the window's last frame. The next window starts at the next good marker. The frame's drain is its header and its trailer alone, with the frame's counts and flags as usual, so it takes a few cycles and never holds up the drain of a later frame. The set is never marked valid, so its sums are never read. The frame is left out of the window's counts.
+* An rx-invalid frame ends its window as invalid, and its header is marked as the window's last frame. The next window starts at the next good marker. The frame's drain is its header and its trailer alone, with the frame's counts and flags as usual. The set is never marked valid, so its sums are never read. The frame is left out of the window's counts.
 * A ref-invalid frame adds P, and also the C and Q of each of its segments that had tx_ok throughout (ref_ok). These values are drained ahead of the trailer that marks the frame, so the SRAM cannot leave them out. The window's reference validity is cleared, so its C and Q sums are never used for a decision.
 * Power sums and reference and cross sums keep separate counts. ``frames`` and ``segs`` count the rx-valid frames and their segments. ``ref_frames`` counts the ref-valid frames, and ``ref_segs`` the ref_ok segments of the rx-valid frames, those of a ref-invalid frame included. A valid window of n frames has ``segs = n·(L − 1024)/512 + n``.
 * A change of FRAME_LEN in the committed settings ends the current window as invalid at the end of its current frame. That frame counts as an invalid frame (record word 1 bit 4), and the marker that ends it starts the next window with the new length.
@@ -850,7 +850,8 @@ Every figure below is arithmetic from the rates and formats above. The measured 
 Notes on the budgets:
 
 * The drain of a frame that is not the first of its window reads, adds and writes both words of all 14,336 values, and the bus turnarounds between its read and write bursts add 3,584 idle cycles (SRAM controller note). Without a snapshot it takes 0.41 ms, 61% of the shortest frame. With a snapshot running it takes 0.688 ms, which does not fit the 0.667 ms of a 40,960-sample frame. A drain and a snapshot together fit only frames of 42,496 samples or more, and a drain, a snapshot and a readout of every sum every frame only frames of 102,400 or more. Arming is refused below 87,040 samples (`SRAM use`_), so a snapshot overlaps such a drain only when a shorter length is committed after the arm. The overrun is then detected, flagged in the trailer and ERROR.drain_overrun, and ends the window invalid.
-* The drain of an rx-invalid frame is two drain words, and in the SRAM one status write and 17 record writes. Such frames close at least 2,048 vectors apart (`Windows`_), so however many close in a row, the drain of the next valid frame waits for at most one of them, well under a microsecond, and the budgets above hold after any burst of abandoned frames or link losses.
+* The detectors take a window's start and end only between decisions, and a decision may trail the window's last value by up to 136 µs. The drain sequencer therefore starts the next drain 24,576 DSP cycles (196.6 µs) after the trailer of a window's last frame and 2,048 cycles (16.4 µs) after that of an rx-invalid frame. A simulation assertion in each band detector fails on a start or end that meets a decision. Between two valid windows the pause ends within 0.65 ms of the first window's close, before the next close at the shortest frame, so it delays no drain in normal running.
+* The drain of an rx-invalid frame is two drain words, and in the SRAM one status write and 17 record writes. Rx-invalid frames close at least 2,048 vectors (4,096 DSP cycles) apart (`Windows`_), twice their pause, so the at most seven of them that queue behind a valid window's pause leave within a further 0.25 ms, while new ones arrive. A valid frame after a burst of them closes at least a frame after the last one, so its drain starts at its close and the budgets above hold after any burst of abandoned frames or link losses.
 * Only the frame whose drain was overtaken is spoiled. Its trailer clears rx-valid and ref-valid and sets the overrun bit, so the SRAM controller closes the window at that trailer with record status bits 4 and 7, counting only the frames before it. The frame whose segments wrote into the undrained half keeps exact sums, because the accumulator's own reads take the RAM port ahead of the drain and the drain never writes. Frame timing does not see the overrun, so the window keeps its planned frames and the next window starts at its planned marker. The SRAM controller sums nothing until a first-frame header opens that next window, so the remaining frames of the overrun window are drained but dropped. A later window, even one that starts with that frame, is summed as usual and is valid unless it fails on its own.
 * A host read waits at most one write burst, except behind the drain of a window's first frame, which only writes. There it waits until that drain's writes end, about 0.2 ms without a capture. A host read takes two turnarounds in the worst case, so the host's reads slow the drain at short frames. At the default length they take 5.7% of the SRAM and leave a wide margin.
 * The 70% SRAM target applies at the default frame length and, through the arming limit, at every length that may take a snapshot. At the shortest frame without a snapshot the drain and a readout every 10 ms keep the SRAM 67% busy (60,945 + 1,911 + 3,823 of 100,000 cycles).

@@ -290,9 +290,40 @@ module drain_sequencer
   always_ff @(posedge clk)
     entry_spoiled <= !current.blank && spoiled[current.half] &&
                      8'(spoiled_serial[current.half] - current.serial) < 8'd128;
+
+  logic        pause_done;                    // pause after the last trailer is over
+
   assign send = !fifo_valid || fifo_ready;
-  assign queue_pop = state == IDLE && !queue_empty;
+  assign queue_pop = state == IDLE && !queue_empty && pause_done;
   assign finish_entry = state == TRAILER && send;
+
+  // PAUSE AFTER A WINDOW
+  // The detectors take a window's start and end only between decisions, and a
+  // decision may trail the window's last value by up to 136 us. An rx-invalid
+  // frame drains in a few cycles, so without a pause its window could end while
+  // the detectors still decide the one before and be lost. The next entry
+  // therefore starts PAUSE_FRAME cycles after the trailer of a window's last
+  // frame with values and PAUSE_BLANK cycles after that of an rx-invalid frame,
+  // whose window takes the detectors a floor scan of at most 1,024 entries and
+  // a few serial multiplies and divides. PAUSE_BLANK is below the 4,096 cycles
+  // between two rx-invalid closes, so blank entries never queue up.
+  localparam int PAUSE_FRAME = 24576;
+  localparam int PAUSE_BLANK = 2048;
+
+  logic [14:0] pause_left;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pause_left <= '0;
+      pause_done <= 1'b1;
+    end else if (finish_entry && (current.record.last || current.blank)) begin
+      pause_left <= current.blank ? 15'(PAUSE_BLANK - 1) : 15'(PAUSE_FRAME - 1);
+      pause_done <= 1'b0;
+    end else if (!pause_done) begin
+      pause_left <= pause_left - 15'd1;
+      pause_done <= pause_left == 15'd1;
+    end
+  end
 
   // cleared by logic, so that the send decode does not become a reset net
   always_ff @(posedge clk)
