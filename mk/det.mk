@@ -76,7 +76,9 @@ det-events-test: $(DET_BUILD)/events/Vtb_detector_events
 
 # TOTALS PATH
 # The SRAM controller with the behavioural SRAM feeds both bands at full drain
-# rate. Without the start beat the coherence must come out zero and fail.
+# rate. Without the start beat the coherence must come out zero and fail, and a
+# window sent without the drain sequencer's pause must trip the detectors'
+# assertion.
 DET_PATH_SOURCES := rtl/gomera_pkg.sv rtl/common/sync_bits.sv rtl/common/toggle_sync.sv rtl/common/async_fifo.sv \
   rtl/sram/sram_status_sync.sv rtl/sram/sram_phy.sv rtl/sram/sram_engine.sv rtl/sram/sram_snapshot_capture.sv \
   rtl/sram/sram_host_port.sv rtl/sram/sram_controller.sv $(DET_MULT_MODEL) $(filter-out rtl/gomera_pkg.sv rtl/common/sync_bits.sv,$(DET_SOURCES)) \
@@ -93,6 +95,10 @@ det-path-test: $(DET_BUILD)/path/Vtb_totals_path
 	$< +fault=no_start > $(DET_BUILD)/path/fault_no_start.log 2>&1; \
 	  grep -q "^FAIL coherence:" $(DET_BUILD)/path/fault_no_start.log || { echo "MISSED: +fault=no_start"; exit 1; }
 	@echo "CAUGHT no_start: $$(grep -m1 '^FAIL coherence:' $(DET_BUILD)/path/fault_no_start.log)"
+	$< +fault=no_pause > $(DET_BUILD)/path/fault_no_pause.log 2>&1; \
+	  grep -q "band_detector: window .* while the band decides" $(DET_BUILD)/path/fault_no_pause.log \
+	  || { echo "MISSED: +fault=no_pause"; exit 1; }
+	@echo "CAUGHT no_pause: $$(grep -m1 'while the band decides' $(DET_BUILD)/path/fault_no_pause.log)"
 
 # OUT-OF-CONTEXT TIMING
 $(DET_BUILD)/ooc/band_detector.json: $(filter-out rtl/det/detectors.sv,$(DET_SOURCES)) $(DET_BLOCK_RAM)

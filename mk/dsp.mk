@@ -130,8 +130,10 @@ dsp-test-negative: $(DSP_BUILD)/welch_receive/Vtb_welch_accumulator $(DSP_BUILD)
 	  --sim $(DSP_BUILD)/pim_synth/Vtb_pim_synth --work $(DSP_BUILD)/negative/pim_coefficients
 	! $(PYTHON) tests/dsp/run_frame_timing.py --corrupt expected \
 	  --sim $(DSP_BUILD)/frame_timing/Vtb_frame_timing --work $(DSP_BUILD)/negative/frame_timing
-	! $(PYTHON) tests/dsp/run_drain_sequencer.py --corrupt expected \
-	  --sim $(DSP_BUILD)/drain_sequencer/Vtb_drain_sequencer --work $(DSP_BUILD)/negative/drain_sequencer
+	for corrupt in expected pause; do \
+	  ! $(PYTHON) tests/dsp/run_drain_sequencer.py --corrupt $$corrupt \
+	    --sim $(DSP_BUILD)/drain_sequencer/Vtb_drain_sequencer --work $(DSP_BUILD)/negative/drain_$$corrupt || exit 1; \
+	done
 	! $(PYTHON) tests/dsp/run_dsp_chain.py --corrupt delay \
 	  --sim $(DSP_BUILD)/dsp_chain/Vtb_dsp_chain --work $(DSP_BUILD)/negative/dsp_chain
 	@echo "PASS: every DSP check failed on its bad input"

@@ -672,10 +672,9 @@ module band_detector
 
 `ifndef SYNTHESIS
   // A window's start or end that meets a decision is lost. The drain sequencer's
-  // pause after each trailer keeps them apart.
+  // pause after each window keeps them apart.
   always_ff @(posedge clk)
-    if (!rst && !(state inside {S_CLEAR, S_IDLE, S_STREAM}) && (totals_start || totals_end)
-        || !rst && state == S_STREAM && totals_start && !totals_end)
+    if (!rst && !(state inside {S_CLEAR, S_IDLE, S_STREAM}) && (totals_start || totals_end))
       $error("band_detector: window %s while the band decides", totals_start ? "start" : "end");
 `endif
 

@@ -3,7 +3,9 @@ module drain_sequencer
   import gomera_pkg::*;
 #(
   parameter int READ_LATENCY = 4,             // accumulator drain_address to drain_sum
-  parameter int OWED_COPIES = 1               // drain_owed registers, one per accumulator
+  parameter int OWED_COPIES = 1,              // drain_owed registers, one per accumulator
+  parameter int PAUSE_FRAME = 24576,          // cycles after a window's last trailer with values
+  parameter int PAUSE_BLANK = 2048            // cycles after the trailer of an rx-invalid frame
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -307,9 +309,6 @@ module drain_sequencer
   // whose window takes the detectors a floor scan of at most 1,024 entries and
   // a few serial multiplies and divides. PAUSE_BLANK is below the 4,096 cycles
   // between two rx-invalid closes, so blank entries never queue up.
-  localparam int PAUSE_FRAME = 24576;
-  localparam int PAUSE_BLANK = 2048;
-
   logic [14:0] pause_left;
 
   always_ff @(posedge clk) begin
@@ -464,6 +463,10 @@ module drain_sequencer
 
   if (READ_LATENCY < 1) begin : g_latency_check
     $error("drain_sequencer: the sum load is decoded a cycle ahead, so READ_LATENCY must be 1 or more");
+  end
+
+  if (PAUSE_FRAME < 2 || PAUSE_BLANK < 2 || PAUSE_FRAME >= 2 ** 15 || PAUSE_BLANK >= 2 ** 15) begin : g_pause_check
+    $error("drain_sequencer: pauses must be 2 to 32,767 cycles");
   end
 
 `ifndef SYNTHESIS

@@ -7,7 +7,10 @@ module tb_totals_path;
 
   localparam int BINS = 1024;
   localparam int FRAME_VALUES = BINS * VALUES_PER_BIN;
-  localparam int WINDOWS = 3;
+  localparam int WINDOWS = 5;
+  localparam bit BLANK [WINDOWS] = '{0, 1, 0, 1, 0};     // one rx-invalid frame, no values
+  localparam bit FOLLOWS [WINDOWS] = '{0, 0, 0, 1, 0};   // drained after the shortest pause
+  localparam int PAUSE_BLANK = 2048;                    // drain sequencer, after an rx-invalid frame
 
   // CLOCKS
   logic dsp_clk = 1'b0;
@@ -137,11 +140,19 @@ module tb_totals_path;
       if (decision_valid[b]) begin
         if (decision_window[b] != 32'(decisions[b]))
           fail("window", $sformatf("band %0d decided window %0d, expected %0d", b, decision_window[b], decisions[b]));
-        if (decision_flags[b][2:0] != 3'b111)
-          fail("flags", $sformatf("band %0d window %0d flags %b", b, decision_window[b], decision_flags[b]));
-        if (decision_coherence0[b] == 0 || decision_coherence1[b] == 0)
-          fail("coherence", $sformatf("band %0d window %0d coherence %0d %0d", b, decision_window[b],
-                                      decision_coherence0[b], decision_coherence1[b]));
+        if (decision_window[b] < WINDOWS && BLANK[decision_window[b]]) begin
+          if (decision_flags[b][2:0] != 3'b001)
+            fail("flags", $sformatf("band %0d window %0d flags %b", b, decision_window[b], decision_flags[b]));
+          if (decision_coherence0[b] != 0 || decision_coherence1[b] != 0)
+            fail("blank", $sformatf("band %0d window %0d coherence %0d %0d without values", b, decision_window[b],
+                                    decision_coherence0[b], decision_coherence1[b]));
+        end else begin
+          if (decision_flags[b][2:0] != 3'b111)
+            fail("flags", $sformatf("band %0d window %0d flags %b", b, decision_window[b], decision_flags[b]));
+          if (decision_coherence0[b] == 0 || decision_coherence1[b] == 0)
+            fail("coherence", $sformatf("band %0d window %0d coherence %0d %0d", b, decision_window[b],
+                                        decision_coherence0[b], decision_coherence1[b]));
+        end
         $display("band %0d window %0d flags %b coherence %0d %0d", b, decision_window[b], decision_flags[b],
                  decision_coherence0[b], decision_coherence1[b]);
         decisions[b]++;
@@ -171,6 +182,8 @@ module tb_totals_path;
   endtask
 
   initial begin
+    int valid_windows = 0;
+
     repeat (10) @(posedge dsp_clk);
     dsp_rst = 1'b0;
     eth_rst = 1'b0;
@@ -183,20 +196,32 @@ module tb_totals_path;
     // One frame a window, trailer: 9 segments, 7 ref segments, both valid. A
     // real window lasts at least 40,960 samples, so the next start beat comes
     // long after the decision (at most 1,324 cycles), which the gap stands for.
+    // An rx-invalid frame drains as header and trailer only. When it ends the
+    // window after a window's last frame, its close waits in the drain queue,
+    // and the drain sequencer sends it after its pause. The shortest pause is
+    // taken here; without it (fault no_pause) the detectors' assertion must fire.
     for (int w = 0; w < WINDOWS; w++) begin
-      @(posedge dsp_clk);
+      valid_windows += int'(!BLANK[w]);
+      if (!FOLLOWS[w] || fault != "no_pause") begin
+        @(negedge dsp_clk);
+        drain_valid = 1'b0;
+        repeat (FOLLOWS[w] ? PAUSE_BLANK : 4000) @(posedge dsp_clk);
+      end
       send({DRAIN_HEADER, 32'(w), 10'd0, 1'b1, 1'b1, 1'(w % 2), 19'd0});
-      for (int i = 0; i < FRAME_VALUES; i++) send({DRAIN_VALUE, drain_value(i)});
-      send({DRAIN_TRAILER, 7'd0, 1'b0, 16'd0, 16'd0, 11'd7, 11'd9, 1'b1, 1'b1});
-      @(negedge dsp_clk);
-      drain_valid = 1'b0;
-      repeat (4000) @(posedge dsp_clk);
+      if (BLANK[w])
+        send({DRAIN_TRAILER, 7'd0, 1'b0, 16'd0, 16'd0, 11'd4, 11'd5, 1'b0, 1'b0});
+      else begin
+        for (int i = 0; i < FRAME_VALUES; i++) send({DRAIN_VALUE, drain_value(i)});
+        send({DRAIN_TRAILER, 7'd0, 1'b0, 16'd0, 16'd0, 11'd7, 11'd9, 1'b1, 1'b1});
+      end
     end
+    @(negedge dsp_clk);
+    drain_valid = 1'b0;
 
-    repeat (4000) @(posedge dsp_clk);
+    repeat (8000) @(posedge dsp_clk);
     if (decisions[0] != WINDOWS || decisions[1] != WINDOWS)
       fail("count", $sformatf("%0d and %0d decisions, expected %0d", decisions[0], decisions[1], WINDOWS));
-    if (values != WINDOWS * FRAME_VALUES) fail("values", $sformatf("%0d values", values));
+    if (values != valid_windows * FRAME_VALUES) fail("values", $sformatf("%0d values", values));
     if (overruns != 0) fail("overrun", $sformatf("%0d lane overruns", overruns));
     $display("windows valid %0d invalid %0d, totals dropped %0d, engine state %0d", u_sram.u_engine.windows_valid,
              u_sram.u_engine.windows_invalid, u_sram.u_engine.totals_dropped, u_sram.u_engine.state);

@@ -7,6 +7,11 @@ import sys
 HEADER, VALUE, TRAILER = 1, 2, 3
 MASK54 = (1 << 54) - 1
 MASK64 = (1 << 64) - 1
+BLANK_CYCLES = 64                      # longest header-to-trailer time of an rx-invalid frame
+SETTLE_CYCLES = 30000                  # one drain at the bench's ready rate takes about 24,000 cycles
+PAUSE_FRAME = 256                      # the bench's pauses after a window's last trailer
+PAUSE_BLANK = 32
+PAUSE_SLACK = 16                       # the trailer may wait this long for the FIFO's ready
 
 
 def bitrev10(x):
@@ -77,6 +82,13 @@ def build():
     plan.add(1203010, "CONFLICT", 1, 0)
     plan.frame(1205000, 0, 302, 0, 1, 1, 0, 1, 1, 1, 9)
     plan.add(1205010, "CONFLICT", 2, 0)
+    # A burst of rx-invalid closes ahead of a valid frame. Blank entries take no value cycles, so
+    # the valid frame has drained before a later frame writes its half.
+    plan.frame(1400000, 0, 400, 0, 1, 1, 1, 1, 40, 40, 10)
+    for n in range(4):
+        plan.frame(1430000 + 2000 * n, 1, 401 + n, 0, 1, 1, 0, 0, 5 + n, 4 + n, 11 + n)
+    plan.frame(1438000, 1, 405, 0, 1, 1, 1, 1, 45, 45, 15)
+    plan.add(1438000 + SETTLE_CYCLES, "CONFLICT", 4, 1)
     plan.events.sort(key=lambda e: e[0])
     return plan
 
@@ -92,11 +104,11 @@ def expected_stream(frames):
         header = (f["window"] << 32) | (f["frame"] << 22) | (f["first"] << 21) | (f["last"] << 20) \
             | (f["bank"] << 19)
         words.append((HEADER << 64) | header)
-        # a lane that no segment of the frame reached drains as zero
-        # and an rx-invalid frame drains as zero throughout
-        power_added = f["segments"] > 0 and f["rx_valid"]
-        cross_added = f["ref_segments"] > 0 and f["rx_valid"]
-        for k in range(1024):
+
+        # values of rx-valid frames only, a lane that no segment reached as zero
+        power_added = f["segments"] > 0
+        cross_added = f["ref_segments"] > 0
+        for k in range(1024 if f["rx_valid"] else 0):
             address = bitrev10(k)
             for engine in range(4):
                 for value in range(3):
@@ -119,7 +131,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--corrupt", choices=("none", "expected"), default="none")
+    parser.add_argument("--corrupt", choices=("none", "expected", "pause"), default="none")
     args = parser.parse_args()
 
     plan = build()
@@ -141,9 +153,11 @@ def main():
     want, want_overruns = expected_stream(plan.frames)
     if args.corrupt == "expected":
         want[1] ^= 1 << 30
-    lines = output.read_text().split()
-    got = [int(x, 16) for x in lines if x != "OVERRUN"]
-    got_overruns = lines.count("OVERRUN")
+    lines = [line.split() for line in output.read_text().splitlines()]
+    words = [line for line in lines if line[0] != "OVERRUN"]
+    got = [int(word, 16) for word, _ in words]
+    cycles = [int(cycle) for _, cycle in words]
+    got_overruns = len(lines) - len(words)
     errors = []
     if got_overruns != want_overruns:
         errors.append(f"{got_overruns} overrun pulses, expected {want_overruns}")
@@ -154,13 +168,55 @@ def main():
             errors.append(f"word {i}: {g:017x}, expected {w:017x}")
             if len(errors) > 5:
                 break
+
+    # drain time of each rx-invalid frame, from its header to its trailer
+    blanks = {(f["window"], f["frame"]) for f in plan.frames if not f["rx_valid"] and not f["dropped"]}
+    blank_cycles = []
+    header_cycle = None
+    for word, cycle in zip(got, cycles):
+        if word >> 64 == HEADER:
+            header_cycle = cycle if ((word >> 32) & 0xFFFFFFFF, (word >> 22) & 0x3FF) in blanks else None
+        elif word >> 64 == TRAILER and header_cycle is not None:
+            blank_cycles.append(cycle - header_cycle)
+            header_cycle = None
+    if len(blank_cycles) != len(blanks):
+        errors.append(f"{len(blank_cycles)} of {len(blanks)} rx-invalid frames drained")
+    elif max(blank_cycles) > BLANK_CYCLES:
+        errors.append(f"rx-invalid frames drain in up to {max(blank_cycles)} cycles, limit {BLANK_CYCLES}")
+    # pause from the trailer that ends a window to the next header, at the FIFO
+    pause_scale = 4 if args.corrupt == "pause" else 1
+    gaps = []
+    ending = None
+    last = blank = False
+    trailer_cycle = None
+    for word, cycle in zip(got, cycles):
+        kind = word >> 64
+        if kind == HEADER:
+            if trailer_cycle is not None and ending is not None:
+                gaps.append(cycle - trailer_cycle)
+                if cycle - trailer_cycle < pause_scale * ending - PAUSE_SLACK:
+                    errors.append(f"header at cycle {cycle} only {cycle - trailer_cycle} cycles after a window's "
+                                  f"last trailer, pause {ending}")
+            last = bool((word >> 20) & 1)
+            blank = True
+            trailer_cycle = ending = None
+        elif kind == VALUE:
+            blank = False
+        elif kind == TRAILER:
+            trailer_cycle = cycle
+            ending = PAUSE_BLANK if blank else (PAUSE_FRAME if last else None)
+    if not gaps:
+        errors.append("no header follows the last trailer of a window")
+
     drains = sum(1 for f in plan.frames if not f["dropped"])
     if errors:
         for error in errors:
             print(error)
         print("FAIL: drain_sequencer")
         return 1
-    print(f"PASS: drain_sequencer, {drains} drains, {len(got)} words, {got_overruns} overrun pulses")
+    print(f"PASS: drain_sequencer, {drains} drains ({len(blanks)} rx-invalid, header to trailer in at most "
+          f"{max(blank_cycles)} cycles), {len(got)} words, {got_overruns} overrun pulses, "
+          f"{len(gaps)} headers after a window's last trailer, {min(gaps)} cycles at least")
     return 0
 
 

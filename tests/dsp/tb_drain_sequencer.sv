@@ -26,7 +26,8 @@ module tb_drain_sequencer;
   logic [DRAIN_WIDTH-1:0]        fifo_data;
   logic                          overrun;
 
-  drain_sequencer dut (.*);
+  // The plan closes frames a few thousand cycles apart, so the pauses are short.
+  drain_sequencer #(.PAUSE_FRAME(256), .PAUSE_BLANK(32)) dut (.*);
 
   // ACCUMULATOR HALVES
   // sum = {engine, value, half, address} pattern, odd values negative
@@ -131,7 +132,7 @@ module tb_drain_sequencer;
   always @(posedge clk) begin
     fifo_ready <= stall == 0 && ($urandom % 4 != 0);
     if (fifo_valid && fifo_ready)
-      $fwrite(output_file, "%h\n", fifo_data);
+      $fwrite(output_file, "%h %0d\n", fifo_data, cycle);
     if (overrun) $fwrite(output_file, "OVERRUN\n");
     quiet <= (fifo_valid || events.size() != 0 || drain_owed != 0) ? 0 : quiet + 1;
     if (quiet == 2000) begin
