@@ -363,8 +363,9 @@ Model check
 The summing pipeline was model-checked with rumur before the RTL was written
 (``murphi/sram_pipeline.m``, ``make sram-model``). One rule is one sram_clk cycle
 of the sequencer, and further rules are the DSP pushing drain entries, lost
-trailers, invalid frames, DSP and SRAM resets, lock and unlock requests and host
-reads of the locked set. A snapshot word may take any cycle's slot. The size is
+trailers, values lost in a window's last frame, invalid frames with and without
+values, DSP and SRAM resets, lock and unlock requests and host reads of the
+locked set. A snapshot word may take any cycle's slot. The size is
 3 sets, 2 bins of 2 values (one unsigned, one signed), 2 frames per window, a
 one-entry FIFO, a queue of 2 values and a read latency of 2. The properties are:
 
@@ -375,18 +376,20 @@ one-entry FIFO, a queue of 2 values and a read latency of 2. The properties are:
 - the open set is neither the locked set nor the newest valid set, and while a
   set is locked the newest valid set is the last one closed valid (rotation);
 - a window closes valid only if the DSP drained every frame of it completely and
-  in order (order);
+  in order, and its record carries the order cause exactly when a drain entry
+  of the window was lost (order);
 - from every state the drain can return to idle, a host read is answered and a
   set can close valid (deadlock, as rumur liveness).
 
-The design passes with 3,742,969 states in 85 s on two threads (``make
-model``, exhaustive, so no seed, on the RTL of 7e99afc; recorded in
-``runs/murphi_sram.md``). The model follows the RTL's rotation, which is
-registered a cycle ahead and opens a window only from the second idle cycle.
-Five planted faults each give a counterexample: a valid status written before
-the last sums, a rotation that ignores the lock, a trailer taken while the queue
-holds values, with a queue deeper than a frame, a rotation that skips only the
-locked set, and a window opened in the first idle cycle. The third cannot happen
+The design passes with 6,033,533 states in 154 s on two threads (``make
+sram-model``, exhaustive, so no seed; recorded in ``runs/murphi_sram.md``). The
+model follows the RTL's rotation, which is registered a cycle ahead and opens a
+window only from the second idle cycle. Seven planted faults each give a
+counterexample: a valid status written before the last sums, a rotation that
+ignores the lock, a trailer taken while the queue holds values, with a queue
+deeper than a frame, a rotation that skips only the locked set, a window opened
+in the first idle cycle, an rx-invalid frame without values that closes valid,
+and one that sets the order cause. The third cannot happen
 in the RTL, whose queue of 8 values is shorter than a frame of 14,336 values,
 and the stall is kept because it also orders the record writes.
 
@@ -410,7 +413,13 @@ locked (they only take slots, as snapshot words do), payload variety (each frame
 adds fixed values that differ per frame, so a lost, repeated or swapped frame
 changes the sums), the bus direction grouping of the RTL (the model uses one fixed
 priority), the latency calibration, the clock crossings (requests arrive as
-atomic events), resets as intervals, and the totals stream.
+atomic events), resets as intervals, and the totals stream. Values are lost only
+in a window's last frame, after half of them or, with an rx-valid trailer,
+before the first, and an rx-invalid frame never loses all its values, because
+the engine cannot tell that from a frame without values. The status word keeps
+only causes 4 and 5. A DSP reset between a window's opening and its summing
+status word closes the model's window with a summing status word, where the RTL
+closes it from S_VALUES with cause 6.
 
 Verification
 ------------
@@ -419,11 +428,13 @@ Verification
 (``tests/sram/sram_unit_tb.sv``) with the behavioural SRAM and board of the
 top-level testbench, two bins per frame and a 64-word snapshot. It checks sums
 over 1 and 3 frames, saturation, the totals stream, rotation with a lock, host
-reads colliding with summing, a missing trailer, a DSP reset and an SRAM reset in
+reads colliding with summing, a missing trailer, rx-invalid frames without
+values as a window's first and last frame, an rx-valid trailer after no values
+and a trailer after part of a frame, a DSP reset and an SRAM reset in
 mid-drain with an access in the first cycle after each, the snapshot one-shot
 with a second trigger ignored, and the SRAM pins for setup, hold, contention and
 protocol. Two monitors watch every SRAM write: no write may reach a locked set,
 and no sum may be written while its set's status word says valid. The run with
-``SRAM_SEED=1`` passes 33 checks and calibrates a read latency of 11 cycles.
+``SRAM_SEED=1`` passes 42 checks and calibrates a read latency of 11 cycles.
 ``make sram-test-bad`` runs each check once on a bad input and fails unless the
 check fails.

@@ -8,7 +8,10 @@ SRAM_BENCH := tests/tb/zbt_sram_model.sv tests/tb/sram_board.sv tests/sram/sram_
 SRAM_SEED ?= 1
 SRAM_OOC_SEED ?= 1
 SRAM_BAD_CASES := sum1 sum3 saturation "saturation count" lock "host collision" "missing trailer" \
-  "totals end" "dsp reset" "dsp first cycle" "sram reset" "sram first cycle" snapshot trigger "valid order" "locked writes" pins
+  "totals end" "blank last frame" "blank last frame sums" "blank last frame totals" "blank first frame" \
+  "blank first frame totals" "window after blank frames" "valid trailer without values" "part of a frame" \
+  "window after order faults" "dsp reset" "dsp first cycle" "sram reset" "sram first cycle" snapshot trigger \
+  "valid order" "locked writes" pins
 
 .PHONY: sram-model sram-lint sram-test sram-test-bad sram-ooc
 

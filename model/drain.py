@@ -12,17 +12,17 @@ def frame_entries(window, frame):
         | (window.bank << 19)
     entries = [(HEADER, header)]
     sums = frame.sums
-    table = np.zeros((1024, 14), dtype=np.int64)
 
-    # An rx-invalid frame keeps the active accumulator half, so its drain sends zeros.
+    # values of rx-valid frames only
     if frame.valid:
+        table = np.zeros((1024, 14), dtype=np.int64)
         for stream in range(4):
             table[:, 3 * stream] = sums.power[stream]
             table[:, 3 * stream + 1] = sums.cross_re[stream]
             table[:, 3 * stream + 2] = sums.cross_im[stream]
         table[:, 12] = sums.reference[0]
         table[:, 13] = sums.reference[1]
-    entries += [(VALUE, int(v) & MASK64) for v in table.reshape(-1)]
+        entries += [(VALUE, int(v) & MASK64) for v in table.reshape(-1)]
     trailer = int(frame.valid) | (int(frame.valid and frame.ref_valid) << 1) | ((sums.segments & 0x7FF) << 2) \
         | ((sums.ref_segments & 0x7FF) << 13) | (min(sums.fft_saturations, 0xFFFF) << 24) \
         | (min(frame.synth_saturations, 0xFFFF) << 40)

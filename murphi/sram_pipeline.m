@@ -12,7 +12,8 @@ const
   -- 1 record written before the pipeline is empty, 2 rotation ignores the lock,
   -- 3 trailer taken before the pipeline is empty, 4 previous rotation (current + 1
   -- skipping only the locked set, the newest set cleared when reopened),
-  -- 5 window opened in the first idle cycle with the rotation of the cycle before
+  -- 5 window opened in the first idle cycle with the rotation of the cycle before,
+  -- 6 empty rx-invalid frame closes valid, 7 empty rx-invalid frame counted as an order fault
   BROKEN: 0;
 
 type
@@ -34,7 +35,10 @@ type
     last: boolean;
     payload: Payload;
     good: boolean;
+    lost_before: boolean;  -- ghost, the DSP lost the entries just before this one
   end;
+
+  FrameKind: enum { F_VALID, F_INVALID, F_EMPTY };  -- F_EMPTY: rx-invalid, no values
 
   RecordState: enum { R_SUMMING, R_VALID, R_INVALID };
 
@@ -82,6 +86,9 @@ var
   open_good: boolean;
   value_count: Count;
   close_good: boolean;
+  cause_frame: boolean;    -- status bit 4
+  cause_order: boolean;    -- status bit 5
+  window_lost: boolean;    -- ghost, the engine acted on an entry after a loss
   control_pending: boolean;
   control_state: RecordState;
   current: SetId;
@@ -112,6 +119,7 @@ var
   gen_last: boolean;
   gen_good: boolean;
   gen_clean: boolean;
+  gen_lost: boolean;       -- ghost, entries lost since the last push
   done_valid: boolean;
 
   -- expected sums per set
@@ -270,6 +278,9 @@ begin
   open_last := e.last;
   open_good := true;
   value_count := 0;
+  cause_frame := false;
+  cause_order := false;
+  window_lost := false;
   control_pending := true;
   control_state := R_SUMMING;
   dstate := D_OPEN;
@@ -286,6 +297,11 @@ begin
   undefine value_count;
 end;
 
+procedure note_loss(e: Entry);
+begin
+  if e.lost_before then window_lost := true; endif;
+end;
+
 -- one sram_clk cycle; snapshot says whether a snapshot word claims this cycle's slot
 procedure cycle(snapshot: boolean);
 var issued: boolean;
@@ -295,6 +311,7 @@ var found: boolean;
 var idle_now: boolean;
 var may_open: boolean;
 var rotation: SetId;
+var empty: boolean;
 begin
   idle_now := dstate = D_IDLE;
   may_open := idle_now & (idle_before | BROKEN = 5) & !lock_request & !unlock_request;
@@ -391,8 +408,10 @@ begin
         for v: ValueId do undefine ghost[open_set][v]; endfor;
         dstate := D_VALUES;
       elsif dstate = D_CLOSE then
+        assert !(cause_order & !window_lost) "order cause without a lost drain entry";
+        assert !(window_lost & !cause_order) "lost drain entry without the order cause";
         if close_good then
-          assert done_valid "set closed valid for a window the DSP did not finish";
+          assert !cause_frame & !cause_order "valid record with a close cause";
           for v: ValueId do
             assert ghost[open_set][v] = window_sum(v) "set closed valid without the sum of its frames";
           endfor;
@@ -404,6 +423,7 @@ begin
         endif;
         dstate := D_IDLE;
         undefine open_set; undefine close_good;
+        undefine cause_frame; undefine cause_order; undefine window_lost;
       endif;
       undefine control_state;
     endif;
@@ -479,6 +499,7 @@ begin
       if e.kind = VALUE then
         if value_count < VALUES & queue_count < QUEUE_DEPTH then
           fifo_pop();
+          note_loss(e);
           queue[queue_count].set := open_set;
           queue[queue_count].value := value_count;
           queue[queue_count].payload := e.payload;
@@ -501,12 +522,28 @@ begin
           value_count := value_count + 1;
         elsif value_count = VALUES then
           fifo_pop();
+          note_loss(e);
           open_good := false;
+          cause_order := true;
         endif;
       elsif pipeline_empty() | (BROKEN = 3 & e.kind = TRAILER) | (BROKEN = 1 & e.kind = TRAILER & open_last) then
         if e.kind = TRAILER then
           fifo_pop();
-          if !(open_good & e.good & value_count = VALUES) then
+          note_loss(e);
+          if !e.good then cause_frame := true; endif;
+
+          -- An rx-invalid frame may come without values. Only a frame with
+          -- some values, or with none and an rx-valid trailer, is short.
+          empty := value_count = 0 & !e.good;
+          if value_count < VALUES & (!empty | BROKEN = 7) then cause_order := true; endif;
+          cover "empty rx-invalid frame closes a window" empty & open_first;
+          cover "empty rx-invalid frame after a full frame" empty & !open_first;
+          cover "short frame with values" value_count > 0 & value_count < VALUES;
+          cover "rx-valid trailer with no values" value_count = 0 & e.good;
+
+          if BROKEN = 6 & empty then
+            close_window(true);
+          elsif !(open_good & e.good & value_count = VALUES) then
             close_window(false);
           elsif open_last then
             close_window(true);
@@ -516,8 +553,19 @@ begin
             undefine open_last;
             undefine value_count;
           endif;
+
+          -- A frame without values lets the DSP reach the next trailer while
+          -- this window still closes, so done_valid is checked here and not at
+          -- the status write.
+          if dstate = D_CLOSE then
+            if close_good then
+              assert done_valid "set closed valid for a window the DSP did not finish";
+            endif;
+          endif;
         else
           -- header with no trailer before it
+          note_loss(e);
+          cause_order := true;
           close_window(false);
         endif;
       endif;
@@ -525,14 +573,19 @@ begin
     case D_NEXT:
       if e.kind = HEADER & !e.first & e.index = open_frame then
         fifo_pop();
+        note_loss(e);
         dstate := D_VALUES;
         open_first := false;
         open_last := e.last;
         value_count := 0;
       elsif e.kind = HEADER & e.first then
+        note_loss(e);
+        cause_order := true;
         close_window(false);
       else
         fifo_pop();
+        note_loss(e);
+        cause_order := true;
         close_window(false);
       endif;
 
@@ -560,6 +613,7 @@ begin
   undefine control_state;
   undefine open_set; undefine open_frame; undefine open_first;
   undefine open_last; undefine open_good; undefine value_count; undefine close_good;
+  undefine cause_frame; undefine cause_order; undefine window_lost;
   current := SETS - 1;
   for s: SetId do set_valid[s] := false; endfor;
   newest := SETS;
@@ -586,6 +640,16 @@ begin
   gen_frame := 0;
   undefine gen_value; undefine gen_last; undefine gen_good;
   gen_clean := true;
+  gen_lost := false;
+end;
+
+procedure dsp_push(e: Entry);
+var tagged: Entry;
+begin
+  tagged := e;
+  tagged.lost_before := gen_lost;
+  gen_lost := false;
+  fifo_push(tagged);
 end;
 
 startstate
@@ -612,7 +676,7 @@ ruleset snapshot: boolean do
 end;
 
 -- DSP SIDE
-ruleset bad: boolean do
+ruleset kind: FrameKind do
   rule "push header"
     gen_phase = G_HEADER & fifo_count < FIFO_DEPTH
   ==>
@@ -621,17 +685,21 @@ ruleset bad: boolean do
     e.kind := HEADER;
     e.index := gen_frame;
     e.first := gen_frame = 0;
-    e.last := bad | gen_frame = FRAMES - 1;
+    e.last := kind != F_VALID | gen_frame = FRAMES - 1;
     undefine e.payload;
     undefine e.good;
-    fifo_push(e);
+    dsp_push(e);
     if gen_frame = 0 then
       gen_clean := true;
     endif;
     gen_last := e.last;
-    gen_good := !bad;
-    gen_value := 0;
-    gen_phase := G_VALUE;
+    gen_good := kind = F_VALID;
+    if kind = F_EMPTY then
+      gen_phase := G_TRAILER;
+    else
+      gen_value := 0;
+      gen_phase := G_VALUE;
+    endif;
   end;
 end;
 
@@ -643,7 +711,7 @@ begin
   e.kind := VALUE;
   undefine e.index; undefine e.first; undefine e.last; undefine e.good;
   e.payload := payload_of(gen_value, gen_frame);
-  fifo_push(e);
+  dsp_push(e);
   gen_value := gen_value + 1;
   if gen_value = VALUES then
     gen_phase := G_TRAILER;
@@ -670,7 +738,7 @@ begin
   e.kind := TRAILER;
   undefine e.index; undefine e.first; undefine e.last; undefine e.payload;
   e.good := gen_good;
-  fifo_push(e);
+  dsp_push(e);
   if gen_last then
     if gen_good & gen_clean then
       done_valid := true;
@@ -681,11 +749,27 @@ begin
   gen_frame_done();
 end;
 
+-- Values are lost only in the last frame of a window, after half of them or,
+-- with an rx-valid trailer, before the first, because losses at every count
+-- and in every frame bring the run close to the five-minute limit. An
+-- rx-invalid frame that loses all its values is an empty frame to the engine,
+-- so that loss is left out.
+rule "values lost"
+  gen_phase = G_VALUE & gen_last & (gen_value = VALUES / 2 | (gen_value = 0 & gen_good))
+==>
+begin
+  gen_clean := false;
+  gen_lost := true;
+  undefine gen_value;
+  gen_phase := G_TRAILER;
+end;
+
 rule "trailer lost"
   gen_phase = G_TRAILER
 ==>
 begin
   gen_clean := false;
+  gen_lost := true;
   if gen_last then
     done_valid := false;
   endif;

@@ -134,6 +134,7 @@ def test_next_window_starts_from_its_own_frames(txdrop):
 
 
 def test_invalid_frame_never_added():
+    from model.drain import HEADER, TRAILER, VALUE, frame_entries
     pre = 4096
     marker = [pre + FRAME * f for f in range(8)]
     scenario = cases.base_scenario(frames=6, seed=21, rx_glitches=((marker[1] + 9000, 0x33),))
@@ -142,6 +143,8 @@ def test_invalid_frame_never_added():
     windows, markers = run_case(case)
     assert [(w.seq, w.valid, w.counts()) for w in windows] == [
         (0, False, (1, 1, 79, 79)), (1, True, (2, 2, 158, 158)), (2, True, (2, 2, 158, 158))]
+    kinds = [[kind for kind, _ in frame_entries(windows[0], frame)] for frame in windows[0].frames]
+    assert kinds == [[HEADER] + [VALUE] * 14336 + [TRAILER], [HEADER, TRAILER]]
     slots = pre + 6 * FRAME + scenario.tail
     joined = np.zeros(slots, dtype=bool)
     joined[markers[0]:] = True
@@ -296,8 +299,7 @@ def test_drain_of_window_ended_by_word_error():
     faulted = windows[1]
     frame = faulted.frames[0]
     entries = frame_entries(faulted, frame)
-    assert [kind for kind, _ in entries[:2]] == [HEADER, VALUE] and entries[-1][0] == TRAILER
-    assert len(entries) == 14336 + 2
+    assert [kind for kind, _ in entries] == [HEADER, TRAILER]
     header = entries[0][1]
     assert header >> 32 == 1 and (header >> 21) & 1 == 1 and (header >> 20) & 1 == 1 and (header >> 19) & 1 == 1
     trailer = entries[-1][1]
@@ -305,9 +307,11 @@ def test_drain_of_window_ended_by_word_error():
     assert trailer & 3 == 0
     assert (trailer >> 2) & 0x7FF == 13 and (trailer >> 13) & 0x7FF == 13
     good = windows[0].frames[0]
-    trailer = frame_entries(windows[0], good)[-1][1]
+    entries = frame_entries(windows[0], good)
+    assert [kind for kind, _ in entries] == [HEADER] + [VALUE] * 14336 + [TRAILER]
+    trailer = entries[-1][1]
     assert trailer & 3 == 3 and (trailer >> 2) & 0x7FF == 79
-    assert (frame_entries(windows[0], good)[0][1] >> 19) & 1 == 0
+    assert (entries[0][1] >> 19) & 1 == 0
 
 
 def test_unmodelled_frame_len_change_is_refused():

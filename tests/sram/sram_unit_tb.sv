@@ -173,6 +173,14 @@ module sram_unit_tb;
     return next;
   endfunction
 
+  // An invalid window leaves the newest valid set in place, so the next one skips it as well.
+  function automatic int next_set();
+    int next;
+    next = current_model;
+    do next = (next + 1) % 3; while (next == locked_model || next == newest_model);
+    return next;
+  endfunction
+
   // DRAIN DRIVER (dsp_clk, inputs change on the falling edge)
   bit abort_drain = 1'b0;
   localparam int ENGINE_IDLE = 7;
@@ -238,7 +246,7 @@ module sram_unit_tb;
     bit seen;
     int previous;
     previous = closes();
-    set = rotate(current_model, locked_model);
+    set = next_set();
     current_model = set;
     for (int f = 0; f < frames; f++) begin
       random_frame(wide);
@@ -269,6 +277,17 @@ module sram_unit_tb;
           && (!valid || record_word(set, 2) == 36'(frames)),
           $sformatf("(set %0d, %0d mismatches, status %h, frames %0d)", set, mismatches, status,
                     record_word(set, 2)));
+  endtask
+
+  // record of a window closed invalid: causes in word 1, rx-valid frames in word 2
+  task automatic check_invalid(input string name, input int set, input bit frame_cause, input bit order_cause,
+                               input int frames);
+    logic [35:0] status;
+    status = record_word(set, 1);
+    if (bad == name) order_cause = !order_cause;
+    check(name, status[1:0] == 2'd0 && status[4] == frame_cause && status[5] == order_cause
+          && record_word(set, 2) == 36'(frames),
+          $sformatf("(set %0d, status %h, frames %0d)", set, status, record_word(set, 2)));
   endtask
 
   // HOST DOMAIN
@@ -588,6 +607,81 @@ module sram_unit_tb;
                  bad == "missing trailer");
     run_window(seq++, 1, 1'b0, set);
     check_window("window after missing trailer", set, 1, 1'b1);
+
+    // RX-INVALID FRAMES WITHOUT VALUES
+    // The last frame of a window sends its header and an rx-invalid trailer only. The window
+    // closes invalid by its frame, keeps the sums of its first frame and counts only that one.
+    begin
+      int first_log, changed;
+      longint held [FRAME_VALUES];
+      int want [11];
+
+      set = next_set();
+      current_model = set;
+      cycles = closes();
+      first_log = totals_log.size();
+      random_frame(1'b0);
+      drain_frame(set, seq, 0, 1'b1, 1'b0, 1'b1, 1'b1);
+      push(header(seq, 1, 1'b0, 1'b1));
+      push(trailer(1'b0, 1'b0));
+      wait_record(cycles, seen);
+      check_invalid("blank last frame", set, 1'b1, 1'b0, 1);
+      mismatches = 0;
+      for (int i = 0; i < FRAME_VALUES; i++)
+        if (sram_sum(set, i) != expected[set][i] + ((bad == "blank last frame sums" && i == 3) ? 1 : 0))
+          mismatches++;
+      check("blank last frame sums", mismatches == 0 && record_word(set, 4) == 36'd9,
+            $sformatf("(%0d of %0d differ, segments %0d)", mismatches, FRAME_VALUES, record_word(set, 4)));
+      want = '{seq, 0, 0, 0, 9, 7, set, 1, 1, 1, 0};
+      if (bad == "blank last frame totals") want[10] = FRAME_VALUES;
+      check("blank last frame totals", totals_log.size() == first_log + 1 && totals_log[first_log] == want,
+            $sformatf("(%s)", totals_entry(first_log)));
+      seq++;
+
+      // a window of one rx-invalid frame writes no sum, so its set keeps an older window's
+      set = next_set();
+      current_model = set;
+      cycles = closes();
+      first_log = totals_log.size();
+      for (int i = 0; i < FRAME_VALUES; i++) held[i] = sram_sum(set, i);
+      push(header(seq, 0, 1'b1, 1'b1));
+      push(trailer(1'b0, 1'b0));
+      wait_record(cycles, seen);
+      check_invalid("blank first frame", set, 1'b1, 1'b0, 0);
+      changed = 0;
+      for (int i = 0; i < FRAME_VALUES; i++) if (sram_sum(set, i) != held[i]) changed++;
+      want = '{seq, 0, 0, 0, 0, 0, set, 0, 0, 1, 0};
+      if (bad == "blank first frame totals") want[9] = 0;
+      check("blank first frame totals", changed == 0 && totals_log.size() == first_log + 1
+            && totals_log[first_log] == want,
+            $sformatf("(%0d sums changed; %s)", changed, totals_entry(first_log)));
+      seq++;
+
+      run_window(seq++, 2, 1'b0, set);
+      check_window("window after blank frames", set, 2, 1'b1);
+
+      // An rx-valid trailer after no values, or an rx-invalid one after part of the values,
+      // is still a misordered frame.
+      set = next_set();
+      current_model = set;
+      cycles = closes();
+      push(header(seq++, 0, 1'b1, 1'b1));
+      push(trailer(1'b1, 1'b1));
+      wait_record(cycles, seen);
+      check_invalid("valid trailer without values", set, 1'b0, 1'b1, 1);
+
+      set = next_set();
+      current_model = set;
+      cycles = closes();
+      push(header(seq++, 0, 1'b1, 1'b1));
+      for (int i = 0; i < 3; i++) push({DRAIN_VALUE, 64'(i + 1)});
+      push(trailer(1'b0, 1'b0));
+      wait_record(cycles, seen);
+      check_invalid("part of a frame", set, 1'b1, 1'b1, 0);
+
+      run_window(seq++, 1, 1'b0, set);
+      check_window("window after order faults", set, 1, 1'b1);
+    end
 
     // DSP RESET IN MID-DRAIN
     set = rotate(current_model, locked_model);

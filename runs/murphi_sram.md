@@ -164,6 +164,112 @@ rotation and the opened set apply there. It was not run for this record.
 Run 21 is a reachability probe. Its trace ends with a set locked, another newest,
 the third closed invalid and the next window opening in that third set again.
 
+## Rx-invalid frames without values
+
+The drain of an rx-invalid frame is now its header and its trailer (rx-valid bit
+0) with no values in between. `sram_engine` closes such a window invalid with
+status bit 4 and without bit 5, through S_CLOSE as before, and any other short
+frame (some values but not all, or none with an rx-valid trailer) still sets bit
+5. The model was changed as follows:
+
+- The DSP's header rule chooses an rx-valid frame, an rx-invalid frame with its
+  values, or an rx-invalid frame without values, which goes straight to its
+  trailer. The frame with values is kept because the engine must still close it
+  the same way.
+- A new DSP rule, "values lost", ends a frame early and sends its trailer. No
+  rule of the previous model could bring a trailer after fewer than four values,
+  so the engine's short-frame branch was never reached (run 23).
+- The engine keeps status bits 4 and 5 (`cause_frame`, `cause_order`) from the
+  open to the close status word. Every drain entry carries a ghost bit that says
+  whether the DSP lost the entries just before it, and the engine notes the bit
+  when it acts on the entry (`window_lost`).
+- At the close status word the order cause must equal `window_lost` ("order
+  cause without a lost drain entry", "lost drain entry without the order
+  cause"), and a valid record must carry neither cause.
+- `done_valid` is now checked when the closing trailer is taken, not at the
+  status word. A frame without values needs no FIFO room between its header and
+  its trailer, so the DSP can reach, or lose, the next window's trailer while
+  the engine still closes the previous window. Run 24 failed on exactly this,
+  which was an error of the model.
+- Four cover points must be reached: an empty rx-invalid frame as a window's
+  first frame and after a full frame, a short frame with values, and an rx-valid
+  trailer with no values.
+- Faults 6 (an empty rx-invalid frame closes valid) and 7 (it sets the order
+  cause, as the RTL did before this change) were added to `BROKEN`.
+
+With losses at every value count and in both frames (run 25) the model passed
+in 263 s, too close to the 300 s time-out. We kept the empty frame in every
+position and lose values only in the last frame of a window, after two of the
+four values or, with an rx-valid trailer, before the first (run 31). This leaves
+out losses in a first frame that is not the window's last and losses after one
+or three values. They reach the same comparison in the engine, and the rest of
+a window that ends early is discarded in idle as after a lost trailer. An
+rx-invalid frame that loses all its values cannot be told from an empty frame
+and closes without bit 5, so the model does not lose them.
+
+The runs were made on the working tree, not on a commit. Runs 22, 24, 25 and 31
+to 37 used `make sram-model` with `BUILD=/var/cache/gomera-helperM/build`, the
+failing ones with `SRAM_MODEL=<copy with BROKEN set>`. Run 23 and runs 26 to 30
+ran copies of the model through the same rumur and cc commands. `make model` was
+not run, so its docs-model part was not repeated.
+
+| Run | Configuration | States | Rules fired | Time | Result |
+|---|---|---|---|---|---|
+| 22 | model before this change, on the machine of runs 22 to 37 | 3,742,969 | 21,298,390 | 97 s | no error |
+| 23 | run 22 with an assertion that every trailer follows four values | 3,742,969 | 21,298,390 | 91 s | no error, so the short-frame branch was unreachable |
+| 24 | first version, `done_valid` checked at the status word | 31,838 | 156,508 | 0 s | "set closed valid for a window the DSP did not finish" failed, make exit 2 |
+| 25 | values lost at every count in every frame | 10,017,409 | 59,851,691 | 263 s | no error |
+| 26 | no "values lost" rule | 5,424,546 | 31,748,996 | 92 s | two cover points not hit |
+| 27 | values lost in frame 0 only | 8,534,678 | 50,353,655 | 233 s | no error |
+| 28 | values lost after two values or none, in any frame | 8,443,443 | 50,108,491 | 228 s | no error |
+| 29 | values lost at every count in the last frame | 6,995,999 | 41,675,929 | 183 s | no error |
+| 30 | values lost after two values or none, in the last frame | 6,033,533 | 35,614,067 | 157 s | no error |
+| 31 | final model (as 30), `make sram-model` | 6,033,533 | 35,614,067 | 154 s | no error, four cover points hit |
+| 32 | run 31 with fault 6 | 321 | 1,138 | 0 s | "set closed valid for a window the DSP did not finish" failed, make exit 2 |
+| 33 | run 31 with fault 7 | 797 | 3,065 | 0 s | "order cause without a lost drain entry" failed, make exit 2 |
+| 34 | run 31 with fault 1 | 65,843 | 326,306 | 1 s | "valid record holds the sum of its frames" failed, make exit 2 |
+| 35 | run 31 with fault 2 | 2,190,852 | 12,461,144 | 31 s | "locked set is valid" failed, make exit 2 |
+| 36 | run 31 with fault 4 | 2,513,730 | 14,256,970 | 34 s | "lock keeps the newest valid result" failed, make exit 2 |
+| 37 | run 31 with fault 5 | 5,295,564 | 30,741,239 | 84 s | "open set is neither locked nor the newest valid set" failed, make exit 2 |
+
+Runs 22 and 31 ran alone. Run 25 shared the machine with run 23 for about its
+first 80 s, runs 26 to 28 ran three at a time, runs 29 and 30 two at a time,
+runs 32 and 33 together and runs 34 to 37 four at a time, so their times are
+high by an unknown amount. Every run used two verifier threads.
+
+| | Before (run 22) | After (run 31) |
+|---|---|---|
+| States | 3,742,969 | 6,033,533 |
+| Rules fired | 21,298,390 | 35,614,067 |
+| Verifier time | 97 s | 154 s |
+| `make sram-model` with compile | 100 s | 159 s |
+
+Runs 32 and 33 both take the shortest path. After the SRAM reset's three status
+writes and two idle cycles, an empty rx-invalid frame opens a window in set 0,
+and its trailer is taken in the cycle of the summing status word. With fault 6
+the window closes valid at once (9 steps, 6 of them cycles). With fault 7 it
+closes invalid, and the close status word two cycles later carries the order
+cause with no entry lost (11 steps, 8 of them cycles).
+
+Three further probes on copies of run 31 were run and are not in the table. With
+an rx-valid trailer after no values not counted as an order fault, "lost drain
+entry without the order cause" failed after 19,651 states. With an assertion
+that no window closes valid after an empty frame has closed one, the assertion
+failed after 54 steps. The empty frame closes its window invalid in set 0, and
+the next window opens in set 1 and closes valid. The third probe found a
+difference from the RTL that predates this change. A DSP reset between the
+opening of a window and its summing status word closes the window from D_OPEN,
+and the model then issues the summing status word as the window's last, so the
+record stays summing (553 states). The RTL stays in S_OPEN until that word is
+issued and closes from S_VALUES with status bit 6. The model was not changed for
+it.
+
+Directed tests: the unit testbench's "blank last frame", "blank first frame",
+"window after blank frames", "valid trailer without values" and "part of a
+frame" checks play the empty frame in both positions and both short frames.
+They were not run for this record. Fault 3 and the time-out check (runs 13 and
+14) were not repeated.
+
 ## Left out
 
 Sequence numbers (the model keeps the first flag and the frame index), FIFOs
@@ -176,3 +282,7 @@ The record words other than the status word are not written, so a close takes
 one control write where the RTL passes through S_CLOSE, S_RECORD and S_FINISH.
 The register stage of the lock and unlock pulses is the model's request flag,
 which acts in the next cycle.
+Values are lost only in the last frame of a window, after half of them or, with
+an rx-valid trailer, before the first, and an rx-invalid frame
+never loses all its values. The status word's causes other than bits 4 and 5
+are not kept.
