@@ -96,7 +96,7 @@ def case_list(path=DEFINITIONS):
 def window_line(window):
     frames, ref_frames, segs, ref_segs = window.counts()
     return (f"WINDOW seq={window.seq} valid={int(window.valid)} ref_valid={int(window.ref_valid)} "
-            f"frames={frames} ref_frames={ref_frames} segs={segs} ref_segs={ref_segs}\n")
+            f"frames={frames} ref_frames={ref_frames} segs={segs} ref_segs={ref_segs} close={window.close_slot}\n")
 
 
 def write_expected(path, windows):

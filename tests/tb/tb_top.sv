@@ -178,6 +178,7 @@ module tb_top;
     int ref_frames;
     int segs;
     int ref_segs;
+    int close_slot;                           // receive slot that closed a valid window, or -1
     int first_sum;                            // index into expected_sums, valid windows only
   } window_t;
 
@@ -228,9 +229,9 @@ module tb_top;
     number = 0;
     while ($fgets(line, file) > 0) begin
       number++;
-      if ($sscanf(line, "WINDOW seq=%d valid=%d ref_valid=%d frames=%d ref_frames=%d segs=%d ref_segs=%d",
+      if ($sscanf(line, "WINDOW seq=%d valid=%d ref_valid=%d frames=%d ref_frames=%d segs=%d ref_segs=%d close=%d",
                   window.seq, window.valid, window.ref_valid, window.frames, window.ref_frames,
-                  window.segs, window.ref_segs) != 7)
+                  window.segs, window.ref_segs, window.close_slot) != 8)
         fail_to_run($sformatf("expected.txt:%0d: unparsed window line", number));
       window.first_sum = expected_sums.size();
       if (window.valid != 0) begin
@@ -1130,9 +1131,17 @@ module tb_top;
     return i < 0 ? -1 : seen[i].content_match;
   endfunction
 
+  // The model's closing marker. A window closed at a link loss, or matched by its sums in a
+  // reset test, takes the last marker before its record, which is right only within a frame.
   function automatic real closing_marker(input int window, input int set);
+    int  e;
     int  i;
     real marker;
+    e = match_by_content ? -1 : expected_of(window, set);
+    if (e >= 0 && expected[e].close_slot >= 0) begin
+      marker = u_rx.time_of_marker(expected[e].close_slot);
+      if (marker >= 0.0) return marker;
+    end
     i = seen_index(window, set);
     if (i < 0) return -1.0;
     marker = -1.0;
@@ -1190,6 +1199,30 @@ module tb_top;
       end else begin
         alarms_matched++;
       end
+    end
+  endtask
+
+  // RECORD TIME
+  // A valid window closed at a marker must have its record within the alarm bound of that
+  // marker, however many frames closed just before it.
+  int  records_timed = 0;
+  int  late_records = 0;
+  real longest_record_ns = 0.0;
+
+  task automatic time_record(input int window, input int set, input int e);
+    int  i;
+    real marker;
+    real latency;
+    if (match_by_content || expected[e].close_slot < 0) return;
+    marker = u_rx.time_of_marker(expected[e].close_slot);
+    i = seen_index(window, set);
+    if (marker < 0.0 || i < 0) return;
+    latency = seen_time[i] - marker;
+    records_timed++;
+    if (latency > longest_record_ns) longest_record_ns = latency;
+    if (latency > ALARM_LIMIT_NS) begin
+      late_records++;
+      $display("    record of window %0d complete %.1f us after its closing marker", window, latency / 1000.0);
     end
   endtask
 
@@ -1439,6 +1472,7 @@ module tb_top;
     // The result registers hold the window only until the next decision, so they go first.
     // The case ends when the last window has been read, so its sums are left to the SRAM
     // comparison to keep the case short.
+    if (valid) time_record(window, set, e);
     check_alarms(i, window, set, e, rx_only);
     compare_results(window, set, e, valid, rx_only);
     compare_record(window, set, valid, ref_valid, frames, ref_frames, segs, ref_segs);
@@ -1909,7 +1943,7 @@ module tb_top;
           $sformatf("(%0d compared, %0d failures)", results_compared, result_failures));
     check("detector history read over Ethernet", history_failures == 0 && histories_compared > 0,
           $sformatf("(%0d compared, %0d failures)", histories_compared, history_failures));
-    check("alarm events match the model within 0.75 ms of the closing marker",
+    check("alarm events match the model within 0.81 ms of the closing marker",
           alarm_failures == 0 && unmatched_alarms == 0 && alarms_matched == alarms_expected,
           $sformatf("(%0d of %0d, %0d failures, %0d unmatched, longest %.1f us)", alarms_matched, alarms_expected,
                     alarm_failures, unmatched_alarms, longest_alarm_ns / 1000.0));
@@ -1918,6 +1952,8 @@ module tb_top;
       check("every expected window seen", next_expected == expected.size(),
             $sformatf("(%0d of %0d)", next_expected, expected.size()));
       check("every expected window has its event", missing == 0, $sformatf("(%0d missing)", missing));
+      check("records of valid windows within 0.81 ms of their closing marker", records_timed > 0 && late_records == 0,
+            $sformatf("(%0d timed, %0d late, longest %.1f us)", records_timed, late_records, longest_record_ns / 1000.0));
       check(overrun_window >= 0 ? "error register holds the drain overrun alone" : "error register clear",
             errors_status == STATUS_OK && errors[4:0] == (overrun_window >= 0 ? 5'b00100 : 5'b0),
             $sformatf("(ERROR %08h)", errors));
