@@ -207,11 +207,14 @@ a window that ends early is discarded in idle as after a lost trailer. An
 rx-invalid frame that loses all its values cannot be told from an empty frame
 and closes without bit 5, so the model does not lose them.
 
-The runs were made on the working tree, not on a commit. Runs 22, 24, 25 and 31
-to 37 used `make sram-model` with `BUILD=/var/cache/gomera-helperM/build`, the
-failing ones with `SRAM_MODEL=<copy with BROKEN set>`. Run 23 and runs 26 to 30
-ran copies of the model through the same rumur and cc commands. `make model` was
-not run, so its docs-model part was not repeated.
+The runs were made on the working tree that was committed as 76b0e46, against
+the SRAM engine rule of e5a047f. Runs 22, 24, 25 and 31 to 37 used `make
+sram-model` with a build folder outside the checkout, the failing ones with
+`SRAM_MODEL=<copy with BROKEN set>`. Run 23 and runs 26 to 30 ran copies of the
+model through the same rumur and cc commands. `make model` on a clean clone of
+7856363 then gave 6,033,533 states and 35,614,067 rules in 161 s with no error,
+and the host protocol model 163,729 states with no error (174 s for the
+target).
 
 | Run | Configuration | States | Rules fired | Time | Result |
 |---|---|---|---|---|---|
