@@ -1,8 +1,8 @@
 # Full-length model runs
 
-Command: `make model-full MODEL_JOBS=4` (model/full_runs.py), run on a clean clone of 3a7003d from 2026-12-22 17:50 to 18:04 UTC. Base seed 20260, frames of 614400 samples (1199 segments), schedule 0x3F0, floor -70 dBFS complex sample power relative to a full-scale sine.
+Command: `make model-full` (model/full_runs.py, 6 jobs), run on a clean clone of 7856363 from 2026-12-23 00:29 to 00:41 UTC. Base seed 20260, frames of 614400 samples (1199 segments), schedule 0x3F0, floor -70 dBFS complex sample power relative to a full-scale sine.
 
-Parts run: variance1 (14 s), variance10 (41 s), linearity (4 s), pim_detect (149 s), pim_false (102 s), pim_detect_wide (163 s), pim_false_wide (111 s), pim_fold (68 s), pim_level (8 s), nr_floor (2 s), nr_level (8 s), nr_high (61 s), nr_low (58 s), nr_track (64 s).
+Parts run: variance1 (12 s), variance10 (39 s), linearity (4 s), pim_detect (145 s), pim_false (74 s), pim_detect_wide (117 s), pim_false_wide (65 s), pim_fold (47 s), pim_level (6 s), nr_floor (2 s), nr_level (5 s), nr_high (41 s), nr_low (55 s), nr_track (71 s).
 
 | run | target | result | figure |
 |---|---|---|---|
@@ -174,7 +174,11 @@ These are model runs. No RTL or Verilator run is part of this record. The noise-
 
 ## Earlier records
 
-This run follows the model change of 3a7003d, which unjoins the aligner at a receive clock stop and drains an rx-invalid frame as zeros. No full-length part stops a link or abandons a frame, and every figure equals that of the run of 08:49 UTC on 21 December (clean checkout of 049ccd7, 37 minutes) to the digits shown. This run took 14 minutes.
+This run follows the model change of 76b0e46, which drains an rx-invalid frame as its header and trailer alone. No full-length part abandons a frame, and every figure equals that of the run of 17:50 UTC on 22 December (clean clone of 3a7003d) to the digits shown. The record writer drops this file's handwritten sections and calls a clean clone a working tree, so those sections and the command line were restored from the previous version. This run took 12 minutes.
+
+### 3a7003d
+
+That run followed the model change of 3a7003d, which unjoins the aligner at a receive clock stop and drains an rx-invalid frame as zeros. No full-length part stops a link or abandons a frame, and every figure equalled that of the run of 08:49 UTC on 21 December (clean checkout of 049ccd7, 37 minutes) to the digits shown. That run took 14 minutes.
 
 ### 049ccd7
 
