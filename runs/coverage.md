@@ -157,6 +157,19 @@ runs as required and both spoiled scripts caught.
 The per-file figures below and the list of uncovered lines are those of run
 2 and were not redone for this run.
 
+## Run on 7856363
+
+`make tb-coverage` on a clean clone of 7856363 (RTL of 8680fdc), 23
+December, 1,179 s beside a place-and-route run and the full-length run.
+Every case ran: the 18 CI runs (abandonburst and stopburst are new), the 10
+release cases, trackedfloor, hostprotocol, snapshotread and both spoiled
+scripts, 33 of 33 runs as required and both spoiled scripts caught.
+
+    PASS coverage: 3630 of 3856 RTL lines covered, 94.1% (release target 90%)
+
+The per-file figures above and the list of uncovered lines below are still
+those of run 2.
+
 ## What stays uncovered
 
 Run 2 leaves 245 lines uncovered, and `uncovered.txt` of the run lists each

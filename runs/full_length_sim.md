@@ -214,6 +214,16 @@ model run: 10 passed, 0 failed (nrnegative, sameproduct, rxdrop8,
 latemarker, rxdrop12, badmarker, fifoburst, rxdrop1, snapshot and
 drainoverrun).
 
+## Release cases on 7856363
+
+`make tb-run-release TB_JOBS=10` on a clean clone of 7856363 (RTL of 8680fdc,
+whose netlist equals ae63b00's), seed 1, 23 December, 740 s beside a
+place-and-route run, the gate-level, four-state and full-length runs and the
+model runs: 10 passed, 0 failed (badmarker 18 checks, drainoverrun 20,
+fifoburst 19, latemarker 18, nrnegative 18, rxdrop1 18, rxdrop12 18, rxdrop8
+18, sameproduct 18, snapshot 18). The bench now also times every valid
+window's record from the model's closing marker (runs/drain_burst.md).
+
 ## What the run leaves out
 
 * The drains are those of one-frame windows, which only write. A drain that

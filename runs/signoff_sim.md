@@ -352,3 +352,25 @@ reset release on (SRAM from 3,996.5 ns, Ethernet transmit and MDIO and the
 DSP status from 3,999.2 ns, Ethernet receive from 1,013.7 ns), and the
 planted bad input (`+fault=rx_ctl`) fails 3 of 8 checks: `CAUGHT rx_ctl: no
 unknown Ethernet receive (led[3]) output after reset`.
+
+## Gate-level and four-state runs on ae63b00
+
+`make tb-gate` on a clean clone of ae63b00 (the drain of an rx-invalid frame
+as header and trailer, the pause after each window, the registered aligner
+ready, the SRAM strobe flags and the host transmitter's next_valid), 22 and
+23 December, beside the place-and-route run of the same commit and the
+full-length run: basic1 passes on the synthesized netlist, 18 checks, 0
+missed, 936.75 s of simulation, 2,167 s for the whole target.
+
+`make tb-xcheck` on the same clone, 1,184 s for the target: the plain run
+passes 8 checks, every output group known from its reset release on (SRAM
+from 3,996.5 ns, Ethernet transmit and MDIO and the DSP status from 3,999.2
+ns, Ethernet receive from 1,013.7 ns), and the planted bad input
+(`+fault=rx_ctl`) fails 3 of 8 checks: `CAUGHT rx_ctl: no unknown Ethernet
+receive (led[3]) output after reset`.
+
+The RTL commit after ae63b00 (8680fdc) turns the drain sequencer's pause
+lengths into parameters with the same values and narrows a simulation
+assertion of the band detector. Its synthesized netlist equals that of
+ae63b00 cell for cell and connection for connection (names and attributes
+aside), and neither run was repeated on it.
