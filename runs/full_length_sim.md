@@ -195,6 +195,27 @@ below both. The four windows used sets 0, 1, 2 and 0, as under the earlier
 rotation, and window 4, cut by the end of the stimulus, closed invalid in
 set 1 as before.
 
+## Rerun on ae63b00
+
+The same target on a clean clone of ae63b00 (the drain of an rx-invalid frame
+as header and trailer, the pause after each window, the registered aligner
+ready, the SRAM strobe flags), seed 1, `make tb-run-full-length`, 22 and 23
+December, 4,187 s of wall time beside the place-and-route run of the same
+commit, the gate-level and four-state runs, the release cases and the
+coverage runs. It passed all 21 checks with the figures of the run on
+8de8d75, and no detector assertion fired:
+
+    2  9999.4  1499858  51.41  107702  93  87.1
+      ok   SRAM busy below the limit in every frame (4 frames, busiest 51.41%, limit 70%)
+      ok   host readout at the RGMII pins below the limit in every frame (4 frames, highest 87.1 Mb/s, limit 100 Mb/s)
+      ok   alarm at the RGMII pins within the limit after its closing marker (8 alarms, longest 353.0 us, limit 1.00 frames of 9999.4 us)
+      ok   every sum of every window but the last read over Ethernet within one frame of its event (3 of 3 windows, longest 6231.7 us)
+    PASS fulllength (21 checks passed, 0 missed)
+
+The four windows that the run checks are valid, so the new drain of
+rx-invalid frames is not in its figures, and the pause after each window ends
+long before the next close at 614,400 samples.
+
 ## Release cases on 6b1771e
 
 `make tb-run-release TB_JOBS=10` on a clean clone of 6b1771e, seed 1, 21
