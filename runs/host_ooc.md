@@ -491,3 +491,12 @@ tb_host stopped with `parser: byte check 1 at index 14, reference 0`.
   enable (7.38 ns, seed 3). The committed settings' enable on dsp_clk (7.24 ns)
   is also unchanged.
 - Hold was not reported separately.
+
+## next_valid without a reset of its own
+
+`make host-ooc` (seed 1) on the working tree committed as 50d8145, with the
+host transmitter's next_valid cleared by data terms instead of a reset that
+gave the flop a slice alone: eth_tx_clk 179.99 MHz and eth_rx_clk 253.36
+against 167, passing. The worst eth_tx_clk path runs from the parser's request
+address into the engine's local read register (5.56 ns), not through the
+transmitter. The full-size effect is in runs/pnr_full_size.md, run 15.

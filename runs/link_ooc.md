@@ -315,3 +315,15 @@ All on the working tree with `BUILD=build/link-timing`:
   checked.
 - The behaviour of OCEB and REGMODE_B is taken from tests/tb/DP16KD.v and the
   timing database, not from hardware.
+
+## Aligner with the ready registered a cycle ahead
+
+`make link-ooc` (seed 1) on the working tree committed as 50d8145, whose
+aligner loads its ready (`pop_allowed`) a cycle ahead instead of decoding it
+from flush_left and out_valid: aligner 176.55 MHz against 167, passing. Its
+critical path now runs from hold_count through the skew-window compare and
+the join decision into the transmit half of the output register (5.66 ns).
+The drop from the 223.61 MHz of 06ca8b4's seed 1 is on a path that the change
+did not touch and was not analysed. The receiver and register file were not
+rebuilt for this run. The full-size effect is in runs/pnr_full_size.md, run
+15.

@@ -798,3 +798,12 @@ again.
   and bypasses are as before. A snapshot word, a frame header and a lock each
   take one more sram_clk cycle.
 - The SRAM pin trace was not compared with d0c6179.
+
+## Strobe flags registered with the stages
+
+`make sram-ooc` (seed 1) on the working tree committed as e5a047f and
+50d8145, with the any-stage and write-stage flags loaded from the grants, so
+that every strobe register by the pins takes one flop, and with the empty
+rx-invalid frame accepted: sram_clk 226.86 MHz against 200, sram_fb_clk
+306.09, eth_clk 296.65 and dsp_clk 213.68 against 167, all passing. Only seed 1
+was run. The full-size effect is in runs/pnr_full_size.md, run 15.
