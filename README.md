@@ -62,59 +62,56 @@ Other targets:
 ## Status
 
 The figures below come from the records in `runs/`, each of which gives its
-command, commit or working tree, and seed. The RTL has not changed since
-7e99afc. The last full-size run (run 13) placed and routed that RTL on all
-four seeds from a clean clone of 8de8d75, and the full-length top-level
-run, the release cases, the gate-level and four-state runs, the line
-coverage, the Murphi models and the full-length model runs were all made on
-that RTL. The CI suite (`.ci/run`, `make test`) passed from a clean clone
-of a8f2724 with an empty HOME: 19 groups passed, 0 failed, all 16 top-level
-runs and every planted fault caught, in 709 s (tb-run 705 s, dsp-suite
-374 s and faults 368 s were the longest groups). Later commits change only
-this README and run records.
+command, commit or working tree, and seed. The RTL last changed in 8680fdc,
+which made the drain sequencer's pause lengths parameters with unchanged
+values and narrowed a simulation assertion; its synthesized netlist equals
+that of ae63b00 cell for cell and connection for connection (names and
+attributes aside). The last full-size run (run 15) placed and routed ae63b00
+on all four seeds from a clean clone. The full-length top-level run and the
+gate-level and four-state runs were made on ae63b00, and the release cases,
+the line coverage, the Murphi models and the full-length model runs on a
+clean clone of 7856363. The CI suite (`.ci/run`, `make test`) passed from a
+clean clone of 675e1ea with an empty HOME: 19 groups passed, 0 failed, all
+18 top-level runs and every planted fault caught, in 795 s beside the
+place-and-route run (tb-run 792 s, dsp-suite 457 s and pack 390 s were the
+longest groups). Later commits change only this README and run records. No
+ECO script or patch exists for any layout.
 
 | item | state | figure, record |
 |---|---|---|
 | Pin and clock table, LPF, pin plan | frozen, checked in CI | 116 ports; every SRAM output and data-enable register in its pin's IOLOGIC, 101 I/O logic cells after packing (make pack, f6e1345) |
-| Bit-exact model, stimulus, cases | built | 165 model tests pass, the fold test among them (make model-test, CI run of a8f2724) |
-| Full-length model targets | met | variance, coverage, linearity 0.015%, noise rise 0.016 dB, PIM 300/300 and 0/300 for 4.9 MHz and for 40 MHz carriers with the band 50 MHz from the product, fold error -46.7 dB in the unfolded bins, tracked floor (make model-full, clean clone of 3a7003d, runs/model_full.md) |
-| Murphi, host protocol with sessions and reconfiguration | no error | 163,729 states at the committed size; the mutant without sessions fails (runs/murphi_host.md, working tree on 9ece50c); the same 163,729 states with no error in make model on the working tree committed as b8ae840 |
-| Murphi, SRAM summing pipeline | no error | 3,742,969 states with the rotation that skips the locked and the newest valid set; the old rotation and a first-cycle opening each fail (make model, model of b8ae840 on the RTL of 7e99afc; runs/murphi_sram.md) |
-| Link receivers, aligner, registers | built, unit-tested | receiver (4 streams) dsp_clk 200.32, 206.95 and 202.72 MHz against 167 and sclk 186.32, 203.33 and 202.10 against 164 on seeds 1-3, aligner 223.61, 215.56 and 209.16 against 167 (make link-ooc, working tree committed as 06ca8b4; runs/link_ooc.md) |
+| Bit-exact model, stimulus, cases | built | 165 model tests pass, the fold test among them (make model-test, CI run of 675e1ea) |
+| Full-length model targets | met | variance, coverage, linearity 0.015%, noise rise 0.016 dB, PIM 300/300 and 0/300 for 4.9 MHz and for 40 MHz carriers with the band 50 MHz from the product, fold error -46.7 dB in the unfolded bins, tracked floor (make model-full, clean clone of 7856363, runs/model_full.md) |
+| Murphi, host protocol with sessions and reconfiguration | no error | 163,729 states at the committed size; the mutant without sessions fails (runs/murphi_host.md, working tree on 9ece50c); the same 163,729 states with no error in make model on a clean clone of 7856363 |
+| Murphi, SRAM summing pipeline | no error | 6,033,533 states with rx-invalid frames with and without values and values lost in a window's last frame; seven planted faults each fail, among them an empty rx-invalid frame that closes valid and one that sets the order cause (make model, clean clone of 7856363, 161 s; runs/murphi_sram.md) |
+| Link receivers, aligner, registers | built, unit-tested | receiver (4 streams) dsp_clk 200.32, 206.95 and 202.72 MHz against 167 and sclk 186.32, 203.33 and 202.10 against 164 on seeds 1-3 (make link-ooc, working tree committed as 06ca8b4); aligner with its ready registered a cycle ahead 176.55 MHz against 167 on seed 1 (make link-ooc, working tree committed as 50d8145); runs/link_ooc.md |
 | FFT engines | built, bit-exact with the model | OOC 195.50 and 195.05 MHz against 167 on seeds 1-2, 8 DP16KD per engine (make fft-ooc, working tree committed as 5d5610c; runs/fft_ooc.md) |
 | PIM synthesizers at 122.88 MS/s, segmenter with window, drain | built, bit-exact with the model | pim_carriers 203.33 and 199.72 MHz, pim_synth 192.79 and 191.61, segmenter 187.72 and 194.10, drain_sequencer 205.21 and 194.70, frame_timing 236.13 and 236.13 against 167 on seeds 1-2 (make dsp-ooc, working tree committed as 19f49f4; runs/dsp_ooc.md, runs/pim_unit_tests.md for the unit benches) |
-| SRAM controller | built, unit-tested | OOC sram_clk 210.88, 219.83, 202.84 and 219.97 MHz against 200 on seeds 1-4 (make sram-ooc, working tree committed as f9bd910; runs/sram_ooc.md, attempt 17) |
-| Host port (RGMII, ARP, IPv4, UDP, protocol version 2, MDIO) | built, unit-tested | OOC eth_tx_clk 193.46 and 185.60 MHz, eth_rx_clk 222.87 and 228.83 against 167 on seeds 1-2 (make host-ooc, working tree committed as bf56c03; runs/host_ooc.md, fifth pass) |
+| SRAM controller | built, unit-tested | OOC sram_clk 210.88, 219.83, 202.84 and 219.97 MHz against 200 on seeds 1-4 (make sram-ooc, working tree committed as f9bd910), 226.86 on seed 1 with the strobe flags registered (working tree committed as e5a047f and 50d8145); runs/sram_ooc.md |
+| Host port (RGMII, ARP, IPv4, UDP, protocol version 2, MDIO) | built, unit-tested | OOC eth_tx_clk 193.46 and 185.60 MHz, eth_rx_clk 222.87 and 228.83 against 167 on seeds 1-2 (make host-ooc, working tree committed as bf56c03), eth_tx_clk 179.99 and eth_rx_clk 253.36 on seed 1 with next_valid's clears as data (working tree committed as 50d8145); runs/host_ooc.md |
 | Detectors, history read by the host | built, bit-exact with the model | OOC 194.10 and 197.63 MHz against 167 on seeds 1-2 (make det-ooc, working tree committed as 7685445; runs/det_ooc.md) |
-| Top-level testbench | 16 runs in CI and all 10 release runs pass, bit-exact with the model, every register access over the RGMII pins | CI: basic1, basic3, rxdrop (R1), txdrop (R3), regwrite, rxrejoin (receive outage with the transmit link running), quickabandon (frames abandoned soon after their markers), lockrotation (rotation beside a locked set), a reset of each of seven domains and reset_dspsnap (arm and trigger during a DSP reset with a snapshot held) (make test, CI run of a8f2724). The four new runs fail on c2536b4's RTL. Release: sameproduct, nrnegative, badmarker, latemarker, rxdrop8, rxdrop12, rxdrop1 (A3), snapshot, fifoburst (A4) and drainoverrun (R5) (make tb-run-release, clean clone of a8f2724, seed 1; runs/full_length_sim.md) |
-| Full-length top-level run | met | four 614,400-sample frames with every sum read over the pins: SRAM 51.41% busy at most against 70%, readout 87.1 Mb/s against 100, alarms within 353 us against one frame (make tb-run-full-length, clean clone of 8de8d75, seed 1; runs/full_length_sim.md) |
-| Line coverage at the top level | met | 94.1% (3,610 of 3,835 lines) against 90%, every CI and release case included (make tb-coverage, clean clone of a8f2724; runs/coverage.md) |
-| Gate-level and four-state runs | pass | four-state: PASS, every output group known after reset and the bad input caught (make tb-xcheck); gate-level: basic1 passes on the synthesized netlist, 18 checks (make tb-gate); both on a clean clone of a8f2724 (runs/signoff_sim.md) |
-| Planted faults | 5 of 5 caught (row 3's line is gone) | faults/table.csv, make faults (CI run of a8f2724) |
-| Whole-design synthesis | 77% of the LUT cells, 75% of the flip-flops | 31,118 LUT4, 12,063 CCU2C, 62,998 FF, 189 of 208 DP16KD, 150 of 156 MULT18X18D; after packing 64,127 TRELLIS_COMB and 62,899 TRELLIS_FF (make full-pnr, run 13, 8de8d75) |
-| Full-size place and route | placed and routed on all four seeds, timing not closed | run 13 (8de8d75), seeds 1-4: dsp_clk 106.29, 117.01, 100.78 and 104.76 MHz against 125; eth_tx_clk 97.58 on seed 1 and sram_pll_clk 144.49 and 146.48 on seeds 3 and 4 miss, and every other clock meets on every seed; every routed crossing inside its bound; scripts/flow/release_check.py fails the run as it must (runs/pnr_full_size.md). The bitstream of seed 1 packs (ecppack, 1,877,455 bytes) |
+| Top-level testbench | 18 runs in CI and all 10 release runs pass, bit-exact with the model, every register access over the RGMII pins | CI: basic1, basic3, rxdrop (R1), txdrop (R3), regwrite, rxrejoin (receive outage with the transmit link running), quickabandon (frames abandoned soon after their markers), lockrotation (rotation beside a locked set), abandonburst (13 frames ended by early markers in a row), stopburst (13 receive clock stops in a row), a reset of each of seven domains and reset_dspsnap (make test, CI run of 675e1ea). abandonburst and stopburst fail on 93eea13's RTL with drain overruns after the burst (runs/drain_burst.md). Every valid window's record and alarm are timed against 0.81 ms from the model's closing marker. Release: sameproduct, nrnegative, badmarker, latemarker, rxdrop8, rxdrop12, rxdrop1 (A3), snapshot, fifoburst (A4) and drainoverrun (R5) (make tb-run-release, clean clone of 7856363, seed 1; runs/full_length_sim.md) |
+| Full-length top-level run | met | four 614,400-sample frames with every sum read over the pins: SRAM 51.41% busy at most against 70%, readout 87.1 Mb/s against 100, alarms within 353 us against one frame (make tb-run-full-length, clean clone of ae63b00, seed 1; runs/full_length_sim.md) |
+| Line coverage at the top level | met | 94.1% (3,630 of 3,856 lines) against 90%, every CI and release case included (make tb-coverage, clean clone of 7856363; runs/coverage.md) |
+| Gate-level and four-state runs | pass | four-state: PASS, every output group known after reset and the bad input caught (make tb-xcheck); gate-level: basic1 passes on the synthesized netlist, 18 checks (make tb-gate); both on a clean clone of ae63b00 (runs/signoff_sim.md) |
+| Planted faults | 5 of 5 caught (row 3's line is gone) | faults/table.csv, make faults (CI run of 675e1ea) |
+| Whole-design synthesis | 77% of the LUT cells, 75% of the flip-flops | 31,335 LUT4, 12,078 CCU2C, 63,016 FF, 189 of 208 DP16KD, 150 of 156 MULT18X18D; after packing 64,384 TRELLIS_COMB and 62,917 TRELLIS_FF (make full-pnr, run 15, ae63b00) |
+| Full-size place and route | placed and routed on all four seeds, timing not closed | run 15 (ae63b00), seeds 1-4: dsp_clk 110.58, 118.75, 109.04 and 114.71 MHz against 125; every other clock meets on every seed (eth_tx_clk 128.70 to 144.84 against 125, sram_pll_clk 163.88 to 175.84 against 150); every routed crossing inside its bound; hold: no violation reported; scripts/flow/release_check.py fails the run on dsp_clk alone (runs/pnr_full_size.md). The bitstream of seed 1 packs (ecppack, 1,872,618 bytes) |
 
 ## Known issues
 
 * Timing is not closed at full size, so release 1.0 is not stated. In run
-  13 (8de8d75) dsp_clk reaches 106.29, 117.01, 100.78 and 104.76 MHz against
-  125 on seeds 1 to 4. The aligner holds 65 to 68 of the late dsp_clk
-  endpoints on every seed (up to 9.92 ns against 8): the pop decision starts
-  beside the receive FIFO at the left edge and reaches the join decision and
-  the output register at the right edge through the receive slice's advance.
-  The rest are in the detectors (up to 8.62 ns), FFT engine 0 on seed 4, the
-  drain and the segmenter. The fix, not written, decides the pop and the join
-  a cycle ahead of the output word. Seed 1 also misses eth_tx_clk (97.58 MHz,
-  one host transmitter control bit placed 51 columns from its logic) and
-  seeds 3 and 4 miss sram_pll_clk (144.49 and 146.48 MHz, the write-stage
-  decode into the byte-write command flip-flops by their pins); these
-  clocks meet on the other seeds and have no placement constraint.
-* After a reset of the DSP domain alone with a snapshot held, the snapshot
-  stays held and readable, but SNAPSHOT_FRAME reads 0 and SNAPSHOT_STATE
-  bit 3 and its ignored-trigger count clear, against the SRAM controller
-  note's rule that SNAPSHOT_FRAME gives the held capture's frame and bit 3
-  stays until the next arm (seen in reset_dspsnap's log; no check reads
-  these fields after the reset).
+  15 (ae63b00) dsp_clk reaches 110.58, 118.75, 109.04 and 114.71 MHz against
+  125 on seeds 1 to 4, where run 12's best was 117.98 and run 13's 117.01.
+  The aligner holds 42 to 66 of the late dsp_clk endpoints on every seed (up
+  to 9.17 ns against 8). Its pop is now decided from a register beside the
+  receive slice, but the join decision sits in the middle of the device and
+  reads the transmit buffer's head at the right edge, so the path crosses the
+  device twice. The rest are in the detector bands (up to 9.04 ns, a floor
+  scan compare on seed 1), the segmenter on seed 2, the drain and the
+  accumulators. The fix, not written, places the transmit buffer and the
+  aligner by the receive slice or gives the join decision the transmit head
+  flags from registers. Every other clock meets on every seed.
 * STATUS[5] (transmit joined) during a receive outage is stated in the
   specification but read by no bench check; rxrejoin checks the join at the
   first marker after the return, ERROR[4] clear and the window's reference
@@ -169,7 +166,7 @@ this README and run records.
   which write without reading, on one seed (runs/full_length_sim.md).
 * The list of uncovered lines and the CI-only figure (89.8%) in
   runs/coverage.md are those of an earlier RTL and were not redone for the
-  run of a8f2724, which gives the total only.
+  runs of a8f2724 and 7856363, which give the total only.
 * The four-state run's second host sequence talks to the device while it
   still holds eth_rst_n low, as every top-level case's PHY model allows, and
   the gate-level run covers basic1 only (runs/signoff_sim.md).
@@ -202,8 +199,33 @@ this README and run records.
 * The detector out-of-context check compares decisions, not cycles; the
   cycle-exact comparison of the new detector against dda0442's was a bench
   that is not kept (runs/det_ooc.md).
-* The CI dry run of a8f2724 took 709 s on an otherwise idle machine; the
-  last landings' CI runs took 1,156 to 1,319 s with twelve top-level runs,
-  and CI now starts sixteen, so the 20-minute aim depends on the machine's
-  load. The top-level bench's build and its longest 40,960-sample case are
-  the critical path.
+* After an SRAM reset that cuts a window's totals after its start beat, each
+  detector band stays in its streaming state, ignores the next window's start
+  and decides that window on sums that include the cut window's values. The
+  detectors' assertion first flagged it in reset_sram; the assertion now
+  covers only starts and ends during a decision, and reset_sram passes
+  (runs/drain_burst.md).
+* For an invalid window the model decides on the sums of the window's valid
+  frames, while the detectors see no values of an rx-invalid last frame. The
+  bench compares only the window number and flags of an invalid window, so the
+  ratio and coherence of such windows in the result registers, history and
+  events differ from the model without a check.
+* The drain sequencer's pauses (196.6 and 16.4 us) are derived from the
+  detector note's decision allowance and the floor scan's length, not measured
+  at their worst case; the detectors' assertion checks the rule in every
+  simulation. At the shortest frame the pause after a window with values ends
+  within 0.65 ms of its close by the budget's drain time, so a drain slowed
+  further by host reads would delay the next drain by the difference. No run
+  measured it.
+* The bench's record-time check does not time windows closed at a link loss
+  or the windows of the reset tests, and it has no permanent bad-input entry;
+  it was seen to fail once (runs/drain_burst.md).
+* The Murphi SRAM model closes a window cut by a DSP reset between its opening
+  and its summing status word with a summing status word, where the RTL
+  writes invalid with bit 6 (runs/murphi_sram.md). It loses values only in a
+  window's last frame.
+* The CI dry run of 675e1ea took 795 s beside a place-and-route run; the
+  last landings' CI runs took 703 to 1,319 s, and CI now starts eighteen
+  top-level runs, so the 20-minute aim depends on the machine's load. The
+  top-level bench's build and its longest 40,960-sample case (abandonburst,
+  about 6 minutes alone) are the critical path.

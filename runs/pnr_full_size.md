@@ -693,3 +693,92 @@ summary, which exits 1 on a missed clock.
 No fix was made to the timing in this run: the aligner's pop and join are
 still decided in the cycle that selects the output word, and the host
 transmitter and the SRAM byte-write commands have no placement constraint.
+
+## Run 15: drain of rx-invalid frames, registered aligner ready, SRAM strobe flags, host next_valid
+
+A clean clone of ae63b00, `make full-pnr` (seeds 1 to 4, the options of run
+10), started at 23:50 UTC on 22 December and finished at 02:13 UTC on 23
+December (8,585 s). Against run 13's RTL it changes three paths that run 13
+named and the drain:
+
+- aligner: the ready is a register loaded a cycle ahead (`pop_allowed`), so
+  the pop and the join decision start from flip-flops instead of from
+  flush_left through three LUTs beside the receive FIFO;
+- SRAM engine: the any-stage and write-stage flags are registers loaded from
+  the grants, so every strobe register by the pins takes one flop;
+- host transmitter: next_valid's clears are data terms, so the flop no longer
+  has a reset of its own and a slice to itself;
+- drain: an rx-invalid frame drains as header and trailer, with a pause after
+  each window (runs/drain_burst.md).
+
+Synthesis gave 31,335 LUT4, 12,078 CCU2C, 63,016 FF, 189 DP16KD and 150
+MULT18X18D; after packing 64,384 TRELLIS_COMB and 62,917 TRELLIS_FF.
+Placement took 547 to 774 s and router1 5,248 s (seed 1), 6,231 s (seed 2),
+5,278 s (seed 3) and 6,924 s (seed 4). The machine also ran the
+full-length, gate-level and four-state runs of the same commit, the release
+cases, the coverage runs, the model runs and a CI dry run. A run of 50d8145
+was stopped in router1 when the drain changed again in ae63b00 and is not
+reported.
+
+| clock | seed 1 | seed 2 | seed 3 | seed 4 | target | run 13, seeds 1-4 |
+|---|---|---|---|---|---|---|
+| dsp_clk | 110.58 | 118.75 | 109.04 | 114.71 | 125 | 106.29, 117.01, 100.78, 104.76 |
+| eth_tx_clk | 141.50 | 136.05 | 128.70 | 144.84 | 125 | 97.58, 145.90, 146.89, 140.94 |
+| sram_pll_clk | 174.19 | 163.88 | 175.84 | 166.44 | 150 | 156.45, 178.35, 144.49, 146.48 |
+| eth_rxc | 220.85 | 245.58 | 218.48 | 244.14 | 125 | |
+| rx_sclk | 157.78 | 142.73 | 164.15 | 142.51 | 122.88 | |
+| tx_sclk | 133.80 | 171.06 | 159.87 | 162.47 | 122.88 | |
+| sram_fb_clk | 224.42 | 247.52 | 258.26 | 270.64 | 150 | |
+| ref_clk | 303.40 | 311.72 | 287.44 | 295.25 | 25 | |
+
+Every clock but dsp_clk meets on every seed, eth_tx_clk and sram_pll_clk
+included, and dsp_clk gained on every seed, to a best of 118.75 MHz against
+run 12's 117.98 and run 13's 117.01. Every routed crossing is inside its
+bound (80 of 80 rows ok), and each summary reads "hold: no violation reported
+(8 clocks, all on global networks and timed without clock skew)", which does
+not cover the clock network (runs/hold_check.md). The release check fails on
+dsp_clk alone:
+
+    seed 1 (committed): NOT MET, missed $glbnet$dsp_clk; 1 ERROR lines
+    seed 2 (other): NOT MET, missed $glbnet$dsp_clk; 1 ERROR lines
+    seed 3 (other): NOT MET, missed $glbnet$dsp_clk; 1 ERROR lines
+    seed 4 (other): NOT MET, missed $glbnet$dsp_clk; 1 ERROR lines
+
+The paths that run 13 named are gone. The worst eth_tx_clk path of seed 1 is
+now the host-domain reset into the engine's buffer address enable (141.50
+MHz), and the worst sram_pll_clk path of seed 3 the write stage into the
+command address select (175.84 MHz).
+
+Late dsp_clk endpoints (`scripts/flow/failing_endpoints.py`, over 7.70 ns):
+
+| unit | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| u_dsp.u_aligner | 65, 9.00 ns | 42, 8.42 | 66, 9.17 | 66, 8.72 |
+| detector bands | 11, 9.04 | 31, 8.27 | 32, 8.08 | 35, 8.04 |
+| all dsp_clk | 90 | 114 | 129 | 109 |
+
+The aligner is still the limiter on three seeds, but its path now starts at
+the registered ready beside the receive slice and crosses the device once to
+the join decision, which also reads the transmit buffer's head at the right
+edge (seed 4):
+
+    clk-to-q 0.40 u_aligner.pop_allowed                      (13,43)
+    routing  2.70 rx_pop ...                                  (14,47) -> (67,48)
+    routing  1.89 state decision                              (67,48) -> (101,49)
+    routing  1.63 transmit head flags                         (101,49) -> (68,49)
+    setup    8.72 ns at u_aligner.state
+
+The transmit buffer and its slices sit at the right edge on every seed, so
+the join decision reads its head from there. Seed 2's worst path is the
+segmenter's second-half read into its hold register (8.42 ns, 4.16 ns of
+routing), and seed 1's a detector band's floor scan compare (9.04 ns).
+
+The bitstream of seed 1 packs: `ecppack --compress` on its configuration,
+2.56 s, 1,872,618 bytes. `make bitstream SEED=1` itself stops at its timing
+summary, which exits 1 on a missed clock.
+
+![placement, run 15 seed 1](img/pnr_run15_seed1.png)
+
+Next step for dsp_clk, not taken: place the transmit buffer and the aligner
+by the receive slice, or give the join decision the transmit head flags from
+registers, so that the decision does not cross the device twice.
