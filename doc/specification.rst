@@ -43,7 +43,7 @@ Six streams run through the design at 61.44 MS/s each. The four receive branches
      - Per-bin exact sums of power and cross products over the segments of one frame, in two halves that swap at the close of an rx-valid frame.
    * - Drain sequencer
      - dsp_clk
-     - Reads the finished halves of all six accumulators and sends one frame drain (header, 14,336 values, trailer) to the SRAM controller. An rx-invalid frame sends its header and trailer alone.
+     - Reads the finished halves of all six accumulators and sends one frame drain (header, 14,336 values, trailer) to the SRAM controller.
    * - SRAM controller
      - sram_clk
      - Adds each frame drain into the window sums held in SRAM, writes the IQ snapshot, serves host block reads, and streams the final totals of a closing window to the detectors.
