@@ -74,8 +74,8 @@ clean clone of 7856363. The CI suite (`.ci/run`, `make test`) passed from a
 clean clone of 675e1ea with an empty HOME: 19 groups passed, 0 failed, all
 18 top-level runs and every planted fault caught, in 795 s beside the
 place-and-route run (tb-run 792 s, dsp-suite 457 s and pack 390 s were the
-longest groups). Later commits change only this README and run records. No
-ECO script or patch exists for any layout.
+longest groups). Later commits change only documents, this README and run
+records. No ECO script or patch exists for any layout.
 
 | item | state | figure, record |
 |---|---|---|
