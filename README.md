@@ -71,16 +71,15 @@ on all four seeds from a clean clone. The full-length top-level run and the
 gate-level and four-state runs were made on ae63b00, and the release cases,
 the line coverage, the Murphi models and the full-length model runs on a
 clean clone of 7856363. The CI suite (`.ci/run`, `make test`) passed from a
-clean clone of 675e1ea with an empty HOME: 19 groups passed, 0 failed, all
-18 top-level runs and every planted fault caught, in 795 s beside the
-place-and-route run (tb-run 792 s, dsp-suite 457 s and pack 390 s were the
-longest groups). Later commits change only documents, this README and run
-records. No ECO script or patch exists for any layout.
+clean clone of fb51726 with an empty HOME: 19 groups passed, 0 failed, all
+18 top-level runs and every planted fault caught, in 713 s (tb-run 710 s,
+dsp-suite 372 s and faults 364 s were the longest groups). Later commits
+change only documents, this README and run records. No ECO script or patch exists for any layout.
 
 | item | state | figure, record |
 |---|---|---|
 | Pin and clock table, LPF, pin plan | frozen, checked in CI | 116 ports; every SRAM output and data-enable register in its pin's IOLOGIC, 101 I/O logic cells after packing (make pack, f6e1345) |
-| Bit-exact model, stimulus, cases | built | 165 model tests pass, the fold test among them (make model-test, CI run of 675e1ea) |
+| Bit-exact model, stimulus, cases | built | 165 model tests pass, the fold test among them (make model-test, CI run of fb51726) |
 | Full-length model targets | met | variance, coverage, linearity 0.015%, noise rise 0.016 dB, PIM 300/300 and 0/300 for 4.9 MHz and for 40 MHz carriers with the band 50 MHz from the product, fold error -46.7 dB in the unfolded bins, tracked floor (make model-full, clean clone of 7856363, runs/model_full.md) |
 | Murphi, host protocol with sessions and reconfiguration | no error | 163,729 states at the committed size; the mutant without sessions fails (runs/murphi_host.md, working tree on 9ece50c); the same 163,729 states with no error in make model on a clean clone of 7856363 |
 | Murphi, SRAM summing pipeline | no error | 6,033,533 states with rx-invalid frames with and without values and values lost in a window's last frame; seven planted faults each fail, among them an empty rx-invalid frame that closes valid and one that sets the order cause (make model, clean clone of 7856363, 161 s; runs/murphi_sram.md) |
@@ -90,11 +89,11 @@ records. No ECO script or patch exists for any layout.
 | SRAM controller | built, unit-tested | OOC sram_clk 210.88, 219.83, 202.84 and 219.97 MHz against 200 on seeds 1-4 (make sram-ooc, working tree committed as f9bd910), 226.86 on seed 1 with the strobe flags registered (working tree committed as e5a047f and 50d8145); runs/sram_ooc.md |
 | Host port (RGMII, ARP, IPv4, UDP, protocol version 2, MDIO) | built, unit-tested | OOC eth_tx_clk 193.46 and 185.60 MHz, eth_rx_clk 222.87 and 228.83 against 167 on seeds 1-2 (make host-ooc, working tree committed as bf56c03), eth_tx_clk 179.99 and eth_rx_clk 253.36 on seed 1 with next_valid's clears as data (working tree committed as 50d8145); runs/host_ooc.md |
 | Detectors, history read by the host | built, bit-exact with the model | OOC 194.10 and 197.63 MHz against 167 on seeds 1-2 (make det-ooc, working tree committed as 7685445; runs/det_ooc.md) |
-| Top-level testbench | 18 runs in CI and all 10 release runs pass, bit-exact with the model, every register access over the RGMII pins | CI: basic1, basic3, rxdrop (R1), txdrop (R3), regwrite, rxrejoin (receive outage with the transmit link running), quickabandon (frames abandoned soon after their markers), lockrotation (rotation beside a locked set), abandonburst (13 frames ended by early markers in a row), stopburst (13 receive clock stops in a row), a reset of each of seven domains and reset_dspsnap (make test, CI run of 675e1ea). abandonburst and stopburst fail on 93eea13's RTL with drain overruns after the burst (runs/drain_burst.md). Every valid window's record and alarm are timed against 0.81 ms from the model's closing marker. Release: sameproduct, nrnegative, badmarker, latemarker, rxdrop8, rxdrop12, rxdrop1 (A3), snapshot, fifoburst (A4) and drainoverrun (R5) (make tb-run-release, clean clone of 7856363, seed 1; runs/full_length_sim.md) |
+| Top-level testbench | 18 runs in CI and all 10 release runs pass, bit-exact with the model, every register access over the RGMII pins | CI: basic1, basic3, rxdrop (R1), txdrop (R3), regwrite, rxrejoin (receive outage with the transmit link running), quickabandon (frames abandoned soon after their markers), lockrotation (rotation beside a locked set), abandonburst (13 frames ended by early markers in a row), stopburst (13 receive clock stops in a row), a reset of each of seven domains and reset_dspsnap (make test, CI run of fb51726). abandonburst and stopburst fail on 93eea13's RTL with drain overruns after the burst (runs/drain_burst.md). Every valid window's record and alarm are timed against 0.81 ms from the model's closing marker. Release: sameproduct, nrnegative, badmarker, latemarker, rxdrop8, rxdrop12, rxdrop1 (A3), snapshot, fifoburst (A4) and drainoverrun (R5) (make tb-run-release, clean clone of 7856363, seed 1; runs/full_length_sim.md) |
 | Full-length top-level run | met | four 614,400-sample frames with every sum read over the pins: SRAM 51.41% busy at most against 70%, readout 87.1 Mb/s against 100, alarms within 353 us against one frame (make tb-run-full-length, clean clone of ae63b00, seed 1; runs/full_length_sim.md) |
 | Line coverage at the top level | met | 94.1% (3,630 of 3,856 lines) against 90%, every CI and release case included (make tb-coverage, clean clone of 7856363; runs/coverage.md) |
 | Gate-level and four-state runs | pass | four-state: PASS, every output group known after reset and the bad input caught (make tb-xcheck); gate-level: basic1 passes on the synthesized netlist, 18 checks (make tb-gate); both on a clean clone of ae63b00 (runs/signoff_sim.md) |
-| Planted faults | 5 of 5 caught (row 3's line is gone) | faults/table.csv, make faults (CI run of 675e1ea) |
+| Planted faults | 5 of 5 caught (row 3's line is gone) | faults/table.csv, make faults (CI run of fb51726) |
 | Whole-design synthesis | 77% of the LUT cells, 75% of the flip-flops | 31,335 LUT4, 12,078 CCU2C, 63,016 FF, 189 of 208 DP16KD, 150 of 156 MULT18X18D; after packing 64,384 TRELLIS_COMB and 62,917 TRELLIS_FF (make full-pnr, run 15, ae63b00) |
 | Full-size place and route | placed and routed on all four seeds, timing not closed | run 15 (ae63b00), seeds 1-4: dsp_clk 110.58, 118.75, 109.04 and 114.71 MHz against 125; every other clock meets on every seed (eth_tx_clk 128.70 to 144.84 against 125, sram_pll_clk 163.88 to 175.84 against 150); every routed crossing inside its bound; hold: no violation reported; scripts/flow/release_check.py fails the run on dsp_clk alone (runs/pnr_full_size.md). The bitstream of seed 1 packs (ecppack, 1,872,618 bytes) |
 
@@ -224,8 +223,9 @@ records. No ECO script or patch exists for any layout.
   and its summing status word with a summing status word, where the RTL
   writes invalid with bit 6 (runs/murphi_sram.md). It loses values only in a
   window's last frame.
-* The CI dry run of 675e1ea took 795 s beside a place-and-route run; the
-  last landings' CI runs took 703 to 1,319 s, and CI now starts eighteen
+* The CI dry run of fb51726 took 713 s on an otherwise idle machine and that
+  of 675e1ea 795 s beside a place-and-route run; the last landings' CI runs
+  took 703 to 1,319 s, and CI now starts eighteen
   top-level runs, so the 20-minute aim depends on the machine's load. The
   top-level bench's build and its longest 40,960-sample case (abandonburst,
   about 6 minutes alone) are the critical path.
