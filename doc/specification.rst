@@ -851,7 +851,9 @@ Notes on the budgets:
 
 * The drain of a frame that is not the first of its window reads, adds and writes both words of all 14,336 values, and the bus turnarounds between its read and write bursts add 3,584 idle cycles (SRAM controller note). Without a snapshot it takes 0.41 ms, 61% of the shortest frame. With a snapshot running it takes 0.688 ms, which does not fit the 0.667 ms of a 40,960-sample frame. A drain and a snapshot together fit only frames of 42,496 samples or more, and a drain, a snapshot and a readout of every sum every frame only frames of 102,400 or more. Arming is refused below 87,040 samples (`SRAM use`_), so a snapshot overlaps such a drain only when a shorter length is committed after the arm. The overrun is then detected, flagged in the trailer and ERROR.drain_overrun, and ends the window invalid.
 * The detectors take a window's start and end only between decisions, and a decision may trail the window's last value by up to 136 µs. The drain sequencer therefore starts the next drain 24,576 DSP cycles (196.6 µs) after the trailer of a window's last frame and 2,048 cycles (16.4 µs) after that of an rx-invalid frame. A simulation assertion in each band detector fails on a start or end that meets a decision. Between two valid windows the pause ends within 0.65 ms of the first window's close, before the next close at the shortest frame, so it delays no drain in normal running.
-* The drain of an rx-invalid frame is two drain words, and in the SRAM one status write and 17 record writes. Rx-invalid frames close at least 2,048 vectors (4,096 DSP cycles) apart (`Windows`_), twice their pause, so the at most seven of them that queue behind a valid window's pause leave within a further 0.25 ms, while new ones arrive. A valid frame after a burst of them closes at least a frame after the last one, so its drain starts at its close and the budgets above hold after any burst of abandoned frames or link losses.
+* The drain of an rx-invalid frame is two drain words, and in the SRAM one status write and 17 record writes. After an abandoned frame, a late marker or a link loss, the frame's flush segment or its last segment and then two push segments pass the FFT engines ahead of the next frame's flush segment, each in 1,024 cycles, so the next rx-invalid close comes at least 3,072 DSP cycles later (`Close and flush`_). Only a frame ended by a FRAME_LEN change has no hold after it, and an early marker may then end the next frame a segment (1,024 cycles) later. Such a frame has all its samples, so it closes at least a frame after the close before it. In any stretch of T DSP cycles at most T / 3,072 + 2 rx-invalid frames therefore close.
+* No queued frame starts its drain during the drain of a window's last frame or the pause after it. The longest such drain is 64,529 SRAM cycles (SRAM controller note) beside a capture while the host reads at its highest rate. A host read takes more than 140 ns (11 cycles of read latency, two round trips through the synchronizers and a register stage each way) and at most five SRAM cycles (the read and two changes of direction), so the host takes at most 35.7 M cycles/s and the capture 61.44 M/s. The drain then takes 1.22 ms, and with the pause 1.42 ms or 177,200 DSP cycles, in which at most 59 rx-invalid frames close. Without a capture the drain takes 0.56 ms and at most 33 frames close. The drain sequencer holds 64 closed frames, so no close is dropped.
+* After the pause each waiting rx-invalid frame leaves within 2,053 cycles, faster than they can arrive, so the queue empties within 0.97 ms (0.54 ms without a capture). A valid frame after a burst of them closes at least a frame after the last one, 87,040 samples with a capture armed and 40,960 without, so its drain starts at its close and the budgets above hold after any burst of abandoned frames or link losses.
 * Only the frame whose drain was overtaken is spoiled. Its trailer clears rx-valid and ref-valid and sets the overrun bit, so the SRAM controller closes the window at that trailer with record status bits 4 and 7, counting only the frames before it. The frame whose segments wrote into the undrained half keeps exact sums, because the accumulator's own reads take the RAM port ahead of the drain and the drain never writes. Frame timing does not see the overrun, so the window keeps its planned frames and the next window starts at its planned marker. The SRAM controller sums nothing until a first-frame header opens that next window, so the remaining frames of the overrun window are drained but dropped. A later window, even one that starts with that frame, is summed as usual and is valid unless it fails on its own.
 * A host read waits at most one write burst, except behind the drain of a window's first frame, which only writes. There it waits until that drain's writes end, about 0.2 ms without a capture. A host read takes two turnarounds in the worst case, so the host's reads slow the drain at short frames. At the default length they take 5.7% of the SRAM and leave a wide margin.
 * The 70% SRAM target applies at the default frame length and, through the arming limit, at every length that may take a snapshot. At the shortest frame without a snapshot the drain and a readout every 10 ms keep the SRAM 67% busy (60,945 + 1,911 + 3,823 of 100,000 cycles).

@@ -563,7 +563,9 @@ module band_detector
           end
         end
 
-        S_IDLE: if (totals_start && !totals_end) begin
+        // A start while streaming follows a window whose totals an SRAM reset
+        // cut, so the band drops that window's sums and starts again.
+        S_IDLE, S_STREAM: if (totals_start && !totals_end) begin
           settings_bank <= totals_start_bank;
           ranges <= ranges_of(bank_settings[totals_start_bank]);
           window <= totals_start_window;
@@ -573,8 +575,6 @@ module band_detector
           streaming <= 1'b1;
           state <= S_STREAM;
         end
-
-        S_STREAM: ;
 
         // last bins through the lanes, then the floor
         S_FLUSH: begin
@@ -676,6 +676,13 @@ module band_detector
   always_ff @(posedge clk)
     if (!rst && !(state inside {S_CLEAR, S_IDLE, S_STREAM}) && (totals_start || totals_end))
       $error("band_detector: window %s while the band decides", totals_start ? "start" : "end");
+
+  // A start while streaming drops the cut window's sums. None of its values may
+  // still be on their way to the band power or the coherence sums.
+  always_ff @(posedge clk)
+    if (!rst && state == S_STREAM && totals_start
+        && (totals_valid || a_valid || cross_valid || trigger || b_power || power_add || |lane_busy || |lane_valid))
+      $error("band_detector: window start while values of the cut window are in flight");
 `endif
 
   // per-segment power, held by the divider until its next division

@@ -5,7 +5,8 @@ module drain_sequencer
   parameter int READ_LATENCY = 4,             // accumulator drain_address to drain_sum
   parameter int OWED_COPIES = 1,              // drain_owed registers, one per accumulator
   parameter int PAUSE_FRAME = 24576,          // cycles after a window's last trailer with values
-  parameter int PAUSE_BLANK = 2048            // cycles after the trailer of an rx-invalid frame
+  parameter int PAUSE_BLANK = 2048,           // cycles after the trailer of an rx-invalid frame
+  parameter int QUEUE_DEPTH = 64              // closed frames waiting for their drain, a power of two
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -140,6 +141,11 @@ module drain_sequencer
 
   // DRAIN QUEUE
   // The FFT saturation total is queued unsaturated and limited at the trailer.
+  // No entry leaves during the drain of a window's last frame and the pause
+  // after it, at most 1.42 ms with a capture and host reads at their highest
+  // rate, in which at most 59 rx-invalid frames close.
+  localparam int QW = $clog2(QUEUE_DEPTH);
+  localparam int QC = QW + 1;                 // width of the queue pointers and counts
   typedef struct packed {
     record_t     record;
     logic        half;
@@ -152,9 +158,10 @@ module drain_sequencer
     logic        blank;                       // rx-invalid frame in a kept half: no values
   } entry_t;
 
-  entry_t      queue_memory [16];
-  logic [4:0]  queue_write, queue_read;
-  logic [4:0]  queue_count;
+  (* ram_style = "distributed" *)
+  entry_t      queue_memory [QUEUE_DEPTH];
+  logic [QC-1:0] queue_write, queue_read;
+  logic [QC-1:0] queue_count;
   logic        queue_full, queue_empty;           // registered from queue_count
   logic        queue_pop, push_entry, finish_entry;
   logic [7:0]  serial;
@@ -180,7 +187,7 @@ module drain_sequencer
       if (queue_full)
         lost_pending <= 1'b1;
       else begin
-        queue_memory[queue_write[3:0]] <= '{
+        queue_memory[queue_write[QW-1:0]] <= '{
           record: record_memory[record_read[1:0]],
           half: finished_2,
           serial: serial,
@@ -190,7 +197,7 @@ module drain_sequencer
           synth_saturations: synth_memory[synth_read[1:0]],
           lost: lost_pending,
           blank: kept_2};
-        queue_write <= queue_write + 5'd1;
+        queue_write <= queue_write + 1'b1;
         serial <= serial + 8'd1;
         lost_pending <= 1'b0;
       end
@@ -203,9 +210,9 @@ module drain_sequencer
       queue_full <= 1'b0;
       queue_empty <= 1'b1;
     end else begin
-      queue_count <= queue_count + 5'(push_entry) - 5'(queue_pop);
-      queue_full <= queue_count + 5'(push_entry) - 5'(queue_pop) == 5'd16;
-      queue_empty <= queue_count + 5'(push_entry) - 5'(queue_pop) == 5'd0;
+      queue_count <= queue_count + QC'(push_entry) - QC'(queue_pop);
+      queue_full <= queue_count + QC'(push_entry) - QC'(queue_pop) == QC'(QUEUE_DEPTH);
+      queue_empty <= queue_count + QC'(push_entry) - QC'(queue_pop) == '0;
     end
   end
 
@@ -216,10 +223,10 @@ module drain_sequencer
   // sets it. A conflict is therefore taken only while the half is still owed
   // here. No half is written in the three cycles after its own close (asserted
   // in the accumulator), so the late drain_owed adds or loses no spoiled frame.
-  logic [1:0][3:0] owed_count, owed_count_next;
+  logic [1:0][QC-1:0] owed_count, owed_count_next;   // at most QUEUE_DEPTH + 1, below the wrap
   logic [1:0]      owed_up, owed_down;
   logic [1:0]      trailer_half;                    // state is TRAILER for this half
-  logic [1:0]      owed_zero, owed_one, owed_full;  // owed_count is 0, 1 or 15
+  logic [1:0]      owed_zero, owed_one, owed_full;  // owed_count is 0, 1 or all ones
   logic [1:0]      owed_next;                       // owed_count_next is not 0
   logic [1:0][7:0] newest_serial;
   logic [1:0][7:0] spoiled_serial;
@@ -232,7 +239,7 @@ module drain_sequencer
     for (int h = 0; h < 2; h++) begin
       owed_up[h] = swap_half_2[h] && !queue_full;
       owed_down[h] = trailer_half[h] && (!fifo_valid || fifo_ready);
-      owed_count_next[h] = owed_count[h] + 4'(owed_up[h]) - 4'(owed_down[h]);
+      owed_count_next[h] = owed_count[h] + QC'(owed_up[h]) - QC'(owed_down[h]);
       owed_next[h] = owed_down[h] ? (owed_up[h] ? !owed_zero[h] : !owed_one[h])
                                   : (owed_up[h] ? !owed_full[h] : !owed_zero[h]);
     end
@@ -257,16 +264,16 @@ module drain_sequencer
     end else begin
       for (int h = 0; h < 2; h++) begin
         owed_count[h] <= owed_count_next[h];
-        owed_zero[h] <= owed_count_next[h] == 4'd0;
-        owed_one[h] <= owed_count_next[h] == 4'd1;
-        owed_full[h] <= owed_count_next[h] == 4'd15;
+        owed_zero[h] <= owed_count_next[h] == '0;
+        owed_one[h] <= owed_count_next[h] == QC'(1);
+        owed_full[h] <= owed_count_next[h] == '1;
         if (push_entry && swap_half_2[h])
           newest_serial[h] <= serial;
         if (conflict[h] && !owed_zero[h]) begin
           spoiled[h] <= 1'b1;
           spoiled_serial[h] <= newest_serial[h];
         end else if (finish_entry && !current.blank && current.half == h[0] &&
-                     (owed_count[h] == 4'd1 || current.serial == spoiled_serial[h]))
+                     (owed_count[h] == QC'(1) || current.serial == spoiled_serial[h]))
           spoiled[h] <= 1'b0;
       end
     end
@@ -307,8 +314,9 @@ module drain_sequencer
   // therefore starts PAUSE_FRAME cycles after the trailer of a window's last
   // frame with values and PAUSE_BLANK cycles after that of an rx-invalid frame,
   // whose window takes the detectors a floor scan of at most 1,024 entries and
-  // a few serial multiplies and divides. PAUSE_BLANK is below the 4,096 cycles
-  // between two rx-invalid closes, so blank entries never queue up.
+  // a few serial multiplies and divides. PAUSE_BLANK is below the 3,072 cycles
+  // (a flush and two push segments) that follow a hold before the next
+  // rx-invalid close, so blank entries leave faster than they arrive.
   logic [14:0] pause_left;
 
   always_ff @(posedge clk) begin
@@ -352,8 +360,8 @@ module drain_sequencer
       case (state)
         IDLE:
           if (queue_pop) begin
-            current <= queue_memory[queue_read[3:0]];
-            queue_read <= queue_read + 5'd1;
+            current <= queue_memory[queue_read[QW-1:0]];
+            queue_read <= queue_read + 1'b1;
             state <= HEADER;
           end
 
@@ -465,6 +473,10 @@ module drain_sequencer
     $error("drain_sequencer: the sum load is decoded a cycle ahead, so READ_LATENCY must be 1 or more");
   end
 
+  if (QUEUE_DEPTH < 2 || 2 ** QW != QUEUE_DEPTH) begin : g_depth_check
+    $error("drain_sequencer: QUEUE_DEPTH must be a power of two");
+  end
+
   if (PAUSE_FRAME < 2 || PAUSE_BLANK < 2 || PAUSE_FRAME >= 2 ** 15 || PAUSE_BLANK >= 2 ** 15) begin : g_pause_check
     $error("drain_sequencer: pauses must be 2 to 32,767 cycles");
   end
@@ -494,8 +506,8 @@ module drain_sequencer
       assert (trailer_half == (state == TRAILER && !current.blank ? {current.half, !current.half} : 2'b00))
         else $error("drain_sequencer: trailer flags out of step with the state");
       assert (owed_zero == {owed_count[1] == '0, owed_count[0] == '0} &&
-              owed_one == {owed_count[1] == 4'd1, owed_count[0] == 4'd1} &&
-              owed_full == {owed_count[1] == 4'd15, owed_count[0] == 4'd15})
+              owed_one == {owed_count[1] == QC'(1), owed_count[0] == QC'(1)} &&
+              owed_full == {owed_count[1] == '1, owed_count[0] == '1})
         else $error("drain_sequencer: owed flags out of step with the counts");
     end
 
