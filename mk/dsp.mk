@@ -47,6 +47,11 @@ $(DSP_BUILD)/drain_sequencer/Vtb_drain_sequencer: rtl/dsp/drain_sequencer.sv tes
 	$(DSP_VERILATOR) --Mdir $(DSP_BUILD)/drain_sequencer --top-module tb_drain_sequencer \
 	  $(DSP_PKG) $^ > $(DSP_BUILD)/drain_sequencer.build.log
 
+$(DSP_BUILD)/drain_queue16/Vtb_drain_sequencer: rtl/dsp/drain_sequencer.sv tests/dsp/tb_drain_sequencer.sv $(DSP_MULT)
+	mkdir -p $(DSP_BUILD)
+	$(DSP_VERILATOR) +define+DRAIN_QUEUE_DEPTH=16 --Mdir $(DSP_BUILD)/drain_queue16 --top-module tb_drain_sequencer \
+	  $(DSP_PKG) $^ > $(DSP_BUILD)/drain_queue16.build.log
+
 $(DSP_BUILD)/pim_synth/Vtb_pim_synth: rtl/dsp/pim_carriers.sv rtl/dsp/pim_synth.sv $(DSP_ADDERS) tests/dsp/tb_pim_synth.sv \
                                      $(DSP_MULT) rtl/gen/nco.hex
 	mkdir -p $(DSP_BUILD)
@@ -112,10 +117,13 @@ dsp-ooc: $(foreach unit,$(DSP_OOC_UNITS),$(DSP_BUILD)/ooc/$(unit).pnr.log)
 
 # NEGATIVE CHECKS
 # Every check above must fail on a bad input: a bad tag or sample rate that an
-# assertion stops, or an expected value that the comparison rejects.
+# assertion stops, or an expected value that the comparison rejects. The drain
+# sequencer built with a 16-entry queue must drop closes in the long hold of
+# its plan and nowhere else.
 dsp-test-negative: $(DSP_BUILD)/welch_receive/Vtb_welch_accumulator $(DSP_BUILD)/segmenter/Vtb_segmenter \
                    $(DSP_BUILD)/frame_timing/Vtb_frame_timing $(DSP_BUILD)/drain_sequencer/Vtb_drain_sequencer \
-                   $(DSP_BUILD)/pim_synth/Vtb_pim_synth $(DSP_BUILD)/dsp_chain/Vtb_dsp_chain
+                   $(DSP_BUILD)/drain_queue16/Vtb_drain_sequencer $(DSP_BUILD)/pim_synth/Vtb_pim_synth \
+                   $(DSP_BUILD)/dsp_chain/Vtb_dsp_chain
 	for corrupt in tag expected; do \
 	  ! $(PYTHON) tests/dsp/run_welch_accumulator.py --corrupt $$corrupt \
 	    --sim $(DSP_BUILD)/welch_receive/Vtb_welch_accumulator --work $(DSP_BUILD)/negative/welch_$$corrupt || exit 1; \
@@ -134,6 +142,11 @@ dsp-test-negative: $(DSP_BUILD)/welch_receive/Vtb_welch_accumulator $(DSP_BUILD)
 	  ! $(PYTHON) tests/dsp/run_drain_sequencer.py --corrupt $$corrupt \
 	    --sim $(DSP_BUILD)/drain_sequencer/Vtb_drain_sequencer --work $(DSP_BUILD)/negative/drain_$$corrupt || exit 1; \
 	done
+	mkdir -p $(DSP_BUILD)/negative
+	! $(PYTHON) tests/dsp/run_drain_sequencer.py --sim $(DSP_BUILD)/drain_queue16/Vtb_drain_sequencer \
+	  --work $(DSP_BUILD)/negative/drain_queue16 > $(DSP_BUILD)/negative/drain_queue16.log
+	grep "^long hold: [1-9][0-9]* overrun pulses, expected 0" $(DSP_BUILD)/negative/drain_queue16.log
+	! grep "^single frames and conflicts:\|^full queue:\|^rx-invalid frames:" $(DSP_BUILD)/negative/drain_queue16.log
 	! $(PYTHON) tests/dsp/run_dsp_chain.py --corrupt delay \
 	  --sim $(DSP_BUILD)/dsp_chain/Vtb_dsp_chain --work $(DSP_BUILD)/negative/dsp_chain
 	@echo "PASS: every DSP check failed on its bad input"

@@ -473,8 +473,10 @@ module drain_sequencer
     $error("drain_sequencer: the sum load is decoded a cycle ahead, so READ_LATENCY must be 1 or more");
   end
 
-  if (QUEUE_DEPTH < 2 || 2 ** QW != QUEUE_DEPTH) begin : g_depth_check
-    $error("drain_sequencer: QUEUE_DEPTH must be a power of two");
+  // An entry's serial must stay within 128 of every owed serial for the
+  // spoiled compare.
+  if (QUEUE_DEPTH < 2 || QUEUE_DEPTH > 64 || 2 ** QW != QUEUE_DEPTH) begin : g_depth_check
+    $error("drain_sequencer: QUEUE_DEPTH must be a power of two from 2 to 64");
   end
 
   if (PAUSE_FRAME < 2 || PAUSE_BLANK < 2 || PAUSE_FRAME >= 2 ** 15 || PAUSE_BLANK >= 2 ** 15) begin : g_pause_check

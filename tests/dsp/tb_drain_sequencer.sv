@@ -27,7 +27,12 @@ module tb_drain_sequencer;
   logic                          overrun;
 
   // The plan closes frames a few thousand cycles apart, so the pauses are short.
+  // DRAIN_QUEUE_DEPTH builds a queue other than the default for a negative check.
+`ifdef DRAIN_QUEUE_DEPTH
+  drain_sequencer #(.PAUSE_FRAME(256), .PAUSE_BLANK(32), .QUEUE_DEPTH(`DRAIN_QUEUE_DEPTH)) dut (.*);
+`else
   drain_sequencer #(.PAUSE_FRAME(256), .PAUSE_BLANK(32)) dut (.*);
+`endif
 
   // ACCUMULATOR HALVES
   // sum = {engine, value, half, address} pattern, odd values negative
@@ -69,19 +74,24 @@ module tb_drain_sequencer;
     string name, kind;
     int file, status, at;
     int a [10];
-    if (!$value$plusargs("stim=%s", name)) $fatal(1, "no +stim");
-    file = $fopen(name, "r");
-    if (file == 0) $fatal(1, "cannot open %s", name);
-    while (!$feof(file)) begin
-      status = $fscanf(file, "%d %s %d %d %d %d %d %d %d %d %d %d\n", at, kind,
-                       a[0], a[1], a[2], a[3], a[4], a[5], a[6], a[7], a[8], a[9]);
-      if (status != 12) $fatal(1, "bad event line, %0d fields", status);
-      events.push_back('{at, kind, a});
+    if ($test$plusargs("depth")) begin
+      $display("queue depth %0d", dut.QUEUE_DEPTH);
+      $finish;
+    end else begin
+      if (!$value$plusargs("stim=%s", name)) $fatal(1, "no +stim");
+      file = $fopen(name, "r");
+      if (file == 0) $fatal(1, "cannot open %s", name);
+      while (!$feof(file)) begin
+        status = $fscanf(file, "%d %s %d %d %d %d %d %d %d %d %d %d\n", at, kind,
+                         a[0], a[1], a[2], a[3], a[4], a[5], a[6], a[7], a[8], a[9]);
+        if (status != 12) $fatal(1, "bad event line, %0d fields", status);
+        events.push_back('{at, kind, a});
+      end
+      if (!$value$plusargs("out=%s", name)) $fatal(1, "no +out");
+      output_file = $fopen(name, "w");
+      repeat (4) @(posedge clk);
+      rst = 1'b0;
     end
-    if (!$value$plusargs("out=%s", name)) $fatal(1, "no +out");
-    output_file = $fopen(name, "w");
-    repeat (4) @(posedge clk);
-    rst = 1'b0;
   end
 
   always @(posedge clk) begin
@@ -133,7 +143,7 @@ module tb_drain_sequencer;
     fifo_ready <= stall == 0 && ($urandom % 4 != 0);
     if (fifo_valid && fifo_ready)
       $fwrite(output_file, "%h %0d\n", fifo_data, cycle);
-    if (overrun) $fwrite(output_file, "OVERRUN\n");
+    if (overrun) $fwrite(output_file, "OVERRUN %0d\n", cycle);
     quiet <= (fifo_valid || events.size() != 0 || drain_owed != 0) ? 0 : quiet + 1;
     if (quiet == 2000) begin
       $fclose(output_file);
