@@ -8,7 +8,7 @@ TB_JOBS ?= 2
 TB_SEED ?= 1
 TB_TIME_LIMIT ?= 3600
 TB_CASES_DIR ?= $(BUILD)/model/cases
-TB_CASES ?= basic1 basic3 rxdrop txdrop regwrite lockrotation rxrejoin quickabandon abandonburst stopburst
+TB_CASES ?= basic1 basic3 rxdrop txdrop regwrite lockrotation rxrejoin quickabandon abandonburst stopburst drainqueue
 # dspsnap is the DSP reset with a snapshot held, played on the snapshot stimulus.
 TB_RESETS ?= ref rx tx dsp sram eth_tx eth_rx dspsnap
 TB_COVERAGE_TARGET ?= 90
