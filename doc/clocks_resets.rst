@@ -151,7 +151,7 @@ A reset of one domain alone
    * - dsp_clk
      - Every window in progress, in drain or in decision ends invalid. A drain cut short has no trailer, so the SRAM engine closes its set invalid (record word 1 bit 6). The window sequence restarts at 0 and windows restart at the next good marker. The link FIFOs' read sides close and drop words until empty. The detectors clear their history over 1,024 cycles after the release, and the result registers in the host domain (RESULT_WINDOW to ALARM_COUNT) return to their reset values while the reset is seen there. The snapshot capture loses its arm, and a snapshot already held in the SRAM stays held and readable. SNAPSHOT_FRAME, SNAPSHOT_STATE[3] and the ignored-trigger count return to 0. A commit, a snapshot arm or trigger, or a read of 0x208 or 0x20C, answers err and changes nothing. Registers, the committed copy and the host reset count keep their values.
    * - sram_clk
-     - All three window sets are marked invalid, complete ones included, because the engine cannot tell a reset from power-up, and the lock is released. Drain and snapshot words that arrive during the reset are discarded, so the window in drain ends invalid and a capture in progress sets its overrun bit. Host reads and the registers at 0x200 answer err until two eth_tx_clk cycles after the release, and the engine measures its read latency again before it takes a drain entry or a host read. The SRAM reset count in SET_STATE steps. A snapshot arm, trigger, lock or unlock written during the reset answers err.
+     - All three window sets are marked invalid, complete ones included, because the engine cannot tell a reset from power-up, and the lock is released. Drain and snapshot words that arrive during the reset are discarded, so the window in drain ends invalid and a capture in progress sets its overrun bit. A window whose totals were streaming to the detectors never sends its end beat, and each band drops its sums at the next window's start beat, so that window is decided on its own sums and settings. Host reads and the registers at 0x200 answer err until two eth_tx_clk cycles after the release, and the engine measures its read latency again before it takes a drain entry or a host read. The SRAM reset count in SET_STATE steps. A snapshot arm, trigger, lock or unlock written during the reset answers err.
    * - eth_rx_clk
      - Frames in flight on the receive side are dropped. The byte FIFO's write side closes, its read side drops the bytes left, and it reopens after the release once it is empty.
    * - eth_tx_clk

@@ -46,7 +46,7 @@ First review
      - A DSP reset 0.35 ms into the last frame's drain leaves 512 bins of ten frames and 512 of nine in a set still marked valid, and the alarm is never sent. The register file and replay state on dsp_clk were cleared too.
      - medium
      - Drains carry a header and a trailer, and a set becomes valid only on its last frame's complete trailer. A reset on either side marks the set invalid. The register file and replay state run on eth_tx_clk, and a host-domain reset steps the host reset count.
-     - Top-level cases reset_dsp, reset_sram, reset_rx and reset_ref (make tb-run): checks "window cut by the reset is not reported valid" and "access in the first cycle after the reset". Top-level case reset_eth_tx: checks "host reset count steps by one" and "pending settings back to defaults". SRAM unit testbench, DSP and SRAM resets in mid-drain (make sram-test).
+     - Top-level cases reset_dsp, reset_sram, reset_rx and reset_ref (make tb-run): checks "window cut by the reset is not reported valid" and "access in the first cycle after the reset". Case reset_sram also checks that the reset lands inside a window's totals stream and that the next window is decided as the model decides it, results, history and alarm events. Top-level case reset_eth_tx: checks "host reset count steps by one" and "pending settings back to defaults". SRAM unit testbench, DSP and SRAM resets in mid-drain (make sram-test).
    * - R7
      - A scaling write in segment 600 of frame 3 of a 10-frame window gives 8,991 of 11,990 segments four times the power, a 5.1 dB false noise rise in a window reported valid.
      - medium

@@ -239,6 +239,7 @@ decisions with the rule under test changed.
 * FLOOR_TRACK 16 with windows in mode 0 in between, where keeping those
   windows out of the list changes the decisions.
 * FLOOR_TRACK 1,024 over 1,100 windows, so the list wraps.
+* Windows whose totals stop after their start beat, as an SRAM reset cuts them (after the start beat alone, inside a bin, after band A's reference value, and twice in a row), each followed by a complete window, which must be decided as if alone. The runner refuses a cut that the cut window's ranges do not see or settings under which the decision would not change.
 
 Known issues
 ------------

@@ -217,10 +217,11 @@ tb-coverage: $(TB_BUILD)/coverage/Vtb_top $(foreach c,$(sort $(TB_COVERAGE_STIMU
 
 # BAD INPUTS
 # Each run spoils one input of a check (an expected sum, a record field, a window count, the
-# R1 and R3 limits, the identification word after a reset, the SRAM clock delay, an event
-# field, a sum read over Ethernet, a detector result, an alarm body, an MDIO read, the A4 issue
-# spacing and words ready back to back, the R5 overrun window, and the limits of the SRAM busy
-# fraction, the readout rate and the alarm time) and must fail with that check missed.
+# R1 and R3 limits, the identification word after a reset, the place of the SRAM reset, the
+# SRAM clock delay, an event field, a sum read over Ethernet, a detector result, an alarm body,
+# an MDIO read, the A4 issue spacing and words ready back to back, the R5 overrun window, and
+# the limits of the SRAM busy fraction, the readout rate and the alarm time) and must fail with
+# that check missed.
 TB_FAULTS := \
   sum:+case=basic1+fault=sum:records.match \
   field:+case=basic1+fault=field:records.match \
@@ -228,6 +229,7 @@ TB_FAULTS := \
   r1:+case=rxdrop+fault=r1:R1:.first.event \
   r3:+case=txdrop+fault=r3:R3:.reference.invalid \
   reset:+reset=eth_tx+fault=reset:access.in.the.first.cycle \
+  cut:+reset=sram+fault=cut:SRAM.reset.lands \
   sram_clock:+case=basic1+fpga_clock_out_ns=7.0:SRAM.pins \
   event:+case=basic1+fault=event:window-complete.events \
   readout:+case=basic1+fault=readout:window.sums.read \

@@ -100,6 +100,13 @@ def values(sums, k):
     return row + [sums.reference[0][k], sums.reference[1][k]]
 
 
+def sum_slot(sums, v):
+    # array and row of value v of a bin, in the order of values()
+    if v >= 12:
+        return sums.reference, v - 12
+    return (sums.power, sums.cross_re, sums.cross_im)[v % 3], v // 3
+
+
 def level_sums(rng, levels, bins):
     # Every listed bin of both bands carries about the power given by levels[k], so the band power
     # is set by the window's levels and ranges. Cross and reference sums stay random.
@@ -142,6 +149,7 @@ class Scenario:
         self.rng = random.Random(seed)
         self.lines = []
         self.expected = []
+        self.after_cut = set()                  # expected decisions of windows that follow a cut window
         self.reset()
 
     def reset(self):
@@ -177,6 +185,7 @@ class Scenario:
                                          cross_re=np.zeros((4, 1024), dtype=object),
                                          cross_im=np.zeros((4, 1024), dtype=object),
                                          reference=np.zeros((2, 1024), dtype=object))
+        self.last_counts = (valid, ref_valid and valid, segs, ref_segs)
         settings = [decode(w) for w in words]
         bins = set()
         for s in settings:
@@ -197,6 +206,27 @@ class Scenario:
                                  f"floor={d.floor:08x}")
             self.history[band][seq % 1024] = ((int(any(d.pim_alarms)) << 35) | (int(d.nr_alarm) << 34)
                                               | (int(d.ref_valid) << 33) | (int(d.valid) << 32) | d.ratio)
+        return sums
+
+    def cut(self, words, sent, pace="sram"):
+        # Start beat and the first values of a window whose totals an SRAM reset cut. The window
+        # takes its number and bank but is never decided, so the model leaves it out.
+        rng = self.rng
+        seq, bank = self.seq, self.seq & 1
+        self.seq += 1
+        sums = random_sums(rng, "mixed")
+        count = (sent + 13) // 14
+        self.lines.append(f"C {seq} {bank} {pace} {count} {sent}")
+        for band in range(2):
+            self.lines.append("S " + " ".join(f"{w:08x}" for w in words[band]))
+        partial = random_sums(rng, "noise", [])
+        for k in range(count):
+            row = values(sums, k)
+            self.lines.append(f"B {k} " + " ".join(f"{v & ((1 << 56) - 1):014x}" for v in row))
+            for v in range(min(14, sent - 14 * k)):
+                array, index = sum_slot(partial, v)
+                array[index][k] = row[v]
+        return partial
 
 
 def build(seed, quick):
@@ -298,6 +328,38 @@ def build(seed, quick):
                   ref_valid=rng.random() < 0.8, style=rng.choice(("mixed", "noise", "coherent")),
                   feed=rng.choice(("all", "ranges")), pace=rng.choice(("sram", "slow", "fast")),
                   segs=rng.choice((None, 79, 1199, 0)))
+
+    # windows cut after their start beat by an SRAM reset: the start beat alone, a cut inside a
+    # bin, a cut after band A's reference value of a bin, and two cuts in a row
+    def cut_case(name, cuts, words, **window):
+        partials = [(sc.cut(cut_words, sent, pace), cut_words, sent) for cut_words, sent, pace in cuts]
+        seq = sc.seq
+        sums = sc.window(words, **window)
+        valid, ref_valid, segs, ref_segs = sc.last_counts
+
+        def decisions(sums, words):
+            return [detectors.BandDetector(b).decide(seq, sums, valid, ref_valid, segs, ref_segs, decode(words[b]))
+                    for b in range(2)]
+
+        def outcome(ds):
+            return [(d.flags(), d.ratio, d.coherence) for d in ds]
+
+        own = outcome(decisions(sums, words))
+        for partial, cut_words, sent in partials:
+            if sent and not any(d.band_power or any(d.coherence) for d in decisions(partial, cut_words)):
+                raise SystemExit(f"FAIL stimulus: cut case {name} sends no value that the cut window's ranges take")
+            if outcome(decisions(sums, cut_words)) == own:
+                raise SystemExit(f"FAIL stimulus: cut case {name} decides the same on the cut window's settings")
+        sc.after_cut |= {len(sc.expected) - 2, len(sc.expected) - 1}
+
+    wide = [range_word(-512, 511, True), 0, range_word(-512, 511), 0, 1 << 24, 130762, 131072]
+    cut_case("start beat alone", [([random_words(rng), random_words(rng)], 0, "sram")],
+             [defaults, defaults], style="mixed")
+    cut_case("inside a bin", [([wide, wide], 14 * 37 + 5, "sram")], [defaults, defaults], style="noise")
+    cut_case("after band A's reference", [([wide, wide], 14 * 600 + 13, "fast")],
+             [tracked, tracked], style="noise", feed="ranges", pace="fast")
+    cut_case("two cuts", [([wide, wide], 14 * 200 + 3, "fast"), ([full, full], 14 * 90, "sram")],
+             [random_words(rng), random_words(rng)], style="coherent")
     sc.dump_history()
 
     # more than 1,024 windows: tracked floor over the whole memory, history wrapped
@@ -391,11 +453,17 @@ def main():
     if len(actual) != len(expected):
         print(f"FAIL count: {len(actual)} result lines, expected {len(expected)}")
         errors += 1
-    for got, want in zip(actual, expected):
+    after_cut = [0, 0]
+    for index, (got, want) in enumerate(zip(actual, expected)):
+        if index in sc.after_cut:
+            after_cut[0] += 1
+            after_cut[1] += got != want
         if got != want:
             errors += 1
             if errors <= 10:
                 print(f"FAIL mismatch:\n  got  {got}\n  want {want}")
+    if after_cut[1]:
+        print(f"FAIL cut: {after_cut[1]} of {after_cut[0]} decisions after a cut window differ from the model")
     decisions = sum(1 for line in expected if line.startswith("DETECT"))
     alarms = [0, 0, 0]
     for line in expected:
@@ -405,7 +473,8 @@ def main():
             alarms[1] += flags >> 5 & 1
             alarms[2] += flags >> 6 & 1
     print(f"decisions {decisions}, noise-rise alarms {alarms[0]}, PIM alarms {alarms[1]} + {alarms[2]}, "
-          f"history words {len(expected) - decisions}, mismatches {errors}")
+          f"history words {len(expected) - decisions}, decisions after a cut window {after_cut[0]}, "
+          f"mismatches {errors}")
     if errors:
         print("det-test FAILED")
         return 1

@@ -130,18 +130,14 @@ module tb_detectors;
     repeat (gap - 1) @(posedge clk);
   endtask
 
-  task automatic run_window();
-    int seq, bank, rx_valid, ref_valid, segs, ref_segs, start, count, k;
+  // the window's bank gets the settings, the other bank something else
+  task automatic load_settings(input int bank);
     logic [31:0] words [2][7];
-    logic [55:0] value;
-    code = $fscanf(fd, "%d %d %d %d %d %d %d %s %d", seq, bank, rx_valid, ref_valid, segs, ref_segs, start,
-                   pace, count);
     for (int b = 0; b < 2; b++) begin
       code = $fscanf(fd, "%s", kind);
       for (int i = 0; i < 7; i++) code = $fscanf(fd, "%h", words[b][i]);
     end
 
-    // the window's bank gets the settings, the other bank something else
     for (int b = 0; b < 2; b++) begin
       detector_settings_t d;
       d.nr0_enable = words[b][0][31];
@@ -160,6 +156,14 @@ module tb_detectors;
       bank_settings[bank].detector[b] = d;
       bank_settings[1 - bank].detector[b] = detector_settings_t'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
     end
+  endtask
+
+  task automatic run_window();
+    int seq, bank, rx_valid, ref_valid, segs, ref_segs, start, count, k;
+    logic [55:0] value;
+    code = $fscanf(fd, "%d %d %d %d %d %d %d %s %d", seq, bank, rx_valid, ref_valid, segs, ref_segs, start,
+                   pace, count);
+    load_settings(bank);
 
     @(posedge clk);
     if (start) begin
@@ -204,6 +208,50 @@ module tb_detectors;
     decisions[0] = 0;
     decisions[1] = 0;
     repeat ($urandom % 50) @(posedge clk);
+  endtask
+
+  // A window whose totals an SRAM reset cut: its start beat and the first values
+  // of its bins, then nothing. No band may decide it, and the window after it
+  // must be decided on its own totals and settings alone.
+  task automatic run_cut();
+    int seq, bank, count, sent, k;
+    logic [55:0] value;
+    code = $fscanf(fd, "%d %d %s %d %d", seq, bank, pace, count, sent);
+    load_settings(bank);
+
+    @(posedge clk);
+    totals_start <= 1'b1;
+    totals_start_window <= seq;
+    totals_start_bank <= bank[0];
+    @(posedge clk);
+    totals_start <= 1'b0;
+    repeat (3) @(posedge clk);
+
+    gap_phase = 0;
+    for (int n = 0; n < count; n++) begin
+      code = $fscanf(fd, "%s %d", kind, k);
+      for (int v = 0; v < 14; v++) begin
+        code = $fscanf(fd, "%h", value);
+        if (sent == 0) continue;
+        sent--;
+        totals_valid <= 1'b1;
+        totals_bin <= k[9:0];
+        totals_value <= v[3:0];
+        totals_sum <= value;
+        @(posedge clk);
+        totals_valid <= 1'b0;
+        totals_sum <= 56'hx;
+        beat_gap();
+      end
+    end
+
+    // the SRAM controller retrains after its reset, long after the lanes are idle
+    repeat (3000) @(posedge clk);
+    if (decisions[0] != 0 || decisions[1] != 0)
+      $fdisplay(out, "FAIL decision: window %0d cut after its start beat gave %0d and %0d decisions", seq,
+                decisions[0], decisions[1]);
+    decisions[0] = 0;
+    decisions[1] = 0;
   endtask
 
   // One block read of the history; the words go to the result file when the
@@ -290,6 +338,7 @@ module tb_detectors;
     while ($fscanf(fd, "%s", kind) == 1) begin
       case (kind)
         "W": run_window();
+        "C": run_cut();
         "H": dump_history();
         "Y": reset_during_read();
         "R": begin

@@ -836,6 +836,60 @@ module tb_top;
 
   always @(negedge selected_reset) if (reset_time >= 0.0 && reset_end_time < 0.0) reset_end_time = $realtime;
 
+  // TOTALS CUT BY THE SRAM RESET
+  // The totals stream is watched where the detectors take it. The SRAM reset must land after
+  // a window's start beat and before its end beat, and that end beat must never arrive. The
+  // window after the cut one is then compared with the model like any other, although its
+  // events come within the allowance after the reset.
+  int  totals_open = -1;                      // window with a start beat and no end beat yet
+  int  totals_open_values = 0;
+  real totals_open_time = -1.0;
+  int  cut_window = -1;                       // window streaming when sram_rst rose
+  int  cut_values = 0;
+  real cut_start_time = -1.0;
+  bit  cut_taken = 1'b0;
+  bit  cut_end_seen = 1'b0;                   // end beat of the cut window after the reset
+
+`ifndef TB_GATE
+  always @(posedge dut.dsp_clk) begin
+    if (dut.totals_valid && totals_open >= 0) totals_open_values++;
+    if (dut.totals_end) begin
+      if (cut_taken && int'(dut.totals_window) == cut_window) cut_end_seen = 1'b1;
+      totals_open = -1;
+    end
+    if (dut.totals_start) begin
+      totals_open = int'(dut.totals_window);
+      totals_open_values = 0;
+      totals_open_time = $realtime;
+    end
+  end
+
+  always @(posedge dut.sram_rst)
+    if (reset_domain == "sram" && reset_time >= 0.0 && !cut_taken) begin
+      cut_taken = 1'b1;
+      cut_window = totals_open;
+      cut_values = totals_open_values;
+      cut_start_time = totals_open_time;
+      $display("%t sram_rst asserted, %s", $realtime, cut_window >= 0
+               ? $sformatf("totals of window %0d open for %.1f us, %0d values delivered", cut_window,
+                           ($realtime - cut_start_time) / 1000.0, cut_values)
+               : "no window's totals open");
+    end
+`endif
+
+  // Window after the one that the SRAM reset cut
+  function automatic bit after_cut(input int window);
+    return reset_domain == "sram" && cut_window >= 0 && window == cut_window + 1;
+  endfunction
+
+  int after_cut_events = 0;
+  int after_cut_results = 0;
+  int after_cut_histories = 0;
+  int after_cut_alarms = 0;
+  int after_cut_alarms_matched = 0;
+  int after_cut_failures = 0;
+  real after_cut_event_time = -1.0;
+
   // Arrival of a request at the register bus and at the parser. Both are registered host
   // port signals, so they are sampled on the falling edge and taken on the rising edge after.
   real watch_start = 1.0e30;
@@ -1426,6 +1480,8 @@ module tb_top;
     int           ref_segs;
     bit           rx_only;
     logic [127:0] body;
+    int           compared_before [4];
+    int           failures_before;
 
     window = int'(host.event_window[i]);
     body = host.event_body[i];
@@ -1438,6 +1494,9 @@ module tb_top;
     ref_segs = int'(body[36:16]);
     complete_events++;
     completed_windows.push_back(window);
+    if (after_cut(window)) after_cut_event_time = host.event_start[i];
+    compared_before = '{results_compared, histories_compared, alarms_expected, alarms_matched};
+    failures_before = event_failures + result_failures + history_failures + alarm_failures;
     $display("%t window-complete event: window %0d set %0d valid %0d ref_valid %0d frames %0d ref_frames %0d segs %0d ref_segs %0d",
              host.event_start[i], window, set, valid, ref_valid, frames, ref_frames, segs, ref_segs);
 
@@ -1465,7 +1524,7 @@ module tb_top;
     end
 
     if (e < 0) return;
-    if (near_reset(host.event_start[i])) begin
+    if (near_reset(host.event_start[i]) && !after_cut(window)) begin
       windows_left_out++;
       return;
     end
@@ -1477,6 +1536,14 @@ module tb_top;
     compare_results(window, set, e, valid, rx_only);
     compare_record(window, set, valid, ref_valid, frames, ref_frames, segs, ref_segs);
     compare_history(window, e, valid, rx_only);
+    if (after_cut(window)) begin
+      after_cut_events += int'(valid && !rx_only);
+      after_cut_results += results_compared - compared_before[0];
+      after_cut_histories += histories_compared - compared_before[1];
+      after_cut_alarms += alarms_expected - compared_before[2];
+      after_cut_alarms_matched += alarms_matched - compared_before[3];
+      after_cut_failures += event_failures + result_failures + history_failures + alarm_failures - failures_before;
+    end
     // The lock-rotation test locks one set only, so its readout takes no lock.
     if (valid && !lock_rotation && (match_by_content || e != expected.size() - 1)) begin
       compare_sum_blocks(set, e, match_by_content && !ref_valid);
@@ -1915,7 +1982,8 @@ module tb_top;
       end
     unmatched_alarms = 0;
     foreach (event_taken[a])
-      if (!event_taken[a] && host.event_type[a] == 8'(EVENT_ALARM) && !near_reset(host.event_start[a])) begin
+      if (!event_taken[a] && host.event_type[a] == 8'(EVENT_ALARM)
+          && !(near_reset(host.event_start[a]) && !after_cut(int'(host.event_window[a])))) begin
         unmatched_alarms++;
         $display("  alarm event of window %0d band %0d matches no expected alarm", host.event_window[a], host.event_band[a]);
       end
@@ -2157,6 +2225,31 @@ module tb_top;
                 $sformatf("(window %0d)", affected_window + 1));
         default: ;
       endcase
+
+      // SRAM reset inside a window's totals
+      if (reset_domain == "sram") begin
+        string cut_detail;
+        string end_beat;
+        end_beat = "never seen";
+        if (cut_end_seen) end_beat = "seen after the reset";
+        if (cut_window >= 0)
+          cut_detail = $sformatf("(window %0d, start beat %.1f us before sram_rst, %0d of %0d values, end beat %s)",
+                                 cut_window, (reset_time - cut_start_time) / 1000.0, cut_values, SET_VALUES, end_beat);
+        else if (cut_taken)
+          cut_detail = "(no window's totals open when sram_rst rose)";
+        else
+          cut_detail = "(sram_rst never rose)";
+        check("SRAM reset lands while a window's totals stream to the detectors",
+              cut_window >= 0 && !cut_end_seen && affected_window >= 0 && cut_window == expected[affected_window].seq,
+              cut_detail);
+        check("window after the cut one decided as the model: results, history and alarm events",
+              after_cut_events == 1 && after_cut_results == 2 && after_cut_histories == 2
+              && after_cut_alarms_matched == after_cut_alarms && after_cut_failures == 0,
+              after_cut_event_time < 0.0 ? "(no event of the window after a cut window)"
+              : $sformatf("(window %0d, event %.1f us after the reset ended, %0d results, %0d history entries, %0d of %0d alarms, %0d failures)",
+                          cut_window + 1, (after_cut_event_time - reset_end_time) / 1000.0, after_cut_results,
+                          after_cut_histories, after_cut_alarms_matched, after_cut_alarms, after_cut_failures));
+      end
     end
 
     verdict = checks_failed == 0 ? "PASS" : "FAIL";
@@ -2220,7 +2313,7 @@ module tb_top;
         "sum":    expected_sums[3 * VALUES + 1] = expected_sums[3 * VALUES + 1] ^ 56'h1;
         "field":  expected[0].ref_segs = expected[0].ref_segs + 1;
         "window": expected.push_back(expected[expected.size() - 1]);
-        "r1", "r3", "reset", "alarm", "readout", "result", "event", "mdio": ;
+        "r1", "r3", "reset", "cut", "alarm", "readout", "result", "event", "mdio": ;
         "a4":       issue_spacing = 3;
         "overrun":  overrun_window++;
         default:  fail_to_run({"unknown fault ", fault});
@@ -2232,8 +2325,10 @@ module tb_top;
     if (reset_domain != "") begin
       if (rx_marker_slots.size() < 4) fail_to_run("reset stimulus has fewer than four markers");
       // The SRAM reset is placed inside the drain of the window that closed at the third marker,
-      // and the snapshot's DSP reset 16,384 samples after the end of the captured frame 1.
+      // and the snapshot's DSP reset 16,384 samples after the end of the captured frame 1. Fault
+      // cut moves the SRAM reset before that marker, where no totals stream.
       reset_slot = rx_marker_slots[2] + (reset_domain == "sram" ? 6144 : snapshot_reset ? 16384 : frame_len / 2);
+      if (fault == "cut") reset_slot = rx_marker_slots[2] - 2048;
       void'($value$plusargs("reset_slot=%d", reset_slot));
     end
 

@@ -103,3 +103,94 @@ missed both the record and the alarm check.
 
 Only seed 1 was run. The release cases were not run with the new record check
 before the sign-off runs (runs/full_length_sim.md).
+
+## Third fix: a queue for the longest hold (cf1751e)
+
+The pause left one cause in place. No queued entry leaves during the drain of
+a window's last frame and the pause after it, and with a window of two frames
+that drain is a read-add-write of about 0.42 ms. Rx-invalid frames closing
+about 34 us apart then filled the 16-entry queue, the next close was dropped,
+ERROR[2] was set, and the first entry pushed after the drop closed its window
+with the overrun bit. The Budgets note had counted only the closes during the
+pause.
+
+Case drainqueue (in CI) plays it: FRAME_LEN 40,960, WINDOW_LEN 2, window 0 of
+two whole frames, then 24 frames each ended 1 to 40 samples after its marker
+(10 by an early marker, 14 by a wrong frame word), the next marker 2,052 to
+2,091 samples after the abandon, then four whole frames (windows 25 and 26).
+`make tb-run TB_CASES=drainqueue TB_RESETS=`, seed 1, each on a worktree of
+the named commit:
+
+| | d28a194 | cf1751e |
+|---|---|---|
+| windows 1 to 16 | records and events, window 1's record 196 us after window 0's | records and events |
+| windows 17 to 19 | no record, no event | records and events |
+| window 20 | 0x90 (invalid, overrun) | invalid, as the model expects |
+| windows 25, 26 | valid, not compared (records matched by order) | valid, 14,336 sums equal each, record and alarm within 471.3 us |
+| ERROR | 00000004 | 00000000 |
+| result | FAIL, 14 checks passed, 4 missed | PASS, 18 checks |
+
+Both ran beside eight place-and-route runs, 1,235 s and 1,155 s of simulation.
+
+The fix makes the queue 64 entries deep. The Budgets notes now bound the
+hold at 1.42 ms (the SRAM controller note's 64,529-cycle drain beside a
+capture, with the host reading at its highest rate, and the pause) and the
+rx-invalid closes in it at 59, from a spacing of at least 3,072 cycles after
+every close that has a hold and one segment after a FRAME_LEN change. Yosys
+first put the 64 entries in a block RAM whose read latch became the current
+entry, and the drain sequencer reached 122.80 MHz out of context; with
+`ram_style = "distributed"` it is LUT RAM and reaches 186.57 MHz against 167
+(make build/dsp/ooc/drain_sequencer.pnr.log, seed 1, working tree of
+cf1751e).
+
+The unit bench (`make dsp-test`, 6a07508) now fills the queue to the depth
+the sequencer reports before it expects a drop, and holds a window's last
+frame in its drain for 1.46 ms while 70 rx-invalid frames close 3,072 cycles
+apart: 59 entries queue at the peak, none is dropped, and a valid frame after
+them drains at its close. Built with a 16-entry queue the same plan drops 43
+closes in that section and nowhere else, which `make dsp-test-negative`
+requires.
+
+The bench matches records to the model's list by order, so after a missing
+window the later records are compared with the wrong entries. On d28a194 five
+of the eight record failures were this shift.
+
+## A window start while a band streams (cf1751e)
+
+The SRAM reset of reset_sram lands 6,144 samples after the third marker,
+while window 1's totals stream to the detectors, and the cut window never
+sends its end beat. Until cf1751e each band then stayed streaming, ignored
+window 2's start and decided window 2 on totals that also held window 1's
+values, with window 1's settings bank. The bench did not see it, because the
+reset tests leave every window whose event comes within 1.5 frames after the
+reset out of the result, history and alarm comparisons, and window 2's event
+came 782.1 us after the reset ended. On d28a194 the old reset_sram passed all
+18 checks.
+
+The band detector now drops its sums and starts again at a start beat while
+it streams, and an assertion fails if a value of the cut window is still on
+its way to the sums at that start. reset_sram (make tb-run TB_CASES=
+TB_RESETS=sram, seed 1) now checks that the reset lands inside a window's
+totals stream, after its start beat with no end beat ever after, and compares
+the next window's results, history and alarm events with the model although
+they come within the allowance:
+
+| | d28a194 | cf1751e and e28aefc |
+|---|---|---|
+| reset landing | window 1, start beat 76.7 us before sram_rst, 5,745 of 14,336 values | the same |
+| window 2, band 0 coherence | 00f38856 0004c338 against the model's 008b81c1 00030ffe | equal |
+| detector results | 6 compared, 2 failures | equal |
+| alarm events | 4 of 6, 2 failures | 6 of 6 |
+| result | FAIL, 17 checks passed, 3 missed | PASS, 20 checks |
+
+`+fault=cut` moves the SRAM reset 2,048 samples before that marker, where no
+totals stream, and the landing check then fails ("no window's totals open when
+sram_rst rose"); it is in make tb-faults. basic1's FLOOR is 0, so the history
+entry cannot show the fault at the top level.
+
+The detector unit bench (`make det-test`, seeds 1 and 2) plays four windows
+cut after their start beat (start beat alone, inside a bin, after band A's
+reference value, two cuts in a row), each followed by a complete window that
+must be decided as if alone. On d28a194's band detector 8 of 8 decisions after
+a cut window differed from the model (15 and 16 mismatches on seeds 1 and 2);
+on cf1751e all 8 match and the assertion never fired.
