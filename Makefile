@@ -1,10 +1,10 @@
 BUILD ?= build
 PYTHON ?= /usr/bin/python3
 
-# The CI suite. Every group runs side by side, with all eighteen top-level runs
+# The CI suite. Every group runs side by side, with all nineteen top-level runs
 # at once, because the longest single run is the suite's critical path; pack
 # runs synthesis first.
-TB_JOBS := 18
+TB_JOBS := 19
 TEST_TARGETS := tb-run faults pack lint flow-test pins-check docs-lint common-test model-test \
   fft-test link-test dsp-suite sram-suite host-test det-test netlist-check netlist-check-negative \
   frame-test frame-test-negative

@@ -198,12 +198,6 @@ change only documents, this README and run records. No ECO script or patch exist
 * The detector out-of-context check compares decisions, not cycles; the
   cycle-exact comparison of the new detector against dda0442's was a bench
   that is not kept (runs/det_ooc.md).
-* After an SRAM reset that cuts a window's totals after its start beat, each
-  detector band stays in its streaming state, ignores the next window's start
-  and decides that window on sums that include the cut window's values. The
-  detectors' assertion first flagged it in reset_sram; the assertion now
-  covers only starts and ends during a decision, and reset_sram passes
-  (runs/drain_burst.md).
 * For an invalid window the model decides on the sums of the window's valid
   frames, while the detectors see no values of an rx-invalid last frame. The
   bench compares only the window number and flags of an invalid window, so the
@@ -216,6 +210,15 @@ change only documents, this README and run records. No ECO script or patch exist
   within 0.65 ms of its close by the budget's drain time, so a drain slowed
   further by host reads would delay the next drain by the difference. No run
   measured it.
+* The 64-entry drain queue rests on the Budgets arithmetic: at most 59
+  rx-invalid closes during the longest drain of a window's last frame (a
+  capture and host reads at their highest rate) and the pause after it. The
+  unit bench holds 59 entries without a drop; no top-level run plays a burst
+  beside a capture with the host reading at that rate, and drainqueue's
+  burst falls behind a drain without either (runs/drain_burst.md).
+* The top-level bench matches records to the model's list by order, so after
+  a missing window every later record is compared with the wrong entry, and
+  a failing run overstates its record failures (runs/drain_burst.md).
 * The bench's record-time check does not time windows closed at a link loss
   or the windows of the reset tests, and it has no permanent bad-input entry;
   it was seen to fail once (runs/drain_burst.md).

@@ -506,3 +506,10 @@ placed as a whole, a gate-level run of the detector benches, and the full
 device, which was not placed with these changes. The 190 MHz figure is read
 from the reports: `make det-ooc` still fails only below the unit's 167 MHz
 target.
+
+## A start beat while streaming (cf1751e)
+
+A band that streams now takes a start beat as it does in S_IDLE. `make
+det-ooc` on the working tree committed as cf1751e, seed 1: 200.48 MHz against
+167, 4,161 TRELLIS_COMB, 3,304 TRELLIS_FF, 4 DP16KD and 2 MULT18X18D (yosys
+2,639 LUT4 and 666 CCU2C). Seeds 2 to 4 were not run.

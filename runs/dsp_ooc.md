@@ -420,3 +420,17 @@ Tests, all with `BUILD=build/dsp-timing`:
   run 10 path is shorter by the select LUT but not shown to be under 6 ns.
 - `make link-ooc` fails on its default seed 1 (above). It passed on
   dda0442 with the same seed, and it passes on seeds 2 and 3.
+
+## Drain queue of 64 entries
+
+The drain sequencer's queue grew from 16 to 64 entries (runs/drain_burst.md).
+`make build/dsp/ooc/drain_sequencer.pnr.log`, seed 1, against 167 MHz:
+
+| queue | memory | Fmax | TRELLIS_COMB | TRELLIS_RAMW |
+|---|---|---|---|---|
+| 64, inferred | one DP16KD, current entry in its read latch | 122.80 MHz | | |
+| 64, `ram_style = "distributed"` (cf1751e) | LUT RAM | 186.57 MHz | 2,610 | 132 |
+
+With the block RAM the worst path ran from the RAM's DOB (4.26 ns clock to
+output) through the spoiled compare's carry chain into `entry_spoiled`, 8.14
+ns. With LUT RAM the current entry is a register again. Only seed 1 was run.
