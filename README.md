@@ -62,38 +62,41 @@ Other targets:
 ## Status
 
 The figures below come from the records in `runs/`, each of which gives its
-command, commit or working tree, and seed. The RTL last changed in 8680fdc,
-which made the drain sequencer's pause lengths parameters with unchanged
-values and narrowed a simulation assertion; its synthesized netlist equals
-that of ae63b00 cell for cell and connection for connection (names and
-attributes aside). The last full-size run (run 15) placed and routed ae63b00
-on all four seeds from a clean clone. The full-length top-level run and the
-gate-level and four-state runs were made on ae63b00, and the release cases,
-the line coverage, the Murphi models and the full-length model runs on a
-clean clone of 7856363. The CI suite (`.ci/run`, `make test`) passed from a
-clean clone of fb51726 with an empty HOME: 19 groups passed, 0 failed, all
-18 top-level runs and every planted fault caught, in 713 s (tb-run 710 s,
-dsp-suite 372 s and faults 364 s were the longest groups). Later commits
-change only documents, this README and run records. No ECO script or patch exists for any layout.
+command, commit or working tree, and seed. The RTL last changed in 6a07508:
+cf1751e made the drain sequencer's queue 64 entries deep and made a detector
+band restart at a window start while it streams, and 6a07508 added an
+elaboration check whose synthesized unit equals cf1751e's. The last
+full-size run that finished (run 15) placed and routed ae63b00; the layout of
+cf1751e (run 16) had not finished routing when these figures were written
+(runs/pnr_full_size.md). The full-length top-level run and the gate-level and
+four-state runs were made on a clean clone of 6a07508, and the release cases,
+the bench's bad inputs and the line coverage on a clean clone of babdcf2. The
+Murphi models and the full-length model runs were last run on 7856363, and
+neither the model nor the Murphi files have changed since. The CI suite
+(`.ci/run`, `make test`) passed from a clean clone of 75bc4bf with an empty
+HOME: 19 groups passed, 0 failed, all 19 top-level runs and every planted
+fault caught, in 2,213 s beside the place-and-route runs. Later commits change
+only documents, this README and run records. No ECO script or patch exists
+for any layout.
 
 | item | state | figure, record |
 |---|---|---|
 | Pin and clock table, LPF, pin plan | frozen, checked in CI | 116 ports; every SRAM output and data-enable register in its pin's IOLOGIC, 101 I/O logic cells after packing (make pack, f6e1345) |
-| Bit-exact model, stimulus, cases | built | 165 model tests pass, the fold test among them (make model-test, CI run of fb51726) |
+| Bit-exact model, stimulus, cases | built | 165 model tests pass, the fold test among them (make model-test, CI run of 75bc4bf) |
 | Full-length model targets | met | variance, coverage, linearity 0.015%, noise rise 0.016 dB, PIM 300/300 and 0/300 for 4.9 MHz and for 40 MHz carriers with the band 50 MHz from the product, fold error -46.7 dB in the unfolded bins, tracked floor (make model-full, clean clone of 7856363, runs/model_full.md) |
 | Murphi, host protocol with sessions and reconfiguration | no error | 163,729 states at the committed size; the mutant without sessions fails (runs/murphi_host.md, working tree on 9ece50c); the same 163,729 states with no error in make model on a clean clone of 7856363 |
 | Murphi, SRAM summing pipeline | no error | 6,033,533 states with rx-invalid frames with and without values and values lost in a window's last frame; seven planted faults each fail, among them an empty rx-invalid frame that closes valid and one that sets the order cause (make model, clean clone of 7856363, 161 s; runs/murphi_sram.md) |
 | Link receivers, aligner, registers | built, unit-tested | receiver (4 streams) dsp_clk 200.32, 206.95 and 202.72 MHz against 167 and sclk 186.32, 203.33 and 202.10 against 164 on seeds 1-3 (make link-ooc, working tree committed as 06ca8b4); aligner with its ready registered a cycle ahead 176.55 MHz against 167 on seed 1 (make link-ooc, working tree committed as 50d8145); runs/link_ooc.md |
 | FFT engines | built, bit-exact with the model | OOC 195.50 and 195.05 MHz against 167 on seeds 1-2, 8 DP16KD per engine (make fft-ooc, working tree committed as 5d5610c; runs/fft_ooc.md) |
-| PIM synthesizers at 122.88 MS/s, segmenter with window, drain | built, bit-exact with the model | pim_carriers 203.33 and 199.72 MHz, pim_synth 192.79 and 191.61, segmenter 187.72 and 194.10, drain_sequencer 205.21 and 194.70, frame_timing 236.13 and 236.13 against 167 on seeds 1-2 (make dsp-ooc, working tree committed as 19f49f4; runs/dsp_ooc.md, runs/pim_unit_tests.md for the unit benches) |
+| PIM synthesizers at 122.88 MS/s, segmenter with window, drain | built, bit-exact with the model | pim_carriers 203.33 and 199.72 MHz, pim_synth 192.79 and 191.61, segmenter 187.72 and 194.10, drain_sequencer 205.21 and 194.70, frame_timing 236.13 and 236.13 against 167 on seeds 1-2 (make dsp-ooc, working tree committed as 19f49f4); drain_sequencer with its 64-entry queue 186.57 on seed 1 (working tree committed as cf1751e); runs/dsp_ooc.md, runs/pim_unit_tests.md for the unit benches |
 | SRAM controller | built, unit-tested | OOC sram_clk 210.88, 219.83, 202.84 and 219.97 MHz against 200 on seeds 1-4 (make sram-ooc, working tree committed as f9bd910), 226.86 on seed 1 with the strobe flags registered (working tree committed as e5a047f and 50d8145); runs/sram_ooc.md |
 | Host port (RGMII, ARP, IPv4, UDP, protocol version 2, MDIO) | built, unit-tested | OOC eth_tx_clk 193.46 and 185.60 MHz, eth_rx_clk 222.87 and 228.83 against 167 on seeds 1-2 (make host-ooc, working tree committed as bf56c03), eth_tx_clk 179.99 and eth_rx_clk 253.36 on seed 1 with next_valid's clears as data (working tree committed as 50d8145); runs/host_ooc.md |
-| Detectors, history read by the host | built, bit-exact with the model | OOC 194.10 and 197.63 MHz against 167 on seeds 1-2 (make det-ooc, working tree committed as 7685445; runs/det_ooc.md) |
-| Top-level testbench | 18 runs in CI and all 10 release runs pass, bit-exact with the model, every register access over the RGMII pins | CI: basic1, basic3, rxdrop (R1), txdrop (R3), regwrite, rxrejoin (receive outage with the transmit link running), quickabandon (frames abandoned soon after their markers), lockrotation (rotation beside a locked set), abandonburst (13 frames ended by early markers in a row), stopburst (13 receive clock stops in a row), a reset of each of seven domains and reset_dspsnap (make test, CI run of fb51726). abandonburst and stopburst fail on 93eea13's RTL with drain overruns after the burst (runs/drain_burst.md). Every valid window's record and alarm are timed against 0.81 ms from the model's closing marker. Release: sameproduct, nrnegative, badmarker, latemarker, rxdrop8, rxdrop12, rxdrop1 (A3), snapshot, fifoburst (A4) and drainoverrun (R5) (make tb-run-release, clean clone of 7856363, seed 1; runs/full_length_sim.md) |
-| Full-length top-level run | met | four 614,400-sample frames with every sum read over the pins: SRAM 51.41% busy at most against 70%, readout 87.1 Mb/s against 100, alarms within 353 us against one frame (make tb-run-full-length, clean clone of ae63b00, seed 1; runs/full_length_sim.md) |
-| Line coverage at the top level | met | 94.1% (3,630 of 3,856 lines) against 90%, every CI and release case included (make tb-coverage, clean clone of 7856363; runs/coverage.md) |
-| Gate-level and four-state runs | pass | four-state: PASS, every output group known after reset and the bad input caught (make tb-xcheck); gate-level: basic1 passes on the synthesized netlist, 18 checks (make tb-gate); both on a clean clone of ae63b00 (runs/signoff_sim.md) |
-| Planted faults | 5 of 5 caught (row 3's line is gone) | faults/table.csv, make faults (CI run of fb51726) |
+| Detectors, history read by the host | built, bit-exact with the model | OOC 194.10 and 197.63 MHz against 167 on seeds 1-2 (make det-ooc, working tree committed as 7685445), 200.48 on seed 1 with the restart at a start beat while streaming (working tree committed as cf1751e); runs/det_ooc.md |
+| Top-level testbench | 19 runs in CI and all 10 release runs pass, bit-exact with the model, every register access over the RGMII pins | CI: basic1, basic3, rxdrop (R1), txdrop (R3), regwrite, rxrejoin (receive outage with the transmit link running), quickabandon (frames abandoned soon after their markers), lockrotation (rotation beside a locked set), abandonburst (13 frames ended by early markers in a row), stopburst (13 receive clock stops in a row), drainqueue (24 rx-invalid frames behind a two-frame window), a reset of each of seven domains and reset_dspsnap (make test, CI run of 75bc4bf). drainqueue fails on d28a194's RTL with lost records and a drain overrun, and reset_sram, which now checks the window after the cut totals against the model, fails there on that window's coherence (runs/drain_burst.md). Every valid window's record and alarm are timed against 0.81 ms from the model's closing marker. Release: sameproduct, nrnegative, badmarker, latemarker, rxdrop8, rxdrop12, rxdrop1 (A3), snapshot, fifoburst (A4) and drainoverrun (R5) (make tb-run-release, clean clone of babdcf2, seed 1); all 19 bench bad inputs caught (make tb-faults, same clone); runs/full_length_sim.md |
+| Full-length top-level run | met | four 614,400-sample frames with every sum read over the pins: SRAM 51.41% busy at most against 70%, readout 87.1 Mb/s against 100, alarms within 353 us against one frame, 22 checks (make tb-run-full-length, clean clone of 6a07508, seed 1; runs/full_length_sim.md) |
+| Line coverage at the top level | met | 94.1% (3,630 of 3,856 lines) against 90%, every CI and release case included, 34 runs (make tb-coverage, clean clone of babdcf2; runs/coverage.md) |
+| Gate-level and four-state runs | pass | four-state: PASS, 8 checks, every output group known after reset and the bad input caught (make tb-xcheck); gate-level: basic1 passes on the synthesized netlist, 19 checks (make tb-gate); both on a clean clone of 6a07508 (runs/signoff_sim.md) |
+| Planted faults | 5 of 5 caught (row 3's line is gone) | faults/table.csv, make faults (CI run of 75bc4bf) |
 | Whole-design synthesis | 77% of the LUT cells, 75% of the flip-flops | 31,335 LUT4, 12,078 CCU2C, 63,016 FF, 189 of 208 DP16KD, 150 of 156 MULT18X18D; after packing 64,384 TRELLIS_COMB and 62,917 TRELLIS_FF (make full-pnr, run 15, ae63b00) |
 | Full-size place and route | placed and routed on all four seeds, timing not closed | run 15 (ae63b00), seeds 1-4: dsp_clk 110.58, 118.75, 109.04 and 114.71 MHz against 125; every other clock meets on every seed (eth_tx_clk 128.70 to 144.84 against 125, sram_pll_clk 163.88 to 175.84 against 150); every routed crossing inside its bound; hold: no violation reported; scripts/flow/release_check.py fails the run on dsp_clk alone (runs/pnr_full_size.md). The bitstream of seed 1 packs (ecppack, 1,872,618 bytes) |
 
@@ -226,9 +229,10 @@ change only documents, this README and run records. No ECO script or patch exist
   and its summing status word with a summing status word, where the RTL
   writes invalid with bit 6 (runs/murphi_sram.md). It loses values only in a
   window's last frame.
-* The CI dry run of fb51726 took 713 s on an otherwise idle machine and that
-  of 675e1ea 795 s beside a place-and-route run; the last landings' CI runs
-  took 703 to 1,319 s, and CI now starts eighteen
-  top-level runs, so the 20-minute aim depends on the machine's load. The
-  top-level bench's build and its longest 40,960-sample case (abandonburst,
-  about 6 minutes alone) are the critical path.
+* The CI dry run of 75bc4bf took 2,213 s (tb-run 2,202 s) beside eight
+  place-and-route runs and the release simulations, far above the 20-minute
+  aim; that of fb51726 took 713 s on an otherwise idle machine, and the last
+  landings' CI runs took 668 to 1,319 s. CI now starts nineteen top-level
+  runs, and drainqueue (about 302,000 receive slots, 1.3 times abandonburst)
+  is likely the longest. The 20-minute aim depends on the machine's load,
+  and no idle run of 75bc4bf was made.

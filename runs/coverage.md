@@ -170,6 +170,19 @@ scripts, 33 of 33 runs as required and both spoiled scripts caught.
 The per-file figures above and the list of uncovered lines below are still
 those of run 2.
 
+## Run on babdcf2
+
+`make tb-coverage TB_COVERAGE_JOBS=6` on a clean clone of babdcf2 (RTL of
+6a07508), 23 December, beside place-and-route runs and other simulations.
+Every case ran: the 19 CI runs (drainqueue is new), the 10 release cases,
+trackedfloor, hostprotocol, snapshotread and both spoiled scripts, 34 of 34
+runs as required and both spoiled scripts caught.
+
+    PASS coverage: 3630 of 3856 RTL lines covered, 94.1% (release target 90%)
+
+The per-file figures above and the list of uncovered lines below are still
+those of run 2.
+
 ## What stays uncovered
 
 Run 2 leaves 245 lines uncovered, and `uncovered.txt` of the run lists each

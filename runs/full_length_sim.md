@@ -245,6 +245,34 @@ fifoburst 19, latemarker 18, nrnegative 18, rxdrop1 18, rxdrop12 18, rxdrop8
 18, sameproduct 18, snapshot 18). The bench now also times every valid
 window's record from the model's closing marker (runs/drain_burst.md).
 
+## Rerun on 6a07508
+
+`make tb-run-full-length` on a clean clone of 6a07508 (the drain queue of 64
+entries, the detector's restart at a start beat while streaming), seed 1,
+23 December, 8,767 s of wall time beside eight place-and-route runs, the
+gate-level and four-state runs, the release cases, the coverage runs and a
+CI run. It passed all 22 checks (the record time of every valid window is
+new) with the figures of the run on ae63b00:
+
+      ok   SRAM busy below the limit in every frame (4 frames, busiest 51.41%, limit 70%)
+      ok   host readout at the RGMII pins below the limit in every frame (4 frames, highest 87.1 Mb/s, limit 100 Mb/s)
+      ok   alarm at the RGMII pins within the limit after its closing marker (8 alarms, longest 353.0 us, limit 1.00 frames of 9999.4 us)
+      ok   records of valid windows within 0.81 ms of their closing marker (4 timed, 0 late, longest 350.4 us)
+    PASS fulllength (22 checks passed, 0 missed)
+
+## Release cases on babdcf2
+
+`make tb-run-release TB_JOBS=6` on a clean clone of babdcf2 (RTL of 6a07508),
+seed 1, 23 December, beside the place-and-route runs and the runs above: 10
+passed, 0 failed (badmarker 18 checks, drainoverrun 20, fifoburst 19,
+latemarker 18, nrnegative 18, rxdrop1 18, rxdrop12 18, rxdrop8 18,
+sameproduct 18, snapshot 18).
+
+`make tb-faults TB_JOBS=4` on the same clone: all 19 bad inputs caught,
+among them the new `cut` (the SRAM reset moved out of the totals stream,
+"SRAM reset lands while a window's totals stream to the detectors" missed).
+
+
 ## What the run leaves out
 
 * The drains are those of one-frame windows, which only write. A drain that

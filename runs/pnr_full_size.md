@@ -782,3 +782,36 @@ summary, which exits 1 on a missed clock.
 Next step for dsp_clk, not taken: place the transmit buffer and the aligner
 by the receive slice, or give the join decision the transmit head flags from
 registers, so that the decision does not cross the device twice.
+
+## Run 16: drain queue of 64 entries, detector restart
+
+A clean clone of cf1751e, `make full-pnr` (seeds 1 to 4, the options of run
+10), started at 05:47 UTC on 23 December. Against run 15's RTL it changes
+the drain sequencer's queue from 16 to 64 entries, in LUT RAM, and lets a
+detector band take a start beat while it streams (runs/drain_burst.md).
+
+Synthesis gave 31,468 LUT4, 12,084 CCU2C, 63,028 FF, 757 TRELLIS_DPR16X4,
+189 DP16KD and 150 MULT18X18D; after packing 65,049 TRELLIS_COMB, 62,929
+TRELLIS_FF and 757 TRELLIS_RAMW. Placement took 1,224 to 1,956 s, beside a
+second run of four seeds (run 16b below) and the sign-off simulations.
+
+Router1 has been much slower than in run 15. After about 9,000 s of routing
+(09:17 UTC) the four seeds still had 23,885 to 53,796 arcs to route, and
+seed 1 had spent about 35 minutes on two batches of 1,000 arcs
+(583.74 s and 1,143.06 s) near 382,000 iterations before it moved on.
+
+## Run 16b: aligner and transmit buffer by the receive slices
+
+A clone of cf1751e with two commits of `scripts/flow/floorplan.py` on a side
+branch (09c94f2, eb3f0d8), which constrain the aligner and the transmit
+buffer (1,056 cells) to tiles x 2-40, y 28-60 beside the receive slices, the
+fix that run 15 named for dsp_clk. `make full-pnr`, seeds 1 to 4, started at
+about 06:00 UTC beside run 16. The first start failed at once, because
+nextpnr's cell map cannot be iterated inside a list comprehension
+("'IdCellMap'Iterator object is not iterable"); eb3f0d8 loops over it, and
+the script's message prints the box's corners in the wrong order.
+
+It was stopped in router1 at about 7,300 s of routing (08:47 UTC), with
+54,304 to 108,699 arcs left on the four seeds, to give run 16 the cores. Its
+effect on dsp_clk is therefore unknown, and the floorplan change is not on
+main.

@@ -374,3 +374,17 @@ lengths into parameters with the same values and narrows a simulation
 assertion of the band detector. Its synthesized netlist equals that of
 ae63b00 cell for cell and connection for connection (names and attributes
 aside), and neither run was repeated on it.
+
+## Gate-level and four-state runs on 6a07508
+
+`make -j3 tb-run-full-length tb-gate tb-xcheck TB_JOBS=4` on a clean clone of
+6a07508 (the drain queue of 64 entries and the detector's restart at a start
+beat while streaming), seed 1, 23 December, beside the place-and-route runs
+of the same RTL, other simulations and a CI run.
+
+- `make tb-gate`: basic1 passes on the synthesized netlist, 19 checks, 0
+  missed, 2,604 s of simulation. The new check is the record time of every
+  valid window (runs/drain_burst.md).
+- `make tb-xcheck`: the plain run passes 8 checks in 1,060 s, and the
+  planted bad input (`+fault=rx_ctl`) fails 3 of 8 checks in 924 s, among
+  them "no unknown Ethernet receive (led[3]) output after reset".
