@@ -71,8 +71,8 @@ cf1751e (run 16) had not finished routing when these figures were written
 (runs/pnr_full_size.md). The full-length top-level run and the gate-level and
 four-state runs were made on a clean clone of 6a07508, and the release cases,
 the bench's bad inputs and the line coverage on a clean clone of babdcf2. The
-Murphi models and the full-length model runs were last run on 7856363, and
-neither the model nor the Murphi files have changed since. The CI suite
+Murphi models (make model) ran on the same clone. The full-length model
+runs were last made on 7856363, and the model has not changed since. The CI suite
 (`.ci/run`, `make test`) passed from a clean clone of 75bc4bf with an empty
 HOME: 19 groups passed, 0 failed, all 19 top-level runs and every planted
 fault caught, in 2,213 s beside the place-and-route runs. Later commits change
@@ -84,8 +84,8 @@ for any layout.
 | Pin and clock table, LPF, pin plan | frozen, checked in CI | 116 ports; every SRAM output and data-enable register in its pin's IOLOGIC, 101 I/O logic cells after packing (make pack, f6e1345) |
 | Bit-exact model, stimulus, cases | built | 165 model tests pass, the fold test among them (make model-test, CI run of 75bc4bf) |
 | Full-length model targets | met | variance, coverage, linearity 0.015%, noise rise 0.016 dB, PIM 300/300 and 0/300 for 4.9 MHz and for 40 MHz carriers with the band 50 MHz from the product, fold error -46.7 dB in the unfolded bins, tracked floor (make model-full, clean clone of 7856363, runs/model_full.md) |
-| Murphi, host protocol with sessions and reconfiguration | no error | 163,729 states at the committed size; the mutant without sessions fails (runs/murphi_host.md, working tree on 9ece50c); the same 163,729 states with no error in make model on a clean clone of 7856363 |
-| Murphi, SRAM summing pipeline | no error | 6,033,533 states with rx-invalid frames with and without values and values lost in a window's last frame; seven planted faults each fail, among them an empty rx-invalid frame that closes valid and one that sets the order cause (make model, clean clone of 7856363, 161 s; runs/murphi_sram.md) |
+| Murphi, host protocol with sessions and reconfiguration | no error | 163,729 states at the committed size; the mutant without sessions fails (runs/murphi_host.md, working tree on 9ece50c); the same 163,729 states with no error in make model on a clean clone of babdcf2 |
+| Murphi, SRAM summing pipeline | no error | 6,033,533 states with rx-invalid frames with and without values and values lost in a window's last frame; seven planted faults each fail, among them an empty rx-invalid frame that closes valid and one that sets the order cause (planted faults on 7856363); the same states with no error in make model on a clean clone of babdcf2, 220 s; runs/murphi_sram.md |
 | Link receivers, aligner, registers | built, unit-tested | receiver (4 streams) dsp_clk 200.32, 206.95 and 202.72 MHz against 167 and sclk 186.32, 203.33 and 202.10 against 164 on seeds 1-3 (make link-ooc, working tree committed as 06ca8b4); aligner with its ready registered a cycle ahead 176.55 MHz against 167 on seed 1 (make link-ooc, working tree committed as 50d8145); runs/link_ooc.md |
 | FFT engines | built, bit-exact with the model | OOC 195.50 and 195.05 MHz against 167 on seeds 1-2, 8 DP16KD per engine (make fft-ooc, working tree committed as 5d5610c; runs/fft_ooc.md) |
 | PIM synthesizers at 122.88 MS/s, segmenter with window, drain | built, bit-exact with the model | pim_carriers 203.33 and 199.72 MHz, pim_synth 192.79 and 191.61, segmenter 187.72 and 194.10, drain_sequencer 205.21 and 194.70, frame_timing 236.13 and 236.13 against 167 on seeds 1-2 (make dsp-ooc, working tree committed as 19f49f4); drain_sequencer with its 64-entry queue 186.57 on seed 1 (working tree committed as cf1751e); runs/dsp_ooc.md, runs/pim_unit_tests.md for the unit benches |

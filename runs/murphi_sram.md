@@ -289,3 +289,10 @@ Values are lost only in the last frame of a window, after half of them or, with
 an rx-valid trailer, before the first, and an rx-invalid frame
 never loses all its values. The status word's causes other than bits 4 and 5
 are not kept.
+
+## Rerun on babdcf2
+
+`make model` on a clean clone of babdcf2, 23 December, beside place and
+route: the SRAM pipeline model explores 6,033,533 states with no error in
+220 s, and the host protocol model 163,729 states with no error. The planted
+faults were not run again; neither model file has changed since 7856363.
