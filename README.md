@@ -65,10 +65,9 @@ The figures below come from the records in `runs/`, each of which gives its
 command, commit or working tree, and seed. The RTL last changed in 6a07508:
 cf1751e made the drain sequencer's queue 64 entries deep and made a detector
 band restart at a window start while it streams, and 6a07508 added an
-elaboration check whose synthesized unit equals cf1751e's. The last
-full-size run that finished (run 15) placed and routed ae63b00; the layout of
-cf1751e (run 16) had not finished routing when these figures were written
-(runs/pnr_full_size.md). The full-length top-level run and the gate-level and
+elaboration check whose synthesized unit equals cf1751e's. Run 16 placed and
+routed cf1751e on all four seeds from a clean clone; it misses eth_tx_clk on
+seed 2 and dsp_clk on every seed (runs/pnr_full_size.md). The full-length top-level run and the gate-level and
 four-state runs were made on a clean clone of 6a07508, and the release cases,
 the bench's bad inputs and the line coverage on a clean clone of babdcf2. The
 Murphi models (make model) ran on the same clone. The full-length model
@@ -97,23 +96,23 @@ for any layout.
 | Line coverage at the top level | met | 94.1% (3,630 of 3,856 lines) against 90%, every CI and release case included, 34 runs (make tb-coverage, clean clone of babdcf2; runs/coverage.md) |
 | Gate-level and four-state runs | pass | four-state: PASS, 8 checks, every output group known after reset and the bad input caught (make tb-xcheck); gate-level: basic1 passes on the synthesized netlist, 19 checks (make tb-gate); both on a clean clone of 6a07508 (runs/signoff_sim.md) |
 | Planted faults | 5 of 5 caught (row 3's line is gone) | faults/table.csv, make faults (CI run of 75bc4bf) |
-| Whole-design synthesis | 77% of the LUT cells, 75% of the flip-flops | 31,335 LUT4, 12,078 CCU2C, 63,016 FF, 189 of 208 DP16KD, 150 of 156 MULT18X18D; after packing 64,384 TRELLIS_COMB and 62,917 TRELLIS_FF (make full-pnr, run 15, ae63b00) |
-| Full-size place and route | placed and routed on all four seeds, timing not closed | run 15 (ae63b00), seeds 1-4: dsp_clk 110.58, 118.75, 109.04 and 114.71 MHz against 125; every other clock meets on every seed (eth_tx_clk 128.70 to 144.84 against 125, sram_pll_clk 163.88 to 175.84 against 150); every routed crossing inside its bound; hold: no violation reported; scripts/flow/release_check.py fails the run on dsp_clk alone (runs/pnr_full_size.md). The bitstream of seed 1 packs (ecppack, 1,872,618 bytes) |
+| Whole-design synthesis | 78% of the LUT cells, 75% of the flip-flops | 31,468 LUT4, 12,084 CCU2C, 63,028 FF, 757 TRELLIS_DPR16X4, 189 of 208 DP16KD, 150 of 156 MULT18X18D; after packing 65,049 TRELLIS_COMB and 62,929 TRELLIS_FF (make full-pnr, run 16, cf1751e) |
+| Full-size place and route | placed and routed on all four seeds, timing not closed | run 16 (cf1751e), seeds 1-4: dsp_clk 116.13, 118.22, 94.54 and 115.37 MHz against 125; eth_tx_clk 136.76, 124.69 (missed on seed 2), 144.91 and 145.90 against 125; sram_pll_clk 162.02 to 173.73 against 150; every other clock meets on every seed; every routed crossing inside its bound; hold: no violation reported (runs/pnr_full_size.md). The bitstream of seed 1 packs (ecppack, 1,884,271 bytes). Run 15 (ae63b00) met every clock but dsp_clk on every seed, best dsp_clk 118.75 |
 
 ## Known issues
 
 * Timing is not closed at full size, so release 1.0 is not stated. In run
-  15 (ae63b00) dsp_clk reaches 110.58, 118.75, 109.04 and 114.71 MHz against
-  125 on seeds 1 to 4, where run 12's best was 117.98 and run 13's 117.01.
-  The aligner holds 42 to 66 of the late dsp_clk endpoints on every seed (up
-  to 9.17 ns against 8). Its pop is now decided from a register beside the
-  receive slice, but the join decision sits in the middle of the device and
-  reads the transmit buffer's head at the right edge, so the path crosses the
-  device twice. The rest are in the detector bands (up to 9.04 ns, a floor
-  scan compare on seed 1), the segmenter on seed 2, the drain and the
-  accumulators. The fix, not written, places the transmit buffer and the
-  aligner by the receive slice or gives the join decision the transmit head
-  flags from registers. Every other clock meets on every seed.
+  16 (cf1751e) dsp_clk reaches 116.13, 118.22, 94.54 and 115.37 MHz against
+  125 on seeds 1 to 4, below run 15's best of 118.75, and eth_tx_clk misses
+  on seed 2 (124.69 MHz), where run 15 met it on every seed. The eth_tx_clk
+  path is the host engine's block request into the block reader's start
+  logic, spread over the lower half of the device; it needs a register by
+  the block reader. The aligner still holds most late dsp_clk endpoints on
+  seeds 1 and 3: its join decision reads the transmit buffer's head at the
+  right edge. The detector bands' floor scan and an accumulator follow. A
+  run that holds the aligner and the transmit buffer by the receive slices
+  (run 16b) was stopped in router1 and gave no figure, and neither fix is on
+  main.
 * STATUS[5] (transmit joined) during a receive outage is stated in the
   specification but read by no bench check; rxrejoin checks the join at the
   first marker after the return, ERROR[4] clear and the window's reference

@@ -795,10 +795,42 @@ Synthesis gave 31,468 LUT4, 12,084 CCU2C, 63,028 FF, 757 TRELLIS_DPR16X4,
 TRELLIS_FF and 757 TRELLIS_RAMW. Placement took 1,224 to 1,956 s, beside a
 second run of four seeds (run 16b below) and the sign-off simulations.
 
-Router1 has been much slower than in run 15. After about 9,000 s of routing
-(09:17 UTC) the four seeds still had 23,885 to 53,796 arcs to route, and
-seed 1 had spent about 35 minutes on two batches of 1,000 arcs
-(583.74 s and 1,143.06 s) near 382,000 iterations before it moved on.
+Router1 was much slower than in run 15: seed 1 spent about 35 minutes on two
+batches of 1,000 arcs (583.74 s and 1,143.06 s) near 382,000 iterations, and
+the seeds finished routing between about 09:45 and 11:40 UTC, with run 16b
+and the sign-off simulations beside them until 08:47.
+
+| clock | seed 1 | seed 2 | seed 3 | seed 4 | target | run 15, seeds 1-4 |
+|---|---|---|---|---|---|---|
+| dsp_clk | 116.13 | 118.22 | 94.54 | 115.37 | 125 | 110.58, 118.75, 109.04, 114.71 |
+| eth_tx_clk | 136.76 | 124.69 | 144.91 | 145.90 | 125 | 141.50, 136.05, 128.70, 144.84 |
+| sram_pll_clk | 173.73 | 166.36 | 170.07 | 162.02 | 150 | 174.19, 163.88, 175.84, 166.44 |
+| eth_rxc | 246.31 | 240.15 | 237.81 | 227.69 | 125 | |
+| rx_sclk | 141.26 | 158.86 | 144.70 | 170.42 | 122.88 | |
+| tx_sclk | 167.00 | 144.09 | 150.65 | 138.81 | 122.88 | |
+| sram_fb_clk | 240.33 | 247.46 | 225.17 | 256.08 | 150 | |
+| ref_clk | 310.95 | 310.46 | 272.70 | 246.43 | 25 | |
+
+The run does not meet what it was made for. eth_tx_clk, which run 15 met on
+every seed, misses on seed 2 by 0.3% (124.69 MHz), and the best dsp_clk is
+118.22 MHz against run 15's 118.75. Every routed crossing is inside its bound
+(80 of 80 rows ok), and each summary reads "hold: no violation reported".
+
+Seed 2's eth_tx_clk path starts at the host engine's block request, placed
+at (67,50), and runs through four LUTs of the block reader spread over
+(42,86), (65,84) and (40,84) into the enable of its word count, 8.02 ns with
+6.91 ns of routing. The block request needs a register by the block reader,
+or the block reader's start logic must be held together. The worst dsp_clk
+paths are the aligner again on seed 1 (66 endpoints, 8.61 ns) and seed 3,
+whose receive start crosses from (10,50) to (82,51), and a detector band's
+floor scan on seed 2 (its scan minimum at (77,66) and its compare at
+(52,92)). The drain sequencer's queue is not among the late endpoints of
+any seed (`build/flow/endpoints.txt`).
+
+The bitstream of seed 1 packs: `ecppack --compress`, 3.9 s, 1,884,271
+bytes.
+
+![placement, run 16 seed 1](img/pnr_run16_seed1.png)
 
 ## Run 16b: aligner and transmit buffer by the receive slices
 
